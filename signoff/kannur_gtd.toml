@@ -1,0 +1,69 @@
+# ============================================================================
+# kannur_gtd.toml : sign-off configuration of the Kannur-GTD block
+# ============================================================================
+
+include = "signoff/kannur_gtd.limits.toml"
+design  = "design.json"
+
+# ============================================================================
+# Views
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[files]
+synth = "build/kannur_gtd/synth/kannur_gtd.v"
+def   = "build/kannur_gtd/route/kannur_gtd.def"
+gds   = "build/kannur_gtd/final/kannur_gtd.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kannur_gtd.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kannur_gtd.sdc"]
+vars = { MODE = "shift" }
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# In test mode the reset pins bypass the synchronizers, so the tester owns
+# the release of every reset.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["pix_rst_n", "cfg_rst_n"]
+reason = "test mode drives the flop resets straight from the pins"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n", "cfg_rst_n"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
+
+# Settings transfer, register port to pixel domain
+[[crossing]]
+scheme   = "qualified"
+from     = ["*transfer*"]
+gated_by = ["*settings_req_sync*"]
+reason   = "transfer register held stable from before the request rises until the next commit"
+
+# Status transfer, pixel domain to register port
+[[crossing]]
+scheme   = "qualified"
+from     = ["*status_send*"]
+gated_by = ["*status_req_sync*"]
+reason   = "send register held stable while the status request is high"
+
+# Handshake levels and the pixel reset flag
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*settings_req*", "*settings_ack*", "*status_req*", "*status_ack*", "*pix_rst_sync*"]
+reason = "four-phase handshake levels and the synchronized pixel reset, each through two flops"
