@@ -1,0 +1,709 @@
+# ==============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ==============================================================================
+
+set failures 0
+
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+
+proc give_up {message} {
+  puts "FAIL $message"
+  puts "check_floorplan: FAIL (input not read)"
+  exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+set aspect_target       1.6
+set aspect_tolerance    0.01
+set utilization_target  0.62
+set utilization_margin  0.01
+set macro_master        RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_count         12
+set macros_per_lane     3
+set lanes               4
+set register_reach_um   20.0
+set register_bits       30
+set top_signal_layer    Metal5
+set chip_layer          TopMetal2
+set chain_count         8
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+foreach name {LEF_FILES DEF FLOW_SETTINGS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    give_up "$name is not set"
+  }
+}
+
+foreach path [concat $::env(LEF_FILES) $::env(DEF) $::env(FLOW_SETTINGS)] {
+  if {![file readable $path]} {
+    give_up "cannot read $path"
+  }
+}
+
+foreach lef $::env(LEF_FILES) {
+  if {[catch {read_lef $lef} message]} {
+    give_up "read_lef $lef: $message"
+  }
+}
+
+if {[catch {read_def $::env(DEF)} message]} {
+  give_up "read_def $::env(DEF): $message"
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL" || $block eq ""} {
+  give_up "no block in $::env(DEF)"
+}
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [format %.2f [expr {double($value) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
+# Flow settings
+# ------------------------------------------------------------------------------
+
+# The halo is the floorplan's macro_halo. The top routing layer is read from
+# every place that can set it: set_routing_layers -signal, a router's
+# -top_routing_layer and MAX_ROUTING_LAYER.
+set halo_values {}
+set top_layers {}
+foreach path $::env(FLOW_SETTINGS) {
+  set settings_file [open $path r]
+  while {[gets $settings_file line] >= 0} {
+    regsub {#.*} $line {} line
+    if {[regexp {^\s*set\s+macro_halo\s+(\S+)} $line -> value]} {
+      lappend halo_values $value
+    }
+    if {[regexp {set_routing_layers.*-signal\s+\{?\s*\S+?-(\w+)} $line -> value] ||
+        [regexp -- {-top_routing_layer\s+(\w+)} $line -> value] ||
+        [regexp {^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*(\w+)} $line -> value] ||
+        [regexp {^\s*set\s+::env\(MAX_ROUTING_LAYER\)\s+(\w+)} $line -> value]} {
+      lappend top_layers [list $value [file tail $path]]
+    }
+  }
+  close $settings_file
+}
+
+if {[llength $halo_values] != 1 || ![string is double -strict [lindex $halo_values 0]]} {
+  give_up "the flow's settings give [llength $halo_values] macro halos ($halo_values), expected one width in um"
+}
+set macro_halo_um [lindex $halo_values 0]
+if {[llength $top_layers] == 0} {
+  give_up "the flow's settings name no top routing layer"
+}
+foreach entry $top_layers {
+  lassign $entry layer source
+  if {$layer ne $top_signal_layer} {
+    fail "$source sets the top routing layer to $layer, expected $top_signal_layer"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+if {$die_width <= 0 || $die_height <= 0} {
+  give_up "die area of $::env(DEF) is empty"
+}
+
+set aspect [expr {double($die_width) / $die_height}]
+if {abs($aspect / $aspect_target - 1.0) > $aspect_tolerance} {
+  fail "die [um $die_width] x [um $die_height] um has aspect ratio [format %.4f $aspect], target $aspect_target within 1%"
+}
+
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+if {$core_area <= 0} {
+  give_up "no rows in $::env(DEF), so the core area is unknown"
+}
+
+# ------------------------------------------------------------------------------
+# Masters
+# ------------------------------------------------------------------------------
+
+# Classify each master once by its pins: a flop has CLK and Q or Q_N, a scan
+# flop also SCD, a clock gate GCLK, and a latch GATE or GATE_N.
+array set kind {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      lappend pins [$mterm getName]
+    }
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set kind($name) block
+    } elseif {[$master isFiller]} {
+      set kind($name) filler
+    } elseif {"GCLK" in $pins} {
+      set kind($name) clock_gate
+    } elseif {"CLK" in $pins && "SCD" in $pins} {
+      set kind($name) scan_flop
+    } elseif {"CLK" in $pins && ("Q" in $pins || "Q_N" in $pins)} {
+      set kind($name) flop
+    } elseif {"GATE" in $pins || "GATE_N" in $pins} {
+      set kind($name) latch
+    } else {
+      set kind($name) logic
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Utilization at the start of placement
+# ------------------------------------------------------------------------------
+
+# Buffers that placement's repair adds carry source TIMING and are left out,
+# because the target holds the netlist that placement starts from.
+set macros {}
+set cells {}
+set cell_area 0.0
+set macro_area 0.0
+set repair_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  switch $kind([$master getName]) {
+    block {
+      lappend macros $inst
+      set macro_area [expr {$macro_area + $area}]
+    }
+    filler {
+    }
+    default {
+      lappend cells $inst
+      if {[$inst getSourceType] eq "TIMING"} {
+        set repair_area [expr {$repair_area + $area}]
+      } else {
+        set cell_area [expr {$cell_area + $area}]
+      }
+    }
+  }
+}
+
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set placed_utilization [expr {($cell_area + $repair_area + $macro_area) / $core_area}]
+puts [format "utilization %.2f%% at the start of placement, %.2f%% placed" \
+  [expr {100 * $utilization}] [expr {100 * $placed_utilization}]]
+if {abs($utilization - $utilization_target) > $utilization_margin} {
+  fail [format "utilization %.2f%% at the start of placement, target %.0f%% within %.0f points" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_margin}]]
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+if {[llength $macros] != $macro_count} {
+  fail "[llength $macros] macros, expected $macro_count"
+}
+
+set strip_width [expr {double($die_width) / $lanes}]
+array set lane_macros {}
+foreach macro $macros {
+  set name [$macro getName]
+  set master [[$macro getMaster] getName]
+  if {$master ne $macro_master} {
+    fail "macro $name is a $master, expected $macro_master"
+  }
+  if {[$macro getPlacementStatus] ni {PLACED FIXED LOCKED FIRM COVER}} {
+    fail "macro $name is not placed"
+    continue
+  }
+  set box [$macro getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+
+  # upright: the long side runs north to south
+  if {$y1 - $y0 <= $x1 - $x0} {
+    fail "macro $name in [$macro getOrient] is not upright ([um [expr {$x1 - $x0}]] um wide, [um [expr {$y1 - $y0}]] um tall)"
+  }
+
+  if {![regexp {lane\D{0,3}(\d+)} $name -> lane] || $lane >= $lanes} {
+    fail "macro $name names no lane 0 to [expr {$lanes - 1}]"
+    continue
+  }
+  lappend lane_macros($lane) $name
+  set strip_x0 [expr {$die_x0 + $lane * $strip_width}]
+  set strip_x1 [expr {$strip_x0 + $strip_width}]
+  if {$x0 < $strip_x0 || $x1 > $strip_x1} {
+    fail "macro $name spans x = [um $x0] to [um $x1] um, outside lane $lane's strip [um $strip_x0] to [um $strip_x1] um"
+  }
+  if {$y0 != $core_y0} {
+    fail "macro $name lower edge at y = [um $y0] um, not flush with the south core edge at [um $core_y0] um"
+  }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {![info exists lane_macros($lane)] || [llength $lane_macros($lane)] != $macros_per_lane} {
+    set found [expr {[info exists lane_macros($lane)] ? [llength $lane_macros($lane)] : 0}]
+    fail "lane $lane has $found macros, expected $macros_per_lane"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+# Each macro's halo, or the halo the flow's settings give where the DEF has
+# none, and every hard placement blockage.
+set keepouts {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set halo [$macro getHalo]
+  if {$halo ne "NULL" && $halo ne ""} {
+    lassign [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] left bottom right top
+  } else {
+    set left [expr {round($macro_halo_um * $dbu)}]
+    set bottom $left
+    set right $left
+    set top $left
+  }
+  lappend keepouts [list "halo of [$macro getName]" \
+    [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+    [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set owner [$blockage getInstance]
+  set label [expr {$owner ne "NULL" && $owner ne "" ? "blockage of [$owner getName]" : "placement blockage"}]
+  lappend keepouts [list $label [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set keepout_top $die_y0
+foreach keepout $keepouts {
+  set keepout_top [expr {max($keepout_top, [lindex $keepout 4])}]
+}
+foreach cell $cells {
+  set box [$cell getBBox]
+  set y0 [$box yMin]
+  if {$y0 >= $keepout_top} {
+    continue
+  }
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach keepout $keepouts {
+    lassign $keepout label kx0 ky0 kx1 ky1
+    if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
+      fail "cell [$cell getName] at ([um $x0], [um $y0]) um lies in the $label"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------------------------
+
+# Streams, descriptor and outputs go north, register port, clocks and scan west.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[regexp {^(live|gold|desc|out)_} $name]} {
+    set side north
+  } elseif {[regexp {^(pix|cfg|scan|test)_} $name]} {
+    set side west
+  } else {
+    fail "port $name has no side in the floorplan"
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    fail "port $name is not placed"
+    continue
+  }
+  set box [[lindex $bpins 0] getBBox]
+  if {$side eq "north" && [$box yMax] != $die_y1} {
+    fail "port $name at ([um [$box xMin]], [um [$box yMin]]) um is not on the north edge"
+  }
+  if {$side eq "west" && [$box xMin] != $die_x0} {
+    fail "port $name at ([um [$box xMin]], [um [$box yMin]]) um is not on the west edge"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# SRAM read-data registers
+# ------------------------------------------------------------------------------
+
+# Distance runs from the centre of the macro's B_DOUT pin to the nearest point
+# of the register's outline, measured along x plus along y as the wire runs.
+array set registers {}
+foreach macro $macros {
+  set name [$macro getName]
+  regexp {^(.*)[/.][^/.]+$} $name -> wrapper
+  set registers($wrapper) {}
+}
+foreach cell $cells {
+  set name [$cell getName]
+  if {[string first rd_data_q $name] < 0} {
+    continue
+  }
+  if {[regexp {^(.*)[/.]([^/.]*rd_data_q.*)$} $name -> wrapper leaf] && [info exists registers($wrapper)]} {
+    lappend registers($wrapper) $cell
+  }
+}
+
+set reach [expr {$register_reach_um * $dbu}]
+foreach macro $macros {
+  set name [$macro getName]
+  regexp {^(.*)[/.][^/.]+$} $name -> wrapper
+  array unset bits
+  foreach register $registers($wrapper) {
+    set leaf [string range [$register getName] [string length $wrapper]+1 end]
+    if {![regexp {rd_data_q\D*(\d+)} $leaf -> bit]} {
+      fail "register [$register getName] names no bit"
+      continue
+    }
+    set bits($bit) 1
+    set iterm [$macro findITerm "B_DOUT\[$bit\]"]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      fail "register [$register getName] has no B_DOUT\[$bit\] on $name"
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$register getBBox]
+    set dx [expr {max(0, [$box xMin] - $pin_x, $pin_x - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $pin_y, $pin_y - [$box yMax])}]
+    if {$dx + $dy > $reach} {
+      fail "register [$register getName] lies [um [expr {$dx + $dy}]] um from B_DOUT\[$bit\] of $name, limit $register_reach_um um"
+    }
+  }
+  for {set bit 0} {$bit < $register_bits} {incr bit} {
+    if {![info exists bits($bit)]} {
+      fail "no read-data register for B_DOUT\[$bit\] of $name"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set top_layer [$tech findLayer $top_signal_layer]
+set top_level [$top_layer getRoutingLevel]
+
+proc above_top {layer} {
+  global top_level
+  return [expr {$layer ne "NULL" && $layer ne "" && [$layer getRoutingLevel] > $top_level}]
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[above_top [$box getTechLayer]]} {
+        fail "pin [$bterm getName] on [[$box getTechLayer] getName], above $top_signal_layer"
+      }
+    }
+  }
+}
+
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$sbox getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$sbox getTechLayer]
+      }
+      if {[$layer getName] eq $chip_layer} {
+        fail "net [$net getName] has a shape on $chip_layer, which is kept for the chip"
+        break
+      }
+      if {!$supply && [above_top $layer]} {
+        fail "signal net [$net getName] has a special route on [$layer getName], above $top_signal_layer"
+        break
+      }
+    }
+  }
+  if {$supply} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                            $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[above_top $layer]} {
+      fail "signal net [$net getName] is routed on [$layer getName], above $top_signal_layer"
+      break
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Driver of a net: a port name, or an instance and its output pin.
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list inst [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return [list none]
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# Source of a net through buffers, inverters and lockup latches.
+proc net_source {net} {
+  global kind
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL" || $net eq ""} {
+      return [list none]
+    }
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "inst"} {
+      return $driver
+    }
+    set inst [lindex $driver 1]
+    set type $kind([[$inst getMaster] getName])
+    if {$type in {flop scan_flop}} {
+      return [list flop $inst]
+    }
+    if {$type eq "latch"} {
+      set net [[$inst findITerm D] getNet]
+      continue
+    }
+    set inputs [signal_inputs $inst]
+    if {[llength $inputs] == 0} {
+      return [list constant $inst]
+    }
+    if {[llength $inputs] > 1} {
+      return [list logic $inst]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list none]
+}
+
+# Clock port that reaches a clock pin through the tree and the clock gates.
+array set clock_cache {}
+proc clock_root {net} {
+  global kind clock_cache
+  if {$net eq "NULL" || $net eq ""} {
+    return none
+  }
+  set key [$net getName]
+  if {[info exists clock_cache($key)]} {
+    return $clock_cache($key)
+  }
+  set driver [net_driver $net]
+  set root none
+  if {[lindex $driver 0] eq "port"} {
+    set root [lindex $driver 1]
+  } elseif {[lindex $driver 0] eq "inst"} {
+    set inst [lindex $driver 1]
+    if {$kind([[$inst getMaster] getName]) eq "clock_gate"} {
+      set root [clock_root [[$inst findITerm CLK] getNet]]
+    } else {
+      set inputs [signal_inputs $inst]
+      if {[llength $inputs] == 1} {
+        set root [clock_root [[lindex $inputs 0] getNet]]
+      }
+    }
+  }
+  set clock_cache($key) $root
+  return $root
+}
+
+set flops {}
+set scan_flops {}
+foreach cell $cells {
+  switch $kind([[$cell getMaster] getName]) {
+    flop {lappend flops $cell}
+    scan_flop {lappend flops $cell; lappend scan_flops $cell}
+  }
+}
+
+# Predecessor of every scan flop, by the source of its scan data pin.
+array set predecessor {}
+array set successors {}
+set stitched 0
+foreach flop $scan_flops {
+  set source [net_source [[$flop findITerm SCD] getNet]]
+  switch [lindex $source 0] {
+    flop {
+      set previous [[lindex $source 1] getName]
+      incr stitched
+    }
+    port {
+      set previous "port [lindex $source 1]"
+      incr stitched
+    }
+    default {
+      set previous ""
+    }
+  }
+  set predecessor([$flop getName]) $previous
+  if {$previous ne ""} {
+    lappend successors($previous) [$flop getName]
+  }
+}
+
+if {$stitched == 0} {
+  puts "scan chains: not stitched yet ([llength $scan_flops] scan flops, [llength $flops] flops)"
+} else {
+  set plain {}
+  foreach flop $flops {
+    if {$kind([[$flop getMaster] getName]) ne "scan_flop"} {
+      lappend plain [$flop getName]
+    }
+  }
+  if {[llength $plain] > 0} {
+    fail "[llength $plain] flops are not scan flops ([join [lrange [lsort $plain] 0 4] {, }] ...)"
+  }
+  set loose {}
+  foreach name [array names predecessor] {
+    if {$predecessor($name) eq ""} {
+      lappend loose $name
+    }
+  }
+  if {[llength $loose] > 0} {
+    fail "[llength $loose] scan flops have no scan input from a chain ([join [lrange [lsort $loose] 0 4] {, }] ...)"
+  }
+  foreach previous [array names successors] {
+    if {[llength $successors($previous)] > 1} {
+      fail "scan chain forks at $previous into [llength $successors($previous)] flops"
+    }
+  }
+
+  # Walk each chain from its scan input to the flop that drives its scan output.
+  set chained 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set head "port scan_in\[$chain\]"
+    set length 0
+    set domains {}
+    set current $head
+    while {[info exists successors($current)] && $length <= [llength $scan_flops]} {
+      set current [lindex $successors($current) 0]
+      incr length
+      set root [clock_root [[[$block findInst $current] findITerm CLK] getNet]]
+      if {$root ni $domains} {
+        lappend domains $root
+      }
+    }
+    incr chained $length
+    if {$length == 0} {
+      fail "scan chain $chain has no flops after scan_in\[$chain\]"
+      continue
+    }
+    if {[llength $domains] > 1} {
+      fail "scan chain $chain ($length flops) spans clock domains [join $domains {, }]"
+    }
+    if {"none" in $domains} {
+      fail "scan chain $chain has a flop whose clock reaches no clock port"
+    }
+
+    # The scan output is gated by test_mode, so step over the gate's other input.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tails {}
+    if {$port ne "NULL" && $port ne ""} {
+      set pending [list [$port getNet]]
+      for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
+        set next {}
+        foreach net $pending {
+          set source [net_source $net]
+          switch [lindex $source 0] {
+            flop {lappend tails [[lindex $source 1] getName]}
+            logic {
+              foreach iterm [signal_inputs [lindex $source 1]] {
+                set input [net_source [$iterm getNet]]
+                if {$input ne [list port test_mode]} {
+                  lappend next [$iterm getNet]
+                }
+              }
+            }
+            port {lappend tails "port [lindex $source 1]"}
+          }
+        }
+        set pending $next
+      }
+    }
+    if {$tails ne [list $current]} {
+      fail "scan_out\[$chain\] is driven from [expr {$tails eq {} ? {nothing} : [join $tails {, }]}], not from the end of chain $chain ($current)"
+    }
+  }
+  if {$chained != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - $chained}] of [llength $scan_flops] scan flops are on no chain from scan_in"
+  }
+  puts "scan chains: $chained scan flops on $chain_count chains"
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$failures > 0} {
+  puts "check_floorplan: FAIL ($failures failures)"
+  exit 1
+}
+puts "check_floorplan: PASS"
+exit 0

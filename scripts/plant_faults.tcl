@@ -1,0 +1,190 @@
+# ==============================================================================
+# plant_faults.tcl : broken layout copies for the checks' self-test
+# ==============================================================================
+
+foreach name {LEF_FILES DEF PIN_ORDER FAULT_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL $name is not set"
+    exit 1
+  }
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+file mkdir $::env(FAULT_DIR)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc save {fault} {
+  set path [file join $::env(FAULT_DIR) $fault.def]
+  write_def $path
+  puts "planted $fault in $path"
+}
+
+proc find_port {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    puts "FAIL port $name is missing or not placed, so no fault can be planted on it"
+    exit 1
+  }
+  return $bterm
+}
+
+# Pin shape as {layer x0 y0 x1 y1}.
+proc pin_shape {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc set_pin_shape {bterm shape} {
+  lassign $shape layer x0 y0 x1 y1
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Pin order file without scan_en
+# ------------------------------------------------------------------------------
+
+set source [open $::env(PIN_ORDER) r]
+set copy [open [file join $::env(FAULT_DIR) pin_order_unlisted.txt] w]
+while {[gets $source line] >= 0} {
+  if {![regexp {^west\s+scan_en$} $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+
+# ------------------------------------------------------------------------------
+# Two north pins swapped
+# ------------------------------------------------------------------------------
+
+# Red bit 9 and green bit 0 of lane 0 trade places.
+set red [find_port {live_tdata[9]}]
+set green [find_port {live_tdata[10]}]
+set red_shape [pin_shape $red]
+set green_shape [pin_shape $green]
+set_pin_shape $red $green_shape
+set_pin_shape $green $red_shape
+save pins_swapped
+set_pin_shape $red $red_shape
+set_pin_shape $green $green_shape
+
+# ------------------------------------------------------------------------------
+# North pin moved to the south edge
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set pin [find_port desc_valid]
+set shape [pin_shape $pin]
+lassign $shape layer x0 y0 x1 y1
+set_pin_shape $pin [list $layer $x0 [$die yMin] $x1 [expr {[$die yMin] + $y1 - $y0}]]
+save pin_south
+set_pin_shape $pin $shape
+
+# ------------------------------------------------------------------------------
+# Macro rotated
+# ------------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] == 0} {
+  puts "FAIL no macro in $::env(DEF)"
+  exit 1
+}
+set macro [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] 0]
+set orient [$macro getOrient]
+set status [$macro getPlacementStatus]
+lassign [$macro getLocation] macro_x macro_y
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setLocation $macro_x $macro_y
+save macro_rotated
+$macro setOrient $orient
+$macro setLocation $macro_x $macro_y
+$macro setPlacementStatus $status
+
+# ------------------------------------------------------------------------------
+# Read-data register moved 100 um
+# ------------------------------------------------------------------------------
+
+set register ""
+foreach inst [$block getInsts] {
+  if {[string first rd_data_q [$inst getName]] >= 0} {
+    set register $inst
+    break
+  }
+}
+if {$register eq ""} {
+  puts "FAIL no read-data register in $::env(DEF)"
+  exit 1
+}
+
+# Move toward the die's middle row so that the copy stays inside the core.
+lassign [$register getLocation] register_x register_y
+set step [expr {100 * $dbu}]
+if {$register_y > ([$die yMin] + [$die yMax]) / 2} {
+  set step [expr {-$step}]
+}
+$register setLocation $register_x [expr {$register_y + $step}]
+save register_moved
+$register setLocation $register_x $register_y
+
+# ------------------------------------------------------------------------------
+# Cell inside a macro
+# ------------------------------------------------------------------------------
+
+set box [$macro getBBox]
+$register setLocation [expr {[$box xMin] + 10 * $dbu}] [expr {[$box yMin] + 10 * $dbu}]
+save cell_in_macro
+$register setLocation $register_x $register_y
+
+# ------------------------------------------------------------------------------
+# One scan flop stitched
+# ------------------------------------------------------------------------------
+
+# The second flop's scan input is taken from the first flop's output, which
+# makes a partly stitched design from an unstitched one and a fork from a
+# stitched one.
+set pair {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
+    set output [$inst findITerm Q]
+    if {[llength $pair] == 0 && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+      continue
+    }
+    lappend pair $inst
+    if {[llength $pair] == 2} {
+      break
+    }
+  }
+}
+if {[llength $pair] < 2} {
+  puts "FAIL fewer than two scan flops in $::env(DEF)"
+  exit 1
+}
+lassign $pair first second
+set scan_input [$second findITerm SCD]
+set old_net [$scan_input getNet]
+$scan_input disconnect
+$scan_input connect [[$first findITerm Q] getNet]
+save scan_fork
+$scan_input disconnect
+if {$old_net ne "NULL"} {
+  $scan_input connect $old_net
+}
+
+exit 0
