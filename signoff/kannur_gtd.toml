@@ -50,20 +50,18 @@ reason = "asserted asynchronously, released through a two-flop reset synchronize
 
 # Settings transfer, register port to pixel domain
 [[crossing]]
-scheme   = "qualified"
-from     = ["*transfer*"]
-gated_by = ["*settings_req_sync*"]
-reason   = "transfer register held stable from before the request rises until the next commit"
+scheme = "qualified"
+from   = ["*transfer_data*"]
+reason = "transfer register, held stable from before the commit request rises until the next commit"
 
 # Status transfer, pixel domain to register port
 [[crossing]]
-scheme   = "qualified"
-from     = ["*status_send*"]
-gated_by = ["*status_req_sync*"]
-reason   = "send register held stable while the status request is high"
+scheme = "qualified"
+from   = ["*status_errors*", "*status_tiles*", "*status_tag*"]
+reason = "send register, held stable while the status request is high"
 
 # Handshake levels and the pixel reset flag
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*settings_req*", "*settings_ack*", "*status_req*", "*status_ack*", "*pix_rst_sync*"]
-reason = "four-phase handshake levels and the synchronized pixel reset, each through two flops"
+from   = ["*commit_req", "*commit_ack", "*status_req", "*status_ack", "*pixel_running"]
+reason = "four-phase handshake levels and the pixel domain's reset state, each through two flops"
