@@ -583,12 +583,16 @@ foreach cell $cells {
   }
 }
 
-# Predecessor of every scan flop, by the source of its scan data pin.
+# Predecessor of every scan flop, by the source of its scan data pin. Before
+# stitching the scan input holds the flop's own output, which is no chain.
 array set predecessor {}
 array set successors {}
 set stitched 0
 foreach flop $scan_flops {
   set source [net_source [[$flop findITerm SCD] getNet]]
+  if {[lindex $source 0] eq "flop" && [lindex $source 1] eq $flop} {
+    set source [list own]
+  }
   switch [lindex $source 0] {
     flop {
       set previous [[lindex $source 1] getName]
