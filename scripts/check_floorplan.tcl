@@ -694,6 +694,21 @@ if {$stitched == 0} {
     if {$tails ne [list $current]} {
       fail "scan_out\[$chain\] is driven from [expr {$tails eq {} ? {nothing} : [join $tails {, }]}], not from the end of chain $chain ($current)"
     }
+
+    # A first synchronizer stage takes its data from another clock domain, or
+    # a constant under a reset straight from its pin.
+    set tail [$block findInst $current]
+    set data [net_source [[$tail findITerm D] getNet]]
+    set reset [$tail findITerm RESET_B]
+    set first_stage 0
+    if {[lindex $data 0] eq "flop"} {
+      set first_stage [expr {[clock_root [[[lindex $data 1] findITerm CLK] getNet]] ne [lindex $domains 0]}]
+    } elseif {[lindex $data 0] eq "constant" && $reset ne "NULL"} {
+      set first_stage [expr {[lindex [net_source [$reset getNet]] 0] eq "port"}]
+    }
+    if {$first_stage} {
+      fail "scan chain $chain ends on $current, the first stage of a synchronizer"
+    }
   }
   if {$chained != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - $chained}] of [llength $scan_flops] scan flops are on no chain from scan_in"
