@@ -299,10 +299,12 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [list $label [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The first cells in each keep-out are named and the rest counted.
 set keepout_top $die_y0
 foreach keepout $keepouts {
   set keepout_top [expr {max($keepout_top, [lindex $keepout 4])}]
 }
+array set intruders {}
 foreach cell $cells {
   set box [$cell getBBox]
   set y0 [$box yMin]
@@ -315,8 +317,15 @@ foreach cell $cells {
   foreach keepout $keepouts {
     lassign $keepout label kx0 ky0 kx1 ky1
     if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
-      fail "cell [$cell getName] at ([um $x0], [um $y0]) um lies in the $label"
+      if {[incr intruders($label)] <= 10} {
+        fail "cell [$cell getName] at ([um $x0], [um $y0]) um lies in the $label"
+      }
     }
+  }
+}
+foreach label [lsort [array names intruders]] {
+  if {$intruders($label) > 10} {
+    fail "[expr {$intruders($label) - 10}] more cells lie in the $label"
   }
 }
 
