@@ -1,0 +1,1166 @@
+========================
+Kannur-GTD specification
+========================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+Function
+--------
+
+Kannur-GTD is the golden-template alignment and difference engine of an
+automated optical inspection camera ASIC. It receives a live tile from the
+camera and a golden tile of the same scene from the stream hub, four pixels
+per pixel-clock cycle. Each pixel has three 10-bit channels (red, green and
+blue rings at three lighting angles). The golden tile is offset from the live
+tile by a sub-pixel shift that the tile descriptor gives in 1/16 pixel.
+
+The block resamples the golden tile to that shift, takes the 3x3 minimum and
+maximum of the aligned golden around every pixel and widens both by a
+tolerance that grows with the local Sobel gradient. A live pixel, after a
+per-channel gain, that falls outside this band is a candidate. For every pixel
+the block returns a 3-bit candidate mask and an 8-bit excess score, exactly 16
+pixel-clock cycles after the live pixel entered. The latency is fixed because
+the downstream blob labeler rejoins the mask with its own delayed copy of the
+live tile.
+
+The block is one level, hardened flat on IHP SG13G2. The pixel clock runs at
+160 MHz, which follows from rows of 272 cycles (256 active and 16 blanking) at
+588 k rows/s from the camera front end. A register port runs on its own 50 MHz
+clock, asynchronous to the pixel clock. The design holds about 100,000 cells
+(an estimate) and twelve 256x32 two-port SRAM macros.
+
+Units
+-----
+
+The top level ``kannur_gtd`` instantiates the units below. The sizing
+parameter ``LANES`` is 4, which the camera line rate caps. Values from 2 to 4
+are accepted, and a tile row is always 256 pixels per lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Function
+   * - ``gtd_reset_sync``
+     - Reset synchronizer, one for each clock domain
+   * - ``gtd_sequencer``
+     - Register file on ``cfg_clk``, settings transfer into the pixel domain,
+       stream and tile tracking, descriptor, errors and status
+   * - ``gtd_input_stage``
+     - Pin registers of the live and golden streams
+   * - ``gtd_lane``
+     - One lane (``LANES`` instances), holding the units below
+   * - ``gtd_aligner``
+     - Bilinear resampling of the golden stream, three channels
+   * - ``gtd_gain``
+     - Live gain, three channels
+   * - ``gtd_line_buffer``
+     - One 256-word row memory with read-before-write scheduling
+   * - ``gtd_window``
+     - 3x3 aligned-golden windows, border replication, cross-lane columns
+   * - ``gtd_gradient_tolerance``
+     - Sobel L1 magnitude and tolerance
+   * - ``gtd_band_compare``
+     - 3x3 minimum and maximum, band, mask and score
+   * - ``gtd_output_stage``
+     - Collection of the lane results and the output pin registers
+   * - ``gtd_sram_256x32``
+     - Wrapper of the SRAM macro
+   * - ``gtd_clock_gate``
+     - Wrapper of the lane clock gate cell
+   * - ``gtd_sync``
+     - Two-flop synchronizer of one bit
+
+Data flow
+---------
+
+Beat k of a row carries pixels 4k to 4k+3, and lane i handles pixel 4k+i.
+The input stage registers both streams at the north pins, and the sequencer
+derives the row and tile control from TVALID, TUSER and the descriptor. In
+each lane the golden path reads the previous golden row from its line buffer
+and resamples the two golden rows into aligned row y+1. Two further line
+buffers hold aligned rows y and y-1, so the window unit can assemble the 3x3
+aligned-golden neighbourhood of live row y. The gradient unit computes the
+Sobel magnitude and the tolerance from that window, and the band unit forms
+the band from the window's minimum and maximum. The live path applies the gain
+and waits in a delay line until the band of the same pixel is ready. The
+output stage collects the four 11-bit lane results and registers them at the
+north pins together with the live beat's delayed TVALID and TUSER.
+
+Lanes 0 and 3 exchange columns across the die. Pixel 4k+3 needs the golden
+and aligned columns of pixel 4k+4, which lane 0 holds in beat k+1, and pixel
+4k needs pixel 4k-1 from lane 3 in beat k-1. Every such column travels from
+register to register with no arithmetic between.
+
+Arithmetic
+==========
+
+Definitions
+-----------
+
+Each channel is computed independently, and the reference model and the RTL
+implement the following definitions bit-exactly. Coordinates outside the tile
+are clamped to its edge, which replicates the borders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Definition
+   * - Alignment
+     - a(x,y) = ((16-fx)(16-fy) g(x,y) + fx(16-fy) g(x+1,y) +
+       (16-fx)fy g(x,y+1) + fx fy g(x+1,y+1) + 128) >> 8
+   * - Gain
+     - v = min(1023, (live x gain + 512) >> 10), gain unsigned Q2.10
+   * - Gradient
+     - L1 = abs(Gx) + abs(Gy), 3x3 Sobel on a
+   * - Tolerance
+     - t = min(1023, base + ((slope x L1) >> 4)), slope unsigned Q4.4
+   * - Band
+     - lo = min3x3(a) - t and hi = max3x3(a) + t, signed, not clamped
+   * - Mask
+     - mask = (v < lo) or (v > hi)
+   * - Excess
+     - v - hi when v > hi, lo - v when v < lo, else 0
+   * - Score
+     - min(255, maximum of the three channels' excess)
+
+The Sobel terms are Gx = (a(x+1,y-1) + 2a(x+1,y) + a(x+1,y+1)) -
+(a(x-1,y-1) + 2a(x-1,y) + a(x-1,y+1)), and Gy is the same with rows in place
+of columns. The alignment is computed separably with full precision and one
+rounding. The horizontal step gives h0 = (16-fx) g(x,y) + fx g(x+1,y) and h1
+likewise for row y+1, and the vertical step gives
+a = ((16-fy) h0 + fy h1 + 128) >> 8. Both roundings of the design (alignment
+and gain) round half up, because every operand is unsigned.
+
+Operand ranges
+--------------
+
+The widths of the datapath follow from the ranges below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Quantity
+     - Range
+     - Width
+   * - g, live, a, v, t
+     - 0 to 1,023
+     - 10 bits
+   * - gain
+     - 0 to 4,095 (x 2^-10)
+     - 12 bits, Q2.10
+   * - live x gain
+     - 0 to 4,189,185
+     - 22 bits
+   * - h0, h1
+     - 0 to 16,368
+     - 14 bits
+   * - Vertical sum before rounding
+     - 0 to 262,016
+     - 18 bits
+   * - Gx, Gy
+     - -4,092 to 4,092
+     - 13 bits signed
+   * - L1
+     - 0 to 6,138
+     - 13 bits
+   * - slope x L1
+     - 0 to 1,565,190
+     - 21 bits
+   * - lo
+     - -1,023 to 1,023
+     - 11 bits signed
+   * - hi
+     - 0 to 2,046
+     - 11 bits
+   * - excess
+     - 0 to 1,023
+     - 10 bits
+
+The largest L1 is 6 x 1,023. The coefficients of Gx + Gy are +2 on three
+pixels of the window, -2 on three and 0 on the rest, so no window reaches
+abs(Gx) = abs(Gy) = 4,092 at once.
+
+Tolerance grouping
+------------------
+
+The requirements write the tolerance as "base + (slope x L1) >> 4". This
+specification reads the shift as scaling the product, because the slope
+carries four fraction bits and the base is an integer in the units of the
+pixel. The base is therefore not shifted. The literal precedence of most
+programming languages, in which the sum is shifted, gives a different result.
+
+A flat region tells the two readings apart, as the table below shows for a
+flat golden of 500 (L1 = 0 at every offset), base 40, any slope and a live
+value of 520 at gain 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Reading
+     - t
+     - lo
+     - hi
+     - mask
+     - score
+   * - base + ((slope x L1) >> 4), this specification
+     - 40
+     - 460
+     - 540
+     - 0
+     - 0
+   * - (base + slope x L1) >> 4
+     - 2
+     - 498
+     - 502
+     - 1
+     - 18
+
+The testbench's ``flat_tolerance`` run contains this case, and the reference
+model's own test checks it.
+
+Pipeline
+========
+
+Stages
+------
+
+The pipeline is counted in clock edges of ``pix_clk``. A live beat presented
+on the pins in cycle n is captured by the rising edge that ends cycle n, which
+is edge 0. Golden beat k arrives in the same cycle as live beat k. The result
+of the beat is loaded into the output registers at edge 15 and is on the
+output pins in cycle n + 16. The latency L is therefore 16 cycles, for every
+pixel, setting and tile position, which leaves 4 cycles of the 20-cycle limit
+in reserve.
+
+The stages are listed below. The last column marks the arithmetic stages,
+whose worst path must use at least half the period (3.125 ns). Every stage
+must fit the full period at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 30 16
+
+   * - Edge
+     - Golden and window path
+     - Live path
+     - Arithmetic
+   * - 0
+     - Input registers at the pins, column count that addresses the
+       previous-golden buffers
+     - Input registers at the pins
+     - no
+   * - 1
+     - Previous-golden word k read by the macros, transport registers in
+       each lane, row control from the sequencer
+     - Transport registers in each lane
+     - no
+   * - 2
+     - Read data registered beside the macro
+     - Gain multiply
+     - yes
+   * - 3
+     - Lane 0's word k+1 registered beside its macro (edge 2 of beat k+1)
+     - Gain round and saturate
+     - yes
+   * - 4
+     - Neighbour columns in place in every lane, lane 0's word k+1 in lane 3
+     - Delay
+     - no
+   * - 5
+     - Aligner horizontal step
+     - Delay
+     - yes
+   * - 6
+     - Aligner vertical step and rounding, write of aligned row 1
+     - Delay
+     - yes
+   * - 7
+     - Lane 0's aligned beat k+1 registered
+     - Delay
+     - no
+   * - 8
+     - Window assembly and border selection
+     - Delay
+     - no
+   * - 9, 10
+     - Sobel sums and magnitude, column and row minimum and maximum
+     - Delay
+     - yes
+   * - 11, 12
+     - Slope multiply, then base add, saturation and band limits
+     - Delay
+     - yes
+   * - 13
+     - Compare and score
+     - (joins the golden path)
+     - yes
+   * - 14
+     - Transport toward the output pins
+     -
+     - no
+   * - 15
+     - Output registers at the pins
+     -
+     - no
+
+Reasons for the schedule
+------------------------
+
+A line-buffer read is issued only after the beat that addresses it has been
+captured, because the start of a row cannot be known earlier. Rows may follow
+each other with no gap, and a row after a gap starts in a cycle that no
+register has announced. The previous-golden address therefore comes straight
+from the column count registered with the beat at edge 0, the lane clock gates
+open from the input registers' valid, and the aligner starts at edge 5, once
+lane 0's word k+1 has reached lane 3 at edge 4.
+
+The window of lane 3 needs lane 0's aligned beat k+1, which lane 0 computes at
+edge 6 of beat k+1 and registers at edge 7 of beat k. The window is therefore
+assembled at edge 8, and lane 0's column enters lane 3's window register
+through the border multiplexer only, so the cross-die wire ends in no logic.
+
+The aligned-row buffers are read three or more edges after their beat
+arrives, so lane 0 can read its word k+1 one cycle early for lane 3 without
+knowing more than the registered column count.
+
+Setting copies
+--------------
+
+Settings change only between tiles, and two tiles can share the pipeline when
+rows have no gap. A tile-start flag therefore travels with the data, and each
+stage's copy of a setting loads when the flag reaches that stage. The gain
+loads at edge 2 and the slope and base at edges 11 and 12, so every pixel of a
+tile uses the settings that were active at its own live tile start.
+
+The per-tile offsets, per-channel gains, bases, slopes and the row valid are
+copied into registers in every lane, and in every channel where needed, so
+that no register-driven datapath net drives more than 24 inputs. Synthesis is
+told to keep these copies.
+
+Row slots and line buffers
+==========================
+
+Row slots
+---------
+
+Golden row y+2 beat k arrives in the same cycle as live row y beat k. A row
+slot is the 256 consecutive cycles of one live row, one golden row, or both,
+which start in the same cycle when both are present. A tile is 1,024 pixels
+wide and at least 3 rows high, and any number of idle cycles may separate two
+row slots.
+
+The slots of a frame follow the order below, for tiles of H rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Slot
+     - Live row
+     - Golden row
+   * - First of a frame
+     - none
+     - Row 0 of the first tile, with its descriptor
+   * - Second of a frame
+     - none
+     - Row 1 of the first tile
+   * - Inside a tile
+     - Row y of tile t
+     - Row y+2 of tile t
+   * - Live row H-2
+     - Row H-2 of tile t
+     - Row 0 of tile t+1, with its descriptor
+   * - Live row H-1
+     - Row H-1 of tile t
+     - Row 1 of tile t+1
+   * - Last two of a frame
+     - Rows H-2 and H-1 of the last tile
+     - none
+
+Work in a slot
+--------------
+
+In the slot of live row y the aligner computes aligned row y+1 from the
+previous-golden buffer (golden row y+1) and the golden beat of the slot
+(golden row y+2). When the slot's golden row is row 0 of the next tile, or the
+slot has no golden row, the previous-golden row takes the place of the
+current golden. This is the bottom clamp of the aligner.
+
+The window of live row y takes aligned row y-1 from the aligned-row-2 buffer,
+row y from the aligned-row-1 buffer and row y+1 from the aligner output of the
+same slot. When live row y is row 0 of its tile (live TUSER bit 0 on beat 0),
+row -1 is replaced by row 0 from the aligned-row-1 buffer. When the previous
+slot had the aligner bottom clamp, live row y is the last row of its tile, and
+row y+1 is replaced by row y from the aligned-row-1 buffer. In every row,
+column -1 takes column 0 and column 1,024 takes column 1,023.
+
+The descriptor offsets fx and fy are captured with the golden tile's first
+beat and take effect at beat 0 of golden row 1 of that tile. The slot of
+golden row 0 still completes aligned row H-1 of the previous tile, with the
+previous offsets. After a pixel reset the offsets are 0 until the first
+descriptor.
+
+Buffer schedule
+---------------
+
+Each lane holds its quarter of three line buffers. Each word holds one
+pixel's three channels in bits 29 to 0, and bits 31 and 30 are written 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Line buffer
+     - Written in every slot with
+     - Read for
+   * - Previous golden
+     - The slot's golden row (slots with a golden row only)
+     - The aligner's upper row
+   * - Aligned row 1
+     - The aligner output, row y+1
+     - Window row y, and the write data of aligned row 2
+   * - Aligned row 2
+     - Aligned row 1's read data, row y
+     - Window row y-1
+
+The macro has no same-address conflict handling between its ports. Every
+address is therefore read at least one cycle before it is written in the same
+row slot, and the previous content is never read after the write. The
+previous-golden buffer is read at edge 1 and written at edge 2 or later, and
+the aligned-row buffers are read before edge 6, at which aligned row 1 is
+written. An assertion in the SRAM wrapper checks that no address is read and
+written at the same edge, and an assertion in the line buffer checks that no
+read uses an address before its beat arrived.
+
+Memories
+========
+
+Macro
+-----
+
+The twelve line-buffer memories are ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+macros, three per lane, each behind ``gtd_sram_256x32``. Port A writes and
+port B reads. ``A_DLY`` and ``B_DLY`` are tied to 1, as the macro requires,
+every BIST input is tied to 0 and the bit masks are all ones.
+
+The figures of the macro that the floorplan and timing use are listed below.
+They are taken from the kit's LEF and Liberty views, whose timing is an
+abstract model, so the timing figures are estimates until the routed design is
+timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Item
+     - Value
+   * - Size
+     - 702.83 x 136.97 um, 0.0963 mm2
+   * - Against the requirements' estimate of 0.07 mm2
+     - 38% larger, 1.155 mm2 for twelve
+   * - Pins
+     - All on one long edge, Metal2, data bits spread over 700 um, clocks
+       near the middle
+   * - Supply pins
+     - Metal4 stripes across the macro, VDD, VDDARRAY and VSS
+   * - B_CLK to B_DOUT, slow corner
+     - 5.25 to 5.45 ns (clock slew up to 0.35 ns, load up to 34 fF)
+   * - B_CLK to B_DOUT at 0.19 ns slew and 10 fF
+     - 5.345 ns
+   * - Input hold, fast corner
+     - up to 0.43 ns for slews up to 0.11 ns
+
+Read path
+---------
+
+The clock-to-output time leaves less than 1 ns of the 6.25 ns period, so the
+read data is registered at once. Each read-data register is a scan flop
+placed within 20 um of its ``B_DOUT`` pin, in the channel that the macro's pin
+edge faces. The macro clock is taken one tree level above the leaf buffers of
+those registers, so that it arrives at least 0.25 ns before them. The early
+macro clock also eases hold at the macro inputs. The macros of a lane and
+their read-data registers hang below that lane's clock gate, on the same
+branch. The budget is derived in section 9.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+The two clocks below are asynchronous to each other. No clock is divided or
+generated inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Domain
+   * - ``pix_clk``
+     - 6.25 ns
+     - 40 ns
+     - Streams, lanes, outputs, pixel part of the sequencer
+   * - ``cfg_clk``
+     - 20 ns
+     - 40 ns
+     - Register port, staging, transfer and status registers
+
+Resets
+------
+
+Both resets (``pix_rst_n`` and ``cfg_rst_n``) are active low, asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. In test mode the reset pin bypasses the synchronizer. A reset clears
+only its own domain. The transfer register holds no reset, and neither reset
+clears it. The pixel domain's synchronized reset is also synchronized into the
+configuration domain, where it is read as ``STATUS`` bit 0.
+
+No port accepts a transfer while the logic behind it is in reset. The register
+port gives no acknowledge while the configuration logic is in reset. The
+streams are ignored while the pixel logic is in reset and until the next
+golden tile start.
+
+Each reset must be held for the minimum length below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum assertion
+     - What the length must cover
+   * - ``pix_rst_n``
+     - 16 ``pix_clk`` periods (100 ns)
+     - The 16-stage pipeline, the pixel side of both handshakes, and the
+       configuration domain's sight of the reset
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` periods (80 ns)
+     - The configuration side of both handshakes, and the pixel side's
+       answer to the dropped request
+
+The synchronizer stages of every crossing carry no reset. They keep sampling
+the far side through a reset of their own domain, so they hold its true level
+on the first cycle after the reset, once they have seen two edges of their
+clock within it. Both minimum lengths contain many more than two edges.
+
+The pixel reset is long enough for the following reasons.
+
+* The configuration domain must see the pixel reset, to hold back commits and
+  to send the last commit again after it. The flag that it samples drops with
+  the reset and rises one cycle after the release. A two-flop synchronizer
+  passes a level that lasts two ``cfg_clk`` periods and its capture window,
+  and 100 ns holds five periods, so the flag is seen at any phase of the
+  clocks. A shorter pulse could pass unseen and leave the reset values active
+  while the registers show the last commit.
+* The valid, tile-start and output registers of the pipeline are cleared at
+  once by the reset, so no result from before it leaves after it. The
+  16 periods equal the pipeline depth, so the reset also outlasts every beat
+  that was in flight when it was asserted.
+* While the pixel side is in reset its commit acknowledge and status request
+  are low. The configuration side sees both and drops its own status
+  acknowledge within 80 ns, so both handshakes are idle on both sides when a
+  pixel reset of the minimum length ends.
+
+The configuration reset is long enough for the following reasons.
+
+* The commit request and the status acknowledge drop at once. The pixel side
+  sees each drop within three or four ``pix_clk`` edges (25 ns at most). It
+  drops its commit acknowledge in answer, and keeps a status request that has
+  not yet seen its acknowledge. The 80 ns of the reset cover this three times,
+  so when the configuration logic leaves reset the commit handshake is idle on
+  both sides, and a status request still high is served as a new round.
+* A new transfer starts only after the configuration side has seen the pixel
+  acknowledge low, so even a transfer that the reset interrupted cannot
+  overlap the next one.
+
+Settings transfer
+-----------------
+
+Register writes go to staging registers in the configuration domain. A commit
+copies them into the transfer register, which then stays stable, and raises a
+request level toward the pixel domain. The pixel domain synchronizes the
+request in two flops. At its rising edge the pixel domain copies the transfer
+register into its own pending settings and raises its acknowledge, and it
+drops the acknowledge when the synchronized request is low. The configuration
+side acknowledges the commit on the register port once the synchronized pixel
+acknowledge is high, drops its request, and stays busy until the pixel
+acknowledge is low again. The handshake is four-phase and idles low after
+either reset.
+
+The pending settings are copied into the active tile settings at every
+accepted live tile start, and from there reach the pipeline stages with the
+tile-start flag. A commit never waits for a tile, and the last commit before a
+tile start wins.
+
+The committed flag (``STATUS`` bit 1) is set by a commit and cleared only by
+the configuration reset. The staged flag (``STATUS`` bit 3) is set by any
+write to a staging register and cleared only by the configuration reset. The
+two flags make every reset of one domain alone leave the other coherent:
+
+* After a pixel reset alone, the pending and active settings return to the
+  register reset values. When the configuration side sees the pixel domain
+  leave reset and the committed flag is set, it sends the transfer register
+  again, without a staging copy and without a port acknowledge. The active
+  settings then match the last commit. With the committed flag clear nothing
+  is sent, and the reset values stand. This covers the transfer register
+  after power-up, which was never written.
+* After a configuration reset alone, the pixel domain keeps its settings and
+  receives nothing. A commit held on the port through the reset is
+  acknowledged after it without a transfer until a staging register has been
+  written, so the reset values of the staging registers never overwrite the
+  active settings.
+
+Status transfer
+---------------
+
+Errors, the tile count and the last tag cross from the pixel domain in one
+four-phase handshake. Error events of any pixel cycle are collected in a
+pending register. When the handshake is idle, the pending errors move into a
+held send register, the tile count and tag are copied beside them, and the
+request level rises. At the rising edge of its synchronized request, the
+configuration side ORs the sent errors into ``ERROR``, loads the ``TILES`` and
+``TAG`` snapshots, and raises its acknowledge until the request is low. Events
+that arrive during a handshake stay pending for the next one, so two errors in
+consecutive pixel cycles are both reported. Both sides idle low after either
+reset, so the reset of one domain reports no error.
+
+Crossings
+---------
+
+Every signal that crosses between the domains is one of those listed below.
+Every multi-bit value is held stable by its handshake from before the request
+rises until after the acknowledge has been seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 48
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - Commit request
+     - cfg to pix
+     - Level, two-flop synchronizer
+   * - Transfer register (90 bits)
+     - cfg to pix
+     - Held data, sampled after the synchronized request rises
+   * - Commit acknowledge
+     - pix to cfg
+     - Level, two-flop synchronizer
+   * - Status request
+     - pix to cfg
+     - Level, two-flop synchronizer
+   * - Errors, tile count, tag (43 bits)
+     - pix to cfg
+     - Held data, sampled after the synchronized request rises
+   * - Status acknowledge
+     - cfg to pix
+     - Level, two-flop synchronizer
+   * - Synchronized pixel reset
+     - pix to cfg
+     - Level, two-flop synchronizer (``STATUS`` bit 0)
+
+Modes, scan and clock gating
+============================
+
+Modes
+-----
+
+Two modes are timed. Mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0
+and times both clocks at their functional periods. Mode ``shift`` has
+``scan_en`` = 1 and ``test_mode`` = 1 and times scan shift at 40 ns on both
+clocks, which the tester drives.
+
+Scan
+----
+
+Every flop is a mux-D scan flop. The RTL connects each ``scan_out`` bit to
+its ``scan_in`` bit through an AND gate with ``test_mode``, so the scan
+outputs stay low in mode ``func``. The layout flow inserts the chains between
+``scan_in`` and the AND gate. The eight chains are stitched by placement after
+the first global placement, with the following rules:
+
+* Each chain stays within one clock domain, or changes domain through a lockup
+  latch.
+* No chain ends on the first stage of a synchronizer, so that a metastable
+  capture never reaches ``scan_out`` directly.
+
+The project's own shift simulation pushes a pattern through every chain.
+
+Clock gating
+------------
+
+Each lane has one clock gate, ``sg13g2_slgcp_1`` behind ``gtd_clock_gate``.
+Its enable is the input registers' valid or the lane's pipeline occupancy, so
+the gate opens one cycle before a beat reaches the lane and closes after the
+last beat has left it. Its test enable is ``scan_en``, so every lane clock
+runs in shift. The input stage, the output stage and the sequencer are not
+gated.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline is a 1.6:1 rectangle, wider than tall, sized so that standard
+cells and macros fill 62% of the core at the start of placement. The first
+floorplan uses a die of 2,600 x 1,625 um, derived in section 9. The outline is
+fixed at RTL freeze from the measured cell area, and it joins the sign-off
+limits then.
+
+Pins
+----
+
+The pins are placed from the project's pin order file, and a script checks
+the placed pins against it.
+
+* North edge: the 326 stream, descriptor and output pins, between
+  x = W/2 - 600 um and W/2 + 600 um, in the stream hub's order. Lanes 0 to 3
+  run west to east, each with live R, G, B and then golden R, G, B, bit 0
+  first. The stream valids and TUSER bits follow lane 3, then the descriptor,
+  then the outputs in lane order with their valid and TUSER last.
+* West edge: the register port, both clocks, both resets and the scan ports.
+  The clocks sit in the middle of the group, each reset beside its clock.
+* No pin on the south or east edge.
+
+Regions
+-------
+
+Lane i owns the vertical strip from x = i W/4 to (i+1) W/4. Its logic sits in
+the northern band of the strip, under the pins, and its three macros in the
+southern band. The input and output stages form a strip under the north pins.
+The pixel part of the sequencer sits under the descriptor pins, and its
+register file near the west edge.
+
+Macros
+------
+
+Each lane's three macros stand upright (rotated by 90 degrees, long edge
+north to south) side by side, flush with the south core edge. Each pin edge
+faces a channel of at least 50 um, which holds the read-data registers and the
+write-path buffers. The macros are placed west to east in the order below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Macro
+     - Pin edge
+     - Channel
+   * - Previous golden
+     - East
+     - 78.7 um of its own, toward the back of aligned row 1
+   * - Aligned row 1
+     - East
+     - 119.5 um, shared with aligned row 2
+   * - Aligned row 2
+     - West
+     - 119.5 um, shared with aligned row 1
+
+Aligned rows 1 and 2 face each other because row 1's read data is row 2's
+write data. A halo of 2 um surrounds every macro, and the standard-cell
+density in the macro band is held at 40% so that the channels keep room for
+the read-data registers and the wires to the pins.
+
+Clock tree
+----------
+
+``pix_clk`` enters at the west edge and runs east along the logic band to
+one clock gate at the centre of each lane. Below each gate the tree serves the
+lane's logic, its macros and their read-data registers, with the macro clock
+taken one level above the read-data registers' leaf buffers. ``cfg_clk`` also
+enters at the west edge and serves the register file near it.
+
+Power grid
+----------
+
+The grid is built from the layers below. Signals use Metal1 to Metal5, and
+nothing is drawn on TopMetal2, which belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - Layer
+     - Direction
+     - Width and pitch
+     - Use
+   * - Metal1
+     - East to west
+     - 0.44 um, every row
+     - Standard-cell rails, joined to TopMetal1 by via stacks at every
+       crossing
+   * - Metal5
+     - East to west
+     - 2.0 um at 75.6 um
+     - Straps along the rows, joined to TopMetal1
+   * - Metal5
+     - East to west
+     - Stripe width, 4.42 um
+     - One strap over every Metal4 supply stripe of every macro, which runs
+       east to west once the macro is upright, joined to the stripe and to
+       TopMetal1
+   * - TopMetal1
+     - North to south
+     - 2.2 um at 75.6 um
+     - Straps across the whole core, over the macros too, and the block's
+       supply pins
+
+The Metal5 strap over a macro stripe also joins the macro's VDD and VDDARRAY
+pins, which share the stripe's track.
+
+Sizes and margins
+=================
+
+The block has one level and is hardened flat, so the flat timing across a
+hierarchy that a hierarchical design needs does not apply, and the whole IR
+drop limit belongs to this level. Figures marked as estimates rest on planned
+cell counts or on the abstract timing and power models of the kit, and are
+replaced by measured figures as runs give them.
+
+Cells and flops
+---------------
+
+The cell and flop figures below are estimates from the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Cells
+     - about 100,000 (estimate)
+   * - Flops
+     - about 8,000 (estimate), mux-D scan flops of 63.5 to 68.9 um2
+   * - Flop area
+     - about 0.52 mm2 (estimate)
+   * - Other cells
+     - about 92,000 at about 9.5 um2, 0.88 mm2 (estimate)
+   * - Standard-cell area
+     - about 1.4 mm2 (estimate)
+   * - Ceiling of the sign-off command on this machine
+     - about 150,000 synthesized cells at 130 nm, counted without synthesis
+       buffers and ties
+
+Synthesis of IHP designs has been seen to add about one buffer per logic
+cell, so the ceiling is compared with the count without synthesis buffers and
+ties. If the first full-size synthesis exceeds it, ``LANES`` is lowered.
+
+Outline
+-------
+
+The outline follows from the areas below at 62% starting utilization and an
+aspect ratio of 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Standard cells (estimate)
+     - 1.40 mm2
+   * - Macros, 12 x 0.0963 mm2
+     - 1.155 mm2
+   * - Sum
+     - 2.555 mm2
+   * - Core at 62%
+     - 4.12 mm2
+   * - Core at 1.6:1
+     - 2,567 x 1,605 um
+   * - Die, rounded up
+     - 2,600 x 1,625 um, 4.225 mm2
+
+The lane strips and the macro band fit this die. A strip is 650 um wide and
+holds three macros of 137 um (411 um) and the channels of 78.7 um and
+119.5 um, which leaves about 40 um for the core inset and spacing. The macros are 703 um tall, which leaves
+a logic band of about 920 um under the north pins. The standard cells then
+fill about 46% of the area outside the macros (an estimate).
+
+Pins and pitch
+--------------
+
+The pin counts and the average pitches are derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Pins
+     - Placement
+   * - Live stream
+     - 123
+     - North
+   * - Golden stream
+     - 123
+     - North
+   * - Descriptor
+     - 33
+     - North
+   * - Output
+     - 47
+     - North
+   * - North total
+     - 326
+     - 1,200 um, 3.68 um average pitch
+   * - Register port
+     - 75
+     - West
+   * - Clocks and resets
+     - 4
+     - West
+   * - Scan
+     - 18
+     - West
+   * - West total
+     - 97
+     - 1,625 um edge, 16.8 um average pitch
+
+The north window spans x = 700 to 1,900 um. Each lane's 60 data pins take
+about 221 um, so lane 0's pins sit over lane 1's strip and lane 3's over
+lane 2's. The distance from a lane's pins to its strip is therefore up to
+about 1 mm, which the transport registers at edge 1 absorb in one full stage.
+
+SRAM read path
+--------------
+
+The read path from the macro clock to the read-data register is budgeted
+below at the slow corner. The access time is the kit's abstract model, so the
+figures are estimates until the routed design is timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ns
+     - Remaining
+   * - Period
+     - 6.25
+     - 6.25
+   * - B_CLK to B_DOUT at 0.19 ns slew and 10 fF
+     - 5.345
+     - 0.905
+   * - 5% derate on the access
+     - 0.267
+     - 0.638
+   * - Setup uncertainty
+     - 0.19
+     - 0.448
+   * - Scan-flop setup
+     - 0.30
+     - 0.148
+   * - Macro clock early by at least
+     - +0.25
+     - 0.398
+   * - Derate on the register's clock branch (estimate)
+     - 0.05
+     - 0.35
+
+The 10 fF load covers the flop's input and 20 um of wire, which is why each
+read-data register must stay within 20 um of its pin.
+
+Input and output budgets
+------------------------
+
+The stream port budgets below leave the time that the layout must meet inside
+the block. The clock insertion delay and the clock-to-output time are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Input path item
+     - ns
+     - Remaining
+   * - Period
+     - 6.25
+     - 6.25
+   * - Input delay outside
+     - 2.5
+     - 3.75
+   * - Setup uncertainty
+     - 0.19
+     - 3.56
+   * - Scan-flop setup
+     - 0.30
+     - 3.26
+
+The input registers sit in the strip under the pins, so the 3.26 ns (plus the
+clock insertion delay at the register) carry a wire of less than 100 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Output path item
+     - ns
+     - Remaining
+   * - Period
+     - 6.25
+     - 6.25
+   * - Output delay outside
+     - 2.8
+     - 3.45
+   * - Setup uncertainty
+     - 0.19
+     - 3.26
+   * - Clock insertion delay to the output registers (estimate)
+     - 1.2
+     - 2.06
+   * - Clock-to-output of the register (estimate)
+     - 0.4
+     - 1.66
+
+The output registers sit under the output pins, so the 1.66 ns carry a wire
+of less than 100 um. The register port has 10 ns outside on a 20 ns period,
+which leaves about 9.8 ns inside.
+
+Cross-die column
+----------------
+
+The longest register-to-register wire is the column from lane 0 to lane 3. It
+runs about 1.9 mm east, plus up to 0.9 mm from a read-data register in lane
+0's macro channel to lane 3's logic band, so at most about 2.8 mm. A buffered
+wire at the slow corner takes about 0.8 ns/mm (an estimate), which gives about
+2.3 ns. The stage holds 6.25 ns less 0.19 ns of uncertainty, 0.30 ns of setup
+and about 0.4 ns of clock-to-output, so 5.36 ns, and the column takes one full
+register stage with about 3 ns of margin.
+
+Static IR drop
+--------------
+
+The limit is 2.5% of 1.2 V (30 mV) per rail at the typical corner, and it
+belongs to this single level. The power below is an estimate from the typical
+Liberty views, with every row read and written at the camera rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Macro access energy, typical corner
+     - 33.4 pJ per write, 26.0 pJ per read
+   * - Macro power, 12 macros, 256 of 272 cycles active
+     - about 107 mW (estimate)
+   * - Logic and clock power
+     - about 40 mW (estimate)
+   * - Total
+     - about 150 mW, 125 mA (estimate)
+   * - Macro band current density
+     - about 49 mA/mm2 (estimate)
+   * - Logic band current density
+     - about 13 mA/mm2 (estimate)
+
+The sign-off analysis feeds each supply over the block's pins on their
+highest layer, which are the TopMetal1 straps along their whole length. The
+drop therefore lies below TopMetal1, and the estimate below follows the
+current from a strap to the farthest load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Drop (estimate)
+   * - Metal1 rail, 0.44 um, 75.6 um between via stacks, fed at both ends
+     - 0.01 mV
+   * - Via stack Metal1 to TopMetal1, about 4 uA per stack
+     - 0.05 mV
+   * - Metal5 strap over a macro stripe, 137 um, about 0.19 mA
+     - 0.3 mV
+   * - TopVia1 at the strap crossing
+     - 0.2 mV
+   * - Worst path, per rail
+     - below 1 mV of 30 mV
+
+The TopMetal1 straps would dominate only if the chip fed them at their ends.
+A 2.2 um strap over the full die height would then drop about 7 mV when fed
+at both ends and 35 mV when fed at one end (an estimate). The chip's TopMetal2
+grid must therefore cross the block's straps and feed them along their
+length.
+
+The currents are far below the DC electromigration limits of the technology
+LEF. A TopMetal1 strap carries at most 3.5 mA against 33 mA, a macro's Metal5
+strap 0.19 mA against 8.8 mA, and a TopVia1 cut well below 1.4 mA.
+
+Verification
+============
+
+A reference model implements section 2 and the stream rules of the interface
+specification, and writes the vectors that the testbench replays. The
+self-checking testbench is written from the specifications, independently of
+the RTL. It compares every output with the model, measures the latency on
+every beat and fails if it differs from 16, and sustains four pixels per
+cycle over full tiles in its workload run. The same testbench runs on the RTL
+and on the synthesized and routed netlists. The runs that cover each case of
+the design review are named in the design review.
+
+Changes from the implementation plan
+====================================
+
+This specification refines the Kannur-GTD implementation plan. It differs from
+the plan at the points below, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Plan
+     - Specification
+     - Reason
+   * - After a pixel reset alone, the pixel domain requests the last commit
+       again (section 6)
+     - The configuration side resends the transfer register when it sees the
+       pixel domain leave reset, and only if the committed flag is set
+     - The transfer register has no reset. Without the flag the pixel domain
+       would load an uninitialized transfer register after power-up, or
+       after a commit, a configuration reset alone and a pixel reset alone
+   * - Error events cross as toggles into sticky bits (section 6)
+     - Errors cross as levels in a four-phase handshake with a pending
+       register
+     - Two events in consecutive pixel cycles cancel as toggles within one
+       ``cfg_clk`` period, and a reset of one domain leaves the toggles
+       unequal, which reports a false error
+   * - A commit copies the staging registers whenever it is written
+       (section 6)
+     - A commit with no staging write since the configuration reset is
+       acknowledged without a transfer
+     - A commit held through a configuration reset would copy the staging
+       reset values over the active settings
+   * - The pixel domain copies the transfer register two cycles after the
+       request (section 6)
+     - The copy happens at the rising edge of the request after its two-flop
+       synchronizer
+     - The same timing, stated at the synchronizer's output so that it holds
+       after either reset
+   * - Counters cross as held snapshots beside the error toggles
+       (section 6)
+     - Errors, tile count and tag share one handshake
+     - One handshake keeps the three values of one round coherent
+   * - ``out_tdata`` is zero whenever ``out_tvalid`` is low (section 2)
+     - ``out_tuser`` is zero too
+     - Every output is defined in every cycle, which the labeler and the
+       testbench can rely on
+   * - 98 west pins (section 9)
+     - 97 west pins
+     - The count of the register port (75), clocks and resets (4) and scan
+       (18)
