@@ -1,0 +1,199 @@
+========================
+Kannur-GTD design review
+========================
+
+.. sectnum::
+
+Review
+======
+
+The implementation plan was reviewed once, before design work, by reading it
+against the requirements. The reading worked concrete cases through the plan
+step by step, for three kinds of fault: ordinary operation, limits and mode
+changes, and budgets. It recomputed the plan's budgets and kept only faults
+that could be shown with a failing case. Nine were found (R1 to R9). A second
+reading of the corrected plan found three more (R10 to R12). The plan and the
+specification were corrected for all twelve.
+
+The reading also corrected one figure. The largest L1 Sobel magnitude is
+6,138, not 8,184, so L1 takes 13 bits.
+
+Findings
+========
+
+The findings are listed below, each with the test or run that covers it. A
+row stays open until that test or run exists in the project. The bench runs
+are named by their ``+test`` name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 25 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Blocking
+     - A row after a 16-cycle gap, with fx > 0. Lane 3 needs lane 0's
+       previous-golden word k+1 before the edge that captures beat 0, when no
+       register knows that a row has started and the lane clock gate is
+       closed. Pixels 0 and 3 of every row use stale words.
+     - Every line-buffer read is issued after its beat is captured. The
+       previous-golden address comes from the column count registered with
+       the beat, the lane gates open from the input valid, and the aligner
+       starts at edge 5. L rises from 13 to 16.
+     - Bench runs ``row_gaps`` (zero, 16-cycle and long gaps, random fx and
+       fy, columns 0 to 4 and 1,019 to 1,023 checked), ``workload`` and
+       ``frame_edges``. The line-buffer assertion that no read uses an
+       address before its beat arrived.
+     - Open
+   * - R2
+     - Serious
+     - Any beat k. Lane 3's window needs lane 0's aligned beat k+1, which
+       lane 0 registers one edge after lane 3's window has closed.
+     - The window is assembled at edge 8, after lane 0's aligned beat k+1 is
+       registered at edge 7. Lane 0's column enters lane 3's window register
+       through the border multiplexer only.
+     - Bench runs ``workload`` and ``row_gaps`` with random golden texture
+       across the lane 3 to lane 0 boundary. The placed timing report of the
+       lane 0 to lane 3 window path.
+     - Open
+   * - R3
+     - Serious
+     - A commit pending and two tiles with no row gap. One load of the lane
+       copies at the live tile start gives the last 28 pixels of tile t the
+       new slope and base, or the first beats of tile t+1 the old gain. The
+       descriptor has the same fault in the aligner.
+     - A tile-start flag travels with the data, and each stage loads its copy
+       of a setting when the flag reaches it. The descriptor offsets apply
+       from beat 0 of golden row 1 of their tile.
+     - Bench run ``tile_settings``, with a different gain, base, slope and
+       descriptor in every tile, zero-gap tile boundaries and commits in the
+       last rows of a tile.
+     - Open
+   * - R4
+     - Blocking
+     - After reset, two commits before the camera starts. The first commit
+       waits for a live tile start that never comes, so the second either
+       never gets ``cfg_ack`` or overwrites a transfer register that the
+       pixel side samples at an unrelated edge.
+     - The pixel domain copies the transfer register into its pending
+       settings as soon as the request arrives and acknowledges at once. The
+       pending settings apply at the next accepted live tile start, and the
+       last commit wins.
+     - Bench run ``commits``, with two and three back-to-back commits while
+       the streams are idle, then streaming, and a commit landing in each
+       cycle of a transfer.
+     - Open
+   * - R5
+     - Serious
+     - (a) A pixel reset alone after a commit leaves the reset gains active
+       while the registers show the committed ones. (b) A configuration
+       reset alone after one commit makes a spurious transfer of the reset
+       values. (c) A commit written while the pixel domain is in reset is
+       acknowledged.
+     - After a pixel reset alone the last commit is sent again. A
+       configuration reset alone keeps the transfer register and returns the
+       handshake to idle without a transfer. A commit is held without
+       acknowledge while the synchronized pixel-reset flag is set.
+     - Bench runs ``reset_pixel``, ``reset_config`` and ``reset_both``, each
+       reset at its minimum length after zero, one and two commits, from a
+       random start state, and ``reset_transfer``, with each reset in each
+       cycle of a transfer. The results are checked against the settings
+       that the specification makes active.
+     - Open
+   * - R6
+     - Serious
+     - A tile of 8 rows, with a pixel reset during live row 2. After the
+       block resynchronizes at the next golden tile start, live rows 6 and 7
+       of the interrupted tile leave with ``out_tvalid`` high and results
+       built from unwritten line buffers.
+     - After a pixel reset, ``out_tvalid`` stays low until the first live
+       tile start whose golden rows were all received after the reset.
+     - Bench run ``reset_pixel``, with a pixel reset in mid-tile, which
+       expects no valid output before the next complete tile and exact
+       results from it.
+     - Open
+   * - R7
+     - Serious
+     - The SRAM read path at the slow corner. B_CLK to B_DOUT of 5.345 ns at
+       0.19 ns slew and 10 fF, 5.61 ns with derate, 0.19 ns of uncertainty
+       and the scan flop's 0.30 ns setup leave 0.15 ns. The end registers of
+       a 703 um pin edge hang on other leaf buffers than the macro clock, and
+       the derate on that tree costs about 0.05 ns more.
+     - Every read-data register is a scan flop within 20 um of its B_DOUT
+       pin. The macro clock is taken one tree level above those registers'
+       leaf buffers and arrives at least 0.25 ns before them, which also
+       eases hold at the macro inputs.
+     - The placement step that puts each read-data register beside its pin,
+       and the floorplan check in CI that holds the 20 um distance. The
+       placed and routed slow-corner timing report of all twelve macros'
+       read paths. The clock report of the macro clock arrival against its
+       read-data registers.
+     - Open
+   * - R8
+     - Minor
+     - The plan read the size limit as twice the planned cells. The sign-off
+       command fits about 150,000 synthesized cells at 130 nm on this
+       machine, and IHP synthesis has been seen to add about one buffer per
+       logic cell.
+     - The first synthesis is counted without synthesis buffers and ties and
+       must stay below about 150,000 cells, or ``LANES`` is lowered.
+     - The cell count of the first full-size synthesis, by unit, in the run
+       records.
+     - Open
+   * - R9
+     - Minor
+     - A flat golden at 500 (L1 = 0), base 40 and a gained value of 520. The
+       plan's grouping gives t = 40 and no candidate. The literal operator
+       precedence of the requirement gives t = 2 and a candidate with
+       score 18.
+     - The specification states t = min(1023, base + ((slope x L1) >> 4)),
+       with the slope in four fraction bits, and gives the reason.
+     - Bench run ``flat_tolerance``, a directed case with a flat region that
+       tells the two groupings apart, and the reference model's own test of
+       it.
+     - Open
+   * - R10
+     - Serious
+     - Power-up, then the pixel domain leaves reset. The transfer register is
+       cleared by neither reset, and a pixel reset alone asks for the last
+       commit again, so the pixel domain loads a transfer register that was
+       never written. The same happens after a commit, a configuration reset
+       alone and then a pixel reset alone.
+     - A committed flag, cleared by the configuration reset and set by a
+       commit. When the pixel domain leaves reset and the flag is clear,
+       nothing is sent and the register reset values stand.
+     - Bench runs ``reset_pixel`` (a pixel reset with no commit since power
+       up) and ``reset_config`` (a commit, a configuration reset alone, then
+       a pixel reset alone). The four-state simulation, in which no control
+       output is unknown after reset.
+     - Open
+   * - R11
+     - Serious
+     - Error events that cross as toggles. Two events in consecutive pixel
+       cycles toggle 0, 1, 0 within one ``cfg_clk`` period, and both are
+       lost. After a reset of one domain the two sides' toggles differ, and
+       a false error is reported.
+     - Each error is sent as a level, held until a synchronized acknowledge
+       returns, in a four-phase handshake that idles low after either reset.
+       Events during a handshake stay pending for the next one.
+     - Bench run ``protocol_errors``, with errors in consecutive pixel
+       cycles. Bench runs ``reset_pixel``, ``reset_config`` and
+       ``reset_both``, which expect ERROR to stay clear after each reset
+       alone.
+     - Open
+   * - R12
+     - Serious
+     - A commit held on the port through a configuration reset. After the
+       reset it copies the reset values of the staging registers into the
+       transfer register and overwrites the active settings.
+     - After a configuration reset, a commit is acknowledged without any
+       transfer until at least one staging register has been written since
+       that reset.
+     - Bench runs ``reset_config`` and ``reset_transfer``, with a commit
+       posted and held across a configuration reset.
+     - Open
