@@ -498,8 +498,8 @@ Clocks, resets and crossings
 Clocks
 ------
 
-The two clocks below are asynchronous to each other. No clock is divided or
-generated inside the block.
+The two clocks below are asynchronous to each other. No clock is divided
+inside the block.
 
 .. list-table::
    :header-rows: 1
