@@ -45,10 +45,12 @@ are named by their ``+test`` name.
        previous-golden address comes from the column count registered with
        the beat, the lane gates open from the input valid, and the aligner
        starts at edge 5. L rises from 13 to 16.
-     - Bench runs ``row_gaps`` (zero, 16-cycle and long gaps, random fx and
-       fy, columns 0 to 4 and 1,019 to 1,023 checked), ``workload`` and
-       ``frame_edges``. The line-buffer assertion that no read uses an
-       address before its beat arrived.
+     - Bench run ``row_gaps``, with gaps of 0, 1, 2, 3, 7, 16, 250, 320 and
+       500 cycles, offsets (15, 1), (1, 15) and random, and every pixel
+       checked, columns 0 to 4 and 1,019 to 1,023 included. Bench runs
+       ``workload`` and ``frame_edges``. The line-buffer assertions that no
+       read runs ahead of its beat and that no read and write of one edge
+       meet on one word.
      - Open
    * - R2
      - Serious
@@ -57,9 +59,8 @@ are named by their ``+test`` name.
      - The window is assembled at edge 8, after lane 0's aligned beat k+1 is
        registered at edge 7. Lane 0's column enters lane 3's window register
        through the border multiplexer only.
-     - Bench runs ``workload`` and ``row_gaps`` with random golden texture
-       across the lane 3 to lane 0 boundary. The placed timing report of the
-       lane 0 to lane 3 window path.
+     - Bench run ``workload``, with random golden texture across every lane
+       boundary. A placed timing report of the lane 0 to lane 3 window path.
      - Open
    * - R3
      - Serious
@@ -70,9 +71,9 @@ are named by their ``+test`` name.
      - A tile-start flag travels with the data, and each stage loads its copy
        of a setting when the flag reaches it. The descriptor offsets apply
        from beat 0 of golden row 1 of their tile.
-     - Bench run ``tile_settings``, with a different gain, base, slope and
-       descriptor in every tile, zero-gap tile boundaries and commits in the
-       last rows of a tile.
+     - Bench run ``tile_settings``, with five tiles of 3 and 4 rows, each
+       with its own gain, base, slope and descriptor, no row gaps, and each
+       commit landing in the last two rows of the tile before.
      - Open
    * - R4
      - Blocking
@@ -84,9 +85,9 @@ are named by their ``+test`` name.
        settings as soon as the request arrives and acknowledges at once. The
        pending settings apply at the next accepted live tile start, and the
        last commit wins.
-     - Bench run ``commits``, with two and three back-to-back commits while
-       the streams are idle, then streaming, and a commit landing in each
-       cycle of a transfer.
+     - Bench run ``commits``, with two and then three commits while the
+       streams are idle (the last two back to back), each followed by a
+       checked frame. A commit landing in each cycle of a transfer.
      - Open
    * - R5
      - Serious
@@ -99,11 +100,12 @@ are named by their ``+test`` name.
        configuration reset alone keeps the transfer register and returns the
        handshake to idle without a transfer. A commit is held without
        acknowledge while the synchronized pixel-reset flag is set.
-     - Bench runs ``reset_pixel``, ``reset_config`` and ``reset_both``, each
-       reset at its minimum length after zero, one and two commits, from a
-       random start state, and ``reset_transfer``, with each reset in each
-       cycle of a transfer. The results are checked against the settings
-       that the specification makes active.
+     - Bench runs ``reset_pixel`` and ``reset_config``, each reset alone at
+       its minimum length after zero, one and two commits, ``reset_both``,
+       and ``reset_transfer``, with a pixel reset at every third pixel cycle
+       of a commit and a configuration reset at every third pixel cycle of a
+       posted commit. Every result is checked against the settings that the
+       specification makes active. The same runs from a random start state.
      - Open
    * - R6
      - Serious
@@ -113,9 +115,9 @@ are named by their ``+test`` name.
        built from unwritten line buffers.
      - After a pixel reset, ``out_tvalid`` stays low until the first live
        tile start whose golden rows were all received after the reset.
-     - Bench run ``reset_pixel``, with a pixel reset in mid-tile, which
-       expects no valid output before the next complete tile and exact
-       results from it.
+     - Bench run ``reset_pixel``, with pixel resets during live row 0 of
+       3-row tiles, which expects no valid output before the next complete
+       tile and exact results from it.
      - Open
    * - R7
      - Serious
@@ -129,10 +131,10 @@ are named by their ``+test`` name.
        leaf buffers and arrives at least 0.25 ns before them, which also
        eases hold at the macro inputs.
      - The placement step that puts each read-data register beside its pin,
-       and the floorplan check in CI that holds the 20 um distance. The
-       placed and routed slow-corner timing report of all twelve macros'
-       read paths. The clock report of the macro clock arrival against its
-       read-data registers.
+       and the checks of the 20 um distance after placement and in CI. The
+       routed slow-corner timing report of all twelve macros' read paths. A
+       clock report of the macro clock arrival against its read-data
+       registers.
      - Open
    * - R8
      - Minor
@@ -167,10 +169,10 @@ are named by their ``+test`` name.
      - A committed flag, cleared by the configuration reset and set by a
        commit. When the pixel domain leaves reset and the flag is clear,
        nothing is sent and the register reset values stand.
-     - Bench runs ``reset_pixel`` (a pixel reset with no commit since power
-       up) and ``reset_config`` (a commit, a configuration reset alone, then
-       a pixel reset alone). The four-state simulation, in which no control
-       output is unknown after reset.
+     - Bench run ``reset_pixel``, with a pixel reset before any commit since
+       power-up, and one after a commit and a configuration reset alone,
+       each expecting the reset values. The four-state simulation, in which
+       no control output is unknown after reset.
      - Open
    * - R11
      - Serious
@@ -181,10 +183,11 @@ are named by their ``+test`` name.
      - Each error is sent as a level, held until a synchronized acknowledge
        returns, in a four-phase handshake that idles low after either reset.
        Events during a handshake stay pending for the next one.
-     - Bench run ``protocol_errors``, with errors in consecutive pixel
-       cycles. Bench runs ``reset_pixel``, ``reset_config`` and
-       ``reset_both``, which expect ERROR to stay clear after each reset
-       alone.
+     - Bench run ``protocol_errors``, with two errors in consecutive pixel
+       cycles (ROW, then DESC) and a read of ERROR after each error case.
+       Bench run ``reset_config``, which reads ERROR clear after a
+       configuration reset alone. A read of ERROR after a pixel reset alone,
+       and a pair of errors on one bit.
      - Open
    * - R12
      - Serious
@@ -195,5 +198,6 @@ are named by their ``+test`` name.
        transfer until at least one staging register has been written since
        that reset.
      - Bench runs ``reset_config`` and ``reset_transfer``, with a commit
-       posted and held across a configuration reset.
+       posted and held across a configuration reset, and a read of the
+       staging registers and STATUS after it.
      - Open

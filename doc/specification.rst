@@ -255,55 +255,63 @@ must fit the full period at the slow corner.
      - Live path
      - Arithmetic
    * - 0
-     - Input registers at the pins, column count that addresses the
-       previous-golden buffers
+     - Input registers at the pins, column count and row flags of the beat
      - Input registers at the pins
      - no
    * - 1
-     - Previous-golden word k read by the macros, transport registers in
-       each lane, row control from the sequencer
-     - Transport registers in each lane
+     - Transport registers in each lane, previous-golden word k read by the
+       macros, row control and active tile settings from the sequencer
+     - Transport registers
      - no
    * - 2
-     - Read data registered beside the macro
-     - Gain multiply
-     - yes
-   * - 3
-     - Lane 0's word k+1 registered beside its macro (edge 2 of beat k+1)
-     - Gain round and saturate
-     - yes
-   * - 4
-     - Neighbour columns in place in every lane, lane 0's word k+1 in lane 3
-     - Delay
+     - Read data registered beside the macro, previous-golden word k written
+       with golden beat k
+     - Transport registers
      - no
+   * - 3
+     - Previous and current golden in every lane, lane 0's word k+1 (its
+       edge 2 of beat k+1) on its way to lane 3
+     - Transport registers, gain copy loaded
+     - no
+   * - 4
+     - Neighbour columns in place, lane 0's word k+1 in lane 3, right border
+       and bottom clamp selected
+     - Gain multiply, round and saturate
+     - yes
    * - 5
-     - Aligner horizontal step
+     - Aligner horizontal step, aligned-row words k read by the macros
      - Delay
      - yes
    * - 6
-     - Aligner vertical step and rounding, write of aligned row 1
+     - Aligner vertical step and rounding, aligned-row read data registered
      - Delay
      - yes
    * - 7
-     - Lane 0's aligned beat k+1 registered
+     - Own column with top and bottom borders, aligned rows 1 and 2 written
      - Delay
      - no
    * - 8
-     - Window assembly and border selection
+     - Window assembly with left and right borders, lane 0's column of beat
+       k+1 in lane 3
      - Delay
      - no
-   * - 9, 10
-     - Sobel sums and magnitude, column and row minimum and maximum
+   * - 9
+     - Sobel sums and L1 magnitude, 3x3 minimum and maximum, base and slope
+       copies loaded
      - Delay
      - yes
-   * - 11, 12
-     - Slope multiply, then base add, saturation and band limits
+   * - 10
+     - Slope multiply, base add, shift and saturation
      - Delay
      - yes
-   * - 13
-     - Compare and score
+   * - 11
+     - Band limits, compare, mask and score
      - (joins the golden path)
      - yes
+   * - 12, 13
+     - Result delay in the lane
+     -
+     - no
    * - 14
      - Transport toward the output pins
      -
@@ -313,6 +321,11 @@ must fit the full period at the slow corner.
      -
      - no
 
+The live beat's valid and TUSER leave the sequencer at edge 1 and travel to
+the output registers in the output stage, beside the data rather than through
+the lanes. The two plain delay stages sit at the end of the lane, where the
+word is narrowest (11 bits).
+
 Reasons for the schedule
 ------------------------
 
@@ -321,31 +334,59 @@ captured, because the start of a row cannot be known earlier. Rows may follow
 each other with no gap, and a row after a gap starts in a cycle that no
 register has announced. The previous-golden address therefore comes straight
 from the column count registered with the beat at edge 0, the lane clock gates
-open from the input registers' valid, and the aligner starts at edge 5, once
-lane 0's word k+1 has reached lane 3 at edge 4.
+open from the beat's valid at edge 0, and the aligner starts its arithmetic at
+edge 5, once lane 0's word k+1 has reached lane 3 at edge 4.
 
-The window of lane 3 needs lane 0's aligned beat k+1, which lane 0 computes at
-edge 6 of beat k+1 and registers at edge 7 of beat k. The window is therefore
-assembled at edge 8, and lane 0's column enters lane 3's window register
-through the border multiplexer only, so the cross-die wire ends in no logic.
+The window of lane 3 needs lane 0's aligned column of beat k+1. Lane 0 holds
+its three rows of that column in its edge-6 registers (the aligner output and
+the read-data registers of the aligned rows), which for beat k of lane 3 is
+edge 7. The window is therefore assembled at edge 8, and lane 0's column
+enters lane 3's window register through the row and column border
+multiplexers only, so the cross-die wire ends in no arithmetic. Lane 0 takes
+lane 3's column of beat k-1 from lane 3's own window register in the same way.
 
-The aligned-row buffers are read three or more edges after their beat
-arrives, so lane 0 can read its word k+1 one cycle early for lane 3 without
-knowing more than the registered column count.
+Each cross-lane column travels from register to register. The previous and
+current golden words of lane 0 leave at edge 2 for lane 3, one stage earlier
+than between the other lanes, because lane 3 works on the previous beat.
 
 Setting copies
 --------------
 
 Settings change only between tiles, and two tiles can share the pipeline when
-rows have no gap. A tile-start flag therefore travels with the data, and each
-stage's copy of a setting loads when the flag reaches that stage. The gain
-loads at edge 2 and the slope and base at edges 11 and 12, so every pixel of a
-tile uses the settings that were active at its own live tile start.
+rows have no gap. The sequencer loads the active tile settings at edge 1 of
+an accepted live tile start, and a tile-start flag then travels with the data.
+Each stage's copy of a setting loads when the flag reaches that stage, as the
+table below shows, so every pixel of a tile uses the settings that were
+active at its own live tile start.
 
-The per-tile offsets, per-channel gains, bases, slopes and the row valid are
-copied into registers in every lane, and in every channel where needed, so
-that no register-driven datapath net drives more than 24 inputs. Synthesis is
-told to keep these copies.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Copy
+     - Loaded at edge
+     - Used at edge
+   * - Active tile settings (sequencer)
+     - 1
+     - 3 and 9, by the copies below
+   * - Gain, per lane and channel
+     - 3
+     - 4
+   * - Base and slope, per lane and channel
+     - 9
+     - 10
+   * - Horizontal weights (fx), per lane and channel
+     - 4
+     - 5
+   * - Vertical weights (fy), per lane and channel
+     - 5
+     - 6
+
+The offsets load on the flag of beat 0 of golden row 1, as section 4.2
+describes. The per-tile offsets, per-channel gains, bases, slopes and the row
+flags are copied into registers in every lane, and in every channel where
+needed, so that no register-driven datapath net drives more than 24 inputs.
+These copies carry a keep attribute, and synthesis is told to keep them.
 
 Row slots and line buffers
 ==========================
@@ -434,13 +475,36 @@ pixel's three channels in bits 29 to 0, and bits 31 and 30 are written 0.
      - Window row y-1
 
 The macro has no same-address conflict handling between its ports. Every
-address is therefore read at least one cycle before it is written in the same
-row slot, and the previous content is never read after the write. The
-previous-golden buffer is read at edge 1 and written at edge 2 or later, and
-the aligned-row buffers are read before edge 6, at which aligned row 1 is
-written. An assertion in the SRAM wrapper checks that no address is read and
-written at the same edge, and an assertion in the line buffer checks that no
-read uses an address before its beat arrived.
+address is therefore read before it is written in the same row slot, as the
+table below shows. Within a row the address rises by one per beat, so the
+read and the write of one edge always address different words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Line buffer
+     - Read at edge
+     - Written at edge
+     - Read ahead by
+   * - Previous golden
+     - 1
+     - 2
+     - 1 cycle
+   * - Aligned row 1
+     - 5
+     - 7
+     - 2 cycles
+   * - Aligned row 2
+     - 5
+     - 7
+     - 2 cycles
+
+Two assertions in the line buffer check the schedule. One fails when a read
+and a write of the same edge address the same word. The other fails when a
+read does not belong to a beat captured at the input registers the expected
+number of edges earlier, with the same column, which would mean that a read
+ran ahead of its beat.
 
 Memories
 ========
@@ -1160,6 +1224,15 @@ the plan at the points below, each for the reason given.
      - ``out_tuser`` is zero too
      - Every output is defined in every cycle, which the labeler and the
        testbench can rely on
+   * - Gain multiply at edge 2 and rounding at 3, Sobel and minimum over
+       edges 9 and 10, slope multiply and base add over 11 and 12, compare at
+       13 (section 4)
+     - Gain at edge 4, aligner at 4 to 6, window at 7 and 8, Sobel and
+       minimum at 9, tolerance at 10, compare at 11, two delay stages at 12
+       and 13, aligned rows written at edge 7
+     - Every arithmetic stage must use at least half the period, which a
+       stage holding only a rounding or an add would not. The latency stays
+       16.
    * - 98 west pins (section 9)
      - 97 west pins
      - The count of the register port (75), clocks and resets (4) and scan
