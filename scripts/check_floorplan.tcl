@@ -410,10 +410,14 @@ foreach macro $macros {
       fail "register [$register getName] lies [um [expr {$dx + $dy}]] um from B_DOUT\[$bit\] of $name, limit $register_reach_um um"
     }
   }
+  set missing {}
   for {set bit 0} {$bit < $register_bits} {incr bit} {
     if {![info exists bits($bit)]} {
-      fail "no read-data register for B_DOUT\[$bit\] of $name"
+      lappend missing $bit
     }
+  }
+  if {[llength $missing] > 0} {
+    fail "$name has no read-data register for B_DOUT bits [join $missing {, }]"
   }
 }
 

@@ -2,7 +2,7 @@
 # plant_faults.tcl : broken layout copies for the checks' self-test
 # ==============================================================================
 
-foreach name {LEF_FILES DEF PIN_ORDER FAULT_DIR} {
+foreach name {LEF_FILES DEF PIN_ORDER FLOW_SETTINGS FAULT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
     exit 1
@@ -186,5 +186,48 @@ $scan_input disconnect
 if {$old_net ne "NULL"} {
   $scan_input connect $old_net
 }
+
+# ------------------------------------------------------------------------------
+# Pin above the signal layers
+# ------------------------------------------------------------------------------
+
+set tech [ord::get_db_tech]
+set shape [pin_shape $pin]
+set_pin_shape $pin [lreplace $shape 0 0 [$tech findLayer TopMetal1]]
+save pin_top_metal
+set_pin_shape $pin $shape
+
+# ------------------------------------------------------------------------------
+# Supply strap on TopMetal2
+# ------------------------------------------------------------------------------
+
+set supply [$block findNet VDD]
+if {$supply eq "NULL" || [llength [$supply getSWires]] == 0} {
+  puts "FAIL VDD has no special wiring in $::env(DEF)"
+  exit 1
+}
+set strap [odb::dbSBox_create [lindex [$supply getSWires] 0] [$tech findLayer TopMetal2] \
+  [$die xMin] [expr {[$die yMin] + 100 * $dbu}] [$die xMax] [expr {[$die yMin] + 110 * $dbu}] STRIPE]
+save strap_top_metal2
+odb::dbSBox_destroy $strap
+
+# ------------------------------------------------------------------------------
+# Flow settings with a higher routing layer
+# ------------------------------------------------------------------------------
+
+set copies {}
+foreach path $::env(FLOW_SETTINGS) {
+  set source [open $path r]
+  set text [read $source]
+  close $source
+  set copy [file join $::env(FAULT_DIR) settings_[file tail $path]]
+  set target [open $copy w]
+  puts -nonewline $target [regsub -all {(-signal\s+\S+?-)Metal5} $text {\1TopMetal1}]
+  close $target
+  lappend copies $copy
+}
+set list_file [open [file join $::env(FAULT_DIR) settings_top_layer.txt] w]
+puts $list_file [join $copies " "]
+close $list_file
 
 exit 0
