@@ -49,12 +49,21 @@ are accepted, and a tile row is always 256 pixels per lane.
    * - ``gtd_reset_sync``
      - Reset synchronizer, one for each clock domain
    * - ``gtd_sequencer``
-     - Register file on ``cfg_clk``, settings transfer into the pixel domain,
-       stream and tile tracking, descriptor, errors and status
+     - Register file, settings transfer, stream tracking and status, made of
+       the three units below
+   * - ``gtd_config_port``
+     - Register port, staging and transfer registers, commit handshake and
+       status receive, on ``cfg_clk``
+   * - ``gtd_pixel_settings``
+     - Pending and active tile settings, descriptor, tile count and status
+       send, on ``pix_clk``
+   * - ``gtd_stream_tracker``
+     - Beat counters, protocol checks, row control and output enable
    * - ``gtd_input_stage``
-     - Pin registers of the live and golden streams
+     - Pin registers of the live and golden pixel data
    * - ``gtd_lane``
-     - One lane (``LANES`` instances), holding the units below
+     - One lane (``LANES`` instances), holding the clock gate and the units
+       from the aligner to the band compare
    * - ``gtd_aligner``
      - Bilinear resampling of the golden stream, three channels
    * - ``gtd_gain``
@@ -163,7 +172,7 @@ The widths of the datapath follow from the ranges below.
    * - h0, h1
      - 0 to 16,368
      - 14 bits
-   * - Vertical sum before rounding
+   * - Vertical sum with rounding constant
      - 0 to 262,016
      - 18 bits
    * - Gx, Gy
@@ -589,8 +598,9 @@ Both resets (``pix_rst_n`` and ``cfg_rst_n``) are active low, asserted
 asynchronously and released through a two-flop synchronizer in their own
 domain. In test mode the reset pin bypasses the synchronizer. A reset clears
 only its own domain. The transfer register holds no reset, and neither reset
-clears it. The pixel domain's synchronized reset is also synchronized into the
-configuration domain, where it is read as ``STATUS`` bit 0.
+clears it. A pixel-domain flag that is low in reset and rises one cycle after
+the release is synchronized into the configuration domain, where its inverse
+is read as ``STATUS`` bit 0.
 
 No port accepts a transfer while the logic behind it is in reset. The register
 port gives no acknowledge while the configuration logic is in reset. The
@@ -608,12 +618,12 @@ Each reset must be held for the minimum length below.
      - What the length must cover
    * - ``pix_rst_n``
      - 16 ``pix_clk`` periods (100 ns)
-     - The 16-stage pipeline, the pixel side of both handshakes, and the
-       configuration domain's sight of the reset
+     - The configuration domain's sight of the reset, and the return of both
+       handshakes to idle
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` periods (80 ns)
-     - The configuration side of both handshakes, and the pixel side's
-       answer to the dropped request
+     - The pixel side's answer to the dropped commit request and status
+       acknowledge
 
 The synchronizer stages of every crossing carry no reset. They keep sampling
 the far side through a reset of their own domain, so they hold its true level
@@ -630,9 +640,8 @@ The pixel reset is long enough for the following reasons.
   clocks. A shorter pulse could pass unseen and leave the reset values active
   while the registers show the last commit.
 * The valid, tile-start and output registers of the pipeline are cleared at
-  once by the reset, so no result from before it leaves after it. The
-  16 periods equal the pipeline depth, so the reset also outlasts every beat
-  that was in flight when it was asserted.
+  once by the reset, so no result from before it leaves after it. The data
+  registers carry no reset, and they are used only under a valid flag.
 * While the pixel side is in reset its commit acknowledge and status request
   are low. The configuration side sees both and drops its own status
   acknowledge within 80 ns, so both handshakes are idle on both sides when a
@@ -733,7 +742,7 @@ rises until after the acknowledge has been seen.
    * - Status acknowledge
      - cfg to pix
      - Level, two-flop synchronizer
-   * - Synchronized pixel reset
+   * - Pixel running flag
      - pix to cfg
      - Level, two-flop synchronizer (``STATUS`` bit 0)
 
@@ -790,16 +799,33 @@ Pins
 ----
 
 The pins are placed from the project's pin order file, and a script checks
-the placed pins against it.
+the placed pins against it. The placement is given below for a die of width W
+and height H.
 
-* North edge: the 326 stream, descriptor and output pins, between
-  x = W/2 - 600 um and W/2 + 600 um, in the stream hub's order. Lanes 0 to 3
-  run west to east, each with live R, G, B and then golden R, G, B, bit 0
-  first. The stream valids and TUSER bits follow lane 3, then the descriptor,
-  then the outputs in lane order with their valid and TUSER last.
-* West edge: the register port, both clocks, both resets and the scan ports.
-  The clocks sit in the middle of the group, each reset beside its clock.
-* No pin on the south or east edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 34 42
+
+   * - Edge
+     - Layer
+     - Span
+     - Pins, in order
+   * - North
+     - Metal2
+     - x = W/2 - 600 um to W/2 + 600 um, evenly spread
+     - Lanes 0 to 3 west to east, each with live R, G, B and then golden R,
+       G, B, bit 0 first. Then the stream valids and TUSER bits, the
+       descriptor, and the outputs in lane order with their valid and TUSER
+       last (326 pins, the stream hub's order)
+   * - West
+     - Metal3
+     - y = 1,560 um down to 800 um, level with the logic band
+     - Register port requests, both clocks with their resets in the middle,
+       acknowledge and read data, then the scan ports (97 pins)
+   * - South, east
+     -
+     -
+     - None
 
 Regions
 -------
@@ -949,12 +975,23 @@ aspect ratio of 1.6.
      - 2,567 x 1,605 um
    * - Die, rounded up
      - 2,600 x 1,625 um, 4.225 mm2
+   * - Core of the first floorplan
+     - 2,559.7 x 1,576.3 um, 4.035 mm2
+   * - Utilization at the estimated cell area
+     - 63% (estimate)
+
+The core is inset by 20.16 um at the sides and 22.68 um at the top and
+bottom, so that tracks, sites and 3.78 um rows share one origin. The insets
+take 0.19 mm2, which is why the estimated utilization of the first floorplan
+comes out 1% above the sizing figure. The outline is sized again from the
+measured cell area at RTL freeze.
 
 The lane strips and the macro band fit this die. A strip is 650 um wide and
 holds three macros of 137 um (411 um) and the channels of 78.7 um and
-119.5 um, which leaves about 40 um for the core inset and spacing. The macros are 703 um tall, which leaves
-a logic band of about 920 um under the north pins. The standard cells then
-fill about 46% of the area outside the macros (an estimate).
+119.5 um, which leaves about 40 um for the core inset and spacing. The macros
+are 703 um tall, which leaves a logic band of about 870 um under the north
+pins. The standard cells then fill about 49% of the core outside the macros
+(an estimate).
 
 Pins and pitch
 --------------
@@ -994,7 +1031,7 @@ The pin counts and the average pitches are derived below.
      - West
    * - West total
      - 97
-     - 1,625 um edge, 16.8 um average pitch
+     - 760 um of the 1,625 um edge, 7.9 um pitch
 
 The north window spans x = 700 to 1,900 um. Each lane's 60 data pins take
 about 221 um, so lane 0's pins sit over lane 1's strip and lane 3's over
