@@ -925,7 +925,8 @@ replaced by measured figures as runs give them.
 Cells and flops
 ---------------
 
-The cell and flop figures below are estimates from the pipeline.
+The cell figures below are estimates. The flop count is that of the RTL as
+elaborated, before synthesis, which may still merge or drop a few registers.
 
 .. list-table::
    :header-rows: 1
@@ -936,11 +937,12 @@ The cell and flop figures below are estimates from the pipeline.
    * - Cells
      - about 100,000 (estimate)
    * - Flops
-     - about 8,000 (estimate), mux-D scan flops of 63.5 to 68.9 um2
+     - about 7,300 in the elaborated RTL, every one a mux-D scan flop of
+       63.5 to 68.9 um2
    * - Flop area
-     - about 0.52 mm2 (estimate)
+     - about 0.48 mm2
    * - Other cells
-     - about 92,000 at about 9.5 um2, 0.88 mm2 (estimate)
+     - about 92,700 at about 9.9 um2, 0.92 mm2 (estimate)
    * - Standard-cell area
      - about 1.4 mm2 (estimate)
    * - Ceiling of the sign-off command on this machine
