@@ -373,9 +373,10 @@ foreach macro $macros {
   regexp {^(.*)[/.][^/.]+$} $name -> wrapper
   set registers($wrapper) {}
 }
+# Repair names its tie cells after their loads, so only flops count.
 foreach cell $cells {
   set name [$cell getName]
-  if {[string first rd_data_q $name] < 0} {
+  if {[string first rd_data_q $name] < 0 || $kind([[$cell getMaster] getName]) ni {flop scan_flop}} {
     continue
   }
   if {[regexp {^(.*)[/.]([^/.]*rd_data_q.*)$} $name -> wrapper leaf] && [info exists registers($wrapper)]} {

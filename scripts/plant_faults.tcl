@@ -122,7 +122,7 @@ $macro setPlacementStatus $status
 
 set register ""
 foreach inst [$block getInsts] {
-  if {[string first rd_data_q [$inst getName]] >= 0} {
+  if {[string first rd_data_q [$inst getName]] >= 0 && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
     set register $inst
     break
   }
