@@ -177,6 +177,7 @@ module kannur_gtd_tb;
   bit          cfg_armed;
   bit          cfg_ack_last;
   bit          request_open;
+  bit          request_release;
   bit          request_read;
   logic [31:0] request_expected;
   logic [31:0] request_mask;
@@ -417,6 +418,7 @@ module kannur_gtd_tb;
     cfg_armed        = 1'b0;
     cfg_ack_last     = 1'b0;
     request_open     = 1'b0;
+    request_release  = 1'b0;
     request_read     = 1'b0;
     request_expected = '0;
     request_mask     = '0;
@@ -702,6 +704,7 @@ module kannur_gtd_tb;
     cfg_addr         = op.addr;
     cfg_wdata        = (op.op == OP_READ) ? 32'h0 : op.data;
     request_open     = 1'b1;
+    request_release  = 1'b0;
     request_read     = (op.op == OP_READ);
     request_expected = op.expected;
     request_mask     = op.mask;
@@ -709,8 +712,18 @@ module kannur_gtd_tb;
     request_op       = cfg_index;
   endtask
 
+  // A request is held through its acknowledge cycle and dropped in the
+  // cycle after, unless the next op presents a new one there.
   task automatic monitor_port();
     bit ack;
+
+    if (request_release) begin
+      cfg_req         = 1'b0;
+      cfg_we          = 1'b0;
+      cfg_addr        = '0;
+      cfg_wdata       = '0;
+      request_release = 1'b0;
+    end
 
     ack = (cfg_ack === 1'b1);
 
@@ -737,11 +750,8 @@ module kannur_gtd_tb;
           fail($sformatf("cfg cycle %0d: op %0d write acknowledged with cfg_rdata %08h",
                          cfg_cycle, request_op, cfg_rdata));
       end
-      request_open = 1'b0;
-      cfg_req      = 1'b0;
-      cfg_we       = 1'b0;
-      cfg_addr     = '0;
-      cfg_wdata    = '0;
+      request_open    = 1'b0;
+      request_release = 1'b1;
     end
 
     if (request_open) begin
