@@ -20,6 +20,9 @@ proc give_up {message} {
 # Targets
 # ------------------------------------------------------------------------------
 
+# The outline is rounded to the row and half-micron grids, and from RTL freeze
+# on it stays fixed while later netlists still move the cell area, so the
+# starting utilization may sit one point either side of its target.
 set aspect_target       1.6
 set aspect_tolerance    0.01
 set utilization_target  0.62
@@ -38,13 +41,13 @@ set chain_count         8
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {LEF_FILES DEF FLOW_SETTINGS} {
+foreach name {LEF_FILES DEF START_DEF FLOW_SETTINGS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
 }
 
-foreach path [concat $::env(LEF_FILES) $::env(DEF) $::env(FLOW_SETTINGS)] {
+foreach path [concat $::env(LEF_FILES) $::env(DEF) $::env(START_DEF) $::env(FLOW_SETTINGS)] {
   if {![file readable $path]} {
     give_up "cannot read $path"
   }
@@ -178,41 +181,55 @@ foreach lib [[ord::get_db] getLibs] {
 # Utilization at the start of placement
 # ------------------------------------------------------------------------------
 
-# Buffers that placement's repair adds carry source TIMING and are left out,
-# because the target holds the netlist that placement starts from.
-set macros {}
-set cells {}
-set cell_area 0.0
-set macro_area 0.0
-set repair_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  switch $kind([$master getName]) {
-    block {
-      lappend macros $inst
-      set macro_area [expr {$macro_area + $area}]
-    }
-    filler {
-    }
-    default {
-      lappend cells $inst
-      if {[$inst getSourceType] eq "TIMING"} {
-        set repair_area [expr {$repair_area + $area}]
-      } else {
-        set cell_area [expr {$cell_area + $area}]
-      }
+# Cells and macros over the core, in a block of its own database.
+proc utilization_of {block} {
+  global kind
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  if {$core_area <= 0} {
+    return -1
+  }
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$kind([$master getName]) ne "filler"} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
+  return [expr {$area / $core_area}]
 }
 
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set placed_utilization [expr {($cell_area + $repair_area + $macro_area) / $core_area}]
+# The start of placement is the database that placement reads, so it is read
+# into a second database beside the placed one.
+set start_db [odb::dbDatabase_create]
+foreach lef $::env(LEF_FILES) {
+  if {[catch {odb::read_lef $start_db $lef} message]} {
+    give_up "read_lef $lef for START_DEF: $message"
+  }
+}
+if {[catch {odb::read_def [$start_db getTech] $::env(START_DEF)} message] || [$start_db getChip] eq "NULL"} {
+  give_up "read_def $::env(START_DEF): $message"
+}
+set start_utilization [utilization_of [[$start_db getChip] getBlock]]
+set placed_utilization [utilization_of $block]
+if {$start_utilization < 0} {
+  give_up "no rows in $::env(START_DEF), so the core area is unknown"
+}
 puts [format "utilization %.2f%% at the start of placement, %.2f%% placed" \
-  [expr {100 * $utilization}] [expr {100 * $placed_utilization}]]
-if {abs($utilization - $utilization_target) > $utilization_margin} {
-  fail [format "utilization %.2f%% at the start of placement, target %.0f%% within %.0f points" \
-    [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_margin}]]
+  [expr {100 * $start_utilization}] [expr {100 * $placed_utilization}]]
+if {abs($start_utilization - $utilization_target) > $utilization_margin} {
+  fail [format "utilization %.2f%% at the start of placement, target %.0f%% within %.0f point" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_margin}]]
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  switch $kind([[$inst getMaster] getName]) {
+    block {lappend macros $inst}
+    filler {}
+    default {lappend cells $inst}
+  }
 }
 
 # ------------------------------------------------------------------------------

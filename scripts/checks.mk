@@ -4,6 +4,7 @@
 
 OPENROAD       ?= openroad
 CHECK_DEF      ?= build/kannur_gtd/place/kannur_gtd.def
+CHECK_START    ?= build/kannur_gtd/pdn/kannur_gtd.def
 CHECK_ORDER    ?= flow/pin_order.txt
 CHECK_SETTINGS ?= $(sort $(wildcard flow/*.tcl))
 CHECK_DIR      ?= build/checks
@@ -24,7 +25,8 @@ check-pins:
 	DEF=$(CHECK_DEF) PIN_ORDER=$(CHECK_ORDER) $(CHECK_TOOL) scripts/check_pins.tcl
 
 check-floorplan:
-	DEF=$(CHECK_DEF) FLOW_SETTINGS="$(strip $(CHECK_SETTINGS))" $(CHECK_TOOL) scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) FLOW_SETTINGS="$(strip $(CHECK_SETTINGS))" \
+	  $(CHECK_TOOL) scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
 # Self-test on planted faults
@@ -36,7 +38,7 @@ check-floorplan:
 CHECK_FAULTS = $(CHECK_DIR)/faults
 
 define check_fault
-	@DEF=$(3) PIN_ORDER=$(4) FLOW_SETTINGS="$(or $(6),$(strip $(CHECK_SETTINGS)))" \
+	@DEF=$(3) START_DEF=$(CHECK_START) PIN_ORDER=$(4) FLOW_SETTINGS="$(or $(6),$(strip $(CHECK_SETTINGS)))" \
 	  $(CHECK_TOOL) scripts/$(2).tcl > $(CHECK_FAULTS)/$(1).log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ]; then \
@@ -59,6 +61,8 @@ check-selftest:
 	$(call check_fault,pin_south,check_pins,$(CHECK_FAULTS)/pin_south.def,$(CHECK_ORDER),desc_valid is on the south edge)
 	$(call check_fault,pin_unlisted,check_pins,$(CHECK_DEF),$(CHECK_FAULTS)/pin_order_unlisted.txt,port scan_en is not in the pin order file)
 	$(call check_fault,macro_rotated,check_floorplan,$(CHECK_FAULTS)/macro_rotated.def,$(CHECK_ORDER),is not upright)
+	$(call check_fault,macro_lifted,check_floorplan,$(CHECK_FAULTS)/macro_lifted.def,$(CHECK_ORDER),not flush with the south core edge)
+	$(call check_fault,die_stretched,check_floorplan,$(CHECK_FAULTS)/die_stretched.def,$(CHECK_ORDER),has aspect ratio)
 	$(call check_fault,register_moved,check_floorplan,$(CHECK_FAULTS)/register_moved.def,$(CHECK_ORDER),um from B_DOUT)
 	$(call check_fault,cell_in_macro,check_floorplan,$(CHECK_FAULTS)/cell_in_macro.def,$(CHECK_ORDER),lies in the halo of)
 	$(call check_fault,scan_fork,check_floorplan,$(CHECK_FAULTS)/scan_fork.def,$(CHECK_ORDER),on no chain)

@@ -117,6 +117,29 @@ $macro setLocation $macro_x $macro_y
 $macro setPlacementStatus $status
 
 # ------------------------------------------------------------------------------
+# Macro lifted off the core edge
+# ------------------------------------------------------------------------------
+
+$macro setPlacementStatus PLACED
+$macro setLocation $macro_x [expr {$macro_y + 10 * $dbu}]
+save macro_lifted
+$macro setLocation $macro_x $macro_y
+$macro setPlacementStatus $status
+
+# ------------------------------------------------------------------------------
+# Die stretched
+# ------------------------------------------------------------------------------
+
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+$block setDieArea [odb::new_Rect $die_x0 $die_y0 [expr {$die_x1 + 100 * $dbu}] $die_y1]
+save die_stretched
+$block setDieArea [odb::new_Rect $die_x0 $die_y0 $die_x1 $die_y1]
+set die [$block getDieArea]
+
+# ------------------------------------------------------------------------------
 # Read-data register moved 100 um
 # ------------------------------------------------------------------------------
 
