@@ -9,7 +9,7 @@ module kannur_gtd_tb;
   // ==========================================================================
 
   localparam int  LATENCY     = 16;
-  localparam int  PIX_DEPTH   = 1 << 18;
+  localparam int  PIX_DEPTH   = 1 << 16;
   localparam int  CFG_DEPTH   = 1 << 12;
   localparam int  PIX_DIGITS  = 86;
   localparam int  CFG_DIGITS  = 35;
@@ -414,7 +414,7 @@ module kannur_gtd_tb;
     cfg_hold         = 0;
     cfg_cycle        = 0;
     cfg_pix_cycle    = 0;
-    cfg_rst_history  = 3'b000;
+    cfg_rst_history  = 3'b111;
     cfg_armed        = 1'b0;
     cfg_ack_last     = 1'b0;
     request_open     = 1'b0;
@@ -674,8 +674,10 @@ module kannur_gtd_tb;
 
   // Outputs are sampled and inputs changed at the falling edge, half a
   // period away from the edge at which the design samples and updates.
+  // A clock set low at time 0 from a random start gives a false edge there,
+  // so both drivers ignore time 0.
   always @(negedge pix_clk) begin
-    if (vectors_ready && !run_over) begin
+    if (vectors_ready && !run_over && $realtime > 0.0) begin
       pix_cycle++;
       check_output(pix_cycle);
       advance_line();
@@ -839,7 +841,7 @@ module kannur_gtd_tb;
   endtask
 
   always @(negedge cfg_clk) begin
-    if (vectors_ready && !run_over) begin
+    if (vectors_ready && !run_over && $realtime > 0.0) begin
       cfg_cycle++;
       if (cfg_rst_history == 3'b000)
         cfg_armed = 1'b1;
