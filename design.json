@@ -34,7 +34,7 @@
     "files": ["tb/kannur_gtd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 30,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=row_gaps",
