@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------------------
+# tools.mk : command lines of the synthesis, layout and equivalence tools
+# ------------------------------------------------------------------------------
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# ------------------------------------------------------------------------------
+# Versions, part of every stage's stamp
+# ------------------------------------------------------------------------------
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -n 1; \
+                         $(LAYPNR) --version 2>&1 | head -n 1; \
+                         $(EQCHECK) --version 2>&1 | head -n 1)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTHESIZE    = $(GATESYN) $(SYNTH_SCRIPT)
+
+# ------------------------------------------------------------------------------
+# Layout, one flow script a call
+# ------------------------------------------------------------------------------
+LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+SIMULATE = $(POPPY) sim
+
+# ------------------------------------------------------------------------------
+# Equivalence, synthesized netlist against the RTL
+# ------------------------------------------------------------------------------
+# The checker refuses inputs in its working folder and paths through symbolic
+# links, so it runs in the real folder with its inputs one folder below.
+EQ_JOB := tools/eqcheck.yaml
+
+define EQUIVALENCE
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	cp $(CELL_SLOW_LIB) $(EQ_DIR)/in/cells.lib
+	cp $(SRAM_SLOW_LIB) $(EQ_DIR)/in/sram.lib
+	cp $(EQ_JOB) $(EQ_DIR)/job.yaml
+	echo "threads: $(THREADS)" >> $(EQ_DIR)/job.yaml
+	$(GATESYN) ref --top $(DESIGN) --lib $(CELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_SOURCES) \
+	  > $(EQ_DIR)/ref.log 2>&1
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -n 5 eqcheck.log; exit $$status
+endef
