@@ -1,0 +1,273 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl : outline, rows, tracks, line-buffer SRAMs and pins
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] common.tcl]
+
+read_verilog $::env(FLOW_INPUT)
+link_design $design
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The die is a 1.6:1 rectangle whose core the netlist fills to 62% once every
+# flip-flop has become its scan twin. The core insets are multiples of the
+# track pitches and, in y, of the row height, so tracks, sites and rows share
+# one origin.
+set aspect      1.6
+set utilization 0.62
+set core_inset  20.16
+set core_bottom 22.68
+set row_height  3.78
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_dfrbp(q?)_([0-9]+)$} [$master getName] -> q_only size]} {
+        set master [$db findMaster sg13g2_sdfrbp${q_only}_$size]
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set core_area [expr {$cell_area / $utilization}]
+
+# Core area = (aspect h - 2 inset) (h - 2 bottom), solved for the die height h.
+set b [expr {2 * $core_inset + 2 * $aspect * $core_bottom}]
+set c [expr {4 * $core_inset * $core_bottom - $core_area}]
+set die_height [expr {0.5 * ceil(($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect) / 0.5)}]
+set die_width  [expr {$aspect * $die_height}]
+set core_rows  [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
+set core_top   [expr {$core_bottom + $core_rows * $row_height}]
+puts [format "floorplan: %.0f um2 of cells and SRAMs at %.0f%% give a die of %.1f x %.1f um" \
+    $cell_area [expr {100 * $utilization}] $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_inset $core_bottom [expr {$die_width - $core_inset}] $core_top]
+
+set core  [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+
+# ------------------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------------------
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+
+# ------------------------------------------------------------------------------
+# Line-buffer SRAMs
+# ------------------------------------------------------------------------------
+# Each lane owns a quarter of the die width. Its three SRAMs stand upright at
+# the south core edge, each strip laid out alike from the core inset on. The
+# previous-golden SRAM faces a channel of its own. Aligned row 1 and aligned
+# row 2 face each other across the wider channel, 60% of the room left,
+# because row 1's read data registers feed row 2's write data.
+set lane_width     [expr {$die_width / 4.0}]
+set macro_halo     2.0
+set least_channel  50.0
+
+proc snap {value step} {
+    expr {$step * floor($value / $step + 1e-9)}
+}
+
+proc lane_of {name} {
+    if {![regexp {lane[_\[]*([0-9]+)} [string map {\\ ""} $name] -> lane]} {
+        error "SRAM $name: no lane index in its name"
+    }
+    return $lane
+}
+
+# Follows a net forward through up to three cells and tells whether it reaches
+# an SRAM input pin of the instance named target.
+proc reaches {net target depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] eq $target} { return 1 }
+        if {$depth == 0 || [[$inst getMaster] isBlock]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                if {[reaches [$out getNet] $target [expr {$depth - 1}]]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+proc feeds {source target} {
+    foreach iterm [$source getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match B_DOUT* $pin] || [$iterm getNet] eq "NULL"} continue
+        if {[reaches [$iterm getNet] [$target getName] 3]} { return 1 }
+    }
+    return 0
+}
+
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend lanes [lane_of [$inst getName]] $inst
+    }
+}
+if {[dict size $lanes] != 4} {
+    error "expected SRAMs in 4 lanes, found lanes [dict keys $lanes]"
+}
+
+# Order of each lane, west to east: previous golden, aligned row 1, row 2.
+# The roles follow from the data flow; a netlist without it keeps name order.
+proc lane_order {macros} {
+    set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+    foreach first $macros {
+        foreach second $macros {
+            if {$first ne $second && [feeds $first $second]} {
+                set golden [lsearch -all -inline -not -regexp $macros "^($first|$second)\$"]
+                return [list $golden $first $second]
+            }
+        }
+    }
+    puts "floorplan: no SRAM of lane feeds another, name order kept"
+    return $macros
+}
+
+set macro_width  [expr {double([[[lindex [dict get $lanes 0] 0] getMaster] getHeight]) / $dbu}]
+set macro_height [expr {double([[[lindex [dict get $lanes 0] 0] getMaster] getWidth]) / $dbu}]
+set channel_room [expr {$lane_width - 2 * $core_inset - 3 * $macro_width}]
+set golden_channel [snap [expr {0.4 * $channel_room}] 0.48]
+set shared_channel [snap [expr {$channel_room - $golden_channel - 0.48}] 0.48]
+if {$golden_channel < $least_channel || $shared_channel < $least_channel} {
+    error "floorplan: channels of $golden_channel and $shared_channel um, less than $least_channel um"
+}
+puts "floorplan: channels of $golden_channel um (previous golden) and $shared_channel um (aligned rows)"
+
+dict for {lane macros} $lanes {
+    if {[llength $macros] != 3} {
+        error "lane $lane holds [llength $macros] SRAMs, not 3"
+    }
+    lassign [lane_order $macros] golden row1 row2
+    set x [snap [expr {$lane * $lane_width + $core_inset}] 0.48]
+    place_macro -macro_name [$golden getName] -location [list $x $core_lly] -orientation R90 -exact
+    set x [snap [expr {$x + $macro_width + $golden_channel}] 0.48]
+    place_macro -macro_name [$row1 getName] -location [list $x $core_lly] -orientation R90 -exact
+    set x [snap [expr {$x + $macro_width + $shared_channel}] 0.48]
+    place_macro -macro_name [$row2 getName] -location [list $x $core_lly] -orientation R270 -exact
+    foreach inst [list $golden $row1 $row2] {
+        $inst setPlacementStatus FIRM
+        puts [format "floorplan: lane %d %-60s %s" $lane [$inst getName] [$inst getOrient]]
+    }
+}
+
+# Every signal pin lies on one long edge. Check that it faces its channel.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box  [$inst getBBox]
+    set xmin [expr {double([$box xMax]) / $dbu}]
+    set xmax [expr {double([$box xMin]) / $dbu}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [$iterm getBBox]
+        set xmin [expr {min($xmin, double([$pin xMin]) / $dbu)}]
+        set xmax [expr {max($xmax, double([$pin xMax]) / $dbu)}]
+    }
+    if {$xmax - $xmin > 1.0} {
+        error "SRAM [$inst getName]: signal pins span $xmin to $xmax, not one upright edge"
+    }
+    set inst_llx [expr {double([$box xMin]) / $dbu}]
+    set inst_urx [expr {double([$box xMax]) / $dbu}]
+    set side [expr {abs($xmin - $inst_urx) < abs($xmin - $inst_llx) ? "east" : "west"}]
+    set facing [expr {$side eq "east" ? $inst_urx + 50.0 : $inst_llx - 50.0}]
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+        set obox [$other getBBox]
+        if {$facing > double([$obox xMin]) / $dbu && $facing < double([$obox xMax]) / $dbu} {
+            error "SRAM [$inst getName]: pin edge faces [$other getName] within 50 um"
+        }
+    }
+    if {double([$box xMin]) / $dbu < $core_llx || double([$box xMax]) / $dbu > $core_urx} {
+        error "SRAM [$inst getName] lies outside the core"
+    }
+    if {$facing < $core_llx || $facing > $core_urx} {
+        error "SRAM [$inst getName]: pin edge faces the core edge"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Rows, halos and channel density
+# ------------------------------------------------------------------------------
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# General logic belongs in the band north of the SRAMs. The channels stay
+# sparse, so the read-data registers, the write-path buffers and the wires to
+# the pins have room.
+set sram_top [expr {$core_lly + $macro_height + $macro_halo}]
+create_blockage -region [list $core_llx $core_lly $core_urx $sram_top] -max_density 40
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# The pin order file lists the north pins west to east and the west pins
+# north to south.
+set north {}
+set west  {}
+set order_file [open $::env(PIN_ORDER)]
+foreach line [split [read $order_file] "\n"] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line eq ""} continue
+    lassign $line edge pin
+    switch -- $edge {
+        north   { lappend north $pin }
+        west    { lappend west $pin }
+        default { error "pin order: unknown edge in '$line'" }
+    }
+}
+close $order_file
+
+set listed [concat $north $west]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match VDD* $name] || [string match VSS* $name]} continue
+    if {[lsearch -exact $listed $name] < 0} {
+        error "pin order: port $name is not listed"
+    }
+}
+
+set north_span 1200.0
+set north_first [expr {$die_width / 2.0 - $north_span / 2.0}]
+set north_step  [expr {$north_span / ([llength $north] - 1)}]
+set index 0
+foreach pin $north {
+    set x [snap [expr {$north_first + $index * $north_step}] 0.48]
+    place_pin -pin_name $pin -layer Metal2 -location [list $x $die_height] -force_to_die_boundary
+    incr index
+}
+
+# The west pins sit level with the logic band, clear of lane 0's SRAMs.
+set west_top    [expr {$core_ury - 20.0}]
+set west_bottom [expr {$sram_top + 40.0}]
+set west_step   [expr {($west_top - $west_bottom) / ([llength $west] - 1)}]
+set index 0
+foreach pin $west {
+    set y [snap [expr {$west_top - $index * $west_step}] 0.42]
+    place_pin -pin_name $pin -layer Metal3 -location [list 0 $y] -force_to_die_boundary
+    incr index
+}
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+# Every tied pin gets a tie cell of its own, placed beside it, in place of one
+# constant net across the die.
+repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# ------------------------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------------------------
+connect_supplies
+report_design_area
+write_checkpoint_files

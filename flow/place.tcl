@@ -1,0 +1,120 @@
+# ------------------------------------------------------------------------------
+# place.tcl : global placement, read-data registers, legalization, repair
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] common.tcl]
+
+read_def $::env(FLOW_INPUT)
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+connect_supplies
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Routing estimate
+# ------------------------------------------------------------------------------
+# Metal2 and Metal3 carry the most pins and vias, so they are given less
+# capacity than the upper layers in the placer's congestion estimate.
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+set place_density 0.6
+global_placement -timing_driven -density $place_density
+
+# The legalizer takes the channels' density limit for a hard blockage and
+# would push every cell out of them, so the limit ends with global placement.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# ------------------------------------------------------------------------------
+# SRAM read-data registers
+# ------------------------------------------------------------------------------
+# The SRAM's clock-to-output leaves almost no time for wire, so each flop that
+# takes a B_DOUT bit is put beside that pin, in the channel its pin edge faces.
+set halo_gap 2.5
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set east  [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])}]
+        foreach load [$net getITerms] {
+            set flop [$load getInst]
+            if {$flop eq $inst || [[$load getMTerm] getName] ne "D"} continue
+            set width [[$flop getMaster] getWidth]
+            set height [[$flop getMaster] getHeight]
+            if {$east} {
+                set x [expr {[$box xMax] + round($halo_gap * $dbu)}]
+            } else {
+                set x [expr {[$box xMin] - round($halo_gap * $dbu) - $width}]
+            }
+            $flop setLocation $x [expr {$pin_y - $height / 2}]
+            $flop setPlacementStatus PLACED
+            incr moved
+        }
+    }
+}
+puts "place: $moved SRAM read-data registers put beside their B_DOUT pins"
+
+# ------------------------------------------------------------------------------
+# Legalization and repair
+# ------------------------------------------------------------------------------
+detailed_placement
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Read-data register reach
+# ------------------------------------------------------------------------------
+set register_reach 20.0
+set worst 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] eq $inst} continue
+            set cell [[$load getInst] getBBox]
+            set dx [expr {max(0, [$cell xMin] - $pin_x, $pin_x - [$cell xMax])}]
+            set dy [expr {max(0, [$cell yMin] - $pin_y, $pin_y - [$cell yMax])}]
+            set reach [expr {double($dx + $dy) / $dbu}]
+            set worst [expr {max($worst, $reach)}]
+            if {$reach > $register_reach} {
+                error "place: [[$load getInst] getName] lies $reach um from [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+puts [format "place: every B_DOUT load within %.1f um of its pin" $worst]
+
+# ------------------------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------------------------
+connect_supplies
+report_design_area
+write_checkpoint_files
