@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------------------
+# Makefile : kannur_gtd from RTL to a placed layout
+# ------------------------------------------------------------------------------
+
+DESIGN        := kannur_gtd
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM          := RM_IHPSG13_2P_256x32_c2_bm_bist
+CELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+RTL_FILES     ?= rtl/kannur_gtd.f
+RTL_SOURCES    = $(if $(wildcard $(RTL_FILES)),$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_FILES)))
+SDC_FILE      := constraints/kannur_gtd.sdc
+SDC_HELPER    := /opt/signoff/sdc.tcl
+PIN_ORDER     := flow/pin_order.txt
+THREADS       ?= 8
+OPENROAD      ?= openroad
+SIGNOFF       ?= signoff
+
+BUILD         := build/$(DESIGN)
+REPORTS       := $(BUILD)/reports
+LOGS          := $(BUILD)/logs
+STAMPS        := $(BUILD)/stamps
+EQ_DIR        := $(BUILD)/eqcheck
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+
+include tools/tools.mk
+-include scripts/checks.mk
+
+export DESIGN PLATFORM_DIR SRAM_DIR SDC_FILE PIN_ORDER
+
+.PHONY: all synth floorplan scan pdn place eqcheck early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth:     $(SYNTH_NETLIST)
+floorplan: $(BUILD)/floorplan/$(DESIGN).def
+scan:      $(BUILD)/scan/$(DESIGN).def
+pdn:       $(BUILD)/pdn/$(DESIGN).def
+place:     $(BUILD)/place/$(DESIGN).def
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# Each stage depends on a stamp that holds the hash of its inputs, tools and
+# settings. The stamp is rewritten only when that hash changes, so a stage is
+# redone when the content of an input changes, not its date.
+INPUTS_synth     = $(SYNTH_SCRIPT) $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILE) $(SDC_HELPER) \
+                   flow/common.tcl flow/report_cells.tcl
+INPUTS_floorplan = flow/common.tcl flow/floorplan.tcl $(PIN_ORDER) $(SYNTH_NETLIST)
+INPUTS_scan      = flow/common.tcl flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).def
+INPUTS_pdn       = flow/common.tcl flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
+INPUTS_place     = flow/common.tcl flow/place.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
+                   $(BUILD)/pdn/$(DESIGN).def
+
+$(STAMPS)/synth.hash:
+$(STAMPS)/floorplan.hash: | $(SYNTH_NETLIST)
+$(STAMPS)/scan.hash:      | $(BUILD)/floorplan/$(DESIGN).def
+$(STAMPS)/pdn.hash:       | $(BUILD)/scan/$(DESIGN).def
+$(STAMPS)/place.hash:     | $(BUILD)/pdn/$(DESIGN).def
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@hash=$$({ echo "$(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR) $(SRAM_DIR)"; \
+	          cat $(INPUTS_$*); } | sha256sum | cut -d ' ' -f 1) || exit 1; \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; fi
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+# Runs one step with its log and appends its run time to the stage table.
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): running, log $(LOGS)/$(1).log"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds s, exit $$status" | tee -a $(REPORTS)/stage_times.txt; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(LOGS)/$(1).log; fi; exit $$status
+endef
+
+FLOW_ENV = FLOW_REPORTS=$(REPORTS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	$(call run_stage,synth,SYNTH_OUTPUT=$(@D) SYNTH_REPORTS=$(REPORTS) \
+	  SYNTH_THREADS=$(THREADS) RTL_FILES=$(RTL_FILES) $(SYNTHESIZE))
+	$(call run_stage,synth_units,$(FLOW_ENV) FLOW_INPUT=$@ FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/report_cells.tcl)
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan swap, power grid
+# ------------------------------------------------------------------------------
+$(BUILD)/floorplan/$(DESIGN).def: $(STAMPS)/floorplan.hash
+	$(call run_stage,floorplan,$(FLOW_ENV) FLOW_INPUT=$(SYNTH_NETLIST) FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/floorplan.tcl)
+
+$(BUILD)/scan/$(DESIGN).def: $(STAMPS)/scan.hash
+	$(call run_stage,scan,$(FLOW_ENV) FLOW_INPUT=$(BUILD)/floorplan/$(DESIGN).def FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/scan.tcl)
+
+$(BUILD)/pdn/$(DESIGN).def: $(STAMPS)/pdn.hash
+	$(call run_stage,pdn,$(FLOW_ENV) FLOW_INPUT=$(BUILD)/scan/$(DESIGN).def FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/pdn.tcl)
+
+# ------------------------------------------------------------------------------
+# Placement and its reports
+# ------------------------------------------------------------------------------
+$(BUILD)/place/$(DESIGN).def: $(STAMPS)/place.hash
+	$(call run_stage,place,$(FLOW_ENV) FLOW_INPUT=$(BUILD)/pdn/$(DESIGN).def FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/place.tcl)
+	$(call run_stage,report_place,$(FLOW_ENV) FLOW_INPUT=$@ FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/report_place.tcl)
+	$(call run_stage,picture_place,$(FLOW_ENV) FLOW_INPUT=$@ FLOW_OUTPUT=$(@D) \
+	  FLOW_PICTURE=$(abspath $(REPORTS))/place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/report_place.tcl)
+
+# ------------------------------------------------------------------------------
+# Equivalence and early sign-off
+# ------------------------------------------------------------------------------
+eqcheck: $(SYNTH_NETLIST)
+	$(EQUIVALENCE)
+
+early: $(BUILD)/place/$(DESIGN).def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff_early
+
+clean:
+	rm -rf $(BUILD)
