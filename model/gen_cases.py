@@ -1,0 +1,862 @@
+#!/usr/bin/env python3
+# ==============================================================================
+#  gen_cases.py
+#  Testbench vector generator for Kannur-GTD
+# ==============================================================================
+"""Testbench vectors of Kannur-GTD, generated from the reference model.
+
+Each run writes tests/cases/NAME.pix and tests/cases/NAME.cfg. The runs use
+fixed seeds, so the files are reproducible, and ``--check`` regenerates them
+into a temporary folder and fails if the committed files differ::
+
+    python3 model/gen_cases.py            # write tests/cases/
+    python3 model/gen_cases.py --check    # compare with tests/cases/
+
+File layout
+-----------
+Both files are read with $readmemh. The first line is a comment, every other
+line holds one hexadecimal word. A NAME.pix line has 344 bits (86 digits),
+most significant field first:
+
+    =========================  ======  ===================================
+    Field                      Bits    Meaning
+    =========================  ======  ===================================
+    repeat                     343:328 cycles the line applies (1 or more)
+    pix_rst_n                  327     pixel reset pin
+    live_tvalid, live_tuser    326:324 live stream control
+    live_tdata                 323:204 four live pixels {B, G, R}
+    gold_tvalid, gold_tuser    203:201 golden stream control
+    gold_tdata                 200:81  four golden pixels
+    desc_valid, desc_data      80:48   tile descriptor
+    exp_care                   47      0: outputs of these cycles unchecked
+    exp_valid, exp_tuser       46:44   expected out_tvalid, out_tuser
+    exp_tdata                  43:0    expected {score, mask} of four pixels
+    =========================  ======  ===================================
+
+The expectation of a line belongs to the live beat of its cycles and is
+compared with the outputs 16 cycles later. It is all zero wherever the
+output is suppressed. A line of zeros ends the file.
+
+A NAME.cfg line has 140 bits (35 digits): op[139:136], after[135:104],
+addr[103:96], data[95:64], expect[63:32] and mask[31:0]. The ops are 1 write,
+2 read and check (rdata & mask) == expect, 3 cfg reset held for data cycles,
+4 idle for data cycles, 5 posted write, and 0 end of list. An op starts at
+the first cfg_clk edge at or after pixel cycle ``after`` once the previous op
+has finished.
+
+Timing margins
+--------------
+The pixel and cfg clocks are asynchronous, so the model carries each cfg-side
+event as a window of pixel cycles (cfg_clk = 3.2 pixel cycles) and fails a
+run whose expectation would depend on where an event falls in its window.
+The runs keep these margins:
+
+* A commit starts at least 400 pixel cycles before the next accepted live
+  tile start and at least 8 after the previous one. Its transfer then lands
+  between tile starts whatever the clock phase.
+* TILES, TAG and ERROR reach the cfg domain through a four-phase handshake
+  that the model bounds at 100 pixel cycles. Reads of them keep that far from
+  any accepted tile start, protocol error or cfg reset that changes them.
+* STATUS reads keep clear of transfers, re-sends and pixel resets, or mask
+  the transfer-busy bit where they follow a commit at once.
+* After a pixel reset, the resynchronizing golden tile start comes at least
+  8 cycles after pix_rst_n rises. The outputs due in the cycle the reset is
+  asserted, and one cycle either side, are don't-care.
+* At a protocol error, the live row in progress and the 20 beats before the
+  error are don't-care. Every other output is exact, suppressed rows too.
+* Register ops are spaced so that each starts within one cfg cycle of its
+  ``after``, except those placed in the first cycle after a reset.
+
+A commit that a reset may interrupt leaves the settings open until the next
+commit lands. The runs place no accepted tile start in that interval.
+
+Runs
+----
+=================  ====================================================
+Run                Coverage
+=================  ====================================================
+workload           One 32-row tile, rows without gaps, random texture,
+                   reads of ID, STATUS, TILES and TAG while streaming.
+                   The testbench takes latency and throughput from it.
+row_gaps           Row gaps of 0 to 7, 16 and 250 to 500 cycles, a new fx
+                   and fy per tile, texture that alternates at every
+                   beat boundary, every column checked.
+tile_settings      Four tiles without gaps, each with its own gains,
+                   bases, slopes and descriptor, each commit landing in
+                   the last two rows of the tile before.
+commits            Two and three back-to-back commits with the streams
+                   idle, each checked on the next frame, a commit with
+                   nothing staged after a cfg reset, field masks and
+                   read-only or unmapped addresses.
+reset_pixel        Pixel resets of 16 cycles in mid-tile after zero,
+                   one and two commits and after a cfg reset, with a
+                   register access in the first cycle after each, and a
+                   long reset with a commit held until it ends.
+reset_config       Cfg resets of 4 cycles in mid-traffic after zero, one
+                   and two commits, reset values read back, streaming
+                   unchanged, a posted commit held across the reset.
+reset_both         Both resets together at their minimum length, an
+                   access in the first cycle after, reset-value
+                   settings, then a new commit.
+reset_transfer     A pixel reset at every 3-cycle step of a commit's
+                   transfer, then a cfg reset at every step, each
+                   followed by a fresh commit and an exactly checked
+                   tile.
+frame_edges        Two frames with their lone first golden and last
+                   live rows, tiles of 3 and 4 rows, a long idle gap.
+protocol_errors    Short golden and live rows, a missing row end, a
+                   stray tile flag on a live row and inside a row, rows
+                   out of step by one cycle, a missing and a repeated
+                   descriptor, a 2-row tile, and errors in consecutive
+                   cycles, each with ERROR reads, write-one-to-clear and
+                   recovery at the next golden tile start.
+flat_tolerance     Flat golden at 500 with base 40 and v = 520 beside
+                   texture, gain, tolerance and score saturation, and
+                   Sobel L1 at its maximum of 6,138.
+=================  ====================================================
+"""
+
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from gtd_model import (  # noqa: E402
+    ADDR_COMMIT, ADDR_ERROR, ADDR_GAIN, ADDR_ID, ADDR_STATUS, ADDR_TAG, ADDR_TILES,
+    ADDR_TOL, BEATS, CFG_DIGITS, ERROR_DESC, ERROR_PAIR, ERROR_ROW, ID_VALUE, PIX_DIGITS,
+    RESET_SETTINGS, STATUS_BUSY, STATUS_COMMITTED, STATUS_PIXEL_RESET, STATUS_STAGED,
+    TILE_WIDTH, CfgEngine, CfgProgram, Settings, Stream, Tile, align_tile, evaluate,
+)
+
+HEADER = "// generated by model/gen_cases.py, do not edit"
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+POWER_UP_RESET = 32
+STATUS_NO_BUSY = 0xFFFFFFFF & ~STATUS_BUSY
+
+
+# ==============================================================================
+#  Texture
+# ==============================================================================
+
+def clamp(value):
+    return 0 if value < 0 else 1023 if value > 1023 else value
+
+
+STYLES = {
+    "mixed":  {"flat": 1, "ramp": 2, "noise": 3, "random": 2, "beats": 1, "edge": 2},
+    "random": {"random": 6, "noise": 2, "edge": 1},
+    "beats":  {"beats": 5, "random": 2, "noise": 1},
+}
+BLOCK = 64
+
+
+def golden_rows(rng, height, style):
+    kinds = [kind for kind, weight in STYLES[style].items() for _ in range(weight)]
+    rows = [[[0] * TILE_WIDTH for _ in range(3)] for _ in range(height)]
+    for x0 in range(0, TILE_WIDTH, BLOCK):
+        for channel in range(3):
+            kind = rng.choice(kinds)
+            level = rng.randint(0, 1023)
+            other = rng.randint(0, 1023)
+            if kind == "beats" and abs(level - other) < 400:
+                other = (level + 512) % 1024
+            slope_x = rng.randint(-24, 24)
+            slope_y = rng.randint(-96, 96)
+            amplitude = rng.choice((8, 32, 128))
+            edge_x = x0 + rng.randint(1, BLOCK - 1)
+            edge_y = rng.randint(0, height)
+            for y in range(height):
+                row = rows[y][channel]
+                for x in range(x0, x0 + BLOCK):
+                    if kind == "flat":
+                        value = level
+                    elif kind == "ramp":
+                        value = level + (slope_x * (x - x0) + slope_y * y) // 8
+                    elif kind == "noise":
+                        value = level + rng.randint(-amplitude, amplitude)
+                    elif kind == "random":
+                        value = rng.randint(0, 1023)
+                    elif kind == "beats":
+                        value = (other if (x // 4) % 2 else level) + rng.randint(-20, 20)
+                    else:
+                        value = other if (x >= edge_x) != (y >= edge_y) else level
+                    row[x] = clamp(value)
+    return rows
+
+
+def live_rows(rng, aligned, settings, noise=6, defects=20):
+    """Live rows whose gained value follows the aligned golden, with defects per thousand."""
+    rows = []
+    for row in aligned:
+        channels = []
+        for channel in range(3):
+            gain = settings.gain[channel]
+            values = []
+            for value in row[channel]:
+                target = value + rng.randint(-noise, noise)
+                if rng.randrange(1000) < defects:
+                    target += rng.choice((-1, 1)) * rng.randint(40, 400)
+                values.append(clamp((clamp(target) * 1024 + gain // 2) // gain))
+            channels.append(values)
+        rows.append(channels)
+    return rows
+
+
+# ==============================================================================
+#  Run building
+# ==============================================================================
+
+class Case:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.stream = Stream()
+        self.cfg = CfgProgram()
+        self.stream.pixel_reset(0, POWER_UP_RESET)
+        self.stream.idle(64)
+
+    def tile(self, height, settings, style="mixed", fx=None, fy=None, noise=6, defects=20,
+             golden=None):
+        rng = self.rng
+        fx = rng.randint(0, 15) if fx is None else fx
+        fy = rng.randint(0, 15) if fy is None else fy
+        golden = golden_rows(rng, height, style) if golden is None else golden
+        aligned = align_tile(golden, fx, fy)
+        tile = Tile(golden, live_rows(rng, aligned, settings, noise, defects), fx, fy,
+                    rng.getrandbits(24))
+        tile._aligned = aligned
+        return tile
+
+    def settings(self, contrast=None):
+        rng = self.rng
+        if contrast is None:
+            gains = tuple(rng.randint(0x380, 0x480) for _ in range(3))
+        else:
+            gains = tuple(rng.randint(0x300, 0x380) if (contrast + c) % 2 else
+                          rng.randint(0x480, 0x500) for c in range(3))
+        return Settings(gain=gains,
+                        base=tuple(rng.randint(4, 64) for _ in range(3)),
+                        slope=tuple(rng.randint(0x02, 0x30) for _ in range(3)))
+
+    def finish(self):
+        return CfgEngine(self.cfg, self.stream.resets).finish()
+
+    def commit_start(self, index):
+        return CfgEngine(self.cfg, self.stream.resets).timing[index].start_hi
+
+
+def live_start(slots, tile):
+    return next(s.live_start for s in slots if s.live is not None and s.live[0] is tile
+                and s.live[1] == 0)
+
+
+def gold_start(slots, tile):
+    return next(s.gold_start for s in slots if s.gold is not None and s.gold[0] is tile
+                and s.gold[1] == 0)
+
+
+def status_word(committed=0, staged=0, pixel_reset=0):
+    return ((STATUS_PIXEL_RESET if pixel_reset else 0) | (STATUS_COMMITTED if committed else 0)
+            | (STATUS_STAGED if staged else 0))
+
+
+# ------------------------------------------------------------------------------
+#  workload
+# ------------------------------------------------------------------------------
+def run_workload(case):
+    settings = Settings(gain=(0x3D0, 0x428, 0x400), base=(22, 16, 30), slope=(0x0C, 0x06, 0x14))
+    case.cfg.commit_settings(settings, after=64)
+    case.stream.idle_until(640)
+    tile = case.tile(32, settings, style="random", fx=5, fy=11)
+    slots = case.stream.frame([tile])
+    accept = live_start(slots, tile)
+
+    # Register traffic while streaming
+    order = (ADDR_ID, ADDR_STATUS, ADDR_TILES, ADDR_TAG)
+    end = slots[-1].start + BEATS
+    t = slots[0].start + 16
+    number = 0
+    while t < end:
+        addr = order[number % len(order)]
+        if addr in (ADDR_TILES, ADDR_TAG) and accept - 40 <= t <= accept + 150:
+            addr = ADDR_ID
+        expect = {ADDR_ID: ID_VALUE, ADDR_STATUS: status_word(committed=1, staged=1)}.get(addr)
+        case.cfg.read(addr, after=t, expect=expect)
+        t += 96
+        number += 1
+
+
+# ------------------------------------------------------------------------------
+#  row_gaps
+# ------------------------------------------------------------------------------
+GAP_PATTERN = (0, 16, 320, 0, 1, 16, 2, 500, 16, 0, 3, 16, 250, 0, 16, 7, 0, 16)
+
+
+def run_row_gaps(case):
+    settings = Settings(gain=(0x410, 0x3F0, 0x400), base=(12, 20, 8), slope=(0x08, 0x04, 0x0C))
+    case.cfg.commit_settings(settings, after=64)
+    case.stream.idle_until(640)
+    offsets = [(15, 1), (1, 15)] + [(case.rng.randint(1, 15), case.rng.randint(1, 15))
+                                    for _ in range(2)]
+    tiles = [case.tile(4, settings, style="beats", fx=fx, fy=fy) for fx, fy in offsets]
+    slots = case.stream.frame(tiles, gaps=lambda n: GAP_PATTERN[(n - 1) % len(GAP_PATTERN)])
+
+    # Snapshots in the long gaps
+    for number, slot in enumerate(slots[1:], start=1):
+        gap = GAP_PATTERN[(number - 1) % len(GAP_PATTERN)]
+        if gap >= 250:
+            case.cfg.read(ADDR_TILES, after=slot.start - gap + 60)
+            case.cfg.read(ADDR_TAG)
+
+
+# ------------------------------------------------------------------------------
+#  tile_settings
+# ------------------------------------------------------------------------------
+def run_tile_settings(case):
+    heights = (3, 4, 3, 3)
+    settings = [case.settings(contrast=k) for k in range(len(heights))]
+    case.cfg.commit_settings(settings[0], after=64)
+    case.stream.idle_until(640)
+    tiles = [case.tile(h, s) for h, s in zip(heights, settings)]
+    slots = case.stream.frame(tiles)
+
+    # Each commit lands in the last two rows of the tile before
+    for k in range(1, len(tiles)):
+        previous = live_start(slots, tiles[k - 1])
+        start = live_start(slots, tiles[k])
+        case.cfg.stage(settings[k], after=previous + 16)
+        case.cfg.read(ADDR_TAG, after=previous + 200, expect=tiles[k - 1].tag)
+        case.cfg.commit(after=start - 480)
+    last = live_start(slots, tiles[-1])
+    case.cfg.read(ADDR_TILES, after=last + 300, expect=len(tiles))
+    case.cfg.read(ADDR_TAG, expect=tiles[-1].tag)
+
+
+# ------------------------------------------------------------------------------
+#  commits
+# ------------------------------------------------------------------------------
+def checked_frame(case, settings, height=3, style="mixed"):
+    """One single-tile frame whose live tile start clears the last commit by 400 cycles."""
+    start = max(case.stream.now + 64, int(case.finish()) + 16)
+    case.stream.idle_until(start)
+    tile = case.tile(height, settings, style=style)
+    slots = case.stream.frame([tile])
+    return tile, slots
+
+
+def run_commits(case):
+    cfg = case.cfg
+
+    # Two commits, streams idle
+    first = case.settings()
+    second = case.settings()
+    cfg.commit_settings(first, after=64)
+    cfg.commit_settings(second)
+    cfg.read(ADDR_STATUS, after=int(case.finish()) + 40, expect=status_word(committed=1, staged=1))
+    checked_frame(case, second)
+
+    # Three commits, the last two back to back
+    third = case.settings()
+    cfg.commit_settings(third, after=case.stream.now + 40)
+    fourth = Settings(gain=(0x4C0,) + third.gain[1:], base=third.base[:2] + (6,),
+                      slope=third.slope[:2] + (0x28,))
+    cfg.write(ADDR_GAIN[0], fourth.gain[0], after=0)
+    cfg.write(ADDR_TOL[2], fourth.registers()[ADDR_TOL[2]], after=0)
+    cfg.commit(after=0)
+    cfg.commit(after=0)
+    checked_frame(case, fourth)
+
+    # Cfg reset, then a commit with nothing staged. Staging writes without
+    # a commit follow, and the next frame must still run with the last commit.
+    cfg.reset(4, after=case.stream.now + 40)
+    cfg.read(ADDR_GAIN[0], after=0, expect=0x400)
+    cfg.commit()
+    cfg.read(ADDR_STATUS, after=int(case.finish()) + 40, expect=0)
+
+    # Field masks, read-only and unmapped addresses
+    cfg.write(ADDR_TOL[0], 0xFFFFFFFF)
+    cfg.read(ADDR_TOL[0], expect=0x00FF03FF)
+    cfg.write(ADDR_GAIN[2], 0xFFFFFFFF)
+    cfg.read(ADDR_GAIN[2], expect=0xFFF)
+    cfg.write(ADDR_ID, 0)
+    cfg.read(ADDR_ID, expect=ID_VALUE)
+    cfg.read(ADDR_COMMIT, expect=0)
+    cfg.write(ADDR_STATUS, 0xF)
+    cfg.read(ADDR_STATUS, expect=status_word(staged=1))
+    cfg.write(ADDR_TILES, 0xFFFF)
+    for addr in (0x01, 0x07, 0x0B, 0x15, 0x3F, 0xFF):
+        cfg.read(addr, expect=0)
+    checked_frame(case, fourth)
+    cfg.read(ADDR_TILES, after=case.stream.now + 200, expect=3)
+
+
+# ------------------------------------------------------------------------------
+#  reset_pixel
+# ------------------------------------------------------------------------------
+def run_reset_pixel(case):
+    cfg = case.cfg
+    case.stream.idle_until(640)
+    first = case.settings()
+    second = case.settings()
+    third = case.settings()
+    plan = [RESET_SETTINGS, RESET_SETTINGS, first, first, second, second, second,
+            RESET_SETTINGS, RESET_SETTINGS, third]
+    tiles = [case.tile(3, s) for s in plan]
+    slots = case.stream.frame(tiles)
+    start = [live_start(slots, tile) for tile in tiles]
+
+    # After power-up, nothing committed: reset values
+    reset = start[0] + 100
+    case.stream.pixel_reset(reset)
+    cfg.read(ADDR_GAIN[0], after=reset + 16, expect=0x400)
+    cfg.read(ADDR_TILES, after=start[1] + 200, expect=1)
+    cfg.read(ADDR_TAG, expect=tiles[1].tag)
+
+    # After one commit: the re-send restores it
+    cfg.commit_settings(first, after=start[1] + 240)
+    reset = start[2] + 100
+    case.stream.pixel_reset(reset)
+    cfg.read(ADDR_GAIN[1], after=reset + 16, expect=first.gain[1])
+    cfg.read(ADDR_STATUS, after=reset + 200, expect=status_word(committed=1, staged=1))
+
+    # After two commits, with reads running across the reset
+    cfg.commit_settings(second, after=start[3] + 16)
+    reset = start[4] + 60
+    cfg.read(ADDR_ID, after=reset - 20, expect=ID_VALUE)
+    cfg.read(ADDR_ID, after=reset - 5, expect=ID_VALUE)
+    case.stream.pixel_reset(reset)
+    cfg.read(ADDR_TOL[2], after=reset + 16, expect=second.registers()[ADDR_TOL[2]])
+    cfg.read(ADDR_TILES, after=start[5] + 200, expect=1)
+
+    # Cfg reset clears committed, so a pixel reset brings back the reset values
+    cfg.reset(4, after=start[5] + 300)
+    cfg.read(ADDR_STATUS, after=0, expect=0)
+    reset = start[6] + 100
+    case.stream.pixel_reset(reset)
+    cfg.read(ADDR_TOL[0], after=reset + 16, expect=RESET_SETTINGS.registers()[ADDR_TOL[0]])
+
+    # Long reset: STATUS shows it, and a commit waits for its end
+    cfg.stage(third, after=start[7] + 16)
+    reset = start[8] + 20
+    case.stream.pixel_reset(reset, 150)
+    cfg.read(ADDR_STATUS, after=reset + 40, expect=status_word(staged=1, pixel_reset=1))
+    cfg.posted(ADDR_COMMIT, 1, after=reset + 70)
+    cfg.read(ADDR_STATUS, after=0, expect=status_word(committed=1, staged=1), mask=STATUS_NO_BUSY)
+    cfg.read(ADDR_TILES, after=start[9] + 200, expect=1)
+    cfg.read(ADDR_TAG, expect=tiles[9].tag)
+
+
+# ------------------------------------------------------------------------------
+#  reset_config
+# ------------------------------------------------------------------------------
+def run_reset_config(case):
+    cfg = case.cfg
+    case.stream.idle_until(640)
+    first = case.settings()
+    second = case.settings()
+    third = case.settings()
+    plan = [RESET_SETTINGS, RESET_SETTINGS, first, first, third, third]
+    tiles = [case.tile(3, s) for s in plan]
+    slots = case.stream.frame(tiles)
+    start = [live_start(slots, tile) for tile in tiles]
+    defaults = RESET_SETTINGS.registers()
+
+    # Nothing committed yet
+    cfg.reset(4, after=start[0] + 100)
+    cfg.read(ADDR_GAIN[0], after=0, expect=0x400)
+    cfg.read(ADDR_STATUS, expect=0)
+    cfg.read(ADDR_ERROR, expect=0)
+    cfg.read(ADDR_TILES, after=start[0] + 400, expect=1)
+
+    # One commit
+    cfg.commit_settings(first, after=start[1] + 16)
+    cfg.reset(4, after=start[2] + 120)
+    cfg.read(ADDR_TOL[2], after=0, expect=defaults[ADDR_TOL[2]])
+    for addr in (ADDR_GAIN[0], ADDR_GAIN[1], ADDR_GAIN[2], ADDR_TOL[0], ADDR_TOL[1]):
+        cfg.read(addr, expect=defaults[addr])
+    cfg.read(ADDR_STATUS, expect=0)
+    cfg.read(ADDR_TILES, after=start[2] + 450, expect=3)
+    cfg.read(ADDR_TAG, expect=tiles[2].tag)
+
+    # Two commits, then a commit posted across the reset. It carries the
+    # active values again, so either outcome leaves them in place.
+    cfg.commit_settings(second, after=start[3] + 16)
+    cfg.commit_settings(third)
+    cfg.posted(ADDR_COMMIT, 1, after=start[4] + 100)
+    cfg.reset(4, after=0)
+    cfg.read(ADDR_GAIN[2], after=0, expect=0x400)
+    cfg.read(ADDR_STATUS, after=start[4] + 300, expect=0)
+    cfg.read(ADDR_TILES, after=start[5] + 200, expect=6)
+
+
+# ------------------------------------------------------------------------------
+#  reset_both
+# ------------------------------------------------------------------------------
+def run_reset_both(case):
+    cfg = case.cfg
+    first = case.settings()
+    second = case.settings()
+    fourth = case.settings()
+    cfg.commit_settings(first, after=64)
+    case.stream.idle_until(640)
+    plan = [first, second, RESET_SETTINGS, fourth]
+    tiles = [case.tile(3, s) for s in plan]
+    slots = case.stream.frame(tiles)
+    start = [live_start(slots, tile) for tile in tiles]
+
+    cfg.commit_settings(second, after=start[0] + 16)
+    reset = start[1] + 100
+    case.stream.pixel_reset(reset)
+    cfg.reset(4, after=reset)
+    cfg.read(ADDR_GAIN[2], after=0, expect=0x400)
+    cfg.read(ADDR_STATUS, after=reset + 200, expect=0)
+    cfg.read(ADDR_TILES, after=start[2] + 200, expect=1)
+    cfg.commit_settings(fourth, after=start[2] + 240)
+    cfg.read(ADDR_TILES, after=start[3] + 200, expect=2)
+    cfg.read(ADDR_TAG, expect=tiles[3].tag)
+
+
+# ------------------------------------------------------------------------------
+#  reset_transfer
+# ------------------------------------------------------------------------------
+PIXEL_STEPS = range(-3, 33, 3)
+CONFIG_STEPS = range(0, 36, 3)
+
+
+def run_reset_transfer(case):
+    cfg = case.cfg
+    active = case.settings()
+    cfg.commit_settings(active, after=64)
+
+    # Pixel reset in each cycle of a commit, streams idle, one frame after each
+    t = 600
+    for delay in PIXEL_STEPS:
+        interrupted = case.settings()
+        fresh = case.settings()
+        cfg.stage(interrupted, after=t - 100)
+        commit = cfg.commit(after=t)
+        reset = t + delay
+        case.stream.idle_until(reset + 16)
+        case.stream.pixel_reset(reset)
+        cfg.read(ADDR_STATUS, after=reset + 176, expect=status_word(committed=1, staged=1),
+                 mask=STATUS_NO_BUSY)
+        cfg.stage(fresh)
+        commit = cfg.commit()
+        frame_start = max(case.stream.now + 16, int(case.commit_start(commit)) + 400 - 2 * BEATS + 8)
+        case.stream.idle_until(frame_start)
+        tile = case.tile(3, fresh)
+        case.stream.frame([tile])
+        t = max(case.stream.now + 150, int(case.finish()) + 120)
+
+    # Cfg reset in each cycle of a posted commit, streaming without gaps
+    case.stream.idle_until(t)
+    plan = [case.settings() for _ in range(len(CONFIG_STEPS) + 1)]
+    tiles = [case.tile(3, s) for s in plan]
+    slots = case.stream.frame(tiles)
+    start = [live_start(slots, tile) for tile in tiles]
+    cfg.commit_settings(plan[0], after=start[0] - 1500)
+    cfg.stage(case.settings())
+    for k, delay in enumerate(CONFIG_STEPS):
+        cfg.posted(ADDR_COMMIT, 1, after=start[k] + 16)
+        cfg.reset(4, after=start[k] + 16 + delay)
+        cfg.read(ADDR_GAIN[0], after=0, expect=0x400)
+        cfg.commit_settings(plan[k + 1])
+        cfg.read(ADDR_STATUS, expect=status_word(committed=1, staged=1), mask=STATUS_NO_BUSY)
+        cfg.stage(case.settings())
+
+
+# ------------------------------------------------------------------------------
+#  frame_edges
+# ------------------------------------------------------------------------------
+def run_frame_edges(case):
+    cfg = case.cfg
+    settings = case.settings()
+    cfg.commit_settings(settings, after=64)
+    case.stream.idle_until(640)
+    first = [case.tile(3, settings), case.tile(4, settings)]
+    case.stream.frame(first)
+    idle_start = case.stream.now
+    case.stream.idle(3000)
+    cfg.read(ADDR_TILES, after=idle_start + 200, expect=2)
+    cfg.read(ADDR_TAG, expect=first[1].tag)
+    second = [case.tile(3, settings), case.tile(3, settings)]
+    case.stream.frame(second, gaps=16)
+    cfg.read(ADDR_TILES, after=case.stream.now + 200, expect=4)
+    cfg.read(ADDR_TAG, expect=second[1].tag)
+
+
+# ------------------------------------------------------------------------------
+#  protocol_errors
+# ------------------------------------------------------------------------------
+def cut_live(stream, slot, beat):
+    for b in range(beat, BEATS):
+        t = slot.live_start + b
+        stream.live_valid[t] = stream.live_user[t] = 0
+        stream.live_data[t] = 0
+        stream.live_owner[t] = None
+
+
+def cut_gold(stream, slot, beat):
+    stream.gold_user[slot.gold_start + beat - 1] |= 2
+    for b in range(beat, BEATS):
+        t = slot.gold_start + b
+        stream.gold_valid[t] = stream.gold_user[t] = 0
+        stream.gold_data[t] = 0
+
+
+ERROR_CASES = (
+    # name, error tile height, tiles until the checked one
+    ("short_gold",          3, 2),
+    ("short_live",          3, 2),
+    ("no_row_end",          3, 2),
+    ("live_tile_flag",      4, 2),
+    ("gold_tile_flag",      3, 2),
+    ("out_of_step",         3, 2),
+    ("no_descriptor",       3, 3),
+    ("repeated_descriptor", 3, 3),
+    ("short_tile",          2, 3),
+)
+
+
+def run_protocol_errors(case):
+    cfg = case.cfg
+    stream = case.stream
+    settings = case.settings()
+    cfg.commit_settings(settings, after=64)
+    stream.idle_until(640)
+
+    # Error tile, then tiles up to the one checked after recovery
+    tiles = []
+    hosts = {}
+    for name, height, count in ERROR_CASES:
+        hosts[name] = len(tiles)
+        tiles.append(case.tile(height, settings))
+        tiles += [case.tile(3, settings) for _ in range(count - 1)]
+    tiles.append(case.tile(3, settings))
+    first_slot = [sum(t.height for t in tiles[:n]) for n in range(len(tiles))]
+
+    # Error slots start after 24 idle cycles, so the beats before them have
+    # left the pipeline. The row that loses its end flag has 16 after it.
+    error_slot = {}
+    for name, _, _ in ERROR_CASES:
+        host = hosts[name]
+        if name in ("no_descriptor", "repeated_descriptor", "short_tile"):
+            error_slot[name] = first_slot[host + 1]
+        elif name == "live_tile_flag":
+            error_slot[name] = first_slot[host] + 3
+        else:
+            error_slot[name] = first_slot[host] + 2
+    gaps = {n: 24 for n in error_slot.values()}
+    gaps[error_slot["no_row_end"] + 1] = 16
+    step = error_slot["out_of_step"]
+    slots = stream.frame(tiles, gaps=lambda n: gaps.get(n, 0),
+                         delays=lambda n: (0, 1) if n == step else (0, 0))
+
+    events = []
+    for name, _, _ in ERROR_CASES:
+        slot = slots[error_slot[name]]
+        if name == "short_gold":
+            cut_gold(stream, slot, 200)
+            events.append((slot.gold_start + 199, ERROR_ROW))
+        elif name == "short_live":
+            cut_live(stream, slot, 100)
+            events.append((slot.live_start + 100, ERROR_ROW))
+        elif name == "no_row_end":
+            stream.gold_user[slot.gold_start + BEATS - 1] &= ~2
+            events.append((slot.gold_start + BEATS - 1, ERROR_ROW))
+        elif name == "live_tile_flag":
+            stream.live_user[slot.live_start] |= 1
+            events.append((slot.live_start, ERROR_PAIR))
+        elif name == "gold_tile_flag":
+            # A tile flag is a tile start beat wherever it falls, and this one
+            # comes without a descriptor.
+            stream.gold_user[slot.gold_start + 5] |= 1
+            events.append((slot.gold_start + 5, ERROR_ROW | ERROR_DESC))
+        elif name == "out_of_step":
+            events.append((slot.gold_start, ERROR_PAIR))
+        elif name == "no_descriptor":
+            stream.desc_valid[slot.gold_start] = 0
+            stream.desc_data[slot.gold_start] = 0
+            events.append((slot.gold_start, ERROR_DESC))
+        elif name == "repeated_descriptor":
+            t = slot.gold_start + 1
+            stream.desc_valid[t] = 1
+            stream.desc_data[t] = stream.desc_data[slot.gold_start]
+            events.append((t, ERROR_DESC))
+        elif name == "short_tile":
+            events.append((slot.gold_start, ERROR_PAIR))
+
+    # Errors in consecutive cycles: the frame's last live row ends early, and
+    # the next frame starts in the cycle after without its descriptor.
+    last = slots[-1]
+    cut_live(stream, last, 200)
+    cut = last.live_start + 200
+    stream.truncate(cut + 1)
+    following = [case.tile(3, settings), case.tile(3, settings)]
+    next_slots = stream.frame(following)
+    stream.desc_valid[next_slots[0].gold_start] = 0
+    stream.desc_data[next_slots[0].gold_start] = 0
+    events += [(cut, ERROR_ROW), (cut + 1, ERROR_DESC)]
+
+    # ERROR reads, write-one-to-clear of single bits
+    for cycle, bits in events:
+        if cycle == cut + 1:
+            continue
+        if cycle == cut:
+            bits = ERROR_ROW | ERROR_DESC
+        cfg.read(ADDR_ERROR, after=cycle + 150, expect=bits)
+        for bit in (ERROR_ROW, ERROR_PAIR, ERROR_DESC):
+            if bits & bit:
+                cfg.write(ADDR_ERROR, bit)
+                bits &= ~bit
+                cfg.read(ADDR_ERROR, expect=bits)
+    cfg.write(ADDR_ERROR, 0)
+    cfg.read(ADDR_ERROR, expect=0)
+    cfg.read(ADDR_TAG, after=live_start(next_slots, following[1]) + 200, expect=following[1].tag)
+    return events
+
+
+# ------------------------------------------------------------------------------
+#  flat_tolerance
+# ------------------------------------------------------------------------------
+def run_flat_tolerance(case):
+    cfg = case.cfg
+    rng = case.rng
+    height = 4
+
+    # Flat golden at 500 in columns 0 to 511 beside texture. Live R and G give
+    # v = 520 there, live B gives 520 in columns 0 to 255 and 1023 above.
+    flat = Settings(gain=(1331, 0x400, 0xFFF), base=(40, 40, 40), slope=(0x10, 0x30, 0x08))
+    golden = golden_rows(rng, height, "mixed")
+    for row in golden:
+        for channel in range(3):
+            row[channel][:512] = [500] * 512
+    tile_flat = case.tile(height, flat, golden=golden, fx=3, fy=9)
+    for row in tile_flat.live:
+        row[0][:512] = [400] * 512
+        row[1][:512] = [520] * 512
+        row[2][:512] = [130] * 256 + [700] * 256
+
+    # Corners that reach L1 = 6,138, zero golden against saturated live,
+    # gain and tolerance saturation
+    saturate = Settings(gain=(0x400, 0xFFF, 0x400), base=(0x3FF, 0, 0), slope=(0xFF, 0xFF, 0))
+    golden = golden_rows(rng, height, "random")
+    for y, row in enumerate(golden):
+        for channel in range(3):
+            row[channel][:256] = [1023 if (x % 8 >= 4 and y >= 2) else 0 for x in range(256)]
+            row[channel][256:512] = [0] * 256
+    tile_saturate = case.tile(height, saturate, golden=golden, fx=0, fy=0)
+    for row in tile_saturate.live:
+        row[1][512:] = [rng.randint(200, 1023) for _ in range(512)]
+        row[2][256:512] = [1023] * 256
+
+    cfg.commit_settings(flat, after=64)
+    case.stream.idle_until(640)
+    slots = case.stream.frame([tile_flat, tile_saturate])
+    cfg.commit_settings(saturate, after=live_start(slots, tile_flat) + 16)
+    cfg.read(ADDR_TILES, after=live_start(slots, tile_saturate) + 300, expect=2)
+
+
+# ==============================================================================
+#  Run table and files
+# ==============================================================================
+
+RUNS = (
+    ("workload",        0x47540101, run_workload),
+    ("row_gaps",        0x47540102, run_row_gaps),
+    ("tile_settings",   0x47540103, run_tile_settings),
+    ("commits",         0x47540104, run_commits),
+    ("reset_pixel",     0x47540105, run_reset_pixel),
+    ("reset_config",    0x47540106, run_reset_config),
+    ("reset_both",      0x47540107, run_reset_both),
+    ("reset_transfer",  0x47540108, run_reset_transfer),
+    ("frame_edges",     0x47540109, run_frame_edges),
+    ("protocol_errors", 0x4754010A, run_protocol_errors),
+    ("flat_tolerance",  0x4754010B, run_flat_tolerance),
+)
+
+
+def build(name, seed, function):
+    case = Case(seed)
+    planned = function(case)
+    vectors = evaluate(case.stream, case.cfg)
+    if planned is not None and sorted(vectors.summary["errors"]) != sorted(planned):
+        raise SystemExit(f"{name}: protocol errors {vectors.summary['errors']} "
+                         f"differ from the plan {planned}")
+    return vectors
+
+
+def write_run(folder, name, vectors):
+    paths = []
+    for suffix, lines, digits in (("pix", vectors.pix_lines, PIX_DIGITS),
+                                  ("cfg", vectors.cfg_lines, CFG_DIGITS)):
+        path = os.path.join(folder, f"{name}.{suffix}")
+        with open(path, "w", newline="\n") as handle:
+            handle.write(HEADER + "\n")
+            for word in lines:
+                handle.write(f"{word:0{digits}x}\n")
+        paths.append(path)
+    return paths
+
+
+def generate(folder, only=None, quiet=False):
+    os.makedirs(folder, exist_ok=True)
+    written = []
+    if not quiet:
+        print(f"{'run':16s} {'cycles':>8s} {'lines':>7s} {'checked':>8s} {'dontcare':>8s} "
+              f"{'tiles':>5s} {'reads':>5s} {'bytes':>9s}")
+    for name, seed, function in RUNS:
+        if only and name not in only:
+            continue
+        vectors = build(name, seed, function)
+        paths = write_run(folder, name, vectors)
+        written += paths
+        if not quiet:
+            s = vectors.summary
+            size = sum(os.path.getsize(p) for p in paths)
+            print(f"{name:16s} {s['cycles']:8d} {s['pix_lines']:7d} {s['checked_beats']:8d} "
+                  f"{s['dont_care']:8d} {s['accepted_tiles']:5d} {s['reads']:5d} {size:9d}")
+    return written
+
+
+def check():
+    with tempfile.TemporaryDirectory() as folder:
+        written = generate(folder, quiet=True)
+        names = sorted(os.path.basename(p) for p in written)
+        committed = sorted(f for f in os.listdir(CASES) if f.endswith((".pix", ".cfg"))) \
+            if os.path.isdir(CASES) else []
+        failures = []
+        for name in sorted(set(names) | set(committed)):
+            if name not in committed:
+                failures.append(f"missing in tests/cases: {name}")
+            elif name not in names:
+                failures.append(f"not generated: tests/cases/{name}")
+            elif not filecmp.cmp(os.path.join(folder, name), os.path.join(CASES, name),
+                                 shallow=False):
+                failures.append(f"differs from the generator: tests/cases/{name}")
+    for line in failures:
+        print(line)
+    print("CHECK FAIL" if failures else f"CHECK PASS ({len(names)} files)")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Kannur-GTD testbench vectors.")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare with tests/cases")
+    parser.add_argument("--out", default=CASES, help="output folder")
+    parser.add_argument("--only", nargs="*", help="runs to write")
+    args = parser.parse_args()
+    if args.check:
+        return check()
+    generate(args.out, only=args.only)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
