@@ -790,10 +790,12 @@ Outline
 -------
 
 The outline is a 1.6:1 rectangle, wider than tall, sized so that standard
-cells and macros fill 62% of the core at the start of placement. The first
-floorplan uses a die of 2,600 x 1,625 um, derived in section 9. The outline is
-fixed at RTL freeze from the measured cell area, and it joins the sign-off
-limits then.
+cells and macros fill 62% of the core at the start of placement. The plan's
+estimate of the cell area gave a first die of 2,600 x 1,625 um. Until RTL
+freeze the floorplan script sizes the die from the synthesized netlist
+instead, with every flop counted as its scan twin, and the first full-size
+synthesis gives 2,389.6 x 1,493.5 um (section 9). The outline is fixed at RTL
+freeze from the measured cell area, and it joins the sign-off limits then.
 
 Pins
 ----
@@ -819,7 +821,8 @@ and height H.
        last (326 pins, the stream hub's order)
    * - West
      - Metal3
-     - y = 1,560 um down to 800 um, level with the logic band
+     - From 20 um below the core top down to 40 um above the macros, level
+       with the logic band
      - Register port requests, both clocks with their resets in the middle,
        acknowledge and read data, then the scan ports (97 pins)
    * - South, east
@@ -853,16 +856,18 @@ write-path buffers. The macros are placed west to east in the order below.
      - Channel
    * - Previous golden
      - East
-     - 78.7 um of its own, toward the back of aligned row 1
+     - Its own, toward the back of aligned row 1, 40% of the room left
    * - Aligned row 1
      - East
-     - 119.5 um, shared with aligned row 2
+     - Shared with aligned row 2, the other 60%
    * - Aligned row 2
      - West
-     - 119.5 um, shared with aligned row 1
+     - Shared with aligned row 1
 
-Aligned rows 1 and 2 face each other because row 1's read data is row 2's
-write data. A halo of 2 um surrounds every macro, and the standard-cell
+The room left is the strip width less the two core insets and the three
+macros, and the script fails when either channel would be narrower than
+50 um. Aligned rows 1 and 2 face each other because row 1's read data is row
+2's write data. A halo of 2 um surrounds every macro, and the standard-cell
 density in the macro band is held at 40% so that the channels keep room for
 the read-data registers and the wires to the pins.
 
@@ -925,75 +930,86 @@ replaced by measured figures as runs give them.
 Cells and flops
 ---------------
 
-The cell figures below are estimates. The flop count is that of the RTL as
-elaborated, before synthesis, which may still merge or drop a few registers.
+The first full-size synthesis gives the counts below, against the planned
+figures. The synthesis timing and wires are estimates by fanout, before any
+layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 50 25 25
 
    * - Item
-     - Figure
+     - Planned
+     - First synthesis
    * - Cells
-     - about 100,000 (estimate)
+     - about 100,000
+     - 58,915
    * - Flops
-     - about 7,300 in the elaborated RTL, every one a mux-D scan flop of
-       63.5 to 68.9 um2
-   * - Flop area
-     - about 0.48 mm2
-   * - Other cells
-     - about 92,700 at about 9.9 um2, 0.92 mm2 (estimate)
+     - about 8,000
+     - 7,347
+   * - Logic cells
+     -
+     - 50,471
+   * - Synthesis buffers and ties
+     -
+     - 1,081
+   * - Clock gates and SRAM macros
+     - 4 and 12
+     - 4 and 12
    * - Standard-cell area
-     - about 1.4 mm2 (estimate)
-   * - Ceiling of the sign-off command on this machine
-     - about 150,000 synthesized cells at 130 nm, counted without synthesis
-       buffers and ties
+     - about 1.4 mm2
+     - 0.846 mm2
+   * - Standard-cell area with scan flops
+     -
+     - 0.953 mm2
 
-Synthesis of IHP designs has been seen to add about one buffer per logic
-cell, so the ceiling is compared with the count without synthesis buffers and
-ties. If the first full-size synthesis exceeds it, ``LANES`` is lowered.
+Every flop becomes a mux-D scan flop of 63.5 to 68.9 um2 after synthesis.
+The sign-off command fits about 150,000 synthesized cells at 130 nm on this
+machine, counted without synthesis buffers and ties, because synthesis of IHP
+designs has been seen to add about one buffer per logic cell. The count of
+57,834 is well below that, so ``LANES`` stays at 4.
 
 Outline
 -------
 
 The outline follows from the areas below at 62% starting utilization and an
-aspect ratio of 1.6.
+aspect ratio of 1.6, with the core inset by 20.16 um at the sides and 22.68 um
+at the top and bottom so that tracks, sites and 3.78 um rows share one
+origin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Item
-     - Figure
-   * - Standard cells (estimate)
+     - Plan's estimate
+     - First synthesis
+   * - Standard cells with scan flops
      - 1.40 mm2
+     - 0.953 mm2
    * - Macros, 12 x 0.0963 mm2
+     - 1.155 mm2
      - 1.155 mm2
    * - Sum
      - 2.555 mm2
+     - 2.108 mm2
    * - Core at 62%
      - 4.12 mm2
-   * - Core at 1.6:1
-     - 2,567 x 1,605 um
-   * - Die, rounded up
-     - 2,600 x 1,625 um, 4.225 mm2
-   * - Core of the first floorplan
-     - 2,559.7 x 1,576.3 um, 4.035 mm2
-   * - Utilization at the estimated cell area
-     - 63% (estimate)
+     - 3.40 mm2
+   * - Die
+     - 2,600 x 1,625 um
+     - 2,389.6 x 1,493.5 um
+   * - Core
+     - 2,559.7 x 1,576.3 um
+     - 2,349.3 x 1,447.7 um
 
-The core is inset by 20.16 um at the sides and 22.68 um at the top and
-bottom, so that tracks, sites and 3.78 um rows share one origin. The insets
-take 0.19 mm2, which is why the estimated utilization of the first floorplan
-comes out 1% above the sizing figure. The outline is sized again from the
-measured cell area at RTL freeze.
-
-The lane strips and the macro band fit this die. A strip is 650 um wide and
-holds three macros of 137 um (411 um) and the channels of 78.7 um and
-119.5 um, which leaves about 40 um for the core inset and spacing. The macros
-are 703 um tall, which leaves a logic band of about 870 um under the north
-pins. The standard cells then fill about 49% of the core outside the macros
-(an estimate).
+On the die of the first synthesis a lane strip is 597.4 um wide. It holds
+three macros of 137 um (410.9 um) and two core insets (40.3 um), which leaves
+146.2 um for the channels, 58.1 um beside the previous-golden macro and
+87.4 um between the aligned rows. The macros and their halo reach 727.5 um
+above the die's south edge, which leaves a logic band of about 743 um under
+the north pins. The standard cells fill about 42% of the core outside the
+macros. After placement and repair the placer reports 64% utilization.
 
 Pins and pitch
 --------------
@@ -1033,12 +1049,14 @@ The pin counts and the average pitches are derived below.
      - West
    * - West total
      - 97
-     - 760 um of the 1,625 um edge, 7.9 um pitch
+     - 683 um of the 1,493.5 um edge, 7.1 um pitch
 
-The north window spans x = 700 to 1,900 um. Each lane's 60 data pins take
-about 221 um, so lane 0's pins sit over lane 1's strip and lane 3's over
-lane 2's. The distance from a lane's pins to its strip is therefore up to
-about 1 mm, which the transport registers at edge 1 absorb in one full stage.
+On the die of the first synthesis the north window spans x = 594.8 to
+1,794.8 um. Each lane's 60 data pins take about 221 um, so lane 0's pins sit
+over lane 1's strip and lane 3's over lane 2's. The distance from a lane's
+pins to the middle of its strip is therefore up to about 0.8 mm, which the
+transport registers at edge 1 absorb in one full stage. The north pins lie on
+Metal2, whose 0.48 um track pitch gives about 7.7 tracks per pin.
 
 SRAM read path
 --------------
@@ -1140,12 +1158,13 @@ Cross-die column
 ----------------
 
 The longest register-to-register wire is the column from lane 0 to lane 3. It
-runs about 1.9 mm east, plus up to 0.9 mm from a read-data register in lane
-0's macro channel to lane 3's logic band, so at most about 2.8 mm. A buffered
-wire at the slow corner takes about 0.8 ns/mm (an estimate), which gives about
-2.3 ns. The stage holds 6.25 ns less 0.19 ns of uncertainty, 0.30 ns of setup
-and about 0.4 ns of clock-to-output, so 5.36 ns, and the column takes one full
-register stage with about 3 ns of margin.
+runs three strips east (about 1.8 mm on the die of the first synthesis), plus
+up to 0.7 mm from a read-data register in lane 0's macro channel to lane 3's
+logic band, so at most about 2.5 mm. A buffered wire at the slow corner takes
+about 0.8 ns/mm (an estimate), which gives about 2.0 ns. The stage holds
+6.25 ns less 0.19 ns of uncertainty, 0.30 ns of setup and about 0.4 ns of
+clock-to-output, so 5.36 ns, and the column takes one full register stage
+with more than 3 ns of margin.
 
 Static IR drop
 --------------
