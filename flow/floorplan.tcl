@@ -236,9 +236,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set north_span 1200.0
-set north_first [expr {$die_width / 2.0 - $north_span / 2.0}]
-set north_step  [expr {$north_span / ([llength $north] - 1)}]
+# The first and last pins sit one track inside the 1.2 mm span, so no pin
+# leaves it when snapped to a track.
+set north_span  1200.0
+set north_first [expr {$die_width / 2.0 - $north_span / 2.0 + 0.48}]
+set north_step  [expr {($north_span - 0.96) / ([llength $north] - 1)}]
 set index 0
 foreach pin $north {
     set x [snap [expr {$north_first + $index * $north_step}] 0.48]
@@ -256,14 +258,6 @@ foreach pin $west {
     place_pin -pin_name $pin -layer Metal3 -location [list 0 $y] -force_to_die_boundary
     incr index
 }
-
-# ------------------------------------------------------------------------------
-# Tie cells
-# ------------------------------------------------------------------------------
-# Every tied pin gets a tie cell of its own, placed beside it, in place of one
-# constant net across the die.
-repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # ------------------------------------------------------------------------------
 # Checkpoint

@@ -18,11 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # where the SRAM grid below reaches up to them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
+# Sized for 0.2 W, of which the SRAMs take about 0.11 W at full traffic. The
+# rails and their stacks to TopMetal1, at 20 ohm a cut, carry most of the
+# drop, so the TopMetal1 straps stand at half the Metal5 pitch: that halves
+# each stack's current and quarters the drop along the rails.
 set rail_width   0.44
-set strap_pitch  75.6
+set m5_pitch     75.6
 set m5_width     2.0
+set tm1_pitch    37.8
 set tm1_width    2.2
-set tm1_offset   18.9
+set tm1_offset   9.45
 
 # The Metal5 straps start above the SRAM band. Lower down they would run into
 # the SRAM straps of the other net at the SRAM edges, and the channels
@@ -39,8 +44,8 @@ foreach inst [$block getInsts] {
 set m5_offset [expr {3.78 * (ceil(($sram_top - $core_lly + 10.0) / 3.78) + 0.5)}]
 
 add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5    -width $m5_width  -pitch $strap_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $strap_pitch -offset $tm1_offset
+add_pdn_stripe -grid core -layer Metal5    -width $m5_width  -pitch $m5_pitch  -offset $m5_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

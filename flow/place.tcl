@@ -24,9 +24,59 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ------------------------------------------------------------------------------
+# SRAM read-data registers
+# ------------------------------------------------------------------------------
+# The SRAM's clock-to-output leaves almost no time for wire, so each flop that
+# takes a B_DOUT bit is put on the row beside that pin, in the channel its pin
+# edge faces, and held there through global placement. Placed later, the
+# timing-driven placer had already driven some of these nets through
+# inverter pairs.
+proc row_at {block y} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax]} { return $row }
+    }
+    return NULL
+}
+
+set halo_gap 2.5
+set held {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set east  [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])}]
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {$flop eq $inst || [[$load getMTerm] getName] ne "D"} continue
+            set row  [row_at $block $pin_y]
+            set site [[$row getSite] getWidth]
+            set origin [[$row getBBox] xMin]
+            set width [[$flop getMaster] getWidth]
+            if {$east} {
+                set x [expr {[$box xMax] + round($halo_gap * $dbu)}]
+                set x [expr {$origin + $site * int(ceil(double($x - $origin) / $site))}]
+            } else {
+                set x [expr {[$box xMin] - round($halo_gap * $dbu) - $width}]
+                set x [expr {$origin + $site * int(floor(double($x - $origin) / $site))}]
+            }
+            $flop setOrient [$row getOrient]
+            $flop setLocation $x [[$row getBBox] yMin]
+            $flop setPlacementStatus FIRM
+            lappend held $flop
+        }
+    }
+}
+puts "place: [llength $held] SRAM read-data registers held beside their B_DOUT pins"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
-set place_density 0.6
+set place_density 0.65
 global_placement -timing_driven -density $place_density
 
 # The legalizer takes the channels' density limit for a hard blockage and
@@ -37,41 +87,9 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# ------------------------------------------------------------------------------
-# SRAM read-data registers
-# ------------------------------------------------------------------------------
-# The SRAM's clock-to-output leaves almost no time for wire, so each flop that
-# takes a B_DOUT bit is put beside that pin, in the channel its pin edge faces.
-set halo_gap 2.5
-set moved 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set pin [$iterm getBBox]
-        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set east  [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])}]
-        foreach load [$net getITerms] {
-            set flop [$load getInst]
-            if {$flop eq $inst || [[$load getMTerm] getName] ne "D"} continue
-            set width [[$flop getMaster] getWidth]
-            set height [[$flop getMaster] getHeight]
-            if {$east} {
-                set x [expr {[$box xMax] + round($halo_gap * $dbu)}]
-            } else {
-                set x [expr {[$box xMin] - round($halo_gap * $dbu) - $width}]
-            }
-            $flop setLocation $x [expr {$pin_y - $height / 2}]
-            $flop setPlacementStatus PLACED
-            incr moved
-        }
-    }
+foreach flop $held {
+    $flop setPlacementStatus PLACED
 }
-puts "place: $moved SRAM read-data registers put beside their B_DOUT pins"
 
 # ------------------------------------------------------------------------------
 # Legalization and repair
