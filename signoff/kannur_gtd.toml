@@ -21,15 +21,15 @@ gds   = "build/kannur_gtd/final/kannur_gtd.gds"
 # Modes
 # ============================================================================
 
+# One SDC serves both modes and switches on SIGNOFF_MODE, which carries the
+# mode's name.
 [[mode]]
 name = "func"
 sdc  = ["constraints/kannur_gtd.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kannur_gtd.sdc"]
-vars = { MODE = "shift" }
 
 # ============================================================================
 # Clock-domain crossings
