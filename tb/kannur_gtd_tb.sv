@@ -21,6 +21,7 @@ module kannur_gtd_tb;
   localparam int  FIFO_DEPTH  = 256;
   localparam int  DRAIN       = 48;
   localparam int  LATE_LIMIT  = 64;
+  localparam int  CFG_RELEASE = 16;
 
   // ==========================================================================
   // Vector formats
@@ -779,7 +780,7 @@ module kannur_gtd_tb;
       again = 1'b0;
       case (cfg_state)
         CFG_INIT: begin
-          if (cfg_pix_cycle > LATENCY) begin
+          if (cfg_pix_cycle > CFG_RELEASE) begin
             cfg_rst_n = 1'b1;
             cfg_state = CFG_NEXT;
             again     = 1'b1;
