@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------------------
 
 DESIGN        := kannur_gtd
+FLOW_HOME     ?= /opt/orfs/flow
+PDK_ROOT      ?= /opt/pdk
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM          := RM_IHPSG13_2P_256x32_c2_bm_bist
