@@ -1184,44 +1184,53 @@ Liberty views, with every row read and written at the camera rate.
    * - Macro power, 12 macros, 256 of 272 cycles active
      - about 107 mW (estimate)
    * - Logic and clock power
-     - about 40 mW (estimate)
+     - 40 to 100 mW (estimate)
    * - Total
-     - about 150 mW, 125 mA (estimate)
+     - 150 to 210 mW, 125 to 175 mA (estimate)
    * - Macro band current density
      - about 49 mA/mm2 (estimate)
    * - Logic band current density
-     - about 13 mA/mm2 (estimate)
+     - 13 to 30 mA/mm2 (estimate)
 
 The sign-off analysis feeds each supply over the block's pins on their
-highest layer, which are the TopMetal1 straps along their whole length. The
-drop therefore lies below TopMetal1, and the estimate below follows the
-current from a strap to the farthest load.
+highest layer, which are the TopMetal1 straps along their whole length, so the
+drop lies below TopMetal1. The currents below follow from the power estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Segment
-     - Drop (estimate)
-   * - Metal1 rail, 0.44 um, 75.6 um between via stacks, fed at both ends
-     - 0.01 mV
-   * - Via stack Metal1 to TopMetal1, about 4 uA per stack
-     - 0.05 mV
-   * - Metal5 strap over a macro stripe, 137 um, about 0.19 mA
-     - 0.3 mV
-   * - TopVia1 at the strap crossing
-     - 0.2 mV
-   * - Worst path, per rail
-     - below 1 mV of 30 mV
+   * - Path
+     - Current (estimate)
+   * - Metal1 rail between two TopMetal1 straps 37.8 um apart
+     - 2 to 4 uA
+   * - One via stack from a rail to TopMetal1, at 20 ohm a cut from Metal1
+       to Metal5
+     - 2 to 4 uA
+   * - One macro, through its 40 Metal5 straps and their TopMetal1 crossings
+     - about 7.5 mA, 0.19 mA a strap
+
+The via stacks carry most of the drop, which is why the TopMetal1 straps stand
+at 37.8 um, half the Metal5 pitch. The placed analysis of the flow, at the
+slow-corner supply and the default activity (38 mW, of which 6 mW in the
+macros), has reported 0.35% to 0.77% (3.8 to 8.3 mV) on VDD and 0.29% on VSS
+with that pitch, against 1.2% with straps at 75.6 um. The macros' current
+enters through many crossings and adds little, so the logic's share is what
+grows with the activity. At full traffic the logic takes 40 to 100 mW (an
+estimate that depends on the activity of the pixel data), which puts the drop
+at about 10 to 25 mV against the limit of 30 mV. The sign-off analysis at the
+workload's activity gives the figure, and a narrower TopMetal1 pitch is the
+remedy if it is over.
 
 The TopMetal1 straps would dominate only if the chip fed them at their ends.
-A 2.2 um strap over the full die height would then drop about 7 mV when fed
-at both ends and 35 mV when fed at one end (an estimate). The chip's TopMetal2
+A 2.2 um strap over the full height of the first die would then drop 3 to
+4 mV when fed at both ends and 15 to 21 mV when fed at one end (an
+estimate). The chip's TopMetal2
 grid must therefore cross the block's straps and feed them along their
 length.
 
 The currents are far below the DC electromigration limits of the technology
-LEF. A TopMetal1 strap carries at most 3.5 mA against 33 mA, a macro's Metal5
+LEF. A TopMetal1 strap carries at most about 4 mA against 33 mA, a macro's Metal5
 strap 0.19 mA against 8.8 mA, and a TopVia1 cut well below 1.4 mA.
 
 Verification
