@@ -902,7 +902,8 @@ nothing is drawn on TopMetal2, which belongs to the chip.
    * - Metal5
      - East to west
      - 2.0 um at 75.6 um
-     - Straps along the rows, joined to TopMetal1
+     - Straps along the rows of the logic band, joined to TopMetal1, each
+       centred on a row
    * - Metal5
      - East to west
      - Stripe width, 4.42 um
@@ -911,12 +912,15 @@ nothing is drawn on TopMetal2, which belongs to the chip.
        TopMetal1
    * - TopMetal1
      - North to south
-     - 2.2 um at 75.6 um
+     - 2.2 um at 37.8 um
      - Straps across the whole core, over the macros too, and the block's
        supply pins
 
 The Metal5 strap over a macro stripe also joins the macro's VDD and VDDARRAY
-pins, which share the stripe's track.
+pins, which share the stripe's track. The row straps start above the macro
+band, because lower down they would meet the macro straps of the other net at
+the macro edges. The channels between the macros are fed by the rails' via
+stacks to TopMetal1 alone.
 
 Sizes and margins
 =================
