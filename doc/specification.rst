@@ -1304,6 +1304,12 @@ the plan at the points below, each for the reason given.
      - Every arithmetic stage must use at least half the period, which a
        stage holding only a rounding or an add would not. The latency stays
        16.
+   * - A first die of 2,600 x 1,625 um from about 1.4 mm2 of cells
+       (section 8)
+     - The die follows the synthesized cell area at 62% and 1.6:1 until RTL
+       freeze, 2,389.6 x 1,493.5 um for the first synthesis
+     - The first synthesis gives 0.95 mm2 of cells with scan flops, so the
+       planned die would start at 52% instead of 62%
    * - 98 west pins (section 9)
      - 97 west pins
      - The count of the register port (75), clocks and resets (4) and scan
