@@ -973,8 +973,8 @@ machine, counted without synthesis buffers and ties, because synthesis of IHP
 designs has been seen to add about one buffer per logic cell. The count of
 57,834 is well below that, so ``LANES`` stays at 4.
 
-Outline
--------
+Outline arithmetic
+------------------
 
 The outline follows from the areas below at 62% starting utilization and an
 aspect ratio of 1.6, with the core inset by 20.16 um at the sides and 22.68 um
@@ -1259,7 +1259,7 @@ the plan at the points below, each for the reason given.
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Plan
+   * - Plan, with its section
      - Specification
      - Reason
    * - After a pixel reset alone, the pixel domain requests the last commit
