@@ -54,7 +54,7 @@ INPUTS_synth     = $(SYNTH_SCRIPT) $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILE) $(SDC
 INPUTS_floorplan = flow/common.tcl flow/floorplan.tcl $(PIN_ORDER) $(SYNTH_NETLIST)
 INPUTS_scan      = flow/common.tcl flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).def
 INPUTS_pdn       = flow/common.tcl flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
-INPUTS_place     = flow/common.tcl flow/place.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
+INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/pdn/$(DESIGN).def
 
 $(STAMPS)/synth.hash:
