@@ -32,7 +32,7 @@ include tools/tools.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR SDC_FILE PIN_ORDER
 
-.PHONY: all synth floorplan scan pdn place eqcheck early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route gds signoff handoff eqcheck early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -42,6 +42,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).def
 scan:      $(BUILD)/scan/$(DESIGN).def
 pdn:       $(BUILD)/pdn/$(DESIGN).def
 place:     $(BUILD)/place/$(DESIGN).def
+cts:       $(BUILD)/cts/$(DESIGN).def
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -56,12 +57,15 @@ INPUTS_scan      = flow/common.tcl flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).de
 INPUTS_pdn       = flow/common.tcl flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
 INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/pdn/$(DESIGN).def
+INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
+                   $(BUILD)/place/$(DESIGN).def
 
 $(STAMPS)/synth.hash:
 $(STAMPS)/floorplan.hash: | $(SYNTH_NETLIST)
 $(STAMPS)/scan.hash:      | $(BUILD)/floorplan/$(DESIGN).def
 $(STAMPS)/pdn.hash:       | $(BUILD)/scan/$(DESIGN).def
 $(STAMPS)/place.hash:     | $(BUILD)/pdn/$(DESIGN).def
+$(STAMPS)/cts.hash:       | $(BUILD)/place/$(DESIGN).def
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -121,6 +125,17 @@ $(BUILD)/place/$(DESIGN).def: $(STAMPS)/place.hash
 	$(call run_stage,picture_place,$(FLOW_ENV) FLOW_INPUT=$@ FLOW_OUTPUT=$(@D) \
 	  FLOW_PICTURE=$(abspath $(REPORTS))/place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/report_place.tcl)
+
+# ------------------------------------------------------------------------------
+# Clock tree, timing repair and clock report
+# ------------------------------------------------------------------------------
+$(BUILD)/cts/$(DESIGN).def: $(STAMPS)/cts.hash
+	$(call run_stage,cts,$(FLOW_ENV) FLOW_INPUT=$(BUILD)/place/$(DESIGN).def FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/cts.tcl)
+	$(call run_stage,report_cts_func,$(FLOW_ENV) SIGNOFF_MODE=func FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb \
+	  FLOW_OUTPUT=$(@D) $(LAYOUT) flow/report_clocks.tcl)
+	$(call run_stage,report_cts_shift,$(FLOW_ENV) SIGNOFF_MODE=shift FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb \
+	  FLOW_OUTPUT=$(@D) $(LAYOUT) flow/report_clocks.tcl)
 
 # ------------------------------------------------------------------------------
 # Equivalence and early sign-off

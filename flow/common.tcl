@@ -11,13 +11,30 @@ set reports  $::env(FLOW_REPORTS)
 file mkdir $output $reports
 
 # ------------------------------------------------------------------------------
-# Views, slow corner
+# Views
 # ------------------------------------------------------------------------------
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/$sram.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+
+# Placement times the slow corner alone. The clock tree and later stages set
+# corners to {slow fast} before this file, so repair sees hold at both.
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib}
+    fast {sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib}
+}
+if {![info exists corners]} {
+    set corners slow
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    lassign [dict get $corner_views $corner] cell_lib sram_lib
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$corner_option $platform/lib/$cell_lib
+    read_liberty {*}$corner_option $sram_dir/lib/${sram}$sram_lib
+}
 
 # ------------------------------------------------------------------------------
 # Cells kept out of repair

@@ -1,0 +1,219 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : clock trees, SRAM clocks and timing repair
+# ------------------------------------------------------------------------------
+set corners {slow fast}
+source [file join [file dirname [info script]] common.tcl]
+
+read_def $::env(FLOW_INPUT)
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+connect_supplies
+set_routing_layers -signal Metal1-Metal5
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Clock input of a tree buffer or a clock gate
+proc input_net {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ------------------------------------------------------------------------------
+# Lane clock gates
+# ------------------------------------------------------------------------------
+# Global placement leaves the gates wherever their enable logic pulls them,
+# some in another lane. Each gate moves to the centre of its own sinks, so
+# the trunk runs east along the logic band and each lane's tree starts in
+# the middle of that lane.
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    puts [format "cts: %s at (%.1f, %.1f), %d sinks" [$gate getName] \
+        [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}] $count]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder would balance the SRAM clock pins with the registers. They
+# are taken off before the build and hung above the read-data registers'
+# leaf buffers afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_net [[$inst findITerm B_CLK] getNet]
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $clock_net} {
+            error "cts: [$inst getName] has A_CLK and B_CLK on different nets"
+        }
+        $iterm disconnect
+    }
+    lappend srams $inst
+}
+
+# ------------------------------------------------------------------------------
+# Tree build
+# ------------------------------------------------------------------------------
+# The cells' fanout limit of 8 holds on clock nets too, so no sink cluster
+# has more than 8 registers.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+    -max_skew 0.1
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own that drives A_CLK and B_CLK. Its input
+# is taken from the tree one level above the leaf buffers of the read-data
+# registers nearest the clock pin, or higher up where that net has no free
+# fanout or the SRAM clock would not lead its read-data registers by
+# sram_lead.
+set sram_lead   0.3
+set sram_buffer sg13g2_buf_8
+
+proc read_registers {sram} {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D"} { lappend registers [$load getInst] }
+        }
+    }
+    return $registers
+}
+
+proc clock_arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_max_rise
+}
+
+set master [[ord::get_db] findMaster $sram_buffer]
+foreach sram $srams {
+    set registers [read_registers $sram]
+    if {[llength $registers] == 0} {
+        error "cts: [$sram getName] has no read-data registers"
+    }
+    set earliest 1e9
+    foreach register $registers {
+        set earliest [expr {min($earliest, [clock_arrival "[$register getName]/CLK"])}]
+    }
+
+    # Read-data register nearest the SRAM clock pin
+    lassign [pin_centre [$sram findITerm B_CLK]] clock_x clock_y
+    set nearest ""
+    set best 1e12
+    foreach register $registers {
+        lassign [pin_centre [$register findITerm CLK]] x y
+        set distance [expr {abs($x - $clock_x) + abs($y - $clock_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $register
+        }
+    }
+    set leaf [driver_of [[$nearest findITerm CLK] getNet]]
+    set net  [input_net $leaf]
+
+    set name   "[$sram getName]__clock"
+    set buffer [odb::dbInst_create $block $master $name]
+    set sram_clock [odb::dbNet_create $block "${name}_net"]
+    $sram_clock setSigType CLOCK
+    [$buffer findITerm X] connect $sram_clock
+    [$sram findITerm A_CLK] connect $sram_clock
+    [$sram findITerm B_CLK] connect $sram_clock
+    $buffer setLocation [expr {$clock_x - [$master getWidth] / 2}] $clock_y
+    $buffer setPlacementStatus PLACED
+
+    set level 1
+    while {1} {
+        if {$net eq "NULL"} {
+            error "cts: no tree net above [$sram getName]'s read-data registers leads by $sram_lead ns"
+        }
+        set driver [driver_of $net]
+        if {[load_count $net] < 8} {
+            [$buffer findITerm A] connect $net
+            estimate_parasitics -placement
+            set arrival [clock_arrival "[$sram getName]/B_CLK"]
+            if {$arrival <= $earliest - $sram_lead} break
+            [$buffer findITerm A] disconnect
+        }
+        if {$driver eq "NULL"} {
+            set net NULL
+            continue
+        }
+        set net [input_net $driver]
+        incr level
+    }
+    puts [format "cts: %s on %s, %d levels above the leaves, %.3f ns against %.3f ns at its registers" \
+        [$sram getName] [$net getName] $level $arrival $earliest]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair, mode func
+# ------------------------------------------------------------------------------
+# Port budgets follow the tree's mean arrival, so the constraints are read
+# again now that the tree stands.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The 0.1 ns hold margin is for the SRAM inputs at the fast corner, where a
+# smaller one has been seen to leave nothing at sign-off.
+set hold_margin 0.1
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+
+check_placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ------------------------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------------------------
+connect_supplies
+report_design_area
+write_checkpoint_files
