@@ -196,7 +196,9 @@ The widths of the datapath follow from the ranges below.
 
 The largest L1 is 6 x 1,023. The coefficients of Gx + Gy are +2 on three
 pixels of the window, -2 on three and 0 on the rest, so no window reaches
-abs(Gx) = abs(Gy) = 4,092 at once.
+abs(Gx) = abs(Gy) = 4,092 at once. L1 is always even, because Gx and Gy both
+have the parity of the sum of the window's four corners, so its lowest bit
+need not be stored.
 
 Tolerance grouping
 ------------------
@@ -559,11 +561,14 @@ Read path
 The clock-to-output time leaves less than 1 ns of the 6.25 ns period, so the
 read data is registered at once. Each read-data register is a scan flop
 placed within 20 um of its ``B_DOUT`` pin, in the channel that the macro's pin
-edge faces. The macro clock is taken one tree level above the leaf buffers of
-those registers, so that it arrives at least 0.25 ns before them. The early
-macro clock also eases hold at the macro inputs. The macros of a lane and
-their read-data registers hang below that lane's clock gate, on the same
-branch. The budget is derived in section 9.
+edge faces, and held there from global placement on. Each macro has a clock
+buffer of its own at its clock pin, which drives ``A_CLK`` and ``B_CLK``. Its
+input is taken from the lane's tree above the leaf buffers of the read-data
+registers, as many levels up as needed for the macro clock to arrive at least
+0.3 ns before the earliest of them (three levels in the first tree). The
+early macro clock also eases hold at the macro inputs. The macros of a lane
+and their read-data registers hang below that lane's clock gate. The budget
+is derived in section 9.
 
 Clocks, resets and crossings
 ============================
@@ -763,13 +768,29 @@ Scan
 Every flop is a mux-D scan flop. The RTL connects each ``scan_out`` bit to
 its ``scan_in`` bit through an AND gate with ``test_mode``, so the scan
 outputs stay low in mode ``func``. The layout flow inserts the chains between
-``scan_in`` and the AND gate. The eight chains are stitched by placement after
-the first global placement, with the following rules:
+``scan_in`` and the AND gate. The eight chains are stitched by location after
+the first global placement, as the table below shows.
 
-* Each chain stays within one clock domain, or changes domain through a lockup
-  latch.
-* No chain ends on the first stage of a synchronizer, so that a metastable
-  capture never reaches ``scan_out`` directly.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Chain
+     - Flops
+     - Order
+   * - 0
+     - Every ``cfg_clk`` flop
+     - Bands of 25 um, north to south, each run west to east and back in
+       turn
+   * - 1 to 7
+     - The ``pix_clk`` flops, cut into seven vertical strips of equal count
+       (1,011 each in the first layout), west to east
+     - As chain 0, within the strip
+
+Every chain stays within one clock domain, so no lockup latch is needed. No
+chain ends on the first stage of a synchronizer, so that a metastable capture
+never reaches ``scan_out`` directly. Where a strip would end on one, that
+flop swaps places with the nearest flop before it that is not a first stage.
 
 The project's own shift simulation pushes a pattern through every chain.
 
@@ -874,11 +895,16 @@ the read-data registers and the wires to the pins.
 Clock tree
 ----------
 
-``pix_clk`` enters at the west edge and runs east along the logic band to
-one clock gate at the centre of each lane. Below each gate the tree serves the
-lane's logic, its macros and their read-data registers, with the macro clock
-taken one level above the read-data registers' leaf buffers. ``cfg_clk`` also
-enters at the west edge and serves the register file near it.
+``pix_clk`` enters at the west edge and runs east along the logic band. Each
+lane's clock gate is placed at the centre of its own sinks, so the lane's
+tree starts in the middle of the lane. Below each gate the tree serves the
+lane's logic, its macros and their read-data registers, with each macro clock
+taken from above the read-data registers' leaf buffers (section 5.2). The
+tree is built from buffers of 2 to 16 drive strength, with at most 8 sinks a
+buffer and a skew bound of 0.1 ns. ``cfg_clk`` also enters at the west edge
+and serves the register file near it. Timing is repaired at both corners
+after the tree, with a hold margin of 0.1 ns for the macro inputs at the fast
+corner.
 
 Power grid
 ----------
@@ -1092,11 +1118,15 @@ figures are estimates until the routed design is timed.
      - 0.30
      - 0.148
    * - Macro clock early by at least
-     - +0.25
-     - 0.398
+     - +0.30
+     - 0.448
    * - Derate on the register's clock branch (estimate)
      - 0.05
-     - 0.35
+     - 0.40
+
+The clock tree stage places the macro clocks 0.296 to 0.404 ns ahead of their
+earliest read-data register at the slow corner, and 0.096 to 0.176 ns ahead at
+the fast corner.
 
 The 10 fF load covers the flop's input and 20 um of wire, which is why each
 read-data register must stay within 20 um of its pin.
@@ -1104,9 +1134,12 @@ read-data register must stay within 20 um of its pin.
 Input and output budgets
 ------------------------
 
-The stream port budgets below leave the time that the layout must meet inside
-the block. The clock insertion delay and the clock-to-output time are
-estimates.
+The port budgets are taken against the mean clock arrival at the registers of
+the domain, so the insertion delay of the tree cancels. What remains inside
+the block is set out below. The clock tree stage gives arrivals of 1.18 to
+1.78 ns at the slow corner, the early macro clocks included, so a port
+register may lie about 0.3 ns from the mean. That offset and the
+clock-to-output time are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1127,9 +1160,12 @@ estimates.
    * - Scan-flop setup
      - 0.30
      - 3.26
+   * - Port register earlier than the mean (estimate)
+     - 0.3
+     - 2.96
 
-The input registers sit in the strip under the pins, so the 3.26 ns (plus the
-clock insertion delay at the register) carry a wire of less than 100 um.
+The input registers sit in the strip under the pins, so the 2.96 ns carry a
+wire of less than 100 um and the few gates of the row counters.
 
 .. list-table::
    :header-rows: 1
@@ -1147,14 +1183,14 @@ clock insertion delay at the register) carry a wire of less than 100 um.
    * - Setup uncertainty
      - 0.19
      - 3.26
-   * - Clock insertion delay to the output registers (estimate)
-     - 1.2
-     - 2.06
+   * - Port register later than the mean (estimate)
+     - 0.3
+     - 2.96
    * - Clock-to-output of the register (estimate)
      - 0.4
-     - 1.66
+     - 2.56
 
-The output registers sit under the output pins, so the 1.66 ns carry a wire
+The output registers sit under the output pins, so the 2.56 ns carry a wire
 of less than 100 um. The register port has 10 ns outside on a 20 ns period,
 which leaves about 9.8 ns inside.
 
