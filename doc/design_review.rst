@@ -23,9 +23,15 @@ Findings
 
 The findings are listed below, each with the test or run that covers it. A
 row stays open until every test or run named in it exists in the project. The
-bench runs are named by their ``+test`` name. All eleven were run on the RTL,
-each from a random start state with the assertions compiled in, and all pass
-with the latency of 16 cycles and four pixels per cycle in the workload.
+bench runs are named by their ``+test`` name. All eleven were run on the RTL
+with the assertions compiled in, from an all-zero start state and from the
+simulator's default random one, and all pass, with the latency of 16 cycles
+and four pixels per cycle in the workload. From the random start states of
+seeds 1, 4 and 7 every run stops at the first clock edge on an assertion of
+the sequencer (seeds 2, 3 and 5 pass). At that edge the reset pin has been
+low since time 0 without an edge, so no flop has been reset yet, and the
+assertions, which are disabled only by the synchronized reset, sample the
+random state.
 
 .. list-table::
    :header-rows: 1
@@ -222,14 +228,19 @@ The open rows lack the tests and reports below.
        of ``commits`` cover a commit that waits for a busy transfer.
    * - R5
      - A pixel reset in every pixel cycle of a transfer. ``reset_transfer``
-       steps the pixel reset by three pixel cycles.
+       steps the pixel reset by three pixel cycles. Runs that pass from every
+       random start state, which needs the sequencer's assertions held off
+       until the reset has reached the flops, or a reset pin that falls after
+       time 0 in the testbench.
    * - R7
-     - The routed slow-corner timing of the twelve read paths and the report
-       of the macro clock arrival against its read-data registers. The
-       placement step and both distance checks exist, and the placed
-       database holds every read-data register within 7.3 um of its pin.
+     - The routed slow-corner timing of the twelve read paths. The placement
+       step and both distance checks exist, and the placed database holds
+       every read-data register within 7.3 um of its pin. The clock report of
+       the clock tree stage puts every macro clock 0.296 to 0.404 ns ahead of
+       its read-data registers at the slow corner.
    * - R10
-     - The four-state simulation after reset
+     - The four-state simulation after reset, and the random start states of
+       R5
    * - R11
      - A read of ERROR after a pixel reset alone, and two errors on one bit
        in consecutive pixel cycles
