@@ -27,8 +27,8 @@ bench runs are named by their ``+test`` name. All eleven were run on the RTL
 with the assertions compiled in, from an all-zero start state and from the
 simulator's default random one, and all pass, with the latency of 16 cycles
 and four pixels per cycle in the workload. From the random start states of
-seeds 1, 4 and 7 every run stops at the first clock edge on an assertion of
-the sequencer (seeds 2, 3 and 5 pass). At that edge the reset pin has been
+seeds 1, 4 and 7 the runs tried stop within the first clock edges on an
+assertion of the sequencer, while seeds 2, 3 and 5 pass the run tried. At that edge the reset pin has been
 low since time 0 without an edge, so no flop has been reset yet, and the
 assertions, which are disabled only by the synchronized reset, sample the
 random state.
