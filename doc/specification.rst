@@ -1346,6 +1346,14 @@ the plan at the points below, each for the reason given.
        freeze, 2,389.6 x 1,493.5 um for the first synthesis
      - The first synthesis gives 0.95 mm2 of cells with scan flops, so the
        planned die would start at 52% instead of 62%
+   * - The macro clock is taken one tree level above the read-data
+       registers' leaf buffers and arrives at least 0.25 ns before them
+       (section 5)
+     - Each macro clock has its own buffer, fed as many levels up as needed
+       for a lead of 0.3 ns, three levels in the first tree
+     - A lead of 0.3 ns covers the plan's 0.25 ns and the derate of about
+       0.05 ns on the registers' branch. In the first tree, one and two
+       levels up gave less
    * - 98 west pins (section 9)
      - 97 west pins
      - The count of the register port (75), clocks and resets (4) and scan
