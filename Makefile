@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# Makefile : kannur_gtd from RTL to a placed layout
+# Makefile : kannur_gtd from RTL to GDS and sign-off
 # ------------------------------------------------------------------------------
 
 DESIGN        := kannur_gtd
@@ -7,6 +7,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 PDK_ROOT      ?= /opt/pdk
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM          := RM_IHPSG13_2P_256x32_c2_bm_bist
 CELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -18,6 +19,7 @@ SDC_HELPER    := /opt/signoff/sdc.tcl
 PIN_ORDER     := flow/pin_order.txt
 THREADS       ?= 8
 OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
 SIGNOFF       ?= signoff
 
 BUILD         := build/$(DESIGN)
@@ -30,7 +32,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 include tools/tools.mk
 -include scripts/checks.mk
 
-export DESIGN PLATFORM_DIR SRAM_DIR SDC_FILE PIN_ORDER
+export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 
 .PHONY: all synth floorplan scan pdn place cts route gds signoff handoff eqcheck early clean FORCE
 .DELETE_ON_ERROR:
@@ -43,6 +45,8 @@ scan:      $(BUILD)/scan/$(DESIGN).def
 pdn:       $(BUILD)/pdn/$(DESIGN).def
 place:     $(BUILD)/place/$(DESIGN).def
 cts:       $(BUILD)/cts/$(DESIGN).def
+route:     $(BUILD)/route/$(DESIGN).def
+gds:       $(BUILD)/final/$(DESIGN).gds
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -59,6 +63,9 @@ INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/repo
                    $(BUILD)/pdn/$(DESIGN).def
 INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/place/$(DESIGN).def
+INPUTS_route     = flow/common.tcl flow/route.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
+                   $(BUILD)/cts/$(DESIGN).def
+INPUTS_gds       = flow/gds.py $(BUILD)/route/$(DESIGN).def
 
 $(STAMPS)/synth.hash:
 $(STAMPS)/floorplan.hash: | $(SYNTH_NETLIST)
@@ -66,6 +73,8 @@ $(STAMPS)/scan.hash:      | $(BUILD)/floorplan/$(DESIGN).def
 $(STAMPS)/pdn.hash:       | $(BUILD)/scan/$(DESIGN).def
 $(STAMPS)/place.hash:     | $(BUILD)/pdn/$(DESIGN).def
 $(STAMPS)/cts.hash:       | $(BUILD)/place/$(DESIGN).def
+$(STAMPS)/route.hash:     | $(BUILD)/cts/$(DESIGN).def
+$(STAMPS)/gds.hash:       | $(BUILD)/route/$(DESIGN).def
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -138,6 +147,27 @@ $(BUILD)/cts/$(DESIGN).def: $(STAMPS)/cts.hash
 	  FLOW_OUTPUT=$(@D) $(LAYOUT) flow/report_clocks.tcl)
 
 # ------------------------------------------------------------------------------
+# Routing, extracted timing and picture
+# ------------------------------------------------------------------------------
+$(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.hash
+	$(call run_stage,route,$(FLOW_ENV) FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/route.tcl)
+	$(call run_stage,report_route_func,$(FLOW_ENV) SIGNOFF_MODE=func FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(@D) $(LAYOUT) flow/report_clocks.tcl)
+	$(call run_stage,report_route_shift,$(FLOW_ENV) SIGNOFF_MODE=shift FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(@D) $(LAYOUT) flow/report_clocks.tcl)
+	$(call run_stage,picture_route,$(FLOW_ENV) FLOW_INPUT=$@ FLOW_OUTPUT=$(@D) \
+	  FLOW_PICTURE=$(abspath $(REPORTS))/route.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/report_place.tcl)
+
+# ------------------------------------------------------------------------------
+# GDS with the kit's cell and SRAM layouts
+# ------------------------------------------------------------------------------
+$(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.hash
+	$(call run_stage,gds,FLOW_INPUT=$(BUILD)/route/$(DESIGN).def FLOW_OUTPUT=$(@D) \
+	  $(KLAYOUT) -zz -r flow/gds.py)
+
+# ------------------------------------------------------------------------------
 # Equivalence and early sign-off
 # ------------------------------------------------------------------------------
 eqcheck: $(SYNTH_NETLIST)
@@ -145,6 +175,39 @@ eqcheck: $(SYNTH_NETLIST)
 
 early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff_early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Builds every stage to GDS, then runs the sign-off command and the project's
+# own checks of the routed layout. Each runs even when another has failed,
+# and any failure fails the target.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+signoff: $(BUILD)/final/$(DESIGN).gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	if grep -qs '^checks-routed:' scripts/checks.mk; then \
+	  $(MAKE) checks-routed || status=1; \
+	else \
+	  echo "signoff: scripts/checks.mk has no target checks-routed"; \
+	fi; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each corner's timing model is written in a session of its own.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(HANDOFF)
+	$(call run_stage,handoff_slow,$(FLOW_ENV) FLOW_CORNER=slow FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,handoff_fast,$(FLOW_ENV) FLOW_CORNER=fast FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl)
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/route/$(DESIGN).spef $(PIN_ORDER) $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD)

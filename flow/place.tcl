@@ -103,6 +103,14 @@ detailed_placement
 
 estimate_parasitics -placement
 buffer_ports
+
+# The scan outputs are held low in mode func, so buffer_ports passes them by.
+# They switch in mode shift and get an output buffer each.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_2 \
+        -buffer_name scan_output -net_name scan_output
+}
 repair_design
 
 detailed_placement
