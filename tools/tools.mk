@@ -30,6 +30,11 @@ LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
 # ------------------------------------------------------------------------------
 SIMULATE = $(POPPY) sim
 
+# Netlists run in four states from X on the kit's cell models, with their
+# specify blocks off.
+GATE_SIMULATE = $(POPPY) sim -nospecify --threads $(SIM_THREADS)
+SIM_THREADS  ?= 4
+
 # ------------------------------------------------------------------------------
 # Equivalence, synthesized netlist against the RTL
 # ------------------------------------------------------------------------------
