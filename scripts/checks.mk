@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : pin, floorplan and scan checks of the placed layout
+# checks.mk : the project's own checks of the placed and routed layout
 # ==============================================================================
 
 OPENROAD       ?= openroad
@@ -14,8 +14,10 @@ CHECK_LEFS     ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                   $(SRAM_DIR)/lef/$(CHECK_SRAM).lef
 
 CHECK_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" $(OPENROAD) -no_init -no_splash -threads 1 -exit
+TIMED_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 1 -exit
 
-.PHONY: check-pins check-floorplan check-selftest
+.PHONY: check-pins check-floorplan check-selftest check-stages check-utilization check-current \
+        check-topmetal2 check-clock-slew sim-four-state sim-scan checks-placed checks-routed
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -27,6 +29,106 @@ check-pins:
 check-floorplan:
 	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) FLOW_SETTINGS="$(strip $(CHECK_SETTINGS))" \
 	  $(CHECK_TOOL) scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Sign-off scripts
+# ------------------------------------------------------------------------------
+# CHECK_STAGE picks the layout: place reads the placed DEF with wires
+# estimated from placement and simulates the synthesized netlist, route reads
+# the routed DEF, its extracted SPEF and its netlist.
+CHECK_STAGE    ?= place
+STAGE_DIR       = build/$(DESIGN)/$(CHECK_STAGE)
+STAGE_DEF      ?= $(STAGE_DIR)/$(DESIGN).def
+STAGE_SDC      ?= $(SDC_FILE)
+STAGE_REPORT   ?= $(CHECK_DIR)/$(CHECK_STAGE)/stages.rpt
+CHECK_TIMEOUT  ?= 1800
+CHECK_LIBS     ?= $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+FINAL_GDS      ?= build/$(DESIGN)/final/$(DESIGN).gds
+IR_DIR         ?= $(SIGNOFF_OUT)/ir
+LAYER_MAP      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CLOCK_SLEW_SDC ?= $(SDC_FILE)
+SCAN_NETLIST   ?= $(STAGE_DIR)/$(DESIGN).v
+CELL_MODELS    ?= $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_stdcell.v
+SRAM_MODELS    ?= $(SRAM_DIR)/verilog/$(CHECK_SRAM).v \
+                  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+PYTHON_EXE     ?= python3
+
+ifeq ($(CHECK_STAGE),place)
+STAGE_PARASITICS = placement
+SIM_NETLIST     ?= $(SYNTH_NETLIST)
+else
+STAGE_PARASITICS = spef
+SIM_NETLIST     ?= $(STAGE_DIR)/$(DESIGN).v
+endif
+
+check-stages:
+	@mkdir -p $(dir $(STAGE_REPORT))
+	DEF=$(STAGE_DEF) LIB_FILES="$(strip $(CHECK_LIBS))" SDC_FILE=$(STAGE_SDC) PARASITICS=$(STAGE_PARASITICS) \
+	  RC_SETTINGS=$(PLATFORM_DIR)/setRC.tcl SPEF_FILE=$(STAGE_DIR)/$(DESIGN).spef STAGE_REPORT=$(STAGE_REPORT) \
+	  $(TIMED_TOOL) scripts/check_stages.tcl
+
+check-utilization:
+	START_DEF=$(CHECK_START) FINAL_DEF=$(STAGE_DEF) $(TIMED_TOOL) scripts/check_utilization.tcl
+
+check-current:
+	DEF=$(STAGE_DEF) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef IR_DIR=$(IR_DIR) \
+	  $(TIMED_TOOL) scripts/check_current.tcl
+
+check-topmetal2:
+	GDS=$(FINAL_GDS) LAYER_MAP=$(LAYER_MAP) timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/check_topmetal2.py
+
+# The slew of the clock tree is measured only where the SDC limits it, so
+# this fails when a clock-path limit appears before its measurement.
+check-clock-slew:
+	@test -r $(CLOCK_SLEW_SDC) || { echo "FAIL cannot read $(CLOCK_SLEW_SDC)"; exit 1; }
+	@if grep -v '^\s*#' $(CLOCK_SLEW_SDC) | grep -q 'set_max_transition.*-clock_path'; then \
+	  echo "FAIL $(CLOCK_SLEW_SDC) limits the slew on clock paths, which no script measures yet"; exit 1; \
+	fi
+	@echo "check-clock-slew: PASS, $(CLOCK_SLEW_SDC) sets no slew limit on clock paths, so there is none to measure"
+
+# A run passes on exit 0 and its bench's PASS line: case, log, command.
+define run_bench
+	@mkdir -p $(dir $(2))
+	@timeout $(CHECK_TIMEOUT) $(3) > $(2) 2>&1; status=$$?; \
+	grep -i -E '^$(1): |error' $(2) | head -n 20; \
+	if [ $$status -ne 0 ]; then echo "$(1): FAIL (exit $$status), see $(2)"; exit 1; fi; \
+	if ! grep -q '^$(1): PASS' $(2); then echo "$(1): FAIL (no PASS line), see $(2)"; exit 1; fi
+endef
+
+sim-four-state:
+	@test -r $(SIM_NETLIST) || { echo "sim-four-state: FAIL, no netlist $(SIM_NETLIST)"; exit 1; }
+	$(call run_bench,four_state_tb,$(CHECK_DIR)/$(CHECK_STAGE)/four_state.log, \
+	  $(GATE_SIMULATE) --top four_state_tb tb/four_state_tb.sv $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
+
+# Chains are stitched after the first global placement, so the placed and
+# routed netlists have them and the synthesized one does not.
+sim-scan:
+	@test -r $(SCAN_NETLIST) || { echo "sim-scan: FAIL, no netlist with stitched chains at $(SCAN_NETLIST)"; exit 1; }
+	@grep -q -E '^ *sg13g2_sdf' $(SCAN_NETLIST) || { echo "sim-scan: FAIL, $(SCAN_NETLIST) has no scan flops"; exit 1; }
+	$(call run_bench,scan_shift_tb,$(CHECK_DIR)/$(CHECK_STAGE)/scan_shift.log, \
+	  $(GATE_SIMULATE) --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
+	  +scan_flops=$$(grep -c -E '^ *sg13g2_sdf' $(SCAN_NETLIST)))
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+# Each check runs even when another has failed, and any failure fails the
+# group. The grid current and TopMetal2 need the sign-off run and the GDS, so
+# they run on the routed layout alone.
+define run_group
+	@status=0; \
+	for target in $(2); do \
+	  $(MAKE) --no-print-directory CHECK_STAGE=$(1) $$target || { echo "$@: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+checks-placed:
+	$(call run_group,place,check-stages check-utilization check-clock-slew sim-four-state sim-scan)
+
+checks-routed:
+	$(call run_group,route,check-stages check-utilization check-current check-topmetal2 check-clock-slew \
+	  sim-four-state sim-scan)
 
 # ------------------------------------------------------------------------------
 # Self-test on planted faults
@@ -70,4 +172,55 @@ check-selftest:
 	$(call check_fault,pin_top_metal,check_floorplan,$(CHECK_FAULTS)/pin_top_metal.def,$(CHECK_ORDER),pin desc_valid on TopMetal1)
 	$(call check_fault,strap_top_metal2,check_floorplan,$(CHECK_FAULTS)/strap_top_metal2.def,$(CHECK_ORDER),net VDD has a shape on TopMetal2)
 	$(call check_fault,settings_top_layer,check_floorplan,$(CHECK_DEF),$(CHECK_ORDER),top routing layer to TopMetal1,$$(cat $(CHECK_FAULTS)/settings_top_layer.txt))
+	$(call plant_script_faults)
+	$(call expect_failure,stage_period,$(MAKE) -s check-stages STAGE_SDC=$(CHECK_FAULTS)/pix_period_doubled.sdc \
+	  STAGE_REPORT=$(CHECK_FAULTS)/stages_period.rpt,worst path uses)
+	$(call expect_failure,stage_fanout,$(MAKE) -s check-stages STAGE_DEF=$(CHECK_FAULTS)/fanout_raised.def \
+	  STAGE_REPORT=$(CHECK_FAULTS)/stages_fanout.rpt,$$(cat $(CHECK_FAULTS)/fanout_register.txt) has a fanout of)
+	$(call expect_failure,start_without_macros,$(MAKE) -s check-utilization \
+	  CHECK_START=$(CHECK_FAULTS)/start_without_macros.def,starting utilization)
+	$(call expect_failure,current_over,$(MAKE) -s check-current IR_DIR=$(CHECK_FAULTS)/current,of the limit)
+	$(call expect_failure,current_missing,$(MAKE) -s check-current IR_DIR=$(CHECK_FAULTS)/no_current,cannot read)
+	$(call expect_failure,topmetal2_straps,$(MAKE) -s check-topmetal2 FINAL_GDS=$(CHECK_FAULTS)/topmetal2_straps.gds,FAIL TM2.bR)
+	$(call expect_success,topmetal2_none,$(MAKE) -s check-topmetal2 FINAL_GDS=$(CHECK_FAULTS)/topmetal2_none.gds,0 shapes)
+	$(call expect_failure,clock_slew_limit,$(MAKE) -s check-clock-slew \
+	  CLOCK_SLEW_SDC=$(CHECK_FAULTS)/clock_slew_limit.sdc,limits the slew on clock paths)
+	$(call expect_failure,out_tvalid_from_data,$(MAKE) -s sim-four-state \
+	  SIM_NETLIST=$(CHECK_FAULTS)/out_tvalid_from_data.v CHECK_DIR=$(CHECK_FAULTS),out_tvalid is)
+	$(call expect_failure,scan_input_tied,$(MAKE) -s sim-scan \
+	  SCAN_NETLIST=$(CHECK_FAULTS)/scan_input_tied.v CHECK_DIR=$(CHECK_FAULTS),scan_shift_tb: FAIL)
 	@echo "check-selftest: PASS, every check failed on its planted fault"
+
+# Planted inputs of the sign-off scripts, from the placed layout, the
+# synthesized netlist and the placed netlist with its chains.
+define plant_script_faults
+	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) SDC_FILE=$(SDC_FILE) SIM_NETLIST=$(SYNTH_NETLIST) \
+	  SCAN_NETLIST=build/$(DESIGN)/place/$(DESIGN).v FAULT_DIR=$(CHECK_FAULTS) \
+	  $(CHECK_TOOL) scripts/plant_check_faults.tcl > $(CHECK_FAULTS)/plant_check_faults.log 2>&1 || \
+	  { cat $(CHECK_FAULTS)/plant_check_faults.log; exit 1; }
+	FAULT_DIR=$(CHECK_FAULTS) TOPMETAL2_LAYER=$$(awk '$$1 == "TopMetal2" { print $$3; exit }' $(LAYER_MAP)) \
+	  $(PYTHON_EXE) scripts/plant_topmetal2.py
+endef
+
+# Each case runs one target with one planted input: case, command, message.
+define expect_failure
+	@$(2) > $(CHECK_FAULTS)/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "check-selftest: $(1) passed, expected a failure"; exit 1; \
+	fi; \
+	if ! grep -q -F -- "$(3)" $(CHECK_FAULTS)/$(1).log; then \
+	  echo "check-selftest: $(1) failed without '$(3)', see $(CHECK_FAULTS)/$(1).log"; exit 1; \
+	fi; \
+	echo "check-selftest: $(1): $$(grep -m 1 -F -- "$(3)" $(CHECK_FAULTS)/$(1).log)"
+
+endef
+
+define expect_success
+	@$(2) > $(CHECK_FAULTS)/$(1).log 2>&1 || \
+	  { echo "check-selftest: $(1) failed, expected a pass, see $(CHECK_FAULTS)/$(1).log"; exit 1; }; \
+	grep -q -F -- "$(3)" $(CHECK_FAULTS)/$(1).log || \
+	  { echo "check-selftest: $(1) passed without '$(3)'"; exit 1; }; \
+	echo "check-selftest: $(1): $$(grep -m 1 -F -- "$(3)" $(CHECK_FAULTS)/$(1).log)"
+
+endef
