@@ -263,29 +263,33 @@ module gtd_config_port (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Each check is judged one edge after it starts, so the state sampled at the
+  // first edge after power-up, before the reset has reached the flops, is
+  // never judged.
+
   transfer_stable: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
-    $past(commit_req) |-> $stable(transfer_data)
+    1'b1 |=> !$past(commit_req) || $stable(transfer_data)
   );
 
   commit_req_rises_after_idle: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
-    $rose(commit_req) |-> !$past(commit_ack_sync)
+    1'b1 |=> !$rose(commit_req) || !$past(commit_ack_sync)
   );
 
   commit_req_falls_after_ack: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
-    $fell(commit_req) |-> $past(commit_ack_sync)
+    1'b1 |=> !$fell(commit_req) || $past(commit_ack_sync)
   );
 
   status_ack_rises_after_req: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
-    $rose(status_ack) |-> $past(status_req_sync)
+    1'b1 |=> !$rose(status_ack) || $past(status_req_sync)
   );
 
   status_ack_falls_after_req: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
-    $fell(status_ack) |-> !$past(status_req_sync)
+    1'b1 |=> !$fell(status_ack) || !$past(status_req_sync)
   );
 
   ack_single_cycle: assert property (
@@ -295,7 +299,7 @@ module gtd_config_port (
 
   ack_needs_request: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
-    cfg_ack |-> $past(cfg_req)
+    1'b1 |=> !cfg_ack || $past(cfg_req)
   );
 
   no_ack_in_pixel_reset: assert property (
@@ -305,7 +309,7 @@ module gtd_config_port (
 
   commit_ack_after_transfer: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
-    cfg_ack && $past(commit_transfers) |-> $past(transfer_done)
+    1'b1 |=> !(cfg_ack && $past(commit_transfers)) || $past(transfer_done)
   );
 
 endmodule

@@ -160,29 +160,33 @@ module gtd_pixel_settings (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Each check is judged one edge after it starts, so the state sampled at the
+  // first edge after power-up, before the reset has reached the flops, is
+  // never judged.
+
   status_stable: assert property (
     @(posedge pix_clk) disable iff (!pix_rst_sync_n)
-    $past(status_req) |-> $stable({status_errors, status_tiles, status_tag})
+    1'b1 |=> !$past(status_req) || $stable({status_errors, status_tiles, status_tag})
   );
 
   status_req_rises_after_idle: assert property (
     @(posedge pix_clk) disable iff (!pix_rst_sync_n)
-    $rose(status_req) |-> !$past(status_ack_sync)
+    1'b1 |=> !$rose(status_req) || !$past(status_ack_sync)
   );
 
   status_req_falls_after_ack: assert property (
     @(posedge pix_clk) disable iff (!pix_rst_sync_n)
-    $fell(status_req) |-> $past(status_ack_sync)
+    1'b1 |=> !$fell(status_req) || $past(status_ack_sync)
   );
 
   commit_ack_rises_after_req: assert property (
     @(posedge pix_clk) disable iff (!pix_rst_sync_n)
-    $rose(commit_ack) |-> $past(commit_req_sync)
+    1'b1 |=> !$rose(commit_ack) || $past(commit_req_sync)
   );
 
   commit_ack_falls_after_req: assert property (
     @(posedge pix_clk) disable iff (!pix_rst_sync_n)
-    $fell(commit_ack) |-> !$past(commit_req_sync)
+    1'b1 |=> !$fell(commit_ack) || !$past(commit_req_sync)
   );
 
 endmodule

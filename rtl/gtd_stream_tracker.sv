@@ -217,9 +217,13 @@ module gtd_stream_tracker (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Each check is judged one edge after it starts, so the state sampled at the
+  // first edge after power-up, before the reset has reached the flops, is
+  // never judged.
+
   history_clear_when_lost: assert property (
     @(posedge pix_clk) disable iff (!pix_rst_sync_n)
-    !synced |-> history_old == ENTRY_UNKNOWN && history_new == ENTRY_UNKNOWN
+    1'b1 |=> synced || (history_old == ENTRY_UNKNOWN && history_new == ENTRY_UNKNOWN)
   );
 
 endmodule
