@@ -602,6 +602,11 @@ STATUS_LATENCY     = 100          # pixel event to cfg snapshot, bound
 BENCH_CFG_RELEASE  = 16 + 4 * CFG_PERIOD
 NEVER              = -1.0e18
 
+#  A transfer landing this close to an accepted live tile start could apply
+#  to that tile or the next, depending on the phase of the clocks.
+ACCEPT_BEFORE      = 2
+ACCEPT_AFTER       = 3
+
 OP_END, OP_WRITE, OP_READ, OP_CFG_RESET, OP_IDLE, OP_POSTED = 0, 1, 2, 3, 4, 5
 
 
@@ -613,6 +618,7 @@ class CfgOp:
     data: int = 0
     expect: int = None
     mask: int = FULL_MASK
+    exact: bool = False
 
 
 #  Op spacing used when an op is given no start time. It exceeds the bound on
@@ -643,8 +649,10 @@ class CfgProgram:
     def read(self, addr, after=None, expect=None, mask=FULL_MASK):
         return self._add(OP_READ, after, addr, expect=expect, mask=mask, spacing=ACCESS_SPACING)
 
-    def commit(self, after=None):
-        return self.write(ADDR_COMMIT, 1, after=after)
+    def commit(self, after=None, exact=False):
+        index = self.write(ADDR_COMMIT, 1, after=after)
+        self.ops[index].exact = exact
+        return index
 
     def posted(self, addr, data, after=None):
         return self._add(OP_POSTED, after, addr, data, spacing=COMMIT_SPACING)
@@ -701,6 +709,46 @@ class Transfer:
     committed_change: int = None
     resets: list = field(default_factory=list)
     sequence: int = None
+    exact: bool = False
+
+    def lands_after(self, cycle):
+        """True when the transfer surely lands after a tile start in this cycle."""
+        if self.exact:
+            return self.land_lo >= cycle + 1
+        return self.land_lo > cycle + ACCEPT_AFTER
+
+
+#  Bench clocks, for commits timed to the edge. The inputs of pixel cycle c
+#  are applied at 6.25c ns and captured at the edge 3.125 ns later, and
+#  cfg_clk rises at 17.3 ns and every 20 ns after.
+BENCH_PIX_PERIOD_NS = 6.25
+BENCH_CFG_PERIOD_NS = 20.0
+BENCH_CFG_RISE_NS   = 17.3
+
+
+def exact_landing(after):
+    """Pixel cycle at whose closing edge a commit op started at 'after' lands.
+
+    The bench raises the request at the cfg_clk fall after the first rise
+    that sees pixel cycle 'after', and the port accepts it at the next rise.
+    The two synchronizer flops take the next two pixel edges, and the pending
+    settings load at the third. A synchronizer that resolves late lands one
+    edge later. No pixel edge meets a cfg_clk edge, because the clock ratio
+    is 3.2 and the phases are offset."""
+    rise = BENCH_CFG_RISE_NS
+    while int(rise // BENCH_PIX_PERIOD_NS) < after:
+        rise += BENCH_CFG_PERIOD_NS
+    accept = rise + BENCH_CFG_PERIOD_NS
+    first_edge = int((accept - BENCH_PIX_PERIOD_NS / 2) // BENCH_PIX_PERIOD_NS) + 1
+    return first_edge + 2
+
+
+def exact_commit_after(landing):
+    """Latest start cycle of a commit that lands at the edge closing 'landing', or None."""
+    for after in range(landing, landing - 16, -1):
+        if exact_landing(after) == landing:
+            return after
+    return None
 
 
 @dataclass
@@ -731,6 +779,7 @@ class CfgEngine:
         self.transfers = []
         self.settings_events = []
         self.reads = []
+        self.first_capture = {}
         self._run()
 
     # --------------------------------------------------------------------------
@@ -749,8 +798,15 @@ class CfgEngine:
         sequence_lo = sequence_hi = 0.0
         posted = None
         busy_hi = NEVER
+        chain = None
 
         for index, op in enumerate(self.ops):
+            if op.after != 0:
+                chain = None
+            self._follow_reset(index, op, chain)
+            if op.op == OP_CFG_RESET and op.data >= 4:
+                chain = {"reset": len(self.cfg_resets), "idle": 0, "access": False}
+
             base_lo, base_hi = sequence_lo, sequence_hi
             if op.op in (OP_WRITE, OP_READ, OP_POSTED) and posted is not None:
                 base_lo = max(base_lo, posted.end_lo)
@@ -792,6 +848,8 @@ class CfgEngine:
             seen_hi = start_hi + period
 
             transfer = None
+            if op.exact and (base_hi + period >= op.after or op.op != OP_WRITE or not self.staged):
+                raise ScenarioError(f"op {index}: commit timed to the edge does not start on its own")
             if op.addr == ADDR_COMMIT and op.op in (OP_WRITE, OP_POSTED) and self.staged:
                 transfer = self._commit(index, start_lo, seen_lo, seen_hi, busy_hi)
                 self.committed_now = 1
@@ -816,6 +874,25 @@ class CfgEngine:
                 sequence_lo, sequence_hi = end_lo, end_hi
 
         self._pixel_resets()
+
+    def _follow_reset(self, index, op, chain):
+        """Note a read that surely follows the first running edge of a cfg reset.
+
+        The pixel side answers the dropped status acknowledge with a request
+        within four pixel cycles, and a reset of four cfg cycles has that
+        request synchronized before it ends, so the first running edge
+        captures a round. The bench releases the reset at a falling edge,
+        which puts that edge third after the release, and an op chained to
+        the reset by after=0 starts at a known edge. Three idle cycles, or an
+        access before, place a read after the capture."""
+        if chain is None:
+            return
+        if op.op == OP_IDLE:
+            chain["idle"] += op.data
+        elif op.op in (OP_WRITE, OP_READ, OP_POSTED):
+            if op.op == OP_READ and (chain["idle"] >= 3 or chain["access"]):
+                self.first_capture[index] = chain["reset"]
+            chain["access"] = True
 
     def _access(self, index, op, lo, hi):
         if op.op in (OP_WRITE, OP_POSTED):
@@ -854,10 +931,23 @@ class CfgEngine:
             end_lo = max(end_lo, max(r_end for _, r_end in relevant) + RESET_RELEASE
                          + 3 * period + 3)
 
+        exact = self.ops[index].exact
+        if exact:
+            # Timed to the edge: the op must start at its own time, with the
+            # port and the handshake idle and no reset in the way.
+            op = self.ops[index]
+            if relevant or busy_hi + period >= op.after \
+                    or self._logic_release(op.after - 8 * period, op.after + 8 * period) is not None:
+                raise ScenarioError(f"op {index}: commit timed to the edge does not start on its own")
+            landing = exact_landing(op.after)
+            if not land_lo <= landing and landing + 1 <= land_hi:
+                raise ScenarioError(f"op {index}: edge timing {landing} outside [{land_lo}, {land_hi}]")
+            land_lo, land_hi = landing, landing + 1
+
         self.transfer_value.change(effective_lo, effective_hi, value)
         transfer = Transfer(value, land_lo, land_hi, end_lo, end_hi, index, start_lo=start_lo,
                             committed_change=len(self.committed.changes), resets=relevant,
-                            sequence=len(self.transfers))
+                            sequence=len(self.transfers), exact=exact)
         self.committed.change(end_lo, end_hi, 1)
         self.transfers.append(transfer)
         return transfer
@@ -952,12 +1042,18 @@ class CfgEngine:
         return found
 
     def tile_settings(self, cycle):
-        """Settings loaded at an accepted live tile start in this pixel cycle."""
-        lo, hi = cycle - 2, cycle + 3
-        for e_lo, e_hi, *_ in self.settings_events:
+        """Settings loaded at an accepted live tile start in this pixel cycle.
+
+        The tile start loads them at the edge that closes the next cycle, so a
+        transfer timed to land at that edge or later applies from the next
+        tile."""
+        lo, hi = cycle - ACCEPT_BEFORE, cycle + ACCEPT_AFTER
+        later = {t.sequence for t in self.transfers if t.exact and t.lands_after(cycle)}
+        events = [e for e in self.settings_events if len(e) < 4 or e[3] not in later]
+        for e_lo, e_hi, *_ in events:
             if e_lo <= hi and e_hi >= lo:
                 raise ScenarioError(f"settings transfer lands near the tile start at {cycle}")
-        values = self.settings_values(lo, hi)
+        values = self.settings_values(lo, hi, events)
         if len(values) != 1:
             raise ScenarioError(f"settings of the tile starting at {cycle} are ambiguous")
         return values[0]
@@ -1024,7 +1120,11 @@ def expected_read(engine, status, index, lo, hi):
     if addr in (ADDR_TILES, ADDR_TAG):
         which = "tiles" if addr == ADDR_TILES else "tag"
         values = status.snapshot(lo, hi, which)
-        for reset_lo, release_hi in engine.cfg_resets:
+        for number, (reset_lo, release_hi) in enumerate(engine.cfg_resets):
+            if number == engine.first_capture.get(index) and not any(
+                    p_lo <= hi and p_hi + STATUS_LATENCY >= reset_lo - STATUS_LATENCY
+                    for p_lo, p_hi in engine.pixel_resets):
+                continue
             if reset_lo <= hi and release_hi + STATUS_LATENCY >= lo and 0 not in values:
                 values.append(0)
         return values
@@ -1127,9 +1227,13 @@ def evaluate(stream, program, tail=64):
 
     # A commit must start well clear of every accepted live tile start, so
     # that the tile's settings never depend on the phase of the two clocks.
+    # One that lands surely after a tile start belongs to the next tile, and
+    # the copies in the lanes must keep the settings of the tile start.
     for transfer in engine.transfers:
         start_hi = engine.timing[transfer.op_index].start_hi
         for t, _ in tracking.accepts:
+            if transfer.lands_after(t):
+                continue
             if transfer.start_lo - 8 <= t < start_hi + COMMIT_MARGIN:
                 raise ScenarioError(f"commit op {transfer.op_index} starts {t - start_hi:.0f} cycles "
                                     f"before the tile start at {t}")
@@ -1142,6 +1246,7 @@ def evaluate(stream, program, tail=64):
             tile_of_accept[id(slot.live[0])] = slot.live_start
     checked_rows = 0
     candidates = 0
+    saturated = set()
     for index, slot in enumerate(stream.slots):
         if slot.live is None or not tracking.row_enable.get(slot.live_start, False):
             continue
@@ -1156,6 +1261,9 @@ def evaluate(stream, program, tail=64):
             raise ScenarioError(f"enabled live row at {slot.live_start} belongs to no accepted tile")
         settings = engine.tile_settings(accept)
         scores, masks = row_result(window[0], window[1], window[2], tile.live[y], settings)
+        # With every base at 1023 the tolerance saturates, so the band covers
+        # every value and the result does not depend on the window.
+        whole_band = min(settings.base) >= PIXEL_MAX
         candidates += sum(1 for m in masks if m)
         checked_rows += 1
         cut = min((s - LATENCY - 1 for s, _ in stream.resets if s > slot.live_start),
@@ -1167,19 +1275,25 @@ def evaluate(stream, program, tail=64):
             exp_valid[t] = 1
             exp_user[t] = stream.live_user[t]
             exp_data[t] = pack_result_beat(scores, masks, beat)
+            if whole_band:
+                saturated.add(t)
 
     # Don't-care cycles
     for start, _ in stream.resets:
         for t in range(start - LATENCY - 1, start - LATENCY + 2):
             if 0 <= t < length:
                 care[t] = 0
+    # Beats of an enabled row before its error keep their result where the
+    # band covers every value, since the window may hold missing columns.
     for t_error, _ in tracking.errors:
         for t in range(max(t_error - 20, 0), t_error + 1):
-            care[t] = 0
+            if t not in saturated or t == t_error:
+                care[t] = 0
         for slot in stream.slots:
             if slot.live_start is not None and slot.live_start <= t_error < slot.live_start + BEATS:
                 for t in range(slot.live_start, min(slot.live_start + BEATS, length)):
-                    care[t] = 0
+                    if t not in saturated or t >= t_error:
+                        care[t] = 0
     for t in range(length):
         if not care[t]:
             exp_valid[t] = exp_user[t] = 0

@@ -523,6 +523,73 @@ class ConfigTest(unittest.TestCase):
         engine, _ = self.engine(build)
         self.assertEqual(engine.tile_settings(1500), self.SETTINGS_A)
 
+    def test_commit_just_after_tile_start(self):
+        def build(p):
+            p.commit_settings(self.SETTINGS_A, after=64)
+            p.stage(self.SETTINGS_B, after=600)
+            p.commit(after=998)
+        engine, _ = self.engine(build)
+        self.assertEqual(engine.tile_settings(1000), self.SETTINGS_A)
+        self.assertEqual(engine.tile_settings(1768), self.SETTINGS_B)
+        with self.assertRaises(ScenarioError):
+            engine.tile_settings(1003)
+
+    def test_edge_timing(self):
+        # Bench cfg_clk rises at 18,397.3 ns, the first time that pixel cycle
+        # 2,943 can be seen, and accepts the commit at 18,417.3 ns. The pixel
+        # edges after that close cycles 2,947, 2,948 and 2,949.
+        self.assertEqual(gtd.exact_landing(2942), 2949)
+        self.assertEqual(gtd.exact_landing(2943), 2949)
+        self.assertEqual(gtd.exact_landing(2944), 2952)
+        self.assertEqual(gtd.exact_commit_after(2949), 2943)
+        self.assertIsNone(gtd.exact_commit_after(2950))
+
+    def test_commit_at_tile_start_edge(self):
+        # Only some pixel edges follow a cfg_clk edge by the synchronizer's
+        # delay, and the one closing cycle 1,003 is among them.
+        self.assertIsNone(gtd.exact_commit_after(1001))
+        start = gtd.exact_commit_after(1003)
+
+        def build(p):
+            p.commit_settings(self.SETTINGS_A, after=64)
+            p.stage(self.SETTINGS_B, after=600)
+            p.commit(after=start, exact=True)
+        engine, _ = self.engine(build)
+        self.assertEqual(engine.tile_settings(1002), self.SETTINGS_A)
+        self.assertEqual(engine.tile_settings(1770), self.SETTINGS_B)
+        with self.assertRaises(ScenarioError):
+            engine.tile_settings(1003)
+
+    def test_commit_at_edge_needs_idle_port(self):
+        def build(p):
+            p.commit_settings(self.SETTINGS_A, after=64)
+            p.stage(self.SETTINGS_B, after=600)
+            p.commit(after=620, exact=True)
+        with self.assertRaises(ScenarioError):
+            self.engine(build)
+
+    def status_read(self, idle, chained=True):
+        rng = random.Random(44)
+        stream = powered_stream()
+        program = CfgProgram()
+        stream.idle_until(600)
+        slots = stream.frame([tile(rng, 3), tile(rng, 3)])
+        second = slots[5].live_start
+        program.reset(4, after=second + 300)
+        if idle:
+            program.idle(idle, after=0)
+        program.read(gtd.ADDR_TILES, after=0 if chained else None)
+        vectors = gtd.evaluate(stream, program)
+        reads = [gtd.unpack_fields(gtd.CFG_FIELDS, w) for w in vectors.cfg_lines if w >> 136 == 2]
+        return reads[0]["expect"]
+
+    def test_status_after_first_running_edge(self):
+        self.assertEqual(self.status_read(3), 2)
+        with self.assertRaises(ScenarioError):
+            self.status_read(2)
+        with self.assertRaises(ScenarioError):
+            self.status_read(3, chained=False)
+
 
 class VectorTest(unittest.TestCase):
     def test_line_widths(self):
@@ -579,6 +646,47 @@ class EvaluateTest(LargeEqual, unittest.TestCase):
         reads = [gtd.unpack_fields(gtd.CFG_FIELDS, w) for w in vectors.cfg_lines if w >> 136 == 2]
         self.assertEqual([r["expect"] for r in reads], [2, gtd.STATUS_COMMITTED | gtd.STATUS_STAGED])
         self.assertEqual(vectors.pix_lines[-1], 0)
+
+    def test_saturated_beat_before_error(self):
+        rng = random.Random(43)
+        stream = powered_stream()
+        program = CfgProgram()
+        saturate = Settings(base=(1023, 1023, 1023))
+        program.commit_settings(saturate, after=64)
+        stream.idle_until(600)
+        slots = stream.frame([tile(rng, 3), tile(rng, 3)])
+        cut = slots[2]
+        for t in range(cut.live_start + 1, cut.live_start + BEATS):
+            stream.live_valid[t] = stream.live_user[t] = stream.live_data[t] = 0
+            stream.live_owner[t] = None
+        vectors = gtd.evaluate(stream, program)
+        self.assertEqual(vectors.summary["errors"], [(cut.live_start + 1, gtd.ERROR_ROW)])
+        cycle = 0
+        expected = {}
+        for word in vectors.pix_lines[:-1]:
+            fields = gtd.unpack_fields(gtd.PIX_FIELDS, word)
+            for t in range(cycle, cycle + fields["repeat"]):
+                expected[t] = (fields["exp_care"], fields["exp_valid"], fields["exp_tuser"],
+                               fields["exp_tdata"])
+            cycle += fields["repeat"]
+        self.assertEqual(expected[cut.live_start], (1, 1, 1, 0))
+        self.assertEqual(expected[cut.live_start + 1][0], 0)
+        self.assertEqual(expected[cut.live_start - 1][0], 0)
+
+    def test_commit_landing_after_tile_start(self):
+        rng = random.Random(45)
+        stream = powered_stream()
+        program = CfgProgram()
+        stream.idle_until(600)
+        slots = stream.frame([tile(rng, 3), tile(rng, 3)])
+        first = slots[2].live_start
+        program.stage(Settings(base=(1, 2, 3)), after=first - 300)
+        program.commit(after=first - 2)
+        vectors = gtd.evaluate(stream, program)
+        self.assertEqual(vectors.summary["checked_rows"], 6)
+        program.ops[-1].after = first - 3
+        with self.assertRaises(ScenarioError):
+            gtd.evaluate(stream, program)
 
     def test_commit_too_close_to_tile(self):
         rng = random.Random(42)
