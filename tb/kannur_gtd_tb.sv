@@ -22,6 +22,10 @@ module kannur_gtd_tb;
   localparam int  DRAIN       = 48;
   localparam int  LATE_LIMIT  = 64;
   localparam int  CFG_RELEASE = 16;
+  localparam int  SCAN_RESET  = 32;
+  localparam int  SCAN_FILL   = 4096;
+  localparam int  SCAN_WATCH  = 1024;
+  localparam int  SCAN_HALF   = 16;
 
   // ==========================================================================
   // Vector formats
@@ -482,11 +486,74 @@ module kannur_gtd_tb;
       error_count++;
       finish_run("vectors unusable");
     end else begin
+      if (test_name == "scan_shift")
+        scan_shift();
       repeat_left = int'(pix_word(0).repeats);
       drive_line(0);
       vectors_ready = 1'b1;
     end
   end
+
+  // ==========================================================================
+  // Scan shift
+  // ==========================================================================
+
+  // The scan run shifts a square wave through every chain before its
+  // vectors. In the RTL scan_in reaches the gate before scan_out directly,
+  // while the netlist has a chain of about 1,000 flops in between, so each
+  // output bit is judged only after SCAN_FILL cycles, by whether it follows
+  // the toggles of its input. Both resets are asserted before the shift, so
+  // that no assertion sees a state that was never reset, and after it, so
+  // that the vectors start from a reset design. The task ends at a rising
+  // edge with the inputs of the first vector line already applied.
+  task automatic scan_shift();
+    logic [7:0] previous;
+    int         toggles [8];
+
+    // functional reset, scan outputs held low
+    pix_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int cycle = 0; cycle < SCAN_RESET; cycle++) begin
+      @(negedge pix_clk);
+      if (scan_out !== 8'h00)
+        fail($sformatf("scan_out %02h with test_mode low", scan_out));
+      scan_in = ~scan_in;
+    end
+    pix_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    scan_in   = '0;
+    repeat (SCAN_RESET) @(negedge pix_clk);
+
+    // shift
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    previous  = '0;
+    for (int i = 0; i < 8; i++)
+      toggles[i] = 0;
+    for (int cycle = 0; cycle < SCAN_FILL + SCAN_WATCH; cycle++) begin
+      @(negedge pix_clk);
+      if (cycle >= SCAN_FILL)
+        for (int i = 0; i < 8; i++)
+          if ((scan_out[i] === 1'b1 && previous[i] === 1'b0) ||
+              (scan_out[i] === 1'b0 && previous[i] === 1'b1))
+            toggles[i]++;
+      previous = scan_out;
+      scan_in  = ((cycle / SCAN_HALF) % 2 == 1) ? 8'hFF : 8'h00;
+    end
+    for (int i = 0; i < 8; i++)
+      if (toggles[i] < SCAN_WATCH / SCAN_HALF / 2)
+        fail($sformatf("scan_out[%0d] toggled %0d times in %0d shift cycles, scan_in %0d times",
+                       i, toggles[i], SCAN_WATCH, SCAN_WATCH / SCAN_HALF));
+
+    // In test mode the reset pins reach every flop at once.
+    pix_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4) @(negedge pix_clk);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    @(posedge pix_clk);
+  endtask
 
   // ==========================================================================
   // Watchdog
@@ -631,9 +698,13 @@ module kannur_gtd_tb;
         tile_correct++;
     end
 
-    // latency, measured by order of beats rather than by offset
+    // Latency, measured by order of beats rather than by offset. A beat that
+    // lands on an unchecked cycle is left unmatched, because it may come from
+    // a row that an error cut short.
     if (out_tvalid === 1'b1) begin
-      if (fifo_tail > fifo_head && fifo_cycle[fifo_head % FIFO_DEPTH] < cycle) begin
+      if (cycle >= LATENCY && !ring_care[(cycle - LATENCY) % RING]) begin
+        unmatched_beats++;
+      end else if (fifo_tail > fifo_head && fifo_cycle[fifo_head % FIFO_DEPTH] < cycle) begin
         measure_latency(cycle - fifo_cycle[fifo_head % FIFO_DEPTH], cycle);
         fifo_head++;
       end else begin
