@@ -52,18 +52,27 @@ run whose expectation would depend on where an event falls in its window.
 The runs keep these margins:
 
 * A commit starts at least 400 pixel cycles before the next accepted live
-  tile start and at least 8 after the previous one. Its transfer then lands
+  tile start, and either at least 8 after the previous one or so close to it
+  that it surely lands after that tile start's edge. Its transfer then lands
   between tile starts whatever the clock phase.
+* One commit in tile_settings is timed to land at the very edge of a tile
+  start, which the fixed bench clocks make exact (``exact_landing`` in the
+  model). A synchronizer that resolves late would land it one edge later,
+  which gives the same outcome.
 * TILES, TAG and ERROR reach the cfg domain through a four-phase handshake
   that the model bounds at 100 pixel cycles. Reads of them keep that far from
-  any accepted tile start, protocol error or cfg reset that changes them.
+  any accepted tile start, protocol error or cfg reset that changes them,
+  except a read chained to a cfg reset, which follows the capture at the
+  first running edge.
 * STATUS reads keep clear of transfers, re-sends and pixel resets, or mask
   the transfer-busy bit where they follow a commit at once.
 * After a pixel reset, the resynchronizing golden tile start comes at least
   8 cycles after pix_rst_n rises. The outputs due in the cycle the reset is
   asserted, and one cycle either side, are don't-care.
 * At a protocol error, the live row in progress and the 20 beats before the
-  error are don't-care. Every other output is exact, suppressed rows too.
+  error are don't-care, except enabled beats before the error in a tile
+  whose bases are all 1023. Every other output is exact, suppressed rows
+  too.
 * Register ops are spaced so that each starts within one cfg cycle of its
   ``after``, except those placed in the first cycle after a reset.
 
@@ -81,9 +90,10 @@ workload           One 32-row tile, rows without gaps, random texture,
 row_gaps           Row gaps of 0 to 7, 16 and 250 to 500 cycles, a new fx
                    and fy per tile, texture that alternates at every
                    beat boundary, every column checked.
-tile_settings      Four tiles without gaps, each with its own gains,
-                   bases, slopes and descriptor, each commit landing in
-                   the last two rows of the tile before.
+tile_settings      Four tiles, each with its own gains, bases, slopes
+                   and descriptor. The commits land in the last two rows
+                   of the tile before, at the edge of its tile start, and
+                   just after its tile start.
 commits            Two and three back-to-back commits with the streams
                    idle, each checked on the next frame, a commit with
                    nothing staged after a cfg reset, field masks and
@@ -94,7 +104,8 @@ reset_pixel        Pixel resets of 16 cycles in mid-tile after zero,
                    long reset with a commit held until it ends.
 reset_config       Cfg resets of 4 cycles in mid-traffic after zero, one
                    and two commits, reset values read back, streaming
-                   unchanged, a posted commit held across the reset.
+                   unchanged, a posted commit held across the reset, and
+                   TILES and TAG one edge after the first running edge.
 reset_both         Both resets together at their minimum length, an
                    access in the first cycle after, reset-value
                    settings, then a new commit.
@@ -107,12 +118,17 @@ frame_edges        Two frames with their lone first golden and last
 protocol_errors    Short golden and live rows, a missing row end, a
                    stray tile flag on a live row and inside a row, rows
                    out of step by one cycle, a missing and a repeated
-                   descriptor, a 2-row tile, and errors in consecutive
-                   cycles, each with ERROR reads, write-one-to-clear and
-                   recovery at the next golden tile start.
+                   descriptor, a 2-row tile, errors in consecutive
+                   cycles, and one-beat rows at a tile start with
+                   saturated tolerance, each with ERROR reads,
+                   write-one-to-clear and recovery at the next golden
+                   tile start.
 flat_tolerance     Flat golden at 500 with base 40 and v = 520 beside
                    texture, gain, tolerance and score saturation, and
                    Sobel L1 at its maximum of 6,138.
+scan_shift         One checked tile after the testbench's scan shift,
+                   which the testbench runs before the vectors of this
+                   run alone.
 =================  ====================================================
 """
 
@@ -127,9 +143,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gtd_model import (  # noqa: E402
     ADDR_COMMIT, ADDR_ERROR, ADDR_GAIN, ADDR_ID, ADDR_STATUS, ADDR_TAG, ADDR_TILES,
-    ADDR_TOL, BEATS, CFG_DIGITS, ERROR_DESC, ERROR_PAIR, ERROR_ROW, ID_VALUE, PIX_DIGITS,
+    ADDR_TOL, BEATS, CFG_DIGITS, ERROR_DESC, ERROR_PAIR, ERROR_ROW, ID_VALUE, PIX_DIGITS, PIXEL_MAX,
     RESET_SETTINGS, STATUS_BUSY, STATUS_COMMITTED, STATUS_PIXEL_RESET, STATUS_STAGED,
     TILE_WIDTH, CfgEngine, CfgProgram, Settings, Stream, Tile, align_tile, evaluate,
+    exact_commit_after,
 )
 
 HEADER = "// generated by model/gen_cases.py, do not edit"
@@ -320,21 +337,33 @@ def run_row_gaps(case):
 def run_tile_settings(case):
     heights = (3, 4, 3, 3)
     settings = [case.settings(contrast=k) for k in range(len(heights))]
-    case.cfg.commit_settings(settings[0], after=64)
+    cfg = case.cfg
+    cfg.commit_settings(settings[0], after=64)
     case.stream.idle_until(640)
     tiles = [case.tile(h, s) for h, s in zip(heights, settings)]
-    slots = case.stream.frame(tiles)
 
-    # Each commit lands in the last two rows of the tile before
-    for k in range(1, len(tiles)):
-        previous = live_start(slots, tiles[k - 1])
-        start = live_start(slots, tiles[k])
-        case.cfg.stage(settings[k], after=previous + 16)
-        case.cfg.read(ADDR_TAG, after=previous + 200, expect=tiles[k - 1].tag)
-        case.cfg.commit(after=start - 480)
-    last = live_start(slots, tiles[-1])
-    case.cfg.read(ADDR_TILES, after=last + 300, expect=len(tiles))
-    case.cfg.read(ADDR_TAG, expect=tiles[-1].tag)
+    # A short row gap before tile 1 puts its start on an edge that a commit
+    # can reach exactly
+    edge_slot = heights[0] + 2
+    edge_start = case.stream.now + edge_slot * BEATS
+    gap = next(g for g in range(16) if exact_commit_after(edge_start + g + 1) is not None)
+    slots = case.stream.frame(tiles, gaps=lambda n: gap if n == edge_slot else 0)
+    start = [live_start(slots, tile) for tile in tiles]
+
+    # Tile 1's settings land in the last two rows of tile 0, tile 2's at the
+    # edge at which tile 1 starts, and tile 3's in the first cycles of tile
+    # 2, while its start flag is still loading the copies in the lanes.
+    cfg.stage(settings[1], after=start[0] + 16)
+    cfg.read(ADDR_TAG, after=start[0] + 200, expect=tiles[0].tag)
+    cfg.commit(after=start[1] - 480)
+    cfg.stage(settings[2], after=start[1] - 400)
+    cfg.commit(after=exact_commit_after(start[1] + 1), exact=True)
+    cfg.read(ADDR_TAG, after=start[1] + 200, expect=tiles[1].tag)
+    cfg.stage(settings[3], after=start[2] - 400)
+    cfg.commit(after=start[2] - 2)
+    cfg.read(ADDR_TAG, after=start[2] + 200, expect=tiles[2].tag)
+    cfg.read(ADDR_TILES, after=start[3] + 300, expect=len(tiles))
+    cfg.read(ADDR_TAG, expect=tiles[3].tag)
 
 
 # ------------------------------------------------------------------------------
@@ -493,6 +522,13 @@ def run_reset_config(case):
     cfg.read(ADDR_STATUS, after=start[4] + 300, expect=0)
     cfg.read(ADDR_TILES, after=start[5] + 200, expect=6)
 
+    # The first running edge after a cfg reset captures a status round, so
+    # TILES and TAG are back one edge later
+    cfg.reset(4, after=start[5] + 400)
+    cfg.idle(3, after=0)
+    cfg.read(ADDR_TILES, after=0, expect=6)
+    cfg.read(ADDR_TAG, after=0, expect=tiles[5].tag)
+
 
 # ------------------------------------------------------------------------------
 #  reset_both
@@ -601,8 +637,9 @@ def cut_live(stream, slot, beat):
         stream.live_owner[t] = None
 
 
-def cut_gold(stream, slot, beat):
-    stream.gold_user[slot.gold_start + beat - 1] |= 2
+def cut_gold(stream, slot, beat, row_end=True):
+    if row_end:
+        stream.gold_user[slot.gold_start + beat - 1] |= 2
     for b in range(beat, BEATS):
         t = slot.gold_start + b
         stream.gold_valid[t] = stream.gold_user[t] = 0
@@ -718,7 +755,44 @@ def run_protocol_errors(case):
     cfg.write(ADDR_ERROR, 0)
     cfg.read(ADDR_ERROR, expect=0)
     cfg.read(ADDR_TAG, after=live_start(next_slots, following[1]) + 200, expect=following[1].tag)
+
+    events.append(one_beat_rows(case, settings))
     return events
+
+
+def one_beat_rows(case, settings):
+    """Live row 0 of a tile and its golden row stop after beat 0.
+
+    Seven idle cycles go before them, so beat 0 passes through the lanes
+    alone. Every base of that tile is 1023, which makes beat 0's result 0
+    whatever its missing neighbours, and the row before ends on a candidate
+    in the last lane. The next tile resynchronizes with its own settings."""
+    cfg = case.cfg
+    stream = case.stream
+    saturate = Settings(gain=settings.gain, base=(PIXEL_MAX,) * 3, slope=settings.slope)
+    golden = golden_rows(case.rng, 3, "mixed")
+    for row in golden:
+        for channel in range(3):
+            row[channel][TILE_WIDTH - 8:] = [800] * 8
+    before = case.tile(3, settings, golden=golden)
+    for channel in range(3):
+        before.live[2][channel][TILE_WIDTH - 1] = 0
+    tiles = [before, case.tile(3, saturate), case.tile(3, settings)]
+
+    stream.idle(64)
+    slots = stream.frame(tiles, gaps=lambda n: 7 if n == 5 else 0)
+    cut = slots[5]
+    cut_live(stream, cut, 1)
+    cut_gold(stream, cut, 1, row_end=False)
+    error = (cut.live_start + 1, ERROR_ROW)
+
+    cfg.commit_settings(saturate, after=live_start(slots, before) + 16)
+    cfg.commit_settings(settings, after=cut.live_start + 16)
+    cfg.read(ADDR_ERROR, after=error[0] + 150, expect=ERROR_ROW)
+    cfg.write(ADDR_ERROR, ERROR_ROW)
+    cfg.read(ADDR_ERROR, expect=0)
+    cfg.read(ADDR_TAG, after=live_start(slots, tiles[2]) + 200, expect=tiles[2].tag)
+    return error
 
 
 # ------------------------------------------------------------------------------
@@ -762,6 +836,20 @@ def run_flat_tolerance(case):
     cfg.read(ADDR_TILES, after=live_start(slots, tile_saturate) + 300, expect=2)
 
 
+# ------------------------------------------------------------------------------
+#  scan_shift
+# ------------------------------------------------------------------------------
+def run_scan_shift(case):
+    """Vectors played after the testbench's scan shift and reset."""
+    settings = case.settings()
+    case.cfg.commit_settings(settings, after=64)
+    case.stream.idle_until(640)
+    tile = case.tile(3, settings)
+    slots = case.stream.frame([tile])
+    case.cfg.read(ADDR_TILES, after=live_start(slots, tile) + 200, expect=1)
+    case.cfg.read(ADDR_TAG, expect=tile.tag)
+
+
 # ==============================================================================
 #  Run table and files
 # ==============================================================================
@@ -778,6 +866,7 @@ RUNS = (
     ("frame_edges",     0x47540109, run_frame_edges),
     ("protocol_errors", 0x4754010A, run_protocol_errors),
     ("flat_tolerance",  0x4754010B, run_flat_tolerance),
+    ("scan_shift",      0x4754010C, run_scan_shift),
 )
 
 
