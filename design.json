@@ -46,7 +46,8 @@
       "+test=reset_transfer",
       "+test=frame_edges",
       "+test=protocol_errors",
-      "+test=flat_tolerance"
+      "+test=flat_tolerance",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/specification.rst",
