@@ -101,7 +101,9 @@ sim-four-state:
 	  $(GATE_SIMULATE) --top four_state_tb tb/four_state_tb.sv $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
 
 # Chains are stitched after the first global placement, so the placed and
-# routed netlists have them and the synthesized one does not.
+# routed netlists have them and the synthesized one does not. The lane clock
+# gates run on the kit's own model of sg13g2_slgcp_1, whose SCE pin takes
+# scan_en and so opens every lane clock in shift.
 sim-scan:
 	@test -r $(SCAN_NETLIST) || { echo "sim-scan: FAIL, no netlist with stitched chains at $(SCAN_NETLIST)"; exit 1; }
 	@grep -q -E '^ *sg13g2_sdf' $(SCAN_NETLIST) || { echo "sim-scan: FAIL, $(SCAN_NETLIST) has no scan flops"; exit 1; }
