@@ -646,8 +646,10 @@ class CfgProgram:
         spacing = COMMIT_SPACING if addr == ADDR_COMMIT else ACCESS_SPACING
         return self._add(OP_WRITE, after, addr, data, spacing=spacing)
 
-    def read(self, addr, after=None, expect=None, mask=FULL_MASK):
-        return self._add(OP_READ, after, addr, expect=expect, mask=mask, spacing=ACCESS_SPACING)
+    def read(self, addr, after=None, expect=None, mask=FULL_MASK, exact=False):
+        index = self._add(OP_READ, after, addr, expect=expect, mask=mask, spacing=ACCESS_SPACING)
+        self.ops[index].exact = exact
+        return index
 
     def commit(self, after=None, exact=False):
         index = self.write(ADDR_COMMIT, 1, after=after)
@@ -726,21 +728,44 @@ BENCH_CFG_PERIOD_NS = 20.0
 BENCH_CFG_RISE_NS   = 17.3
 
 
-def exact_landing(after):
-    """Pixel cycle at whose closing edge a commit op started at 'after' lands.
+def exact_accept_ns(after):
+    """Time of the cfg_clk rise that accepts an op started alone at 'after'.
 
     The bench raises the request at the cfg_clk fall after the first rise
     that sees pixel cycle 'after', and the port accepts it at the next rise.
-    The two synchronizer flops take the next two pixel edges, and the pending
-    settings load at the third. A synchronizer that resolves late lands one
-    edge later. No pixel edge meets a cfg_clk edge, because the clock ratio
-    is 3.2 and the phases are offset."""
+    No pixel edge meets a cfg_clk edge, because the clock ratio is 3.2 and
+    the phases are offset."""
     rise = BENCH_CFG_RISE_NS
     while int(rise // BENCH_PIX_PERIOD_NS) < after:
         rise += BENCH_CFG_PERIOD_NS
-    accept = rise + BENCH_CFG_PERIOD_NS
+    return rise + BENCH_CFG_PERIOD_NS
+
+
+def exact_landing(after):
+    """Pixel cycle at whose closing edge a commit op started at 'after' lands.
+
+    The two synchronizer flops take the two pixel edges after the accepting
+    edge, and the pending settings load at the third. A synchronizer that
+    resolves late lands one edge later."""
+    accept = exact_accept_ns(after)
     first_edge = int((accept - BENCH_PIX_PERIOD_NS / 2) // BENCH_PIX_PERIOD_NS) + 1
     return first_edge + 2
+
+
+def exact_pixel_reset(accept_ns, pixel_resets):
+    """STATUS.PIXEL_RESET read at a cfg_clk rise, for the bench's pixel resets.
+
+    The pin falls when the bench applies the first low cycle, and the running
+    flag falls with it. The flag rises at the edge that closes the second
+    cycle after the release. The two synchronizer flops show at the
+    accepting edge what the first of them sampled two rises earlier."""
+    sample = accept_ns - 2 * BENCH_CFG_PERIOD_NS
+    for start, end in pixel_resets:
+        fall = start * BENCH_PIX_PERIOD_NS
+        rise = (end + 2) * BENCH_PIX_PERIOD_NS + BENCH_PIX_PERIOD_NS / 2
+        if fall < sample < rise:
+            return 1
+    return 0
 
 
 def exact_commit_after(landing):
@@ -780,6 +805,7 @@ class CfgEngine:
         self.settings_events = []
         self.reads = []
         self.first_capture = {}
+        self.exact_reads = {}
         self._run()
 
     # --------------------------------------------------------------------------
@@ -848,7 +874,12 @@ class CfgEngine:
             seen_hi = start_hi + period
 
             transfer = None
-            if op.exact and (base_hi + period >= op.after or op.op != OP_WRITE or not self.staged):
+            if op.exact and op.op == OP_READ:
+                if base_hi + period >= op.after or posted is not None or release is not None \
+                        and release + 8 * period >= op.after:
+                    raise ScenarioError(f"op {index}: read timed to the edge does not start on its own")
+                self.exact_reads[index] = exact_accept_ns(op.after)
+            elif op.exact and (base_hi + period >= op.after or op.op != OP_WRITE or not self.staged):
                 raise ScenarioError(f"op {index}: commit timed to the edge does not start on its own")
             if op.addr == ADDR_COMMIT and op.op in (OP_WRITE, OP_POSTED) and self.staged:
                 transfer = self._commit(index, start_lo, seen_lo, seen_hi, busy_hi)
@@ -1107,7 +1138,10 @@ def expected_read(engine, status, index, lo, hi):
     if addr in STAGING:
         return [staging[addr]]
     if addr == ADDR_STATUS:
-        bits = [engine.status_reset.values(lo, hi),
+        pixel_reset = engine.status_reset.values(lo, hi)
+        if index in engine.exact_reads:
+            pixel_reset = [exact_pixel_reset(engine.exact_reads[index], engine.pixel_resets)]
+        bits = [pixel_reset,
                 [committed],
                 [0, 1] if any(b_lo <= hi and b_hi >= lo for b_lo, b_hi in engine.busy) else [0],
                 [staged]]

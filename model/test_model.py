@@ -544,6 +544,25 @@ class ConfigTest(unittest.TestCase):
         self.assertEqual(gtd.exact_commit_after(2949), 2943)
         self.assertIsNone(gtd.exact_commit_after(2950))
 
+    def test_status_at_reset_edge(self):
+        # cfg_clk rises at 57.3 ns, 1.05 ns after pixel cycle 9 is applied,
+        # and two rises later STATUS shows what that rise sampled.
+        self.assertEqual(gtd.exact_accept_ns(10), 97.3)
+        self.assertEqual(gtd.exact_pixel_reset(97.3, [(9, 25)]), 1)
+        self.assertEqual(gtd.exact_pixel_reset(97.3, [(10, 26)]), 0)
+        self.assertEqual(gtd.exact_pixel_reset(77.3, [(9, 25)]), 0)
+        self.assertEqual(gtd.exact_pixel_reset(197.3, [(9, 25)]), 1)
+        self.assertEqual(gtd.exact_pixel_reset(217.3, [(9, 25)]), 0)
+
+    def test_status_read_at_reset_edge(self):
+        # The reset applied in cycle 1,001 falls 1.05 ns before a cfg_clk rise.
+        def build(p):
+            p.read(gtd.ADDR_STATUS, after=1002, exact=True)
+        engine, program = self.engine(build, resets=((0, 32), (1001, 1017)))
+        status = gtd.StatusModel(gtd.TrackResult(), engine.pixel_resets)
+        index, lo, hi = engine.reads[0]
+        self.assertEqual(gtd.expected_read(engine, status, index, lo, hi), [gtd.STATUS_PIXEL_RESET])
+
     def test_commit_at_tile_start_edge(self):
         # Only some pixel edges follow a cfg_clk edge by the synchronizer's
         # delay, and the one closing cycle 1,003 is among them.
