@@ -27,7 +27,7 @@ module gtd_aligner #(
   // Channel copies of row flags and offsets
   // --------------------------------------------------------------------------
 
-  (* keep *) logic [2:0]      gold_clamp_e3;
+  (* keep *) logic [2:0][1:0] gold_clamp_e3;
   (* keep *) logic [2:0]      offset_load_e3;
   (* keep *) logic [2:0]      offset_load_e4;
   (* keep *) logic [2:0][4:0] weight_left_e4;
@@ -35,7 +35,7 @@ module gtd_aligner #(
   (* keep *) logic [2:0][4:0] weight_upper_e5;
   (* keep *) logic [2:0][3:0] weight_lower_e5;
 
-  logic [2:0] right_edge;
+  logic [2:0][1:0] right_edge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,7 +43,7 @@ module gtd_aligner #(
       offset_load_e3 <= '0;
       offset_load_e4 <= '0;
     end else begin
-      gold_clamp_e3  <= {3{gold_clamp_e2}};
+      gold_clamp_e3  <= {6{gold_clamp_e2}};
       offset_load_e3 <= {3{offset_load_e2}};
       offset_load_e4 <= offset_load_e3;
     end
@@ -73,13 +73,13 @@ module gtd_aligner #(
   // Right tile border, last lane only
   generate
     if (LAST_LANE) begin : g_right_edge
-      (* keep *) logic [2:0] right_edge_e3;
+      (* keep *) logic [2:0][1:0] right_edge_e3;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           right_edge_e3 <= '0;
         end else begin
-          right_edge_e3 <= {3{col_e2 == 8'd255}};
+          right_edge_e3 <= {6{col_e2 == 8'd255}};
         end
       end
 
@@ -103,8 +103,8 @@ module gtd_aligner #(
 
   always_comb begin
     for (int ch = 0; ch < 3; ch++) begin
-      prev_right[ch] = right_edge[ch] ? prev_e3[ch] : prev_from_right[ch];
-      gold_right[ch] = right_edge[ch] ? gold_e3[ch] : gold_from_right[ch];
+      prev_right[ch] = right_edge[ch][0] ? prev_e3[ch] : prev_from_right[ch];
+      gold_right[ch] = right_edge[ch][1] ? gold_e3[ch] : gold_from_right[ch];
     end
   end
 
@@ -113,8 +113,8 @@ module gtd_aligner #(
     for (int ch = 0; ch < 3; ch++) begin
       prev_e4[ch]      <= prev_e3[ch];
       prev_next_e4[ch] <= prev_right[ch];
-      gold_e4[ch]      <= gold_clamp_e3[ch] ? prev_e3[ch] : gold_e3[ch];
-      gold_next_e4[ch] <= gold_clamp_e3[ch] ? prev_right[ch] : gold_right[ch];
+      gold_e4[ch]      <= gold_clamp_e3[ch][0] ? prev_e3[ch] : gold_e3[ch];
+      gold_next_e4[ch] <= gold_clamp_e3[ch][1] ? prev_right[ch] : gold_right[ch];
     end
   end
 

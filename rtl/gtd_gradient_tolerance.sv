@@ -23,7 +23,7 @@ module gtd_gradient_tolerance (
   // Channel copies of the tile tolerance
   // --------------------------------------------------------------------------
 
-  (* keep *) logic [2:0]      tile_start_e8;
+  (* keep *) logic [2:0][1:0] tile_start_e8;
   (* keep *) logic [2:0][9:0] base_e9;
   (* keep *) logic [2:0][7:0] slope_e9;
 
@@ -33,10 +33,12 @@ module gtd_gradient_tolerance (
       base_e9       <= {3{10'h020}};
       slope_e9      <= {3{8'h10}};
     end else begin
-      tile_start_e8 <= {3{tile_start_e7}};
+      tile_start_e8 <= {6{tile_start_e7}};
       for (int ch = 0; ch < 3; ch++) begin
-        if (tile_start_e8[ch]) begin
+        if (tile_start_e8[ch][0]) begin
           base_e9[ch]  <= tile_base[ch];
+        end
+        if (tile_start_e8[ch][1]) begin
           slope_e9[ch] <= tile_slope[ch];
         end
       end

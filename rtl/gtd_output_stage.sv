@@ -34,7 +34,6 @@ module gtd_output_stage #(
   logic       live_valid_e11;
   logic       live_valid_e12;
   logic       live_valid_e13;
-  logic       live_valid_e14;
   logic [1:0] live_user_e2;
   logic [1:0] live_user_e3;
   logic [1:0] live_user_e4;
@@ -63,7 +62,6 @@ module gtd_output_stage #(
       live_valid_e11 <= 1'b0;
       live_valid_e12 <= 1'b0;
       live_valid_e13 <= 1'b0;
-      live_valid_e14 <= 1'b0;
       live_user_e2   <= 2'd0;
       live_user_e3   <= 2'd0;
       live_user_e4   <= 2'd0;
@@ -90,7 +88,6 @@ module gtd_output_stage #(
       live_valid_e11 <= live_valid_e10;
       live_valid_e12 <= live_valid_e11;
       live_valid_e13 <= live_valid_e12;
-      live_valid_e14 <= live_valid_e13;
       live_user_e2   <= live_user_e1;
       live_user_e3   <= live_user_e2;
       live_user_e4   <= live_user_e3;
@@ -104,6 +101,22 @@ module gtd_output_stage #(
       live_user_e12  <= live_user_e11;
       live_user_e13  <= live_user_e12;
       live_user_e14  <= live_user_e13;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Valid copies
+  // --------------------------------------------------------------------------
+
+  // One copy gates each lane's result and one the valid and user bits, so
+  // no copy drives more than the eleven bits of a lane.
+  (* keep *) logic [LANES:0] live_valid_e14;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid_e14 <= '0;
+    end else begin
+      live_valid_e14 <= {(LANES + 1){live_valid_e13}};
     end
   end
 
@@ -129,11 +142,19 @@ module gtd_output_stage #(
     if (!rst_n) begin
       out_valid_e15 <= 1'b0;
       out_user_e15  <= 2'd0;
-      out_data_e15  <= '0;
     end else begin
-      out_valid_e15 <= live_valid_e14;
-      out_user_e15  <= live_valid_e14 ? live_user_e14 : 2'd0;
-      out_data_e15  <= live_valid_e14 ? result_e14 : '0;
+      out_valid_e15 <= live_valid_e14[LANES];
+      out_user_e15  <= live_valid_e14[LANES] ? live_user_e14 : 2'd0;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_data
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_data_e15[11*lane +: 11] <= '0;
+      end else begin
+        out_data_e15[11*lane +: 11] <= live_valid_e14[lane] ? result_e14[11*lane +: 11] : '0;
+      end
     end
   end
 
