@@ -10,7 +10,7 @@ module gtd_band_compare (
   input  logic [2:0][2:0][9:0] centre_e8,
   input  logic [2:0][2:0][9:0] right_e8,
 
-  input  logic [2:0][9:0]      gained_e10,
+  input  logic [2:0][9:0]      gained_e9,
   input  logic [2:0][9:0]      tolerance_e10,
 
   output logic [7:0]           score_e11,
@@ -71,15 +71,20 @@ module gtd_band_compare (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 10: delay
+  // Stage 10: distances to the band edges
   // --------------------------------------------------------------------------
 
-  logic [2:0][9:0] minimum_e10;
-  logic [2:0][9:0] maximum_e10;
+  // The gained value is set against the 3x3 maximum and minimum here, while
+  // the tolerance is still being formed, so stage 11 subtracts only the
+  // tolerance. Both distances lie in -1023 to 1023.
+  logic signed [10:0] over_maximum_e10 [3];
+  logic signed [10:0] under_minimum_e10 [3];
 
   always_ff @(posedge clk) begin
-    minimum_e10 <= minimum_e9;
-    maximum_e10 <= maximum_e9;
+    for (int ch = 0; ch < 3; ch++) begin
+      over_maximum_e10[ch]  <= $signed({1'b0, gained_e9[ch]}) - $signed({1'b0, maximum_e9[ch]});
+      under_minimum_e10[ch] <= $signed({1'b0, minimum_e9[ch]}) - $signed({1'b0, gained_e9[ch]});
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -100,8 +105,8 @@ module gtd_band_compare (
 
   always_comb begin
     for (int ch = 0; ch < 3; ch++) begin
-      above[ch]         = $signed({2'b00, gained_e10[ch]}) - $signed({2'b00, maximum_e10[ch]}) - $signed({2'b00, tolerance_e10[ch]});
-      below[ch]         = $signed({2'b00, minimum_e10[ch]}) - $signed({2'b00, tolerance_e10[ch]}) - $signed({2'b00, gained_e10[ch]});
+      above[ch]         = 12'(over_maximum_e10[ch]) - $signed({2'b00, tolerance_e10[ch]});
+      below[ch]         = 12'(under_minimum_e10[ch]) - $signed({2'b00, tolerance_e10[ch]});
       outside_above[ch] = (above[ch] > 12'sd0);
       outside_below[ch] = (below[ch] > 12'sd0);
       excess[ch]        = outside_above[ch] ? above[ch][9:0] : (outside_below[ch] ? below[ch][9:0] : 10'd0);

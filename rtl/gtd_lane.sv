@@ -365,7 +365,6 @@ module gtd_lane #(
   logic [2:0][9:0] gained_e7;
   logic [2:0][9:0] gained_e8;
   logic [2:0][9:0] gained_e9;
-  logic [2:0][9:0] gained_e10;
 
   gtd_gain u_gain (
     .clk           (lane_clk),
@@ -382,7 +381,6 @@ module gtd_lane #(
     gained_e7  <= gained_e6;
     gained_e8  <= gained_e7;
     gained_e9  <= gained_e8;
-    gained_e10 <= gained_e9;
   end
 
   // --------------------------------------------------------------------------
@@ -411,7 +409,7 @@ module gtd_lane #(
     .left_e8       (left_e8),
     .centre_e8     (centre_e8),
     .right_e8      (right_e8),
-    .gained_e10    (gained_e10),
+    .gained_e9     (gained_e9),
     .tolerance_e10 (tolerance_e10),
     .score_e11     (score_e11),
     .mask_e11      (mask_e11)
