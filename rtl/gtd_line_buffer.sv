@@ -35,10 +35,12 @@ module gtd_line_buffer #(
   // Access checks
   // --------------------------------------------------------------------------
 
-  // The macro has no same-address arbitration.
+  // The macro has no same-address arbitration. Each check is judged one edge
+  // after it starts, so the state sampled at the first edge after power-up,
+  // before the reset has reached the flops, is never judged.
   property no_read_write_collision;
     @(posedge clk) disable iff (!rst_n)
-      (rd_en && wr_en) |-> (rd_addr != wr_addr);
+      1'b1 |=> !(rd_en && wr_en) || (rd_addr != wr_addr);
   endproperty
 
   assert property (no_read_write_collision);
@@ -50,14 +52,14 @@ module gtd_line_buffer #(
     if (READ_DELAY == 0) begin : g_read_at_capture
       property read_follows_beat;
         @(posedge clk) disable iff (!rst_n)
-          rd_en |-> (capture_valid && (rd_addr == capture_col));
+          1'b1 |=> !rd_en || (capture_valid && (rd_addr == capture_col));
       endproperty
 
       assert property (read_follows_beat);
     end else begin : g_read_after_capture
       property read_follows_beat;
         @(posedge clk) disable iff (!rst_n)
-          rd_en |-> ($past(capture_valid, READ_DELAY) && (rd_addr == $past(capture_col, READ_DELAY)));
+          1'b1 |=> !rd_en || ($past(capture_valid, READ_DELAY) && (rd_addr == $past(capture_col, READ_DELAY)));
       endproperty
 
       assert property (read_follows_beat);
