@@ -714,7 +714,11 @@ class Transfer:
     exact: bool = False
 
     def lands_after(self, cycle):
-        """True when the transfer surely lands after a tile start in this cycle."""
+        """True when the transfer surely lands after a tile start in this cycle.
+
+        The tile start loads the active settings at the edge that closes the
+        next cycle, so a transfer timed to land at that edge or later belongs
+        to the next tile, and one landing earlier belongs to this one."""
         if self.exact:
             return self.land_lo >= cycle + 1
         return self.land_lo > cycle + ACCEPT_AFTER
@@ -745,8 +749,8 @@ def exact_landing(after):
     """Pixel cycle at whose closing edge a commit op started at 'after' lands.
 
     The two synchronizer flops take the two pixel edges after the accepting
-    edge, and the pending settings load at the third. A synchronizer that
-    resolves late lands one edge later."""
+    edge, and the pending settings load at the third. Each synchronizer
+    resolves at the first edge, as in every simulation without delays."""
     accept = exact_accept_ns(after)
     first_edge = int((accept - BENCH_PIX_PERIOD_NS / 2) // BENCH_PIX_PERIOD_NS) + 1
     return first_edge + 2
@@ -944,6 +948,7 @@ class CfgEngine:
         effective_lo = seen_lo
         effective_hi = max(seen_hi, busy_hi + period)
         land_lo = effective_lo + 2
+        first_land = land_lo
         land_hi = effective_hi + 12
         end_hi = land_hi + 4 * period + 2
         relevant = []
@@ -956,11 +961,15 @@ class CfgEngine:
                 land_hi = max(land_hi, effective_hi + 12)
                 end_hi = land_hi + 4 * period + 2
         end_lo = land_lo + 2 * period
-        if relevant:
+        if relevant and all(r_start < first_land for r_start, _ in relevant):
             # The acknowledge follows the cfg domain seeing the pixel reset end,
             # so whatever the op after it samples comes after that too.
             end_lo = max(end_lo, max(r_end for _, r_end in relevant) + RESET_RELEASE
                          + 3 * period + 3)
+        elif relevant:
+            # A transfer that may land before the reset can be acknowledged
+            # before the reset ends, or even in it.
+            end_lo = first_land + 2 * period
 
         exact = self.ops[index].exact
         if exact:
@@ -973,7 +982,7 @@ class CfgEngine:
             landing = exact_landing(op.after)
             if not land_lo <= landing and landing + 1 <= land_hi:
                 raise ScenarioError(f"op {index}: edge timing {landing} outside [{land_lo}, {land_hi}]")
-            land_lo, land_hi = landing, landing + 1
+            land_lo, land_hi = landing, landing
 
         self.transfer_value.change(effective_lo, effective_hi, value)
         transfer = Transfer(value, land_lo, land_hi, end_lo, end_hi, index, start_lo=start_lo,
@@ -1079,8 +1088,14 @@ class CfgEngine:
         transfer timed to land at that edge or later applies from the next
         tile."""
         lo, hi = cycle - ACCEPT_BEFORE, cycle + ACCEPT_AFTER
-        later = {t.sequence for t in self.transfers if t.exact and t.lands_after(cycle)}
-        events = [e for e in self.settings_events if len(e) < 4 or e[3] not in later]
+        exact = {t.sequence: t for t in self.transfers if t.exact}
+        events = []
+        for event in self.settings_events:
+            transfer = exact.get(event[3]) if len(event) == 4 else None
+            if transfer is None or transfer.land_hi < lo:
+                events.append(event)
+            elif not transfer.lands_after(cycle):
+                events.append((lo - 0.5, lo - 0.5) + tuple(event[2:]))
         for e_lo, e_hi, *_ in events:
             if e_lo <= hi and e_hi >= lo:
                 raise ScenarioError(f"settings transfer lands near the tile start at {cycle}")
@@ -1266,7 +1281,7 @@ def evaluate(stream, program, tail=64):
     for transfer in engine.transfers:
         start_hi = engine.timing[transfer.op_index].start_hi
         for t, _ in tracking.accepts:
-            if transfer.lands_after(t):
+            if transfer.exact or transfer.lands_after(t):
                 continue
             if transfer.start_lo - 8 <= t < start_hi + COMMIT_MARGIN:
                 raise ScenarioError(f"commit op {transfer.op_index} starts {t - start_hi:.0f} cycles "

@@ -488,6 +488,16 @@ class ConfigTest(unittest.TestCase):
         with self.assertRaises(ScenarioError):
             engine.tile_settings(1020)
 
+    def test_acknowledge_around_pixel_reset(self):
+        def build(p):
+            p.commit_settings(self.SETTINGS_A, after=64)
+            p.stage(self.SETTINGS_B, after=600)
+            p.commit(after=1000)
+        for reset, after_reset in ((995, True), (1012, False)):
+            engine, program = self.engine(build, resets=((0, 32), (reset, reset + 16)))
+            end_lo = engine.timing[len(program.ops) - 1].end_lo
+            self.assertEqual(end_lo > reset + 16, after_reset, f"reset at {reset}")
+
     def test_pixel_reset_without_commit(self):
         def build(p):
             p.commit_settings(self.SETTINGS_A, after=64)
@@ -575,9 +585,8 @@ class ConfigTest(unittest.TestCase):
             p.commit(after=start, exact=True)
         engine, _ = self.engine(build)
         self.assertEqual(engine.tile_settings(1002), self.SETTINGS_A)
+        self.assertEqual(engine.tile_settings(1003), self.SETTINGS_B)
         self.assertEqual(engine.tile_settings(1770), self.SETTINGS_B)
-        with self.assertRaises(ScenarioError):
-            engine.tile_settings(1003)
 
     def test_commit_at_edge_needs_idle_port(self):
         def build(p):
