@@ -55,12 +55,12 @@ The runs keep these margins:
   tile start, and either at least 8 after the previous one or so close to it
   that it surely lands after that tile start's edge. Its transfer then lands
   between tile starts whatever the clock phase.
-* One commit in tile_settings is timed to land at the very edge of a tile
-  start, which the fixed bench clocks make exact (``exact_landing`` in the
-  model). A synchronizer that resolves late would land it one edge later,
-  which gives the same outcome. One STATUS read in reset_pixel is timed the
-  same way, to the first edge that shows a pixel reset falling 1 ns before
-  a cfg_clk rise.
+* Two commits in tile_settings are timed to land at the very edge of a
+  tile start and one edge before it, which the fixed bench clocks make
+  exact (``exact_landing`` in the model). One STATUS read in reset_pixel
+  is timed the same way, to the first edge that shows a pixel reset falling
+  1 ns before a cfg_clk rise. These rely on synchronizers that resolve at
+  the first edge, as they do in every simulation without delays.
 * TILES, TAG and ERROR reach the cfg domain through a four-phase handshake
   that the model bounds at 100 pixel cycles. Reads of them keep that far from
   any accepted tile start, protocol error or cfg reset that changes them,
@@ -92,14 +92,16 @@ workload           One 32-row tile, rows without gaps, random texture,
 row_gaps           Row gaps of 0 to 7, 16 and 250 to 500 cycles, a new fx
                    and fy per tile, texture that alternates at every
                    beat boundary, every column checked.
-tile_settings      Four tiles, each with its own gains, bases, slopes
+tile_settings      Five tiles, each with its own gains, bases, slopes
                    and descriptor. The commits land in the last two rows
-                   of the tile before, at the edge of its tile start, and
-                   just after its tile start.
+                   of the tile before, at the edge of its tile start,
+                   just after its tile start, and one edge before the
+                   edge of the own tile start.
 commits            Two and three back-to-back commits with the streams
                    idle, each checked on the next frame, a commit with
-                   nothing staged after a cfg reset, field masks and
-                   read-only or unmapped addresses.
+                   nothing staged after a cfg reset, writes and reads at
+                   every unmapped address one bit away from a writable
+                   one, field masks and read-only or unmapped addresses.
 reset_pixel        Pixel resets of 16 cycles in mid-tile after zero,
                    one and two commits and after a cfg reset, with a
                    register access in the first cycle after each, and a
@@ -113,22 +115,25 @@ reset_both         Both resets together at their minimum length, an
                    access in the first cycle after, reset-value
                    settings, then a new commit.
 reset_transfer     A pixel reset at every 3-cycle step of a commit's
-                   transfer, then a cfg reset at every step, each
-                   followed by a fresh commit and an exactly checked
-                   tile.
+                   transfer, STATUS read right after the commit where the
+                   reset comes before the transfer can land, then a cfg
+                   reset at every step, each followed by a fresh commit
+                   and an exactly checked tile.
 frame_edges        Two frames with their lone first golden and last
                    live rows, tiles of 3 and 4 rows, a long idle gap.
 protocol_errors    Short golden and live rows, a missing row end, a
-                   stray tile flag on a live row and inside a row, rows
-                   out of step by one cycle, a missing and a repeated
-                   descriptor, a 2-row tile, errors in consecutive
-                   cycles, and one-beat rows at a tile start with
-                   saturated tolerance, each with ERROR reads,
-                   write-one-to-clear and recovery at the next golden
-                   tile start.
+                   stray tile flag on a live row and inside a row, a
+                   live tile start without its flag, rows out of step by
+                   one cycle, a missing and a repeated descriptor, a
+                   2-row tile, errors in consecutive cycles, one-beat
+                   rows at a tile start with saturated tolerance and a
+                   live row after the end of a frame, each with ERROR
+                   reads, write-one-to-clear and recovery at the next
+                   golden tile start.
 flat_tolerance     Flat golden at 500 with base 40 and v = 520 beside
-                   texture, gain, tolerance and score saturation, and
-                   Sobel L1 at its maximum of 6,138.
+                   texture, gain, tolerance and score saturation, Sobel
+                   L1 at its maximum of 6,138, and L1 of 4,200 with
+                   slopes of 1/16 to 3/16.
 scan_shift         One checked tile after the testbench's scan shift,
                    which the testbench runs before the vectors of this
                    run alone.
@@ -145,7 +150,7 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gtd_model import (  # noqa: E402
-    ADDR_COMMIT, ADDR_ERROR, ADDR_GAIN, ADDR_ID, ADDR_STATUS, ADDR_TAG, ADDR_TILES,
+    ADDR_COMMIT, ADDR_ERROR, ADDR_GAIN, ADDR_ID, ADDR_STATUS, ADDR_TAG, ADDR_TILES, STAGING,
     ADDR_TOL, BEATS, CFG_DIGITS, ERROR_DESC, ERROR_PAIR, ERROR_ROW, ID_VALUE, PIX_DIGITS, PIXEL_MAX,
     RESET_SETTINGS, STATUS_BUSY, STATUS_COMMITTED, STATUS_PIXEL_RESET, STATUS_STAGED,
     TILE_WIDTH, CfgEngine, CfgProgram, Settings, Stream, Tile, align_tile, evaluate,
@@ -348,24 +353,30 @@ def run_row_gaps(case):
 #  tile_settings
 # ------------------------------------------------------------------------------
 def run_tile_settings(case):
-    heights = (3, 4, 3, 3)
+    heights = (3, 4, 3, 3, 3)
     settings = [case.settings(contrast=k) for k in range(len(heights))]
     cfg = case.cfg
     cfg.commit_settings(settings[0], after=64)
     case.stream.idle_until(640)
     tiles = [case.tile(h, s) for h, s in zip(heights, settings)]
 
-    # A short row gap before tile 1 puts its start on an edge that a commit
-    # can reach exactly
-    edge_slot = heights[0] + 2
-    edge_start = case.stream.now + edge_slot * BEATS
-    gap = next(g for g in range(16) if exact_commit_after(edge_start + g + 1) is not None)
-    slots = case.stream.frame(tiles, gaps=lambda n: gap if n == edge_slot else 0)
+    # Short row gaps before tiles 1 and 4 put their starts where a commit
+    # can land exactly at, or one edge before, the edge that loads the tile's
+    # settings
+    first = case.stream.now
+    slot_of = [sum(heights[:k]) + 2 for k in range(len(heights))]
+    gap = {}
+    for k, offset in ((1, 1), (4, 0)):
+        before = first + slot_of[k] * BEATS + sum(gap.values())
+        gap[slot_of[k]] = next(g for g in range(16)
+                               if exact_commit_after(before + g + offset) is not None)
+    slots = case.stream.frame(tiles, gaps=lambda n: gap.get(n, 0))
     start = [live_start(slots, tile) for tile in tiles]
 
     # Tile 1's settings land in the last two rows of tile 0, tile 2's at the
-    # edge at which tile 1 starts, and tile 3's in the first cycles of tile
-    # 2, while its start flag is still loading the copies in the lanes.
+    # edge at which tile 1 starts, tile 3's in the first cycles of tile 2,
+    # while its start flag is still loading the copies in the lanes, and tile
+    # 4's one edge before tile 4 starts.
     cfg.stage(settings[1], after=start[0] + 16)
     cfg.read(ADDR_TAG, after=start[0] + 200, expect=tiles[0].tag)
     cfg.commit(after=start[1] - 480)
@@ -375,8 +386,11 @@ def run_tile_settings(case):
     cfg.stage(settings[3], after=start[2] - 400)
     cfg.commit(after=start[2] - 2)
     cfg.read(ADDR_TAG, after=start[2] + 200, expect=tiles[2].tag)
-    cfg.read(ADDR_TILES, after=start[3] + 300, expect=len(tiles))
-    cfg.read(ADDR_TAG, expect=tiles[3].tag)
+    cfg.read(ADDR_TAG, after=start[3] + 200, expect=tiles[3].tag)
+    cfg.stage(settings[4], after=start[3] + 300)
+    cfg.commit(after=exact_commit_after(start[4]), exact=True)
+    cfg.read(ADDR_TILES, after=start[4] + 300, expect=len(tiles))
+    cfg.read(ADDR_TAG, expect=tiles[4].tag)
 
 
 # ------------------------------------------------------------------------------
@@ -389,6 +403,20 @@ def checked_frame(case, settings, height=3, style="mixed"):
     tile = case.tile(height, settings, style=style)
     slots = case.stream.frame([tile])
     return tile, slots
+
+
+MAPPED = (ADDR_ID,) + STAGING + (ADDR_COMMIT, ADDR_STATUS, ADDR_ERROR, ADDR_TILES, ADDR_TAG)
+
+
+def aliases(addresses):
+    """Unmapped addresses that differ from one of these in one bit."""
+    found = []
+    for addr in addresses:
+        for bit in range(8):
+            other = addr ^ (1 << bit)
+            if other not in MAPPED and other not in found:
+                found.append(other)
+    return found
 
 
 def run_commits(case):
@@ -417,6 +445,14 @@ def run_commits(case):
     # a commit follow, and the next frame must still run with the last commit.
     cfg.reset(4, after=case.stream.now + 40)
     cfg.read(ADDR_GAIN[0], after=0, expect=0x400)
+
+    # Writes to every unmapped address one bit away from a writable one stage
+    # nothing, commit nothing and read back 0
+    for addr in aliases(STAGING + (ADDR_COMMIT, ADDR_ERROR)):
+        cfg.write(addr, 0xFFFFFFFF)
+        cfg.read(addr, expect=0)
+    for addr, value in RESET_SETTINGS.registers().items():
+        cfg.read(addr, expect=value)
     cfg.commit()
     cfg.read(ADDR_STATUS, after=int(case.finish()) + 40, expect=0)
 
@@ -576,6 +612,7 @@ def run_reset_both(case):
 #  reset_transfer
 # ------------------------------------------------------------------------------
 PIXEL_STEPS = range(-3, 33, 3)
+EARLIEST_LANDING = 5
 CONFIG_STEPS = range(0, 36, 3)
 
 
@@ -592,6 +629,11 @@ def run_reset_transfer(case):
         cfg.stage(interrupted, after=t - 100)
         commit = cfg.commit(after=t)
         reset = t + delay
+        if delay < EARLIEST_LANDING:
+            # The reset comes before the transfer can land, so the commit is
+            # acknowledged only after the pixel domain runs again.
+            cfg.read(ADDR_STATUS, after=0, expect=status_word(committed=1, staged=1),
+                     mask=STATUS_NO_BUSY)
         case.stream.idle_until(reset + 16)
         case.stream.pixel_reset(reset)
         cfg.read(ADDR_STATUS, after=reset + 176, expect=status_word(committed=1, staged=1),
@@ -667,6 +709,7 @@ ERROR_CASES = (
     ("short_live",          3, 2),
     ("no_row_end",          3, 2),
     ("live_tile_flag",      4, 2),
+    ("live_no_tile_flag",   3, 2),
     ("gold_tile_flag",      3, 2),
     ("out_of_step",         3, 2),
     ("no_descriptor",       3, 3),
@@ -724,6 +767,9 @@ def run_protocol_errors(case):
         elif name == "live_tile_flag":
             stream.live_user[slot.live_start] |= 1
             events.append((slot.live_start, ERROR_PAIR))
+        elif name == "live_no_tile_flag":
+            stream.live_user[slot.live_start] &= ~1
+            events.append((slot.live_start, ERROR_PAIR))
         elif name == "gold_tile_flag":
             # A tile flag is a tile start beat wherever it falls, and this one
             # comes without a descriptor.
@@ -771,7 +817,7 @@ def run_protocol_errors(case):
     cfg.read(ADDR_ERROR, expect=0)
     cfg.read(ADDR_TAG, after=live_start(next_slots, following[1]) + 200, expect=following[1].tag)
 
-    events.append(one_beat_rows(case, settings))
+    events += one_beat_rows(case, settings)
     return events
 
 
@@ -781,7 +827,8 @@ def one_beat_rows(case, settings):
     Seven idle cycles go before them, so beat 0 passes through the lanes
     alone. Every base of that tile is 1023, which makes beat 0's result 0
     whatever its missing neighbours, and the row before ends on a candidate
-    in the last lane. The next tile resynchronizes with its own settings."""
+    in the last lane. The next tile resynchronizes with its own settings,
+    and a third live row alone after its frame has no golden row to pair."""
     cfg = case.cfg
     stream = case.stream
     saturate = Settings(gain=settings.gain, base=(PIXEL_MAX,) * 3, slope=settings.slope)
@@ -807,7 +854,14 @@ def one_beat_rows(case, settings):
     cfg.write(ADDR_ERROR, ERROR_ROW)
     cfg.read(ADDR_ERROR, expect=0)
     cfg.read(ADDR_TAG, after=live_start(slots, tiles[2]) + 200, expect=tiles[2].tag)
-    return error
+
+    stream.idle(24)
+    extra = stream.row_slot(live=(tiles[2], 1))
+    unpaired = (extra.live_start, ERROR_PAIR)
+    cfg.read(ADDR_ERROR, after=unpaired[0] + 150, expect=ERROR_PAIR)
+    cfg.write(ADDR_ERROR, ERROR_PAIR)
+    cfg.read(ADDR_ERROR, expect=0)
+    return [error, unpaired]
 
 
 # ------------------------------------------------------------------------------
@@ -844,11 +898,24 @@ def run_flat_tolerance(case):
         row[1][512:] = [rng.randint(200, 1023) for _ in range(512)]
         row[2][256:512] = [1023] * 256
 
+    # Diagonal steps of 700 give L1 = 4,200, so with small slopes the
+    # tolerance follows the top bit of the magnitude and does not saturate
+    steep = Settings(gain=(0x400,) * 3, base=(0, 0, 0), slope=(1, 2, 3))
+    golden = golden_rows(rng, height, "mixed")
+    for y, row in enumerate(golden):
+        for channel in range(3):
+            row[channel][:512] = [700 if (x + y) % 16 >= 8 else 0 for x in range(512)]
+    tile_steep = case.tile(height, steep, golden=golden, fx=0, fy=0)
+    for row in tile_steep.live:
+        for channel in range(3):
+            row[channel][:512] = [rng.randint(600, 1023) for _ in range(512)]
+
     cfg.commit_settings(flat, after=64)
     case.stream.idle_until(640)
-    slots = case.stream.frame([tile_flat, tile_saturate])
+    slots = case.stream.frame([tile_flat, tile_saturate, tile_steep])
     cfg.commit_settings(saturate, after=live_start(slots, tile_flat) + 16)
-    cfg.read(ADDR_TILES, after=live_start(slots, tile_saturate) + 300, expect=2)
+    cfg.commit_settings(steep, after=live_start(slots, tile_saturate) + 16)
+    cfg.read(ADDR_TILES, after=live_start(slots, tile_steep) + 300, expect=3)
 
 
 # ------------------------------------------------------------------------------
