@@ -17,6 +17,8 @@ switch -- $mode {
         set stream_input  2.5
         set stream_output 2.8
         set cfg_budget    10.0
+        set scan_input    2.5
+        set scan_output   2.8
         set scan_enable   0
         set test_enable   0
     }
@@ -26,6 +28,8 @@ switch -- $mode {
         set stream_input  10.0
         set stream_output 10.0
         set cfg_budget    10.0
+        set scan_input    10.0
+        set scan_output   10.0
         set scan_enable   1
         set test_enable   1
     }
@@ -99,20 +103,19 @@ set_output_delay {*}$cfg_outside -max $cfg_budget $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0         $cfg_outputs
 
 # ------------------------------------------------------------------------------
-# Scan chains, pix_clk, mode shift
+# Scan chains, pix_clk
 # ------------------------------------------------------------------------------
-# The tester drives and samples the chains on the pixel clock. In mode func
-# the scan inputs reach only held scan pins and the outputs are held low, so
-# they get no budget there.
-if {$mode eq "shift"} {
-    set scan_inputs  [get_ports {scan_in*}]
-    set scan_outputs [get_ports {scan_out*}]
+# The tester drives and samples the chains on the pixel clock in mode shift.
+# In mode func the scan inputs still reach the first flop of each chain and
+# the outputs are held low. They get the stream budgets there, so that every
+# port stays constrained.
+set scan_inputs  [get_ports {scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
 
-    set_input_delay  {*}$pix_outside -max 10.0 $scan_inputs
-    set_input_delay  {*}$pix_outside -min 0.0  $scan_inputs
-    set_output_delay {*}$pix_outside -max 10.0 $scan_outputs
-    set_output_delay {*}$pix_outside -min 0.0  $scan_outputs
-}
+set_input_delay  {*}$pix_outside -max $scan_input  $scan_inputs
+set_input_delay  {*}$pix_outside -min 0.0          $scan_inputs
+set_output_delay {*}$pix_outside -max $scan_output $scan_outputs
+set_output_delay {*}$pix_outside -min 0.0          $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

@@ -69,7 +69,7 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 # row 2 face each other across the wider channel, 60% of the room left,
 # because row 1's read data registers feed row 2's write data.
 set lane_width     [expr {$die_width / 4.0}]
-set macro_halo     2.0
+set macro_halo     2.5
 set least_channel  50.0
 
 proc snap {value step} {
@@ -199,6 +199,9 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Rows, halos and channel density
 # ------------------------------------------------------------------------------
+# The SRAMs' n-well reaches 0.22 um past their outline. A halo of 2.5 um
+# keeps the first cell's n-well the kit's 1.8 um (NW.b1) from it, which
+# 2.0 um did not.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # General logic belongs in the band north of the SRAMs. The channels stay
