@@ -132,8 +132,9 @@ protocol_errors    Short golden and live rows, a missing row end, a
                    golden tile start.
 flat_tolerance     Flat golden at 500 with base 40 and v = 520 beside
                    texture, gain, tolerance and score saturation, Sobel
-                   L1 at its maximum of 6,138, and L1 of 4,200 with
-                   slopes of 1/16 to 3/16.
+                   L1 at its maximum of 6,138, L1 of 4,200 with slopes of
+                   1/16 to 3/16, and tiles whose last beats would change
+                   their masks under the next tile's slope or base.
 scan_shift         One checked tile after the testbench's scan shift,
                    which the testbench runs before the vectors of this
                    run alone.
@@ -867,6 +868,9 @@ def one_beat_rows(case, settings):
 # ------------------------------------------------------------------------------
 #  flat_tolerance
 # ------------------------------------------------------------------------------
+EDGE_COLUMN = TILE_WIDTH - 32
+
+
 def run_flat_tolerance(case):
     cfg = case.cfg
     rng = case.rng
@@ -905,17 +909,42 @@ def run_flat_tolerance(case):
     for y, row in enumerate(golden):
         for channel in range(3):
             row[channel][:512] = [700 if (x + y) % 16 >= 8 else 0 for x in range(512)]
+    for row in golden:
+        for channel in range(3):
+            row[channel][EDGE_COLUMN:] = [400 + 12 * k for k in range(TILE_WIDTH - EDGE_COLUMN)]
     tile_steep = case.tile(height, steep, golden=golden, fx=0, fy=0)
     for row in tile_steep.live:
         for channel in range(3):
             row[channel][:512] = [rng.randint(600, 1023) for _ in range(512)]
+    for channel in range(3):
+        tile_steep.live[-1][channel][EDGE_COLUMN:] = [
+            min(PIXEL_MAX, 400 + 12 * min(k + 1, TILE_WIDTH - 1 - EDGE_COLUMN) + 100)
+            for k in range(TILE_WIDTH - EDGE_COLUMN)]
 
+    # The last beats of a tile are still ahead of the tolerance stage when
+    # the next tile's settings become active, and must keep their own. Each
+    # tile below ends on a band that its own slope or base leaves narrow and
+    # the next tile's would widen past every value: a ramp with L1 = 96 and
+    # live 100 above it, then flat golden at 500 and live at 600.
+    wide = Settings(gain=(0x400,) * 3, base=(0, 0, 0), slope=(0xFF,) * 3)
+    golden = golden_rows(rng, height, "mixed")
+    for row in golden:
+        for channel in range(3):
+            row[channel][EDGE_COLUMN:] = [500] * (TILE_WIDTH - EDGE_COLUMN)
+    tile_wide = case.tile(height, wide, golden=golden, fx=0, fy=0)
+    for channel in range(3):
+        tile_wide.live[-1][channel][EDGE_COLUMN:] = [600] * (TILE_WIDTH - EDGE_COLUMN)
+    full = Settings(gain=(0x400,) * 3, base=(PIXEL_MAX,) * 3, slope=(0xFF,) * 3)
+    tile_full = case.tile(height, full)
+
+    tiles = [tile_flat, tile_saturate, tile_steep, tile_wide, tile_full]
+    plan = [flat, saturate, steep, wide, full]
     cfg.commit_settings(flat, after=64)
     case.stream.idle_until(640)
-    slots = case.stream.frame([tile_flat, tile_saturate, tile_steep])
-    cfg.commit_settings(saturate, after=live_start(slots, tile_flat) + 16)
-    cfg.commit_settings(steep, after=live_start(slots, tile_saturate) + 16)
-    cfg.read(ADDR_TILES, after=live_start(slots, tile_steep) + 300, expect=3)
+    slots = case.stream.frame(tiles)
+    for before, settings in zip(tiles, plan[1:]):
+        cfg.commit_settings(settings, after=live_start(slots, before) + 16)
+    cfg.read(ADDR_TILES, after=live_start(slots, tile_full) + 300, expect=len(tiles))
 
 
 # ------------------------------------------------------------------------------
