@@ -909,6 +909,13 @@ def run_flat_tolerance(case):
     for y, row in enumerate(golden):
         for channel in range(3):
             row[channel][:512] = [700 if (x + y) % 16 >= 8 else 0 for x in range(512)]
+
+    # The last beats of a tile are still ahead of the tolerance stage when
+    # the next tile's settings become active, and must keep their own. The
+    # steep tile ends on a ramp with L1 = 96 and live 100 above it, which its
+    # slopes leave outside the band and the wide tile's slope of 255/16 would
+    # take in. The wide tile ends on flat golden at 500 and live at 600,
+    # which base 0 leaves outside and the full tile's base of 1023 takes in.
     for row in golden:
         for channel in range(3):
             row[channel][EDGE_COLUMN:] = [400 + 12 * k for k in range(TILE_WIDTH - EDGE_COLUMN)]
@@ -921,11 +928,6 @@ def run_flat_tolerance(case):
             min(PIXEL_MAX, 400 + 12 * min(k + 1, TILE_WIDTH - 1 - EDGE_COLUMN) + 100)
             for k in range(TILE_WIDTH - EDGE_COLUMN)]
 
-    # The last beats of a tile are still ahead of the tolerance stage when
-    # the next tile's settings become active, and must keep their own. Each
-    # tile below ends on a band that its own slope or base leaves narrow and
-    # the next tile's would widen past every value: a ramp with L1 = 96 and
-    # live 100 above it, then flat golden at 500 and live at 600.
     wide = Settings(gain=(0x400,) * 3, base=(0, 0, 0), slope=(0xFF,) * 3)
     golden = golden_rows(rng, height, "mixed")
     for row in golden:
