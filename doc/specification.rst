@@ -148,6 +148,13 @@ likewise for row y+1, and the vertical step gives
 a = ((16-fy) h0 + fy h1 + 128) >> 8. Both roundings of the design (alignment
 and gain) round half up, because every operand is unsigned.
 
+The band is compared in two steps. The distances of the gained value to the
+window's extremes, v - max3x3(a) and min3x3(a) - v, are formed first, and the
+tolerance is then subtracted from both, which gives v - hi and lo - v. A
+channel is a candidate when one of the two is positive, and that one is its
+excess. This is the definition above rearranged, so the result is the same
+bit for bit.
+
 Operand ranges
 --------------
 
@@ -184,12 +191,12 @@ The widths of the datapath follow from the ranges below.
    * - slope x L1
      - 0 to 1,565,190
      - 21 bits
-   * - lo
+   * - v - max3x3(a), min3x3(a) - v
      - -1,023 to 1,023
      - 11 bits signed
-   * - hi
-     - 0 to 2,046
-     - 11 bits
+   * - v - hi, lo - v
+     - -2,046 to 1,023
+     - 12 bits signed
    * - excess
      - 0 to 1,023
      - 10 bits
@@ -281,7 +288,8 @@ must fit the full period at the slow corner.
      - no
    * - 3
      - Previous and current golden in every lane, lane 0's word k+1 (its
-       edge 2 of beat k+1) on its way to lane 3
+       edge 2 of beat k+1) on its way to lane 3, bottom clamp and right
+       border copies loaded
      - Transport registers, gain copy loaded
      - no
    * - 4
@@ -312,19 +320,20 @@ must fit the full period at the slow corner.
      - Delay
      - yes
    * - 10
-     - Slope multiply, base add, shift and saturation
-     - Delay
+     - Slope multiply, base add, shift and saturation. Distances of the
+       gained value to the 3x3 maximum and minimum
+     - (joins the golden path)
      - yes
    * - 11
-     - Band limits, compare, mask and score
-     - (joins the golden path)
+     - Tolerance subtracted from both distances, compare, mask and score
+     -
      - yes
    * - 12, 13
      - Result delay in the lane
      -
      - no
    * - 14
-     - Transport toward the output pins
+     - Transport toward the output pins, output valid copies
      -
      - no
    * - 15
@@ -336,6 +345,12 @@ The live beat's valid and TUSER leave the sequencer at edge 1 and travel to
 the output registers in the output stage, beside the data rather than through
 the lanes. The two plain delay stages sit at the end of the lane, where the
 word is narrowest (11 bits).
+
+The gained value waits from edge 4 to edge 9 and is set against the window's
+3x3 maximum and minimum at edge 10, while the tolerance is being formed. Edge
+11 then subtracts only the tolerance before the compare, the excess and the
+three-channel maximum. With both subtractions at edge 11, the score path of
+the placed layout of commit 3f5eb6a missed the period by 0.68 ns.
 
 Reasons for the schedule
 ------------------------
@@ -394,10 +409,47 @@ active at its own live tile start.
      - 6
 
 The offsets load on the flag of beat 0 of golden row 1, as section 4.2
-describes. The per-tile offsets, per-channel gains, bases, slopes and the row
-flags are copied into registers in every lane, and in every channel where
-needed, so that no register-driven datapath net drives more than 24 inputs.
-These copies carry a keep attribute, and synthesis is told to keep them.
+describes.
+
+Register copies
+---------------
+
+No register may drive more than 24 datapath inputs, counted through buffers
+and inverters. The per-tile offsets, per-channel gains, bases, slopes and the
+row flags are therefore copied into registers in every lane, and in every
+channel where needed. Synthesis builds a multiplexer select in both
+polarities, so a flag that selects two groups of multiplexers can load its
+register twice as heavily as the RTL suggests. The flags below have one copy
+for each use for that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 24 36
+
+   * - Flag
+     - Edge
+     - Copies
+     - Each copy selects
+   * - Bottom clamp of the aligner
+     - 3
+     - Two per channel
+     - The current golden word, or its right neighbour
+   * - Right tile border, lane 3's aligner
+     - 3
+     - Two per channel
+     - The previous golden's right neighbour, or the current golden's
+   * - Tile start of the tolerance copies
+     - 8
+     - Two per channel
+     - The base copy, or the slope copy
+   * - Output valid
+     - 14
+     - One per lane and one more
+     - One lane's 11 result bits, or ``out_tvalid`` and ``out_tuser``
+
+With one copy of each, the stage report on the routed layout of commit
+0436908 found 47 loads on the output valid and 25 to 40 on the other three.
+Every copy carries a keep attribute, and synthesis is told to keep it.
 
 Row slots and line buffers
 ==========================
