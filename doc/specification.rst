@@ -30,8 +30,9 @@ live tile.
 The block is one level, hardened flat on IHP SG13G2. The pixel clock runs at
 160 MHz, which follows from rows of 272 cycles (256 active and 16 blanking) at
 588 k rows/s from the camera front end. A register port runs on its own 50 MHz
-clock, asynchronous to the pixel clock. The design holds about 100,000 cells
-(an estimate) and twelve 256x32 two-port SRAM macros.
+clock, asynchronous to the pixel clock. The design holds twelve 256x32
+two-port SRAM macros and, after synthesis, 58,475 cells, against about
+100,000 in the plan.
 
 Units
 -----
@@ -866,9 +867,10 @@ The outline is a 1.6:1 rectangle, wider than tall, sized so that standard
 cells and macros fill 62% of the core at the start of placement. The plan's
 estimate of the cell area gave a first die of 2,600 x 1,625 um. Until RTL
 freeze the floorplan script sizes the die from the synthesized netlist
-instead, with every flop counted as its scan twin, and the first full-size
-synthesis gives 2,389.6 x 1,493.5 um (section 9). The outline is fixed at RTL
-freeze from the measured cell area, and it joins the sign-off limits then.
+instead, with every flop counted as its scan twin. The first full-size
+synthesis gave 2,389.6 x 1,493.5 um (section 9.2). The outline is fixed at
+RTL freeze at 2,386.4 x 1,491.5 um (section 10), and it joins the sign-off
+limits then.
 
 Pins
 ----
@@ -940,9 +942,13 @@ write-path buffers. The macros are placed west to east in the order below.
 The room left is the strip width less the two core insets and the three
 macros, and the script fails when either channel would be narrower than
 50 um. Aligned rows 1 and 2 face each other because row 1's read data is row
-2's write data. A halo of 2 um surrounds every macro, and the standard-cell
+2's write data. A halo of 2.5 um surrounds every macro, and the standard-cell
 density in the macro band is held at 40% so that the channels keep room for
-the read-data registers and the wires to the pins.
+the read-data registers and the wires to the pins. The macro's n-well reaches
+0.22 um past its outline, and the halo keeps the n-well of the first cell in
+each row the kit's 1.8 um (rule NW.b1) away from it. A halo of 2 um left 744
+markers of that rule in the whole sign-off run on the layout of commit
+0436908, and the run at commit f4eaf60 found none.
 
 Clock tree
 ----------
@@ -1085,13 +1091,14 @@ origin.
      - 2,559.7 x 1,576.3 um
      - 2,349.3 x 1,447.7 um
 
-On the die of the first synthesis a lane strip is 597.4 um wide. It holds
+On the frozen outline (section 10) a lane strip is 596.6 um wide. It holds
 three macros of 137 um (410.9 um) and two core insets (40.3 um), which leaves
-146.2 um for the channels, 58.1 um beside the previous-golden macro and
-87.4 um between the aligned rows. The macros and their halo reach 727.5 um
-above the die's south edge, which leaves a logic band of about 743 um under
-the north pins. The standard cells fill about 42% of the core outside the
-macros. After placement and repair the placer reports 64% utilization.
+145.4 um for the channels, 58.08 um beside the previous-golden macro and
+86.40 um between the aligned rows once both are rounded to the 0.48 um site.
+The macros and their halo reach 728.0 um above the die's south edge, which
+leaves a logic band of about 739 um under the north pins. The standard cells
+fill about 42% of the core outside the macros. After placement and repair
+the layout of commit e62d038 is at 64.0% utilization.
 
 Pins and pitch
 --------------
@@ -1131,14 +1138,14 @@ The pin counts and the average pitches are derived below.
      - West
    * - West total
      - 97
-     - 683 um of the 1,493.5 um edge, 7.1 um pitch
+     - 679 um of the 1,491.5 um edge, 7.1 um pitch
 
-On the die of the first synthesis the north window spans x = 594.8 to
-1,794.8 um. Each lane's 60 data pins take about 221 um, so lane 0's pins sit
-over lane 1's strip and lane 3's over lane 2's. The distance from a lane's
-pins to the middle of its strip is therefore up to about 0.8 mm, which the
-transport registers at edge 1 absorb in one full stage. The north pins lie on
-Metal2, whose 0.48 um track pitch gives about 7.7 tracks per pin.
+On the frozen outline the north window spans x = 593.2 to 1,793.2 um. Each
+lane's 60 data pins take about 221 um, so lane 0's pins sit over lane 1's
+strip and lane 3's over lane 2's. The distance from a lane's pins to the
+middle of its strip is therefore up to about 0.8 mm, which the transport
+registers at edge 1 absorb in one full stage. The north pins lie on Metal2,
+whose 0.48 um track pitch gives about 7.7 tracks per pin.
 
 SRAM read path
 --------------
@@ -1324,6 +1331,70 @@ length.
 The currents are far below the DC electromigration limits of the technology
 LEF. A TopMetal1 strap carries at most about 4 mA against 33 mA, a macro's Metal5
 strap 0.19 mA against 8.8 mA, and a TopVia1 cut well below 1.4 mA.
+
+RTL freeze
+==========
+
+Frozen outline
+--------------
+
+The outline is fixed at RTL freeze, at commit FREEZE_COMMIT, from the netlist
+that synthesis makes of that RTL. The floorplan stage counts every flop at the
+area of its mux-D scan twin, because the layout flow swaps the flops after the
+floorplan, and adds the twelve macros. The core must hold this sum A at 62%,
+the die is a 1.6:1 rectangle, and the core is inset by 20.16 um at the west
+and east edges and by 22.68 um at the south and north edges. The die height h
+therefore solves (1.6 h - 40.32)(h - 45.36) = A / 0.62, rounded up to 0.5 um,
+and the core holds the whole 3.78 um rows that fit.
+
+The arithmetic is set out below for the synthesis of commit e62d038, whose
+RTL this specification describes, with the figures of its floorplan stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Cells after synthesis
+     - 58,475, of which 7,282 flops
+   * - Standard-cell area after synthesis
+     - 841,244 um2
+   * - Standard-cell area, every flop as its scan twin
+     - 947,214 um2
+   * - Macros, 12 x 702.83 x 136.97 um
+     - 1,155,200 um2
+   * - Sum A
+     - 2,102,414 um2
+   * - Core at 62%, A / 0.62
+     - 3,390,990 um2
+   * - Die height h, from (1.6 h - 40.32)(h - 45.36) = 3,390,990
+     - 1,491.12 um, rounded up to 1,491.5 um
+   * - Die width, 1.6 x 1,491.5 um
+     - 2,386.4 um
+   * - Die area, 2,386.4 x 1,491.5 um
+     - 3,559,316 um2
+   * - Core rows, (1,491.5 - 45.36) / 3.78, rounded down
+     - 382 rows, 1,443.96 um
+   * - Core, 2,346.08 x 1,443.96 um
+     - 3,387,646 um2
+   * - Starting utilization, A / core
+     - 62.06%
+
+The rows end on the last whole 0.48 um site, 0.32 um short of the core's east
+edge, so a DEF of this outline shows rows over 2,345.76 x 1,443.96 um. The
+first synthesis gave 2,389.6 x 1,493.5 um (section 9.2). The RTL of commit
+e62d038 has 65 flops fewer, because the edge-10 distances replace the delayed
+gained value and extremes, which outweighs the register copies, and its die
+is 3.2 um narrower and 2.0 um lower.
+
+Changes after freeze
+--------------------
+
+From the freeze on, the outline is a fixed figure of the floorplan and of the
+sign-off limits, and it no longer follows the netlist. Any later change to the
+RTL needs a reason taken from a report, a review or a failing test, and the
+commit that makes the change states that reason.
 
 Verification
 ============
