@@ -1151,8 +1151,8 @@ SRAM read path
 --------------
 
 The read path from the macro clock to the read-data register is budgeted
-below at the slow corner. The access time is the kit's abstract model, so the
-figures are estimates until the routed design is timed.
+below at the slow corner. The access time is the kit's abstract model, so
+every figure of this path is an estimate, the routed ones included.
 
 .. list-table::
    :header-rows: 1
@@ -1183,9 +1183,12 @@ figures are estimates until the routed design is timed.
      - 0.05
      - 0.40
 
-The clock tree stage places the macro clocks 0.296 to 0.404 ns ahead of their
-earliest read-data register at the slow corner, and 0.096 to 0.176 ns ahead at
-the fast corner.
+In the routed layout of commit e62d038 the macro clocks lead their earliest
+read-data register by 0.319 to 0.541 ns at the slow corner and by 0.134 to
+0.231 ns at the fast corner. With extracted parasitics, the whole sign-off
+run at commit f4eaf60, whose layout was built from the RTL of commit
+33ec69a, gives the twelve read paths 0.459 to 0.670 ns of setup slack at the
+slow corner, against the 0.40 ns left above.
 
 The 10 fF load covers the flop's input and 20 um of wire, which is why each
 read-data register must stay within 20 um of its pin.
@@ -1291,9 +1294,10 @@ Liberty views, with every row read and written at the camera rate.
    * - Logic band current density
      - 13 to 30 mA/mm2 (estimate)
 
-The sign-off analysis feeds each supply over the block's pins on their
-highest layer, which are the TopMetal1 straps along their whole length, so the
-drop lies below TopMetal1. The currents below follow from the power estimate.
+The sign-off analysis feeds each supply where the chip's TopMetal2 straps
+cross the block's TopMetal1 straps of the same net, each net every 200 um and
+the two nets 100 um apart, as the Kannur-GTD integration notes (section 6.2)
+give them. The currents below follow from the power estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1317,20 +1321,23 @@ with that pitch, against 1.2% with straps at 75.6 um. The macros' current
 enters through many crossings and adds little, so the logic's share is what
 grows with the activity. At full traffic the logic takes 40 to 100 mW (an
 estimate that depends on the activity of the pixel data), which puts the drop
-at about 10 to 25 mV against the limit of 30 mV. The sign-off analysis at the
-workload's activity gives the figure, and a narrower TopMetal1 pitch is the
-remedy if it is over.
+at about 10 to 25 mV against the limit of 30 mV, and a narrower TopMetal1
+pitch is the remedy if it is over. At the activity of the workload run the
+whole sign-off run at commit f4eaf60 gives 207.7 mW at the typical corner, of
+which 88.8 mW in the macros, and a drop of 0.126% (1.51 mV) on VDD and
+0.141% (1.69 mV) on VSS, well inside the estimate.
 
 The TopMetal1 straps would dominate only if the chip fed them at their ends.
 A 2.2 um strap over the full height of the first die would then drop 3 to
 4 mV when fed at both ends and 15 to 21 mV when fed at one end (an
-estimate). The chip's TopMetal2
-grid must therefore cross the block's straps and feed them along their
-length.
+estimate). The chip's TopMetal2 grid must therefore cross the block's straps
+and feed them along their length.
 
 The currents are far below the DC electromigration limits of the technology
-LEF. A TopMetal1 strap carries at most about 4 mA against 33 mA, a macro's Metal5
-strap 0.19 mA against 8.8 mA, and a TopVia1 cut well below 1.4 mA.
+LEF. A TopMetal1 strap carries at most about 4 mA against 33 mA, a macro's
+Metal5 strap 0.19 mA against 8.8 mA, and a TopVia1 cut well below 1.4 mA. The
+project's grid current check (``make check-current``) on the currents of that
+sign-off run finds no grid layer or via above 3.7% of its limit.
 
 RTL freeze
 ==========
