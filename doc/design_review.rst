@@ -23,15 +23,29 @@ Findings
 
 The findings are listed below, each with the test or run that covers it. A
 row stays open until every test or run named in it exists in the project. The
-bench runs are named by their ``+test`` name. All eleven were run on the RTL
-with the assertions compiled in, from an all-zero start state and from the
-simulator's default random one, and all pass, with the latency of 16 cycles
-and four pixels per cycle in the workload. From the random start states of
-seeds 1, 4 and 7 the runs tried stop within the first clock edges on an
-assertion of the sequencer, while seeds 2, 3 and 5 pass the run tried. At that edge the reset pin has been
-low since time 0 without an edge, so no flop has been reset yet, and the
-assertions, which are disabled only by the synchronized reset, sample the
-random state.
+bench runs are named by their ``+test`` name.
+
+All twelve bench runs pass on the RTL of commit e62d038 with the assertions
+compiled in, from an all-zero start state and from the random start states
+of seeds 1 to 10 (in Verilator, as the sign-off command runs the bench, with
+``+verilator+rand+reset+2``), with a latency of 16 cycles on every beat and
+four pixels per cycle in the workload. In these runs the first clock edges
+can sample a state that no reset has cleared yet. Since commits a488e30 and
+af963a4 the assertions of the sequencer and of the line buffer are judged
+from one edge after they start. Without those commits the workload run stops
+on a sequencer assertion from seeds 1, 4 and 7 (RTL of commit ea24760), and
+on a line-buffer assertion from seeds 4, 7 and 10 (line buffer of commit
+b77f6ec). The whole sign-off run at commit f4eaf60 passed the twelve runs on
+the RTL, and on the synthesized and routed netlists of its layout (RTL of
+commit 33ec69a) from three random start states and from all ones.
+
+The four-state simulation (``make sim-four-state``) and the scan shift
+simulation (``make sim-scan``) pass on the routed netlist of commit e62d038.
+No control output is unknown after both resets, and each of the eight chains
+(7,282 flops in all) shifts more than 4,000 bits correctly. The stage report
+(``make check-stages``) on the same layout gives every arithmetic stage's
+worst path 79.4% to 84.9% of the period, and a largest datapath fanout of
+24.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +82,11 @@ random state.
        registered at edge 7. Lane 0's column enters lane 3's window register
        through the border multiplexer only.
      - Bench run ``workload``, with random golden texture across every lane
-       boundary. A placed timing report of the lane 0 to lane 3 window path.
-     - Open
+       boundary. The routed setup check, which times this path with every
+       other. On the layout of commit e62d038, with extracted parasitics,
+       the lane 0 to lane 3 window path has +2.115 ns of slack at the slow
+       corner.
+     - Closed
    * - R3
      - Serious
      - A commit pending and two tiles with no row gap. One load of the lane
@@ -80,8 +97,9 @@ random state.
        of a setting when the flag reaches it. The descriptor offsets apply
        from beat 0 of golden row 1 of their tile.
      - Bench run ``tile_settings``, with five tiles of 3 and 4 rows, each
-       with its own gain, base, slope and descriptor, no row gaps, and each
-       commit landing in the last two rows of the tile before.
+       with its own gain, base, slope and descriptor, no row gaps, and
+       commits landing in the last two rows of the tile before, at the edge
+       of its tile start, just after it and one edge before it.
      - Closed
    * - R4
      - Blocking
@@ -135,15 +153,18 @@ random state.
        a 703 um pin edge hang on other leaf buffers than the macro clock, and
        the derate on that tree costs about 0.05 ns more.
      - Every read-data register is a scan flop within 20 um of its B_DOUT
-       pin. The macro clock is taken one tree level above those registers'
-       leaf buffers and arrives at least 0.25 ns before them, which also
-       eases hold at the macro inputs.
+       pin. Each macro clock has its own buffer, taken as many tree levels
+       above those registers' leaf buffers as needed to arrive at least
+       0.3 ns before them, which also eases hold at the macro inputs.
      - The placement step that puts each read-data register beside its pin,
        and the checks of the 20 um distance after placement and in CI. The
-       routed slow-corner timing report of all twelve macros' read paths. A
-       clock report of the macro clock arrival against its read-data
-       registers.
-     - Open
+       routed slow-corner timing of the twelve read paths in the whole
+       sign-off run at commit f4eaf60, 0.459 to 0.670 ns of setup slack
+       (estimates, on the kit's abstract macro timing). The SRAM clock
+       report of ``flow/report_clocks.tcl`` on the routed layout of commit
+       e62d038, with every macro clock 0.319 to 0.541 ns ahead of its
+       earliest read-data register at the slow corner.
+     - Closed
    * - R8
      - Minor
      - The plan read the size limit as twice the planned cells. The sign-off
@@ -152,8 +173,8 @@ random state.
        logic cell.
      - The first synthesis is counted without synthesis buffers and ties and
        must stay below about 150,000 cells, or ``LANES`` is lowered.
-     - The cell count of the first full-size synthesis, by unit. It gives
-       58,915 cells, 57,834 without synthesis buffers and ties.
+     - The cell count of the synthesis of commit e62d038, by unit. It gives
+       58,475 cells, 57,427 without synthesis buffers and ties.
      - Closed
    * - R9
      - Minor
@@ -180,8 +201,9 @@ random state.
      - Bench run ``reset_pixel``, with a pixel reset before any commit since
        power-up, and one after a commit and a configuration reset alone,
        each expecting the reset values. The four-state simulation, in which
-       no control output is unknown after reset.
-     - Open
+       no control output is unknown after reset, on the routed netlist of
+       commit e62d038. The random start states above.
+     - Closed
    * - R11
      - Serious
      - Error events that cross as toggles. Two events in consecutive pixel
@@ -213,7 +235,7 @@ random state.
 Open items
 ==========
 
-The open rows lack the tests and reports below.
+The open rows lack the tests below.
 
 .. list-table::
    :header-rows: 1
@@ -221,26 +243,20 @@ The open rows lack the tests and reports below.
 
    * - No.
      - Missing
-   * - R2
-     - A placed or routed timing report of the lane 0 to lane 3 window path
    * - R4
-     - A commit landing in each cycle of a transfer. The back-to-back commits
-       of ``commits`` cover a commit that waits for a busy transfer.
+     - A commit landing in each cycle of a transfer. The back-to-back
+       commits of ``commits`` cover only a commit that waits for a busy
+       transfer.
    * - R5
      - A pixel reset in every pixel cycle of a transfer. ``reset_transfer``
-       steps the pixel reset by three pixel cycles. Runs that pass from every
-       random start state, which needs the sequencer's assertions held off
-       until the reset has reached the flops, or a reset pin that falls after
-       time 0 in the testbench.
-   * - R7
-     - The routed slow-corner timing of the twelve read paths. The placement
-       step and both distance checks exist, and the placed database holds
-       every read-data register within 7.3 um of its pin. The clock report of
-       the clock tree stage puts every macro clock 0.296 to 0.404 ns ahead of
-       its read-data registers at the slow corner.
-   * - R10
-     - The four-state simulation after reset, and the random start states of
-       R5
+       steps the pixel reset by three pixel cycles (18.75 ns), which reaches
+       every ``cfg_clk`` cycle of a transfer but only every third pixel
+       cycle.
    * - R11
      - A read of ERROR after a pixel reset alone, and two errors on one bit
-       in consecutive pixel cycles
+       in consecutive pixel cycles. ``protocol_errors`` has two errors in
+       consecutive cycles on different bits (ROW, then DESC).
+
+The register copies and the edge-10 band distances (commits 3f5eb6a and
+b77f6ec) keep the latency, the interfaces and the units, so they are not
+architecture changes in the sense of this review.
