@@ -2,7 +2,6 @@
 # gds.py : routed DEF streamed to GDS with the kit's cells
 # ------------------------------------------------------------------------------
 import os
-import sys
 
 import pya
 
@@ -13,6 +12,10 @@ cell_dir = os.environ["CELL_DIR"]
 sram = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 def_file = os.environ["FLOW_INPUT"]
 output = os.environ["FLOW_OUTPUT"]
+
+# KLayout ends with status 0 on sys.exit, so every fault raises instead.
+class GdsError(Exception):
+    pass
 
 # ------------------------------------------------------------------------------
 # Routed DEF
@@ -36,7 +39,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 if top.name != design:
-    sys.exit(f"gds: top cell is {top.name}, not {design}")
+    raise GdsError(f"top cell is {top.name}, not {design}")
 
 # ------------------------------------------------------------------------------
 # Kit cells in place of their LEF views
@@ -60,7 +63,7 @@ for library in libraries:
 
 missing = [name for name, cell in placed.items() if cell.is_empty() and cell.child_cells() == 0]
 if missing:
-    sys.exit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
+    raise GdsError(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
 
 for cell in list(layout.top_cells()):
     if cell.name != design:
@@ -79,7 +82,7 @@ for info in layout.layer_infos():
             count += 1
             shapes.next()
         if count:
-            sys.exit(f"gds: {count} shapes on {chip_layers[info.layer]} ({info})")
+            raise GdsError(f"{count} shapes on {chip_layers[info.layer]} ({info})")
 print("gds: nothing drawn on TopVia2 or TopMetal2")
 
 # ------------------------------------------------------------------------------
@@ -89,5 +92,6 @@ os.makedirs(output, exist_ok=True)
 path = os.path.join(output, design + ".gds")
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 layout.write(path, save)
 print(f"gds: wrote {path}, {len(placed)} cell types")
