@@ -9,12 +9,11 @@ link_design $design
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The die is a 1.6:1 rectangle whose core the netlist fills to 62% once every
-# flip-flop has become its scan twin. The core insets are multiples of the
-# track pitches and, in y, of the row height, so tracks, sites and rows share
-# one origin.
+# The die is a 1.6:1 rectangle whose core the frozen netlist filled to 62%
+# once every flip-flop had become its scan twin. The core insets are
+# multiples of the track pitches and, in y, of the row height, so tracks,
+# sites and rows share one origin.
 set aspect      1.6
-set utilization 0.62
 set core_inset  20.16
 set core_bottom 22.68
 set row_height  3.78
@@ -22,6 +21,12 @@ set row_height  3.78
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+
+# The outline was fixed at RTL freeze from that netlist's area and is held
+# from then on. The area of the present netlist is still reported against it.
+set die_height 1491.5
+set die_width  [expr {$aspect * $die_height}]
+
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -30,17 +35,11 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $utilization}]
-
-# Core area = (aspect h - 2 inset) (h - 2 bottom), solved for the die height h.
-set b [expr {2 * $core_inset + 2 * $aspect * $core_bottom}]
-set c [expr {4 * $core_inset * $core_bottom - $core_area}]
-set die_height [expr {0.5 * ceil(($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect) / 0.5)}]
-set die_width  [expr {$aspect * $die_height}]
 set core_rows  [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
 set core_top   [expr {$core_bottom + $core_rows * $row_height}]
-puts [format "floorplan: %.0f um2 of cells and SRAMs at %.0f%% give a die of %.1f x %.1f um" \
-    $cell_area [expr {100 * $utilization}] $die_width $die_height]
+set core_area [expr {($die_width - 2 * $core_inset) * ($core_top - $core_bottom)}]
+puts [format "floorplan: %.0f um2 of cells and SRAMs fill %.2f%% of the %.1f x %.1f um die's core" \
+    $cell_area [expr {100 * $cell_area / $core_area}] $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -239,11 +238,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# The first and last pins sit one track inside the 1.2 mm span, so no pin
-# leaves it when snapped to a track.
+# The first and last pins sit two tracks inside the 1.2 mm span, so no pin
+# shape leaves it when its centre is snapped down to a track.
 set north_span  1200.0
-set north_first [expr {$die_width / 2.0 - $north_span / 2.0 + 0.48}]
-set north_step  [expr {($north_span - 0.96) / ([llength $north] - 1)}]
+set north_first [expr {$die_width / 2.0 - $north_span / 2.0 + 0.96}]
+set north_step  [expr {($north_span - 1.92) / ([llength $north] - 1)}]
 set index 0
 foreach pin $north {
     set x [snap [expr {$north_first + $index * $north_step}] 0.48]
