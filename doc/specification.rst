@@ -1345,8 +1345,8 @@ RTL freeze
 Frozen outline
 --------------
 
-The outline is fixed at RTL freeze, at commit FREEZE_COMMIT, from the netlist
-that synthesis makes of that RTL. The floorplan stage counts every flop at the
+The RTL is frozen at commit af963a4, the last commit that changes rtl/, and
+the outline is fixed from the netlist that synthesis makes of that RTL. The floorplan stage counts every flop at the
 area of its mux-D scan twin, because the layout flow swaps the flops after the
 floorplan, and adds the twelve macros. The core must hold this sum A at 62%,
 the die is a 1.6:1 rectangle, and the core is inset by 20.16 um at the west
@@ -1355,7 +1355,8 @@ therefore solves (1.6 h - 40.32)(h - 45.36) = A / 0.62, rounded up to 0.5 um,
 and the core holds the whole 3.78 um rows that fit.
 
 The arithmetic is set out below for the synthesis of commit e62d038, whose
-RTL this specification describes, with the figures of its floorplan stage.
+RTL is that of af963a4, with the figures of its floorplan stage. From commit
+73d5c70 on, the floorplan stage holds this outline instead of deriving it again.
 
 .. list-table::
    :header-rows: 1
