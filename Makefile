@@ -182,17 +182,20 @@ early: $(BUILD)/place/$(DESIGN).def
 # Builds every stage to GDS, then runs the sign-off command and the project's
 # own checks of the routed layout. Each runs even when another has failed,
 # and any failure fails the target.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# The sign-off command and the sub-make stand on lines of their own, so that
+# make -n prints the command instead of running it.
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 signoff: $(BUILD)/final/$(DESIGN).gds
-	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
-	if grep -qs '^checks-routed:' scripts/checks.mk; then \
-	  $(MAKE) checks-routed || status=1; \
+	@rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
+	@if grep -qs '^checks-routed:' scripts/checks.mk; then \
+	  $(MAKE) checks-routed || touch $(SIGNOFF_FAILED); \
 	else \
 	  echo "signoff: scripts/checks.mk has no target checks-routed"; \
-	fi; \
-	exit $$status
+	fi
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Hand-off views
