@@ -37,7 +37,7 @@ export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 .PHONY: all synth floorplan scan pdn place cts route gds signoff handoff eqcheck early clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
