@@ -36,16 +36,17 @@ GATE_SIMULATE = $(POPPY) sim -nospecify --threads $(SIM_THREADS)
 SIM_THREADS  ?= 4
 
 # ------------------------------------------------------------------------------
-# Equivalence, synthesized netlist against the RTL
+# Equivalence, synthesized or routed netlist against the RTL
 # ------------------------------------------------------------------------------
 # The checker refuses inputs in its working folder and paths through symbolic
 # links, so it runs in the real folder with its inputs one folder below.
-EQ_JOB := tools/eqcheck.yaml
+EQ_JOB     := tools/eqcheck.yaml
+EQ_NETLIST ?= $(SYNTH_NETLIST)
 
 define EQUIVALENCE
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	cp $(CELL_SLOW_LIB) $(EQ_DIR)/in/cells.lib
 	cp $(SRAM_SLOW_LIB) $(EQ_DIR)/in/sram.lib
