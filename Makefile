@@ -34,7 +34,7 @@ include tools/tools.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 
-.PHONY: all synth floorplan scan pdn place cts route gds signoff handoff eqcheck early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route gds signoff handoff eqcheck eqcheck-routed early clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -171,6 +171,11 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.hash
 # Equivalence and early sign-off
 # ------------------------------------------------------------------------------
 eqcheck: $(SYNTH_NETLIST)
+	$(EQUIVALENCE)
+
+eqcheck-routed: EQ_NETLIST = $(BUILD)/route/$(DESIGN).v
+eqcheck-routed: EQ_DIR     = $(BUILD)/eqcheck_routed
+eqcheck-routed: $(BUILD)/route/$(DESIGN).def
 	$(EQUIVALENCE)
 
 early: $(BUILD)/place/$(DESIGN).def
