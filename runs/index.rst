@@ -1,0 +1,79 @@
+==================
+Kannur-GTD runs
+==================
+
+.. sectnum::
+
+Run table
+=========
+
+Each row is one run of the flow at full size (LANES = 4, twelve SRAMs). WNS and
+TNS are setup figures in mode func at the slow corner, hold is the worst hold
+slack at the fast corner, and area is standard-cell area without the SRAMs.
+Placed figures use ideal clocks and estimated parasitics. A dash means the run
+did not reach the stage that gives the figure. The record of each run that
+decided something is listed in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - 1
+     - c4bbc15
+     - placement
+     - +0.185
+     - 0
+     - -0.53 (ideal clocks)
+     - -
+     - -
+     - 0.85
+     - 01_first_placement
+   * - 2
+     - 334b050
+     - detailed route
+     - +0.38
+     - 0
+     - +0.04
+     - 0
+     - 0 (router)
+     - 1.05
+     - 02_first_route
+   * - 3
+     - 0436908
+     - sign-off
+     - +0.351
+     - 0
+     - +0.081
+     - 0
+     - 744 (deck)
+     - 1.05
+     - 03_first_signoff
+   * - 4
+     - af963a4
+     - placement
+     - -0.038
+     - -0.224
+     - -
+     - -
+     - -
+     - 0.85
+     - 04_fanout_and_score_stage
+   * - 5
+     - 127ae3c
+     - sign-off
+     - +0.166
+     - 0
+     - +0.056
+     - 0
+     - 0 (deck)
+     - 1.04
+     - 05_frozen_signoff
