@@ -26,7 +26,7 @@ BUILD         := build/$(DESIGN)
 REPORTS       := $(BUILD)/reports
 LOGS          := $(BUILD)/logs
 STAMPS        := $(BUILD)/stamps
-EQ_DIR        := $(BUILD)/eqcheck
+EQ_DIR        := $(BUILD)/equivalence
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 include tools/tools.mk
@@ -34,7 +34,7 @@ include tools/tools.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 
-.PHONY: all synth floorplan scan pdn place cts route gds signoff handoff eqcheck eqcheck-routed early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route gds signoff handoff equivalence equivalence-routed early clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -170,12 +170,12 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.hash
 # ------------------------------------------------------------------------------
 # Equivalence and early sign-off
 # ------------------------------------------------------------------------------
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	$(EQUIVALENCE)
 
-eqcheck-routed: EQ_NETLIST = $(BUILD)/route/$(DESIGN).v
-eqcheck-routed: EQ_DIR     = $(BUILD)/eqcheck_routed
-eqcheck-routed: $(BUILD)/route/$(DESIGN).def
+equivalence-routed: EQ_NETLIST = $(BUILD)/route/$(DESIGN).v
+equivalence-routed: EQ_DIR     = $(BUILD)/equivalence_routed
+equivalence-routed: $(BUILD)/route/$(DESIGN).def
 	$(EQUIVALENCE)
 
 early: $(BUILD)/place/$(DESIGN).def

@@ -90,7 +90,7 @@ their inputs changes.
 |---|---|
 | `make synth floorplan place` | Synthesis, floorplan, scan swap and stitching, power grid and placement |
 | `make cts route gds` | Clock tree, routing and the merged GDS |
-| `make eqcheck` | Equivalence of the synthesized netlist with the RTL |
+| `make equivalence equivalence-routed` | Equivalence of the synthesized and the routed netlist with the RTL |
 | `make early` | Early sign-off on the placed layout |
 | `make check-pins check-floorplan check-selftest` | Pin order, floorplan and scan targets, and each check on a planted fault |
 | `make checks-routed` | Stage report, utilization, current density, TopMetal2, four-state and scan shift simulations on the routed layout |
