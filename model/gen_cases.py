@@ -102,6 +102,8 @@ commits            Two and three back-to-back commits with the streams
                    nothing staged after a cfg reset, writes and reads at
                    every unmapped address one bit away from a writable
                    one, field masks and read-only or unmapped addresses.
+                   Then a commit in every cfg_clk cycle of the re-send
+                   after a pixel reset, each checked on the next frame.
 reset_pixel        Pixel resets of 16 cycles in mid-tile after zero,
                    one and two commits and after a cfg reset, with a
                    register access in the first cycle after each, and a
@@ -114,11 +116,14 @@ reset_config       Cfg resets of 4 cycles in mid-traffic after zero, one
 reset_both         Both resets together at their minimum length, an
                    access in the first cycle after, reset-value
                    settings, then a new commit.
-reset_transfer     A pixel reset at every 3-cycle step of a commit's
+reset_transfer     A pixel reset in every pixel cycle of a commit's
                    transfer, STATUS read right after the commit where the
                    reset comes before the transfer can land, then a cfg
-                   reset at every step, each followed by a fresh commit
-                   and an exactly checked tile.
+                   reset at every 3-cycle step, each followed by a fresh
+                   commit and an exactly checked tile. The tiles between
+                   the 3-cycle steps, and those after the re-sends of
+                   commits, are flat blocks without noise, with gains
+                   far from 0x400, to keep the vectors small.
 frame_edges        Two frames with their lone first golden and last
                    live rows, tiles of 3 and 4 rows, a long idle gap.
 protocol_errors    Short golden and live rows, a missing row end, a
@@ -126,10 +131,12 @@ protocol_errors    Short golden and live rows, a missing row end, a
                    live tile start without its flag, rows out of step by
                    one cycle, a missing and a repeated descriptor, a
                    2-row tile, errors in consecutive cycles, one-beat
-                   rows at a tile start with saturated tolerance and a
-                   live row after the end of a frame, each with ERROR
-                   reads, write-one-to-clear and recovery at the next
-                   golden tile start.
+                   rows at a tile start with saturated tolerance, a
+                   live row after the end of a frame and DESC twice in
+                   consecutive cycles, each with ERROR reads,
+                   write-one-to-clear and recovery at the next golden
+                   tile start. ERROR is read again after a pixel reset
+                   alone.
 flat_tolerance     Flat golden at 500 with base 40 and v = 520 beside
                    texture, gain, tolerance and score saturation, Sobel
                    L1 at its maximum of 6,138, L1 of 4,200 with slopes of
@@ -178,6 +185,7 @@ STYLES = {
     "mixed":  {"flat": 1, "ramp": 2, "noise": 3, "random": 2, "beats": 1, "edge": 2},
     "random": {"random": 6, "noise": 2, "edge": 1},
     "beats":  {"beats": 5, "random": 2, "noise": 1},
+    "flat":   {"flat": 1},
 }
 BLOCK = 64
 
@@ -420,6 +428,9 @@ def aliases(addresses):
     return found
 
 
+RESEND_OFFSETS = range(-6, 36, 3)
+
+
 def run_commits(case):
     cfg = case.cfg
 
@@ -472,6 +483,24 @@ def run_commits(case):
         cfg.read(addr, expect=0)
     checked_frame(case, fourth)
     cfg.read(ADDR_TILES, after=case.stream.now + 200, expect=3)
+
+    # Commit in every cfg_clk cycle of a re-send. The port holds a commit's
+    # acknowledge until the pixel side answers, so a second port commit
+    # meets only the last cycle of the first one's handshake. The re-send
+    # after a pixel reset is the transfer that a port commit can meet early.
+    for offset in RESEND_OFFSETS:
+        active = case.settings(contrast=offset)
+        last = case.settings(contrast=offset + 1)
+        cfg.commit_settings(active, after=case.stream.now + 40)
+        cfg.stage(last)
+        reset = int(case.finish()) + 40
+        case.stream.idle_until(reset + 16)
+        case.stream.pixel_reset(reset)
+        cfg.commit(after=reset + 16 + offset)
+        tile = case.tile(3, last, style="flat", noise=0, defects=0)
+        start = max(case.stream.now + 64, int(case.finish()) + 16)
+        case.stream.idle_until(start)
+        case.stream.frame([tile])
 
 
 # ------------------------------------------------------------------------------
@@ -612,7 +641,7 @@ def run_reset_both(case):
 # ------------------------------------------------------------------------------
 #  reset_transfer
 # ------------------------------------------------------------------------------
-PIXEL_STEPS = range(-3, 33, 3)
+PIXEL_STEPS = range(-3, 33)
 EARLIEST_LANDING = 5
 CONFIG_STEPS = range(0, 36, 3)
 
@@ -625,8 +654,15 @@ def run_reset_transfer(case):
     # Pixel reset in each cycle of a commit, streams idle, one frame after each
     t = 600
     for delay in PIXEL_STEPS:
-        interrupted = case.settings()
-        fresh = case.settings()
+        # Between the 3-cycle steps the tile is flat blocks without noise,
+        # whose lines repeat and keep the vector file small. Contrast gains
+        # keep its result apart from the interrupted and reset settings.
+        if delay % 3 == 0:
+            interrupted = case.settings()
+            fresh = case.settings()
+        else:
+            interrupted = case.settings(contrast=delay)
+            fresh = case.settings(contrast=delay + 1)
         cfg.stage(interrupted, after=t - 100)
         commit = cfg.commit(after=t)
         reset = t + delay
@@ -643,7 +679,10 @@ def run_reset_transfer(case):
         commit = cfg.commit()
         frame_start = max(case.stream.now + 16, int(case.commit_start(commit)) + 400 - 2 * BEATS + 8)
         case.stream.idle_until(frame_start)
-        tile = case.tile(3, fresh)
+        if delay % 3 == 0:
+            tile = case.tile(3, fresh)
+        else:
+            tile = case.tile(3, fresh, style="flat", noise=0, defects=0)
         case.stream.frame([tile])
         t = max(case.stream.now + 150, int(case.finish()) + 120)
 
@@ -819,6 +858,7 @@ def run_protocol_errors(case):
     cfg.read(ADDR_TAG, after=live_start(next_slots, following[1]) + 200, expect=following[1].tag)
 
     events += one_beat_rows(case, settings)
+    events += same_bit_errors(case, settings)
     return events
 
 
@@ -863,6 +903,37 @@ def one_beat_rows(case, settings):
     cfg.write(ADDR_ERROR, ERROR_PAIR)
     cfg.read(ADDR_ERROR, expect=0)
     return [error, unpaired]
+
+
+def same_bit_errors(case, settings):
+    """DESC twice in consecutive cycles, then a pixel reset alone.
+
+    A stray descriptor comes in the idle cycle before the second tile's
+    golden tile start, which has none. The tracker resynchronizes at that
+    tile start and flags it at once, so ERROR must show DESC set once. It
+    must keep it across a pixel reset in the third tile's first live row."""
+    cfg = case.cfg
+    stream = case.stream
+    tiles = [case.tile(3, settings) for _ in range(4)]
+
+    stream.idle(64)
+    slots = stream.frame(tiles, gaps=lambda n: 24 if n == 3 else 0)
+    second = slots[3].gold_start
+    stream.desc_valid[second - 1] = 1
+    stream.desc_data[second - 1] = stream.desc_data[second]
+    stream.desc_valid[second] = 0
+    stream.desc_data[second] = 0
+    events = [(second - 1, ERROR_DESC), (second, ERROR_DESC)]
+    cfg.read(ADDR_ERROR, after=second + 150, expect=ERROR_DESC)
+
+    # Pixel reset alone, ERROR unchanged
+    reset = live_start(slots, tiles[2]) + 100
+    stream.pixel_reset(reset)
+    cfg.read(ADDR_ERROR, after=reset + 200, expect=ERROR_DESC)
+    cfg.write(ADDR_ERROR, ERROR_DESC)
+    cfg.read(ADDR_ERROR, expect=0)
+    cfg.read(ADDR_TAG, after=live_start(slots, tiles[3]) + 200, expect=tiles[3].tag)
+    return events
 
 
 # ------------------------------------------------------------------------------
