@@ -113,8 +113,14 @@ worst path 79.4% to 84.9% of the period, and a largest datapath fanout of
        last commit wins.
      - Bench run ``commits``, with two and then three commits while the
        streams are idle (the last two back to back), each followed by a
-       checked frame. A commit landing in each cycle of a transfer.
-     - Open
+       checked frame. The same run issues a commit at every ``cfg_clk``
+       step of the re-send after a pixel reset, so that it arrives before
+       the re-send and in each of its cycles until the handshake is idle,
+       each followed by a checked tile of the last commit. The port holds a
+       commit's ``cfg_ack`` until the pixel side answers, so a second port
+       commit can meet only the last cycle of the first one's handshake,
+       which the back-to-back commits cover.
+     - Closed
    * - R5
      - Serious
      - (a) A pixel reset alone after an even number of commits leaves the
@@ -128,11 +134,12 @@ worst path 79.4% to 84.9% of the period, and a largest datapath fanout of
        acknowledge while the synchronized pixel-reset flag is set.
      - Bench runs ``reset_pixel`` and ``reset_config``, each reset alone at
        its minimum length after zero, one and two commits, ``reset_both``,
-       and ``reset_transfer``, with a pixel reset at every third pixel cycle
-       of a commit and a configuration reset at every third pixel cycle of a
-       posted commit. Every result is checked against the settings that the
+       and ``reset_transfer``, with a pixel reset in every pixel cycle of a
+       commit transfer and a configuration reset at every third pixel cycle
+       of a posted commit, each followed by a fresh commit and a checked
+       tile. Every result is checked against the settings that the
        specification makes active.
-     - Open
+     - Closed
    * - R6
      - Serious
      - A tile of 8 rows, with a pixel reset during live row 2. After the
@@ -214,11 +221,12 @@ worst path 79.4% to 84.9% of the period, and a largest datapath fanout of
        returns, in a four-phase handshake that idles low after either reset.
        Events during a handshake stay pending for the next one.
      - Bench run ``protocol_errors``, with two errors in consecutive pixel
-       cycles (ROW, then DESC) and a read of ERROR after each error case.
-       Bench run ``reset_config``, which reads ERROR clear after a
-       configuration reset alone. A read of ERROR after a pixel reset alone,
-       and a pair of errors on one bit.
-     - Open
+       cycles on different bits (ROW, then DESC) and on one bit (DESC
+       twice), and a read of ERROR after each error case. The same run
+       reads ERROR unchanged after a pixel reset alone. Bench run
+       ``reset_config``, which reads ERROR clear after a configuration
+       reset alone.
+     - Closed
    * - R12
      - Serious
      - A commit held on the port through a configuration reset. After the
@@ -235,27 +243,7 @@ worst path 79.4% to 84.9% of the period, and a largest datapath fanout of
 Open items
 ==========
 
-The open rows lack the tests below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 92
-
-   * - No.
-     - Missing
-   * - R4
-     - A commit landing in each cycle of a transfer. The back-to-back
-       commits of ``commits`` cover only a commit that waits for a busy
-       transfer.
-   * - R5
-     - A pixel reset in every pixel cycle of a transfer. ``reset_transfer``
-       steps the pixel reset by three pixel cycles (18.75 ns), which reaches
-       every ``cfg_clk`` cycle of a transfer but only every third pixel
-       cycle.
-   * - R11
-     - A read of ERROR after a pixel reset alone, and two errors on one bit
-       in consecutive pixel cycles. ``protocol_errors`` has two errors in
-       consecutive cycles on different bits (ROW, then DESC).
+No row is open.
 
 The register copies and the edge-10 band distances (commits 3f5eb6a and
 b77f6ec) keep the latency, the interfaces and the units, so they are not
