@@ -79,6 +79,10 @@ What is open:
 - `make signoff` as one command from a clean checkout was run in parts: the
   flow from a clean build folder, the sign-off command and
   `make checks-routed`.
+- The vectors of three bench runs were extended after that sign-off run
+  (commits f259f0a and 326c533, closing review rows R4, R5 and R11). The
+  function checks (lock, design, bench, coverage, mutants and gate simulation
+  on both netlists) were run again on them in the project folder and passed.
 
 ## Building
 
@@ -96,7 +100,7 @@ their inputs changes.
 | `make checks-routed` | Stage report, utilization, current density, TopMetal2, four-state and scan shift simulations on the routed layout |
 | `make signoff` | Everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
-| `.ci/run` | The checks run on every landing |
+| `.ci/run` | The checks run on every landing (33 minutes from a clean clone with an empty HOME, at commit 2d3face) |
 
 The tools that the project needs are the sign-off command `signoff` (its
 verdict SIGNOFF PASS is the only sign-off), the synthesis, layout, simulation
