@@ -77,3 +77,13 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.04
      - 05_frozen_signoff
+   * - 6
+     - e4051f7
+     - sign-off
+     - +0.166
+     - 0
+     - +0.056
+     - 0
+     - 0 (deck)
+     - 1.04
+     - 06_make_signoff

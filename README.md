@@ -49,13 +49,14 @@ frozen at commit af963a4, and from the project's own checks on that layout.
 
 ## State
 
-The whole sign-off run on the layout of commit 127ae3c ended SIGNOFF PASS,
-with 28 checks passed and lock, frozen, rebuilt, levels, faults and record
-not applicable. That run was made in a separate checkout with `--record`,
-which wrote runs/signoff.csv, so its lock check had nothing to compare, and
-the lock check was run on its own in the project folder and passed. Short
-excerpts of its report are in runs/signoff_excerpt.txt. The project's own
-routed checks (`make checks-routed`) passed on the same layout.
+The design is signed off. `make signoff` on a clean checkout of commit
+e4051f7 rebuilt the design from RTL to GDS, ran the sign-off command, which
+ended SIGNOFF PASS with 30 checks passed (lock and record among them) and
+frozen, rebuilt, levels and faults not applicable, and ran the project's own
+routed checks, which all passed (run 6 of the runs table, 28 minutes on 6
+threads). Its layout gave the same figures as run 5 on commit 127ae3c, which
+the table above quotes. Short excerpts of the reports are in
+runs/signoff_excerpt.txt and runs/checks_routed_excerpt.txt.
 
 What is closed: the specification, interface and review documents, the
 reference model and its twelve bench runs, the RTL (frozen at af963a4), the
@@ -76,10 +77,7 @@ What is open:
   lane 1 clock-gate enable held on, which only keeps an idle lane's clock
   running, and a lost reset on a valid register whose input is held at zero
   through the minimum reset. The reasons are given in the design review.
-- `make signoff` as one command from a clean checkout was run in parts: the
-  flow from a clean build folder, the sign-off command and
-  `make checks-routed`.
-- The vectors of three bench runs were extended after that sign-off run
+- The vectors of three bench runs were extended after the sign-off run
   (commits f259f0a and 326c533, closing review rows R4, R5 and R11). The
   function checks (lock, design, bench, coverage, mutants and gate simulation
   on both netlists) were run again on them in the project folder and passed.
