@@ -13,8 +13,9 @@ Description
 
 Kannur-GTD is delivered to the chip as a flat hard block on IHP SG13G2. It
 holds the twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist`` line-buffer macros and
-58,475 standard cells after synthesis, and runs on two asynchronous clocks,
-``pix_clk`` at 160 MHz and ``cfg_clk`` at 50 MHz. Its function, ports and
+58,463 standard cells after synthesis (sign-off run of commit e4051f7), and
+runs on two asynchronous clocks, ``pix_clk`` at 160 MHz and ``cfg_clk`` at
+50 MHz. Its function, ports and
 registers are defined in the Kannur-GTD specification and the Kannur-GTD
 interface. These notes give what the chip needs to place, connect, feed and
 time the block.

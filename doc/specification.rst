@@ -31,8 +31,8 @@ The block is one level, hardened flat on IHP SG13G2. The pixel clock runs at
 160 MHz, which follows from rows of 272 cycles (256 active and 16 blanking) at
 588 k rows/s from the camera front end. A register port runs on its own 50 MHz
 clock, asynchronous to the pixel clock. The design holds twelve 256x32
-two-port SRAM macros and, after synthesis, 58,475 cells, against about
-100,000 in the plan.
+two-port SRAM macros and 58,463 cells after synthesis (sign-off run of
+commit e4051f7), against a planned size of about 60,000 cells.
 
 Units
 -----
@@ -1018,8 +1018,11 @@ replaced by measured figures as runs give them.
 Cells and flops
 ---------------
 
-The first full-size synthesis gives the counts below, against the planned
-figures. The synthesis timing and wires are estimates by fanout, before any
+The plan estimated about 100,000 cells at ``LANES`` = 4 before any
+synthesis. The first full-size synthesis, recorded at commit d9f4664, gave
+the counts below, so the planned size is corrected to about 60,000 cells at
+``LANES`` = 4. The sign-off size cap is twice the corrected figure, 120,000
+cells. The synthesis timing and wires are estimates by fanout, before any
 layout.
 
 .. list-table::
@@ -1030,7 +1033,7 @@ layout.
      - Planned
      - First synthesis
    * - Cells
-     - about 100,000
+     - about 60,000 (about 100,000 before synthesis)
      - 58,915
    * - Flops
      - about 8,000
@@ -1054,8 +1057,9 @@ layout.
 Every flop becomes a mux-D scan flop of 63.5 to 68.9 um2 after synthesis.
 The sign-off command fits about 150,000 synthesized cells at 130 nm on this
 machine, counted without synthesis buffers and ties, because synthesis of IHP
-designs has been seen to add about one buffer per logic cell. The count of
-57,834 is well below that, so ``LANES`` stays at 4.
+designs has been seen to add about one buffer per logic cell. The first
+synthesis without buffers and ties (57,834 cells) is well below that, so
+``LANES`` stays at 4.
 
 Outline arithmetic
 ------------------

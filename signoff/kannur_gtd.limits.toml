@@ -1,10 +1,11 @@
-# Kannur-GTD sign-off limits, from the requirements' targets
+# Kannur-GTD sign-off limits, from the specification's targets
 
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned size, about 100,000 cells; the ceiling is twice that
-cells = 200000
+# twice the corrected planned size of about 60,000 synthesized cells at
+# LANES = 4 (first synthesis 58,915, against an estimate of 100,000)
+cells = 120000
 
 [limits]
 ir_drop_pct = 2.5
@@ -71,3 +72,10 @@ min    = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 20
+
+# outline fixed at RTL freeze: 2,386.4 x 1,491.5 um, a 1.6:1 rectangle at 62%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 3559000
+max    = 3560000
