@@ -240,6 +240,51 @@ worst path 79.4% to 84.9% of the period, and a largest datapath fanout of
        staging registers and STATUS after it.
      - Closed
 
+Mutant survivors
+================
+
+The mutant check of the sign-off command, on its default draw, leaves two
+survivors in control logic on the RTL of commit af963a4, and again with the
+lane gate assertions added. Both sit on the valid flags that hold a lane's
+clock gate open. They are listed below with what each one changes and what
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 30 20
+
+   * - Mutant
+     - Effect
+     - Covered by
+     - Mutant check
+   * - 96, ``g_lane[1].u_lane.valid_e10`` stuck at 1
+     - Reachable. Lane 1's enable is always high, so its lane clock never
+       stops. Every result is still correct, but the lane is no longer
+       gated, which breaks the requirement of clock gating per lane
+       (Kannur-GTD specification, section 7.3).
+     - The lane gate assertions. The planted fault ``lane1_gate_held_open``
+       of the sign-off configuration holds lane 1's enable high, and the
+       assertion for idle lanes fails all twelve bench runs on it.
+     - Survives, because the mutant runs simulate the RTL without its
+       assertions (the sign-off command's help, section mutants) and no
+       output port differs.
+   * - 110, ``g_lane[2].u_lane.valid_e3`` never reset
+     - No port differs. When a pixel reset starts while the flag is high,
+       the enable stays high until the next edge, which loads the flag from
+       the edge-2 flag, already cleared by the reset. That edge clocks only
+       registers that are held in reset, data registers that are used under
+       a valid flag alone, and line buffers whose enables are low. From the
+       second edge of the reset on, the lane is as without the mutant, and a
+       reset of the minimum length (16 cycles) holds many more edges.
+     - The lane gate assertions are disabled in reset and see no
+       difference after it. The extra edge breaks only the rule that the
+       enable is low in reset, which no port shows, so no testbench case
+       or planted fault is added for it. A copy of the RTL with the flag
+       unreset in every lane passes all twelve runs with the assertions,
+       from zero, all-ones and ten random start states, and its
+       ``reset_pixel`` run starts resets while the flag is high.
+     - Survives, as no output differs.
+
 Open items
 ==========
 

@@ -851,11 +851,34 @@ Clock gating
 ------------
 
 Each lane has one clock gate, ``sg13g2_slgcp_1`` behind ``gtd_clock_gate``.
-Its enable is the input registers' valid or the lane's pipeline occupancy, so
-the gate opens one cycle before a beat reaches the lane and closes after the
-last beat has left it. Its test enable is ``scan_en``, so every lane clock
-runs in shift. The input stage, the output stage and the sequencer are not
-gated.
+Its enable is the lane's beat valid ORed with the lane's valid flags of edges
+1 to 12. The beat valid is loaded at edge 0 from TVALID of either stream, so
+it is high in the cycle after a live or golden beat is presented, and the
+valid flag of edge k repeats it k cycles later. The enable of a cycle
+decides whether the gate passes the rising edge that ends that cycle. The
+test enable is ``scan_en``, so every lane clock runs in shift. The input
+stage, the output stage and the sequencer are not gated.
+
+A beat captured at edge 0 needs the lane's edges 1 to 13, from the transport
+registers to the second result delay stage (section 3.1), and edges 14 and
+15 belong to the ungated output stage. The beat valid itself gates edge 1 and
+the valid flags of edges 1 to 12 gate edges 2 to 13. The enable of every lane
+must therefore follow the rule below, counted in ``pix_clk`` cycles.
+
+* The enable is high in a cycle exactly when the lane's beat valid was high
+  in that cycle or in one of the 12 cycles before it, counting only cycles
+  since the last pixel reset.
+* The enable is low while the pixel reset is asserted.
+
+While ``scan_en`` is low, the gated clock thus gives each beat the edges that
+carry it from edge 0 to its last lane stage, and no edge once the lane has
+been idle for more than 12 cycles. A lane clock that never stops leaves every
+output correct, so the rule is held by two assertions beside the clock gate
+in ``gtd_lane``, one for each direction. One fails when the enable is low in
+a cycle in which the rule needs it high, and the other when it is high after
+more than 12 idle cycles. They are judged at every ``pix_clk`` edge outside
+the pixel reset in every testbench run on the RTL. Synthesis ignores them,
+and the gate-level simulations have none.
 
 Floorplan and clocking
 ======================
@@ -1407,6 +1430,11 @@ From the freeze on, the outline is a fixed figure of the floorplan and of the
 sign-off limits, and it no longer follows the netlist. Any later change to the
 RTL needs a reason taken from a report, a review or a failing test, and the
 commit that makes the change states that reason.
+
+The lane gate assertions in ``gtd_lane`` were added after the freeze,
+because the requirement of clock gating per lane had no check (a lane whose
+gate never closes passed every testbench run). They are assertions alone, and
+the synthesized netlist is byte-identical to that of the frozen RTL.
 
 Verification
 ============

@@ -76,6 +76,28 @@ module gtd_lane #(
     .gated_clk   (lane_clk)
   );
 
+  // Gate checks
+  // Every output stays correct when a lane clock never stops, so only these
+  // checks see it. Each is judged one edge after it starts, so the state of
+  // the first edge after power-up, before the reset has acted, is never judged.
+  lane_gate_open_for_beat: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    1'b1 |=> lane_enable
+             || !(beat_valid || $past(beat_valid, 1) || $past(beat_valid, 2) || $past(beat_valid, 3)
+                  || $past(beat_valid, 4) || $past(beat_valid, 5) || $past(beat_valid, 6)
+                  || $past(beat_valid, 7) || $past(beat_valid, 8) || $past(beat_valid, 9)
+                  || $past(beat_valid, 10) || $past(beat_valid, 11) || $past(beat_valid, 12))
+  );
+
+  lane_gate_closed_when_idle: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    1'b1 |=> !lane_enable
+             || beat_valid || $past(beat_valid, 1) || $past(beat_valid, 2) || $past(beat_valid, 3)
+             || $past(beat_valid, 4) || $past(beat_valid, 5) || $past(beat_valid, 6)
+             || $past(beat_valid, 7) || $past(beat_valid, 8) || $past(beat_valid, 9)
+             || $past(beat_valid, 10) || $past(beat_valid, 11) || $past(beat_valid, 12)
+  );
+
   // --------------------------------------------------------------------------
   // Beat and row control
   // --------------------------------------------------------------------------

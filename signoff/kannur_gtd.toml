@@ -60,6 +60,16 @@ names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
 reason = "no register field uses write-data bits 15:12 or 31:24"
 
 # ============================================================================
+# Planted faults
+# ============================================================================
+
+# A lane clock that never stops leaves every output correct, so only the lane
+# gate assertions can fail the testbench on it.
+[[fault]]
+patch = "tests/faults/lane1_gate_held_open.patch"
+fails = "bench"
+
+# ============================================================================
 # Modes
 # ============================================================================
 
