@@ -28,13 +28,14 @@ LOGS          := $(BUILD)/logs
 STAMPS        := $(BUILD)/stamps
 EQ_DIR        := $(BUILD)/equivalence
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+FINAL_DIR     ?= $(BUILD)/eco
 
 include tools/tools.mk
 -include scripts/checks.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 
-.PHONY: all synth floorplan scan pdn place cts route gds signoff handoff equivalence equivalence-routed early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco gds signoff handoff equivalence equivalence-routed early clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -46,6 +47,7 @@ pdn:       $(BUILD)/pdn/$(DESIGN).def
 place:     $(BUILD)/place/$(DESIGN).def
 cts:       $(BUILD)/cts/$(DESIGN).def
 route:     $(BUILD)/route/$(DESIGN).def
+eco:       $(BUILD)/eco/$(DESIGN).def
 gds:       $(BUILD)/final/$(DESIGN).gds
 
 # ------------------------------------------------------------------------------
@@ -59,13 +61,14 @@ INPUTS_synth     = $(SYNTH_SCRIPT) $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILE) $(SDC
 INPUTS_floorplan = flow/common.tcl flow/floorplan.tcl $(PIN_ORDER) $(SYNTH_NETLIST)
 INPUTS_scan      = flow/common.tcl flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).def
 INPUTS_pdn       = flow/common.tcl flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
-INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
+INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/pdn/$(DESIGN).def
 INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/place/$(DESIGN).def
 INPUTS_route     = flow/common.tcl flow/route.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/cts/$(DESIGN).def
-INPUTS_gds       = flow/gds.py $(BUILD)/route/$(DESIGN).def
+INPUTS_eco       = flow/common.tcl flow/eco.tcl $(SDC_FILE) $(SDC_HELPER) $(BUILD)/route/$(DESIGN).def
+INPUTS_gds       = flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 
 $(STAMPS)/synth.hash:
 $(STAMPS)/floorplan.hash: | $(SYNTH_NETLIST)
@@ -74,7 +77,8 @@ $(STAMPS)/pdn.hash:       | $(BUILD)/scan/$(DESIGN).def
 $(STAMPS)/place.hash:     | $(BUILD)/pdn/$(DESIGN).def
 $(STAMPS)/cts.hash:       | $(BUILD)/place/$(DESIGN).def
 $(STAMPS)/route.hash:     | $(BUILD)/cts/$(DESIGN).def
-$(STAMPS)/gds.hash:       | $(BUILD)/route/$(DESIGN).def
+$(STAMPS)/eco.hash:       | $(BUILD)/route/$(DESIGN).def
+$(STAMPS)/gds.hash:       | $(FINAL_DIR)/$(DESIGN).def
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -161,10 +165,22 @@ $(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.hash
 	  $(OPENROAD) -no_splash -exit flow/report_place.tcl)
 
 # ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+# Each mode is timed in a run of its own, at both corners with extracted
+# parasitics, and repaired where it falls short. A mode with nothing to do
+# passes its database on unchanged.
+$(BUILD)/eco/$(DESIGN).def: $(STAMPS)/eco.hash
+	$(call run_stage,eco_func,$(FLOW_ENV) SIGNOFF_MODE=func FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	  FLOW_OUTPUT=$(BUILD)/eco_func $(LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco_shift,$(FLOW_ENV) SIGNOFF_MODE=shift FLOW_INPUT=$(BUILD)/eco_func/$(DESIGN).odb \
+	  FLOW_OUTPUT=$(@D) $(LAYOUT) flow/eco.tcl)
+
+# ------------------------------------------------------------------------------
 # GDS with the kit's cell and SRAM layouts
 # ------------------------------------------------------------------------------
 $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.hash
-	$(call run_stage,gds,FLOW_INPUT=$(BUILD)/route/$(DESIGN).def FLOW_OUTPUT=$(@D) \
+	$(call run_stage,gds,FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).def FLOW_OUTPUT=$(@D) \
 	  $(KLAYOUT) -zz -r flow/gds.py)
 
 # ------------------------------------------------------------------------------
@@ -173,9 +189,9 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.hash
 equivalence: $(SYNTH_NETLIST)
 	$(EQUIVALENCE)
 
-equivalence-routed: EQ_NETLIST = $(BUILD)/route/$(DESIGN).v
+equivalence-routed: EQ_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 equivalence-routed: EQ_DIR     = $(BUILD)/equivalence_routed
-equivalence-routed: $(BUILD)/route/$(DESIGN).def
+equivalence-routed: $(FINAL_DIR)/$(DESIGN).def
 	$(EQUIVALENCE)
 
 early: $(BUILD)/place/$(DESIGN).def

@@ -1029,6 +1029,53 @@ band, because lower down they would meet the macro straps of the other net at
 the macro edges. The channels between the macros are fed by the rails' via
 stacks to TopMetal1 alone.
 
+Spare cells
+-----------
+
+Spare cells allow a late fix of the datapath as a change of the metal and
+via layers alone. Each lane holds ten clusters among its arithmetic (gain,
+alignment, gradient and tolerance, band compare). The lane's arithmetic
+cells are split into two bands of equal count by height and each band into
+five groups of equal count by width, and a cluster is placed at the centre
+of each group, so the clusters follow the cells where a fix would be made.
+A cluster holds the cells below. Every input is tied low through a tie cell
+(at most seven inputs a tie cell, within the library's fanout limit of 8),
+and every output is left open. The spares are inserted after global
+placement and scan stitching, so they join no scan chain, and repair never
+sizes or removes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - Inversion, buffering
+   * - ``sg13g2_nand2_2``
+     - 2
+     - Gating, any two-input function with the inverters
+   * - ``sg13g2_nor2_2``
+     - 2
+     - Gating, any two-input function with the inverters
+   * - ``sg13g2_mux2_2``
+     - 1
+     - Select, hold with a flop
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - One more register stage, with reset and scan pins
+   * - ``sg13g2_tielo``
+     - 3
+     - Input ties, reused as constants in a fix
+
+The 40 clusters hold 440 cells (320 spares and 120 ties), about 0.7% of the
+standard cells after placement and of their area. A share near 1% is usual
+for a block past RTL freeze. This block's datapath is a fixed pipeline of
+four identical lanes, so a fix is expected to need a few gates and perhaps a
+register in each lane rather than new logic.
+
 Sizes and margins
 =================
 

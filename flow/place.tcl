@@ -97,6 +97,11 @@ foreach flop $held {
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+# ------------------------------------------------------------------------------
 # Legalization and repair
 # ------------------------------------------------------------------------------
 detailed_placement

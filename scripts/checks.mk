@@ -34,8 +34,8 @@ check-floorplan:
 # Sign-off scripts
 # ------------------------------------------------------------------------------
 # CHECK_STAGE picks the layout: place reads the placed DEF with wires
-# estimated from placement and simulates the synthesized netlist, route reads
-# the routed DEF, its extracted SPEF and its netlist.
+# estimated from placement and simulates the synthesized netlist, eco reads
+# the final routed DEF, its extracted SPEF and its netlist.
 CHECK_STAGE    ?= place
 STAGE_DIR       = build/$(DESIGN)/$(CHECK_STAGE)
 STAGE_DEF      ?= $(STAGE_DIR)/$(DESIGN).def
@@ -103,13 +103,14 @@ sim-four-state:
 # Chains are stitched after the first global placement, so the placed and
 # routed netlists have them and the synthesized one does not. The lane clock
 # gates run on the kit's own model of sg13g2_slgcp_1, whose SCE pin takes
-# scan_en and so opens every lane clock in shift.
+# scan_en and so opens every lane clock in shift. The spare flops join no
+# chain and are not counted.
 sim-scan:
 	@test -r $(SCAN_NETLIST) || { echo "sim-scan: FAIL, no netlist with stitched chains at $(SCAN_NETLIST)"; exit 1; }
 	@grep -q -E '^ *sg13g2_sdf' $(SCAN_NETLIST) || { echo "sim-scan: FAIL, $(SCAN_NETLIST) has no scan flops"; exit 1; }
 	$(call run_bench,scan_shift_tb,$(CHECK_DIR)/$(CHECK_STAGE)/scan_shift.log, \
 	  $(GATE_SIMULATE) --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
-	  +scan_flops=$$(grep -c -E '^ *sg13g2_sdf' $(SCAN_NETLIST)))
+	  +scan_flops=$$(grep -E '^ *sg13g2_sdf' $(SCAN_NETLIST) | grep -c -v -E '^ *[a-z0-9_]+ +spare_'))
 
 # ------------------------------------------------------------------------------
 # Groups
@@ -129,7 +130,7 @@ checks-placed:
 	$(call run_group,place,check-stages check-utilization check-clock-slew sim-four-state sim-scan)
 
 checks-routed:
-	$(call run_group,route,check-stages check-utilization check-current check-topmetal2 check-clock-slew \
+	$(call run_group,eco,check-stages check-utilization check-current check-topmetal2 check-clock-slew \
 	  sim-four-state sim-scan)
 
 # ------------------------------------------------------------------------------

@@ -5,6 +5,11 @@
 include = "signoff/kannur_gtd.limits.toml"
 design  = "design.json"
 
+# The build folder, so that a copy of the layout can be judged with
+# -D build=FOLDER.
+[vars]
+build = "build/kannur_gtd"
+
 # A whole run on this die takes about an hour, beyond the default time-outs.
 patience = 2
 
@@ -16,9 +21,9 @@ patience = 2
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [files]
-synth = "build/kannur_gtd/synth/kannur_gtd.v"
-def   = "build/kannur_gtd/route/kannur_gtd.def"
-gds   = "build/kannur_gtd/final/kannur_gtd.gds"
+synth = "$build/synth/kannur_gtd.v"
+def   = "$build/eco/kannur_gtd.def"
+gds   = "$build/final/kannur_gtd.gds"
 
 # ============================================================================
 # Port budgets of the scan ports in mode func

@@ -1,0 +1,158 @@
+# ------------------------------------------------------------------------------
+# spare_cells.tcl : spare gates and flops for metal-only changes
+# ------------------------------------------------------------------------------
+# Sourced by place.tcl after global placement and stitching, so that the
+# spares join no scan chain and the legalizer fits them in among the logic.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Cluster contents
+# ------------------------------------------------------------------------------
+# Each tie cell drives at most seven inputs, within the library's fanout
+# limit of eight.
+set spare_kit {
+    inv2_0  sg13g2_inv_2     {0 A}
+    inv2_1  sg13g2_inv_2     {0 A}
+    nand2_0 sg13g2_nand2_2   {0 A 0 B}
+    nand2_1 sg13g2_nand2_2   {0 A 0 B}
+    nor2_0  sg13g2_nor2_2    {1 A 1 B}
+    nor2_1  sg13g2_nor2_2    {1 A 1 B}
+    mux2_0  sg13g2_mux2_2    {1 A0 1 A1 1 S}
+    flop_0  sg13g2_sdfrbpq_1 {2 D 2 SCD 2 SCE 2 CLK 2 RESET_B}
+}
+set tie_count 3
+
+# ------------------------------------------------------------------------------
+# Cluster sites
+# ------------------------------------------------------------------------------
+# The clusters sit among each lane's arithmetic (gain, alignment, gradient
+# and band compare), where a late fix of the datapath would need them. The
+# lane's arithmetic cells are split by height into bands of equal count, each
+# band by width into groups of equal count, and a cluster goes to the centre
+# of each group.
+set arithmetic_units {u_gain u_aligner u_gradient_tolerance u_band_compare}
+set group_columns 5
+set group_rows    2
+
+proc lane_arithmetic {block lane units} {
+    set pattern "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\.([join $units |])\\."
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $centres
+}
+
+proc equal_groups {items count} {
+    set size [expr {double([llength $items]) / $count}]
+    set groups {}
+    for {set group 0} {$group < $count} {incr group} {
+        set first [expr {round($group * $size)}]
+        set last  [expr {round(($group + 1) * $size) - 1}]
+        lappend groups [lrange $items $first $last]
+    }
+    return $groups
+}
+
+proc cluster_sites {centres columns rows} {
+    set sites {}
+    foreach band [equal_groups [lsort -integer -index 1 $centres] $rows] {
+        foreach group [equal_groups [lsort -integer -index 0 $band] $columns] {
+            set x_sum 0
+            set y_sum 0
+            foreach centre $group {
+                lassign $centre x y
+                incr x_sum $x
+                incr y_sum $y
+            }
+            lappend sites [list [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]]
+        }
+    }
+    return $sites
+}
+
+# ------------------------------------------------------------------------------
+# Insertion
+# ------------------------------------------------------------------------------
+proc place_near {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc add_cluster {block db name x y kit tie_count} {
+    set tie_master [$db findMaster sg13g2_tielo]
+    set ties {}
+    for {set tie 0} {$tie < $tie_count} {incr tie} {
+        set tie_inst [odb::dbInst_create $block $tie_master ${name}_tie_$tie]
+        set tie_net  [odb::dbNet_create $block ${name}_low_$tie]
+        [$tie_inst findITerm L_LO] connect $tie_net
+        place_near $tie_inst $x $y
+        lappend ties $tie_net
+    }
+
+    set added [list]
+    foreach {suffix master_name inputs} $kit {
+        set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_$suffix]
+        foreach {tie pin} $inputs {
+            [$inst findITerm $pin] connect [lindex $ties $tie]
+        }
+        place_near $inst $x $y
+        lappend added $inst
+    }
+    return [expr {[llength $added] + $tie_count}]
+}
+
+set spare_total 0
+set spare_area  0.0
+foreach lane {0 1 2 3} {
+    set centres [lane_arithmetic $block $lane $arithmetic_units]
+    if {[llength $centres] < $group_columns * $group_rows} {
+        error "spare_cells: no arithmetic cells found in lane $lane"
+    }
+    set index 0
+    foreach site [cluster_sites $centres $group_columns $group_rows] {
+        lassign $site x y
+        set name [format "spare_lane%d_%02d" $lane $index]
+        incr spare_total [add_cluster $block $db $name $x $y $spare_kit $tie_count]
+        incr index
+    }
+    puts "spare_cells: lane $lane, $index clusters among [llength $centres] arithmetic cells"
+}
+
+# ------------------------------------------------------------------------------
+# Supplies, protection and share
+# ------------------------------------------------------------------------------
+# Repair must neither size nor remove the spares.
+connect_supplies
+set spare_insts {}
+set cell_total 0
+set cell_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cell_total
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_lane* [$inst getName]]} {
+        lappend spare_insts [$inst getName]
+        set spare_area [expr {$spare_area + $area}]
+    }
+}
+set_dont_touch [get_cells $spare_insts]
+
+set spare_report [open $reports/spare_cells.rpt w]
+puts $spare_report [format "%-28s %10s %12s" item cells area_um2]
+puts $spare_report [format "%-28s %10d %12.1f" "spare cells and their ties" $spare_total $spare_area]
+puts $spare_report [format "%-28s %10d %12.1f" "standard cells" $cell_total $cell_area]
+puts $spare_report [format "%-28s %9.2f%% %11.2f%%" share \
+    [expr {100.0 * $spare_total / $cell_total}] [expr {100.0 * $spare_area / $cell_area}]]
+close $spare_report
+puts [format "spare_cells: %d cells, %.2f%% of the cells and %.2f%% of their area" \
+    $spare_total [expr {100.0 * $spare_total / $cell_total}] [expr {100.0 * $spare_area / $cell_area}]]
