@@ -103,19 +103,27 @@ set_output_delay {*}$cfg_outside -max $cfg_budget $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0         $cfg_outputs
 
 # ------------------------------------------------------------------------------
-# Scan chains, pix_clk
+# Scan chains, pix_clk and cfg_clk
 # ------------------------------------------------------------------------------
-# The tester drives and samples the chains on the pixel clock in mode shift.
-# In mode func the scan inputs still reach the first flop of each chain and
-# the outputs are held low. They get the stream budgets there, so that every
-# port stays constrained.
-set scan_inputs  [get_ports {scan_in*}]
-set scan_outputs [get_ports {scan_out*}]
+# The tester drives and samples each chain on the clock of its flops in mode
+# shift. Chain 0 holds the register port's flops on cfg_clk, and chains 1 to
+# 7 the pixel logic on pix_clk. In mode func the scan inputs still reach the
+# first flop of each chain and the outputs are held low. They get the stream
+# budgets there, so that every port stays constrained.
+set pix_scan_inputs  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set pix_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set cfg_scan_input   [get_ports {scan_in[0]}]
+set cfg_scan_output  [get_ports {scan_out[0]}]
 
-set_input_delay  {*}$pix_outside -max $scan_input  $scan_inputs
-set_input_delay  {*}$pix_outside -min 0.0          $scan_inputs
-set_output_delay {*}$pix_outside -max $scan_output $scan_outputs
-set_output_delay {*}$pix_outside -min 0.0          $scan_outputs
+set_input_delay  {*}$pix_outside -max $scan_input  $pix_scan_inputs
+set_input_delay  {*}$pix_outside -min 0.0          $pix_scan_inputs
+set_output_delay {*}$pix_outside -max $scan_output $pix_scan_outputs
+set_output_delay {*}$pix_outside -min 0.0          $pix_scan_outputs
+
+set_input_delay  {*}$cfg_outside -max $scan_input  $cfg_scan_input
+set_input_delay  {*}$cfg_outside -min 0.0          $cfg_scan_input
+set_output_delay {*}$cfg_outside -max $scan_output $cfg_scan_output
+set_output_delay {*}$cfg_outside -min 0.0          $cfg_scan_output
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets
