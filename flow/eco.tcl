@@ -19,11 +19,12 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Margins
 # ------------------------------------------------------------------------------
-# On the layout of commit e4051f7 the sign-off command read setup 0.13 ns and
-# hold 0.026 ns worse than this extraction, so a path is repaired while it
-# has less than these margins here.
+# The sign-off command reads setup about 0.13 ns and hold about 0.03 ns worse
+# than this extraction, so a path is repaired while it has less than these
+# margins here. The hold margin keeps about 0.06 ns at sign-off on the SRAM
+# data inputs, whose hold times come from the kit's abstract models.
 set setup_margin 0.15
-set hold_margin  0.03
+set hold_margin  0.09
 if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)]} {
     set setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
 }
