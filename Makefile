@@ -206,11 +206,13 @@ early: $(BUILD)/place/$(DESIGN).def
 # The sign-off command and the sub-make stand on lines of their own, so that
 # make -n prints the command instead of running it.
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
+	$(build_handoff_views)
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
 	@if grep -qs '^checks-routed:' scripts/checks.mk; then \
 	  $(MAKE) checks-routed || touch $(SIGNOFF_FAILED); \
 	else \
@@ -221,17 +223,66 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each corner's timing model is written in a session of its own.
-HANDOFF := $(BUILD)/handoff
+# Every view comes from the final database. The parasitics come from the
+# open extractor, as at sign-off, and each timing model and each mode's flat
+# constraints from a tool run of their own. The target fails when a view is
+# missing or empty. make signoff builds the views the same way first, so the
+# rebuilt check of the sign-off command compares them.
+HANDOFF         := $(BUILD)/handoff
+READBACK        := $(BUILD)/readback
+HANDOFF_GDS     ?= $(BUILD)/final/$(DESIGN).gds
+HANDOFF_VIEWS   := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v \
+                   $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_max.spef $(DESIGN)_min.spef \
+                   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc pin_order.txt
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+HANDOFF_ENV      = $(FLOW_ENV) FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_OUTPUT=$(HANDOFF)
+READBACK_ENV     = $(FLOW_ENV) FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).def FLOW_VIEWS=$(HANDOFF) \
+                   FLOW_OUTPUT=$(READBACK)
+TIMER            = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 
-handoff: $(BUILD)/final/$(DESIGN).gds
+.PHONY: readback views
+
+define build_handoff_views
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	$(call run_stage,handoff_slow,$(FLOW_ENV) FLOW_CORNER=slow FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
-	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl)
-	$(call run_stage,handoff_fast,$(FLOW_ENV) FLOW_CORNER=fast FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
-	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl)
-	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/route/$(DESIGN).spef $(PIN_ORDER) $(HANDOFF)/
-	@ls -l $(HANDOFF)
+	$(call run_stage,handoff_rc,$(FLOW_ENV) FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).def FLOW_OUTPUT=$(HANDOFF) \
+	  $(TIMER) flow/handoff_rc.tcl)
+	$(call run_stage,handoff_slow,$(HANDOFF_ENV) FLOW_CORNER=slow FLOW_SPEF=$(HANDOFF)/$(DESIGN)_max.spef \
+	  $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,handoff_fast,$(HANDOFF_ENV) FLOW_CORNER=fast FLOW_SPEF=$(HANDOFF)/$(DESIGN)_min.spef \
+	  $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,handoff_func,$(HANDOFF_ENV) FLOW_CORNER=slow FLOW_MODE=func \
+	  FLOW_SPEF=$(HANDOFF)/$(DESIGN)_max.spef $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,handoff_shift,$(HANDOFF_ENV) FLOW_CORNER=slow FLOW_MODE=shift \
+	  FLOW_SPEF=$(HANDOFF)/$(DESIGN)_max.spef $(LAYOUT) flow/handoff.tcl)
+	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
+	cp $(PIN_ORDER) $(HANDOFF)/pin_order.txt
+	@for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $(HANDOFF)/$$view ]; then echo "handoff: $$view is missing or empty"; exit 1; fi; \
+	done
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+endef
+
+handoff: $(HANDOFF_GDS) $(FINAL_DIR)/$(DESIGN).def
+	$(build_handoff_views)
+
+# The block timed from its views in a stand-in top, against its own
+# extracted timing, port by port at both corners.
+readback: handoff
+	$(call run_stage,readback_block_slow,$(READBACK_ENV) FLOW_READBACK=block FLOW_CORNER=slow \
+	  FLOW_SPEF=$(HANDOFF)/$(DESIGN)_max.spef $(TIMER) flow/readback.tcl)
+	$(call run_stage,readback_block_fast,$(READBACK_ENV) FLOW_READBACK=block FLOW_CORNER=fast \
+	  FLOW_SPEF=$(HANDOFF)/$(DESIGN)_min.spef $(TIMER) flow/readback.tcl)
+	$(call run_stage,readback_model_slow,$(READBACK_ENV) FLOW_READBACK=model FLOW_CORNER=slow \
+	  FLOW_SPEF=$(HANDOFF)/$(DESIGN)_max.spef $(TIMER) flow/readback.tcl)
+	$(call run_stage,readback_model_fast,$(READBACK_ENV) FLOW_READBACK=model FLOW_CORNER=fast \
+	  FLOW_SPEF=$(HANDOFF)/$(DESIGN)_min.spef $(TIMER) flow/readback.tcl)
+	cat $(READBACK)/readback_slow.rpt $(READBACK)/readback_fast.rpt > $(HANDOFF)/readback.rpt
+
+# The views that are committed, for the rebuilt check of the sign-off command
+views: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
 
 clean:
 	rm -rf $(BUILD)

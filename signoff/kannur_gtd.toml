@@ -26,6 +26,24 @@ def   = "$build/eco/kannur_gtd.def"
 gds   = "$build/final/kannur_gtd.gds"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# make handoff writes the views from the final layout, and views/ holds the
+# committed copies of the abstract and the two timing models.
+[[rebuilt]]
+committed = "views/kannur_gtd.lef"
+built     = "$build/handoff/kannur_gtd.lef"
+
+[[rebuilt]]
+committed = "views/kannur_gtd_slow.lib"
+built     = "$build/handoff/kannur_gtd_slow.lib"
+
+[[rebuilt]]
+committed = "views/kannur_gtd_fast.lib"
+built     = "$build/handoff/kannur_gtd_fast.lib"
+
+# ============================================================================
 # Port budgets of the scan ports in mode func
 # ============================================================================
 
