@@ -605,9 +605,16 @@ proc clock_root {net} {
   return $root
 }
 
+# Spare flops hold no state until a metal-only change wires them in, so they
+# join no chain.
 set flops {}
 set scan_flops {}
+set spare_flops 0
 foreach cell $cells {
+  if {[string match spare_lane* [$cell getName]] && $kind([[$cell getMaster] getName]) in {flop scan_flop}} {
+    incr spare_flops
+    continue
+  }
   switch $kind([[$cell getMaster] getName]) {
     flop {lappend flops $cell}
     scan_flop {lappend flops $cell; lappend scan_flops $cell}
@@ -744,7 +751,7 @@ if {$stitched == 0} {
   if {$chained != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - $chained}] of [llength $scan_flops] scan flops are on no chain from scan_in"
   }
-  puts "scan chains: $chained scan flops on $chain_count chains"
+  puts "scan chains: $chained scan flops on $chain_count chains, $spare_flops spare flops on none"
 }
 
 # ------------------------------------------------------------------------------
