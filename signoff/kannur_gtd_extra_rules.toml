@@ -4,8 +4,8 @@
 # The release configuration (kannur_gtd.toml) leaves the kit's extra DRC
 # rules out, as a release of over 10,000 cells does, because they run for
 # over an hour on this die. This configuration reads the same limits and the
-# same layout with the extra rules on. Run only its drc check, with its own
-# output folder:
+# same layout with the extra rules and the density rules on. Run only its
+# drc check, with its own output folder:
 #
 #   signoff run signoff/kannur_gtd_extra_rules.toml --only drc \
 #     --out build/signoff_extra_rules
@@ -31,5 +31,8 @@ synth = "$build/synth/kannur_gtd.v"
 def   = "$build/eco/kannur_gtd.def"
 gds   = "$build/final/kannur_gtd.gds"
 
+# The block carries no metal fill, so the density rules show what the chip's
+# fill must bring into the outline.
 [decks]
 extra_rules = true
+density     = true
