@@ -1,16 +1,16 @@
 name,figure,value
 kannur_gtd,bench_latency_cycles,16
 kannur_gtd,bench_pixels_per_cycle,4
-kannur_gtd,cell_area_um2,1.04386e+06
+kannur_gtd,cell_area_um2,1.04935e+06
 kannur_gtd,core_area_um2,3.38718e+06
 kannur_gtd,die_area_um2,3.55932e+06
-kannur_gtd,excepted_endpoints,4170
+kannur_gtd,excepted_endpoints,4164
 kannur_gtd,exceptions,10
-kannur_gtd,hold_slack_ns,0.055978
+kannur_gtd,hold_slack_ns,0.115054
 kannur_gtd,max_delays_ns,66.25
 kannur_gtd,period_ns,6.25
-kannur_gtd,power_mw,205.483
-kannur_gtd,setup_slack_ns,0.165798
+kannur_gtd,power_mw,206.385
+kannur_gtd,setup_slack_ns,0.341923
 kannur_gtd,synth_cells,58463
 kannur_gtd,timed_endpoints,33951
-kannur_gtd,wire_length_um,3.57025e+06
+kannur_gtd,wire_length_um,3.56516e+06
