@@ -24,8 +24,10 @@ Sources of the figures
 ----------------------
 
 Every measured figure in these notes comes from the run below, which the
-text calls the sign-off run. Figures that rest on the kit's abstract timing
-or power models of the SRAM macro are marked as estimates.
+text calls the sign-off run, or from the read-back of the views of its
+layout (section 9.6), unless it names another layout. Figures that rest on
+the kit's abstract timing or power models of the SRAM macro are marked as
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -35,24 +37,31 @@ or power models of the SRAM macro are marked as estimates.
      - What was run
      - Layout
    * - Sign-off run
-     - ``make signoff`` on a clean checkout of commit e4051f7 (run 6 of
+     - ``make signoff`` in the working tree of commit 288e7d8 (run 8 of
        the run table in Kannur-GTD runs). It built the block from the RTL
-       to GDS, ran the whole sign-off command, which ended SIGNOFF PASS,
-       and ran the project's routed checks. The layout of commit 127ae3c
-       (run 5) gave identical figures. The figures are read from the
-       sign-off command's timing, clock, power and IR reports and from the
-       routed checks.
-     - The RTL frozen at commit af963a4, on the outline of section 2,
-       without spare cells
+       to GDS, wrote the hand-off views, ran the whole sign-off command,
+       which ended SIGNOFF PASS, and ran the project's routed checks. The
+       release run (run 10), ``make signoff`` on a clean checkout of
+       commit 4a24fc3, rebuilt the same layout and gave the same sign-off
+       figures, its record check comparing them with run 8's. The
+       figures are read from the sign-off
+       command's timing, clock, power and IR reports, from the routed
+       checks and from the final DEF, the output of the ECO stage.
+     - The RTL frozen at commit af963a4, with the lane clock-gate
+       assertions of commit da6741d, which leave the synthesized netlist
+       unchanged. Outline of section 2, spare cells of section 10, and the
+       ECO stage's hold repair
 
-The spare cells and the ECO stage of section 10 were added to the flow after
-the sign-off run. A layout that holds them has not yet been through the whole
-sign-off (section 11).
+The layout now holds the spare cells of section 10 and the repairs of the ECO
+stage, and the ports of scan chain 0 are timed against ``cfg_clk`` (section
+5.2). The sign-off run of commit e4051f7 (run 6) is superseded. Its layout
+had no spare cells and no ECO repair, and its constraints bounded the ports
+of chain 0 by a maximum delay alone.
 
 Outline
 =======
 
-The outline below is taken from the routed DEF of the sign-off run. It is the
+The outline below is taken from the final DEF of the sign-off run. It is the
 outline that was fixed at RTL freeze (specification, section 10).
 
 .. list-table::
@@ -74,9 +83,9 @@ outline that was fixed at RTL freeze (specification, section 10).
    * - Macros, lanes 0 to 3 west to east
      - 12, upright, flush with the core's south edge
      - 1,155,200 um2
-   * - Standard cells after routing, fill aside
-     - 69,905, with the macros 64.92% of the core
-     - 1,043,857 um2
+   * - Standard cells after the ECO stage, fill aside
+     - 69,837, with the macros 65.08% of the core
+     - 1,049,347 um2
 
 The origin is the die's lower-left corner and the LEF's origin (``FOREIGN
 kannur_gtd 0 0``, ``SIZE 2386.4 BY 1491.5``). The stream pins are on the
@@ -203,8 +212,9 @@ Pin order file
 north pins west to east and then the west pins north to south. The floorplan
 places the pins from it, ``make check-pins`` compares a placed or routed DEF
 against it, and ``make handoff`` copies it beside the views. The pins of the
-sign-off run follow the file in order and edge, and every north pin shape
-lies inside the 1.2 mm window.
+final DEF of the sign-off run follow the file in order and edge (``make
+check-pins`` passes on it), and every north pin shape lies inside the 1.2 mm
+window.
 
 Clocks
 ======
@@ -220,9 +230,9 @@ clock pins of the domain's registers counted from the clock pin, midway
 between its early and late values under the 5% derate and with extracted
 parasitics. The skew is the spread of those arrivals. The port skew is the
 largest offset of a port register's arrival from the mean of its domain, over
-354 port registers of ``pix_clk`` and 220 of ``cfg_clk``. The figures are
-from the clock check of the sign-off run in mode ``func``, and mode
-``shift`` gives the same arrivals.
+354 port registers of ``pix_clk`` and 221 of ``cfg_clk``. The arrivals are
+taken from the timing reports of the sign-off run and the port skew from its
+clock check, both in mode ``func``. Mode ``shift`` gives the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -238,31 +248,31 @@ from the clock check of the sign-off run in mode ``func``, and mode
    * - ``pix_clk``
      - Slow (1.08 V, 125 C)
      - 7,012
-     - 1.734 ns
-     - 1.653 to 1.817 ns
-     - 0.164 ns
-     - 0.072 ns
+     - 1.615 ns
+     - 1.540 to 1.693 ns
+     - 0.153 ns
+     - 0.075 ns
    * - ``pix_clk``
      - Fast (1.32 V, -40 C)
      - 7,012
-     - 0.734 ns
-     - 0.681 to 0.774 ns
-     - 0.093 ns
-     - 0.053 ns
+     - 0.688 ns
+     - 0.644 to 0.733 ns
+     - 0.089 ns
+     - 0.044 ns
    * - ``cfg_clk``
      - Slow (1.08 V, 125 C)
      - 270
-     - 0.509 ns
-     - 0.503 to 0.516 ns
-     - 0.013 ns
-     - 0.007 ns
+     - 0.518 ns
+     - 0.501 to 0.523 ns
+     - 0.021 ns
+     - 0.016 ns
    * - ``cfg_clk``
      - Fast (1.32 V, -40 C)
      - 270
-     - 0.223 ns
-     - 0.218 to 0.227 ns
-     - 0.009 ns
-     - 0.005 ns
+     - 0.226 ns
+     - 0.219 to 0.232 ns
+     - 0.014 ns
+     - 0.008 ns
 
 The twelve macro clocks are left out, because each is taken from higher up
 the tree on purpose, ahead of its read-data registers (specification,
@@ -405,7 +415,22 @@ a test pattern (``test_mode`` 1, ``scan_en`` 0) are not a timed mode.
 In mode ``shift`` the constraints give every port 10 ns of input and output
 delay (section 8.1). Each chain's ports are timed against the clock of its
 flops, ``scan_in[0]`` and ``scan_out[0]`` against ``cfg_clk`` and the ports
-of chains 1 to 7 against ``pix_clk``, all with setup and hold checks.
+of chains 1 to 7 against ``pix_clk``, all with setup and hold checks. The
+ports of chain 0 gave the worst slacks below in the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port, mode ``shift``
+     - Setup, slow corner
+     - Hold, fast corner
+   * - ``scan_in[0]``
+     - +28.867 ns
+     - +0.170 ns
+   * - ``scan_out[0]``
+     - +29.159 ns
+     - +0.182 ns
 
 Supplies
 ========
@@ -455,7 +480,7 @@ y = 72.68 + k 200 um and VSS at y = 172.68 + k 200 um in block coordinates
 (seven of each, 438 VDD and 434 VSS crossings). They are listed in the
 ``[power]`` section of ``signoff/kannur_gtd.toml``, which
 ``flow/power_sources.py`` writes from a routed DEF, and the list made from
-the routed DEF of the sign-off run is the same as the one committed. A chip
+the final DEF of the sign-off run is the same as the one committed. A chip
 grid at another pitch or offset must be analysed again.
 
 The block draws nothing on TopMetal2, so the layer is free for the chip over
@@ -490,17 +515,17 @@ current share comes from the project's grid current check
    * - Figure (sign-off run)
      - Value
    * - Power, workload run, typical corner
-     - 205.5 mW, 171 mA at 1.2 V
+     - 206.4 mW, 172 mA at 1.2 V
    * - SRAM macros
      - 88.8 mW (estimate)
    * - Clock trees
-     - 20.9 mW
+     - 21.7 mW
    * - Static drop, VDD
-     - 0.113% (1.35 mV)
+     - 0.111% (1.33 mV)
    * - Static drop, VSS
-     - 0.123% (1.47 mV)
+     - 0.121% (1.45 mV)
    * - Grid current, largest share of the DC electromigration limit
-     - 3.7%, in a Via4 cut of VDD
+     - 3.1%, in a Via4 cut of VDD
 
 Layers
 ======
@@ -535,9 +560,50 @@ wires reach them from outside the outline.
 Fill and density
 ----------------
 
-The block carries no metal fill, and this subsection gives the result of the
-kit's extra DRC rules, density rules among them, on the layout of the
-sign-off run.
+The block carries no metal fill, and no fill keep-out is drawn in its LEF or
+GDS. The chip's fill must enter the block's outline on Activ and on Metal1
+to TopMetal2, because the kit's density rules judge the filled chip and the
+block alone falls short of them. The chip's fill must keep the kit's
+spacing to the block's shapes, as it does to its own.
+
+The kit's extra DRC rules found no marker on the layout of commit e4051f7,
+and its density rules were run on the release layout with them (run 9). The
+table below gives the block's own densities and the minimum-density rules
+that they miss. No maximum-density or slit rule failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Layer
+     - Density in the block
+     - Kit's bounds
+     - Rules missed before the chip's fill
+   * - Activ
+     - 34.96%
+     - 35% to 55%
+     - AFil.g (global)
+   * - GatPoly
+     - 21.86%
+     - 15% at least
+     - None
+   * - Metal1
+     - 28.54%
+     - 35% to 60%
+     - M1.j (global)
+   * - Metal2 to Metal5
+     - 18.50% to 22.68%
+     - 35% to 60%
+     - M2.j to M5.j (global), and M2Fil.h to M5Fil.h (25% in each
+       800 x 800 um window, ten windows a layer)
+   * - TopMetal1
+     - 11.12%
+     - 25% to 70%
+     - TM1.c (global)
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+     - TM2.c (global), the chip's layer
 
 Port timing
 ===========
@@ -629,23 +695,25 @@ parasitics and the 5% derate.
    * - Figure (sign-off run)
      - Value
    * - Worst setup slack, mode ``func``, slow corner
-     - +0.166 ns, a recovery check of the pixel reset tree
-   * - Worst setup slack of a data path, mode ``func``, slow corner
-     - +0.223 ns (``tolerance_e10`` to ``score_e11`` in lane 0)
+     - +0.342 ns, a data path (``tolerance_e10`` to ``score_e11`` in
+       lane 1)
+   * - Worst recovery slack, mode ``func``, slow corner
+     - +0.570 ns, in the pixel reset tree
    * - Worst setup slack from a stream input, mode ``func``, slow corner
-     - +0.848 ns (``gold_tuser[0]``)
+     - +1.110 ns (``gold_tvalid``)
    * - Worst setup slack at an output port, mode ``func``, slow corner
-     - +2.443 ns (``out_tdata[7]``)
+     - +2.436 ns (``out_tdata[32]``)
    * - Worst hold slack at a port, mode ``func``, fast corner
-     - +0.144 ns (``live_tdata[74]``)
+     - +0.146 ns (``scan_in[1]``), and +0.157 ns at a stream input
+       (``live_tdata[111]``)
    * - Worst hold slack, mode ``func``, fast corner
-     - +0.056 ns, at an SRAM data input (estimate)
+     - +0.115 ns, at an SRAM data input (estimate)
    * - Worst setup slack of an SRAM read path, mode ``func``, slow
        corner
-     - +0.439 ns (estimate)
+     - +0.448 ns (estimate)
    * - Mode ``shift``, worst setup slack at the slow corner and worst hold
        slack at the fast corner
-     - +25.484 ns, +0.056 ns at an SRAM data input (estimate)
+     - +26.404 ns, +0.115 ns at an SRAM data input (estimate)
 
 The port skew that these results include is given in section 4.
 
@@ -663,6 +731,11 @@ comment line that names the target, and a rebuild from the same layout gives
 the same bytes. ``make views`` copies the abstract and the two timing models
 into ``views/``, where the rebuilt check of the sign-off command compares
 them with the files of its own run.
+
+The views of these notes are built from the layout of commit abe815d and
+later, the layout of the sign-off run (run 8). The abstract and the timing
+models in ``views/`` come from that layout, and the rebuilt check of the
+sign-off run passed on them.
 
 The views are listed below with their corner or mode and the script that
 writes them. Each script runs in a tool session of its own.
@@ -783,8 +856,34 @@ when the block's clock pin does, plus the model's insertion delay, each
 port delay counted from the late arrival for ``-max`` and the early one for
 ``-min`` as at sign-off. The worst setup and hold slack of every port is
 compared with the block's own extracted timing at both corners and written
-to ``build/kannur_gtd/handoff/readback.rpt``. The comparison for the layout
-of commit e4051f7 is given in the record of run 7 of the runs table.
+to ``build/kannur_gtd/handoff/readback.rpt``.
+
+The read-back of the views of the sign-off run's layout gave the largest
+differences below, model minus block, over every port but the two resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Corner
+     - Setup
+     - Hold
+     - Ports beyond 5 ps
+   * - Slow
+     - -7.9 ps (``cfg_addr``)
+     - -16.0 ps (``cfg_we``)
+     - Setup of ``cfg_addr``, ``cfg_req`` and ``cfg_we``, hold of
+       ``cfg_we``, ``cfg_wdata`` and ``desc_data``
+   * - Fast
+     - -8.9 ps (``cfg_addr``)
+     - -2.9 ps (``cfg_wdata``, ``desc_data``)
+     - Setup of ``cfg_addr``
+
+Every difference beyond 5 ps gives the model less slack than the block. The
+bound of the reset inputs (section 5.1) cannot be represented in a timing
+model. The model is therefore 4.288 ns too generous for ``pix_rst_n`` and
+0.451 ns for ``cfg_rst_n`` at the slow corner (1.756 and 0.202 ns at the
+fast corner), and the chip must bound the reset wires itself.
 
 Spare cells and metal-only changes
 ==================================
@@ -834,8 +933,11 @@ of a spare is left open.
 The tie cells are ``spare_lane<L>_<NN>_tie_<t>`` (``sg13g2_tielo``, t from
 0 to 2), and each drives net ``spare_lane<L>_<NN>_low_<t>``. No tie net
 carries more than seven inputs, within the library's fanout limit of 8, and
-an unused tie output can serve as a constant in a fix. The layout of the
-sign-off run holds no spare cells.
+an unused tie output can serve as a constant in a fix. The final DEF of the
+sign-off run holds all of these cells, and no output of a spare is
+connected. On that layout the ECO stage added or resized 151
+cells and routed 275 nets again to repair hold in mode ``func``, and found
+nothing to do in mode ``shift`` (Kannur-GTD runs, run 8).
 
 Metal-only changes
 ------------------
@@ -894,13 +996,9 @@ Open items
 The block is signed off on the layout of the sign-off run. The following
 items are open at the time of these notes.
 
-* The spare cells and the ECO stage came into the flow after the sign-off
-  run. A layout that holds them has not yet been through the whole
-  sign-off, and the figures of these notes are those of the layout without
-  them.
-* The kit's extra DRC rules, density rules among them, have not yet given a
-  result on the layout of the sign-off run, and the block carries no metal
-  fill (section 7.1).
+* The block carries no metal fill, and its densities meet the kit's
+  minimum-density rules only once the chip's fill enters its outline
+  (section 7.1).
 * Hold into the SRAM data inputs has the least margin in the block, in both
   modes at the fast corner (section 8.3). That figure, the SRAM read paths
   and the SRAM power rest on the kit's abstract models of the macro and

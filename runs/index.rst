@@ -87,3 +87,23 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.04
      - 06_make_signoff
+   * - 7
+     - e4051f7
+     - hand-off views
+     - +0.166
+     - 0
+     - +0.056
+     - 0
+     - 0 (deck)
+     - 1.04
+     - 07_views_readback
+   * - 8
+     - 288e7d8
+     - sign-off
+     - +0.342
+     - 0
+     - +0.115
+     - 0
+     - 0 (deck)
+     - 1.05
+     - 08_spares_eco_signoff
