@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 8: spare cells, ECO stage and chain 0 ports
-==============================================
+===============================================
 
 Three changes went into the layout after run 6. Forty clusters of spare
 cells (440 cells) are placed among the lanes' arithmetic after global

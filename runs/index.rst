@@ -107,3 +107,23 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.05
      - 08_spares_eco_signoff
+   * - 9
+     - e4051f7, 4a24fc3
+     - extra DRC rules
+     - -
+     - -
+     - -
+     - -
+     - 0 (extra rules), 48 (density, no fill)
+     - -
+     - 09_extra_rules
+   * - 10
+     - 4a24fc3
+     - release
+     - +0.342
+     - 0
+     - +0.115
+     - 0
+     - 0 (deck)
+     - 1.05
+     - 10_release
