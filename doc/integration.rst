@@ -566,8 +566,8 @@ to TopMetal2, because the kit's density rules judge the filled chip and the
 block alone falls short of them. The chip's fill must keep the kit's
 spacing to the block's shapes, as it does to its own.
 
-The kit's extra DRC rules found no marker on the layout of commit e4051f7,
-and its density rules were run on the release layout with them (run 9). The
+The kit's extra DRC rules found no marker on the layout of commit e4051f7
+or on the release layout, where the density rules ran with them (run 9). The
 table below gives the block's own densities and the minimum-density rules
 that they miss. No maximum-density or slit rule failed.
 

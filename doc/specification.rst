@@ -31,8 +31,8 @@ The block is one level, hardened flat on IHP SG13G2. The pixel clock runs at
 160 MHz, which follows from rows of 272 cycles (256 active and 16 blanking) at
 588 k rows/s from the camera front end. A register port runs on its own 50 MHz
 clock, asynchronous to the pixel clock. The design holds twelve 256x32
-two-port SRAM macros and 58,463 cells after synthesis (sign-off run of
-commit e4051f7), against a planned size of about 60,000 cells.
+two-port SRAM macros and 58,463 cells after synthesis (release run of
+commit 4a24fc3), against a planned size of about 60,000 cells.
 
 Units
 -----
