@@ -87,7 +87,10 @@ runs/signoff_excerpt.txt):
    SIGNOFF PASS kannur_gtd: 32 passed; not applicable: frozen, levels
 
 The ECO stage repaired hold in mode func and had nothing to do in mode shift
-(runs/eco_excerpt.txt). The project's routed checks all passed
+(runs/eco_excerpt.txt). Run once more by hand on its own output, the final
+database, ``flow/eco.tcl`` reported nothing to do in either mode (setup
++0.371 ns and hold +0.136 ns on the flow's extraction), so the release layout
+is closed at the stage's margins. The project's routed checks all passed
 (runs/checks_routed_excerpt.txt): stage balance 80.9% to 84.8%, datapath
 fanout 24, utilization 62.07% at start and 65.08% final, grid current 3.1%
 of its limit at most, no TopMetal2 shape, and the four-state and scan shift
@@ -125,6 +128,13 @@ Layout picture
 runs/layout.png is the final layout of this run, drawn by
 ``flow/report_place.tcl`` from build/kannur_gtd/eco/kannur_gtd.def of the
 clean checkout and reduced to 700 pixels wide.
+
+Continuous integration
+======================
+
+``.ci/run`` was run on a clean clone of commit bba0a46, whose flow and
+checks are those of the release commit, with an empty HOME and 4 threads. It
+passed in 1,393 s. Its flow repaired the same 151 cells in the ECO stage.
 
 What was not run
 ================
