@@ -292,4 +292,7 @@ No row is open.
 
 The register copies and the edge-10 band distances (commits 3f5eb6a and
 b77f6ec) keep the latency, the interfaces and the units, so they are not
-architecture changes in the sense of this review.
+architecture changes in the sense of this review. Neither are the lane gate
+assertions, the spare cells, the ECO stage or the timing of scan chain 0's
+ports against ``cfg_clk``, which leave the function, the ports and the
+pipeline as they are.
