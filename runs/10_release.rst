@@ -36,6 +36,9 @@ says so:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS kannur_gtd: 32 passed; not applicable: frozen, levels
 
+``make handoff`` then ran in the same clone, as the README tells a new user,
+took 64 s and wrote the eleven views into build/kannur_gtd/handoff/.
+
 Stage table
 ===========
 
