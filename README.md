@@ -120,7 +120,7 @@ from an empty build folder.
 | `make checks-routed` | Stage report, utilization, current density, TopMetal2, four-state and scan shift simulations on the final layout |
 | `make signoff` | Everything to GDS, the hand-off views, then the sign-off command and the project's own checks |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
-| `.ci/run` | The checks run on every landing (23 minutes from a clean clone with an empty HOME, run 10) |
+| `.ci/run` | The checks run on every landing (23 minutes from a clean clone of commit bba0a46 with an empty HOME, recorded with run 10) |
 
 The tools that the project needs are the sign-off command `signoff` (its
 verdict SIGNOFF PASS is the only sign-off), the synthesis, layout, simulation
