@@ -12,7 +12,9 @@ SRAM          := RM_IHPSG13_2P_256x32_c2_bm_bist
 CELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
-RTL_FILES     ?= rtl/kannur_gtd.f
+# Release 1.0 keeps its own copies of the two RTL files that revision 2
+# changed, and its layout is the start of the metal-only change.
+RTL_FILES     ?= releases/1.0/kannur_gtd.f
 RTL_SOURCES    = $(if $(wildcard $(RTL_FILES)),$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_FILES)))
 SDC_FILE      := constraints/kannur_gtd.sdc
 SDC_HELPER    := /opt/signoff/sdc.tcl

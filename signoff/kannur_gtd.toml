@@ -1,9 +1,9 @@
 # ============================================================================
-# kannur_gtd.toml : sign-off configuration of the Kannur-GTD block
+# kannur_gtd.toml : sign-off configuration of release 1.0
 # ============================================================================
 
 include = "signoff/kannur_gtd.limits.toml"
-design  = "design.json"
+design  = "releases/1.0/design.json"
 
 # The build folder, so that a copy of the layout can be judged with
 # -D build=FOLDER.
