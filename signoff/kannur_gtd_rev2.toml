@@ -1,0 +1,58 @@
+# ============================================================================
+# kannur_gtd_rev2.toml : sign-off configuration of release 1.1
+# ============================================================================
+# Revision 2 is release 1.0's routed layout changed in the metal and via
+# layers alone, so this variant judges that layout against its start.
+
+include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
+name    = "kannur_gtd-rev2"
+design  = "design.json"
+
+# The build folders of the changed layout and of its start, so that copies
+# can be judged with -D build=FOLDER -D start=FOLDER.
+[vars]
+build = "build/kannur_gtd_rev2"
+start = "build/kannur_gtd"
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# The synthesized netlist is that of the revision 2 RTL, so the equivalence
+# checks compare the changed layout with the changed function.
+[files]
+synth = "$build/synth/kannur_gtd.v"
+def   = "$build/eco/kannur_gtd.def"
+gds   = "$build/final/kannur_gtd.gds"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+# The start is release 1.0's final layout, rebuilt from this repository.
+# The change may draw only on the routing layers and their vias. The clock
+# tree is left out of keep, because the change clocks spare flops from the
+# lane clocks' leaf nets, which adds sinks to the tree.
+[frozen]
+start  = "$start/eco/kannur_gtd.def"
+keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "metal-only functional change with spare cells: clipped channels always set their mask bit, and the ID register reads layout revision 2"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# make handoff writes the views from the final layout, and views/ holds the
+# committed abstract and the two timing models of release 1.1.
+[[rebuilt]]
+committed = "views/kannur_gtd.lef"
+built     = "$build/handoff/kannur_gtd.lef"
+
+[[rebuilt]]
+committed = "views/kannur_gtd_slow.lib"
+built     = "$build/handoff/kannur_gtd_slow.lib"
+
+[[rebuilt]]
+committed = "views/kannur_gtd_fast.lib"
+built     = "$build/handoff/kannur_gtd_fast.lib"
