@@ -12,9 +12,6 @@ SRAM          := RM_IHPSG13_2P_256x32_c2_bm_bist
 CELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
-# Release 1.0 keeps its own copies of the two RTL files that revision 2
-# changed, and its layout is the start of the metal-only change.
-RTL_FILES     ?= releases/1.0/kannur_gtd.f
 RTL_SOURCES    = $(if $(wildcard $(RTL_FILES)),$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_FILES)))
 SDC_FILE      := constraints/kannur_gtd.sdc
 SDC_HELPER    := /opt/signoff/sdc.tcl
@@ -24,7 +21,36 @@ OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
 SIGNOFF       ?= signoff
 
-BUILD         := build/$(DESIGN)
+# ------------------------------------------------------------------------------
+# Releases
+# ------------------------------------------------------------------------------
+# Release 1.1 (revision 2) is the final layout of release 1.0 changed in the
+# metal and via layers alone. Release 1.0 builds from its own copies of the
+# RTL files that revision 2 changed into the start folder, and release 1.1
+# adds the change, its ECO check and its views in a folder of its own.
+RELEASE       ?= 1.1
+START         := build/$(DESIGN)
+
+ifeq ($(RELEASE),1.0)
+BUILD         := $(START)
+RTL_FILES     ?= releases/1.0/kannur_gtd.f
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+VIEWS_DIR     := releases/1.0/views
+ECO_INPUT     := $(BUILD)/route/$(DESIGN)
+ECO_ENV       :=
+else ifeq ($(RELEASE),1.1)
+BUILD         := build/$(DESIGN)_rev2
+RTL_FILES     ?= rtl/kannur_gtd.f
+SIGNOFF_CONFIG = signoff/$(DESIGN)_rev2.toml
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_rev2
+VIEWS_DIR     := views
+ECO_INPUT     := $(BUILD)/change/$(DESIGN)
+ECO_ENV       := FLOW_ECO_EXPECT_CLEAN=1
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+
 REPORTS       := $(BUILD)/reports
 LOGS          := $(BUILD)/logs
 STAMPS        := $(BUILD)/stamps
@@ -37,20 +63,31 @@ include tools/tools.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 
-.PHONY: all synth floorplan scan pdn place cts route eco gds signoff handoff equivalence equivalence-routed early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 handoff equivalence \
+        equivalence-routed early clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
 
 synth:     $(SYNTH_NETLIST)
+eco:       $(BUILD)/eco/$(DESIGN).def
+gds:       $(BUILD)/final/$(DESIGN).gds
+
+# Release 1.1 keeps the placement, tree and routing of release 1.0, so these
+# stages are those of the start.
+ifeq ($(RELEASE),1.0)
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 scan:      $(BUILD)/scan/$(DESIGN).def
 pdn:       $(BUILD)/pdn/$(DESIGN).def
 place:     $(BUILD)/place/$(DESIGN).def
 cts:       $(BUILD)/cts/$(DESIGN).def
 route:     $(BUILD)/route/$(DESIGN).def
-eco:       $(BUILD)/eco/$(DESIGN).def
-gds:       $(BUILD)/final/$(DESIGN).gds
+else
+floorplan scan pdn place cts route:
+	$(MAKE) RELEASE=1.0 $@
+
+change:    $(BUILD)/change/$(DESIGN).def
+endif
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -69,7 +106,9 @@ INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/report_clocks.tcl $(SDC_FIL
                    $(BUILD)/place/$(DESIGN).def
 INPUTS_route     = flow/common.tcl flow/route.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/cts/$(DESIGN).def
-INPUTS_eco       = flow/common.tcl flow/eco.tcl $(SDC_FILE) $(SDC_HELPER) $(BUILD)/route/$(DESIGN).def
+INPUTS_change    = flow/common.tcl flow/spare_kit.tcl flow/metal_change.tcl flow/changed_nets.py \
+                   $(SDC_FILE) $(SDC_HELPER) $(START)/eco/$(DESIGN).def
+INPUTS_eco       = flow/common.tcl flow/eco.tcl $(SDC_FILE) $(SDC_HELPER) $(ECO_INPUT).def
 INPUTS_gds       = flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 
 $(STAMPS)/synth.hash:
@@ -79,7 +118,8 @@ $(STAMPS)/pdn.hash:       | $(BUILD)/scan/$(DESIGN).def
 $(STAMPS)/place.hash:     | $(BUILD)/pdn/$(DESIGN).def
 $(STAMPS)/cts.hash:       | $(BUILD)/place/$(DESIGN).def
 $(STAMPS)/route.hash:     | $(BUILD)/cts/$(DESIGN).def
-$(STAMPS)/eco.hash:       | $(BUILD)/route/$(DESIGN).def
+$(STAMPS)/change.hash:    | $(START)/eco/$(DESIGN).def
+$(STAMPS)/eco.hash:       | $(ECO_INPUT).def
 $(STAMPS)/gds.hash:       | $(FINAL_DIR)/$(DESIGN).def
 
 $(STAMPS)/%.hash: FORCE
@@ -167,16 +207,35 @@ $(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.hash
 	  $(OPENROAD) -no_splash -exit flow/report_place.tcl)
 
 # ------------------------------------------------------------------------------
+# Metal-only change of release 1.1
+# ------------------------------------------------------------------------------
+# The start is release 1.0's final database, built by this Makefile in its
+# own folder. The change rewires spare cells and routes the changed nets
+# again, and its report lists the cells, the nets and their layers.
+ifeq ($(RELEASE),1.1)
+$(START)/eco/$(DESIGN).def: FORCE
+	$(MAKE) RELEASE=1.0 eco
+
+$(BUILD)/change/$(DESIGN).def: $(STAMPS)/change.hash
+	$(call run_stage,change,$(FLOW_ENV) FLOW_INPUT=$(START)/eco/$(DESIGN).odb FLOW_OUTPUT=$(@D) \
+	  $(LAYOUT) flow/metal_change.tcl)
+	$(call run_stage,changed_nets,python3 flow/changed_nets.py $(START)/eco/$(DESIGN).def $@ \
+	  $(REPORTS)/metal_change.rpt)
+endif
+
+# ------------------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------------------
 # Each mode is timed in a run of its own, at both corners with extracted
 # parasitics, and repaired where it falls short. A mode with nothing to do
-# passes its database on unchanged.
+# passes its database on unchanged. After the metal-only change the stage may
+# only find nothing to do, because any repair would add or move cells.
 $(BUILD)/eco/$(DESIGN).def: $(STAMPS)/eco.hash
-	$(call run_stage,eco_func,$(FLOW_ENV) SIGNOFF_MODE=func FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	$(call run_stage,eco_func,$(FLOW_ENV) $(ECO_ENV) SIGNOFF_MODE=func FLOW_INPUT=$(ECO_INPUT).odb \
 	  FLOW_OUTPUT=$(BUILD)/eco_func $(LAYOUT) flow/eco.tcl)
-	$(call run_stage,eco_shift,$(FLOW_ENV) SIGNOFF_MODE=shift FLOW_INPUT=$(BUILD)/eco_func/$(DESIGN).odb \
+	$(call run_stage,eco_shift,$(FLOW_ENV) $(ECO_ENV) SIGNOFF_MODE=shift FLOW_INPUT=$(BUILD)/eco_func/$(DESIGN).odb \
 	  FLOW_OUTPUT=$(@D) $(LAYOUT) flow/eco.tcl)
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # GDS with the kit's cell and SRAM layouts
@@ -196,8 +255,8 @@ equivalence-routed: EQ_DIR     = $(BUILD)/equivalence_routed
 equivalence-routed: $(FINAL_DIR)/$(DESIGN).def
 	$(EQUIVALENCE)
 
-early: $(BUILD)/place/$(DESIGN).def
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< --out build/signoff_early
+early: $(START)/place/$(DESIGN).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -207,20 +266,23 @@ early: $(BUILD)/place/$(DESIGN).def
 # and any failure fails the target.
 # The sign-off command and the sub-make stand on lines of their own, so that
 # make -n prints the command instead of running it.
-SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
-signoff: $(BUILD)/final/$(DESIGN).gds
+signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 	@rm -f $(SIGNOFF_FAILED)
 	$(build_handoff_views)
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
 	@if grep -qs '^checks-routed:' scripts/checks.mk; then \
 	  $(MAKE) checks-routed || touch $(SIGNOFF_FAILED); \
 	else \
 	  echo "signoff: scripts/checks.mk has no target checks-routed"; \
 	fi
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
+
+# Release 1.0 as it was signed off, from its own RTL and views
+signoff-1.0:
+	$(MAKE) RELEASE=1.0 signoff
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -283,8 +345,8 @@ readback: handoff
 
 # The views that are committed, for the rebuilt check of the sign-off command
 views: handoff
-	@mkdir -p views
-	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
 
 clean:
 	rm -rf $(BUILD)
