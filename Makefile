@@ -63,7 +63,7 @@ include tools/tools.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 
-.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 handoff equivalence \
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 check-start handoff equivalence \
         equivalence-routed early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -283,6 +283,12 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 # Release 1.0 as it was signed off, from its own RTL and views
 signoff-1.0:
 	$(MAKE) RELEASE=1.0 signoff
+
+# The start of the change is release 1.0's layout only if its final DEF and
+# GDS are those that the release run recorded.
+check-start:
+	$(MAKE) RELEASE=1.0 gds
+	sha256sum -c releases/1.0/layout.sha256
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -402,6 +402,15 @@ connect_supplies
 check_placement
 write_checkpoint_files
 
+# An antenna violation on a new wire is mended by moving the wire to a higher
+# layer, never by a diode, which would add a cell.
+if {[file size $reports/change_drc.rpt] > 0} {
+    error "metal_change: the router left violations, see $reports/change_drc.rpt"
+}
+if {[file size $reports/change_antennas.rpt] > 0} {
+    error "metal_change: antenna violations on the changed nets, see $reports/change_antennas.rpt"
+}
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
@@ -416,18 +425,36 @@ set worst_after  [worst_slacks]
 set report [open $reports/metal_change.rpt w]
 puts $report "Metal-only change to revision 2, [llength $used_spares] spare cells used, [dict size $touched_nets] nets changed"
 puts $report ""
+# Clusters and lanes are read from the spares' names, for the report only.
+proc cluster_of {inst} {
+    regsub {_[a-z0-9]+_[0-9]+$} [$inst getName] {} cluster
+    return $cluster
+}
+
 puts $report "spare cells used"
-puts $report [format "%-28s %-6s %s" cell kind function]
+puts $report [format "%-16s %-24s %-6s %s" cluster cell kind function]
 foreach use $used_spares {
     lassign $use inst function
-    puts $report [format "%-28s %-6s %s" [$inst getName] [spare_kind $inst] $function]
+    puts $report [format "%-16s %-24s %-6s %s" [cluster_of $inst] [$inst getName] [spare_kind $inst] $function]
 }
 puts $report ""
-puts $report "spare cells still free"
-puts $report [format "%-6s %s" kind count]
-dict for {kind insts} $free_spares {
-    puts $report [format "%-6s %d" $kind [llength $insts]]
+puts $report "spare cells still free, by lane"
+set kinds [lsort [dict keys $free_spares]]
+puts $report [format "%-8s %s" lane [join [lmap kind $kinds {format %6s $kind}] ""]]
+foreach lane {0 1 2 3} {
+    set counts {}
+    foreach kind $kinds {
+        set count 0
+        foreach inst [dict get $free_spares $kind] {
+            if {[string match "spare_lane${lane}_*" [$inst getName]]} {
+                incr count
+            }
+        }
+        lappend counts [format %6d $count]
+    }
+    puts $report [format "%-8s %s" $lane [join $counts ""]]
 }
+puts $report [format "%-8s %s" all [join [lmap kind $kinds {format %6d [llength [dict get $free_spares $kind]]}] ""]]
 puts $report ""
 puts $report "endpoint slack (ns, flow extraction), setup and hold"
 puts $report [format "%-26s %8s %8s %8s %8s" endpoint "setup" "hold" "setup" "hold"]
