@@ -133,6 +133,7 @@ module kannur_gtd_tb;
   // ==========================================================================
 
   string test_name;
+  string cases_dir;
   real   pix_period;
   real   watchdog_ns;
   bit    vectors_ready;
@@ -162,6 +163,7 @@ module kannur_gtd_tb;
   int        checked_cycles;
   int        checked_beats;
   int        correct_beats;
+  int        flagged_unscored;
   int        first_out_cycle;
   int        last_out_cycle;
   int        tile_first;
@@ -233,6 +235,7 @@ module kannur_gtd_tb;
     $display("INFO %s: test %s", reason, test_name);
     $display("INFO pixel cycles %0d, output cycles compared %0d, valid beats compared %0d, correct %0d",
              pix_cycle, checked_cycles, checked_beats, correct_beats);
+    $display("INFO %0d correct pixels with a mask bit and a score of 0", flagged_unscored);
     $display("INFO register ops %0d writes, %0d reads, %0d cfg resets",
              write_count, read_count, reset_count);
     if (latency_samples > 0)
@@ -407,6 +410,7 @@ module kannur_gtd_tb;
     checked_cycles   = 0;
     checked_beats    = 0;
     correct_beats    = 0;
+    flagged_unscored = 0;
     first_out_cycle  = -1;
     last_out_cycle   = -2;
     tile_first       = -1;
@@ -465,8 +469,10 @@ module kannur_gtd_tb;
     void'($value$plusargs("period_ns=%f", pix_period));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
-    pix_path = {"tests/cases/", test_name, ".pix"};
-    cfg_path = {"tests/cases/", test_name, ".cfg"};
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    pix_path = {cases_dir, "/", test_name, ".pix"};
+    cfg_path = {cases_dir, "/", test_name, ".cfg"};
 
     // vectors
     for (int i = 0; i < PIX_DEPTH; i++)
@@ -679,8 +685,10 @@ module kannur_gtd_tb;
           matched = 1'b1;
         else
           report_mismatch(cycle, slot);
-        if (matched && ring_valid[slot])
+        if (matched && ring_valid[slot]) begin
           correct_beats++;
+          count_unscored(out_tdata);
+        end
       end
     end
 
@@ -716,6 +724,14 @@ module kannur_gtd_tb;
                      fifo_cycle[fifo_head % FIFO_DEPTH], LATE_LIMIT));
       fifo_head++;
     end
+  endtask
+
+  // Only a channel at full scale inside its band gives a mask bit without
+  // excess, so this counts the pixels where revision 2's rule alone acted.
+  task automatic count_unscored(input logic [43:0] beat);
+    for (int i = 0; i < 4; i++)
+      if (beat[11*i +: 3] != 3'b000 && beat[11*i+3 +: 8] == 8'd0)
+        flagged_unscored++;
   endtask
 
   // The slowest tile sets the throughput figure.
