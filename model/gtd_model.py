@@ -31,7 +31,6 @@ ADDR_ERROR   = 0x12
 ADDR_TILES   = 0x13
 ADDR_TAG     = 0x14
 
-ID_VALUE     = 0x47544401
 GAIN_MASK    = 0x00000FFF
 TOL_MASK     = 0x00FF03FF
 STAGING      = ADDR_GAIN + ADDR_TOL
@@ -46,6 +45,21 @@ ERROR_PAIR   = 0x2
 ERROR_DESC   = 0x4
 
 FULL_MASK    = 0xFFFFFFFF
+
+# ------------------------------------------------------------------------------
+#  Revisions
+# ------------------------------------------------------------------------------
+# Revision 1 is release 1.0. Revision 2 sets the mask bit of every channel at
+# full scale and reads its number in the low byte of ID.
+REVISIONS    = (1, 2)
+REVISION     = 2
+ID_BASE      = 0x47544400
+
+
+def id_value(revision=REVISION):
+    if revision not in REVISIONS:
+        raise ValueError(f"no revision {revision}")
+    return ID_BASE | revision
 
 
 # ==============================================================================
@@ -96,12 +110,17 @@ def sobel_l1(window):
     return abs(gx) + abs(gy)
 
 
-def compare(v, low, high):
-    """Mask bit and excess of one channel against its band."""
+def compare(v, low, high, revision=REVISION):
+    """Mask bit and excess of one channel against its band.
+
+    From revision 2 a channel at full scale may have been clipped, so it is a
+    candidate wherever it lies, with the excess that the band gives."""
     if v > high:
         return 1, v - high
     if v < low:
         return 1, low - v
+    if v == PIXEL_MAX and revision >= 2:
+        return 1, 0
     return 0, 0
 
 
@@ -135,7 +154,7 @@ def row_gain(live, gain):
     return [gain_value(value, gain) for value in live]
 
 
-def row_result(above, center, below, live, settings):
+def row_result(above, center, below, live, settings, revision=REVISION):
     """Scores and masks of one live row against its aligned 3x3 window rows."""
     scores = [0] * TILE_WIDTH
     masks = [0] * TILE_WIDTH
@@ -149,7 +168,7 @@ def row_result(above, center, below, live, settings):
         v = row_gain(live[channel], settings.gain[channel])
         bit = 1 << channel
         for x in range(TILE_WIDTH):
-            hit, excess = compare(v[x], low[x] - t[x], high[x] + t[x])
+            hit, excess = compare(v[x], low[x] - t[x], high[x] + t[x], revision)
             if hit:
                 masks[x] |= bit
             if excess > scores[x]:
@@ -157,12 +176,12 @@ def row_result(above, center, below, live, settings):
     return [min(255, s) for s in scores], masks
 
 
-def tile_result(golden, live, fx, fy, settings):
+def tile_result(golden, live, fx, fy, settings, revision=REVISION):
     """Per-row (scores, masks) of a whole tile, borders replicated."""
     aligned = align_tile(golden, fx, fy)
     height = len(aligned)
     return [row_result(aligned[max(y - 1, 0)], aligned[y], aligned[min(y + 1, height - 1)],
-                       live[y], settings)
+                       live[y], settings, revision)
             for y in range(height)]
 
 
@@ -1144,11 +1163,11 @@ class StatusModel:
         return values
 
 
-def expected_read(engine, status, index, lo, hi):
+def expected_read(engine, status, index, lo, hi, revision=REVISION):
     op = engine.ops[index]
     addr = op.addr
     if addr == ADDR_ID:
-        return [ID_VALUE]
+        return [id_value(revision)]
     staging, committed, staged = engine.read_state[index]
     if addr in STAGING:
         return [staging[addr]]
@@ -1256,7 +1275,7 @@ class Vectors:
     summary: dict
 
 
-def evaluate(stream, program, tail=64):
+def evaluate(stream, program, tail=64, revision=REVISION):
     """Expected outputs of every pixel cycle and checked cfg ops of a scenario.
 
     The stream is extended by idle cycles past its last beat and past the end
@@ -1296,6 +1315,7 @@ def evaluate(stream, program, tail=64):
     checked_rows = 0
     candidates = 0
     saturated = set()
+    clip_bits = {}
     for index, slot in enumerate(stream.slots):
         if slot.live is None or not tracking.row_enable.get(slot.live_start, False):
             continue
@@ -1309,7 +1329,13 @@ def evaluate(stream, program, tail=64):
         if accept is None or accept > slot.live_start:
             raise ScenarioError(f"enabled live row at {slot.live_start} belongs to no accepted tile")
         settings = engine.tile_settings(accept)
-        scores, masks = row_result(window[0], window[1], window[2], tile.live[y], settings)
+        scores, masks = row_result(window[0], window[1], window[2], tile.live[y], settings,
+                                   revision)
+        clipped = [0] * TILE_WIDTH
+        if revision >= 2 and any(PIXEL_MAX in row_gain(tile.live[y][channel], settings.gain[channel])
+                                 for channel in range(CHANNELS)):
+            _, band_masks = row_result(window[0], window[1], window[2], tile.live[y], settings, 1)
+            clipped = [(m & ~b).bit_count() for m, b in zip(masks, band_masks)]
         # With every base at 1023 the tolerance saturates, so the band covers
         # every value and the result does not depend on the window.
         whole_band = min(settings.base) >= PIXEL_MAX
@@ -1324,6 +1350,7 @@ def evaluate(stream, program, tail=64):
             exp_valid[t] = 1
             exp_user[t] = stream.live_user[t]
             exp_data[t] = pack_result_beat(scores, masks, beat)
+            clip_bits[t] = sum(clipped[beat * LANES:(beat + 1) * LANES])
             if whole_band:
                 saturated.add(t)
 
@@ -1379,7 +1406,8 @@ def evaluate(stream, program, tail=64):
         expect = mask = 0
         if op.op == OP_READ:
             lo, hi = read_windows[index]
-            values = sorted({v & op.mask for v in expected_read(engine, status, index, lo, hi)})
+            values = sorted({v & op.mask for v in expected_read(engine, status, index, lo, hi,
+                                                                revision)})
             if len(values) != 1:
                 raise ScenarioError(f"cfg op {index} (read {op.addr:#x}) after {op.after}: "
                                     f"value ambiguous {[hex(v) for v in values]}")
@@ -1401,6 +1429,7 @@ def evaluate(stream, program, tail=64):
         "dont_care": length - sum(care),
         "checked_rows": checked_rows,
         "candidates": candidates,
+        "clipped": sum(n for t, n in clip_bits.items() if exp_valid[t]),
         "accepted_tiles": len(tracking.accepts),
         "errors": [(t, bits) for t, bits in tracking.errors],
         "cfg_ops": len(program.ops),

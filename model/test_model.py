@@ -228,6 +228,73 @@ class CompareTest(unittest.TestCase):
         self.assertEqual((scores[14], masks[14]), (0, 0))
 
 
+class FullScaleTest(unittest.TestCase):
+    def test_inside_band(self):
+        self.assertEqual(gtd.compare(1023, 1000, 1040), (1, 0))
+        self.assertEqual(gtd.compare(1023, 1000, 1040, revision=2), (1, 0))
+        self.assertEqual(gtd.compare(1023, 1000, 1040, revision=1), (0, 0))
+        self.assertEqual(gtd.compare(1023, 1000, 1023, revision=2), (1, 0))
+        self.assertEqual(gtd.compare(1023, 1023, 1023, revision=2), (1, 0))
+
+    def test_above_band(self):
+        for revision in gtd.REVISIONS:
+            self.assertEqual(gtd.compare(1023, 900, 940, revision), (1, 83))
+            self.assertEqual(gtd.compare(1023, 900, 1022, revision), (1, 1))
+
+    def test_below_band(self):
+        # lo never exceeds 1023 in a tile, but the rule must not hide the excess
+        for revision in gtd.REVISIONS:
+            self.assertEqual(gtd.compare(1023, 1030, 1040, revision), (1, 7))
+
+    def test_one_below_full_scale(self):
+        for revision in gtd.REVISIONS:
+            self.assertEqual(gtd.compare(1022, 1000, 1040, revision), (0, 0))
+            self.assertEqual(gtd.compare(1022, 900, 940, revision), (1, 82))
+            self.assertEqual(gtd.compare(1022, 1030, 1040, revision), (1, 8))
+
+    def test_gained_to_full_scale(self):
+        settings = Settings(gain=(0x400, 0x480, 0x400), base=(40, 40, 40), slope=(0x10,) * 3)
+        self.assertEqual(gtd.gain_value(1000, 0x480), 1023)
+        self.assertEqual(gtd.gain_value(909, 0x480), 1023)
+        self.assertEqual(gtd.gain_value(908, 0x480), 1022)
+        self.assertEqual(gtd.gain_value(1023, 0x3F0), 1007)
+        live = [[[1023] * TILE_WIDTH, [1000] * TILE_WIDTH, [1022] * TILE_WIDTH] for _ in range(3)]
+        live[1][1][5] = 909
+        live[1][1][6] = 908
+        live[1][0][7] = 1022
+        live[1][2][8] = 1023
+        for revision, expected in ((2, (3, 3, 1, 2, 7)), (1, (0, 0, 0, 0, 0))):
+            rows = gtd.tile_result(uniform_rows(3, 1000), live, 3, 9, settings, revision)
+            scores, masks = rows[1]
+            self.assertEqual(set(scores), {0})
+            self.assertEqual(tuple(masks[x] for x in (0, 5, 6, 7, 8)), expected)
+            self.assertEqual(set(rows[0][1]), {expected[0]})
+
+    def test_score_unchanged(self):
+        settings = Settings(gain=(0x400,) * 3, base=(40, 40, 40), slope=(0x10,) * 3)
+        golden = uniform_rows(3, 1000)
+        for y in range(3):
+            for c in range(3):
+                golden[y][c][512:] = [900] * 512
+        live = [[[1023] * TILE_WIDTH, [900] * TILE_WIDTH, [1023] * TILE_WIDTH] for _ in range(3)]
+        results = {revision: gtd.tile_result(golden, live, 0, 0, settings, revision)
+                   for revision in gtd.REVISIONS}
+        for y in range(3):
+            self.assertEqual(results[1][y][0], results[2][y][0])
+            self.assertEqual(results[2][y][0][100], 60)
+            self.assertEqual(results[2][y][1][100], 7)
+            self.assertEqual(results[1][y][1][100], 2)
+            self.assertEqual((results[2][y][0][900], results[2][y][1][900]), (83, 5))
+            self.assertEqual((results[1][y][0][900], results[1][y][1][900]), (83, 5))
+
+    def test_id_per_revision(self):
+        self.assertEqual(gtd.id_value(1), 0x47544401)
+        self.assertEqual(gtd.id_value(2), 0x47544402)
+        self.assertEqual(gtd.id_value(), 0x47544402)
+        with self.assertRaises(ValueError):
+            gtd.id_value(3)
+
+
 class BorderTest(LargeEqual, unittest.TestCase):
     def test_four_edges(self):
         rng = random.Random(11)
@@ -700,6 +767,36 @@ class EvaluateTest(LargeEqual, unittest.TestCase):
         self.assertEqual(expected[cut.live_start], (1, 1, 1, 0))
         self.assertEqual(expected[cut.live_start + 1][0], 0)
         self.assertEqual(expected[cut.live_start - 1][0], 0)
+
+    def test_revisions(self):
+        settings = Settings(gain=(0x400, 0x480, 0x400), base=(30, 30, 30), slope=(0x08,) * 3)
+        found = {}
+        for revision in gtd.REVISIONS:
+            stream = powered_stream()
+            program = CfgProgram()
+            program.commit_settings(settings, after=64)
+            stream.idle_until(600)
+            t = tile(random.Random(47), 3, flat=1010)
+            for row in t.live:
+                row[0][:TILE_WIDTH // 2] = [1023] * (TILE_WIDTH // 2)
+            stream.frame([t])
+            program.read(gtd.ADDR_ID, after=stream.now - 100)
+            vectors = gtd.evaluate(stream, program, revision=revision)
+            reads = [gtd.unpack_fields(gtd.CFG_FIELDS, w) for w in vectors.cfg_lines if w >> 136 == 2]
+            self.assertEqual([r["expect"] for r in reads], [gtd.id_value(revision)])
+            beats = [gtd.unpack_fields(gtd.PIX_FIELDS, w) for w in vectors.pix_lines[:-1]]
+            found[revision] = [f["exp_tdata"] for f in beats if f["exp_valid"] for _ in range(f["repeat"])]
+            self.assertEqual(vectors.summary["clipped"] > 0, revision == 2)
+        self.assertEqual(len(found[1]), len(found[2]))
+        changed = 0
+        for one, two in zip(found[1], found[2]):
+            for lane in range(4):
+                a = (one >> (11 * lane)) & 0x7FF
+                b = (two >> (11 * lane)) & 0x7FF
+                self.assertEqual(a >> 3, b >> 3)
+                self.assertEqual(a & ~b & 7, 0)
+                changed += (b & ~a & 7) != 0
+        self.assertGreater(changed, 0)
 
     def test_commit_landing_after_tile_start(self):
         rng = random.Random(45)
