@@ -20,12 +20,12 @@ tile by a sub-pixel shift that the tile descriptor gives in 1/16 pixel.
 
 The block resamples the golden tile to that shift, takes the 3x3 minimum and
 maximum of the aligned golden around every pixel and widens both by a
-tolerance that grows with the local Sobel gradient. A live pixel, after a
-per-channel gain, that falls outside this band is a candidate. For every pixel
-the block returns a 3-bit candidate mask and an 8-bit excess score, exactly 16
-pixel-clock cycles after the live pixel entered. The latency is fixed because
-the downstream blob labeler rejoins the mask with its own delayed copy of the
-live tile.
+tolerance that grows with the local Sobel gradient. A live pixel channel that
+falls outside this band after a per-channel gain, or that is at full scale,
+is a candidate. For every pixel the block returns a 3-bit candidate mask and
+an 8-bit excess score, exactly 16 pixel-clock cycles after the live pixel
+entered. The latency is fixed because the downstream blob labeler rejoins the
+mask with its own delayed copy of the live tile.
 
 The block is one level, hardened flat on IHP SG13G2. The pixel clock runs at
 160 MHz, which follows from rows of 272 cycles (256 active and 16 blanking) at
@@ -135,7 +135,7 @@ are clamped to its edge, which replicates the borders.
    * - Band
      - lo = min3x3(a) - t and hi = max3x3(a) + t, signed, not clamped
    * - Mask
-     - mask = (v < lo) or (v > hi)
+     - mask = (v < lo) or (v > hi) or (v = 1023)
    * - Excess
      - v - hi when v > hi, lo - v when v < lo, else 0
    * - Score
@@ -155,6 +155,14 @@ tolerance is then subtracted from both, which gives v - hi and lo - v. A
 channel is a candidate when one of the two is positive, and that one is its
 excess. This is the definition above rearranged, so the result is the same
 bit for bit.
+
+A channel whose gained value is 1023 may have been clipped, either by the
+saturation of the gain or already by the camera, and it cannot be compared
+with the golden. Its mask bit is therefore set wherever the band lies. The
+excess and the score still follow the band alone, so a clipped channel inside
+the band has mask bit 1 and excess 0. Because lo never exceeds 1023, such a
+channel is either inside the band or above it. The rule adds no stage, and the
+latency stays 16 cycles.
 
 Operand ranges
 --------------
@@ -322,7 +330,8 @@ must fit the full period at the slow corner.
      - yes
    * - 10
      - Slope multiply, base add, shift and saturation. Distances of the
-       gained value to the 3x3 maximum and minimum
+       gained value to the 3x3 maximum and minimum, full-scale flag of the
+       gained value
      - (joins the golden path)
      - yes
    * - 11
@@ -1483,6 +1492,13 @@ because the requirement of clock gating per lane had no check (a lane whose
 gate never closes passed every testbench run). They are assertions alone, and
 the synthesized netlist is byte-identical to that of the frozen RTL.
 
+Revision 2 (release 1.1) changes the function as a metal-only change of
+release 1.0's layout. A channel at full scale always sets its mask bit
+(section 2.1), through a flag registered beside the edge-10 distances in
+``gtd_band_compare``, and the ID register reads 0x4754_4402, whose low byte is
+the layout revision. Revision 1 (release 1.0) lacks the full-scale rule and
+its ID register reads 0x4754_4401.
+
 Verification
 ============
 
@@ -1494,6 +1510,13 @@ every beat and fails if it differs from 16, and sustains four pixels per
 cycle over full tiles in its workload run. The same testbench runs on the RTL
 and on the synthesized and routed netlists. The runs that cover each case of
 the design review are named in the design review.
+
+The model takes the revision as a setting. The vectors of revision 2 hold
+directed cases of the full-scale rule in the ``row_gaps`` and
+``flat_tolerance`` runs, and the random texture of every run meets the rule
+as well. The ``workload``, ``commits`` and ``reset_pixel`` runs read the ID
+register. The vectors of revision 1 are kept unchanged for release 1.0, and
+the testbench reads either set.
 
 Changes from the implementation plan
 ====================================
