@@ -70,7 +70,7 @@ proc work_needed {result setup_margin hold_margin} {
 }
 
 proc extract_and_read {} {
-    global platform corners output mode design
+    global platform corners output design
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $output/$design.spef
     write_spef $spef
@@ -109,16 +109,16 @@ if {!$needed} {
 # ------------------------------------------------------------------------------
 # Cells that are not touched are locked around legalization, so only new and
 # resized cells move.
-proc cell_state {block} {
-    set state [dict create]
+proc cell_masters {block} {
+    set masters [dict create]
     foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    return $state
+    return $masters
 }
 
 remove_fillers
-set start_state [cell_state $block]
+set start_masters [cell_masters $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -127,8 +127,8 @@ repair_timing -hold -hold_margin $hold_margin
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_state $name] &&
-        [lindex [dict get $start_state $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $start_masters $name] &&
+        [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
