@@ -29,6 +29,10 @@ if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)]} {
     set setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
 }
 
+# A metal-only change must not move or add cells, so with this switch set a
+# database that falls short of a margin stops the stage instead.
+set expect_clean [expr {[info exists ::env(FLOW_ECO_EXPECT_CLEAN)] && $::env(FLOW_ECO_EXPECT_CLEAN) eq "1"}]
+
 # ------------------------------------------------------------------------------
 # Findings
 # ------------------------------------------------------------------------------
@@ -102,6 +106,13 @@ if {!$needed} {
         file copy -force [file rootname $::env(FLOW_INPUT)].$suffix $output/$design.$suffix
     }
     exit
+}
+
+if {$expect_clean} {
+    puts $eco_report "result: repair needed, not allowed in this run"
+    close $eco_report
+    puts "eco: mode $mode, repair needed, not allowed in this run; no database written"
+    exit 1
 }
 
 # ------------------------------------------------------------------------------
