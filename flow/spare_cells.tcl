@@ -8,22 +8,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
-# ------------------------------------------------------------------------------
-# Cluster contents
-# ------------------------------------------------------------------------------
-# Each tie cell drives at most seven inputs, within the library's fanout
-# limit of eight.
-set spare_kit {
-    inv2_0  sg13g2_inv_2     {0 A}
-    inv2_1  sg13g2_inv_2     {0 A}
-    nand2_0 sg13g2_nand2_2   {0 A 0 B}
-    nand2_1 sg13g2_nand2_2   {0 A 0 B}
-    nor2_0  sg13g2_nor2_2    {1 A 1 B}
-    nor2_1  sg13g2_nor2_2    {1 A 1 B}
-    mux2_0  sg13g2_mux2_2    {1 A0 1 A1 1 S}
-    flop_0  sg13g2_sdfrbpq_1 {2 D 2 SCD 2 SCE 2 CLK 2 RESET_B}
-}
-set tie_count 3
+source [file join [file dirname [info script]] spare_kit.tcl]
 
 # ------------------------------------------------------------------------------
 # Cluster sites
@@ -86,31 +71,28 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-proc add_cluster {block db name x y kit tie_count} {
-    set tie_master [$db findMaster sg13g2_tielo]
+proc add_cluster {block db name x y kit tie_count tie_master_name} {
+    set tie_master [$db findMaster $tie_master_name]
+    set tie_pin    [lindex [spare_master_pins $tie_master] 0 0]
     set ties {}
     for {set tie 0} {$tie < $tie_count} {incr tie} {
         set tie_inst [odb::dbInst_create $block $tie_master ${name}_tie_$tie]
         set tie_net  [odb::dbNet_create $block ${name}_low_$tie]
-        [$tie_inst findITerm L_LO] connect $tie_net
+        [$tie_inst findITerm $tie_pin] connect $tie_net
         place_near $tie_inst $x $y
         lappend ties $tie_net
     }
 
-    set added [list]
     foreach {suffix master_name inputs} $kit {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_$suffix]
         foreach {tie pin} $inputs {
             [$inst findITerm $pin] connect [lindex $ties $tie]
         }
         place_near $inst $x $y
-        lappend added $inst
     }
-    return [expr {[llength $added] + $tie_count}]
 }
 
-set spare_total 0
-set spare_area  0.0
+set clusters 0
 foreach lane {0 1 2 3} {
     set centres [lane_arithmetic $block $lane $arithmetic_units]
     if {[llength $centres] < $group_columns * $group_rows} {
@@ -120,9 +102,10 @@ foreach lane {0 1 2 3} {
     foreach site [cluster_sites $centres $group_columns $group_rows] {
         lassign $site x y
         set name [format "spare_lane%d_%02d" $lane $index]
-        incr spare_total [add_cluster $block $db $name $x $y $spare_kit $tie_count]
+        add_cluster $block $db $name $x $y $spare_kit $spare_tie_count $spare_tie_master
         incr index
     }
+    incr clusters $index
     puts "spare_cells: lane $lane, $index clusters among [llength $centres] arithmetic cells"
 }
 
@@ -131,7 +114,12 @@ foreach lane {0 1 2 3} {
 # ------------------------------------------------------------------------------
 # Repair must neither size nor remove the spares.
 connect_supplies
+array set is_spare {}
+foreach inst [concat [spare_cells $block] [spare_ties $block]] {
+    set is_spare([$inst getName]) 1
+}
 set spare_insts {}
+set spare_area  0.0
 set cell_total 0
 set cell_area  0.0
 foreach inst [$block getInsts] {
@@ -140,10 +128,18 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cell_total
     set cell_area [expr {$cell_area + $area}]
-    if {[string match spare_lane* [$inst getName]]} {
+    if {[info exists is_spare([$inst getName])]} {
         lappend spare_insts [$inst getName]
         set spare_area [expr {$spare_area + $area}]
     }
+}
+
+# The kit's structure must find exactly the inserted cells, or repair would
+# be kept off some other cell.
+set spare_total [llength $spare_insts]
+set inserted [expr {$clusters * ([llength $spare_kit] / 3 + $spare_tie_count)}]
+if {$spare_total != $inserted} {
+    error "spare_cells: $inserted cells inserted, but $spare_total found as spares and their ties"
 }
 set_dont_touch [get_cells $spare_insts]
 
