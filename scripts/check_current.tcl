@@ -2,19 +2,8 @@
 # check_current.tcl : power grid current density on the upper layers
 # ==============================================================================
 
-set failures 0
-
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-
-proc give_up {message} {
-  puts "FAIL $message"
-  puts "check_current: FAIL (cannot run)"
-  exit 1
-}
+set check_name check_current
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -30,33 +19,14 @@ set bin_um      20.0
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {LEF_FILES TECH_LEF DEF IR_DIR} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
+require_settings {LEF_FILES TECH_LEF DEF IR_DIR}
 set current_files {}
 foreach net $supply_nets {
   lappend current_files [file join $::env(IR_DIR) $net.current.csv]
 }
-foreach path [concat $::env(LEF_FILES) $::env(TECH_LEF) $::env(DEF) $current_files] {
-  if {![file readable $path]} {
-    give_up "cannot read $path"
-  }
-}
-
-foreach lef $::env(LEF_FILES) {
-  if {[catch {read_lef $lef} message]} {
-    give_up "read_lef $lef: $message"
-  }
-}
-if {[catch {read_def $::env(DEF)} message]} {
-  give_up "read_def $::env(DEF): $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL" || $block eq ""} {
-  give_up "no block in $::env(DEF)"
-}
+require_files [concat $::env(LEF_FILES) $::env(TECH_LEF) $::env(DEF) $current_files]
+read_views
+set block [read_layout $::env(DEF)]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -364,9 +334,4 @@ if {[llength $over] > 10} {
 # Verdict
 # ------------------------------------------------------------------------------
 
-if {$failures > 0} {
-  puts "check_current: FAIL ($failures failures)"
-  exit 1
-}
-puts "check_current: PASS"
-exit 0
+verdict

@@ -2,19 +2,8 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ==============================================================================
 
-set failures 0
-
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-
-proc give_up {message} {
-  puts "FAIL $message"
-  puts "check_floorplan: FAIL (input not read)"
-  exit 1
-}
+set check_name check_floorplan
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -41,32 +30,10 @@ set chain_count         8
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {LEF_FILES DEF START_DEF FLOW_SETTINGS} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
-
-foreach path [concat $::env(LEF_FILES) $::env(DEF) $::env(START_DEF) $::env(FLOW_SETTINGS)] {
-  if {![file readable $path]} {
-    give_up "cannot read $path"
-  }
-}
-
-foreach lef $::env(LEF_FILES) {
-  if {[catch {read_lef $lef} message]} {
-    give_up "read_lef $lef: $message"
-  }
-}
-
-if {[catch {read_def $::env(DEF)} message]} {
-  give_up "read_def $::env(DEF): $message"
-}
-
-set block [ord::get_db_block]
-if {$block eq "NULL" || $block eq ""} {
-  give_up "no block in $::env(DEF)"
-}
+require_settings {LEF_FILES DEF START_DEF FLOW_SETTINGS}
+require_files [concat $::env(LEF_FILES) $::env(DEF) $::env(START_DEF) $::env(FLOW_SETTINGS)]
+read_views
+set block [read_layout $::env(DEF)]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -201,16 +168,7 @@ proc utilization_of {block} {
 
 # The start of placement is the database that placement reads, so it is read
 # into a second database beside the placed one.
-set start_db [odb::dbDatabase_create]
-foreach lef $::env(LEF_FILES) {
-  if {[catch {odb::read_lef $start_db $lef} message]} {
-    give_up "read_lef $lef for START_DEF: $message"
-  }
-}
-if {[catch {odb::read_def [$start_db getTech] $::env(START_DEF)} message] || [$start_db getChip] eq "NULL"} {
-  give_up "read_def $::env(START_DEF): $message"
-}
-set start_utilization [utilization_of [[$start_db getChip] getBlock]]
+set start_utilization [utilization_of [read_layout_apart $::env(START_DEF)]]
 set placed_utilization [utilization_of $block]
 if {$start_utilization < 0} {
   give_up "no rows in $::env(START_DEF), so the core area is unknown"
@@ -758,9 +716,4 @@ if {$stitched == 0} {
 # Verdict
 # ------------------------------------------------------------------------------
 
-if {$failures > 0} {
-  puts "check_floorplan: FAIL ($failures failures)"
-  exit 1
-}
-puts "check_floorplan: PASS"
-exit 0
+verdict

@@ -2,50 +2,17 @@
 # check_pins.tcl : placed pins against the pin order file
 # ==============================================================================
 
-set failures 0
-
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-
-proc give_up {message} {
-  puts "FAIL $message"
-  puts "check_pins: FAIL (input not read)"
-  exit 1
-}
+set check_name check_pins
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {LEF_FILES DEF PIN_ORDER} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
-
-foreach path [concat $::env(LEF_FILES) $::env(DEF) $::env(PIN_ORDER)] {
-  if {![file readable $path]} {
-    give_up "cannot read $path"
-  }
-}
-
-foreach lef $::env(LEF_FILES) {
-  if {[catch {read_lef $lef} message]} {
-    give_up "read_lef $lef: $message"
-  }
-}
-
-if {[catch {read_def $::env(DEF)} message]} {
-  give_up "read_def $::env(DEF): $message"
-}
-
-set block [ord::get_db_block]
-if {$block eq "NULL" || $block eq ""} {
-  give_up "no block in $::env(DEF)"
-}
+require_settings {LEF_FILES DEF PIN_ORDER}
+require_files [concat $::env(LEF_FILES) $::env(DEF) $::env(PIN_ORDER)]
+read_views
+set block [read_layout $::env(DEF)]
 
 # ------------------------------------------------------------------------------
 # Pin order file
@@ -198,9 +165,4 @@ foreach bterm [$block getBTerms] {
 # Verdict
 # ------------------------------------------------------------------------------
 
-if {$failures > 0} {
-  puts "check_pins: FAIL ($failures failures, $ports ports, [llength $order] listed)"
-  exit 1
-}
-puts "check_pins: PASS ($ports ports, [llength $order] listed)"
-exit 0
+verdict "$ports ports, [llength $order] listed"

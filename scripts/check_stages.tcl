@@ -2,19 +2,8 @@
 # check_stages.tcl : arithmetic stage delays and datapath fanout
 # ==============================================================================
 
-set failures 0
-
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-
-proc give_up {message} {
-  puts "FAIL $message"
-  puts "check_stages: FAIL (cannot run)"
-  exit 1
-}
+set check_name check_stages
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -32,42 +21,21 @@ set excluded_pins {CLK A_CLK B_CLK SCD SCE RESET_B SET_B}
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {LEF_FILES LIB_FILES DEF SDC_FILE PARASITICS STAGE_REPORT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
+require_settings {LEF_FILES LIB_FILES DEF SDC_FILE PARASITICS STAGE_REPORT}
 set parasitics $::env(PARASITICS)
 if {$parasitics ni {placement spef}} {
   give_up "PARASITICS is $parasitics, expected placement or spef"
 }
 set rc_file [expr {$parasitics eq "placement" ? "RC_SETTINGS" : "SPEF_FILE"}]
-if {![info exists ::env($rc_file)] || $::env($rc_file) eq ""} {
-  give_up "$rc_file is not set"
-}
-foreach path [concat $::env(LEF_FILES) $::env(LIB_FILES) $::env(DEF) $::env(SDC_FILE) $::env($rc_file)] {
-  if {![file readable $path]} {
-    give_up "cannot read $path"
-  }
-}
-
-foreach lef $::env(LEF_FILES) {
-  if {[catch {read_lef $lef} message]} {
-    give_up "read_lef $lef: $message"
-  }
-}
+require_settings $rc_file
+require_files [concat $::env(LEF_FILES) $::env(LIB_FILES) $::env(DEF) $::env(SDC_FILE) $::env($rc_file)]
+read_views
 foreach lib $::env(LIB_FILES) {
   if {[catch {read_liberty $lib} message]} {
     give_up "read_liberty $lib: $message"
   }
 }
-if {[catch {read_def $::env(DEF)} message]} {
-  give_up "read_def $::env(DEF): $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL" || $block eq ""} {
-  give_up "no block in $::env(DEF)"
-}
+set block [read_layout $::env(DEF)]
 
 # ------------------------------------------------------------------------------
 # Timing, mode func, slow corner
@@ -305,9 +273,4 @@ close $report
 # Verdict
 # ------------------------------------------------------------------------------
 
-if {$failures > 0} {
-  puts "check_stages: FAIL ($failures failures)"
-  exit 1
-}
-puts "check_stages: PASS"
-exit 0
+verdict

@@ -2,19 +2,8 @@
 # check_utilization.tcl : starting and final core utilization
 # ==============================================================================
 
-set failures 0
-
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-
-proc give_up {message} {
-  puts "FAIL $message"
-  puts "check_utilization: FAIL (cannot run)"
-  exit 1
-}
+set check_name check_utilization
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -29,30 +18,8 @@ set utilization_margin 0.01
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {LEF_FILES START_DEF FINAL_DEF} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
-foreach path [concat $::env(LEF_FILES) $::env(START_DEF) $::env(FINAL_DEF)] {
-  if {![file readable $path]} {
-    give_up "cannot read $path"
-  }
-}
-
-# Each layout goes into a database of its own.
-proc read_layout {def} {
-  set db [odb::dbDatabase_create]
-  foreach lef $::env(LEF_FILES) {
-    if {[catch {odb::read_lef $db $lef} message]} {
-      give_up "read_lef $lef: $message"
-    }
-  }
-  if {[catch {odb::read_def [$db getTech] $def} message] || [$db getChip] eq "NULL"} {
-    give_up "read_def $def: $message"
-  }
-  return [[$db getChip] getBlock]
-}
+require_settings {LEF_FILES START_DEF FINAL_DEF}
+require_files [concat $::env(LEF_FILES) $::env(START_DEF) $::env(FINAL_DEF)]
 
 # ------------------------------------------------------------------------------
 # Utilization
@@ -95,8 +62,8 @@ proc measure {block def} {
     die [box_of [$block getDieArea]] core [box_of $core]]
 }
 
-set start [measure [read_layout $::env(START_DEF)] $::env(START_DEF)]
-set final [measure [read_layout $::env(FINAL_DEF)] $::env(FINAL_DEF)]
+set start [measure [read_layout_apart $::env(START_DEF)] $::env(START_DEF)]
+set final [measure [read_layout_apart $::env(FINAL_DEF)] $::env(FINAL_DEF)]
 
 puts [format "%-8s %8s %14s %7s %14s %14s %12s %7s" layout cells cell_um2 macros macro_um2 core_um2 spacer_um2 use]
 foreach {label figures} [list start $start final $final] {
@@ -130,9 +97,4 @@ if {[dict get $final macros] != [dict get $start macros]} {
 # Verdict
 # ------------------------------------------------------------------------------
 
-if {$failures > 0} {
-  puts "check_utilization: FAIL ($failures failures)"
-  exit 1
-}
-puts "check_utilization: PASS"
-exit 0
+verdict
