@@ -563,14 +563,30 @@ proc clock_root {net} {
   return $root
 }
 
-# Spare flops hold no state until a metal-only change wires them in, so they
-# join no chain.
+# Spare flops join no chain. An unused one holds no state, and one that a
+# metal-only change wired in keeps SCE and SCD on its spare tie, so it is a
+# functional register outside the chains. Both are found by their wiring.
+source [file join [file dirname [info script]] .. flow spare_kit.tcl]
+array set off_chain {}
+set spare_flops 0
+foreach cell [spare_cells $block] {
+  if {[spare_kind $cell] eq "flop"} {
+    set off_chain([$cell getName]) 1
+    incr spare_flops
+  }
+}
+set wired_flops [spare_flops_in_use $block]
+foreach cell $wired_flops {
+  set off_chain([$cell getName]) 1
+  if {[clock_root [[$cell findITerm CLK] getNet]] eq "none"} {
+    fail "flop [$cell getName] from spares has a clock that reaches no clock port"
+  }
+}
+
 set flops {}
 set scan_flops {}
-set spare_flops 0
 foreach cell $cells {
-  if {[string match spare_lane* [$cell getName]] && $kind([[$cell getMaster] getName]) in {flop scan_flop}} {
-    incr spare_flops
+  if {[info exists off_chain([$cell getName])]} {
     continue
   }
   switch $kind([[$cell getMaster] getName]) {
@@ -709,8 +725,10 @@ if {$stitched == 0} {
   if {$chained != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - $chained}] of [llength $scan_flops] scan flops are on no chain from scan_in"
   }
-  puts "scan chains: $chained scan flops on $chain_count chains, $spare_flops spare flops on none"
+  puts "scan chains: $chained scan flops on $chain_count chains"
 }
+puts "spare flops: $spare_flops unused, on no chain"
+puts "[llength $wired_flops] flops outside the chains, from spares, SCE tied low"
 
 # ------------------------------------------------------------------------------
 # Verdict

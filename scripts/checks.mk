@@ -48,6 +48,7 @@ IR_DIR         ?= $(SIGNOFF_OUT)/ir
 LAYER_MAP      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CLOCK_SLEW_SDC ?= $(SDC_FILE)
 SCAN_NETLIST   ?= $(STAGE_DIR)/$(DESIGN).v
+SCAN_DEF       ?= $(STAGE_DEF)
 CELL_MODELS    ?= $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_stdcell.v
 SRAM_MODELS    ?= $(SRAM_DIR)/verilog/$(CHECK_SRAM).v \
                   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -103,14 +104,21 @@ sim-four-state:
 # Chains are stitched after the first global placement, so the placed and
 # routed netlists have them and the synthesized one does not. The lane clock
 # gates run on the kit's own model of sg13g2_slgcp_1, whose SCE pin takes
-# scan_en and so opens every lane clock in shift. The spare flops join no
-# chain and are not counted.
+# scan_en and so opens every lane clock in shift. Spare flops, unused or
+# wired in by a metal-only change, join no chain. They are found by their
+# wiring in the layout and left out of the count.
+SCAN_COUNT_LOG = $(CHECK_DIR)/$(CHECK_STAGE)/scan_flops.log
+
 sim-scan:
 	@test -r $(SCAN_NETLIST) || { echo "sim-scan: FAIL, no netlist with stitched chains at $(SCAN_NETLIST)"; exit 1; }
 	@grep -q -E '^ *sg13g2_sdf' $(SCAN_NETLIST) || { echo "sim-scan: FAIL, $(SCAN_NETLIST) has no scan flops"; exit 1; }
+	@mkdir -p $(dir $(SCAN_COUNT_LOG))
+	@DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_NETLIST) $(TIMED_TOOL) scripts/count_scan_flops.tcl > $(SCAN_COUNT_LOG) 2>&1 || \
+	  { grep -E '^FAIL|: FAIL' $(SCAN_COUNT_LOG); echo "sim-scan: FAIL, no count of the chain flops, see $(SCAN_COUNT_LOG)"; exit 1; }
+	@grep -E '^(scan flops|spare flops|[0-9]+ flops outside)' $(SCAN_COUNT_LOG)
 	$(call run_bench,scan_shift_tb,$(CHECK_DIR)/$(CHECK_STAGE)/scan_shift.log, \
 	  $(GATE_SIMULATE) --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
-	  +scan_flops=$$(grep -E '^ *sg13g2_sdf' $(SCAN_NETLIST) | grep -c -v -E '^ *[a-z0-9_]+ +spare_'))
+	  +scan_flops=$$(awk '/^chain flops: / { print $$3 }' $(SCAN_COUNT_LOG)))
 
 # ------------------------------------------------------------------------------
 # Groups
@@ -175,6 +183,9 @@ check-selftest:
 	$(call check_fault,pin_top_metal,check_floorplan,$(CHECK_FAULTS)/pin_top_metal.def,$(CHECK_ORDER),pin desc_valid on TopMetal1)
 	$(call check_fault,strap_top_metal2,check_floorplan,$(CHECK_FAULTS)/strap_top_metal2.def,$(CHECK_ORDER),net VDD has a shape on TopMetal2)
 	$(call check_fault,settings_top_layer,check_floorplan,$(CHECK_DEF),$(CHECK_ORDER),top routing layer to TopMetal1,$$(cat $(CHECK_FAULTS)/settings_top_layer.txt))
+	$(call check_fault,spare_flop_enabled,check_floorplan,$(CHECK_FAULTS)/spare_flop_enabled.def,$(CHECK_ORDER),scan flops have no scan input from a chain)
+	$(call expect_success,spares_renamed,$(MAKE) -s check-floorplan CHECK_DEF=$(CHECK_FAULTS)/spares_renamed.def,spare flops: $$(cat $(CHECK_FAULTS)/spare_flop_count.txt) unused)
+	$(call expect_success,spare_flop_wired,$(MAKE) -s check-floorplan CHECK_DEF=$(CHECK_FAULTS)/spare_flop_wired.def,1 flops outside the chains)
 	$(call plant_script_faults)
 	$(call expect_failure,stage_period,$(MAKE) -s check-stages STAGE_SDC=$(CHECK_FAULTS)/pix_period_doubled.sdc \
 	  STAGE_REPORT=$(CHECK_FAULTS)/stages_period.rpt,worst path uses)
@@ -192,6 +203,8 @@ check-selftest:
 	  SIM_NETLIST=$(CHECK_FAULTS)/out_tvalid_from_data.v CHECK_DIR=$(CHECK_FAULTS),out_tvalid is)
 	$(call expect_failure,scan_input_tied,$(MAKE) -s sim-scan \
 	  SCAN_NETLIST=$(CHECK_FAULTS)/scan_input_tied.v CHECK_DIR=$(CHECK_FAULTS),scan_shift_tb: FAIL)
+	$(call expect_success,sim_scan_spare_wired,$(MAKE) -s sim-scan SCAN_DEF=$(CHECK_FAULTS)/spare_flop_wired.def \
+	  SCAN_NETLIST=$(CHECK_FAULTS)/spare_flop_wired.v CHECK_DIR=$(CHECK_FAULTS)/spare_flop_wired,1 flops outside the chains)
 	@echo "check-selftest: PASS, every check failed on its planted fault"
 
 # Planted inputs of the sign-off scripts, from the placed layout, the

@@ -235,6 +235,87 @@ save strap_top_metal2
 odb::dbSBox_destroy $strap
 
 # ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+
+# The spares are taken here by the names that the flow gives them, so the
+# checks' recognition by wiring is tested against an independent list.
+set spare_flops {}
+set spare_insts {}
+foreach inst [$block getInsts] {
+  if {[string match spare_lane* [$inst getName]]} {
+    lappend spare_insts $inst
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend spare_flops $inst
+    }
+  }
+}
+set chain_flop ""
+foreach inst [$block getInsts] {
+  if {[string match g_lane* [$inst getName]] && [$inst findITerm SCE] ne "NULL"} {
+    set chain_flop $inst
+    break
+  }
+}
+if {[llength $spare_flops] < 2 || $chain_flop eq ""} {
+  puts "FAIL no two spare flops or no lane scan flop in $::env(DEF)"
+  exit 1
+}
+set count_file [open [file join $::env(FAULT_DIR) spare_flop_count.txt] w]
+puts $count_file [llength $spare_flops]
+close $count_file
+
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  return $old
+}
+
+# One spare flop takes the scan enable of a lane flop, so it is a spare no
+# longer and must be found off every chain.
+set enabled [lindex $spare_flops 0]
+set tie_net [move_pin $enabled SCE [[$chain_flop findITerm SCE] getNet]]
+save spare_flop_enabled
+move_pin $enabled SCE $tie_net
+
+# Every spare and tie net renamed, to be found by its wiring alone
+set spare_nets {}
+foreach net [$block getNets] {
+  if {[string match spare_lane* [$net getName]]} {
+    lappend spare_nets $net
+  }
+}
+foreach object [concat $spare_insts $spare_nets] {
+  $object rename "eco_[string range [$object getName] 6 end]"
+}
+save spares_renamed
+foreach object [concat $spare_insts $spare_nets] {
+  $object rename "spare_[string range [$object getName] 4 end]"
+}
+
+# One spare flop wired in as a metal-only change would: clock and data from
+# a lane flop's nets and reset from a new tie-high cell, with SCE and SCD left
+# on the spare tie. The netlist goes with it for the scan simulation.
+set wired [lindex $spare_flops 1]
+set high [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] planted_reset_high]
+set high_net [odb::dbNet_create $block planted_reset_high]
+[$high findITerm L_HI] connect $high_net
+$high setLocation {*}[$wired getLocation]
+$high setPlacementStatus PLACED
+set clock_net [move_pin $wired CLK [[$chain_flop findITerm CLK] getNet]]
+set data_net [move_pin $wired D [[$chain_flop findITerm D] getNet]]
+set reset_net [move_pin $wired RESET_B $high_net]
+save spare_flop_wired
+write_verilog [file join $::env(FAULT_DIR) spare_flop_wired.v]
+move_pin $wired CLK $clock_net
+move_pin $wired D $data_net
+move_pin $wired RESET_B $reset_net
+odb::dbInst_destroy $high
+odb::dbNet_destroy $high_net
+
+# ------------------------------------------------------------------------------
 # Flow settings with a higher routing layer
 # ------------------------------------------------------------------------------
 
