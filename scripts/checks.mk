@@ -3,8 +3,9 @@
 # ==============================================================================
 
 OPENROAD       ?= openroad
-CHECK_DEF      ?= build/kannur_gtd/place/kannur_gtd.def
-CHECK_START    ?= build/kannur_gtd/pdn/kannur_gtd.def
+CHECK_BUILD    ?= build/$(DESIGN)
+CHECK_DEF      ?= $(CHECK_BUILD)/place/$(DESIGN).def
+CHECK_START    ?= $(CHECK_BUILD)/pdn/$(DESIGN).def
 CHECK_ORDER    ?= flow/pin_order.txt
 CHECK_SETTINGS ?= $(sort $(wildcard flow/*.tcl))
 CHECK_DIR      ?= build/checks
@@ -37,13 +38,13 @@ check-floorplan:
 # estimated from placement and simulates the synthesized netlist, eco reads
 # the final routed DEF, its extracted SPEF and its netlist.
 CHECK_STAGE    ?= place
-STAGE_DIR       = build/$(DESIGN)/$(CHECK_STAGE)
+STAGE_DIR       = $(CHECK_BUILD)/$(CHECK_STAGE)
 STAGE_DEF      ?= $(STAGE_DIR)/$(DESIGN).def
 STAGE_SDC      ?= $(SDC_FILE)
 STAGE_REPORT   ?= $(CHECK_DIR)/$(CHECK_STAGE)/stages.rpt
 CHECK_TIMEOUT  ?= 1800
 CHECK_LIBS     ?= $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
-FINAL_GDS      ?= build/$(DESIGN)/final/$(DESIGN).gds
+FINAL_GDS      ?= $(CHECK_BUILD)/final/$(DESIGN).gds
 IR_DIR         ?= $(SIGNOFF_OUT)/ir
 LAYER_MAP      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CLOCK_SLEW_SDC ?= $(SDC_FILE)
@@ -56,7 +57,7 @@ PYTHON_EXE     ?= python3
 
 ifeq ($(CHECK_STAGE),place)
 STAGE_PARASITICS = placement
-SIM_NETLIST     ?= $(SYNTH_NETLIST)
+SIM_NETLIST     ?= $(CHECK_BUILD)/synth/$(DESIGN).v
 else
 STAGE_PARASITICS = spef
 SIM_NETLIST     ?= $(STAGE_DIR)/$(DESIGN).v
@@ -210,8 +211,8 @@ check-selftest:
 # Planted inputs of the sign-off scripts, from the placed layout, the
 # synthesized netlist and the placed netlist with its chains.
 define plant_script_faults
-	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) SDC_FILE=$(SDC_FILE) SIM_NETLIST=$(SYNTH_NETLIST) \
-	  SCAN_NETLIST=build/$(DESIGN)/place/$(DESIGN).v FAULT_DIR=$(CHECK_FAULTS) \
+	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) SDC_FILE=$(SDC_FILE) SIM_NETLIST=$(CHECK_BUILD)/synth/$(DESIGN).v \
+	  SCAN_NETLIST=$(CHECK_BUILD)/place/$(DESIGN).v FAULT_DIR=$(CHECK_FAULTS) \
 	  $(CHECK_TOOL) scripts/plant_check_faults.tcl > $(CHECK_FAULTS)/plant_check_faults.log 2>&1 || \
 	  { cat $(CHECK_FAULTS)/plant_check_faults.log; exit 1; }
 	FAULT_DIR=$(CHECK_FAULTS) TOPMETAL2_LAYER=$$(awk '$$1 == "TopMetal2" { print $$3; exit }' $(LAYER_MAP)) \
