@@ -29,6 +29,10 @@ if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)]} {
     set setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
 }
 
+# A metal-only change must not move or add cells, so with this switch set a
+# database that falls short of a margin stops the stage instead.
+set expect_clean [expr {[info exists ::env(FLOW_ECO_EXPECT_CLEAN)] && $::env(FLOW_ECO_EXPECT_CLEAN) eq "1"}]
+
 # ------------------------------------------------------------------------------
 # Findings
 # ------------------------------------------------------------------------------
@@ -70,7 +74,7 @@ proc work_needed {result setup_margin hold_margin} {
 }
 
 proc extract_and_read {} {
-    global platform corners output mode design
+    global platform corners output design
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $output/$design.spef
     write_spef $spef
@@ -104,21 +108,28 @@ if {!$needed} {
     exit
 }
 
+if {$expect_clean} {
+    puts $eco_report "result: repair needed, not allowed in this run"
+    close $eco_report
+    puts "eco: mode $mode, repair needed, not allowed in this run; no database written"
+    exit 1
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Cells that are not touched are locked around legalization, so only new and
 # resized cells move.
-proc cell_state {block} {
-    set state [dict create]
+proc cell_masters {block} {
+    set masters [dict create]
     foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    return $state
+    return $masters
 }
 
 remove_fillers
-set start_state [cell_state $block]
+set start_masters [cell_masters $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -127,8 +138,8 @@ repair_timing -hold -hold_margin $hold_margin
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_state $name] &&
-        [lindex [dict get $start_state $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $start_masters $name] &&
+        [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }

@@ -2,19 +2,8 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ==============================================================================
 
-set failures 0
-
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-
-proc give_up {message} {
-  puts "FAIL $message"
-  puts "check_floorplan: FAIL (input not read)"
-  exit 1
-}
+set check_name check_floorplan
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -41,32 +30,10 @@ set chain_count         8
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {LEF_FILES DEF START_DEF FLOW_SETTINGS} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
-
-foreach path [concat $::env(LEF_FILES) $::env(DEF) $::env(START_DEF) $::env(FLOW_SETTINGS)] {
-  if {![file readable $path]} {
-    give_up "cannot read $path"
-  }
-}
-
-foreach lef $::env(LEF_FILES) {
-  if {[catch {read_lef $lef} message]} {
-    give_up "read_lef $lef: $message"
-  }
-}
-
-if {[catch {read_def $::env(DEF)} message]} {
-  give_up "read_def $::env(DEF): $message"
-}
-
-set block [ord::get_db_block]
-if {$block eq "NULL" || $block eq ""} {
-  give_up "no block in $::env(DEF)"
-}
+require_settings {LEF_FILES DEF START_DEF FLOW_SETTINGS}
+require_files [concat $::env(LEF_FILES) $::env(DEF) $::env(START_DEF) $::env(FLOW_SETTINGS)]
+read_views
+set block [read_layout $::env(DEF)]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -201,16 +168,7 @@ proc utilization_of {block} {
 
 # The start of placement is the database that placement reads, so it is read
 # into a second database beside the placed one.
-set start_db [odb::dbDatabase_create]
-foreach lef $::env(LEF_FILES) {
-  if {[catch {odb::read_lef $start_db $lef} message]} {
-    give_up "read_lef $lef for START_DEF: $message"
-  }
-}
-if {[catch {odb::read_def [$start_db getTech] $::env(START_DEF)} message] || [$start_db getChip] eq "NULL"} {
-  give_up "read_def $::env(START_DEF): $message"
-}
-set start_utilization [utilization_of [[$start_db getChip] getBlock]]
+set start_utilization [utilization_of [read_layout_apart $::env(START_DEF)]]
 set placed_utilization [utilization_of $block]
 if {$start_utilization < 0} {
   give_up "no rows in $::env(START_DEF), so the core area is unknown"
@@ -605,14 +563,30 @@ proc clock_root {net} {
   return $root
 }
 
-# Spare flops hold no state until a metal-only change wires them in, so they
-# join no chain.
+# Spare flops join no chain. An unused one holds no state, and one that a
+# metal-only change wired in keeps SCE and SCD on its spare tie, so it is a
+# functional register outside the chains. Both are found by their wiring.
+source [file join [file dirname [info script]] .. flow spare_kit.tcl]
+array set off_chain {}
+set spare_flops 0
+foreach cell [spare_cells $block] {
+  if {[spare_kind $cell] eq "flop"} {
+    set off_chain([$cell getName]) 1
+    incr spare_flops
+  }
+}
+set wired_flops [spare_flops_in_use $block]
+foreach cell $wired_flops {
+  set off_chain([$cell getName]) 1
+  if {[clock_root [[$cell findITerm CLK] getNet]] eq "none"} {
+    fail "flop [$cell getName] from spares has a clock that reaches no clock port"
+  }
+}
+
 set flops {}
 set scan_flops {}
-set spare_flops 0
 foreach cell $cells {
-  if {[string match spare_lane* [$cell getName]] && $kind([[$cell getMaster] getName]) in {flop scan_flop}} {
-    incr spare_flops
+  if {[info exists off_chain([$cell getName])]} {
     continue
   }
   switch $kind([[$cell getMaster] getName]) {
@@ -751,16 +725,13 @@ if {$stitched == 0} {
   if {$chained != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - $chained}] of [llength $scan_flops] scan flops are on no chain from scan_in"
   }
-  puts "scan chains: $chained scan flops on $chain_count chains, $spare_flops spare flops on none"
+  puts "scan chains: $chained scan flops on $chain_count chains"
 }
+puts "spare flops: $spare_flops unused, on no chain"
+puts "[llength $wired_flops] flops outside the chains, from spares, SCE tied low"
 
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
-if {$failures > 0} {
-  puts "check_floorplan: FAIL ($failures failures)"
-  exit 1
-}
-puts "check_floorplan: PASS"
-exit 0
+verdict
