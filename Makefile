@@ -47,6 +47,16 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_rev2
 VIEWS_DIR     := views
 ECO_INPUT     := $(BUILD)/change/$(DESIGN)
 ECO_ENV       := FLOW_ECO_EXPECT_CLEAN=1
+# The project's checks read the changed layout after the ECO stage and the
+# start's floorplan and placement before it.
+ifeq ($(CHECK_STAGE),eco)
+CHECK_BUILD   ?= $(BUILD)
+else
+CHECK_BUILD   ?= $(START)
+endif
+CHECK_DEF     ?= $(START)/place/$(DESIGN).def
+CHECK_START   ?= $(START)/pdn/$(DESIGN).def
+CHECK_DIR     ?= build/checks_rev2
 else
 $(error RELEASE must be 1.0 or 1.1)
 endif
@@ -100,7 +110,8 @@ INPUTS_synth     = $(SYNTH_SCRIPT) $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILE) $(SDC
 INPUTS_floorplan = flow/common.tcl flow/floorplan.tcl $(PIN_ORDER) $(SYNTH_NETLIST)
 INPUTS_scan      = flow/common.tcl flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).def
 INPUTS_pdn       = flow/common.tcl flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
-INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
+INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_kit.tcl flow/spare_cells.tcl \
+                   flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/pdn/$(DESIGN).def
 INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/place/$(DESIGN).def
