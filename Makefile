@@ -39,6 +39,7 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 VIEWS_DIR     := releases/1.0/views
 ECO_INPUT     := $(BUILD)/route/$(DESIGN)
 ECO_ENV       :=
+CHECK_REVISION = 1
 else ifeq ($(RELEASE),1.1)
 BUILD         := build/$(DESIGN)_rev2
 RTL_FILES     ?= rtl/kannur_gtd.f
@@ -51,8 +52,10 @@ ECO_ENV       := FLOW_ECO_EXPECT_CLEAN=1
 # start's floorplan and placement before it.
 ifeq ($(CHECK_STAGE),eco)
 CHECK_BUILD   ?= $(BUILD)
+CHECK_REVISION = 2
 else
 CHECK_BUILD   ?= $(START)
+CHECK_REVISION = 1
 endif
 CHECK_DEF     ?= $(START)/place/$(DESIGN).def
 CHECK_START   ?= $(START)/pdn/$(DESIGN).def

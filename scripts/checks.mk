@@ -4,6 +4,7 @@
 
 OPENROAD       ?= openroad
 CHECK_BUILD    ?= build/$(DESIGN)
+CHECK_REVISION ?= 2
 CHECK_DEF      ?= $(CHECK_BUILD)/place/$(DESIGN).def
 CHECK_START    ?= $(CHECK_BUILD)/pdn/$(DESIGN).def
 CHECK_ORDER    ?= flow/pin_order.txt
@@ -100,7 +101,8 @@ endef
 sim-four-state:
 	@test -r $(SIM_NETLIST) || { echo "sim-four-state: FAIL, no netlist $(SIM_NETLIST)"; exit 1; }
 	$(call run_bench,four_state_tb,$(CHECK_DIR)/$(CHECK_STAGE)/four_state.log, \
-	  $(GATE_SIMULATE) --top four_state_tb tb/four_state_tb.sv $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
+	  $(GATE_SIMULATE) --top four_state_tb tb/four_state_tb.sv $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
+	  +revision=$(CHECK_REVISION))
 
 # Chains are stitched after the first global placement, so the placed and
 # routed netlists have them and the synthesized one does not. The lane clock

@@ -125,6 +125,8 @@ module four_state_tb;
 
   // The request is raised at a falling edge and dropped at the falling edge
   // after the acknowledge cycle.
+  int revision;
+
   task automatic read_register(input logic [7:0] address, input logic [31:0] expected);
     int wait_cycles;
 
@@ -188,8 +190,11 @@ module four_state_tb;
     #1;
     pix_rst_n = 1'b1;
 
-    // ID, then STATUS with the pixel domain out of reset
-    read_register(8'h00, 32'h4754_4401);
+    // ID, then STATUS with the pixel domain out of reset. The ID's low byte
+    // is the layout revision, 2 unless +revision=N names another.
+    if (!$value$plusargs("revision=%d", revision))
+      revision = 2;
+    read_register(8'h00, {24'h4754_44, revision[7:0]});
     repeat (8) @(posedge cfg_clk);
     read_register(8'h11, 32'h0000_0000);
 
