@@ -11,23 +11,83 @@ Block
 Description
 -----------
 
-Kannur-GTD is delivered to the chip as a flat hard block on IHP SG13G2. It
-holds the twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist`` line-buffer macros and
-58,463 standard cells after synthesis (sign-off run), and runs on two
-asynchronous clocks, ``pix_clk`` at 160 MHz and ``cfg_clk`` at 50 MHz. Its
-function, ports and registers are defined in the Kannur-GTD specification and
-the Kannur-GTD interface. These notes give what the chip needs to place,
-connect, feed, time and test the block, and how a late fix is made in the
-metal layers alone.
+Kannur-GTD is delivered to the chip as a flat hard block on IHP SG13G2. These
+notes describe release 1.1, which is revision 2 of the block (ID register
+0x4754_4402). It holds the twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+line-buffer macros and runs on two asynchronous clocks, ``pix_clk`` at
+160 MHz and ``cfg_clk`` at 50 MHz. Its function, ports and registers are
+defined in the Kannur-GTD specification and the Kannur-GTD interface.
+
+The layout of release 1.1 is the final layout of release 1.0, changed in the
+metal and via layers alone with the block's spare cells (section 10).
+Synthesis of the revision 2 RTL gives 58,629 standard cells (sign-off run),
+and the equivalence checks of the sign-off prove the changed layout equal to
+that netlist. These notes give what the chip needs to place, connect, feed,
+time and test the block, and how a late fix is made in the metal layers
+alone.
+
+Releases
+--------
+
+Release 1.0 is revision 1 of the block (ID register 0x4754_4401), signed off
+on commit 4a24fc3 in the release run (run 10). Release 1.1 starts from
+release 1.0's final layout, so release 1.0 must still build, byte for byte,
+from the head of the repository. The start is therefore rebuilt from
+committed files and never kept as a copy by hand.
+
+The Makefile selects the release with ``RELEASE``. Release 1.1 is the
+default and builds in ``build/kannur_gtd_rev2``, where it takes release
+1.0's final database as its start. ``RELEASE=1.0`` builds release 1.0 in
+``build/kannur_gtd`` from the files under ``releases/1.0``: full copies of
+the two RTL files that revision 2 changed (``gtd_band_compare.sv`` and
+``gtd_config_port.sv``), the RTL file list, the design description and the
+bench vectors of revision 1, which ``python3 model/gen_cases.py --revision
+1`` regenerates byte for byte. Every other source (the rest of the RTL, the
+testbench, the constraints and the layout flow) is shared. Both releases
+thus keep one flow, one testbench and one set of constraints, and every
+change to the flow is tested against the start's recorded hashes. Building
+release 1.0 from the repository's history (an archive of commit 4a24fc3) was
+not chosen, because it needs the history in every checkout and would leave
+the start out of reach of fixes to the flow.
+
+The targets for the two releases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``make signoff``
+     - Release 1.1. Builds release 1.0's layout as the start, the metal-only
+       change, the ECO stage, the GDS and the hand-off views, then runs the
+       sign-off command with ``signoff/kannur_gtd_rev2.toml`` and the
+       project's routed checks
+   * - ``make signoff-1.0``
+     - ``make RELEASE=1.0 signoff``, release 1.0 as it was signed off, with
+       ``signoff/kannur_gtd.toml``, the design description
+       ``releases/1.0/design.json`` and the views in ``releases/1.0/views``
+   * - ``make check-start``
+     - Builds release 1.0 to GDS and compares the sha256 of its final DEF
+       and GDS with ``releases/1.0/layout.sha256``, the hashes that run 10
+       recorded (DEF 0aada86a..., GDS 3c7c071f...). Any other hash fails
+   * - ``make RELEASE=1.0 TARGET``
+     - Any stage or target of release 1.0, in ``build/kannur_gtd``
+
+``make check-start`` was seen to fail on a changed hash. Release 1.0, built
+again with 4 threads from the files of the head after the flow changes made
+for release 1.1, gave run 10's DEF and GDS byte for byte. Release 1.0's
+committed abstract and timing models stay in ``releases/1.0/views``, and
+``views/`` holds those of release 1.1 (section 9.1).
 
 Sources of the figures
 ----------------------
 
-Every measured figure in these notes comes from the run below, which the
-text calls the sign-off run, or from the read-back of the views of its
-layout (section 9.6), unless it names another layout. Figures that rest on
-the kit's abstract timing or power models of the SRAM macro are marked as
-estimates.
+Every measured figure in these notes comes from the run below that the text
+calls the sign-off run, unless it names another run or layout. Figures that
+rest on the kit's abstract timing or power models of the SRAM macro are
+marked as estimates. Release 1.0's figures, given for comparison, come from
+the release run.
 
 .. list-table::
    :header-rows: 1
@@ -37,32 +97,39 @@ estimates.
      - What was run
      - Layout
    * - Sign-off run
-     - ``make signoff`` in the working tree of commit 288e7d8 (run 8 of
-       the run table in Kannur-GTD runs). It built the block from the RTL
-       to GDS, wrote the hand-off views, ran the whole sign-off command,
-       which ended SIGNOFF PASS, and ran the project's routed checks. The
-       release run (run 10), ``make signoff`` on a clean checkout of
-       commit 4a24fc3, rebuilt the same layout and gave the same sign-off
-       figures, its record check comparing them with run 8's. The
-       figures are read from the sign-off
-       command's timing, clock, power and IR reports, from the routed
-       checks and from the final DEF, the output of the ECO stage.
+     - ``make signoff`` on a clean checkout of commit RELEASE11_COMMIT (run
+       12 of the run table in Kannur-GTD runs). It built release 1.0's
+       layout as the start, made the metal-only change, ran the ECO stage
+       on it, wrote the GDS and the hand-off views, ran the whole sign-off
+       command with the release 1.1 configuration and ran the project's
+       routed checks. The figures are read from the sign-off command's
+       timing, clock, power and IR reports, from the final DEF and from the
+       change report (section 10).
+     - Release 1.0's final layout changed in the metal and via layers by
+       the change stage (section 10.2). Final DEF sha256 d73753ff..., GDS
+       ede44ea7...
+   * - Release run
+     - ``make signoff`` on a clean checkout of commit 4a24fc3 (run 10),
+       release 1.0, which ended SIGNOFF PASS with the same figures as run 8
+       on the same layout.
      - The RTL frozen at commit af963a4, with the lane clock-gate
-       assertions of commit da6741d, which leave the synthesized netlist
-       unchanged. Outline of section 2, spare cells of section 10, and the
-       ECO stage's hold repair
+       assertions of commit da6741d. Spare cells of section 10.1 and the
+       ECO stage's hold repair. Final DEF sha256 0aada86a..., GDS
+       3c7c071f...
 
-The layout now holds the spare cells of section 10 and the repairs of the ECO
-stage, and the ports of scan chain 0 are timed against ``cfg_clk`` (section
-5.2). The sign-off run of commit e4051f7 (run 6) is superseded. Its layout
-had no spare cells and no ECO repair, and its constraints bounded the ports
-of chain 0 by a maximum delay alone.
+A few figures come from the project's routed checks or from the read-back
+of the views on release 1.0's layout (run 10), and each names that run and
+gives the reason it still holds. They are the pin order (section 3.3), the
+scan chain lengths (section 5.2), the grid current and the TopMetal2 check
+(section 6), the densities (section 7.1) and the read-back (section 9.6).
 
 Outline
 =======
 
 The outline below is taken from the final DEF of the sign-off run. It is the
-outline that was fixed at RTL freeze (specification, section 10).
+outline that was fixed at RTL freeze (specification, section 10). The
+sign-off command's frozen check of that run found the outline, the placement
+of every cell and the base layers unchanged from release 1.0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +279,10 @@ Pin order file
 north pins west to east and then the west pins north to south. The floorplan
 places the pins from it, ``make check-pins`` compares a placed or routed DEF
 against it, and ``make handoff`` copies it beside the views. The pins of the
-final DEF of the sign-off run follow the file in order and edge (``make
-check-pins`` passes on it), and every north pin shape lies inside the 1.2 mm
-window.
+final DEF of release 1.0 follow the file in order and edge (``make
+check-pins`` passed on it in run 10), and every north pin shape lies inside
+the 1.2 mm window. The frozen check of the sign-off run found the pins and
+their order unchanged from that layout.
 
 Clocks
 ======
@@ -247,36 +315,44 @@ clock check, both in mode ``func``. Mode ``shift`` gives the same arrivals.
      - Port skew
    * - ``pix_clk``
      - Slow (1.08 V, 125 C)
-     - 7,012
-     - 1.615 ns
-     - 1.540 to 1.693 ns
-     - 0.153 ns
-     - 0.075 ns
+     - 7,024
+     - 1.620 ns
+     - 1.544 to 1.757 ns
+     - 0.213 ns
+     - 0.076 ns
    * - ``pix_clk``
      - Fast (1.32 V, -40 C)
-     - 7,012
-     - 0.688 ns
-     - 0.644 to 0.733 ns
-     - 0.089 ns
-     - 0.044 ns
+     - 7,024
+     - 0.690 ns
+     - 0.645 to 0.740 ns
+     - 0.095 ns
+     - 0.045 ns
    * - ``cfg_clk``
      - Slow (1.08 V, 125 C)
      - 270
-     - 0.518 ns
-     - 0.501 to 0.523 ns
+     - 0.519 ns
+     - 0.503 to 0.524 ns
      - 0.021 ns
      - 0.016 ns
    * - ``cfg_clk``
      - Fast (1.32 V, -40 C)
      - 270
-     - 0.226 ns
-     - 0.219 to 0.232 ns
+     - 0.227 ns
+     - 0.219 to 0.233 ns
      - 0.014 ns
-     - 0.008 ns
+     - 0.007 ns
 
 The twelve macro clocks are left out, because each is taken from higher up
 the tree on purpose, ahead of its read-data registers (specification,
 section 8.5).
+
+The ``pix_clk`` registers include the twelve full-scale registers of
+revision 2 (section 10.3), whose clock wires were added to leaves of the lane
+trees. At the slow corner two of them, on lane 2 leaves, arrive last (up to
+1.757 ns), and the other registers on those two leaves arrive up to 93 ps
+later than in release 1.0 (section 10.5). The range at the slow corner was
+1.540 to 1.693 ns in release 1.0 (run 10), and the skew 0.153 ns. The means
+moved by less than 5 ps.
 
 The port budgets of section 8.1 are counted from the mean insertion delay of
 each domain, not from the clock pin. The chip must therefore balance its
@@ -339,8 +415,11 @@ k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds every
 seven vertical strips of equal count from west to east. Each chain stays
 within one clock domain, so it needs no lockup latch, and no chain ends on
 the first stage of a synchronizer (specification, section 7.2). The lengths
-below are those of the scan shift simulation of the sign-off run, which
-shifted a pattern through every chain.
+below are those of the project's scan shift simulation of release 1.0's
+layout (run 10), which shifted a pattern through every chain. The metal-only
+change of release 1.1 moves no cell and connects no scan pin, so the chains
+are the same, and the sign-off command's gate-level run of the testbench's
+``scan_shift`` test on the final netlist of the sign-off run passed.
 
 .. list-table::
    :header-rows: 1
@@ -375,8 +454,9 @@ shifted a pattern through every chain.
      - 1,002
 
 The 7,282 flops are loaded in 1,002 shift cycles. The spare flops of
-section 10 join no chain, because they are inserted after the chains are
-stitched and their scan pins are tied low.
+section 10 join no chain. They are inserted after the chains are stitched,
+with their scan pins tied low, and the twelve that revision 2 uses as
+full-scale registers keep SCE and SCD on their tie nets.
 
 The two test pins select the mode as the table below shows. Only the two
 modes are timed.
@@ -429,7 +509,7 @@ ports of chain 0 gave the worst slacks below in the sign-off run.
      - +28.867 ns
      - +0.170 ns
    * - ``scan_out[0]``
-     - +29.159 ns
+     - +29.158 ns
      - +0.182 ns
 
 Supplies
@@ -479,13 +559,15 @@ crosses. The block was analysed with exactly these feed points, VDD at
 y = 72.68 + k 200 um and VSS at y = 172.68 + k 200 um in block coordinates
 (seven of each, 438 VDD and 434 VSS crossings). They are listed in the
 ``[power]`` section of ``signoff/kannur_gtd.toml``, which
-``flow/power_sources.py`` writes from a routed DEF, and the list made from
-the final DEF of the sign-off run is the same as the one committed. A chip
-grid at another pitch or offset must be analysed again.
+``flow/power_sources.py`` writes from a routed DEF. The list made from the
+final DEF of release 1.0 (run 10) is the same as the one committed, and the
+frozen check of the sign-off run found TopVia1 and TopMetal1 unchanged from
+that layout. A chip grid at another pitch or offset must be analysed again.
 
 The block draws nothing on TopMetal2, so the layer is free for the chip over
 the whole block. ``make check-topmetal2`` found no TopMetal2 shape in the GDS
-of the sign-off run.
+of release 1.0 (run 10), and the frozen check of the sign-off run found
+TopVia2 and TopMetal2 unchanged from that layout.
 
 Power and static drop
 ---------------------
@@ -506,7 +588,11 @@ The static drop was computed at that power from ideal sources at the feed
 points of section 6.2. The limit is the specification's 2.5% per rail, and
 the chip's own drop down to the feed points adds to these figures. The grid
 current share comes from the project's grid current check
-(``make check-current``) on the currents of the same run.
+(``make check-current``) on the currents of release 1.0's run 10, whose
+drop was within 0.01 mV of the sign-off run's on the same supply layers.
+Release 1.0 drew 206.4 mW (run 10). The metal-only change added 0.5 mW, of
+which 0.33 mW is in the registers, the twelve new ones among them, and
+0.10 mW in the clock trees.
 
 .. list-table::
    :header-rows: 1
@@ -515,17 +601,17 @@ current share comes from the project's grid current check
    * - Figure (sign-off run)
      - Value
    * - Power, workload run, typical corner
-     - 206.4 mW, 172 mA at 1.2 V
+     - 206.9 mW, 172 mA at 1.2 V
    * - SRAM macros
      - 88.8 mW (estimate)
    * - Clock trees
-     - 21.7 mW
+     - 21.8 mW
    * - Static drop, VDD
      - 0.111% (1.33 mV)
    * - Static drop, VSS
-     - 0.121% (1.45 mV)
+     - 0.122% (1.46 mV)
    * - Grid current, largest share of the DC electromigration limit
-     - 3.1%, in a Via4 cut of VDD
+     - 3.1%, in a Via4 cut of VDD (run 10)
 
 Layers
 ======
@@ -567,9 +653,14 @@ block alone falls short of them. The chip's fill must keep the kit's
 spacing to the block's shapes, as it does to its own.
 
 The kit's extra DRC rules found no marker on the layout of commit e4051f7
-or on the release layout, where the density rules ran with them (run 9). The
-table below gives the block's own densities and the minimum-density rules
-that they miss. No maximum-density or slit rule failed.
+or on release 1.0's layout, where the density rules ran with them (run 9).
+The table below gives the densities of release 1.0's layout and the
+minimum-density rules that they miss. No maximum-density or slit rule
+failed. The sign-off run checks no density. The metal-only change adds
+63,468 um of wire on Metal1 to Metal5 (sign-off run against run 10), at
+most 27,547 um on one layer (Metal4). At the minimum width of 0.2 um that
+raises a layer's density by about 0.15 percentage points (estimate), so
+release 1.1 misses the same rules.
 
 .. list-table::
    :header-rows: 1
@@ -695,25 +786,29 @@ parasitics and the 5% derate.
    * - Figure (sign-off run)
      - Value
    * - Worst setup slack, mode ``func``, slow corner
-     - +0.342 ns, a data path (``tolerance_e10`` to ``score_e11`` in
+     - +0.311 ns, a data path (``tolerance_e10`` to ``score_e11`` in
        lane 1)
    * - Worst recovery slack, mode ``func``, slow corner
-     - +0.570 ns, in the pixel reset tree
+     - +0.566 ns, in the pixel reset tree
    * - Worst setup slack from a stream input, mode ``func``, slow corner
-     - +1.110 ns (``gold_tvalid``)
+     - +1.108 ns (``gold_tvalid``)
    * - Worst setup slack at an output port, mode ``func``, slow corner
-     - +2.436 ns (``out_tdata[32]``)
+     - +2.438 ns (``out_tdata[32]``)
    * - Worst hold slack at a port, mode ``func``, fast corner
-     - +0.146 ns (``scan_in[1]``), and +0.157 ns at a stream input
+     - +0.147 ns (``scan_in[1]``), and +0.157 ns at a stream input
        (``live_tdata[111]``)
    * - Worst hold slack, mode ``func``, fast corner
      - +0.115 ns, at an SRAM data input (estimate)
    * - Worst setup slack of an SRAM read path, mode ``func``, slow
        corner
-     - +0.448 ns (estimate)
+     - +0.450 ns (estimate)
    * - Mode ``shift``, worst setup slack at the slow corner and worst hold
        slack at the fast corner
-     - +26.404 ns, +0.115 ns at an SRAM data input (estimate)
+     - +26.330 ns, +0.115 ns at an SRAM data input (estimate)
+
+In release 1.0 (run 10) the worst setup slack was +0.342 ns in mode
+``func`` and +26.404 ns in mode ``shift``. Section 10.5 gives the cause of
+each change, and every other figure above moved by less than 5 ps.
 
 The port skew that these results include is given in section 4.
 
@@ -723,7 +818,8 @@ Hand-off views
 Views
 -----
 
-``make handoff`` writes the views below into ``build/kannur_gtd/handoff/``
+``make handoff`` writes the views below into the ``handoff/`` folder of the
+release's build folder (``build/kannur_gtd_rev2/handoff/`` for release 1.1)
 from the final database of the flow, the output of the ECO stage, and fails
 when any of them is missing or empty. ``make signoff`` writes them in the
 same way before it runs the sign-off command. Each text view starts with a
@@ -732,10 +828,22 @@ the same bytes. ``make views`` copies the abstract and the two timing models
 into ``views/``, where the rebuilt check of the sign-off command compares
 them with the files of its own run.
 
-The views of these notes are built from the layout of commit abe815d and
-later, the layout of the sign-off run (run 8). The abstract and the timing
-models in ``views/`` come from that layout, and the rebuilt check of the
-sign-off run passed on them.
+The views of these notes are built from the changed layout of release 1.1,
+the layout of the sign-off run (commit RELEASE11_COMMIT). The abstract and
+the timing models in ``views/`` come from that layout, and the rebuilt check
+of the sign-off run compares them with the files that it builds. Release
+1.0's abstract and timing models stay in ``releases/1.0/views``.
+
+The abstract differs from release 1.0's only in the obstructions on Metal2
+to Metal5, where the change drew its wires. The outline, the signal pins and
+the supply pins are the same. The timing models differ from release 1.0's
+in most arcs by a few picoseconds. The largest changes are at the slow
+corner: up to 0.16 ns in the minimum period of ``cfg_clk`` and 0.14 ns in
+the setup arcs of ``cfg_addr``, ``cfg_req`` and ``cfg_we``, whose paths now
+include the long wires from the ID read select to the two read-data muxes
+of section 10.3, and up to 0.14 ns in the setup and hold arcs of
+``scan_in[5]`` and ``scan_in[6]``, whose input wires gained 26 and 31 fF of
+coupling to new wires beside them (nominal extraction).
 
 The views are listed below with their corner or mode and the script that
 writes them. Each script runs in a tool session of its own.
@@ -856,10 +964,11 @@ when the block's clock pin does, plus the model's insertion delay, each
 port delay counted from the late arrival for ``-max`` and the early one for
 ``-min`` as at sign-off. The worst setup and hold slack of every port is
 compared with the block's own extracted timing at both corners and written
-to ``build/kannur_gtd/handoff/readback.rpt``.
+to ``readback.rpt`` in the ``handoff/`` folder.
 
-The read-back of the views of the sign-off run's layout gave the largest
-differences below, model minus block, over every port but the two resets.
+The read-back has not been run on the views of release 1.1. On the views of
+release 1.0's layout (run 10) it gave the largest differences below, model
+minus block, over every port but the two resets.
 
 .. list-table::
    :header-rows: 1
@@ -881,9 +990,9 @@ differences below, model minus block, over every port but the two resets.
 
 Every difference beyond 5 ps gives the model less slack than the block. The
 bound of the reset inputs (section 5.1) cannot be represented in a timing
-model. The model is therefore 4.288 ns too generous for ``pix_rst_n`` and
-0.451 ns for ``cfg_rst_n`` at the slow corner (1.756 and 0.202 ns at the
-fast corner), and the chip must bound the reset wires itself.
+model. Release 1.0's model is therefore 4.288 ns too generous for
+``pix_rst_n`` and 0.451 ns for ``cfg_rst_n`` at the slow corner (1.756 and
+0.202 ns at the fast corner), and the chip must bound the reset wires itself.
 
 Spare cells and metal-only changes
 ==================================
@@ -901,11 +1010,8 @@ spares are inserted after global placement and scan stitching, so they join
 no scan chain, and timing repair never sizes or removes them. The 40
 clusters hold 440 cells, 320 spares and 120 tie cells.
 
-Every instance of a cluster is named ``spare_lane<L>_<NN>_<kind>_<i>``, where
-L is the lane (0 to 3) and NN the cluster (00 to 09). Clusters 00 to 04 lie
-in the southern band of the lane's arithmetic and 05 to 09 in the northern
-band, each from west to east. A cluster holds the cells below. Every output
-of a spare is left open.
+A cluster holds the cells below, as ``flow/spare_kit.tcl`` defines them. In
+an unused spare every output is left open and every input is tied low.
 
 .. list-table::
    :header-rows: 1
@@ -930,78 +1036,366 @@ of a spare is left open.
      - ``sg13g2_sdfrbpq_1``
      - D, SCD, SCE, CLK and RESET_B, by net ``low_2``
 
-The tie cells are ``spare_lane<L>_<NN>_tie_<t>`` (``sg13g2_tielo``, t from
-0 to 2), and each drives net ``spare_lane<L>_<NN>_low_<t>``. No tie net
-carries more than seven inputs, within the library's fanout limit of 8, and
-an unused tie output can serve as a constant in a fix. The final DEF of the
-sign-off run holds all of these cells, and no output of a spare is
-connected. On that layout the ECO stage added or resized 151
-cells and routed 275 nets again to repair hold in mode ``func``, and found
-nothing to do in mode ``shift`` (Kannur-GTD runs, run 8).
+The flow names each spare ``spare_lane<L>_<NN>_<kind>_<i>`` and each tie
+cell ``spare_lane<L>_<NN>_tie_<t>`` (``sg13g2_tielo``, t from 0 to 2), which
+drives net ``spare_lane<L>_<NN>_low_<t>``. L is the lane (0 to 3) and NN the
+cluster, 00 to 04 in the southern band of the lane's arithmetic and 05 to
+09 in the northern band, each from west to east. These names are for
+reading only. The flow and the project's checks recognize a spare by its
+wiring, through ``flow/spare_kit.tcl``: an unused spare drives nothing, and
+every input, the flop's clock among them, lies on a net driven by a tie
+cell. A change may therefore use any spare for any lane, and a used spare
+keeps its name. No tie net carries more than seven inputs, within the
+library's fanout limit of 8, and an unused tie output can serve as a
+constant in a fix.
+
+A spare flop that a change uses keeps SCE and SCD on its tie net, so it is
+on no scan chain and always captures D. The floorplan check and the scan
+shift simulation count such flops apart from the chains, and fail when the
+clock of one reaches no clock port.
+
+Release 1.0's layout holds all 320 spares unused. On that layout the ECO
+stage added or resized 151 cells and routed 275 nets again to repair hold
+in mode ``func``, and found nothing to do in mode ``shift`` (Kannur-GTD
+runs, run 8). Revision 2 uses 146 of the spares (section 10.3).
 
 Metal-only changes
 ------------------
 
-A fix with the spare cells changes only the signal routing, on Metal1 to
-Metal5 and Via1 to Via4. The base layers (NWell, Activ, GatPoly, the pSD and
-nSD implants and Cont) must stay unchanged, and with them every cell, filler
-and macro in its place. TopVia1, TopMetal1 and the pins stay unchanged as
-well. No such change has been made on this block yet. It takes the steps
+A metal-only change draws only on Metal1 to Metal5 and Via1 to Via4. The
+base layers (NWell, Activ, GatPoly, the pSD and nSD implants and Cont) stay
+unchanged, and with them every cell, filler and macro in its place. TopVia1,
+TopMetal1, the pins and the layers above stay unchanged as well. Revision 2
+was made in the steps below, each a target of the Makefile with
+``RELEASE=1.1``.
+
+#. The RTL was changed first, in commit 5dcb7ec, with the written reason
+   that every change after freeze needs (specification, section 10.2).
+   Release 1.0's two RTL files were kept under ``releases/1.0`` (section
+   1.2).
+#. Release 1.0 was built again to GDS and gave the hashes that run 10
+   recorded, which ``make check-start`` checks. Its final database,
+   ``build/kannur_gtd/eco``, is the start of the change, and the release
+   1.1 targets build it with ``RELEASE=1.0`` when it is missing or out of
+   date.
+#. ``make change`` runs ``flow/metal_change.tcl`` on the start. Each input
+   of a spare that the change uses is taken off its tie net and connected
+   to its net in the logic, the spare's output takes over the net that it
+   replaces, and the changed nets are routed again (section 10.4).
+   ``flow/changed_nets.py`` then compares the changed DEF with the start's
+   and completes the change report.
+#. ``make eco`` runs the ECO stage on the changed database with
+   ``FLOW_ECO_EXPECT_CLEAN=1``. It times both modes at both corners with
+   extracted parasitics and must find nothing to do, because any repair
+   would place or resize cells. A database short of a margin fails the
+   stage, and no database is written.
+#. ``make gds`` writes the GDS, ``make views`` copies the abstract and the
+   timing models into ``views/``, and ``make signoff`` runs the whole
+   sign-off with ``signoff/kannur_gtd_rev2.toml``. That configuration holds
+   the ``[frozen]`` table of section 10.4 and reads the synthesized netlist
+   of the revision 2 RTL beside the changed layout. Its equivalence checks
+   prove the changed layout equal to the changed RTL, and its frozen check
+   confirms that no cell, filler, pin or base-layer shape has moved.
+
+``make signoff`` runs steps 3 to 5 itself. The stages from synthesis to
+routing are those of release 1.0 and run only in ``build/kannur_gtd``.
+Synthesis of the revision 2 RTL in ``build/kannur_gtd_rev2`` serves the
+equivalence checks alone. In the sign-off run the sign-off command proved
+every output and all 7,298 register next states of the changed layout equal to
+that netlist. Its comparison with the RTL proved 6,506 register next states
+and left 792 compare points to 64 random runs of 20,000 cycles, which found no
+difference, as for release 1.0. The project's own equivalence run on the
+routed netlist (``make equivalence-routed``), run on the same layout, found it
+equivalent to the revision 2 RTL.
+
+Change of revision 2
+--------------------
+
+Revision 2 sets the mask bit of every channel whose gained value is 1023,
+and the ID register reads 0x4754_4402. The full-scale test needs the AND of
+the ten bits of each gained value, which is registered at pipeline edge 9
+(``gained_e9``), and an OR into the channel's mask bit, registered at edge
+11 (``mask_e11``). The point where the new logic joins was chosen from the
+slacks of the start, timed on the flow's extraction at both corners, which
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Paths of the start
+     - Setup
+     - Hold
+   * - Band compare (stage 11), worst: the score path from
+       ``tolerance_e10`` to ``score_e11`` in lane 1
+     - +0.371 ns
+     -
+   * - Inputs of the 12 mask registers ``mask_e11``
+     - +2.16 to +3.21 ns, the least in lane 3 blue
+     - +0.28 to +0.43 ns
+   * - Stage-10 inputs from ``gained_e9``
+     - +2.43 ns or more
+     -
+   * - Inputs of the read-data registers ``cfg_rdata[0]`` and
+       ``cfg_rdata[1]``, on ``cfg_clk``
+     - +6.56 and +6.70 ns
+     -
+
+The score path has no room for another gate, while the mask register's
+input has more than 2 ns. The full-scale AND therefore feeds a new stage-10
+register, a spare flop with a whole period for its input, and the registered
+flag joins the old mask input through an OR at the mask register's input,
+not later in the pipeline. The latency stays at 16 cycles.
+
+Each of the twelve channels (four lanes of three) is given the logic below,
+12 spares a channel and 144 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Spares
+     - Function
+   * - 5 NAND2
+     - NAND of the gained bits 0 and 1, 2 and 3, 4 and 5, 6 and 7, 8 and 9
+   * - 2 NOR2
+     - AND of bits 0 to 3 and AND of bits 4 to 7
+   * - 1 NAND2
+     - NAND of bits 0 to 7
+   * - 1 NOR2
+     - AND of bits 0 to 9, the value 1023
+   * - 1 flop
+     - Full-scale register at edge 10, with D from the AND and CLK from a
+       leaf net of the lane's gated clock
+   * - 1 inverter
+     - Logic 1 on the flop's RESET_B, with its own input left on its tie
+   * - 1 MUX2
+     - OR into the mask register's D, with S and A1 on the full-scale flag
+       and A0 on the old mask input
+
+The full-scale register of the RTL has no reset, so RESET_B is held high.
+The revision in the ID register takes two more spare muxes, for 146 spares
+in all. Bits 31 to 24 of the read data come from the ID register alone, so
+the input of every register of those bits that reads 1 in the ID (24, 25,
+26 and 30) is the ID read select. The script takes that net from bit 24 and
+stops if bits 25, 26 and 30 do not share it. The mux of bit 0 has S on the
+select, A0 on the register's old input and A1 left on its tie, which clears
+bit 0 under the select. The mux of bit 1 has S and A1 on the select and A0
+on the old input, which sets bit 1 under the select.
+
+Each full-scale flop and its clock leaf are chosen together, among the free
+spare flops and the leaf nets of the lane's gated clock with fewer than 8
+loads. The choice minimizes three times the clock wire (from the flop to the
+nearest pin of the leaf) plus the data wires (from the gained registers and to
+the mask register), because load on a leaf delays the clock of its other
+registers and eats their hold margin, while the data wires have most of a
+period to spare. A first try took the nearest leaf with room, measured from
+its driver, and connected flops to leaves up to 1.1 mm away. One leaf's load
+rose from 0.036 to 0.167 pF, its other registers were clocked 56 ps later at
+the fast corner, and the worst hold slack at the fast corner fell from +0.136
+to +0.089 ns on the flow's extraction, below the ECO stage's margin of 0.09
+ns. With the joint choice it is +0.135 ns.
+
+Routing and checks
+------------------
+
+Every net that gained or lost a pin, tie nets included, loses its wires and
+is routed again, by incremental global routing and then detailed routing.
+The other nets keep their wires, but the router may move some of them to
+make room, and it moved 26 (for example ``net11640``, ``net12321`` and the
+lane 3 clock leaf ``clknet_leaf_61_g_lane_3__u_lane__0372_``). The router
+left no violation and no antenna violation, and the stage fails on either.
+An antenna violation on a new wire is to be removed by a change of layer,
+never by a diode, which would add a cell. A run that held every other net
+(about 70,000) as fixed wiring was tried and not used. Its detailed routing
+ran for 10 minutes over 33 rounds and left 11 violations and 4 shorts,
+because some new wires could not reach their pins without moving a
+neighbour.
+
+The change report, ``build/kannur_gtd_rev2/reports/metal_change.rpt``,
+lists every spare used with its cluster, kind and function, the spares
+still free by lane and kind, the slacks of the mask and read-data
+endpoints before and after, and every changed net with its layers and vias.
+It counts the nets below.
+
+.. code-block:: text
+
+   routing compared with the start (build/kannur_gtd/eco/kannur_gtd.def)
+   components added 0, removed 0, moved or changed 0
+   nets changed 399 (new 146, rewired 227, rerouted only 26)
+
+The changed nets lie on Metal1 to Metal5 and Via1 to Via4, and none on
+TopVia1 or TopMetal1. The ECO stage found nothing to do in either mode on
+the changed database. Its figures on the flow's extraction, against margins
+of 0.15 ns for setup and 0.09 ns for hold, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``func``
+     - +0.363 ns
+     - +0.336 ns
+     - +2.597 ns
+     - +0.135 ns
+   * - ``shift``
+     - +26.378 ns
+     - +0.336 ns
+     - +28.398 ns
+     - +0.135 ns
+
+The sign-off configuration of release 1.1 holds the ``[frozen]`` table
 below.
-
-#. The fix is made in the RTL first, with the written reason that every
-   change after freeze needs (specification, section 10.2).
-#. A copy of the final database of the signed-off layout is kept as the
-   start of the comparison.
-#. In the final database, each input of a spare that the fix uses is
-   disconnected from its tie net and connected to its net in the logic, the
-   spare's output takes over the net that it replaces, and only the changed
-   nets are routed again. An antenna violation on a new wire is removed by
-   a change of layer, never by a diode cell.
-#. The ECO stage is run on the changed database. It times both modes at
-   both corners with extracted parasitics, and it must end with nothing to
-   do, because any repair that it makes places or resizes cells, and the
-   change is then no longer metal-only.
-#. The GDS is written and the whole sign-off is run again, with the table
-   below added to the sign-off configuration. The sign-off reads a copy of
-   the build folder (``-D build=FOLDER``) that holds the synthesized netlist
-   of the changed RTL beside the changed layout. Its equivalence checks prove
-   the changed layout equal to the changed RTL, and its frozen check confirms
-   that no cell, filler or base-layer shape has moved.
-
-Note that the stages of ``make`` follow the RTL through the synthesized
-netlist, so once the RTL holds the fix, ``make eco`` or ``make gds`` would
-start a new layout from synthesis. Steps 3 to 5 must keep the stages before
-the ECO stage from running again, which the flow has no target for yet. The
-``[frozen]`` table for such a change is shown below.
 
 .. code-block:: toml
 
    [frozen]
-   start  = "build/frozen/kannur_gtd.odb"
-   keep   = ["ports", "placement", "base_layers", "clock_tree", "pins",
-             "pin_order", "outline"]
-   layers = ["TopVia1", "TopMetal1"]
-   reason = "metal-only fix with the spare cells"
+   start  = "$start/eco/kannur_gtd.def"
+   keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+   layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   reason = "metal-only functional change with spare cells: clipped channels always set their mask bit, and the ID register reads layout revision 2"
 
-The start is the copy of the signed-off database. ``logic`` and ``netlist``
-are not kept, because the fix changes both. ``clock_tree`` is left out when
-the fix clocks a spare flop, which adds a sink to a lane's tree. A spare
-flop that a fix uses stays off the scan chains unless the fix also threads
-its SCD and SCE pins into one.
+The start is release 1.0's final layout, rebuilt by the same run.
+``logic`` and ``netlist`` are not kept, because the change alters both, and
+``clock_tree`` is left out, because the full-scale flops add sinks to the
+lane trees. ``layers`` lists the layers that must not change at all, those
+above the change, and not the layers that the change draws on. The frozen
+check of the sign-off run gave the figures below, and found no change in
+any kept item or listed layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (sign-off run)
+     - Value
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - Nets routed again
+     - 399
+
+Spares left and timing
+----------------------
+
+The spares still free after the change are given below by lane and kind,
+from the change report. A lane's count covers the spares of its clusters,
+whichever lane they serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Lane
+     - Flop
+     - Inverter
+     - MUX2
+     - NAND2
+     - NOR2
+   * - 0
+     - 7
+     - 17
+     - 7
+     - 1
+     - 12
+   * - 1
+     - 6
+     - 16
+     - 7
+     - 0
+     - 7
+   * - 2
+     - 8
+     - 18
+     - 7
+     - 2
+     - 11
+   * - 3
+     - 7
+     - 17
+     - 5
+     - 5
+     - 14
+   * - All
+     - 28
+     - 68
+     - 26
+     - 8
+     - 44
+
+The table below compares the timing of the two releases where the change
+moved it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (run 10)
+     - Release 1.1 (sign-off run)
+   * - Worst setup slack, mode ``func``, slow corner, lane 1 score path
+     - +0.342 ns, from ``tolerance_e10[10]``
+     - +0.311 ns, from ``tolerance_e10[20]``
+   * - Worst hold slack, mode ``func``, fast corner, SRAM data input
+     - +0.115 ns (estimate)
+     - +0.115 ns (estimate)
+   * - Worst setup slack, mode ``shift``, slow corner, ``cfg_addr`` to
+       ``cfg_rdata``
+     - +26.404 ns
+     - +26.330 ns
+   * - Mask register inputs, flow's extraction, setup and hold
+     - +2.16 to +3.21 ns, +0.28 to +0.43 ns
+     - +1.87 to +2.84 ns, +0.19 to +0.45 ns
+   * - Worst clock slew, typical corner (limit 150 ps)
+     - 64 ps
+     - 125 ps, at the full-scale flop of lane 2 green
+   * - Least capacitance margin on a pin, slow corner
+     - 6.6 fF of 64 fF, at an SRAM output
+     - 250.6 fF of 300 fF, at ``gained_e9[18]`` of lane 3
+
+The worst setup path is still the lane 1 score path through band compare,
+now from ``tolerance_e10[20]``. Its nets keep their wires, but new wires
+beside them added coupling, 1.8 fF at the slow corner on the 80 fF net of a
+weak gate (an ``sg13g2_nor2b_1``), whose stage alone takes 0.91 ns. The
+clock reaches both ends of the path about 4 ps later than in release 1.0,
+which cancels out. In mode ``shift`` the worst path now runs from
+``cfg_addr[0]`` through the ID read select and its new wire to the read-data
+mux of bit 1 in a lane 2 cluster. The worst hold slack, at the data input of
+lane 3's previous-golden SRAM, is unchanged.
+
+The new clock wires load the twelve leaves that the full-scale flops joined.
+On each leaf the other registers are clocked later than in release 1.0, by at
+most 11 to 93 ps at the slow corner and 5 to 29 ps at the fast corner,
+depending on the leaf. The most are on the two lane 2 leaves of the green and
+blue flags, whose wire capacitance at the slow corner rose from 13 and 16 fF
+to 88 and 60 fF. Some gained registers now drive long wires to spares in
+another lane's clusters. The least capacitance margin in the block is at
+lane 3's ``gained_e9[18]``, which drives a NAND2 in a lane 2 cluster.
 
 Open items
 ==========
 
-The block is signed off on the layout of the sign-off run. The following
-items are open at the time of these notes.
+The following items are open for release 1.1.
 
 * The block carries no metal fill, and its densities meet the kit's
   minimum-density rules only once the chip's fill enters its outline
-  (section 7.1).
+  (section 7.1). The densities of release 1.1 are estimated from release
+  1.0's and were not measured.
 * Hold into the SRAM data inputs has the least margin in the block, in both
   modes at the fast corner (section 8.3). That figure, the SRAM read paths
   and the SRAM power rest on the kit's abstract models of the macro and
   remain estimates.
-* The metal-only change of section 10.2 has not been tried, and the flow has
-  no target that keeps the routed layout while the RTL changes.
+* The twelve full-scale registers of revision 2 are outside the scan chains
+  (section 10.1), so stuck-at faults on them and on their gates are not
+  covered by scan tests.
+* The project's simulator fails the testbench's ``reset_pixel`` run on both
+  revisions. A ``STATUS`` read at the exact edge of a pixel reset returns 0
+  where 1 is expected, and release 1.0's testbench and vectors fail the same
+  way. The sign-off command's testbench runs, in Verilator, pass all twelve
+  runs on both releases (runs 10 and 12).
+* The views of release 1.1 have not been read back in a stand-in top
+  (section 9.6).
