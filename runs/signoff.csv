@@ -14,3 +14,18 @@ kannur_gtd,setup_slack_ns,0.341923
 kannur_gtd,synth_cells,58463
 kannur_gtd,timed_endpoints,33951
 kannur_gtd,wire_length_um,3.56516e+06
+kannur_gtd-rev2,bench_latency_cycles,16
+kannur_gtd-rev2,bench_pixels_per_cycle,4
+kannur_gtd-rev2,cell_area_um2,1.04935e+06
+kannur_gtd-rev2,core_area_um2,3.38718e+06
+kannur_gtd-rev2,die_area_um2,3.55932e+06
+kannur_gtd-rev2,excepted_endpoints,4164
+kannur_gtd-rev2,exceptions,10
+kannur_gtd-rev2,hold_slack_ns,0.115127
+kannur_gtd-rev2,max_delays_ns,66.25
+kannur_gtd-rev2,period_ns,6.25
+kannur_gtd-rev2,power_mw,206.908
+kannur_gtd-rev2,setup_slack_ns,0.31112
+kannur_gtd-rev2,synth_cells,58629
+kannur_gtd-rev2,timed_endpoints,33975
+kannur_gtd-rev2,wire_length_um,3.62862e+06
