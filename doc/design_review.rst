@@ -296,3 +296,11 @@ architecture changes in the sense of this review. Neither are the lane gate
 assertions, the spare cells, the ECO stage or the timing of scan chain 0's
 ports against ``cfg_clk``, which leave the function, the ports and the
 pipeline as they are.
+
+Revision 2 (release 1.1) changes the function itself: a channel at full
+scale always sets its mask bit, and the ID register reads the layout
+revision. The Kannur-GTD specification records it as a change after freeze
+(section 10.2). It adds one register per channel beside the edge-10 band
+distances and keeps the latency, the interfaces and the units, and it was
+made in the metal layers with the spare cells, so it reopens no row of this
+review.

@@ -97,7 +97,7 @@ the release run.
      - What was run
      - Layout
    * - Sign-off run
-     - ``make signoff`` on a clean checkout of commit RELEASE11_COMMIT (run
+     - ``make signoff`` on a clean checkout of commit 92b124c (run
        12 of the run table in Kannur-GTD runs). It built release 1.0's
        layout as the start, made the metal-only change, ran the ECO stage
        on it, wrote the GDS and the hand-off views, ran the whole sign-off
@@ -117,11 +117,11 @@ the release run.
        ECO stage's hold repair. Final DEF sha256 0aada86a..., GDS
        3c7c071f...
 
-A few figures come from the project's routed checks or from the read-back
-of the views on release 1.0's layout (run 10), and each names that run and
-gives the reason it still holds. They are the pin order (section 3.3), the
-scan chain lengths (section 5.2), the grid current and the TopMetal2 check
-(section 6), the densities (section 7.1) and the read-back (section 9.6).
+The project's routed checks (scan chains, grid current, TopMetal2, stage
+balance) ran in the sign-off run on the changed layout, and the read-back of
+the views (section 9.6) on the same build after it. Two figures still come
+from release 1.0's layout, and each names its run and gives the reason it
+holds: the pin order (section 3.3) and the densities (section 7.1).
 
 Outline
 =======
@@ -415,11 +415,11 @@ k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds every
 seven vertical strips of equal count from west to east. Each chain stays
 within one clock domain, so it needs no lockup latch, and no chain ends on
 the first stage of a synchronizer (specification, section 7.2). The lengths
-below are those of the project's scan shift simulation of release 1.0's
-layout (run 10), which shifted a pattern through every chain. The metal-only
-change of release 1.1 moves no cell and connects no scan pin, so the chains
-are the same, and the sign-off command's gate-level run of the testbench's
-``scan_shift`` test on the final netlist of the sign-off run passed.
+below are those of the project's scan shift simulation of the sign-off
+run's final netlist, which shifted a pattern through every chain, and they
+equal release 1.0's (run 10). The metal-only change moves no cell and
+connects no scan pin, and the twelve spare flops that it uses keep SCE and
+SCD tied low, so they are on no chain and the simulation counts them apart.
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +566,8 @@ that layout. A chip grid at another pitch or offset must be analysed again.
 
 The block draws nothing on TopMetal2, so the layer is free for the chip over
 the whole block. ``make check-topmetal2`` found no TopMetal2 shape in the GDS
-of release 1.0 (run 10), and the frozen check of the sign-off run found
-TopVia2 and TopMetal2 unchanged from that layout.
+of the sign-off run, and its frozen check found TopVia2 and TopMetal2
+unchanged from release 1.0's layout.
 
 Power and static drop
 ---------------------
@@ -588,8 +588,8 @@ The static drop was computed at that power from ideal sources at the feed
 points of section 6.2. The limit is the specification's 2.5% per rail, and
 the chip's own drop down to the feed points adds to these figures. The grid
 current share comes from the project's grid current check
-(``make check-current``) on the currents of release 1.0's run 10, whose
-drop was within 0.01 mV of the sign-off run's on the same supply layers.
+(``make check-current``) on the currents of the sign-off run, and it equals
+release 1.0's (run 10).
 Release 1.0 drew 206.4 mW (run 10). The metal-only change added 0.5 mW, of
 which 0.33 mW is in the registers, the twelve new ones among them, and
 0.10 mW in the clock trees.
@@ -611,7 +611,7 @@ which 0.33 mW is in the registers, the twelve new ones among them, and
    * - Static drop, VSS
      - 0.122% (1.46 mV)
    * - Grid current, largest share of the DC electromigration limit
-     - 3.1%, in a Via4 cut of VDD (run 10)
+     - 3.1%, in a Via4 cut of VDD
 
 Layers
 ======
@@ -829,7 +829,7 @@ into ``views/``, where the rebuilt check of the sign-off command compares
 them with the files of its own run.
 
 The views of these notes are built from the changed layout of release 1.1,
-the layout of the sign-off run (commit RELEASE11_COMMIT). The abstract and
+the layout of the sign-off run (commit 92b124c). The abstract and
 the timing models in ``views/`` come from that layout, and the rebuilt check
 of the sign-off run compares them with the files that it builds. Release
 1.0's abstract and timing models stay in ``releases/1.0/views``.
@@ -966,9 +966,10 @@ port delay counted from the late arrival for ``-max`` and the early one for
 compared with the block's own extracted timing at both corners and written
 to ``readback.rpt`` in the ``handoff/`` folder.
 
-The read-back has not been run on the views of release 1.1. On the views of
-release 1.0's layout (run 10) it gave the largest differences below, model
-minus block, over every port but the two resets.
+``make readback`` was run on the views of the sign-off run, in its build,
+after the sign-off. The table gives the largest differences, model minus
+block, over every port but the two resets, with release 1.0's (run 10) for
+comparison.
 
 .. list-table::
    :header-rows: 1
@@ -979,20 +980,26 @@ minus block, over every port but the two resets.
      - Hold
      - Ports beyond 5 ps
    * - Slow
-     - -7.9 ps (``cfg_addr``)
-     - -16.0 ps (``cfg_we``)
+     - -45.7 ps (``cfg_addr``), release 1.0 -7.9 ps
+     - -15.9 ps (``cfg_we``), release 1.0 -16.0 ps
      - Setup of ``cfg_addr``, ``cfg_req`` and ``cfg_we``, hold of
        ``cfg_we``, ``cfg_wdata`` and ``desc_data``
    * - Fast
-     - -8.9 ps (``cfg_addr``)
-     - -2.9 ps (``cfg_wdata``, ``desc_data``)
-     - Setup of ``cfg_addr``
+     - -21.6 ps (``cfg_addr``), release 1.0 -8.9 ps
+     - -2.9 ps (``desc_data``), release 1.0 -2.9 ps
+     - Setup of ``cfg_addr``, ``cfg_req`` and ``cfg_we``
 
 Every difference beyond 5 ps gives the model less slack than the block. The
-bound of the reset inputs (section 5.1) cannot be represented in a timing
-model. Release 1.0's model is therefore 4.288 ns too generous for
-``pix_rst_n`` and 0.451 ns for ``cfg_rst_n`` at the slow corner (1.756 and
-0.202 ns at the fast corner), and the chip must bound the reset wires itself.
+stream, output and scan ports agree within 5 ps in setup at both corners
+and in hold at the fast corner. The register port's setup differences grew
+with the change, most likely because ``cfg_addr``, ``cfg_req`` and ``cfg_we`` now also
+reach the two spare muxes of the ID bits through the ID read select, and the
+model's arcs for those inputs read that longer path with more pessimism
+than the block's own timing. Their slack stays above 6.2 ns in the model.
+The bound of the reset inputs (section 5.1) cannot be represented in a
+timing model. Release 1.1's model is therefore 4.296 ns too generous for
+``pix_rst_n`` and 0.453 ns for ``cfg_rst_n`` at the slow corner (1.759 and
+0.203 ns at the fast corner), and the chip must bound the reset wires itself.
 
 Spare cells and metal-only changes
 ==================================
@@ -1397,5 +1404,7 @@ The following items are open for release 1.1.
   where 1 is expected, and release 1.0's testbench and vectors fail the same
   way. The sign-off command's testbench runs, in Verilator, pass all twelve
   runs on both releases (runs 10 and 12).
-* The views of release 1.1 have not been read back in a stand-in top
-  (section 9.6).
+* The detailed router moved 26 nets that the change did not rewire, beside
+  the changed ones, and an attempt to hold every other net left violations
+  and shorts (section 10.4). The change is still confined to Metal1 to
+  Metal5 and their vias.

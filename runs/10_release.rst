@@ -128,7 +128,7 @@ carried by a timing model, so the chip keeps its own bound on those wires
 Layout picture
 ==============
 
-runs/layout.png is the final layout of this run, drawn by
+runs/layout_release_1.0.png is the final layout of this run, drawn by
 ``flow/report_place.tcl`` from build/kannur_gtd/eco/kannur_gtd.def of the
 clean checkout and reduced to 700 pixels wide.
 

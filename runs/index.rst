@@ -127,3 +127,23 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.05
      - 10_release
+   * - 11
+     - 6620c8e
+     - metal-only change, sign-off
+     - +0.311
+     - 0
+     - +0.115
+     - 0
+     - 0 (deck)
+     - 1.05
+     - 11_metal_change
+   * - 12
+     - 92b124c
+     - release 1.1
+     - +0.311
+     - 0
+     - +0.115
+     - 0
+     - 0 (deck)
+     - 1.05
+     - 12_release_1_1

@@ -5,38 +5,53 @@ automated optical inspection camera ASIC. It takes a live tile and a golden
 tile, four pixels per cycle, resamples the golden tile to the sub-pixel offset
 of the tile descriptor, and flags every live pixel, after a per-channel gain,
 that falls outside the aligned golden's 3x3 minimum and maximum widened by a
-gradient-dependent tolerance. For each pixel it returns a 3-bit candidate mask
-and an 8-bit excess score exactly 16 cycles after the live pixel. The block is
-hardened flat on IHP SG13G2 at 160 MHz, with 58,463 synthesized cells and
-twelve 256x32 two-port SRAMs.
+gradient-dependent tolerance, or whose gained value is at full scale. For each
+pixel it returns a 3-bit candidate mask and an 8-bit excess score exactly 16
+cycles after the live pixel. The block is hardened flat on IHP SG13G2 at
+160 MHz, with 58,629 synthesized cells and twelve 256x32 two-port SRAMs.
 
-![Final layout of the release run](runs/layout.png)
+![Final layout of release 1.1](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 4a24fc3. `make signoff` on a clean checkout of that
-commit rebuilt the block from RTL to GDS, built the hand-off views, ran the
-sign-off command and the project's routed checks (run 10 of the runs table).
-The sign-off command ended SIGNOFF PASS, and every project check passed.
-`signoff run signoff/kannur_gtd.toml --release` on the same build also ended
-SIGNOFF PASS. Later commits add only records and documents. Short excerpts of
-the reports are in runs/signoff_excerpt.txt, runs/checks_routed_excerpt.txt
-and runs/eco_excerpt.txt, and the record is runs/10_release.rst.
+Release 1.1 is commit 92b124c, revision 2 of the block. It changes
+two things in the function of release 1.0:
 
-## Targets and results
+- A channel whose gained value is at full scale (1023, clipped by the gain or
+  already clipped by the camera) always sets its candidate mask bit. Its
+  excess and the score still follow the band.
+- The ID register reads 0x4754_4402, whose low byte is the layout revision.
 
-The table gives each target of the specification against the measured
-figure. Every figure is from run 10 (commit 4a24fc3): the sign-off command's
+Both were made in the metal and via layers alone. The change stage rewired
+146 of the 320 spare cells of release 1.0's final layout and routed the
+changed nets again. No cell was added, removed, resized or moved, and the
+base layers, pins and supply layers are those of release 1.0. The ECO stage
+then found nothing to do in either mode at either corner.
+
+`make signoff` on a clean checkout of that commit, with an empty build
+folder, rebuilt release 1.0's layout byte for byte, applied the change, built
+the hand-off views, ran the sign-off command with the release 1.1
+configuration and ran the project's routed checks (run 12 of the runs table).
+The sign-off command ended SIGNOFF PASS, its frozen check among the passed
+checks, and every project check passed. `signoff run
+signoff/kannur_gtd_rev2.toml --release` on the same build also ended SIGNOFF
+PASS. The records are runs/11_metal_change.rst and runs/12_release_1_1.rst,
+with excerpts in runs/signoff_excerpt.txt, runs/checks_routed_excerpt.txt
+and runs/metal_change_excerpt.txt.
+
+### Targets and results of release 1.1
+
+Every figure is from run 12 (commit 92b124c): the sign-off command's
 run, or the project's own check named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup at the slow corner (1.08 V, 125 C) | 160 MHz (6.25 ns) | +0.342 ns slack (lane data path), reset recovery +0.570 ns | sign-off slack |
+| Pixel clock, setup at the slow corner (1.08 V, 125 C) | 160 MHz (6.25 ns) | +0.311 ns slack (lane data path), reset recovery +0.566 ns | sign-off slack |
 | Configuration clock, asynchronous | 50 MHz (20 ns) | met, bounded crossings | sign-off slack, crossings |
-| Scan shift, both clocks | 25 MHz (40 ns) | +26.4 ns setup, +0.115 ns hold | sign-off slack, mode shift |
+| Scan shift, both clocks | 25 MHz (40 ns) | +26.3 ns setup, +0.115 ns hold | sign-off slack, mode shift |
 | Hold at the fast corner | 0 ns or more | +0.115 ns (SRAM A_DIN, estimate) | sign-off slack |
 | Uncertainty, setup and hold | 0.19 ns, 50 ps | in the SDC | sign-off sdc |
-| Stream ports, in and out | 2.5 ns, 2.8 ns | met, port skew 0.075 ns | sign-off slack, clocks |
+| Stream ports, in and out | 2.5 ns, 2.8 ns | met, port skew 0.076 ns | sign-off slack, clocks |
 | Register port | 10 ns | met | sign-off slack |
 | Fixed latency | 20 cycles at most | 16 cycles on every beat, RTL and both netlists | bench, gate simulation |
 | Throughput | 4 pixels per cycle | 4.000 over a full 1,024-pixel tile | bench workload |
@@ -44,56 +59,81 @@ run, or the project's own check named in the last column.
 | North pins | middle 1.2 mm, hub order | 326 pins in order within the span | check-pins |
 | West pins | register port, clocks, scan | 97 pins | check-pins |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | sign-off routing, check-topmetal2 |
+| Metal-only change | no base-layer, cell or supply-layer change | 0 cells added, removed, resized or moved; 399 nets changed on Metal1 to Metal5 | sign-off frozen, change report |
 | Grid current | technology LEF DC limits | 3.1% of the limit at most (Via4) | check-current |
 | Static IR drop | 2.5% per rail | 0.12% (1.46 mV) | sign-off ir |
 | Datapath fanout | 24 | 24 | check-stages |
-| Stage balance | 50% of the period or more | 80.9% to 84.8% | check-stages |
-| Full scan, clock gating per lane | every flop on a chain, a gate per lane | 7,282 flops on 8 chains, 4 lane gates held by assertions | sim-scan, bench, sign-off faults |
+| Stage balance | 50% of the period or more | 80.9% to 84.9% | check-stages |
+| Full scan, clock gating per lane | every flop on a chain, a gate per lane | 7,282 flops on 8 chains, 4 lane gates held by assertions; the 12 full-scale registers of the change are on no chain | sim-scan, bench, sign-off faults |
 | DRC, LVS | no violation | 0 markers, LVS clean | sign-off drc, lvs |
-| Kit's extra DRC rules | no violation | 0 markers; density is the chip's, after its fill (run 9) | extra-rules configuration |
-| Power (workload) | none | 206 mW, of which SRAMs 89 mW (estimate) | sign-off power |
-| Cells | about 60,000 planned, 120,000 at most | 58,463 synthesized (57,415 without buffers and ties) | sign-off size |
+| Power (workload) | none | 207 mW, of which SRAMs 89 mW (estimate) | sign-off power |
+| Cells | about 60,000 planned, 120,000 at most | 58,629 synthesized (57,603 without buffers and ties) | sign-off size |
 
-## What is closed and what is open
+### What is closed and what is open in release 1.1
 
-Closed: the specification, interface, review and integration documents, the
-reference model and its twelve bench runs, the RTL (frozen at af963a4, with
-the lane clock-gate assertions added after the freeze), the flow from
-synthesis through scan, clock tree, routing and the ECO stage to GDS, the
-spare cells, the hand-off views and their read-back, the sign-off
-configuration and the project's checks. Line and branch coverage are 100%,
-and the mutant draws are caught at 100% (control logic 90%).
+Closed: the change of function in the specification, interface, reference
+model, RTL and bench (directed cases of clipped channels and the ID read,
+line and branch coverage 100%, mutant draws caught at 100% and, in control
+logic, 90%, as in release 1.0), the metal-only change as a scripted stage with
+its report, the ECO stage with nothing to do, the sign-off of the changed
+layout against release 1.0's with its frozen check, the hand-off views of the
+changed layout, and the flow's spare definition and check library.
 
 Open:
 
 - The SRAM timing and power rest on the kit's abstract models, so the hold
   margin into the SRAM data inputs, the read paths and the SRAM power are
   estimates.
-- Two mutants of the default draw survive. The lane 1 clock-gate enable held
-  on breaks the clock gating of that lane but no output. The lane gate
-  assertions catch it on the RTL, but the sign-off command's mutant runs
-  simulate the RTL without assertions. A lost reset on a lane 2 valid
-  register changes no output within the minimum reset. The design review
-  gives the reasons.
+- The same two mutants as in release 1.0 survive (the design review gives the
+  reasons).
 - The block carries no metal fill, and without it the block misses the kit's
-  minimum densities on Activ and Metal1 to TopMetal2 (run 9, 48 markers). The
-  chip's fill must enter the block's outline, as the integration notes say.
-  The kit's extra DRC rules are otherwise clean on the release layout, and a
-  release of this size leaves them out of the sign-off command's run.
-- The metal-only change procedure of the integration notes has not been
-  tried on this layout.
+  minimum densities on Activ and Metal1 to TopMetal2 (run 9, release 1.0's
+  layout). The chip's fill must enter the block's outline.
+- The change's twelve full-scale registers are spare flops whose scan pins
+  stay tied low, so scan does not test them or the gates in front of them.
+- The detailed router moved 26 nets that the change did not touch, beside the
+  changed ones. An attempt to hold every other net left violations and shorts
+  (run 11).
+- The simulator fails bench run `reset_pixel` on both revisions (a STATUS
+  read at the exact edge of a pixel reset), as it fails release 1.0's bench.
+  The sign-off command runs the bench in Verilator, where it passes.
+
+## Release 1.0
+
+Release 1.0 is commit 4a24fc3, revision 1 of the block (ID register
+0x4754_4401, no full-scale rule). `make signoff` on a clean checkout of that
+commit rebuilt the block from RTL to GDS, built the hand-off views, ran the
+sign-off command and the project's routed checks (run 10 of the runs table).
+The sign-off command ended SIGNOFF PASS, and every project check passed.
+`signoff run signoff/kannur_gtd.toml --release` on the same build also ended
+SIGNOFF PASS. runs/layout_release_1.0.png is its final layout.
+
+Release 1.0 still builds from the head of the repository. releases/1.0/ holds
+its copies of the two RTL files that revision 2 changed, its file list,
+design description, bench vectors and committed views. `make check-start`
+rebuilds its layout and compares the final DEF and GDS with the sha256 sums
+that run 10 recorded, and `make signoff-1.0` builds and signs it off as
+before. Run 12 ran both on the release 1.1 commit: the sums matched, and
+`make signoff-1.0` ended SIGNOFF PASS with every routed check passing.
+
+The main figures of release 1.0 (run 10): setup +0.342 ns, reset recovery
++0.570 ns, hold +0.115 ns (SRAM A_DIN, estimate), scan shift +26.4 ns, port
+skew 0.075 ns, 206 mW, static drop 0.12%, 65.08% final utilization, 58,463
+synthesized cells, grid current 3.1% of the limit, stage balance 80.9% to
+84.8%, DRC 0, LVS clean.
 
 ## Hand-off views
 
-`make handoff` writes every view into build/kannur_gtd/handoff/ from the
-final layout, and `make signoff` builds them the same way before it runs the
-sign-off command. views/ holds the committed abstract LEF and the slow and
-fast timing models, which the sign-off command's rebuilt check compares with
-the built ones. `make readback` times the views in a stand-in top against the
-block's own extracted timing (run 7 and run 10). The integration notes
-describe each view.
+`make handoff` writes every view of release 1.1 into
+build/kannur_gtd_rev2/handoff/ from the final layout, and `make signoff`
+builds them the same way before it runs the sign-off command. views/ holds
+the committed abstract LEF and the slow and fast timing models of release
+1.1, and releases/1.0/views/ those of release 1.0. The sign-off command's
+rebuilt check compares each with the one just built. `make readback` times
+the views in a stand-in top against the block's own extracted timing. The
+integration notes describe each view.
 
-| View | File in build/kannur_gtd/handoff/ |
+| View | File in build/kannur_gtd_rev2/handoff/ |
 |---|---|
 | GDS, merged with the kit's cells and SRAMs | kannur_gtd.gds |
 | Abstract | kannur_gtd.lef (also views/) |
@@ -106,21 +146,27 @@ describe each view.
 ## Building
 
 Every step is started by make from the top of the repository. The stages
-write checkpoints under build/kannur_gtd/ and are redone when the content of
-their inputs changes. A new user needs only `make signoff` and `make handoff`
-from an empty build folder.
+write checkpoints under build/ and are redone when the content of their
+inputs changes. A new user needs only `make signoff` and `make handoff` from
+an empty build folder. `RELEASE=1.1` is the default; `RELEASE=1.0` builds
+release 1.0 alone, into build/kannur_gtd/, which is also the start of
+release 1.1.
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan place` | Synthesis, floorplan, scan swap and stitching, spare cells, power grid and placement |
-| `make cts route eco gds` | Clock tree, routing, the ECO stage on the routed database and the merged GDS |
+| `make synth` | Synthesis of the revision 2 RTL (with `RELEASE=1.0`, of release 1.0's) |
+| `make floorplan place cts route` | Floorplan, scan swap and stitching, spare cells, power grid, placement, clock tree and routing of release 1.0, which release 1.1 keeps |
+| `make change eco gds` | Release 1.0's final layout as the start, the metal-only change with its report, the ECO stage (which may only find nothing to do) and the merged GDS |
+| `make RELEASE=1.0 eco gds` | Release 1.0's ECO stage and GDS |
+| `make check-start` | Release 1.0's layout rebuilt and compared with the sums that run 10 recorded |
 | `make equivalence equivalence-routed` | Equivalence of the synthesized and the final netlist with the RTL |
 | `make early` | Early sign-off on the placed layout |
 | `make check-pins check-floorplan check-selftest` | Pin order, floorplan and scan targets, and each check on a planted fault |
 | `make checks-routed` | Stage report, utilization, current density, TopMetal2, four-state and scan shift simulations on the final layout |
-| `make signoff` | Everything to GDS, the hand-off views, then the sign-off command and the project's own checks |
+| `make signoff` | Release 1.1: everything to GDS, the hand-off views, then the sign-off command and the project's own checks |
+| `make signoff-1.0` | The same for release 1.0, with its own configuration, RTL and views |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
-| `.ci/run` | The checks run on every landing (23 minutes from a clean clone of commit bba0a46 with an empty HOME, recorded with run 10) |
+| `.ci/run` | The checks run on every landing, on the release 1.1 path (29 minutes from a clean clone of commit 92b124c with an empty HOME, beside other runs; recorded with run 12) |
 
 The tools that the project needs are the sign-off command `signoff` (its
 verdict SIGNOFF PASS is the only sign-off), the synthesis, layout, simulation
