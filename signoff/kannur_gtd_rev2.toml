@@ -31,9 +31,10 @@ gds   = "$build/final/kannur_gtd.gds"
 
 # The start is release 1.0's final layout, rebuilt from this repository.
 # The change draws on Metal1 to Metal5 and their vias, and the supply layers
-# above them stay as they were. The clock tree is left out of keep, because
-# the change clocks spare flops from the lane clocks' leaf nets, which adds
-# sinks to the tree.
+# above them stay as they were. Netlist and logic are left out of keep,
+# because the change of function rewires spare cells into the logic. The
+# clock tree is left out, because the change clocks spare flops from the
+# lane clocks' leaf nets, which adds sinks to the tree.
 [frozen]
 start  = "$start/eco/kannur_gtd.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
