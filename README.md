@@ -14,30 +14,31 @@ cycles after the live pixel. The block is hardened flat on IHP SG13G2 at
 
 ## Release 1.1
 
-Release 1.1 is commit 92b124c, revision 2 of the block. It changes
-two things in the function of release 1.0:
+Release 1.1 is commit 92b124c, revision 2 of the block. It changes two things
+in the function of release 1.0:
 
 - A channel whose gained value is at full scale (1023, clipped by the gain or
   already clipped by the camera) always sets its candidate mask bit. Its
   excess and the score still follow the band.
 - The ID register reads 0x4754_4402, whose low byte is the layout revision.
 
-Both were made in the metal and via layers alone. The change stage rewired
-146 of the 320 spare cells of release 1.0's final layout and routed the
-changed nets again. No cell was added, removed, resized or moved, and the
-base layers, pins and supply layers are those of release 1.0. The ECO stage
-then found nothing to do in either mode at either corner.
+Both were made in the metal and via layers alone. The change stage rewired 146
+of the 320 spare cells of release 1.0's final layout and routed the changed
+nets again. No cell was added, removed, resized or moved, and the base layers,
+pins and supply layers are those of release 1.0. The ECO stage then found
+nothing to do in either mode at either corner.
 
-`make signoff` on a clean checkout of that commit, with an empty build
-folder, rebuilt release 1.0's layout byte for byte, applied the change, built
-the hand-off views, ran the sign-off command with the release 1.1
-configuration and ran the project's routed checks (run 12 of the runs table).
-The sign-off command ended SIGNOFF PASS, its frozen check among the passed
-checks, and every project check passed. `signoff run
+`make signoff` on a clean checkout of that commit, with an empty build folder,
+rebuilt release 1.0's final layout (its DEF byte for byte equal to release
+1.0's), applied the change, built the hand-off views, ran the sign-off command
+with the release 1.1 configuration and ran the project's routed checks (run 12
+of the runs table). The sign-off command ended SIGNOFF PASS, its frozen check
+among the passed checks, and every project check passed. `signoff run
 signoff/kannur_gtd_rev2.toml --release` on the same build also ended SIGNOFF
-PASS. The records are runs/11_metal_change.rst and runs/12_release_1_1.rst,
-with excerpts in runs/signoff_excerpt.txt, runs/checks_routed_excerpt.txt
-and runs/metal_change_excerpt.txt.
+PASS. Later commits add only records, documents and a comment in the release
+1.1 sign-off configuration. The records are runs/11_metal_change.rst and
+runs/12_release_1_1.rst, with excerpts in runs/signoff_excerpt.txt,
+runs/checks_routed_excerpt.txt and runs/metal_change_excerpt.txt.
 
 ### Targets and results of release 1.1
 
