@@ -161,7 +161,7 @@ load made that leaf's clock later. The worst hold path is untouched.
 Not checked here
 ================
 
-The simulator (Poppy) fails bench run ``reset_pixel`` on both revisions,
+The simulator fails bench run ``reset_pixel`` on both revisions,
 where a STATUS read at the exact edge of a pixel reset reads 0 instead of 1,
 and it fails it with release 1.0's bench and vectors as well. The sign-off
 command runs the bench in Verilator, where all twelve runs pass. The twelve
