@@ -18,7 +18,6 @@ set_propagated_clock [all_clocks]
 connect_supplies
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 
 # ------------------------------------------------------------------------------
 # Timing of the start
@@ -160,15 +159,11 @@ proc output_net {inst} {
     error "metal_change: [$inst getName] has no output"
 }
 
-# A spare gate driving a new net, its inputs on the given nets.
-proc spare_gate {kind point net_name inputs function} {
+# A spare driving a new net, its inputs on the given nets.
+proc use_spare {inst net_name inputs function} {
     global used_spares
-    if {$kind eq "flop"} {
-        set inst [take $point]
-    } else {
-        set inst [take [nearest_spare $kind $point]]
-    }
-    set net  [new_net $net_name]
+    take $inst
+    set net [new_net $net_name]
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             $iterm connect $net
@@ -179,6 +174,10 @@ proc spare_gate {kind point net_name inputs function} {
     }
     lappend used_spares [list $inst $function]
     return [list $inst $net]
+}
+
+proc spare_gate {kind point net_name inputs function} {
+    return [use_spare [nearest_spare $kind $point] $net_name $inputs $function]
 }
 
 proc register {pattern} {
@@ -344,7 +343,7 @@ foreach lane {0 1 2 3} {
             [list A $eight_net B $net4] "$label, AND of gained bits 0 to 9 (value 1023)"] all all_net
 
         # The flop's reset input is held high by a spare inverter on its tie.
-        lassign [spare_gate flop $flop ${name}_full_scale \
+        lassign [use_spare $flop ${name}_full_scale \
             [list D $all_net] "$label, full-scale register (stage 10)"] flop flop_net
         lassign [spare_gate inv [centre $flop] ${name}_full_scale_reset_n {} \
             "$label, logic 1 on the full-scale register's reset"] high high_net
