@@ -181,3 +181,15 @@ proc spare_flops_in_use {block} {
     }
     return $flops
 }
+
+# Unused spare flops hold no state and spare flops in use keep SCE and SCD on
+# their tie, so no scan chain reaches either kind.
+proc spare_flops_unused {block} {
+    set flops {}
+    foreach inst [spare_cells $block] {
+        if {[spare_kind $inst] eq "flop"} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}

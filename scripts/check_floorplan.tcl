@@ -567,17 +567,13 @@ proc clock_root {net} {
 # metal-only change wired in keeps SCE and SCD on its spare tie, so it is a
 # functional register outside the chains. Both are found by their wiring.
 source [file join [file dirname [info script]] .. flow spare_kit.tcl]
+set unused_flops [spare_flops_unused $block]
+set wired_flops  [spare_flops_in_use $block]
 array set off_chain {}
-set spare_flops 0
-foreach cell [spare_cells $block] {
-  if {[spare_kind $cell] eq "flop"} {
-    set off_chain([$cell getName]) 1
-    incr spare_flops
-  }
-}
-set wired_flops [spare_flops_in_use $block]
-foreach cell $wired_flops {
+foreach cell [concat $unused_flops $wired_flops] {
   set off_chain([$cell getName]) 1
+}
+foreach cell $wired_flops {
   if {[clock_root [[$cell findITerm CLK] getNet]] eq "none"} {
     fail "flop [$cell getName] from spares has a clock that reaches no clock port"
   }
@@ -727,7 +723,7 @@ if {$stitched == 0} {
   }
   puts "scan chains: $chained scan flops on $chain_count chains"
 }
-puts "spare flops: $spare_flops unused, on no chain"
+puts "spare flops: [llength $unused_flops] unused, on no chain"
 puts "[llength $wired_flops] flops outside the chains, from spares, SCE tied low"
 
 # ------------------------------------------------------------------------------

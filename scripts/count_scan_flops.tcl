@@ -19,16 +19,10 @@ source [file join [file dirname [info script]] .. flow spare_kit.tcl]
 # Flops off the chains
 # ------------------------------------------------------------------------------
 
+set unused_flops [spare_flops_unused $block]
+set wired_flops  [spare_flops_in_use $block]
 array set off_chain {}
-set spare_flops 0
-foreach cell [spare_cells $block] {
-  if {[spare_kind $cell] eq "flop"} {
-    set off_chain([$cell getName]) 1
-    incr spare_flops
-  }
-}
-set wired_flops [spare_flops_in_use $block]
-foreach cell $wired_flops {
+foreach cell [concat $unused_flops $wired_flops] {
   set off_chain([$cell getName]) 1
 }
 
@@ -63,7 +57,7 @@ if {$netlist_flops != $scan_flops} {
 }
 
 puts "scan flops: $scan_flops in the layout, $chain_flops on the chains"
-puts "spare flops: $spare_flops unused, on no chain"
+puts "spare flops: [llength $unused_flops] unused, on no chain"
 puts "[llength $wired_flops] flops outside the chains, from spares, SCE tied low"
 puts "chain flops: $chain_flops"
 verdict
