@@ -275,8 +275,9 @@ early: $(START)/place/$(DESIGN).def
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Builds every stage to GDS, then runs the sign-off command and the project's
-# own checks of the routed layout. Each runs even when another has failed,
+# Builds every stage to GDS, then runs the sign-off command, the project's
+# own checks of the routed layout and the comparison of release 1.0's layout
+# with its recorded hashes. Each runs even when another has failed,
 # and any failure fails the target.
 # The sign-off command and the sub-make stand on lines of their own, so that
 # make -n prints the command instead of running it.
@@ -292,6 +293,7 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 	else \
 	  echo "signoff: scripts/checks.mk has no target checks-routed"; \
 	fi
+	$(MAKE) check-start || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
 
 # Release 1.0 as it was signed off, from its own RTL and views
