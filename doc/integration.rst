@@ -61,8 +61,8 @@ The targets for the two releases are listed below.
    * - ``make signoff``
      - Release 1.1. Builds release 1.0's layout as the start, the metal-only
        change, the ECO stage, the GDS and the hand-off views, then runs the
-       sign-off command with ``signoff/kannur_gtd_rev2.toml`` and the
-       project's routed checks
+       sign-off command with ``signoff/kannur_gtd_rev2.toml``, the
+       project's routed checks and ``make check-start``
    * - ``make signoff-1.0``
      - ``make RELEASE=1.0 signoff``, release 1.0 as it was signed off, with
        ``signoff/kannur_gtd.toml``, the design description
@@ -70,7 +70,8 @@ The targets for the two releases are listed below.
    * - ``make check-start``
      - Builds release 1.0 to GDS and compares the sha256 of its final DEF
        and GDS with ``releases/1.0/layout.sha256``, the hashes that run 10
-       recorded (DEF 0aada86a..., GDS 3c7c071f...). Any other hash fails
+       recorded (DEF 0aada86a..., GDS 3c7c071f...). Any other hash fails.
+       ``make signoff`` and ``make signoff-1.0`` run it too
    * - ``make RELEASE=1.0 TARGET``
      - Any stage or target of release 1.0, in ``build/kannur_gtd``
 
@@ -97,7 +98,7 @@ the release run.
      - What was run
      - Layout
    * - Sign-off run
-     - ``make signoff`` on a clean checkout of commit 92b124c (run
+     - ``make signoff`` on a clean checkout of commit 74d9e43 (run
        12 of the run table in Kannur-GTD runs). It built release 1.0's
        layout as the start, made the metal-only change, ran the ECO stage
        on it, wrote the GDS and the hand-off views, ran the whole sign-off
@@ -119,9 +120,10 @@ the release run.
 
 The project's routed checks (scan chains, grid current, TopMetal2, stage
 balance) ran in the sign-off run on the changed layout, and the read-back of
-the views (section 9.6) on the same build after it. Two figures still come
-from release 1.0's layout, and each names its run and gives the reason it
-holds: the pin order (section 3.3) and the densities (section 7.1).
+the views (section 9.6) and the kit's extra DRC rules (section 7.1) on the
+same layout after it. One figure still comes from release 1.0's layout, and
+it names its run and gives the reason it
+holds: the pin order (section 3.3).
 
 Outline
 =======
@@ -654,13 +656,13 @@ spacing to the block's shapes, as it does to its own.
 
 The kit's extra DRC rules found no marker on the layout of commit e4051f7
 or on release 1.0's layout, where the density rules ran with them (run 9).
-The table below gives the densities of release 1.0's layout and the
-minimum-density rules that they miss. No maximum-density or slit rule
-failed. The sign-off run checks no density. The metal-only change adds
-63,468 um of wire on Metal1 to Metal5 (sign-off run against run 10), at
-most 27,547 um on one layer (Metal4). At the minimum width of 0.2 um that
-raises a layer's density by about 0.15 percentage points (estimate), so
-release 1.1 misses the same rules.
+On release 1.1's layout (the GDS of the sign-off run, ede44ea7...) they ran
+again with the density rules, with their own configuration, and found no
+extra-rule marker and the same 48 minimum-density markers as on release
+1.0's (run 12). The table below gives the densities of release 1.1's layout
+and the minimum-density rules that they miss. No maximum-density or slit
+rule failed. The sign-off run checks no density. The metal-only change
+raised Metal2 to Metal5 by 0.01 to 0.15 percentage points (Metal4 the most).
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +685,7 @@ release 1.1 misses the same rules.
      - 35% to 60%
      - M1.j (global)
    * - Metal2 to Metal5
-     - 18.50% to 22.68%
+     - 18.51% to 22.81%
      - 35% to 60%
      - M2.j to M5.j (global), and M2Fil.h to M5Fil.h (25% in each
        800 x 800 um window, ten windows a layer)
@@ -829,7 +831,7 @@ into ``views/``, where the rebuilt check of the sign-off command compares
 them with the files of its own run.
 
 The views of these notes are built from the changed layout of release 1.1,
-the layout of the sign-off run (commit 92b124c). The abstract and
+the layout of the sign-off run (commit 74d9e43). The abstract and
 the timing models in ``views/`` come from that layout, and the rebuilt check
 of the sign-off run compares them with the files that it builds. Release
 1.0's abstract and timing models stay in ``releases/1.0/views``.
@@ -1390,8 +1392,7 @@ The following items are open for release 1.1.
 
 * The block carries no metal fill, and its densities meet the kit's
   minimum-density rules only once the chip's fill enters its outline
-  (section 7.1). The densities of release 1.1 are estimated from release
-  1.0's and were not measured.
+  (section 7.1).
 * Hold into the SRAM data inputs has the least margin in the block, in both
   modes at the fast corner (section 8.3). That figure, the SRAM read paths
   and the SRAM power rest on the kit's abstract models of the macro and

@@ -2,48 +2,55 @@
 Run 12: release 1.1
 ===================
 
-The release candidate is commit 92b124c. It was cloned into an empty folder
-with an empty build folder and an empty HOME, and the commands below were
-run in it, one after the other, with the Makefile's default settings
-(release 1.1, 8 threads):
+The release commit is 74d9e43. It was cloned into an empty folder with an
+empty build folder and an empty HOME, and the commands below were run in
+it, with the Makefile's default settings (release 1.1, 8 threads). The
+release run and ``make signoff-1.0`` ran side by side after
+``make signoff``, the others one after the other.
 
 .. code-block:: text
 
    make signoff
    signoff run signoff/kannur_gtd_rev2.toml --release --out build/signoff/kannur_gtd_rev2_release
    make handoff
+   make readback
    make signoff-1.0
+
+A first candidate, commit 92b124c, had been through the same commands
+except the read-back, with the same results and figures. Commit 74d9e43
+adds two clean-ups of the change and check scripts, which leave the changed
+layout byte-identical, and ``check-start`` inside ``make signoff``.
 
 ``make signoff`` built release 1.0 from its own RTL to its final database
 in build/kannur_gtd, synthesized the revision 2 RTL, applied the metal-only
 change, ran the ECO stage (nothing to do in either mode), wrote the GDS and
 the hand-off views, ran the sign-off command with the release 1.1
-configuration and then ``make checks-routed`` on the changed layout. It
-ended with exit status 0 after 1,927 s. The sign-off command ended SIGNOFF
-PASS with 33 checks passed, frozen, lock, rebuilt, faults and record among
-them, and levels not applicable. The record check compared the figures with
+configuration, ``make checks-routed`` on the changed layout and ``make
+check-start``. It ended with exit status 0 after 2,027 s. The sign-off
+command ended SIGNOFF PASS with 33 checks passed, frozen, lock, rebuilt,
+faults and record among them, and levels not applicable. The record check compared the figures with
 the rows that run 11 wrote and found them equal.
 
-The start's final DEF has the sha256 sum that run 10 recorded (0aada86a...).
-The changed layout's final DEF (d73753ff...) and GDS (ede44ea7...) equal
-those of run 11's build. ``make signoff`` does not write the start's GDS;
-the CI run below rebuilt it and ``make check-start`` found both sums equal.
+``make check-start`` found the start's final DEF and GDS equal to the sums
+that run 10 recorded (0aada86a..., 3c7c071f...). The changed layout's final
+DEF (d73753ff...) and GDS (ede44ea7...) equal those of run 11's build, and
+every figure of the sign-off equals run 11's but the simulation time.
 
 ``signoff run signoff/kannur_gtd_rev2.toml --release`` then judged the same
 build with the release bars, in which nothing may be open, and ended SIGNOFF
-PASS with the same 33 checks passed and the same figures, after 1,684 s. At
+PASS with the same 33 checks passed and the same figures, after 1,740 s. At
 a release of this size the command leaves the kit's extra DRC rules out, and
 says so:
 
 .. code-block:: text
 
-   PASS  frozen       10 of 10 items passed, 564 s
-   PASS  drc          3 of 3 items passed, 1520 s
+   PASS  frozen       10 of 10 items passed, 546 s
+   PASS  drc          3 of 3 items passed, 1579 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS kannur_gtd-rev2: 33 passed; not applicable: levels
 
-``make handoff``, as the README tells a new user, took 77 s and wrote the
+``make handoff``, as the README tells a new user, took 80 s and wrote the
 eleven views into build/kannur_gtd_rev2/handoff/. ``make readback`` then
 timed them in a stand-in top in 163 s. Every stream, output and scan port
 agreed with the block's own timing within 5 ps in setup at both corners and
@@ -51,12 +58,12 @@ in hold at the fast corner. The register port's inputs differ most, the
 model giving up to 45.7 ps less setup slack at the slow corner (7.9 ps in
 release 1.0), and the integration notes, section 9.6, give the table.
 
-``make signoff-1.0`` then built and signed off release 1.0 in the same
-clone, from its own RTL copies, configuration and views, and ended with exit
-status 0 after 1,745 s. The sign-off command ended SIGNOFF PASS with 32
+``make signoff-1.0`` built and signed off release 1.0 in the same clone,
+from its own RTL copies, configuration and views, and ended with exit status
+0 after 1,812 s. The sign-off command ended SIGNOFF PASS with 32
 checks passed, record among them against run 10's figures, and every routed
-check passed (four-state ID 0x4754_4401, 40 spare flops unused). The start's
-GDS that it wrote and its final DEF have the sums of releases/1.0/layout.sha256.
+check passed (four-state ID 0x4754_4401, 40 spare flops unused), and its
+``make check-start`` found the sums of releases/1.0/layout.sha256.
 
 Frozen check
 ============
@@ -94,9 +101,9 @@ Stage balance runs from 80.9% to 84.9% of the period (84.8% in release
 Continuous integration
 ======================
 
-``.ci/run`` was run on another clean clone of commit 92b124c with an empty
+``.ci/run`` was run on another clean clone of commit 74d9e43 with an empty
 HOME and 4 threads, while the runs above were going on. It passed in
-1,746 s. The table gives its steps.
+1,702 s. The table gives its steps.
 
 .. list-table::
    :header-rows: 1
@@ -104,35 +111,53 @@ HOME and 4 threads, while the runs above were going on. It passed in
    * - Step
      - Time (s)
    * - Function sign-off of release 1.1 (lock, design, bench, coverage, mutants)
-     - 200
+     - 183
    * - Release 1.0 from synthesis to GDS
-     - 217
+     - 235
    * - Start equals release 1.0 (``make check-start``)
-     - 1
+     - 3
    * - Metal-only change, ECO check and GDS
-     - 65
+     - 91
    * - Equivalence, synthesized netlist
-     - 20
+     - 25
    * - Equivalence, changed layout
-     - 580
+     - 550
    * - Frozen check
-     - 132
+     - 131
    * - Early sign-off of the placement
-     - 84
+     - 81
    * - Layout checks and the self-test on planted faults
-     - 297
+     - 275
    * - Placed sign-off scripts
-     - 18
+     - 15
    * - Routed checks of the changed layout
-     - 82
+     - 71
    * - Reference model and test cases
-     - 26
+     - 22
    * - Routed timing, router violations, stage delays and fanout
-     - 24
+     - 20
 
 Its routed-timing step read both releases' ECO reports: 151 cells added or
 resized in mode func and nothing to do in mode shift for release 1.0, and
 nothing to do in either mode for release 1.1.
+
+Extra DRC rules
+===============
+
+The kit's extra DRC rules, density included, ran with their own
+configuration on the first candidate's build, whose GDS (ede44ea7...) is
+the one above, in 3,466 s:
+
+.. code-block:: text
+
+   signoff run signoff/kannur_gtd_extra_rules.toml --only drc -D build=build/kannur_gtd_rev2 \
+     --out build/signoff_extra_rules_rev2
+
+They found no extra-rule marker. The 48 markers are the same minimum-density
+markers as on release 1.0's layout (run 9): AFil.g, M1.j to M5.j, TM1.c and
+TM2.c once each, and M2Fil.h to M5Fil.h in ten windows each. The block
+carries no fill, so the chip's fill must meet them. Metal2 to Metal5 rose by
+0.01 to 0.15 percentage points (Metal4 from 19.41% to 19.56%).
 
 Layout picture
 ==============

@@ -138,7 +138,7 @@ decided something is listed in the last column.
      - 1.05
      - 11_metal_change
    * - 12
-     - 92b124c
+     - 74d9e43
      - release 1.1
      - +0.311
      - 0

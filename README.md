@@ -14,7 +14,7 @@ cycles after the live pixel. The block is hardened flat on IHP SG13G2 at
 
 ## Release 1.1
 
-Release 1.1 is commit 92b124c, revision 2 of the block. It changes two things
+Release 1.1 is commit 74d9e43, revision 2 of the block. It changes two things
 in the function of release 1.0:
 
 - A channel whose gained value is at full scale (1023, clipped by the gain or
@@ -29,20 +29,20 @@ pins and supply layers are those of release 1.0. The ECO stage then found
 nothing to do in either mode at either corner.
 
 `make signoff` on a clean checkout of that commit, with an empty build folder,
-rebuilt release 1.0's final layout (its DEF byte for byte equal to release
-1.0's), applied the change, built the hand-off views, ran the sign-off command
-with the release 1.1 configuration and ran the project's routed checks (run 12
-of the runs table). The sign-off command ended SIGNOFF PASS, its frozen check
-among the passed checks, and every project check passed. `signoff run
-signoff/kannur_gtd_rev2.toml --release` on the same build also ended SIGNOFF
-PASS. Later commits add only records, documents and a comment in the release
-1.1 sign-off configuration. The records are runs/11_metal_change.rst and
+rebuilt release 1.0's final layout, applied the change, built the hand-off
+views, ran the sign-off command with the release 1.1 configuration, ran the
+project's routed checks and found the rebuilt start's DEF and GDS byte for
+byte equal to release 1.0's (run 12 of the runs table). The sign-off command
+ended SIGNOFF PASS, its frozen check among the passed checks, and every
+project check passed. `signoff run signoff/kannur_gtd_rev2.toml --release` on
+the same build also ended SIGNOFF PASS. Later commits add only records and
+documents. The records are runs/11_metal_change.rst and
 runs/12_release_1_1.rst, with excerpts in runs/signoff_excerpt.txt,
 runs/checks_routed_excerpt.txt and runs/metal_change_excerpt.txt.
 
 ### Targets and results of release 1.1
 
-Every figure is from run 12 (commit 92b124c): the sign-off command's
+Every figure is from run 12 (commit 74d9e43): the sign-off command's
 run, or the project's own check named in the last column.
 
 | Target | Limit | Measured | Source |
@@ -67,6 +67,7 @@ run, or the project's own check named in the last column.
 | Stage balance | 50% of the period or more | 80.9% to 84.9% | check-stages |
 | Full scan, clock gating per lane | every flop on a chain, a gate per lane | 7,282 flops on 8 chains, 4 lane gates held by assertions; the 12 full-scale registers of the change are on no chain | sim-scan, bench, sign-off faults |
 | DRC, LVS | no violation | 0 markers, LVS clean | sign-off drc, lvs |
+| Kit's extra DRC rules | no violation | 0 markers; density is the chip's, after its fill | extra-rules configuration |
 | Power (workload) | none | 207 mW, of which SRAMs 89 mW (estimate) | sign-off power |
 | Cells | about 60,000 planned, 120,000 at most | 58,629 synthesized (57,603 without buffers and ties) | sign-off size |
 
@@ -88,8 +89,10 @@ Open:
 - The same two mutants as in release 1.0 survive (the design review gives the
   reasons).
 - The block carries no metal fill, and without it the block misses the kit's
-  minimum densities on Activ and Metal1 to TopMetal2 (run 9, release 1.0's
-  layout). The chip's fill must enter the block's outline.
+  minimum densities on Activ and Metal1 to TopMetal2 (48 markers on release
+  1.1's layout in run 12, as on release 1.0's in run 9). The chip's fill must
+  enter the block's outline. The kit's extra DRC rules found no other marker.
+  A release of this size leaves them out of the sign-off command's run.
 - The change's twelve full-scale registers are spare flops whose scan pins
   stay tied low, so scan does not test them or the gates in front of them.
 - The detailed router moved 26 nets that the change did not touch, beside the
@@ -164,10 +167,10 @@ release 1.1.
 | `make early` | Early sign-off on the placed layout |
 | `make check-pins check-floorplan check-selftest` | Pin order, floorplan and scan targets, and each check on a planted fault |
 | `make checks-routed` | Stage report, utilization, current density, TopMetal2, four-state and scan shift simulations on the final layout |
-| `make signoff` | Release 1.1: everything to GDS, the hand-off views, then the sign-off command and the project's own checks |
+| `make signoff` | Release 1.1: everything to GDS, the hand-off views, then the sign-off command, the project's own checks and `make check-start` |
 | `make signoff-1.0` | The same for release 1.0, with its own configuration, RTL and views |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
-| `.ci/run` | The checks run on every landing, on the release 1.1 path (29 minutes from a clean clone of commit 92b124c with an empty HOME, beside other runs; recorded with run 12) |
+| `.ci/run` | The checks run on every landing, on the release 1.1 path (28 minutes from a clean clone of commit 74d9e43 with an empty HOME, beside other runs; recorded with run 12) |
 
 The tools that the project needs are the sign-off command `signoff` (its
 verdict SIGNOFF PASS is the only sign-off), the synthesis, layout, simulation
