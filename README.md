@@ -101,6 +101,11 @@ Open:
 - The simulator fails bench run `reset_pixel` on both revisions (a STATUS
   read at the exact edge of a pixel reset), as it fails release 1.0's bench.
   The sign-off command runs the bench in Verilator, where it passes.
+- The change stage stops on an antenna violation of a new wire instead of
+  moving that wire to a higher layer itself. None occurred.
+- Release 1.1's timing models give the register port's inputs up to 46 ps
+  less setup slack than the block's own timing (read-back, run 12), on the
+  safe side.
 
 ## Release 1.0
 
