@@ -115,7 +115,8 @@ foreach lane {0 1 2 3} {
 # Repair must neither size nor remove the spares.
 connect_supplies
 array set is_spare {}
-foreach inst [concat [spare_cells $block] [spare_ties $block]] {
+set spares [spare_cells $block]
+foreach inst [concat $spares [spare_ties $block $spares]] {
     set is_spare([$inst getName]) 1
 }
 set spare_insts {}

@@ -111,9 +111,10 @@ proc spare_cells {block} {
     return $spares
 }
 
-proc spare_ties {block} {
+# Tie cells whose loads are all among the given spares
+proc spare_ties {block spares} {
     array set spare {}
-    foreach inst [spare_cells $block] {
+    foreach inst $spares {
         set spare([$inst getName]) 1
     }
     set ties {}
