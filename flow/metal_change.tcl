@@ -422,7 +422,7 @@ set slacks_after [endpoint_slacks]
 set worst_after  [worst_slacks]
 
 set report [open $reports/metal_change.rpt w]
-puts $report "Metal-only change to revision 2, [llength $used_spares] spare cells used, [dict size $touched_nets] nets changed"
+puts $report "Metal-only change to revision 2, [llength $used_spares] spare cells used, [dict size $touched_nets] nets with a pin added or removed"
 puts $report ""
 # Clusters and lanes are read from the spares' names, for the report only.
 proc cluster_of {inst} {
@@ -466,10 +466,5 @@ puts $report ""
 puts $report "worst slack (ns): setup slow, hold slow, setup fast, hold fast"
 puts $report "before $worst_before"
 puts $report "after  $worst_after"
-puts $report ""
-puts $report "nets changed"
-dict for {net_name net} $touched_nets {
-    puts $report $net_name
-}
 close $report
 puts "metal_change: [llength $used_spares] spare cells used, [dict size $touched_nets] nets routed again"
