@@ -159,6 +159,21 @@ TM2.c once each, and M2Fil.h to M5Fil.h in ten windows each. The block
 carries no fill, so the chip's fill must meet them. Metal2 to Metal5 rose by
 0.01 to 0.15 percentage points (Metal4 from 19.41% to 19.56%).
 
+After the release
+=================
+
+Two later clean-ups touch flow scripts that the release flow runs. Commit
+011ee8c lets placement find the spare cells once instead of twice, and
+commit 4326cfc drops a list from the change report that repeated the net
+list below it, and renames the header's count to "nets with a pin added or
+removed". Both were built again with 4 threads in a working build: the
+placed DEF, release 1.0's final DEF and GDS (``make check-start``), the
+changed DEF (d73753ff...) and the spare report came out unchanged, and
+``make check-pins check-floorplan check-selftest``, sim-scan on the placed
+and the changed layout and the four-state simulation of the changed layout
+passed. The sign-off was not run again, because it reads only those
+unchanged files.
+
 Layout picture
 ==============
 

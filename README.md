@@ -35,8 +35,11 @@ project's routed checks and found the rebuilt start's DEF and GDS byte for
 byte equal to release 1.0's (run 12 of the runs table). The sign-off command
 ended SIGNOFF PASS, its frozen check among the passed checks, and every
 project check passed. `signoff run signoff/kannur_gtd_rev2.toml --release` on
-the same build also ended SIGNOFF PASS. Later commits add only records and
-documents. The records are runs/11_metal_change.rst and
+the same build also ended SIGNOFF PASS. Later commits add records and
+documents, and two clean-ups of flow scripts (commits 011ee8c and 4326cfc)
+that leave release 1.0's and release 1.1's layouts byte-identical, which
+`make check-start`, the change stage's DEF sum and the project's checks
+showed again. The records are runs/11_metal_change.rst and
 runs/12_release_1_1.rst, with excerpts in runs/signoff_excerpt.txt,
 runs/checks_routed_excerpt.txt and runs/metal_change_excerpt.txt.
 
