@@ -172,7 +172,8 @@ changed DEF (d73753ff...) and the spare report came out unchanged, and
 ``make check-pins check-floorplan check-selftest``, sim-scan on the placed
 and the changed layout and the four-state simulation of the changed layout
 passed. The sign-off was not run again, because it reads only those
-unchanged files.
+unchanged files. ``.ci/run`` passed on a clean clone of commit ee64fb2,
+which holds both clean-ups, with an empty HOME in 1,758 s.
 
 Layout picture
 ==============
