@@ -28,7 +28,7 @@ SIGNOFF       ?= signoff
 # metal and via layers alone. Release 1.0 builds from its own copies of the
 # RTL files that revision 2 changed into the start folder, and release 1.1
 # adds the change, its ECO check and its views in a folder of its own.
-RELEASE       ?= 1.1
+RELEASE       ?= 1.2
 START         := build/$(DESIGN)
 
 ifeq ($(RELEASE),1.0)
@@ -60,8 +60,19 @@ endif
 CHECK_DEF     ?= $(START)/place/$(DESIGN).def
 CHECK_START   ?= $(START)/pdn/$(DESIGN).def
 CHECK_DIR     ?= build/checks_rev2
+else ifeq ($(RELEASE),1.2)
+BUILD         := build/$(DESIGN)_lp
+RTL_FILES     ?= rtl/kannur_gtd.f
+SIGNOFF_CONFIG = signoff/$(DESIGN)_lp.toml
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_lp
+VIEWS_DIR     := views
+ECO_INPUT     := $(BUILD)/route/$(DESIGN)
+ECO_ENV       :=
+CHECK_BUILD   ?= $(BUILD)
+CHECK_REVISION = 2
+CHECK_DIR     ?= build/checks_lp
 else
-$(error RELEASE must be 1.0 or 1.1)
+$(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
 
 REPORTS       := $(BUILD)/reports
@@ -88,7 +99,7 @@ gds:       $(BUILD)/final/$(DESIGN).gds
 
 # Release 1.1 keeps the placement, tree and routing of release 1.0, so these
 # stages are those of the start.
-ifeq ($(RELEASE),1.0)
+ifneq ($(RELEASE),1.1)
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 scan:      $(BUILD)/scan/$(DESIGN).def
 pdn:       $(BUILD)/pdn/$(DESIGN).def
@@ -157,7 +168,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 20 $(LOGS)/$(1).log; fi; exit $$status
 endef
 
-FLOW_ENV = FLOW_REPORTS=$(REPORTS)
+FLOW_ENV = FLOW_REPORTS=$(REPORTS) FLOW_RELEASE=$(RELEASE)
 
 # ------------------------------------------------------------------------------
 # Synthesis

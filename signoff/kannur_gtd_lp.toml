@@ -1,0 +1,30 @@
+# ============================================================================
+# kannur_gtd_lp.toml : sign-off configuration of release 1.2
+# ============================================================================
+
+include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
+name    = "kannur_gtd-lp"
+design  = "design.json"
+
+# The build folder, so that a copy of the layout can be judged with
+# -D build=FOLDER.
+[vars]
+build = "build/kannur_gtd_lp"
+
+# ============================================================================
+# Views
+# ============================================================================
+
+[files]
+synth = "$build/synth/kannur_gtd.v"
+def   = "$build/eco/kannur_gtd.def"
+gds   = "$build/final/kannur_gtd.gds"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Release 1.1 drew 206.9 mW in the same workload run, so 196 mW is 5% below it.
+[[goal]]
+figure = "power_mw"
+max    = 196.0
