@@ -1267,7 +1267,7 @@ below.
    start  = "$start/eco/kannur_gtd.def"
    keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
    layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-   reason = "metal-only functional change with spare cells: clipped channels always set their mask bit, and the ID register reads layout revision 2"
+   reason = "metal-only functional change with spare cells: clipped channels always set their mask bit, and the ID register reads function revision 2"
 
 The start is release 1.0's final layout, rebuilt by the same run.
 ``logic`` and ``netlist`` are not kept, because the change alters both, and

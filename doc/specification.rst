@@ -1496,8 +1496,10 @@ Revision 2 (release 1.1) changes the function as a metal-only change of
 release 1.0's layout. A channel at full scale always sets its mask bit
 (section 2.1), through a flag registered beside the edge-10 distances in
 ``gtd_band_compare``, and the ID register reads 0x4754_4402, whose low byte is
-the layout revision. Revision 1 (release 1.0) lacks the full-scale rule and
-its ID register reads 0x4754_4401.
+the revision of the function. Revision 1 (release 1.0) lacks the full-scale
+rule and its ID register reads 0x4754_4401. Release 1.2 is a new layout of
+revision 2 and reads the same ID, since the low byte counts changes of the
+function, not of the layout.
 
 Verification
 ============

@@ -39,7 +39,7 @@ gds   = "$build/final/kannur_gtd.gds"
 start  = "$start/eco/kannur_gtd.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only functional change with spare cells: clipped channels always set their mask bit, and the ID register reads layout revision 2"
+reason = "metal-only functional change with spare cells: clipped channels always set their mask bit, and the ID register reads function revision 2"
 
 # ============================================================================
 # Hand-off views

@@ -20,7 +20,8 @@ in the function of release 1.0:
 - A channel whose gained value is at full scale (1023, clipped by the gain or
   already clipped by the camera) always sets its candidate mask bit. Its
   excess and the score still follow the band.
-- The ID register reads 0x4754_4402, whose low byte is the layout revision.
+- The ID register reads 0x4754_4402, whose low byte is the revision of the
+  function.
 
 Both were made in the metal and via layers alone. The change stage rewired 146
 of the 320 spare cells of release 1.0's final layout and routed the changed
