@@ -42,10 +42,10 @@ ECO_ENV       :=
 CHECK_REVISION = 1
 else ifeq ($(RELEASE),1.1)
 BUILD         := build/$(DESIGN)_rev2
-RTL_FILES     ?= rtl/kannur_gtd.f
+RTL_FILES     ?= releases/1.1/kannur_gtd.f
 SIGNOFF_CONFIG = signoff/$(DESIGN)_rev2.toml
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_rev2
-VIEWS_DIR     := views
+VIEWS_DIR     := releases/1.1/views
 ECO_INPUT     := $(BUILD)/change/$(DESIGN)
 ECO_ENV       := FLOW_ECO_EXPECT_CLEAN=1
 # The project's checks read the changed layout after the ECO stage and the

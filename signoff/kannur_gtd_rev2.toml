@@ -6,7 +6,7 @@
 
 include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
 name    = "kannur_gtd-rev2"
-design  = "design.json"
+design  = "releases/1.1/design.json"
 
 # The build folders of the changed layout and of its start, so that copies
 # can be judged with -D build=FOLDER -D start=FOLDER.
@@ -45,16 +45,16 @@ reason = "metal-only functional change with spare cells: clipped channels always
 # Hand-off views
 # ============================================================================
 
-# make handoff writes the views from the final layout, and views/ holds the
-# committed abstract and the two timing models of release 1.1.
+# make handoff writes the views from the final layout, and releases/1.1/views
+# holds the committed abstract and the two timing models of release 1.1.
 [[rebuilt]]
-committed = "views/kannur_gtd.lef"
+committed = "releases/1.1/views/kannur_gtd.lef"
 built     = "$build/handoff/kannur_gtd.lef"
 
 [[rebuilt]]
-committed = "views/kannur_gtd_slow.lib"
+committed = "releases/1.1/views/kannur_gtd_slow.lib"
 built     = "$build/handoff/kannur_gtd_slow.lib"
 
 [[rebuilt]]
-committed = "views/kannur_gtd_fast.lib"
+committed = "releases/1.1/views/kannur_gtd_fast.lib"
 built     = "$build/handoff/kannur_gtd_fast.lib"

@@ -138,19 +138,19 @@ synthesized cells, grid current 3.1% of the limit, stage balance 80.9% to
 
 `make handoff` writes every view of release 1.1 into
 build/kannur_gtd_rev2/handoff/ from the final layout, and `make signoff`
-builds them the same way before it runs the sign-off command. views/ holds
-the committed abstract LEF and the slow and fast timing models of release
-1.1, and releases/1.0/views/ those of release 1.0. The sign-off command's
-rebuilt check compares each with the one just built. `make readback` times
-the views in a stand-in top against the block's own extracted timing. The
-integration notes describe each view.
+builds them the same way before it runs the sign-off command.
+releases/1.1/views/ holds the committed abstract LEF and the slow and fast
+timing models of release 1.1, and releases/1.0/views/ those of release 1.0.
+The sign-off command's rebuilt check compares each with the one just
+built. `make readback` times the views in a stand-in top against the block's
+own extracted timing. The integration notes describe each view.
 
 | View | File in build/kannur_gtd_rev2/handoff/ |
 |---|---|
 | GDS, merged with the kit's cells and SRAMs | kannur_gtd.gds |
-| Abstract | kannur_gtd.lef (also views/) |
+| Abstract | kannur_gtd.lef (also releases/1.1/views/) |
 | Netlist, and with supply pins for the chip's LVS | kannur_gtd.v, kannur_gtd.pg.v |
-| Timing models, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) | kannur_gtd_slow.lib, kannur_gtd_fast.lib (also views/) |
+| Timing models, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) | kannur_gtd_slow.lib, kannur_gtd_fast.lib (also releases/1.1/views/) |
 | Parasitics, maximum and minimum RC | kannur_gtd_max.spef, kannur_gtd_min.spef |
 | Constraints, mode func and mode shift | kannur_gtd_func.sdc, kannur_gtd_shift.sdc |
 | Pin order | pin_order.txt |
