@@ -20,6 +20,17 @@ def   = "$build/eco/kannur_gtd.def"
 gds   = "$build/final/kannur_gtd.gds"
 
 # ============================================================================
+# Planted faults
+# ============================================================================
+
+# A lane clock that never stops leaves every output correct, so only the lane
+# gate assertions can fail the testbench on it. Release 1.0 shares the lane
+# with release 1.1, so the fault patches release 1.1's copy.
+[[fault]]
+patch = "releases/1.1/faults/lane1_gate_held_open.patch"
+fails = "bench"
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 

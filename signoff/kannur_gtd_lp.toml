@@ -21,6 +21,16 @@ def   = "$build/eco/kannur_gtd.def"
 gds   = "$build/final/kannur_gtd.gds"
 
 # ============================================================================
+# Planted faults
+# ============================================================================
+
+# A lane clock that never stops leaves every output correct, so only the lane
+# gate assertions can fail the testbench on it.
+[[fault]]
+patch = "tests/faults/lane1_gate_held_open.patch"
+fails = "bench"
+
+# ============================================================================
 # Power
 # ============================================================================
 

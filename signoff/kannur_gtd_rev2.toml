@@ -26,6 +26,17 @@ def   = "$build/eco/kannur_gtd.def"
 gds   = "$build/final/kannur_gtd.gds"
 
 # ============================================================================
+# Planted faults
+# ============================================================================
+
+# A lane clock that never stops leaves every output correct, so only the lane
+# gate assertions can fail the testbench on it. The patch names release 1.1's
+# own copy of the lane.
+[[fault]]
+patch = "releases/1.1/faults/lane1_gate_held_open.patch"
+fails = "bench"
+
+# ============================================================================
 # Frozen layout
 # ============================================================================
 
