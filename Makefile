@@ -25,9 +25,13 @@ SIGNOFF       ?= signoff
 # Releases
 # ------------------------------------------------------------------------------
 # Release 1.1 (revision 2) is the final layout of release 1.0 changed in the
-# metal and via layers alone. Release 1.0 builds from its own copies of the
-# RTL files that revision 2 changed into the start folder, and release 1.1
-# adds the change, its ECO check and its views in a folder of its own.
+# metal and via layers alone, and release 1.2 is a new layout of revision 2
+# built from the RTL in rtl/. Releases 1.0 and 1.1 build from file lists of
+# their own, which read every RTL file that a later release changed from
+# releases/1.0/rtl or releases/1.1/rtl. Release 1.0 builds into the start
+# folder, and release 1.1 adds the change, its ECO check and its views in a
+# folder of its own. Both layouts must stay byte-identical, which check-start
+# and check-change show.
 RELEASE       ?= 1.2
 START         := build/$(DESIGN)
 
@@ -39,7 +43,10 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 VIEWS_DIR     := releases/1.0/views
 ECO_INPUT     := $(BUILD)/route/$(DESIGN)
 ECO_ENV       :=
+EARLY_DEF     := $(BUILD)/place/$(DESIGN).def
+CHECK_BUILD   ?= $(BUILD)
 CHECK_REVISION = 1
+CHECK_DIR     ?= build/checks
 else ifeq ($(RELEASE),1.1)
 BUILD         := build/$(DESIGN)_rev2
 RTL_FILES     ?= releases/1.1/kannur_gtd.f
@@ -48,6 +55,7 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_rev2
 VIEWS_DIR     := releases/1.1/views
 ECO_INPUT     := $(BUILD)/change/$(DESIGN)
 ECO_ENV       := FLOW_ECO_EXPECT_CLEAN=1
+EARLY_DEF     := $(START)/place/$(DESIGN).def
 # The project's checks read the changed layout after the ECO stage and the
 # start's floorplan and placement before it.
 ifeq ($(CHECK_STAGE),eco)
@@ -68,6 +76,7 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_lp
 VIEWS_DIR     := views
 ECO_INPUT     := $(BUILD)/route/$(DESIGN)
 ECO_ENV       :=
+EARLY_DEF     := $(BUILD)/place/$(DESIGN).def
 CHECK_BUILD   ?= $(BUILD)
 CHECK_REVISION = 2
 CHECK_DIR     ?= build/checks_lp
@@ -87,8 +96,8 @@ include tools/tools.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 
-.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 check-start handoff equivalence \
-        equivalence-routed early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 check-start \
+        check-change handoff equivalence equivalence-routed early clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -280,16 +289,17 @@ equivalence-routed: EQ_DIR     = $(BUILD)/equivalence_routed
 equivalence-routed: $(FINAL_DIR)/$(DESIGN).def
 	$(EQUIVALENCE)
 
-early: $(START)/place/$(DESIGN).def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
+early: $(EARLY_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)_early
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # Builds every stage to GDS, then runs the sign-off command, the project's
 # own checks of the routed layout and the comparison of release 1.0's layout
-# with its recorded hashes. Each runs even when another has failed,
-# and any failure fails the target.
+# with its recorded hashes, and after release 1.0 that of release 1.1's
+# changed layout too. Each runs even when another has failed, and any
+# failure fails the target.
 # The sign-off command and the sub-make stand on lines of their own, so that
 # make -n prints the command instead of running it.
 SIGNOFF_FLAGS  ?=
@@ -305,17 +315,27 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 	  echo "signoff: scripts/checks.mk has no target checks-routed"; \
 	fi
 	$(MAKE) check-start || touch $(SIGNOFF_FAILED)
+	$(if $(filter-out 1.0,$(RELEASE)),$(MAKE) check-change || touch $(SIGNOFF_FAILED))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
 
-# Release 1.0 as it was signed off, from its own RTL and views
+# Releases 1.0 and 1.1 as they were signed off, from their own RTL and views
 signoff-1.0:
 	$(MAKE) RELEASE=1.0 signoff
+
+signoff-1.1:
+	$(MAKE) RELEASE=1.1 signoff
 
 # The start of the change is release 1.0's layout only if its final DEF and
 # GDS are those that the release run recorded.
 check-start:
 	$(MAKE) RELEASE=1.0 gds
 	sha256sum -c releases/1.0/layout.sha256
+
+# Release 1.1 is still the layout that its release run signed off only if
+# the changed DEF and the GDS have the recorded sums.
+check-change:
+	$(MAKE) RELEASE=1.1 change gds
+	sha256sum -c releases/1.1/layout.sha256
 
 # ------------------------------------------------------------------------------
 # Hand-off views
