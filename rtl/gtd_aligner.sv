@@ -8,6 +8,7 @@ module gtd_aligner #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [2:0][9:0] prev_e3,
   input  logic [2:0][9:0] gold_e3,
@@ -50,22 +51,75 @@ module gtd_aligner #(
   end
 
   // Offsets reset to zero, which is weight 16 on the own column and row.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_left_e4  <= {3{5'd16}};
-      weight_right_e4 <= '0;
-      weight_upper_e5 <= {3{5'd16}};
-      weight_lower_e5 <= '0;
-    end else begin
-      for (int ch = 0; ch < 3; ch++) begin
-        if (offset_load_e3[ch]) begin
-          weight_left_e4[ch]  <= 5'd16 - {1'b0, fx_e3};
-          weight_right_e4[ch] <= fx_e3;
-        end
-        if (offset_load_e4[ch]) begin
-          weight_upper_e5[ch] <= 5'd16 - {1'b0, fy_e3};
-          weight_lower_e5[ch] <= fy_e3;
-        end
+  logic [2:0] horizontal_enable;
+  logic [2:0] vertical_enable;
+  logic [2:0] left_clk;
+  logic [2:0] right_clk;
+  logic [2:0] upper_clk;
+  logic [2:0] lower_clk;
+
+  assign horizontal_enable = offset_load_e3;
+  assign vertical_enable   = offset_load_e4;
+
+  // One gate a weight
+  for (genvar ch = 0; ch < 3; ch++) begin : g_weight
+    gtd_clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (horizontal_enable[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (left_clk[ch])
+    );
+
+    gtd_clock_gate u_right_gate (
+      .clk         (clk),
+      .enable      (horizontal_enable[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (right_clk[ch])
+    );
+
+    gtd_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (vertical_enable[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk[ch])
+    );
+
+    gtd_clock_gate u_lower_gate (
+      .clk         (clk),
+      .enable      (vertical_enable[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (lower_clk[ch])
+    );
+
+    always_ff @(posedge left_clk[ch] or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_left_e4[ch] <= 5'd16;
+      end else begin
+        weight_left_e4[ch] <= 5'd16 - {1'b0, fx_e3};
+      end
+    end
+
+    always_ff @(posedge right_clk[ch] or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_right_e4[ch] <= '0;
+      end else begin
+        weight_right_e4[ch] <= fx_e3;
+      end
+    end
+
+    always_ff @(posedge upper_clk[ch] or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_upper_e5[ch] <= 5'd16;
+      end else begin
+        weight_upper_e5[ch] <= 5'd16 - {1'b0, fy_e3};
+      end
+    end
+
+    always_ff @(posedge lower_clk[ch] or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_lower_e5[ch] <= '0;
+      end else begin
+        weight_lower_e5[ch] <= fy_e3;
       end
     end
   end

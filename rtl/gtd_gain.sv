@@ -6,6 +6,7 @@
 module gtd_gain (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             tile_start_e1,
   input  logic [2:0][11:0] tile_gain,
@@ -18,18 +19,39 @@ module gtd_gain (
   // Channel copies of the tile gain
   // --------------------------------------------------------------------------
 
+  localparam logic [11:0] GAIN_RESET = 12'h400;
+
   (* keep *) logic [2:0]       tile_start_e2;
   (* keep *) logic [2:0][11:0] gain_e3;
+
+  logic [2:0]      gain_enable;
+  logic [2:0][1:0] gain_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_start_e2 <= '0;
-      gain_e3       <= {3{12'h400}};
     end else begin
       tile_start_e2 <= {3{tile_start_e1}};
-      for (int ch = 0; ch < 3; ch++) begin
-        if (tile_start_e2[ch]) begin
-          gain_e3[ch] <= tile_gain[ch];
+    end
+  end
+
+  assign gain_enable = tile_start_e2;
+
+  // Two gates of six flops a channel
+  for (genvar ch = 0; ch < 3; ch++) begin : g_gain
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      gtd_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (gain_enable[ch]),
+        .test_enable (scan_en),
+        .gated_clk   (gain_clk[ch][half])
+      );
+
+      always_ff @(posedge gain_clk[ch][half] or negedge rst_n) begin
+        if (!rst_n) begin
+          gain_e3[ch][6*half +: 6] <= GAIN_RESET[6*half +: 6];
+        end else begin
+          gain_e3[ch][6*half +: 6] <= tile_gain[ch][6*half +: 6];
         end
       end
     end

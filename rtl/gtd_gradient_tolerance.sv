@@ -6,6 +6,7 @@
 module gtd_gradient_tolerance (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [2:0][2:0][9:0] left_e8,
   input  logic [2:0][9:0]      above_e8,
@@ -23,24 +24,60 @@ module gtd_gradient_tolerance (
   // Channel copies of the tile tolerance
   // --------------------------------------------------------------------------
 
+  localparam logic [9:0] BASE_RESET  = 10'h020;
+  localparam logic [7:0] SLOPE_RESET = 8'h10;
+
   (* keep *) logic [2:0][1:0] tile_start_e8;
   (* keep *) logic [2:0][9:0] base_e9;
   (* keep *) logic [2:0][7:0] slope_e9;
 
+  logic [2:0]      base_enable;
+  logic [2:0]      slope_enable;
+  logic [2:0][1:0] base_clk;
+  logic [2:0]      slope_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_start_e8 <= '0;
-      base_e9       <= {3{10'h020}};
-      slope_e9      <= {3{8'h10}};
     end else begin
       tile_start_e8 <= {6{tile_start_e7}};
-      for (int ch = 0; ch < 3; ch++) begin
-        if (tile_start_e8[ch][0]) begin
-          base_e9[ch]  <= tile_base[ch];
+    end
+  end
+
+  // Two gates of five flops for the base, one for the slope
+  for (genvar ch = 0; ch < 3; ch++) begin : g_tolerance
+    assign base_enable[ch]  = tile_start_e8[ch][0];
+    assign slope_enable[ch] = tile_start_e8[ch][1];
+
+    for (genvar half = 0; half < 2; half++) begin : g_base
+      gtd_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (base_enable[ch]),
+        .test_enable (scan_en),
+        .gated_clk   (base_clk[ch][half])
+      );
+
+      always_ff @(posedge base_clk[ch][half] or negedge rst_n) begin
+        if (!rst_n) begin
+          base_e9[ch][5*half +: 5] <= BASE_RESET[5*half +: 5];
+        end else begin
+          base_e9[ch][5*half +: 5] <= tile_base[ch][5*half +: 5];
         end
-        if (tile_start_e8[ch][1]) begin
-          slope_e9[ch] <= tile_slope[ch];
-        end
+      end
+    end
+
+    gtd_clock_gate u_slope_gate (
+      .clk         (clk),
+      .enable      (slope_enable[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (slope_clk[ch])
+    );
+
+    always_ff @(posedge slope_clk[ch] or negedge rst_n) begin
+      if (!rst_n) begin
+        slope_e9[ch] <= SLOPE_RESET;
+      end else begin
+        slope_e9[ch] <= tile_slope[ch];
       end
     end
   end

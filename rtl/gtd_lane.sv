@@ -162,8 +162,6 @@ module gtd_lane #(
       offset_load_e2 <= 1'b0;
       fx_e2          <= 4'd0;
       fy_e2          <= 4'd0;
-      fx_e3          <= 4'd0;
-      fy_e3          <= 4'd0;
       tile_start_e2  <= 1'b0;
       tile_start_e3  <= 1'b0;
       tile_start_e4  <= 1'b0;
@@ -201,16 +199,35 @@ module gtd_lane #(
       offset_load_e2 <= offset_load_e1;
       fx_e2          <= fx_e1;
       fy_e2          <= fy_e1;
-      if (offset_load_e2) begin
-        fx_e3        <= fx_e2;
-        fy_e3        <= fy_e2;
-      end
       tile_start_e2  <= tile_start_e1;
       tile_start_e3  <= tile_start_e2;
       tile_start_e4  <= tile_start_e3;
       tile_start_e5  <= tile_start_e4;
       tile_start_e6  <= tile_start_e5;
       tile_start_e7  <= tile_start_e6;
+    end
+  end
+
+  // Tile offset gate
+  logic offset_enable;
+  logic offset_clk;
+
+  assign offset_enable = offset_load_e2;
+
+  gtd_clock_gate u_offset_gate (
+    .clk         (lane_clk),
+    .enable      (offset_enable),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fx_e3 <= 4'd0;
+      fy_e3 <= 4'd0;
+    end else begin
+      fx_e3 <= fx_e2;
+      fy_e3 <= fy_e2;
     end
   end
 
@@ -273,6 +290,7 @@ module gtd_lane #(
   ) u_aligner (
     .clk             (lane_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .prev_e3         (prev_e3),
     .gold_e3         (gold_e3),
     .prev_from_right (prev_from_right),
@@ -391,6 +409,7 @@ module gtd_lane #(
   gtd_gain u_gain (
     .clk           (lane_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .tile_start_e1 (tile_start_e1),
     .tile_gain     (tile_gain),
     .live_e3       (live_e3),
@@ -416,6 +435,7 @@ module gtd_lane #(
   gtd_gradient_tolerance u_gradient_tolerance (
     .clk           (lane_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .left_e8       (left_e8),
     .above_e8      (centre_e8[0]),
     .below_e8      (centre_e8[2]),
@@ -449,5 +469,48 @@ module gtd_lane #(
     result_e12 <= {score_e11, mask_e11};
     result_e13 <= result_e12;
   end
+
+  // --------------------------------------------------------------------------
+  // Settings gate checks
+  // --------------------------------------------------------------------------
+
+  // A settings copy whose gate is closed at its load edge keeps the previous
+  // tile's value. Each check ties a gate's enable to the control bit one
+  // stage before it. That bit travels with a beat, so the lane clock passes
+  // both edges and the checks can count pix_clk cycles. An offset or weight
+  // gate held open only reloads the same offset, which no output shows, so
+  // those gates are also checked to be closed at every other edge.
+  offset_gate_open_for_load: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    1'b1 |=> !$past(offset_load_e1) || offset_enable
+  );
+
+  offset_gate_closed_otherwise: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    1'b1 |=> $past(offset_load_e1) || !offset_enable
+  );
+
+  weight_gates_open_for_load: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    1'b1 |=> (!$past(offset_load_e2) || &u_aligner.horizontal_enable)
+             && (!$past(offset_load_e2, 2) || &u_aligner.vertical_enable)
+  );
+
+  weight_gates_closed_otherwise: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    1'b1 |=> ($past(offset_load_e2) || !(|u_aligner.horizontal_enable))
+             && ($past(offset_load_e2, 2) || !(|u_aligner.vertical_enable))
+  );
+
+  gain_gates_open_for_tile: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    1'b1 |=> !$past(tile_start_e1) || &u_gain.gain_enable
+  );
+
+  tolerance_gates_open_for_tile: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    1'b1 |=> !$past(tile_start_e7)
+             || (&u_gradient_tolerance.base_enable && &u_gradient_tolerance.slope_enable)
+  );
 
 endmodule
