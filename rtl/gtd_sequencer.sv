@@ -14,6 +14,7 @@ module gtd_sequencer (
   output logic [31:0] cfg_rdata,
   input  logic        pix_clk,
   input  logic        pix_rst_sync_n,
+  input  logic        scan_en,
   input  logic        live_tvalid,
   input  logic [1:0]  live_tuser,
   input  logic        gold_tvalid,
@@ -82,6 +83,7 @@ module gtd_sequencer (
   gtd_pixel_settings u_pixel_settings (
     .pix_clk         (pix_clk),
     .pix_rst_sync_n  (pix_rst_sync_n),
+    .scan_en         (scan_en),
     .commit_req      (commit_req),
     .transfer_data   (transfer_data),
     .commit_ack      (commit_ack),

@@ -92,6 +92,7 @@ module kannur_gtd #(
     .cfg_rdata       (cfg_rdata),
     .pix_clk         (pix_clk),
     .pix_rst_sync_n  (pix_rst_sync_n),
+    .scan_en         (scan_en),
     .live_tvalid     (live_tvalid),
     .live_tuser      (live_tuser),
     .gold_tvalid     (gold_tvalid),
