@@ -6,6 +6,7 @@
 module gtd_config_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_sync_n,
+  input  logic        scan_en,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [7:0]  cfg_addr,
@@ -98,29 +99,87 @@ module gtd_config_port (
   // Staging registers
   // --------------------------------------------------------------------------
 
-  logic [35:0] staging_gain;
-  logic [29:0] staging_base;
-  logic [23:0] staging_slope;
+  logic [35:0]     staging_gain;
+  logic [29:0]     staging_base;
+  logic [23:0]     staging_slope;
+  logic [2:0]      gain_write;
+  logic [2:0]      tolerance_write;
+  logic [2:0]      gain_enable;
+  logic [2:0]      tolerance_enable;
+  logic [2:0][1:0] gain_clk;
+  logic [2:0][1:0] base_clk;
+  logic [2:0]      slope_clk;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
     if (!cfg_rst_sync_n) begin
-      staging_gain  <= {3{GAIN_RESET}};
-      staging_base  <= {3{BASE_RESET}};
-      staging_slope <= {3{SLOPE_RESET}};
-      staged        <= 1'b0;
-    end else if (write_done) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        if (cfg_addr == ADDR_GAIN_R + 8'(channel)) begin
-          staging_gain[12*channel +: 12] <= cfg_wdata[11:0];
-          staged                         <= 1'b1;
+      staged <= 1'b0;
+    end else if (|{gain_write, tolerance_write}) begin
+      staged <= 1'b1;
+    end
+  end
+
+  // Two gates for a channel's gain, two for its base and one for its slope.
+  // They are also open in reset, as the pixel side's settings gates are.
+  for (genvar channel = 0; channel < 3; channel++) begin : g_staging
+    assign gain_write[channel]       = write_done && cfg_addr == ADDR_GAIN_R + 8'(channel);
+    assign tolerance_write[channel]  = write_done && cfg_addr == ADDR_TOL_R + 8'(channel);
+    assign gain_enable[channel]      = gain_write[channel] || !cfg_rst_sync_n;
+    assign tolerance_enable[channel] = tolerance_write[channel] || !cfg_rst_sync_n;
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      gtd_clock_gate u_gain_gate (
+        .clk         (cfg_clk),
+        .enable      (gain_enable[channel]),
+        .test_enable (scan_en),
+        .gated_clk   (gain_clk[channel][half])
+      );
+
+      gtd_clock_gate u_base_gate (
+        .clk         (cfg_clk),
+        .enable      (tolerance_enable[channel]),
+        .test_enable (scan_en),
+        .gated_clk   (base_clk[channel][half])
+      );
+
+      always_ff @(posedge gain_clk[channel][half] or negedge cfg_rst_sync_n) begin
+        if (!cfg_rst_sync_n) begin
+          staging_gain[12*channel + 6*half +: 6] <= GAIN_RESET[6*half +: 6];
+        end else begin
+          staging_gain[12*channel + 6*half +: 6] <= cfg_wdata[6*half +: 6];
         end
-        if (cfg_addr == ADDR_TOL_R + 8'(channel)) begin
-          staging_base[10*channel +: 10] <= cfg_wdata[9:0];
-          staging_slope[8*channel +: 8]  <= cfg_wdata[23:16];
-          staged                         <= 1'b1;
+      end
+
+      always_ff @(posedge base_clk[channel][half] or negedge cfg_rst_sync_n) begin
+        if (!cfg_rst_sync_n) begin
+          staging_base[10*channel + 5*half +: 5] <= BASE_RESET[5*half +: 5];
+        end else begin
+          staging_base[10*channel + 5*half +: 5] <= cfg_wdata[5*half +: 5];
         end
       end
     end
+
+    gtd_clock_gate u_slope_gate (
+      .clk         (cfg_clk),
+      .enable      (tolerance_enable[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (slope_clk[channel])
+    );
+
+    always_ff @(posedge slope_clk[channel] or negedge cfg_rst_sync_n) begin
+      if (!cfg_rst_sync_n) begin
+        staging_slope[8*channel +: 8] <= SLOPE_RESET;
+      end else begin
+        staging_slope[8*channel +: 8] <= cfg_wdata[23:16];
+      end
+    end
+
+    // An acknowledged write to a settings register must have loaded it
+    staging_gates_open_for_write: assert property (
+      @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
+      1'b1 |=> !(cfg_ack && $past(cfg_we))
+               || (($past(cfg_addr) != ADDR_GAIN_R + 8'(channel) || $past(gain_enable[channel]))
+                   && ($past(cfg_addr) != ADDR_TOL_R + 8'(channel) || $past(tolerance_enable[channel])))
+    );
   end
 
   // --------------------------------------------------------------------------
@@ -181,9 +240,26 @@ module gtd_config_port (
 
   // No reset, so a configuration reset never disturbs a word that the pixel
   // side may be sampling. It is loaded only by a commit, before any request.
-  always_ff @(posedge cfg_clk) begin
-    if (commit_start) begin
-      transfer_data <= {staging_slope, staging_base, staging_gain};
+  logic [89:0] staging_word;
+  logic        transfer_enable;
+  logic [11:0] transfer_clk;
+
+  assign staging_word    = {staging_slope, staging_base, staging_gain};
+  assign transfer_enable = commit_start;
+
+  for (genvar gate = 0; gate < 12; gate++) begin : g_transfer
+    localparam int LOW  = gate * 90 / 12;
+    localparam int HIGH = (gate + 1) * 90 / 12 - 1;
+
+    gtd_clock_gate u_clock_gate (
+      .clk         (cfg_clk),
+      .enable      (transfer_enable),
+      .test_enable (scan_en),
+      .gated_clk   (transfer_clk[gate])
+    );
+
+    always_ff @(posedge transfer_clk[gate]) begin
+      transfer_data[HIGH:LOW] <= staging_word[HIGH:LOW];
     end
   end
 
@@ -196,16 +272,18 @@ module gtd_config_port (
   logic [2:0]  error_flags;
   logic [15:0] tiles_snapshot;
   logic [23:0] tag_snapshot;
+  logic        snapshot_enable;
+  logic [1:0]  tiles_clk;
+  logic [2:0]  tag_clk;
 
-  assign status_capture = status_req_sync && !status_ack;
-  assign error_clear    = (write_done && cfg_addr == ADDR_ERROR) ? cfg_wdata[2:0] : 3'b000;
+  assign status_capture  = status_req_sync && !status_ack;
+  assign error_clear     = (write_done && cfg_addr == ADDR_ERROR) ? cfg_wdata[2:0] : 3'b000;
+  assign snapshot_enable = pixel_in_reset || status_capture || !cfg_rst_sync_n;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
     if (!cfg_rst_sync_n) begin
-      status_ack     <= 1'b0;
-      error_flags    <= 3'b000;
-      tiles_snapshot <= 16'h0000;
-      tag_snapshot   <= 24'h00_0000;
+      status_ack  <= 1'b0;
+      error_flags <= 3'b000;
     end else begin
       status_ack <= status_req_sync;
 
@@ -214,14 +292,44 @@ module gtd_config_port (
       end else begin
         error_flags <= error_flags & ~error_clear;
       end
+    end
+  end
 
-      // Snapshots restart from zero with the pixel domain
-      if (pixel_in_reset) begin
-        tiles_snapshot <= 16'h0000;
-        tag_snapshot   <= 24'h00_0000;
-      end else if (status_capture) begin
-        tiles_snapshot <= status_tiles;
-        tag_snapshot   <= status_tag;
+  // Snapshots restart from zero with the pixel domain
+  for (genvar gate = 0; gate < 2; gate++) begin : g_tiles
+    gtd_clock_gate u_clock_gate (
+      .clk         (cfg_clk),
+      .enable      (snapshot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (tiles_clk[gate])
+    );
+
+    always_ff @(posedge tiles_clk[gate] or negedge cfg_rst_sync_n) begin
+      if (!cfg_rst_sync_n) begin
+        tiles_snapshot[8*gate +: 8] <= 8'h00;
+      end else if (pixel_in_reset) begin
+        tiles_snapshot[8*gate +: 8] <= 8'h00;
+      end else begin
+        tiles_snapshot[8*gate +: 8] <= status_tiles[8*gate +: 8];
+      end
+    end
+  end
+
+  for (genvar gate = 0; gate < 3; gate++) begin : g_tag
+    gtd_clock_gate u_clock_gate (
+      .clk         (cfg_clk),
+      .enable      (snapshot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk[gate])
+    );
+
+    always_ff @(posedge tag_clk[gate] or negedge cfg_rst_sync_n) begin
+      if (!cfg_rst_sync_n) begin
+        tag_snapshot[8*gate +: 8] <= 8'h00;
+      end else if (pixel_in_reset) begin
+        tag_snapshot[8*gate +: 8] <= 8'h00;
+      end else begin
+        tag_snapshot[8*gate +: 8] <= status_tag[8*gate +: 8];
       end
     end
   end
@@ -268,8 +376,36 @@ module gtd_config_port (
   // first edge after power-up, before the reset has reached the flops, is
   // never judged.
 
-  transfer_stable: assert property (
+  // Gates of the transfer register and the snapshots. The commit's bus flag
+  // and the status acknowledge rise on the edge that loads them. Either gate
+  // held open changes no read data, but lets a register follow a word that
+  // may be changing, so both are also checked to be closed at other edges.
+  transfer_gates_open_for_commit: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
+    1'b1 |=> !$rose(bus_transfer) || $past(transfer_enable)
+  );
+
+  transfer_gates_closed_otherwise: assert property (
+    @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
+    1'b1 |=> $rose(bus_transfer) || !$past(transfer_enable)
+  );
+
+  snapshot_gates_open_for_capture: assert property (
+    @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
+    1'b1 |=> !($rose(status_ack) || $past(pixel_in_reset)) || $past(snapshot_enable)
+  );
+
+  // The configuration reset holds the acknowledge low, so a request that is
+  // up through the reset opens the gate with no rise to follow.
+  snapshot_gates_closed_otherwise: assert property (
+    @(posedge cfg_clk) disable iff (!cfg_rst_sync_n)
+    1'b1 |=> $rose(status_ack) || $past(pixel_in_reset) || !$past(snapshot_enable) || !$past(cfg_rst_sync_n)
+  );
+
+  // In shift every gate passes the clock, and the transfer register takes a
+  // new word at each edge in the RTL, so this check rests while scan_en is high.
+  transfer_stable: assert property (
+    @(posedge cfg_clk) disable iff (!cfg_rst_sync_n || scan_en)
     1'b1 |=> !$past(commit_req) || $stable(transfer_data)
   );
 

@@ -59,6 +59,7 @@ module gtd_sequencer (
   gtd_config_port u_config_port (
     .cfg_clk        (cfg_clk),
     .cfg_rst_sync_n (cfg_rst_sync_n),
+    .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),
