@@ -82,7 +82,8 @@ are accepted, and a tile row is always 256 pixels per lane.
    * - ``gtd_sram_256x32``
      - Wrapper of the SRAM macro
    * - ``gtd_clock_gate``
-     - Wrapper of the lane clock gate cell
+     - Wrapper of the clock gate cell, for the lane gates and the settings
+       gates
    * - ``gtd_sync``
      - Two-flop synchronizer of one bit
 
@@ -451,7 +452,8 @@ for each use for that reason.
    * - Tile start of the tolerance copies
      - 8
      - Two per channel
-     - The base copy, or the slope copy
+     - The base copy, or the slope copy (from release 1.2, the enable of
+       their clock gates)
    * - Output valid
      - 14
      - One per lane and one more
@@ -859,14 +861,17 @@ The project's own shift simulation pushes a pattern through every chain.
 Clock gating
 ------------
 
-Each lane has one clock gate, ``sg13g2_slgcp_1`` behind ``gtd_clock_gate``.
-Its enable is the lane's beat valid ORed with the lane's valid flags of edges
-1 to 12. The beat valid is loaded at edge 0 from TVALID of either stream, so
+Each lane has one lane clock gate, ``sg13g2_slgcp_1`` behind
+``gtd_clock_gate``. Its enable is the lane's beat valid ORed with the lane's
+valid flags of edges 1 to 12. The beat valid is loaded at edge 0 from TVALID
+of either stream, so
 it is high in the cycle after a live or golden beat is presented, and the
 valid flag of edge k repeats it k cycles later. The enable of a cycle
 decides whether the gate passes the rising edge that ends that cycle. The
 test enable is ``scan_en``, so every lane clock runs in shift. The input
-stage, the output stage and the sequencer are not gated.
+stage, the output stage and the sequencer's control registers are not gated.
+The settings registers have gates of their own, described at the end of this
+section.
 
 A beat captured at edge 0 needs the lane's edges 1 to 13, from the transport
 registers to the second result delay stage (section 3.1), and edges 14 and
@@ -888,6 +893,240 @@ a cycle in which the rule needs it high, and the other when it is high after
 more than 12 idle cycles. They are judged at every ``pix_clk`` edge outside
 the pixel reset in every testbench run on the RTL. Synthesis ignores them,
 and the gate-level simulations have none.
+
+Release 1.2 loads every register that holds its value for a tile or longer
+through clock gates of its own, a change after freeze for power (section
+10.2). Before, each of these registers was loaded through an enable
+multiplexer on a running clock. Now it loads at every edge of its gated
+clock, and the gate's enable is the old load condition. Every gate is a
+``gtd_clock_gate`` with ``scan_en`` as its test enable, so every flop shifts
+in mode shift. A gate drives at most eight flops, the fanout limit that the
+cells set on a clock net, so a register is split into slices of eight flops
+or fewer, each behind its own gate on the same enable. The gates in the lane
+units take the lane clock as their input, so they sit below the lane gate.
+
+The table below lists the gates. The lane rows count one lane, and the four
+lanes hold four times as many.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 23 7 7 32 14
+
+   * - Module
+     - Registers
+     - Flops
+     - Gates
+     - Enable
+     - Clock
+   * - ``gtd_gain``
+     - ``gain_e3``
+     - 36
+     - 6
+     - ``tile_start_e2`` of the channel
+     - Lane clock
+   * - ``gtd_gradient_tolerance``
+     - ``base_e9``, ``slope_e9``
+     - 54
+     - 9
+     - ``tile_start_e8`` of the channel, its base copy for the base and its
+       slope copy for the slope
+     - Lane clock
+   * - ``gtd_aligner``
+     - ``weight_left_e4``, ``weight_right_e4``
+     - 27
+     - 6
+     - ``offset_load_e3`` of the channel
+     - Lane clock
+   * - ``gtd_aligner``
+     - ``weight_upper_e5``, ``weight_lower_e5``
+     - 27
+     - 6
+     - ``offset_load_e4`` of the channel
+     - Lane clock
+   * - ``gtd_lane``
+     - ``fx_e3``, ``fy_e3``
+     - 8
+     - 1
+     - ``offset_load_e2``
+     - Lane clock
+   * - ``gtd_pixel_settings``
+     - ``pending_settings``
+     - 90
+     - 12
+     - A transfer arrives (synchronized request high, acknowledge low), or
+       pixel reset
+     - ``pix_clk``
+   * - ``gtd_pixel_settings``
+     - ``tile_gain``, ``tile_base``, ``tile_slope``
+     - 90
+     - 12
+     - Tile accept, or pixel reset
+     - ``pix_clk``
+   * - ``gtd_pixel_settings``
+     - ``descriptor``
+     - 32
+     - 4
+     - ``desc_valid`` with the golden stream's tile start beat, or pixel
+       reset
+     - ``pix_clk``
+   * - ``gtd_pixel_settings``
+     - ``tile_count``, ``tile_tag``
+     - 40
+     - 5
+     - Tile accept, or pixel reset
+     - ``pix_clk``
+   * - ``gtd_pixel_settings``
+     - ``status_errors``, ``status_tiles``, ``status_tag``
+     - 43
+     - 6
+     - Status launch
+     - ``pix_clk``
+   * - ``gtd_config_port``
+     - ``staging_gain``
+     - 36
+     - 6
+     - Write of ``GAIN_x`` for the channel, or configuration reset
+     - ``cfg_clk``
+   * - ``gtd_config_port``
+     - ``staging_base``, ``staging_slope``
+     - 54
+     - 9
+     - Write of ``TOL_x`` for the channel, or configuration reset
+     - ``cfg_clk``
+   * - ``gtd_config_port``
+     - ``transfer_data``
+     - 90
+     - 12
+     - Commit start
+     - ``cfg_clk``
+   * - ``gtd_config_port``
+     - ``tiles_snapshot``, ``tag_snapshot``
+     - 40
+     - 5
+     - Status capture or pixel domain in reset, or configuration reset
+     - ``cfg_clk``
+
+In all, 903 ``pix_clk`` flops sit behind 151 gates and 220 ``cfg_clk`` flops
+behind 32, and the synthesized netlist holds 187 gates with the four lane
+gates. The register port's groups are gated too, although a ``cfg_clk`` flop
+draws about a third of the clock power of a ``pix_clk`` flop. Its 220 flops
+drew 0.47 mW in release 1.1's power table, 2.1 to 2.2 uW each, and in the
+``workload`` run the staging registers load at 6 edges, the transfer
+register at one and the snapshots at 472 of 2,841, so each gate still saves
+more than it draws.
+
+A gate in front of a register with a reset is also open while its domain's
+reset is asserted. The flops are held in reset either way, but a reset that
+is low from power-up has no falling edge in simulation, and flops behind a
+closed gate would keep their start state. The gate therefore also passes the
+edge at which the synchronized reset is released, so the removal check of
+these flops must hold, as it must for every flop whose data differs from its
+reset value. The gates in the lane units are not opened in reset, because
+their input, the lane clock, runs in reset only while a beat is still in the
+lane, as before release 1.2.
+
+A gate that is closed at an edge where its register must load leaves the
+previous tile's or the previous write's value in place. Where a beat or a
+read needs that load, the rule is held by an assertion that ties the gate's
+enable to the event that calls for the load, one stage before or after the
+enable itself where the design has such a stage. The lane units' checks sit
+in ``gtd_lane`` and count ``pix_clk`` cycles. The control bit they start from
+travels with a beat, so the lane clock passes both edges that a check spans.
+Every check uses ``disable iff`` on its domain's reset and is judged one edge
+after it starts, at every edge of its clock in every testbench run on the
+RTL, as the lane gate assertions are.
+
+The assertions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Assertion
+     - Module, clock
+     - Fails when
+   * - ``gain_gates_open_for_tile``
+     - ``gtd_lane``, ``pix_clk``
+     - A gain gate is closed in the cycle after ``tile_start_e1``
+   * - ``tolerance_gates_open_for_tile``
+     - ``gtd_lane``, ``pix_clk``
+     - A base or slope gate is closed in the cycle after ``tile_start_e7``
+   * - ``weight_gates_open_for_load``
+     - ``gtd_lane``, ``pix_clk``
+     - A horizontal weight gate is closed one cycle after
+       ``offset_load_e2``, or a vertical one two cycles after it
+   * - ``weight_gates_closed_otherwise``
+     - ``gtd_lane``, ``pix_clk``
+     - A weight gate is open in any other cycle
+   * - ``offset_gate_open_for_load``
+     - ``gtd_lane``, ``pix_clk``
+     - The offset gate is closed in the cycle after ``offset_load_e1``
+   * - ``offset_gate_closed_otherwise``
+     - ``gtd_lane``, ``pix_clk``
+     - The offset gate is open in any other cycle
+   * - ``pending_gate_open_for_transfer``
+     - ``gtd_pixel_settings``, ``pix_clk``
+     - The commit acknowledge rises at an edge that the pending gate did not
+       pass
+   * - ``tile_gates_open_for_accept``
+     - ``gtd_pixel_settings``, ``pix_clk``
+     - The tile settings, count and tag gates are closed at a tile accept
+   * - ``descriptor_gate_open_for_tile``
+     - ``gtd_pixel_settings``, ``pix_clk``
+     - The descriptor gate is closed at the descriptor beat
+   * - ``status_gate_open_for_launch``
+     - ``gtd_pixel_settings``, ``pix_clk``
+     - The status request rises at an edge that the send register's gates
+       did not pass
+   * - ``staging_gates_open_for_write``
+     - ``gtd_config_port``, ``cfg_clk``
+     - A write of ``GAIN_x`` or ``TOL_x`` is acknowledged and its staging
+       gates did not pass the edge that acknowledged it (one check a
+       channel)
+   * - ``transfer_gates_open_for_commit``
+     - ``gtd_config_port``, ``cfg_clk``
+     - The bus commit flag rises at an edge that the transfer gates did not
+       pass
+   * - ``transfer_gates_closed_otherwise``
+     - ``gtd_config_port``, ``cfg_clk``
+     - The transfer gates pass any other edge
+   * - ``snapshot_gates_open_for_capture``
+     - ``gtd_config_port``, ``cfg_clk``
+     - The status acknowledge rises, or the pixel domain is in reset, at an
+       edge that the snapshot gates did not pass
+   * - ``snapshot_gates_closed_otherwise``
+     - ``gtd_config_port``, ``cfg_clk``
+     - The snapshot gates pass any other edge, apart from the first edge
+       after a configuration reset
+
+In shift every gate passes the clock, and in the RTL the transfer and send
+registers then load at every edge. ``transfer_stable`` and ``status_stable``
+therefore rest while ``scan_en`` is high.
+
+Each rule was tried in the simulator on copies of the RTL of commit
+9aad130 with one enable changed, in the eleven testbench runs other than
+``reset_pixel``, which the simulator fails on every revision. Every change
+below failed at least one assertion in every run. A gain or tolerance gate
+closed one cycle early also changes scores in the ``tile_settings``,
+``flat_tolerance``, ``reset_both`` and ``reset_transfer`` runs. A pending,
+tile, descriptor, staging or transfer gate that stays closed changes outputs
+or register reads in every run, and a status or snapshot gate that stays
+closed changes the reads of ``ERROR``, ``TILES`` or ``TAG`` in ten runs. An
+offset or weight gate closed one cycle early changes no output in any run,
+because the offset that it loads an edge early is already the new tile's.
+
+A gate held open loads its register at every edge, so the register takes a
+new value as soon as its input changes instead of at the load. That shows at
+the outputs for the gain and tolerance copies, where the beats just before a
+tile start are judged with the new tile's settings (``tile_settings``,
+``flat_tolerance`` and reset runs), for the pending settings
+(``tile_settings`` and two reset runs), the tile settings (nine runs), the
+descriptor and the staging registers (every run), and ``status_stable`` fails
+on the send register. The offset, weights, transfer register and snapshots
+changed no output in any run when held open, because their inputs change
+only at or near their own load. A held-open snapshot would still sample the
+send register while the pixel side may be changing it. For these four groups
+the second assertion, closed otherwise, fails in every run instead.
 
 Floorplan and clocking
 ======================
@@ -1498,6 +1737,14 @@ release 1.0's layout. A channel at full scale always sets its mask bit
 ``gtd_band_compare``, and the ID register reads 0x4754_4402, whose low byte is
 the layout revision. Revision 1 (release 1.0) lacks the full-scale rule and
 its ID register reads 0x4754_4401.
+
+Release 1.2 adds the settings gates of section 7.3 and their assertions.
+The reason is release 1.1's power table in the run record "Power breakdown of
+release 1.1": the registers draw 66.0 mW of 206.9 mW, and a register whose
+data never changes still draws 5 to 6.3 uW at its clock pin. The 1,123 flops
+that are now gated drew 6.4 mW in that table. The function is revision 2's,
+bit for bit. Every register keeps its name, reset value and keep attribute,
+the latency and the ports are unchanged, and the lane gates are as before.
 
 Verification
 ============
