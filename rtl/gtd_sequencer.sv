@@ -14,6 +14,7 @@ module gtd_sequencer (
   output logic [31:0] cfg_rdata,
   input  logic        pix_clk,
   input  logic        pix_rst_sync_n,
+  input  logic        scan_en,
   input  logic        live_tvalid,
   input  logic [1:0]  live_tuser,
   input  logic        gold_tvalid,
@@ -58,6 +59,7 @@ module gtd_sequencer (
   gtd_config_port u_config_port (
     .cfg_clk        (cfg_clk),
     .cfg_rst_sync_n (cfg_rst_sync_n),
+    .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),
@@ -82,6 +84,7 @@ module gtd_sequencer (
   gtd_pixel_settings u_pixel_settings (
     .pix_clk         (pix_clk),
     .pix_rst_sync_n  (pix_rst_sync_n),
+    .scan_en         (scan_en),
     .commit_req      (commit_req),
     .transfer_data   (transfer_data),
     .commit_ack      (commit_ack),
