@@ -30,6 +30,12 @@ gds   = "$build/final/kannur_gtd.gds"
 patch = "tests/faults/lane1_gate_held_open.patch"
 fails = "bench"
 
+# The red channel's gain gate takes its enable one stage early, so the gate is
+# closed at the edge where the gain copy must load the tile's gain.
+[[fault]]
+patch = "tests/faults/gain_gate_closed_early.patch"
+fails = "bench"
+
 # ============================================================================
 # Power
 # ============================================================================
