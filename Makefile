@@ -125,7 +125,7 @@ INPUTS_floorplan = flow/common.tcl flow/floorplan.tcl $(PIN_ORDER) $(SYNTH_NETLI
 INPUTS_scan      = flow/common.tcl flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).def
 INPUTS_pdn       = flow/common.tcl flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
 INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_kit.tcl flow/spare_cells.tcl \
-                   flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
+                   flow/reset_tree.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/pdn/$(DESIGN).def
 INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/place/$(DESIGN).def

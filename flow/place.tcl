@@ -12,6 +12,12 @@ connect_supplies
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Releases 1.0 and 1.1 share one layout, which must stay as it was built.
+# From release 1.2 on, the spare flops join the scan chains and each reset
+# gets a buffer tree of its own.
+set spares_on_chains [expr {$::env(FLOW_RELEASE) ni {1.0 1.1}}]
+set reset_trees      $spares_on_chains
+
 # ------------------------------------------------------------------------------
 # Routing estimate
 # ------------------------------------------------------------------------------
@@ -92,14 +98,47 @@ foreach flop $held {
 }
 
 # ------------------------------------------------------------------------------
-# Scan chains
+# Spare cells, reset trees and scan chains
 # ------------------------------------------------------------------------------
-source [file join [file dirname [info script]] scan_stitch.tcl]
+# Up to release 1.1 the chains are stitched before the spares go in. From
+# release 1.2 on the spare flops are stitched too, and the synchronizers move
+# to the roots of their reset trees before the chains are stitched.
+if {$spares_on_chains} {
+    source [file join [file dirname [info script]] spare_cells.tcl]
+} else {
+    source [file join [file dirname [info script]] scan_stitch.tcl]
+    source [file join [file dirname [info script]] spare_cells.tcl]
+}
 
-# ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-source [file join [file dirname [info script]] spare_cells.tcl]
+# The spare flops are pixel reset pins too. Repair must leave the trees as
+# built, so their cells and nets are kept from it.
+if {$reset_trees} {
+    source [file join [file dirname [info script]] reset_tree.tcl]
+    set reset_tree_cells {}
+    set reset_report [open $reports/reset_tree.rpt w]
+    foreach {port extra_sinks} [list pix_rst_n $spare_reset_pins cfg_rst_n {}] {
+        set tree [build_reset_tree $block $port $extra_sinks]
+        size_reset_tree $tree
+        report_reset_tree $tree $reset_report
+        puts $reset_report ""
+        set kept_cells {}
+        set kept_nets  {}
+        foreach driver [reset_drivers $tree] {
+            lappend kept_cells [$driver getName]
+            lappend kept_nets [[reset_output $driver] getName]
+        }
+        set_dont_touch [get_cells $kept_cells]
+        set_dont_touch [get_nets $kept_nets]
+        lappend reset_tree_cells {*}$kept_cells
+        puts "place: $port tree of [llength $kept_cells] cells over [dict get $tree sinks] reset pins,\
+[llength [dict get $tree levels]] levels"
+    }
+    close $reset_report
+}
+if {$spares_on_chains} {
+    source [file join [file dirname [info script]] scan_stitch.tcl]
+    set_dont_touch [get_cells $spare_insts]
+}
 
 # ------------------------------------------------------------------------------
 # Legalization and repair
@@ -120,6 +159,15 @@ repair_design
 
 detailed_placement
 check_placement
+
+# The clock tree stage reads this layout from DEF, which keeps no dont-touch
+# mark, so the cells of the reset trees are fixed. That keeps their places
+# and sizes, though not their nets, from later repair.
+if {$reset_trees} {
+    foreach name $reset_tree_cells {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Read-data register reach

@@ -1,8 +1,10 @@
 # ------------------------------------------------------------------------------
 # spare_cells.tcl : spare gates and flops for metal-only changes
 # ------------------------------------------------------------------------------
-# Sourced by place.tcl after global placement and stitching, so that the
-# spares join no scan chain and the legalizer fits them in among the logic.
+# Sourced by place.tcl after global placement, so that the legalizer fits the
+# spares in among the logic. Up to release 1.1 this comes after stitching and
+# the spares join no chain. From release 1.2 on it comes before, so that the
+# spare flops are stitched like every other flop (spares_on_chains).
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -72,6 +74,7 @@ proc place_near {inst x y} {
 }
 
 proc add_cluster {block db name x y kit tie_count tie_master_name} {
+    global spares_on_chains spare_scan_flop_ties spare_gate_master spare_gate_ties spare_reset_pins
     set tie_master [$db findMaster $tie_master_name]
     set tie_pin    [lindex [spare_master_pins $tie_master] 0 0]
     set ties {}
@@ -84,14 +87,37 @@ proc add_cluster {block db name x y kit tie_count tie_master_name} {
     }
 
     foreach {suffix master_name inputs} $kit {
-        set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_$suffix]
+        set master [$db findMaster $master_name]
+        set inst [odb::dbInst_create $block $master ${name}_$suffix]
+        set on_chain [expr {$spares_on_chains && [$master findMTerm SCD] ne "NULL"}]
+        if {$on_chain} {
+            set inputs $spare_scan_flop_ties
+        }
         foreach {tie pin} $inputs {
             [$inst findITerm $pin] connect [lindex $ties $tie]
         }
         place_near $inst $x $y
+        if {!$on_chain} continue
+
+        # Clock gate, scan enable and reset of a flop on a chain. Stitching
+        # gives it SCD and Q, and the pixel reset tree its RESET_B.
+        set gate [odb::dbInst_create $block [$db findMaster $spare_gate_master] ${name}_${suffix}_gate]
+        foreach {tie pin} $spare_gate_ties {
+            [$gate findITerm $pin] connect [lindex $ties $tie]
+        }
+        [$gate findITerm SCE] connect [[$block findBTerm scan_en] getNet]
+        [$gate findITerm CLK] connect [[$block findBTerm pix_clk] getNet]
+        set clock [odb::dbNet_create $block ${name}_${suffix}_clock]
+        $clock setSigType CLOCK
+        [$gate findITerm GCLK] connect $clock
+        [$inst findITerm CLK] connect $clock
+        [$inst findITerm SCE] connect [[$block findBTerm scan_en] getNet]
+        lappend spare_reset_pins [$inst findITerm RESET_B]
+        place_near $gate $x $y
     }
 }
 
+set spare_reset_pins {}
 set clusters 0
 foreach lane {0 1 2 3} {
     set centres [lane_arithmetic $block $lane $arithmetic_units]
@@ -115,7 +141,7 @@ foreach lane {0 1 2 3} {
 # Repair must neither size nor remove the spares.
 connect_supplies
 array set is_spare {}
-set spares [spare_cells $block]
+set spares [concat [spare_cells $block] [spare_gates $block]]
 foreach inst [concat $spares [spare_ties $block $spares]] {
     set is_spare([$inst getName]) 1
 }
@@ -138,15 +164,23 @@ foreach inst [$block getInsts] {
 # The kit's structure must find exactly the inserted cells, or repair would
 # be kept off some other cell.
 set spare_total [llength $spare_insts]
-set inserted [expr {$clusters * ([llength $spare_kit] / 3 + $spare_tie_count)}]
+set inserted [expr {$clusters * ([llength $spare_kit] / 3 + $spare_tie_count) + [llength $spare_reset_pins]}]
 if {$spare_total != $inserted} {
-    error "spare_cells: $inserted cells inserted, but $spare_total found as spares and their ties"
+    error "spare_cells: $inserted cells inserted, but $spare_total found as spares, their gates and their ties"
 }
-set_dont_touch [get_cells $spare_insts]
+
+# Spare flops on the chains are kept only once stitching and the reset tree
+# have wired them, in place.tcl.
+if {!$spares_on_chains} {
+    set_dont_touch [get_cells $spare_insts]
+}
 
 set spare_report [open $reports/spare_cells.rpt w]
 puts $spare_report [format "%-28s %10s %12s" item cells area_um2]
 puts $spare_report [format "%-28s %10d %12.1f" "spare cells and their ties" $spare_total $spare_area]
+if {$spares_on_chains} {
+    puts $spare_report [format "%-28s %10d" "of these, flop clock gates" [llength $spare_reset_pins]]
+}
 puts $spare_report [format "%-28s %10d %12.1f" "standard cells" $cell_total $cell_area]
 puts $spare_report [format "%-28s %9.2f%% %11.2f%%" share \
     [expr {100.0 * $spare_total / $cell_total}] [expr {100.0 * $spare_area / $cell_area}]]

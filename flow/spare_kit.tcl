@@ -20,12 +20,21 @@ set spare_kit {
 set spare_tie_count  3
 set spare_tie_master sg13g2_tielo
 
+# From release 1.2 on, each spare flop is on a scan chain. Its data input
+# alone stays on the tie, and a clock gate of its own, whose enable sits on
+# the same tie, passes the pixel clock to it only while scan_en is high.
+set spare_scan_flop_ties {2 D}
+set spare_gate_master    sg13g2_slgcp_1
+set spare_gate_ties      {2 GATE}
+
 # ------------------------------------------------------------------------------
 # Recognition
 # ------------------------------------------------------------------------------
 # Spares are found by their wiring, so a metal-only change may rename or
 # reuse them freely. An unused spare drives nothing, and every input, the
-# flop's clock among them, sits on a net driven by a tie cell.
+# flop's clock among them, sits on a net driven by a tie cell. The spare
+# flops of release 1.2 are the exception, told apart by their data input and
+# their clock gate below.
 
 # Signal pins of each master, as {outputs inputs}, read once
 proc spare_master_pins {master} {
@@ -67,6 +76,51 @@ proc spare_tie_driver {net} {
     return NULL
 }
 
+# A spare clock gate has its enable on a tie-low cell, so only its scan
+# enable opens it.
+proc spare_gate {inst} {
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] eq "NULL" || [$master findMTerm GATE] eq "NULL"} {
+        return 0
+    }
+    return [spare_tied_low [[$inst findITerm GATE] getNet]]
+}
+
+proc spare_gates {block} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[spare_gate $inst]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# A spare flop on a scan chain (release 1.2) is a scan flop whose D sits on
+# a tie and whose clock comes straight from a spare clock gate. Its other
+# pins belong to the chain and the pixel reset, so they are not looked at. A
+# metal-only change that uses it gives it data and a lane clock, after which
+# it is a functional register on its chain like any other.
+proc spare_scan_flop_unused {inst} {
+    set inputs [lindex [spare_master_pins [$inst getMaster]] 1]
+    if {"D" ni $inputs || "SCD" ni $inputs || "CLK" ni $inputs} {
+        return 0
+    }
+    if {[spare_tie_driver [[$inst findITerm D] getNet]] eq "NULL"} {
+        return 0
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [spare_gate [$iterm getInst]]
+        }
+    }
+    return 0
+}
+
 proc spare_drives_nothing {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL" || $net eq ""} {
@@ -84,6 +138,9 @@ proc spare_drives_nothing {iterm} {
 }
 
 proc spare_unused {inst} {
+    if {[spare_scan_flop_unused $inst]} {
+        return 1
+    }
     lassign [spare_master_pins [$inst getMaster]] outputs inputs
     if {[llength $outputs] == 0 || [llength $inputs] == 0} {
         return 0
@@ -183,12 +240,22 @@ proc spare_flops_in_use {block} {
     return $flops
 }
 
-# Unused spare flops hold no state and spare flops in use keep SCE and SCD on
-# their tie, so no scan chain reaches either kind.
 proc spare_flops_unused {block} {
     set flops {}
     foreach inst [spare_cells $block] {
         if {[spare_kind $inst] eq "flop"} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Up to release 1.1 a spare flop, unused or in use, keeps SCE on its tie, so
+# no scan chain reaches it. The spare flops of release 1.2 are on the chains.
+proc spare_flops_off_chain {block} {
+    set flops {}
+    foreach inst [concat [spare_flops_unused $block] [spare_flops_in_use $block]] {
+        if {[spare_tied_low [[$inst findITerm SCE] getNet]]} {
             lappend flops $inst
         }
     }
