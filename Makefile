@@ -129,7 +129,8 @@ INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/spar
                    $(BUILD)/pdn/$(DESIGN).def
 INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/place/$(DESIGN).def
-INPUTS_route     = flow/common.tcl flow/route.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
+INPUTS_route     = flow/common.tcl flow/route.tcl flow/report_clocks.tcl flow/report_reset.tcl flow/reset_tree.tcl \
+                   $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/cts/$(DESIGN).def
 INPUTS_change    = flow/common.tcl flow/spare_kit.tcl flow/metal_change.tcl flow/changed_nets.py \
                    $(SDC_FILE) $(SDC_HELPER) $(START)/eco/$(DESIGN).def
@@ -227,6 +228,8 @@ $(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.hash
 	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(@D) $(LAYOUT) flow/report_clocks.tcl)
 	$(call run_stage,report_route_shift,$(FLOW_ENV) SIGNOFF_MODE=shift FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
 	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(@D) $(LAYOUT) flow/report_clocks.tcl)
+	$(call run_stage,report_route_reset,$(FLOW_ENV) FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	  FLOW_SPEF=$(BUILD)/route/$(DESIGN).spef FLOW_OUTPUT=$(@D) $(LAYOUT) flow/report_reset.tcl)
 	$(call run_stage,picture_route,$(FLOW_ENV) FLOW_INPUT=$@ FLOW_OUTPUT=$(@D) \
 	  FLOW_PICTURE=$(abspath $(REPORTS))/route.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/report_place.tcl)
