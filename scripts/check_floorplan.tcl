@@ -563,20 +563,28 @@ proc clock_root {net} {
   return $root
 }
 
-# Spare flops join no chain. An unused one holds no state, and one that a
-# metal-only change wired in keeps SCE and SCD on its spare tie, so it is a
-# functional register outside the chains. Both are found by their wiring.
+# Up to release 1.1 the spare flops join no chain. An unused one holds no
+# state, and one that a metal-only change wired in keeps SCE and SCD on its
+# spare tie, so it is a functional register outside the chains. From release
+# 1.2 on (FULL_SCAN=1) the spare flops are stitched too, and no flop may be
+# outside the chains. Spares are found by their wiring.
 source [file join [file dirname [info script]] .. flow spare_kit.tcl]
+set full_scan [expr {[info exists ::env(FULL_SCAN)] && $::env(FULL_SCAN) eq "1"}]
 set unused_flops [spare_flops_unused $block]
 set wired_flops  [spare_flops_in_use $block]
+set outside      [spare_flops_off_chain $block]
 array set off_chain {}
-foreach cell [concat $unused_flops $wired_flops] {
+foreach cell $outside {
   set off_chain([$cell getName]) 1
 }
 foreach cell $wired_flops {
   if {[clock_root [[$cell findITerm CLK] getNet]] eq "none"} {
     fail "flop [$cell getName] from spares has a clock that reaches no clock port"
   }
+}
+if {$full_scan && [llength $outside] > 0} {
+  fail "[llength $outside] spare flops are outside the chains with SCE tied low\
+([join [lrange [lsort [lmap cell $outside {$cell getName}]] 0 4] {, }]), and every flop must be on one"
 }
 
 set flops {}
@@ -723,7 +731,10 @@ if {$stitched == 0} {
   }
   puts "scan chains: $chained scan flops on $chain_count chains"
 }
-puts "spare flops: [llength $unused_flops] unused, on no chain"
+set spares_on_chains [llength [lmap cell $unused_flops {
+  expr {[info exists off_chain([$cell getName])] ? [continue] : $cell}
+}]]
+puts "spare flops: [llength $unused_flops] unused, $spares_on_chains of them on the chains"
 puts "[llength $wired_flops] flops outside the chains, from spares, SCE tied low"
 
 # ------------------------------------------------------------------------------

@@ -15,6 +15,10 @@ CHECK_LEFS     ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                   $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(SRAM_DIR)/lef/$(CHECK_SRAM).lef
 
+# From release 1.2 on every flop, the spare flops among them, must be on a
+# scan chain.
+FULL_SCAN      ?= $(if $(filter 1.2,$(RELEASE)),1,0)
+
 CHECK_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" $(OPENROAD) -no_init -no_splash -threads 1 -exit
 TIMED_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 1 -exit
 
@@ -29,7 +33,7 @@ check-pins:
 	DEF=$(CHECK_DEF) PIN_ORDER=$(CHECK_ORDER) $(CHECK_TOOL) scripts/check_pins.tcl
 
 check-floorplan:
-	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) FLOW_SETTINGS="$(strip $(CHECK_SETTINGS))" \
+	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) FLOW_SETTINGS="$(strip $(CHECK_SETTINGS))" FULL_SCAN=$(FULL_SCAN) \
 	  $(CHECK_TOOL) scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
@@ -106,22 +110,26 @@ sim-four-state:
 
 # Chains are stitched after the first global placement, so the placed and
 # routed netlists have them and the synthesized one does not. The lane clock
-# gates run on the kit's own model of sg13g2_slgcp_1, whose SCE pin takes
-# scan_en and so opens every lane clock in shift. Spare flops, unused or
-# wired in by a metal-only change, join no chain. They are found by their
-# wiring in the layout and left out of the count.
+# gates and the spare flops' gates run on the kit's own model of
+# sg13g2_slgcp_1, whose SCE pin takes scan_en and so opens every clock in
+# shift. Up to release 1.1 the spare flops, unused or wired in by a
+# metal-only change, join no chain. They are found by their wiring in the
+# layout and left out of the count. From release 1.2 on the count must take
+# in every flop.
 SCAN_COUNT_LOG = $(CHECK_DIR)/$(CHECK_STAGE)/scan_flops.log
 
 sim-scan:
 	@test -r $(SCAN_NETLIST) || { echo "sim-scan: FAIL, no netlist with stitched chains at $(SCAN_NETLIST)"; exit 1; }
 	@grep -q -E '^ *sg13g2_sdf' $(SCAN_NETLIST) || { echo "sim-scan: FAIL, $(SCAN_NETLIST) has no scan flops"; exit 1; }
 	@mkdir -p $(dir $(SCAN_COUNT_LOG))
-	@DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_NETLIST) $(TIMED_TOOL) scripts/count_scan_flops.tcl > $(SCAN_COUNT_LOG) 2>&1 || \
+	@DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_NETLIST) FULL_SCAN=$(FULL_SCAN) $(TIMED_TOOL) scripts/count_scan_flops.tcl \
+	  > $(SCAN_COUNT_LOG) 2>&1 || \
 	  { grep -E '^FAIL|: FAIL' $(SCAN_COUNT_LOG); echo "sim-scan: FAIL, no count of the chain flops, see $(SCAN_COUNT_LOG)"; exit 1; }
-	@grep -E '^(scan flops|spare flops|[0-9]+ flops outside)' $(SCAN_COUNT_LOG)
+	@grep -E '^(flops|scan flops|spare flops|[0-9]+ flops outside)' $(SCAN_COUNT_LOG)
 	$(call run_bench,scan_shift_tb,$(CHECK_DIR)/$(CHECK_STAGE)/scan_shift.log, \
 	  $(GATE_SIMULATE) --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
-	  +scan_flops=$$(awk '/^chain flops: / { print $$3 }' $(SCAN_COUNT_LOG)))
+	  +scan_flops=$$(awk '/^chain flops: / { print $$3 }' $(SCAN_COUNT_LOG)) \
+	  $(if $(filter 1,$(FULL_SCAN)),+flops=$$(awk '/^flops: / { print $$2 }' $(SCAN_COUNT_LOG))))
 
 # ------------------------------------------------------------------------------
 # Groups
@@ -152,10 +160,11 @@ checks-routed:
 # exits non-zero with the expected message: case, script, DEF, pin order file,
 # message and, where they differ, the flow settings.
 CHECK_FAULTS = $(CHECK_DIR)/faults
+comma       := ,
 
 define check_fault
 	@DEF=$(3) START_DEF=$(CHECK_START) PIN_ORDER=$(4) FLOW_SETTINGS="$(or $(6),$(strip $(CHECK_SETTINGS)))" \
-	  $(CHECK_TOOL) scripts/$(2).tcl > $(CHECK_FAULTS)/$(1).log 2>&1; \
+	  FULL_SCAN=$(FULL_SCAN) $(CHECK_TOOL) scripts/$(2).tcl > $(CHECK_FAULTS)/$(1).log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "check-selftest: $(2) passed on $(1), expected a failure"; exit 1; \
@@ -186,9 +195,7 @@ check-selftest:
 	$(call check_fault,pin_top_metal,check_floorplan,$(CHECK_FAULTS)/pin_top_metal.def,$(CHECK_ORDER),pin desc_valid on TopMetal1)
 	$(call check_fault,strap_top_metal2,check_floorplan,$(CHECK_FAULTS)/strap_top_metal2.def,$(CHECK_ORDER),net VDD has a shape on TopMetal2)
 	$(call check_fault,settings_top_layer,check_floorplan,$(CHECK_DEF),$(CHECK_ORDER),top routing layer to TopMetal1,$$(cat $(CHECK_FAULTS)/settings_top_layer.txt))
-	$(call check_fault,spare_flop_enabled,check_floorplan,$(CHECK_FAULTS)/spare_flop_enabled.def,$(CHECK_ORDER),scan flops have no scan input from a chain)
-	$(call expect_success,spares_renamed,$(MAKE) -s check-floorplan CHECK_DEF=$(CHECK_FAULTS)/spares_renamed.def,spare flops: $$(cat $(CHECK_FAULTS)/spare_flop_count.txt) unused)
-	$(call expect_success,spare_flop_wired,$(MAKE) -s check-floorplan CHECK_DEF=$(CHECK_FAULTS)/spare_flop_wired.def,1 flops outside the chains)
+	$(if $(filter 1,$(FULL_SCAN)),$(spare_faults_on_chains),$(spare_faults_off_chains))
 	$(call plant_script_faults)
 	$(call expect_failure,stage_period,$(MAKE) -s check-stages STAGE_SDC=$(CHECK_FAULTS)/pix_period_doubled.sdc \
 	  STAGE_REPORT=$(CHECK_FAULTS)/stages_period.rpt,worst path uses)
@@ -206,9 +213,41 @@ check-selftest:
 	  SIM_NETLIST=$(CHECK_FAULTS)/out_tvalid_from_data.v CHECK_DIR=$(CHECK_FAULTS),out_tvalid is)
 	$(call expect_failure,scan_input_tied,$(MAKE) -s sim-scan \
 	  SCAN_NETLIST=$(CHECK_FAULTS)/scan_input_tied.v CHECK_DIR=$(CHECK_FAULTS),scan_shift_tb: FAIL)
+	$(if $(filter 1,$(FULL_SCAN)),$(spare_simulations_on_chains),$(spare_simulations_off_chains))
+	@echo "check-selftest: PASS, every check failed on its planted fault"
+
+# Spare flops up to release 1.1: one given a chain's scan enable must be
+# found on no chain, and renamed or wired in by a metal-only change they
+# must still be found and set apart.
+define spare_faults_off_chains
+	$(call check_fault,spare_flop_enabled,check_floorplan,$(CHECK_FAULTS)/spare_flop_enabled.def,$(CHECK_ORDER),scan flops have no scan input from a chain)
+	$(call expect_success,spares_renamed,$(MAKE) -s check-floorplan CHECK_DEF=$(CHECK_FAULTS)/spares_renamed.def,spare flops: $$(cat $(CHECK_FAULTS)/spare_flop_count.txt) unused)
+	$(call expect_success,spare_flop_wired,$(MAKE) -s check-floorplan CHECK_DEF=$(CHECK_FAULTS)/spare_flop_wired.def,1 flops outside the chains)
+endef
+
+define spare_simulations_off_chains
 	$(call expect_success,sim_scan_spare_wired,$(MAKE) -s sim-scan SCAN_DEF=$(CHECK_FAULTS)/spare_flop_wired.def \
 	  SCAN_NETLIST=$(CHECK_FAULTS)/spare_flop_wired.v CHECK_DIR=$(CHECK_FAULTS)/spare_flop_wired,1 flops outside the chains)
-	@echo "check-selftest: PASS, every check failed on its planted fault"
+endef
+
+# Spare flops from release 1.2 on: one left out of its chain, or put back on
+# its tie as before, must fail the floorplan check, the count and the shift,
+# and renamed or wired in by a metal-only change they must stay on the chains.
+define spare_faults_on_chains
+	$(call check_fault,spare_flop_bypassed,check_floorplan,$(CHECK_FAULTS)/spare_flop_bypassed.def,$(CHECK_ORDER),scan flops have no scan input from a chain)
+	$(call check_fault,spare_flop_tied,check_floorplan,$(CHECK_FAULTS)/spare_flop_tied.def,$(CHECK_ORDER),every flop must be on one)
+	$(call expect_success,spares_renamed,$(MAKE) -s check-floorplan CHECK_DEF=$(CHECK_FAULTS)/spares_renamed.def,spare flops: $$(cat $(CHECK_FAULTS)/spare_flop_count.txt) unused$(comma) $$(cat $(CHECK_FAULTS)/spare_flop_count.txt) of them on the chains)
+	$(call expect_success,spare_flop_wired,$(MAKE) -s check-floorplan CHECK_DEF=$(CHECK_FAULTS)/spare_flop_wired.def,0 flops outside the chains)
+endef
+
+define spare_simulations_on_chains
+	$(call expect_failure,sim_scan_spare_tied,$(MAKE) -s sim-scan SCAN_DEF=$(CHECK_FAULTS)/spare_flop_tied.def \
+	  SCAN_NETLIST=$(CHECK_FAULTS)/spare_flop_tied.v CHECK_DIR=$(CHECK_FAULTS)/spare_flop_tied,every flop must be on one)
+	$(call expect_failure,sim_scan_spare_bypassed,$(MAKE) -s sim-scan SCAN_DEF=$(CHECK_FAULTS)/spare_flop_bypassed.def \
+	  SCAN_NETLIST=$(CHECK_FAULTS)/spare_flop_bypassed.v CHECK_DIR=$(CHECK_FAULTS)/spare_flop_bypassed,scan_shift_tb: FAIL)
+	$(call expect_success,sim_scan_spare_wired,$(MAKE) -s sim-scan SCAN_DEF=$(CHECK_FAULTS)/spare_flop_wired.def \
+	  SCAN_NETLIST=$(CHECK_FAULTS)/spare_flop_wired.v CHECK_DIR=$(CHECK_FAULTS)/spare_flop_wired,scan_shift_tb: PASS)
+endef
 
 # Planted inputs of the sign-off scripts, from the placed layout, the
 # synthesized netlist and the placed netlist with its chains.

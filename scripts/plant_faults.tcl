@@ -245,7 +245,7 @@ set spare_insts {}
 foreach inst [$block getInsts] {
   if {[string match spare_lane* [$inst getName]]} {
     lappend spare_insts $inst
-    if {[$inst findITerm CLK] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL"} {
       lappend spare_flops $inst
     }
   }
@@ -269,16 +269,61 @@ proc move_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
-  $iterm connect $net
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
   return $old
 }
 
-# One spare flop takes the scan enable of a lane flop, so it is a spare no
-# longer and must be found off every chain.
-set enabled [lindex $spare_flops 0]
-set tie_net [move_pin $enabled SCE [[$chain_flop findITerm SCE] getNet]]
-save spare_flop_enabled
-move_pin $enabled SCE $tie_net
+# Up to release 1.1 a spare flop keeps SCE on its tie and is on no chain.
+# From release 1.2 on it takes scan_en and is stitched.
+set on_chains 1
+foreach iterm [[[[lindex $spare_flops 0] findITerm SCE] getNet] getITerms] {
+  if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+    set on_chains 0
+  }
+}
+
+if {!$on_chains} {
+  # One spare flop takes the scan enable of a lane flop, so it is a spare no
+  # longer and must be found off every chain.
+  set enabled [lindex $spare_flops 0]
+  set tie_net [move_pin $enabled SCE [[$chain_flop findITerm SCE] getNet]]
+  save spare_flop_enabled
+  move_pin $enabled SCE $tie_net
+} else {
+  # One spare flop left out of its chain: the next flop takes its scan input,
+  # and the spare holds its own output as before stitching. Then the same
+  # spare with SCE and SCD back on its tie, as up to release 1.1.
+  set bypassed ""
+  foreach flop $spare_flops {
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+        set bypassed $flop
+        set successor [$iterm getInst]
+      }
+    }
+    if {$bypassed ne ""} break
+  }
+  if {$bypassed eq ""} {
+    puts "FAIL no spare flop drives the scan input of another flop in $::env(DEF)"
+    exit 1
+  }
+  set own [[$bypassed findITerm Q] getNet]
+  set chain_net [move_pin $bypassed SCD $own]
+  move_pin $successor SCD $chain_net
+  save spare_flop_bypassed
+  write_verilog [file join $::env(FAULT_DIR) spare_flop_bypassed.v]
+
+  set tie_net [[$bypassed findITerm D] getNet]
+  set enable_net [move_pin $bypassed SCE $tie_net]
+  move_pin $bypassed SCD $tie_net
+  save spare_flop_tied
+  write_verilog [file join $::env(FAULT_DIR) spare_flop_tied.v]
+  move_pin $bypassed SCE $enable_net
+  move_pin $bypassed SCD $chain_net
+  move_pin $successor SCD $own
+}
 
 # Every spare and tie net renamed, to be found by its wiring alone
 set spare_nets {}
@@ -297,7 +342,8 @@ foreach object [concat $spare_insts $spare_nets] {
 
 # One spare flop wired in as a metal-only change would: clock and data from
 # a lane flop's nets and reset from a new tie-high cell, with SCE and SCD left
-# on the spare tie. The netlist goes with it for the scan simulation.
+# as they are, on the spare tie up to release 1.1 and on the chain from
+# release 1.2 on. The netlist goes with it for the scan simulation.
 set wired [lindex $spare_flops 1]
 set high [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] planted_reset_high]
 set high_net [odb::dbNet_create $block planted_reset_high]

@@ -80,6 +80,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] pattern [PATTERN];
   logic [CHAINS-1:0] seen    [PATTERN];
   int                expected_flops;
+  int                all_flops;
   int                errors;
 
   initial begin
@@ -141,6 +142,12 @@ module scan_shift_tb;
 
     if (total != expected_flops) begin
       $error("chains hold %0d flops in all, the netlist has %0d scan flops", total, expected_flops);
+      errors++;
+    end
+
+    // Full scan: every flop of the layout, +flops=N, is on a chain
+    if ($value$plusargs("flops=%d", all_flops) && total != all_flops) begin
+      $error("chains hold %0d flops in all, the layout has %0d flops", total, all_flops);
       errors++;
     end
     if (errors > 0) begin
