@@ -74,7 +74,7 @@ proc place_near {inst x y} {
 }
 
 proc add_cluster {block db name x y kit tie_count tie_master_name} {
-    global spares_on_chains spare_scan_flop_ties spare_gate_master spare_gate_ties spare_reset_pins
+    global spares_on_chains spare_scan_flop_ties spare_gate_master spare_reset_pins
     set tie_master [$db findMaster $tie_master_name]
     set tie_pin    [lindex [spare_master_pins $tie_master] 0 0]
     set ties {}
@@ -100,11 +100,12 @@ proc add_cluster {block db name x y kit tie_count tie_master_name} {
         if {!$on_chain} continue
 
         # Clock gate, scan enable and reset of a flop on a chain. Stitching
-        # gives it SCD and Q, and the pixel reset tree its RESET_B.
+        # gives it SCD and its output a load, and the pixel reset tree its
+        # RESET_B.
         set gate [odb::dbInst_create $block [$db findMaster $spare_gate_master] ${name}_${suffix}_gate]
-        foreach {tie pin} $spare_gate_ties {
-            [$gate findITerm $pin] connect [lindex $ties $tie]
-        }
+        set output [odb::dbNet_create $block ${name}_${suffix}_q]
+        [$inst findITerm Q] connect $output
+        [$gate findITerm GATE] connect $output
         [$gate findITerm SCE] connect [[$block findBTerm scan_en] getNet]
         [$gate findITerm CLK] connect [[$block findBTerm pix_clk] getNet]
         set clock [odb::dbNet_create $block ${name}_${suffix}_clock]

@@ -21,11 +21,14 @@ set spare_tie_count  3
 set spare_tie_master sg13g2_tielo
 
 # From release 1.2 on, each spare flop is on a scan chain. Its data input
-# alone stays on the tie, and a clock gate of its own, whose enable sits on
-# the same tie, passes the pixel clock to it only while scan_en is high.
+# alone stays on the tie, and it is clocked through a gate of its own whose
+# enable is the flop's own output. Reset holds that output low, so the gate
+# stays shut in operation and scan_en alone opens it. An enable on the tie
+# would do the same, but the timer models the gate as CLK and GATE only, so
+# the flop would be unclocked in both modes and the next flop's scan input
+# untimed.
 set spare_scan_flop_ties {2 D}
 set spare_gate_master    sg13g2_slgcp_1
-set spare_gate_ties      {2 GATE}
 
 # ------------------------------------------------------------------------------
 # Recognition
@@ -76,14 +79,26 @@ proc spare_tie_driver {net} {
     return NULL
 }
 
-# A spare clock gate has its enable on a tie-low cell, so only its scan
-# enable opens it.
+# A spare clock gate takes its enable from the output of the one flop that
+# it clocks.
 proc spare_gate {inst} {
     set master [$inst getMaster]
     if {[$master findMTerm GCLK] eq "NULL" || [$master findMTerm GATE] eq "NULL"} {
         return 0
     }
-    return [spare_tied_low [[$inst findITerm GATE] getNet]]
+    set enable [[$inst findITerm GATE] getNet]
+    set clock [[$inst findITerm GCLK] getNet]
+    if {$enable eq "NULL" || $clock eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set flop [$iterm getInst]
+            set flop_clock [$flop findITerm CLK]
+            return [expr {$flop_clock ne "NULL" && [$flop_clock getNet] eq $clock}]
+        }
+    }
+    return 0
 }
 
 proc spare_gates {block} {
@@ -98,9 +113,10 @@ proc spare_gates {block} {
 
 # A spare flop on a scan chain (release 1.2) is a scan flop whose D sits on
 # a tie and whose clock comes straight from a spare clock gate. Its other
-# pins belong to the chain and the pixel reset, so they are not looked at. A
-# metal-only change that uses it gives it data and a lane clock, after which
-# it is a functional register on its chain like any other.
+# pins belong to the chain, the gate and the pixel reset, so they are not
+# looked at. A metal-only change that uses it gives it data and a lane
+# clock, after which it is a functional register on its chain like any
+# other.
 proc spare_scan_flop_unused {inst} {
     set inputs [lindex [spare_master_pins [$inst getMaster]] 1]
     if {"D" ni $inputs || "SCD" ni $inputs || "CLK" ni $inputs} {
