@@ -73,8 +73,8 @@ proc arrival {iterm} {
     get_property [get_pins [pin_name $iterm]] arrival_max_rise
 }
 
-# A flop whose clock is held off in this mode has no check at its reset pin,
-# as the spare flops in mode func. Any other pin without one stops the report.
+# A flop whose clock is held off in this mode has no check at its reset pin
+# and is counted apart. Any other pin without one stops the report.
 proc clocked {iterm} {
     set clock [[$iterm getInst] findITerm CLK]
     expr {$clock ne "NULL" && [llength [get_property [get_pins "[[$iterm getInst] getName]/CLK"] clocks]] > 0}
