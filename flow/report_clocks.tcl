@@ -54,6 +54,134 @@ foreach corner $corners {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree is walked from each clock port through buffers and clock gates
+# whose outputs are clock nets. A leaf is a node that drives a sink, and its
+# sinks are the register, SRAM and other pins on its net.
+proc tree_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} { return NULL }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return $net }
+        }
+    }
+    return NULL
+}
+
+proc timing_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Slowest rising or falling edge at a pin in one corner
+proc corner_slew {pin corner} {
+    with_output_to_variable text { report_slews -scenes $corner -digits 4 $pin }
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "report_clocks: no slew at [get_full_name $pin] in corner $corner"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+proc walk_tree {net level} {
+    global cells leaves gates depth sinks_per_leaf register_pins sram_pins node_inputs worst_sink
+    set sinks 0
+    set slowest ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set below [tree_output $inst]
+        if {$below ne "NULL"} {
+            set master [[$inst getMaster] getName]
+            if {$master eq "sg13g2_slgcp_1"} {
+                incr gates
+            } else {
+                dict incr cells $master
+            }
+            lappend node_inputs [timing_pin $iterm]
+            if {[walk_tree $below [expr {$level + 1}]] > 0 && $master ne "sg13g2_slgcp_1"} {
+                dict incr leaves $master
+            }
+            continue
+        }
+        incr sinks
+        set pin [timing_pin $iterm]
+        if {[[$inst getMaster] isBlock]} {
+            lappend sram_pins $pin
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend register_pins $pin
+        }
+        if {$slowest eq "" || [get_property $pin slew_max_rise] > [get_property $slowest slew_max_rise]} {
+            set slowest $pin
+        }
+    }
+    if {$sinks > 0} {
+        lappend sinks_per_leaf $sinks
+        lappend worst_sink $slowest
+        set depth [expr {max($depth, $level)}]
+    }
+    return $sinks
+}
+
+set tree_report [open ${prefix}_tree.rpt w]
+puts $tree_report "Clock trees, stage $stage, mode $mode. Latency is the late rising arrival at the"
+puts $tree_report "register clock pins at the slow corner, in ns. Slews are the slowest edge in ns,"
+puts $tree_report "at the slowest sink of each leaf and at the inputs of the tree's buffers and gates."
+foreach clock [all_clocks] {
+    set port  [lindex [get_property $clock sources] 0]
+    set cells [dict create]
+    set leaves [dict create]
+    set gates 0
+    set depth 0
+    set sinks_per_leaf {}
+    set register_pins {}
+    set sram_pins {}
+    set node_inputs {}
+    set worst_sink {}
+    walk_tree [[$block findBTerm [get_full_name $port]] getNet] 0
+
+    puts $tree_report ""
+    puts $tree_report "Clock [get_name $clock]"
+    puts $tree_report [format "  %-16s %8s %8s %8s" cell leaves above total]
+    dict for {cell count} [lsort -stride 2 -dictionary $cells] {
+        set leaf_count [expr {[dict exists $leaves $cell] ? [dict get $leaves $cell] : 0}]
+        puts $tree_report [format "  %-16s %8d %8d %8d" $cell $leaf_count [expr {$count - $leaf_count}] $count]
+    }
+    puts $tree_report [format "  %-16s %8d" "clock gates" $gates]
+    puts $tree_report [format "  %-16s %8d" "levels" $depth]
+    if {[llength $sinks_per_leaf] > 0} {
+        set total [tcl::mathop::+ {*}$sinks_per_leaf]
+        puts $tree_report [format "  sinks a leaf     min %d, mean %.2f, max %d over %d leaves" \
+            [tcl::mathfunc::min {*}$sinks_per_leaf] [expr {double($total) / [llength $sinks_per_leaf]}] \
+            [tcl::mathfunc::max {*}$sinks_per_leaf] [llength $sinks_per_leaf]]
+    }
+    if {[llength $register_pins] > 0} {
+        set arrivals {}
+        foreach pin $register_pins {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        set first [tcl::mathfunc::min {*}$arrivals]
+        set last  [tcl::mathfunc::max {*}$arrivals]
+        puts $tree_report [format "  registers %d, SRAM clock pins %d" [llength $register_pins] [llength $sram_pins]]
+        puts $tree_report [format "  latency          min %.3f, mean %.3f, max %.3f, skew %.3f" $first \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $last [expr {$last - $first}]]
+    }
+    foreach corner $corners {
+        set at_sinks 0.0
+        foreach pin $worst_sink {
+            set at_sinks [expr {max($at_sinks, [corner_slew $pin $corner])}]
+        }
+        set in_tree 0.0
+        foreach pin $node_inputs {
+            set in_tree [expr {max($in_tree, [corner_slew $pin $corner])}]
+        }
+        puts $tree_report [format "  slew, %-4s      sinks %.3f, tree inputs %.3f" $corner $at_sinks $in_tree]
+    }
+}
+close $tree_report
+
+# ------------------------------------------------------------------------------
 # SRAM clock against its read-data registers
 # ------------------------------------------------------------------------------
 # Late rising arrival at a pin in one corner, from report_arrival.
