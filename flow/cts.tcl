@@ -14,6 +14,9 @@ set_routing_layers -signal Metal1-Metal5
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Release 1.2 builds the tree for power. Older releases keep their own tree.
+set low_power [expr {[package vcompare $::env(FLOW_RELEASE) 1.2] >= 0}]
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -44,14 +47,31 @@ proc pin_centre {iterm} {
 }
 
 # ------------------------------------------------------------------------------
-# Lane clock gates
+# Clock gates
 # ------------------------------------------------------------------------------
 # Global placement leaves the gates wherever their enable logic pulls them,
 # some in another lane. Each gate moves to the centre of its own sinks, so
 # the trunk runs east along the logic band and each lane's tree starts in
-# the middle of that lane.
-foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+# the middle of that lane. A gate that drives other gates moves after them.
+proc gate_height {gate} {
+    set height 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$load getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set height [expr {max($height, [gate_height $load] + 1)}]
+        }
+    }
+    return $height
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates [list [gate_height $inst] $inst]
+    }
+}
+foreach entry [lsort -integer -index 0 $gates] {
+    set gate [lindex $entry 1]
     set sum_x 0
     set sum_y 0
     set count 0
@@ -94,8 +114,15 @@ foreach inst [$block getInsts] {
 # The cells' fanout limit of 8 holds on clock nets too, so no sink cluster
 # has more than 8 registers.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
-    -max_skew 0.1
+set tree_options [list -sink_clustering_size 8 -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+    -max_skew 0.1]
+
+# For power the clusters are driven by the smallest buffer, and the builder
+# splits a cluster that it cannot drive within its slew aim.
+if {$low_power} {
+    lappend tree_options -sink_clustering_buffer sg13g2_buf_2
+}
+clock_tree_synthesis {*}$tree_options
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -110,6 +137,12 @@ estimate_parasitics -placement
 # sram_lead.
 set sram_lead   0.3
 set sram_buffer sg13g2_buf_8
+
+# Two SRAM clock pins and a short wire need no more than the smallest
+# buffer, whose input loads the trunk net above less.
+if {$low_power} {
+    set sram_buffer sg13g2_buf_2
+}
 
 proc read_registers {sram} {
     set registers {}
@@ -187,6 +220,10 @@ foreach sram $srams {
 }
 detailed_placement
 estimate_parasitics -placement
+
+if {$low_power} {
+    source [file join [file dirname [info script]] tree_sizes.tcl]
+}
 
 # ------------------------------------------------------------------------------
 # Timing repair, mode func
