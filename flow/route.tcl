@@ -42,11 +42,12 @@ set hold_margin 0.16
 repair_design
 repair_timing -setup -setup_margin 0.02
 
-# Cells on paths with more than 0.3 ns of setup slack on the global routes
-# are sized down. Extraction reads about the same, and the sign-off command
-# about 0.13 ns worse, which leaves near 0.17 ns at sign-off.
+# Cells on paths with more than 0.4 ns of setup slack on the global routes
+# are sized down. Extraction has read up to 0.2 ns less than the global
+# routes on the lane compare paths, and the sign-off command about 0.13 ns
+# less again, so a smaller margin would spend slack that sign-off needs.
 if {$low_power} {
-    repair_timing -recover_power 100 -setup_margin 0.3
+    repair_timing -recover_power 100 -setup_margin 0.4
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
