@@ -15,6 +15,10 @@ connect_supplies
 
 set block [ord::get_db_block]
 
+# Release 1.2 recovers power from paths with slack. Older releases route as
+# they always have.
+set low_power [expr {[package vcompare $::env(FLOW_RELEASE) 1.2] >= 0}]
+
 # ------------------------------------------------------------------------------
 # Layers and capacity
 # ------------------------------------------------------------------------------
@@ -37,6 +41,14 @@ estimate_parasitics -global_routing
 set hold_margin 0.16
 repair_design
 repair_timing -setup -setup_margin 0.02
+
+# Cells on paths with more than 0.4 ns of setup slack on the global routes
+# are sized down. Extraction has read up to 0.2 ns less than the global
+# routes on the lane compare paths, and the sign-off command about 0.13 ns
+# less again, so a smaller margin would spend slack that sign-off needs.
+if {$low_power} {
+    repair_timing -recover_power 100 -setup_margin 0.4
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_report_file $reports/route_congestion.rpt
