@@ -136,7 +136,8 @@ INPUTS_pdn       = flow/common.tcl flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
 INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_kit.tcl flow/spare_cells.tcl \
                    flow/reset_tree.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/pdn/$(DESIGN).def
-INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/tree_sizes.tcl flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
+INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/tree_sizes.tcl flow/reset_keep.tcl flow/reset_tree.tcl \
+                   flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/place/$(DESIGN).def
 INPUTS_route     = flow/common.tcl flow/route.tcl flow/report_clocks.tcl flow/report_reset.tcl flow/reset_tree.tcl \
                    $(SDC_FILE) $(SDC_HELPER) \

@@ -5,6 +5,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] common.tcl]
 
 read_def $::env(FLOW_INPUT)
+source [file join [file dirname [info script]] reset_keep.tcl]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
