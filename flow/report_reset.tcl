@@ -45,7 +45,7 @@ proc trace_reset {last} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
-            if {[reset_is_buffer $inst] ||
+            if {([reset_is_buffer $inst] && [reset_reaches_pins $inst]) ||
                 ([[$inst getMaster] getName] in $reset_muxes && $pin eq "A0")} {
                 lappend drivers [list $inst [expr {$depth + 1}]]
                 lappend queue [reset_output $inst] [expr {$depth + 1}]

@@ -21,7 +21,7 @@ proc keep_reset_tree {block port} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[reset_is_buffer $inst] ||
+            if {([reset_is_buffer $inst] && [reset_reaches_pins $inst]) ||
                 ([[$inst getMaster] getName] in $reset_muxes && [[$iterm getMTerm] getName] eq "A0")} {
                 lappend cells [$inst getName]
                 lappend nets [[reset_output $inst] getName]

@@ -83,8 +83,24 @@ proc reset_name {source} {
     }
 }
 
-# Buffers and other loads ahead of a net, as {buffers loads}
-proc reset_cone {net} {
+# A buffer or inverter that leads to at least one reset pin
+proc reset_reaches_pins {inst} {
+    set net [reset_output $inst]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} { return 1 }
+        if {[reset_is_buffer $load] && [reset_reaches_pins $load]} { return 1 }
+    }
+    return 0
+}
+
+# Buffers and other loads ahead of a net, as {buffers loads}. With pins_only,
+# a buffer or inverter that leads to logic alone stays as it is and counts as
+# a load: the clock gates in front of reset registers take the reset inverted
+# into their enables, so that they open in reset.
+proc reset_cone {net {pins_only 0}} {
     set buffers {}
     set loads {}
     set nets [list $net 0]
@@ -93,7 +109,12 @@ proc reset_cone {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[reset_is_buffer $inst]} {
+            if {[reset_is_buffer $inst] && $pins_only && ![reset_reaches_pins $inst]} {
+                if {$inverted} {
+                    error "reset_tree: [$inst getName] leads to logic and takes [$net getName] inverted"
+                }
+                lappend loads $iterm
+            } elseif {[reset_is_buffer $inst]} {
                 lappend buffers $inst
                 lappend nets [reset_output $inst] [expr {$inverted ^ [reset_inverts $inst]}]
             } elseif {$inverted} {
@@ -165,7 +186,7 @@ proc reset_distribution {block port} {
     set back {}
     set sinks {}
     foreach mux $muxes {
-        lassign [reset_cone [reset_output $mux]] buffers pins
+        lassign [reset_cone [reset_output $mux] 1] buffers pins
         lappend back {*}$buffers
         lappend sinks {*}$pins
     }
@@ -357,6 +378,7 @@ proc build_reset_tree {block port extra_sinks} {
     # Placement flags long reset wires that switching neighbours could
     # disturb, and repair may not mend them here.
     set repeaters {}
+    set tree_buffers [lmap buffer [concat {*}$levels] { $buffer getName }]
     set queue [list $select]
     while {[llength $queue] > 0} {
         set queue [lassign $queue driver]
@@ -364,7 +386,7 @@ proc build_reset_tree {block port extra_sinks} {
         lassign [reset_point [$driver findITerm X]] x0 y0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            if {[reset_is_buffer [$iterm getInst]]} {
+            if {[[$iterm getInst] getName] in $tree_buffers} {
                 lappend queue [$iterm getInst]
             }
             lassign [reset_point $iterm] x1 y1
@@ -394,13 +416,14 @@ proc build_reset_tree {block port extra_sinks} {
 
 # Drivers from the select down, each before its loads
 proc reset_drivers {tree} {
+    set members [lmap cell [concat {*}[dict get $tree levels] [dict get $tree repeaters]] { $cell getName }]
     set order {}
     set queue [list [dict get $tree select]]
     while {[llength $queue] > 0} {
         set queue [lassign $queue driver]
         lappend order $driver
         foreach iterm [[reset_output $driver] getITerms] {
-            if {[$iterm isInputSignal] && [reset_is_buffer [$iterm getInst]]} {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] in $members} {
                 lappend queue [$iterm getInst]
             }
         }
