@@ -1228,12 +1228,22 @@ Clock tree
 lane's clock gate is placed at the centre of its own sinks, so the lane's
 tree starts in the middle of the lane. Below each gate the tree serves the
 lane's logic, its macros and their read-data registers, with each macro clock
-taken from above the read-data registers' leaf buffers (section 5.2). The
-tree is built from buffers of 2 to 16 drive strength, with at most 8 sinks a
-buffer and a skew bound of 0.1 ns. ``cfg_clk`` also enters at the west edge
-and serves the register file near it. Timing is repaired at both corners
-after the tree, with a hold margin of 0.1 ns for the macro inputs at the fast
-corner.
+taken from above the read-data registers' leaf buffers (section 5.2).
+``cfg_clk`` also enters at the west edge and serves the register file near
+it. Timing is repaired at both corners after the tree, with a hold margin of
+0.1 ns for the macro inputs at the fast corner.
+
+Releases 1.0 and 1.1 build the tree from buffers of 2 to 16 drive strength,
+with at most 8 sinks a buffer and a skew bound of 0.1 ns given to the tree
+builder. Release 1.2 builds it for power (section 13.3). Every sink cluster
+is driven by ``sg13g2_buf_2``, the settings gates are moved to the centre of
+their sinks from the bottom of the tree up, and every buffer above the
+leaves is then sized down to the smallest that keeps a slew of 0.15 ns at
+the slow corner, as long as no register below it ends later than the
+clock's latest register or its earliest plus 0.1 ns. The skew bound given to
+the tree builder stays, but the sizing pass trades skew for power, and the
+routed tree of release 1.2 has a skew of about 0.25 ns, which the timing
+repair takes into account.
 
 Power grid
 ----------

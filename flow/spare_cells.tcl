@@ -73,6 +73,47 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# The gate of a spare flop is clocked from the nearest settings clock gate of
+# its lane with room for one more load. That gate opens in shift, so the
+# spare shifts, and only for a settings load otherwise, so the spare gate
+# adds no load to the free-running lane tree.
+proc settings_gates {block lane} {
+    global spare_gate_master
+    set pattern "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\."
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $spare_gate_master} continue
+        if {![regexp $pattern [$inst getName]]} continue
+        if {[string match *u_lane.u_clock_gate.* [$inst getName]]} continue
+        lappend gates $inst
+    }
+    return $gates
+}
+
+proc spare_clock_feed {block x y} {
+    global feed_gates
+    set best NULL
+    set best_distance 0
+    foreach gate $feed_gates {
+        set net [[$gate findITerm GCLK] getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads >= 8} continue
+        set box [$gate getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "spare_cells: no settings clock gate near ($x, $y) has room for a spare gate"
+    }
+    return $best
+}
+
 proc add_cluster {block db name x y kit tie_count tie_master_name} {
     global spares_on_chains spare_scan_flop_ties spare_gate_master spare_reset_pins
     set tie_master [$db findMaster $tie_master_name]
@@ -107,7 +148,7 @@ proc add_cluster {block db name x y kit tie_count tie_master_name} {
         [$inst findITerm Q] connect $output
         [$gate findITerm GATE] connect $output
         [$gate findITerm SCE] connect [[$block findBTerm scan_en] getNet]
-        [$gate findITerm CLK] connect [[$block findBTerm pix_clk] getNet]
+        [$gate findITerm CLK] connect [spare_clock_feed $block $x $y]
         set clock [odb::dbNet_create $block ${name}_${suffix}_clock]
         $clock setSigType CLOCK
         [$gate findITerm GCLK] connect $clock
@@ -125,6 +166,7 @@ foreach lane {0 1 2 3} {
     if {[llength $centres] < $group_columns * $group_rows} {
         error "spare_cells: no arithmetic cells found in lane $lane"
     }
+    set feed_gates [settings_gates $block $lane]
     set index 0
     foreach site [cluster_sites $centres $group_columns $group_rows] {
         lassign $site x y
