@@ -240,6 +240,78 @@ worst path 79.4% to 84.9% of the period, and a largest datapath fanout of
        staging registers and STATUS after it.
      - Closed
 
+Release 1.2 plan
+================
+
+The plan for release 1.2, a new layout of revision 2 that draws at least 5%
+less power, was reviewed once by reading it against the requirements before
+work started. The reading found the five faults below (P1 to P5), and the
+plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 25 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - Blocking
+     - An edit of ``gtd_lane.sv`` for release 1.2 changes release 1.0's
+       netlist, since 16 of its 18 RTL files came from ``rtl/``, so the
+       comparison of release 1.0's layout with its recorded sums fails.
+       Release 1.1's configuration read the head's design description, and
+       the planted lane gate fault patched the edited file.
+     - Each release has its own folder with its design description, file
+       list, views and the RTL files that a later release changes, and
+       each configuration plants its faults in its own release's files.
+     - ``make check-start``, ``make check-change``, ``make signoff-1.1``
+       and ``make signoff-1.0`` in the release run
+     - Closed
+   * - P2
+     - Serious
+     - Gating by beat valid, coarser leaf clusters and gating of SRAM
+       accesses cannot move the figure. The workload has no row gap, clock
+       nets are held to a fanout of 8, and each macro is already enabled
+       about as often as the beats need.
+     - Levers aimed at registers that are constant for a tile or longer,
+       clock buffer sizes, cell sizes and hold cells, with a 5% target
+       taken from their bounded saving.
+     - The power breakdowns before and after, in the run records
+     - Closed
+   * - P3
+     - Serious
+     - A missed target listed as pending ends the sign-off as SIGNOFF OPEN,
+       which a release run refuses, so a fallback could never end as
+       SIGNOFF PASS.
+     - The fallback is SIGNOFF OPEN with the power row alone, and the
+       documents then say that release 1.2 is not signed off.
+     - The release run record
+     - Closed
+   * - P4
+     - Serious
+     - A mutant in the gating logic that only an extra bench catches counts
+       at ``make signoff`` but not in a release run, and the locked bench
+       cannot grow.
+     - Mutants are judged on the locked bench alone, and each gate is
+       designed so that a gate closed when a load is needed shows at the
+       outputs of the locked runs.
+     - The mutant run on the changed RTL before layout
+     - Closed
+   * - P5
+     - Serious
+     - The documents define the ID register's low byte as the layout
+       revision. Release 1.2 is a new layout, but the locked vectors read
+       0x4754_4402.
+     - The low byte is the revision of the function in every document, and
+       each release is named by its hand-off views and notes.
+     - Bench runs ``workload``, ``commits`` and ``reset_pixel``, and the
+       four-state simulation
+     - Closed
+
 Mutant survivors
 ================
 
@@ -247,7 +319,18 @@ The mutant check of the sign-off command, on its default draw, leaves two
 survivors in control logic on the RTL of commit af963a4, and again with the
 lane gate assertions added. Both sit on the valid flags that hold a lane's
 clock gate open. They are listed below with what each one changes and what
-covers it.
+covers it, under their numbers in that draw.
+
+The settings gates of release 1.2 add expressions to the RTL, which moves the
+draw. On release 1.2's RTL the check kills all 30 mutants of the datapath and
+17 of 20 in control logic. The three survivors are 94 (``g_lane[1]``'s
+``valid_e10`` stuck at 1, the former 96), 103 (``g_lane[2]``'s ``valid_e3``
+never reset, the former 110) and 107 (``g_lane[3]``'s ``valid_e8`` stuck at
+1). The new one is of the same kind as 94: it holds lane 3's clock gate open,
+no output differs, and only the lane gate assertions see it, which the mutant
+runs leave out. None of the three is in the settings gates, whose mutants are
+all killed. The locked testbench cannot grow, so no case was added, and the
+design was not changed for them.
 
 .. list-table::
    :header-rows: 1

@@ -44,3 +44,21 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max    = 196.0
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# make handoff writes the views from the final layout, and views/ holds the
+# committed abstract and the two timing models of release 1.2.
+[[rebuilt]]
+committed = "views/kannur_gtd.lef"
+built     = "$build/handoff/kannur_gtd.lef"
+
+[[rebuilt]]
+committed = "views/kannur_gtd_slow.lib"
+built     = "$build/handoff/kannur_gtd_slow.lib"
+
+[[rebuilt]]
+committed = "views/kannur_gtd_fast.lib"
+built     = "$build/handoff/kannur_gtd_fast.lib"
