@@ -84,6 +84,7 @@ FINAL_DIR     ?= $(BUILD)/eco
 
 include tools/tools.mk
 -include scripts/checks.mk
+include scripts/power.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
 

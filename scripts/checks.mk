@@ -208,6 +208,7 @@ check-selftest:
 	  SCAN_NETLIST=$(CHECK_FAULTS)/scan_input_tied.v CHECK_DIR=$(CHECK_FAULTS),scan_shift_tb: FAIL)
 	$(call expect_success,sim_scan_spare_wired,$(MAKE) -s sim-scan SCAN_DEF=$(CHECK_FAULTS)/spare_flop_wired.def \
 	  SCAN_NETLIST=$(CHECK_FAULTS)/spare_flop_wired.v CHECK_DIR=$(CHECK_FAULTS)/spare_flop_wired,1 flops outside the chains)
+	@$(MAKE) --no-print-directory power-selftest
 	@echo "check-selftest: PASS, every check failed on its planted fault"
 
 # Planted inputs of the sign-off scripts, from the placed layout, the
