@@ -35,6 +35,10 @@ SIMULATE = $(POPPY) sim
 GATE_SIMULATE = $(POPPY) sim -nospecify --threads $(SIM_THREADS)
 SIM_THREADS  ?= 4
 
+# The workload bench sets no timescale, and its half periods of 3.125 ns
+# need picoseconds, so the power run gives one.
+ACTIVITY_SIMULATE = $(GATE_SIMULATE) --timescale 1ns/1ps
+
 # ------------------------------------------------------------------------------
 # Equivalence, synthesized or routed netlist against the RTL
 # ------------------------------------------------------------------------------
