@@ -2,7 +2,77 @@
 # power.mk : workload power of one stage and its breakdown
 # ==============================================================================
 
-.PHONY: power-selftest
+STAGE            ?= eco
+POWER_BUILD      ?= $(BUILD)
+POWER_DIR        ?= $(BUILD)/power/$(STAGE)
+POWER_DEF        ?= $(POWER_BUILD)/$(STAGE)/$(DESIGN).def
+POWER_SPEF       ?= $(POWER_BUILD)/$(STAGE)/$(DESIGN).spef
+POWER_VCD        ?= $(POWER_DIR)/activity.vcd
+POWER_SCOPE      := kannur_gtd_tb/dut
+POWER_TIMEOUT    ?= 1800
+POWER_KEEP_VCD   ?= 0
+POWER_CLOCK_SLEW ?= 0.047
+POWER_MODELS     ?= $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_stdcell.v \
+                    $(SRAM_DIR)/verilog/$(SRAM).v \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# The placed netlist is timed with the activity of the synthesized one, as
+# the placed checks do. Instances that placement added take their activity
+# from propagation. Its clocks are ideal, with the median register clock
+# slew of release 1.1's routed tree at the typical corner (0.047 ns), and no
+# clock tree buffers are counted.
+ifeq ($(STAGE),place)
+POWER_NETLIST    ?= $(POWER_BUILD)/synth/$(DESIGN).v
+POWER_PARASITICS ?= placement
+POWER_CLOCKS     ?= ideal
+else ifeq ($(STAGE),cts)
+POWER_NETLIST    ?= $(POWER_BUILD)/cts/$(DESIGN).v
+POWER_PARASITICS ?= placement
+POWER_CLOCKS     ?= propagated
+else
+POWER_NETLIST    ?= $(POWER_BUILD)/$(STAGE)/$(DESIGN).v
+POWER_PARASITICS ?= spef
+POWER_CLOCKS     ?= propagated
+endif
+
+.PHONY: power power-selftest
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+# Runs one step with its log and adds its run time to the folder's table.
+define power_step
+	@echo "power: $(1), log $(POWER_DIR)/$(1).log"
+	@start=$$(date +%s); timeout $(POWER_TIMEOUT) $(2) > $(POWER_DIR)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds s, exit $$status" | tee -a $(POWER_DIR)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(POWER_DIR)/$(1).log; echo "power: FAIL in $(1)"; fi; \
+	exit $$status
+endef
+
+power: $(POWER_DEF)
+	@case "$(STAGE)" in place|cts|route|eco) ;; \
+	  *) echo "power: FAIL, STAGE is $(STAGE), expected place, cts, route or eco"; exit 1 ;; esac
+	@test -r $(POWER_NETLIST) || { echo "power: FAIL, no netlist at $(POWER_NETLIST)"; exit 1; }
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+
+	$(call power_step,simulate,$(ACTIVITY_SIMULATE) --top kannur_gtd_tb --top activity_dump \
+	  tb/kannur_gtd_tb.sv tb/activity_dump.sv $(POWER_NETLIST) $(POWER_MODELS) \
+	  +test=workload +cases=tests/cases +vcd=$(POWER_VCD))
+	@grep -q '^BENCH PASS' $(POWER_DIR)/simulate.log || \
+	  { echo "power: FAIL, the workload run has no BENCH PASS, see $(POWER_DIR)/simulate.log"; exit 1; }
+	@test -s $(POWER_VCD) || { echo "power: FAIL, no VCD at $(POWER_VCD)"; exit 1; }
+
+	$(call power_step,report_power,env DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=func FLOW_INPUT=$(POWER_DEF) FLOW_OUTPUT=$(POWER_DIR) \
+	  FLOW_PARASITICS=$(POWER_PARASITICS) FLOW_CLOCKS=$(POWER_CLOCKS) FLOW_CLOCK_SLEW=$(POWER_CLOCK_SLEW) FLOW_SPEF=$(POWER_SPEF) FLOW_VCD=$(POWER_VCD) \
+	  FLOW_SCOPE=$(POWER_SCOPE) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/report_power.tcl)
+	@if [ "$(POWER_KEEP_VCD)" != 1 ]; then rm -f $(POWER_VCD); fi
+
+	$(call power_step,breakdown,python3 scripts/power_breakdown.py $(POWER_DIR)/instances.tsv $(POWER_DEF) \
+	  $(POWER_DIR) --title "$(STAGE) of $(POWER_BUILD) on the workload run")
+	@cat $(POWER_DIR)/summary.txt $(POWER_DIR)/breakdown.txt
 
 # ------------------------------------------------------------------------------
 # Self-test of the breakdown on broken tables and layouts
@@ -10,7 +80,7 @@
 # Each case runs the breakdown on one planted input, from a small table and
 # DEF written here, and passes only when it exits non-zero with the expected
 # line: case, table, DEF, message.
-POWER_FAULTS := $(CHECK_DIR)/power_faults
+POWER_FAULTS     := $(CHECK_DIR)/power_faults
 
 define power_fault
 	@python3 scripts/power_breakdown.py $(2) $(3) $(POWER_FAULTS)/$(1) > $(POWER_FAULTS)/$(1).log 2>&1; \

@@ -178,6 +178,7 @@ release 1.1.
 | `make signoff` | Release 1.1: everything to GDS, the hand-off views, then the sign-off command, the project's own checks and `make check-start` |
 | `make signoff-1.0` | The same for release 1.0, with its own configuration, RTL and views |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
+| `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
 | `.ci/run` | The checks run on every landing, on the release 1.1 path (28 minutes from a clean clone of commit 74d9e43 with an empty HOME, beside other runs; recorded with run 12) |
 
 The tools that the project needs are the sign-off command `signoff` (its
