@@ -123,7 +123,9 @@ def main():
     write(folder, "def_count.def", def_text(declared=len(CELLS) + 1))
     write(folder, "def_connection.def", def_text(bad_connection=True))
     write(folder, "def_no_clock.def", def_text(nets=[net for net in NETS if net[0] != "cfg_clk"]))
-    print(f"plant_power_faults: good case and 15 broken inputs in {folder}")
+    # Netlist for the power target that the simulator cannot compile
+    write(folder, "broken_netlist.v", "module kannur_gtd (input pix_clk);\n  sg13g2_buf_1 u_buf (.A(pix_clk), .X(;\nendmodule\n")
+    print(f"plant_power_faults: good case and 16 broken inputs in {folder}")
 
 
 if __name__ == "__main__":

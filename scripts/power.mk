@@ -94,6 +94,19 @@ define power_fault
 
 endef
 
+# The power target on the small layout of the cases above: case, settings,
+# folder, message.
+define power_target_fault
+	@$(MAKE) --no-print-directory power STAGE=eco POWER_DEF=$(POWER_FAULTS)/good.def $(2) \
+	  POWER_DIR=$(POWER_FAULTS)/$(3) > $(POWER_FAULTS)/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "power-selftest: $(1) passed, expected a failure"; exit 1; fi; \
+	if ! grep -q -F -- "$(4)" $(POWER_FAULTS)/$(1).log; then \
+	  echo "power-selftest: $(1) failed without '$(4)', see $(POWER_FAULTS)/$(1).log"; exit 1; fi; \
+	echo "power-selftest: $(1): $$(grep -m 1 -F -- "$(4)" $(POWER_FAULTS)/$(1).log)"
+
+endef
+
 power-selftest:
 	rm -rf $(POWER_FAULTS)
 	mkdir -p $(POWER_FAULTS)
@@ -119,4 +132,7 @@ power-selftest:
 	$(call power_fault,def_count,$(POWER_FAULTS)/good.tsv,$(POWER_FAULTS)/def_count.def,declares 13 components and holds 12)
 	$(call power_fault,def_connection,$(POWER_FAULTS)/good.tsv,$(POWER_FAULTS)/def_connection.def,does not parse)
 	$(call power_fault,def_no_clock,$(POWER_FAULTS)/good.tsv,$(POWER_FAULTS)/def_no_clock.def,no net on clock port)
-	@echo "power-selftest: PASS, the breakdown failed on every planted fault"
+	$(call power_target_fault,stage_unknown,STAGE=synth,stage_unknown,STAGE is synth)
+	$(call power_target_fault,netlist_missing,POWER_NETLIST=$(POWER_FAULTS)/none.v,netlist_missing,no netlist at)
+	$(call power_target_fault,simulation_fails,POWER_NETLIST=$(POWER_FAULTS)/broken_netlist.v,simulation_fails,FAIL in simulate)
+	@echo "power-selftest: PASS, the breakdown and the power target failed on every planted fault"
