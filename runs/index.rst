@@ -147,3 +147,13 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.05
      - 12_release_1_1
+   * - 13
+     - 74d9e43 (layout), fe4bf26
+     - power breakdown of release 1.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13_power_breakdown
