@@ -66,8 +66,8 @@ power: $(POWER_DEF)
 
 	$(call power_step,report_power,env DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=func FLOW_INPUT=$(POWER_DEF) FLOW_OUTPUT=$(POWER_DIR) \
-	  FLOW_PARASITICS=$(POWER_PARASITICS) FLOW_CLOCKS=$(POWER_CLOCKS) FLOW_CLOCK_SLEW=$(POWER_CLOCK_SLEW) FLOW_SPEF=$(POWER_SPEF) FLOW_VCD=$(POWER_VCD) \
-	  FLOW_SCOPE=$(POWER_SCOPE) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/report_power.tcl)
+	  FLOW_PARASITICS=$(POWER_PARASITICS) FLOW_CLOCKS=$(POWER_CLOCKS) FLOW_CLOCK_SLEW=$(POWER_CLOCK_SLEW) \
+	  FLOW_SPEF=$(POWER_SPEF) FLOW_VCD=$(POWER_VCD) FLOW_SCOPE=$(POWER_SCOPE) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/report_power.tcl)
 	@if [ "$(POWER_KEEP_VCD)" != 1 ]; then rm -f $(POWER_VCD); fi
 
 	$(call power_step,breakdown,python3 scripts/power_breakdown.py $(POWER_DIR)/instances.tsv $(POWER_DEF) \
