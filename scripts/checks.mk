@@ -214,6 +214,7 @@ check-selftest:
 	$(call expect_failure,scan_input_tied,$(MAKE) -s sim-scan \
 	  SCAN_NETLIST=$(CHECK_FAULTS)/scan_input_tied.v CHECK_DIR=$(CHECK_FAULTS),scan_shift_tb: FAIL)
 	$(if $(filter 1,$(FULL_SCAN)),$(spare_simulations_on_chains),$(spare_simulations_off_chains))
+	@$(MAKE) --no-print-directory power-selftest
 	@echo "check-selftest: PASS, every check failed on its planted fault"
 
 # Spare flops up to release 1.1: one given a chain's scan enable must be
