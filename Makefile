@@ -101,6 +101,8 @@ export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
         check-change handoff equivalence equivalence-routed early clean FORCE
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
+
 all: gds
 
 synth:     $(SYNTH_NETLIST)
