@@ -694,6 +694,15 @@ Each reset must be held for the minimum length below.
      - The pixel side's answer to the dropped commit request and status
        acknowledge
 
+From release 1.2 on the layout flow builds each synchronized reset as a
+buffer tree of its own after global placement. The tree starts at one
+test-mode select beside the synchronizer, groups the reset pins by location
+with at most 8 loads a buffer and leaf groups within 200 um, adds repeaters
+where a load lies more than 600 um from its driver, and sizes each buffer to
+a drive time of 0.1 ns. Later repair keeps its cells. The route stage reports
+the recovery and removal slack of every reset pin at the slow corner, by
+lane. Releases 1.0 and 1.1 leave the distribution to timing repair.
+
 The synchronizer stages of every crossing carry no reset. They keep sampling
 the far side through a reset of their own domain, so they hold its true level
 on the first cycle after the reset, once they have seen two edges of their
@@ -857,6 +866,18 @@ never reaches ``scan_out`` directly. Where a strip would end on one, that
 flop swaps places with the nearest flop before it that is not a first stage.
 
 The project's own shift simulation pushes a pattern through every chain.
+
+In releases 1.0 and 1.1 the spare flops (section 8.7) join no chain, and
+release 1.1's twelve full-scale registers are spare flops with their scan
+pins tied low. From release 1.2 on every flop is on a chain: the full-scale
+registers are ordinary registers of the RTL, and the 40 spare flops are
+stitched with the others, with their data input tied low, so that a spare
+flop that a later change uses has already been tested by scan. Each spare
+flop is clocked through a clock gate of its own whose enable is the flop's
+own output, which the reset holds low, and whose test enable is
+``scan_en``. The gate is clocked from the nearest settings gate of its lane
+with room for a load (section 7.3), so it shifts in mode ``shift`` and adds
+no load to a free-running tree in mode ``func``.
 
 Clock gating
 ------------
@@ -1299,8 +1320,11 @@ of each group, so the clusters follow the cells where a fix would be made.
 A cluster holds the cells below. Every input is tied low through a tie cell
 (at most seven inputs a tie cell, within the library's fanout limit of 8),
 and every output is left open. The spares are inserted after global
-placement and scan stitching, so they join no scan chain, and repair never
-sizes or removes them.
+placement, and repair never sizes or removes them. Up to release 1.1 they
+are inserted after scan stitching and join no chain. From release 1.2 on
+they are inserted before it, and each spare flop is stitched into a chain
+with its own clock gate (section 7.2), which adds 40 gates to the 440 cells
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1850,3 +1874,251 @@ the plan at the points below, each for the reason given.
      - 97 west pins
      - The count of the register port (75), clocks and resets (4) and scan
        (18)
+
+Power
+=====
+
+Workload figure
+---------------
+
+The power figure of a release is the sign-off command's power check of its
+routed layout: the ``workload`` run of the testbench (8,704 beats back to
+back, 59.2 us), averaged over the whole run at the typical corner, with the
+activity of the routed netlist and the parasitics extracted from its routing.
+The activity comes from a run without cell delays, so glitch power is left
+out. The SRAM figures rest on the kit's abstract power model and are
+estimates. Release 1.2 must draw at most 196 mW in this check, 5% below
+release 1.1's 206.9 mW, with every other target of this specification held.
+
+Release 1.1
+-----------
+
+The breakdown below is that of release 1.1's routed layout (commit 74d9e43,
+sign-off run 12), written by ``scripts/power_breakdown.py`` from the power
+check's table of instances. The run record "Power breakdown of release 1.1"
+holds the full report. Registers are split by the switching power of their
+own output: zero means the register never changed during the run, and below
+10 nW it changed only a few times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Group
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - SRAM macros (estimate)
+     - 12
+     - 88.7
+     - 0.1
+     - 88.8
+   * - Clock tree buffers
+     - 1,223
+     - 10.4
+     - 11.4
+     - 21.8
+   * - Lane clock gates
+     - 4
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Registers whose data changed
+     - 5,750
+     - 48.8
+     - 8.2
+     - 57.0
+   * - Registers that changed rarely
+     - 791
+     - 4.7
+     - 0.0
+     - 4.7
+   * - Registers whose data was constant
+     - 753
+     - 4.3
+     - 0.0
+     - 4.3
+   * - Logic of the units
+     - 54,558
+     - 9.7
+     - 18.3
+     - 28.0
+   * - Other buffers
+     - 2,657
+     - 0.2
+     - 1.4
+     - 1.6
+   * - Hold and delay cells
+     - 553
+     - 0.5
+     - 0.3
+     - 0.7
+   * - Total
+     - 181,285
+     - 167.3
+     - 39.5
+     - 206.9
+
+The macros take 43%, and each of them is already enabled only for the
+accesses that the beats need. Registers and the clock tree take 42%. A
+register whose data never changes still draws about 6 uW at 160 MHz through
+its clock pin, against 9 to 12 uW for a datapath register. The 1,544
+registers that changed rarely or never drew 9.0 mW, and most of them are
+settings and coefficients that load once a tile or on a commit: the lanes'
+gain, base, slope and weight copies, the pending and active tile settings,
+the descriptor, the status send register and the register port's staging,
+transfer and snapshot registers.
+
+Fixes
+-----
+
+The fixes below were chosen from that table. Each saving is the expected
+one, judged on the flow's placed and routed layouts with the power check's
+activity, before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Fix
+     - Expected saving
+     - Timing
+     - Area
+     - Test
+   * - Settings registers load through clock gates (section 7.3): 903
+       ``pix_clk`` flops behind 151 gates and 220 ``cfg_clk`` flops behind 32,
+       at most 8 flops a gate
+     - About 6.5 mW: the clock pins of the constant registers and the leaf
+       nets under the gates, less 0.4 mW in the gates (a trial layout with
+       the gates and the old tree drew 200.0 mW against 206.5 mW)
+     - Gate enables are timed to the gates' clock pins, and the gates in
+       front of reset registers also open in reset, which adds the reset to
+       their enables
+     - 183 gates (5,640 um2); the load-enable multiplexers go, and synthesis
+       gives about 2,000 fewer cells
+     - ``scan_en`` opens every gate, so every flop shifts. Assertions hold
+       each enable rule, and a planted fault holds the gain gate closed one
+       stage early
+   * - Clock tree for power (section 8.5): ``sg13g2_buf_2`` leaves, buffers
+       above them sized to a 0.15 ns slew at the slow corner
+     - About 5 mW in the tree's buffers (a trial layout without the gates
+       drew 201.5 mW against 206.5 mW)
+     - Skew about 0.25 ns instead of 0.15 ns, which the repair after the
+       tree takes into account
+     - More but smaller buffers, about the same area
+     - None
+   * - Sizing recovery on paths with more than 0.4 ns of setup slack after
+       global routing
+     - About 0.5 mW, mostly in repair buffers
+     - Keeps 0.4 ns of setup slack on the global routes on every path it
+       touches
+     - A few thousand um2 less
+     - None
+   * - Spare flops on the scan chains (section 7.2), their gates clocked from
+       the settings gates
+     - Costs about 0.8 mW when the spare gates hang on the free-running tree,
+       nothing measurable when they hang on the settings gates
+     - Shift paths to and from the spares
+     - 40 gates
+     - Every flop is tested by scan
+
+Levers left out
+---------------
+
+The levers below were judged and left out.
+
+* Gating by beat valid. The workload carries its beats back to back with no
+  row gap, so the lane gates already stay open for the whole run, and no
+  finer gate on the valid would close either.
+* Gating the SRAM accesses. Each line buffer is read and written every cycle
+  by requirement, and each macro is enabled only on the cycles that carry a
+  beat, about 7,300 write and read pairs a macro against 7,680 beats with
+  both streams.
+* Coarser leaf clusters. Clock nets are held to the cells' fanout limit of 8.
+* Hold cells. Release 1.2 has about 630 hold and delay cells drawing about
+  0.8 mW. About 58% of them sit on scan paths between chain neighbours on
+  different leaves, and a chain order by leaf could save at most about
+  0.4 mW. A larger SRAM clock lead (0.45 ns instead of 0.3 ns) saved 121
+  hold cells but only 0.04 mW, and a smaller hold margin on the routes left
+  more work to the ECO stage and more cells in the end.
+* Fewer window registers. The left and right window registers of a lane
+  repeat its neighbours' centre registers, about 540 flops in all. Taking
+  them away puts a cross-lane wire of about 600 um into the Sobel stage,
+  which has 0.46 ns of slack, and lane 3's column from lane 0 of the next
+  beat could no longer arrive in time.
+
+Release 1.2
+-----------
+
+The table below compares release 1.2's routed layout with release 1.1's,
+group by group, from the power check of each layout and the same breakdown
+script. The run records "Power trials of release 1.2" and "Release 1.2" give
+the layouts and commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Release 1.1 cells
+     - Release 1.1 (mW)
+     - Release 1.2 cells
+     - Release 1.2 (mW)
+   * - SRAM macros (estimate)
+     - 12
+     - 88.80
+     - 12
+     - 88.80
+   * - Clock tree buffers
+     - 1,223
+     - 21.77
+     - 1,831
+     - 15.82
+   * - Clock gates
+     - 4
+     - 0.03
+     - 227
+     - 0.40
+   * - Registers whose data changed
+     - 5,750
+     - 57.00
+     - 5,744
+     - 56.30
+   * - Registers that changed rarely
+     - 791
+     - 4.72
+     - 797
+     - 2.56
+   * - Registers whose data was constant
+     - 781
+     - 4.29
+     - 793
+     - 0.41
+   * - Logic of the units
+     - 54,883
+     - 27.99
+     - 53,452
+     - 28.16
+   * - Other buffers
+     - 2,657
+     - 1.56
+     - 2,560
+     - 1.44
+   * - Hold and delay cells
+     - 553
+     - 0.74
+     - 631
+     - 0.84
+   * - Total
+     - 181,285
+     - 206.91
+     - 181,003
+     - 194.73
+
+The registers and the clock tree give 12.7 mW, and the gates cost 0.4 mW.
+The gated registers draw almost nothing while their gates are closed, and
+most of the leaf nets under the gates switch once a tile. The tree has more
+buffers than release 1.1's, but most are ``sg13g2_buf_2``, and those under
+the settings gates switch only when their gate opens. The logic is within
+0.2 mW of release 1.1's.
