@@ -273,12 +273,14 @@ module gtd_config_port (
   logic [15:0] tiles_snapshot;
   logic [23:0] tag_snapshot;
   logic        snapshot_enable;
+  logic        snapshot_load;
   logic [1:0]  tiles_clk;
   logic [2:0]  tag_clk;
 
   assign status_capture  = status_req_sync && !status_ack;
   assign error_clear     = (write_done && cfg_addr == ADDR_ERROR) ? cfg_wdata[2:0] : 3'b000;
   assign snapshot_enable = pixel_in_reset || status_capture || !cfg_rst_sync_n;
+  assign snapshot_load   = status_capture && !pixel_in_reset;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
     if (!cfg_rst_sync_n) begin
@@ -295,7 +297,9 @@ module gtd_config_port (
     end
   end
 
-  // Snapshots restart from zero with the pixel domain
+  // Snapshots restart from zero with the pixel domain. The data selects on
+  // the capture of a running pixel domain rather than on pixel_in_reset, so
+  // that the synchronizer's output does not fan out to every snapshot bit.
   for (genvar gate = 0; gate < 2; gate++) begin : g_tiles
     gtd_clock_gate u_clock_gate (
       .clk         (cfg_clk),
@@ -307,10 +311,10 @@ module gtd_config_port (
     always_ff @(posedge tiles_clk[gate] or negedge cfg_rst_sync_n) begin
       if (!cfg_rst_sync_n) begin
         tiles_snapshot[8*gate +: 8] <= 8'h00;
-      end else if (pixel_in_reset) begin
-        tiles_snapshot[8*gate +: 8] <= 8'h00;
-      end else begin
+      end else if (snapshot_load) begin
         tiles_snapshot[8*gate +: 8] <= status_tiles[8*gate +: 8];
+      end else begin
+        tiles_snapshot[8*gate +: 8] <= 8'h00;
       end
     end
   end
@@ -326,10 +330,10 @@ module gtd_config_port (
     always_ff @(posedge tag_clk[gate] or negedge cfg_rst_sync_n) begin
       if (!cfg_rst_sync_n) begin
         tag_snapshot[8*gate +: 8] <= 8'h00;
-      end else if (pixel_in_reset) begin
-        tag_snapshot[8*gate +: 8] <= 8'h00;
-      end else begin
+      end else if (snapshot_load) begin
         tag_snapshot[8*gate +: 8] <= status_tag[8*gate +: 8];
+      end else begin
+        tag_snapshot[8*gate +: 8] <= 8'h00;
       end
     end
   end
