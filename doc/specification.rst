@@ -1882,8 +1882,9 @@ Workload figure
 ---------------
 
 The power figure of a release is the sign-off command's power check of its
-routed layout: the ``workload`` run of the testbench (8,704 beats back to
-back, 59.2 us), averaged over the whole run at the typical corner, with the
+routed layout: the ``workload`` run of the testbench (9,472 ``pix_clk``
+cycles, 59.2 us, with no gap between rows), averaged over the whole run at
+the typical corner, with the
 activity of the routed netlist and the parasitics extracted from its routing.
 The activity comes from a run without cell delays, so glitch power is left
 out. The SRAM figures rest on the kit's abstract power model and are
@@ -1940,7 +1941,7 @@ own output: zero means the register never changed during the run, and below
      - 0.0
      - 4.3
    * - Logic of the units
-     - 54,558
+     - 54,883
      - 9.7
      - 18.3
      - 28.0
@@ -2090,7 +2091,8 @@ the layouts and commits.
      - 4.72
      - 797
      - 2.56
-   * - Registers whose data was constant
+   * - Registers whose data was constant (release 1.1: with the 28 spare
+       flops clocked from a tie)
      - 781
      - 4.29
      - 793

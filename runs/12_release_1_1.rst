@@ -178,7 +178,7 @@ which holds both clean-ups, with an empty HOME in 1,758 s.
 Layout picture
 ==============
 
-runs/layout.png is the final layout of this run, drawn by
+runs/layout_release_1.1.png is the final layout of this run, drawn by
 ``flow/report_place.tcl`` from build/kannur_gtd_rev2/eco/kannur_gtd.def of
 the clean checkout and reduced to 700 pixels wide. The change is too small
 to show at that size.

@@ -8,9 +8,88 @@ that falls outside the aligned golden's 3x3 minimum and maximum widened by a
 gradient-dependent tolerance, or whose gained value is at full scale. For each
 pixel it returns a 3-bit candidate mask and an 8-bit excess score exactly 16
 cycles after the live pixel. The block is hardened flat on IHP SG13G2 at
-160 MHz, with 58,629 synthesized cells and twelve 256x32 two-port SRAMs.
+160 MHz, with {SYNTH} synthesized cells and twelve 256x32 two-port SRAMs.
 
-![Final layout of release 1.1](runs/layout.png)
+![Final layout of release 1.2](runs/layout.png)
+
+## Release 1.2
+
+Release 1.2 is commit {COMMIT}, a new layout of revision 2 of the function
+(ID register 0x4754_4402, as in release 1.1) built for lower power. It draws
+{POWER} mW in the sign-off command's power check, against release 1.1's
+206.9 mW (the goal was 196 mW, 5% less), with every other target held, the
+same outline and the same pins in the same positions, so it drops into the
+same chip floorplan. Three things changed, each as a change after freeze
+(Kannur-GTD specification, sections 7.3 and 13):
+
+- Power. The settings and coefficient registers that are constant for a tile
+  or longer (the lanes' gain, base, slope and weight copies, the pending and
+  active tile settings, the descriptor, the status send register and the
+  register port's staging, transfer and snapshot registers) load through 183
+  clock gates, at most 8 flops a gate, each held by an assertion on its
+  enable. The clock tree is built for power (``sg13g2_buf_2`` leaves, the
+  buffers above sized to a 0.15 ns slew), and cell sizes are recovered on
+  paths with more than 0.4 ns of setup slack after global routing.
+- Scan of every flop. Revision 2's full-scale registers are ordinary
+  registers of the RTL, and the 40 spare flops are stitched into the chains
+  with their data tied, each clocked through a gate of its own that opens in
+  shift.
+- Reset distribution. Each synchronized reset is a buffer tree built by the
+  flow (at most 8 loads a buffer), whose recovery slack is reported at the
+  slow corner.
+
+`make signoff` on a clean checkout of that commit, with an empty build folder
+and HOME, built release 1.2 from synthesis to GDS and its hand-off views, ran
+the sign-off command with signoff/kannur_gtd_lp.toml and the project's routed
+checks, and rebuilt releases 1.0 and 1.1 byte for byte (check-start,
+check-change). {CLEAN}
+
+### Power of release 1.2 by group
+
+The table gives the power check's figure by group, for release 1.1's layout
+(run 13) and release 1.2's ({RUN}), from `scripts/power_breakdown.py`.
+
+| Group | Release 1.1 (mW) | Release 1.2 (mW) |
+|---|---|---|
+{POWERTABLE}
+
+### Targets and results of release 1.2
+
+Every figure is from {RUN} (commit {COMMIT}): the sign-off command's run, or
+the project's own check named in the last column.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+{TARGETS}
+
+### What is closed and what is open in release 1.2
+
+Closed: the power breakdown of release 1.1 and the script that writes it
+(run 13), the chosen fixes with their savings in the specification's power
+section, the settings gates with their assertions and a planted fault, the
+power tree and sizing recovery, scan of every flop, the reset trees, release
+folders for 1.0 and 1.1 so that both still build byte for byte and sign off
+from the head, and the release 1.2 plan review's five cases (design review).
+
+Open:
+
+- The SRAM timing and power rest on the kit's abstract models, so the hold
+  margin into the SRAM data inputs, the read paths and the SRAM power
+  (88.8 mW of the total) are estimates.
+- Three mutants of the gated RTL's draw survive (94, 103 and 107, all on the
+  lane gates' valid flags; the design review gives the reasons). Control
+  mutants are caught at 85%, one fewer than release 1.1's 90%, above the
+  command's own bar.
+- The block carries no metal fill, and its densities meet the kit's minimums
+  only once the chip's fill enters its outline.
+- The simulator fails bench run `reset_pixel` (a STATUS read at the exact
+  edge of a pixel reset), as on releases 1.0 and 1.1. The sign-off command
+  runs the bench in Verilator, where it passes.
+- The clock tree of release 1.2 trades skew for power: about 0.25 ns at the
+  routed flops against 0.15 ns in release 1.1's.
+- The flow's own power report (`make power`) sees no activity on the SRAM
+  data outputs, so it reads the read-data registers about 0.6 mW low
+  (run 13).
 
 ## Release 1.1
 
@@ -27,7 +106,8 @@ Both were made in the metal and via layers alone. The change stage rewired 146
 of the 320 spare cells of release 1.0's final layout and routed the changed
 nets again. No cell was added, removed, resized or moved, and the base layers,
 pins and supply layers are those of release 1.0. The ECO stage then found
-nothing to do in either mode at either corner.
+nothing to do in either mode at either corner. runs/layout_release_1.1.png
+is its final layout.
 
 `make signoff` on a clean checkout of that commit, with an empty build folder,
 rebuilt release 1.0's final layout, applied the change, built the hand-off
@@ -137,21 +217,22 @@ synthesized cells, grid current 3.1% of the limit, stage balance 80.9% to
 
 ## Hand-off views
 
-`make handoff` writes every view of release 1.1 into
-build/kannur_gtd_rev2/handoff/ from the final layout, and `make signoff`
-builds them the same way before it runs the sign-off command.
-releases/1.1/views/ holds the committed abstract LEF and the slow and fast
-timing models of release 1.1, and releases/1.0/views/ those of release 1.0.
-The sign-off command's rebuilt check compares each with the one just
-built. `make readback` times the views in a stand-in top against the block's
-own extracted timing. The integration notes describe each view.
+`make handoff` writes every view of release 1.2 into
+build/kannur_gtd_lp/handoff/ from the final layout, and `make signoff`
+builds them the same way before it runs the sign-off command. views/ holds
+the committed abstract LEF and the slow and fast timing models of release
+1.2, releases/1.1/views/ and releases/1.0/views/ those of the older
+releases. The sign-off command's rebuilt check compares each with the one
+just built. `make readback` times the views in a stand-in top against the
+block's own extracted timing. The integration notes describe each view and
+what changes for the chip with release 1.2.
 
-| View | File in build/kannur_gtd_rev2/handoff/ |
+| View | File in build/kannur_gtd_lp/handoff/ |
 |---|---|
 | GDS, merged with the kit's cells and SRAMs | kannur_gtd.gds |
-| Abstract | kannur_gtd.lef (also releases/1.1/views/) |
+| Abstract | kannur_gtd.lef (also views/) |
 | Netlist, and with supply pins for the chip's LVS | kannur_gtd.v, kannur_gtd.pg.v |
-| Timing models, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) | kannur_gtd_slow.lib, kannur_gtd_fast.lib (also releases/1.1/views/) |
+| Timing models, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) | kannur_gtd_slow.lib, kannur_gtd_fast.lib (also views/) |
 | Parasitics, maximum and minimum RC | kannur_gtd_max.spef, kannur_gtd_min.spef |
 | Constraints, mode func and mode shift | kannur_gtd_func.sdc, kannur_gtd_shift.sdc |
 | Pin order | pin_order.txt |
@@ -161,26 +242,28 @@ own extracted timing. The integration notes describe each view.
 Every step is started by make from the top of the repository. The stages
 write checkpoints under build/ and are redone when the content of their
 inputs changes. A new user needs only `make signoff` and `make handoff` from
-an empty build folder. `RELEASE=1.1` is the default; `RELEASE=1.0` builds
-release 1.0 alone, into build/kannur_gtd/, which is also the start of
-release 1.1.
+an empty build folder. `RELEASE=1.2` is the default and builds into
+build/kannur_gtd_lp/. `RELEASE=1.1` builds release 1.1 into
+build/kannur_gtd_rev2/ from release 1.0's final layout, and `RELEASE=1.0`
+builds release 1.0 into build/kannur_gtd/. Releases 1.0 and 1.1 read every
+RTL file that a later release changed from releases/1.0/ and releases/1.1/.
 
 | Command | What it does |
 |---|---|
-| `make synth` | Synthesis of the revision 2 RTL (with `RELEASE=1.0`, of release 1.0's) |
-| `make floorplan place cts route` | Floorplan, scan swap and stitching, spare cells, power grid, placement, clock tree and routing of release 1.0, which release 1.1 keeps |
-| `make change eco gds` | Release 1.0's final layout as the start, the metal-only change with its report, the ECO stage (which may only find nothing to do) and the merged GDS |
-| `make RELEASE=1.0 eco gds` | Release 1.0's ECO stage and GDS |
-| `make check-start` | Release 1.0's layout rebuilt and compared with the sums that run 10 recorded |
+| `make synth` | Synthesis of the release's RTL |
+| `make floorplan place cts route` | Floorplan, scan swap and stitching, spare cells, reset trees, power grid, placement, clock tree and routing (with `RELEASE=1.1`, those of release 1.0, which release 1.1 keeps) |
+| `make eco gds` | The ECO stage and the merged GDS |
+| `make RELEASE=1.1 change` | Release 1.1's metal-only change of release 1.0's final layout, with its report |
+| `make check-start`, `make check-change` | Releases 1.0 and 1.1 rebuilt and compared with the sums that runs 10 and 12 recorded |
 | `make equivalence equivalence-routed` | Equivalence of the synthesized and the final netlist with the RTL |
 | `make early` | Early sign-off on the placed layout |
 | `make check-pins check-floorplan check-selftest` | Pin order, floorplan and scan targets, and each check on a planted fault |
-| `make checks-routed` | Stage report, utilization, current density, TopMetal2, four-state and scan shift simulations on the final layout |
-| `make signoff` | Release 1.1: everything to GDS, the hand-off views, then the sign-off command, the project's own checks and `make check-start` |
-| `make signoff-1.0` | The same for release 1.0, with its own configuration, RTL and views |
+| `make checks-routed` | Stage report, utilization, current density, TopMetal2, clock slew, four-state and scan shift simulations on the final layout |
+| `make signoff` | Release 1.2: everything to GDS, the hand-off views, then the sign-off command, the project's own checks, `make check-start` and `make check-change` |
+| `make signoff-1.1`, `make signoff-1.0` | The same for releases 1.1 and 1.0, with their own configurations, RTL and views |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
-| `.ci/run` | The checks run on every landing, on the release 1.1 path (28 minutes from a clean clone of commit 74d9e43 with an empty HOME, beside other runs; recorded with run 12) |
+| `.ci/run` | The checks run on every landing, on the release 1.2 path, with check-start and check-change ({CI}) |
 
 The tools that the project needs are the sign-off command `signoff` (its
 verdict SIGNOFF PASS is the only sign-off), the synthesis, layout, simulation
