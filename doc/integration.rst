@@ -12,45 +12,62 @@ Description
 -----------
 
 Kannur-GTD is delivered to the chip as a flat hard block on IHP SG13G2. These
-notes describe release 1.1, which is revision 2 of the block (ID register
-0x4754_4402). It holds the twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-line-buffer macros and runs on two asynchronous clocks, ``pix_clk`` at
-160 MHz and ``cfg_clk`` at 50 MHz. Its function, ports and registers are
-defined in the Kannur-GTD specification and the Kannur-GTD interface.
+notes describe release 1.2, a new layout of revision 2 of the function (ID
+register 0x4754_4402) built for lower power. The block holds the twelve
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` line-buffer macros and runs on two
+asynchronous clocks, ``pix_clk`` at 160 MHz and ``cfg_clk`` at 50 MHz. Its
+function, ports and registers are defined in the Kannur-GTD specification and
+the Kannur-GTD interface.
 
-The layout of release 1.1 is the final layout of release 1.0, changed in the
-metal and via layers alone with the block's spare cells (section 10).
-Synthesis of the revision 2 RTL gives 58,629 standard cells (sign-off run),
-and the equivalence checks of the sign-off prove the changed layout equal to
-that netlist. These notes give what the chip needs to place, connect, feed,
-time and test the block, and how a late fix is made in the metal layers
-alone.
+Release 1.2 is synthesized from the RTL in ``rtl/`` and placed and routed
+anew, inside the outline, pin positions, macro row and power grid of releases
+1.0 and 1.1. Its RTL loads the settings registers through clock gates and
+holds revision 2's full-scale registers as ordinary registers, and its flow
+builds the clock tree for power and the two reset trees. Synthesis gives
+56,655 cells (run 15), and the equivalence checks of the sign-off prove the
+final layout equal to that netlist. The twelve testbench runs pass unchanged,
+with a latency of 16 cycles and 4 pixels a cycle. The low byte of the ID
+register is the revision of the function, which releases 1.1 and 1.2 share,
+so a layout is identified by its release, its views and these notes.
 
 Releases
 --------
 
-Release 1.0 is revision 1 of the block (ID register 0x4754_4401), signed off
-on commit 4a24fc3 in the release run (run 10). Release 1.1 starts from
-release 1.0's final layout, so release 1.0 must still build, byte for byte,
-from the head of the repository. The start is therefore rebuilt from
-committed files and never kept as a copy by hand.
+Three releases build from the head of the repository, as the table below
+shows.
 
-The Makefile selects the release with ``RELEASE``. Release 1.1 is the
-default and builds in ``build/kannur_gtd_rev2``, where it takes release
-1.0's final database as its start. ``RELEASE=1.0`` builds release 1.0 in
-``build/kannur_gtd`` from the files under ``releases/1.0``: full copies of
-the two RTL files that revision 2 changed (``gtd_band_compare.sv`` and
-``gtd_config_port.sv``), the RTL file list, the design description and the
-bench vectors of revision 1, which ``python3 model/gen_cases.py --revision
-1`` regenerates byte for byte. Every other source (the rest of the RTL, the
-testbench, the constraints and the layout flow) is shared. Both releases
-thus keep one flow, one testbench and one set of constraints, and every
-change to the flow is tested against the start's recorded hashes. Building
-release 1.0 from the repository's history (an archive of commit 4a24fc3) was
-not chosen, because it needs the history in every checkout and would leave
-the start out of reach of fixes to the flow.
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 24 17 18 15
 
-The targets for the two releases are listed below.
+   * - Release
+     - Function
+     - Layout
+     - Build folder
+     - Sign-off configuration
+     - Views
+   * - 1.0
+     - Revision 1, ID 0x4754_4401
+     - Signed off in run 10
+     - ``build/kannur_gtd``
+     - ``signoff/kannur_gtd.toml``
+     - ``releases/1.0/views``
+   * - 1.1
+     - Revision 2, ID 0x4754_4402
+     - Release 1.0's final layout changed in the metal and via layers
+       alone, signed off in run 12
+     - ``build/kannur_gtd_rev2``
+     - ``signoff/kannur_gtd_rev2.toml`` (``kannur_gtd-rev2``)
+     - ``releases/1.1/views``
+   * - 1.2
+     - Revision 2, ID 0x4754_4402
+     - New layout for power, run 15
+     - ``build/kannur_gtd_lp``
+     - ``signoff/kannur_gtd_lp.toml`` (``kannur_gtd-lp``)
+     - ``views/``
+
+The Makefile selects the release with ``RELEASE``, and release 1.2 is the
+default. The targets of the three releases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -59,79 +76,152 @@ The targets for the two releases are listed below.
    * - Target
      - Action
    * - ``make signoff``
-     - Release 1.1. Builds release 1.0's layout as the start, the metal-only
-       change, the ECO stage, the GDS and the hand-off views, then runs the
-       sign-off command with ``signoff/kannur_gtd_rev2.toml``, the
-       project's routed checks and ``make check-start``
+     - Release 1.2. Builds the layout from synthesis to the GDS and the
+       hand-off views, then runs the sign-off command with
+       ``signoff/kannur_gtd_lp.toml``, the project's routed checks,
+       ``make check-start`` and ``make check-change``
+   * - ``make signoff-1.1``
+     - ``make RELEASE=1.1 signoff``. Builds release 1.0's layout as the
+       start, the metal-only change, the ECO stage, the GDS and the views,
+       then runs the sign-off command with ``signoff/kannur_gtd_rev2.toml``,
+       the routed checks, ``make check-start`` and ``make check-change``
    * - ``make signoff-1.0``
-     - ``make RELEASE=1.0 signoff``, release 1.0 as it was signed off, with
-       ``signoff/kannur_gtd.toml``, the design description
-       ``releases/1.0/design.json`` and the views in ``releases/1.0/views``
+     - ``make RELEASE=1.0 signoff``, release 1.0 as it was signed off. Runs
+       the sign-off command with ``signoff/kannur_gtd.toml`` and the design
+       description ``releases/1.0/design.json``, the routed checks and
+       ``make check-start``
    * - ``make check-start``
      - Builds release 1.0 to GDS and compares the sha256 of its final DEF
-       and GDS with ``releases/1.0/layout.sha256``, the hashes that run 10
-       recorded (DEF 0aada86a..., GDS 3c7c071f...). Any other hash fails.
-       ``make signoff`` and ``make signoff-1.0`` run it too
-   * - ``make RELEASE=1.0 TARGET``
-     - Any stage or target of release 1.0, in ``build/kannur_gtd``
+       and GDS with ``releases/1.0/layout.sha256``, the sums that run 10
+       recorded (DEF 0aada86a..., GDS 3c7c071f...)
+   * - ``make check-change``
+     - Builds release 1.1's changed layout and GDS and compares their sha256
+       with ``releases/1.1/layout.sha256``, the sums that run 12 recorded
+       (changed DEF d73753ff..., GDS ede44ea7...)
+   * - ``make RELEASE=1.0 TARGET``, ``make RELEASE=1.1 TARGET``
+     - Any stage or target of the older release, in its own build folder
 
-``make check-start`` was seen to fail on a changed hash. Release 1.0, built
-again with 4 threads from the files of the head after the flow changes made
-for release 1.1, gave run 10's DEF and GDS byte for byte. Release 1.0's
-committed abstract and timing models stay in ``releases/1.0/views``, and
-``views/`` holds those of release 1.1 (section 9.1).
+Releases 1.0 and 1.1 build from committed files under ``releases/``, never
+from copies kept by hand or from the repository's history.
+``releases/1.1`` holds release 1.1's design description, RTL file list,
+views and planted fault, and copies of the eight RTL files that release 1.2
+changed. ``releases/1.0`` holds release 1.0's design description, file list,
+views and bench vectors, and its own ``gtd_config_port.sv`` and
+``gtd_band_compare.sv``. It reads the other files that it shares with release
+1.1 from ``releases/1.1/rtl``, so each file is kept once. The rest of the
+RTL, the testbench, the constraints and the layout flow are shared by all
+three releases, and the settings that only release 1.2 uses are selected by
+``RELEASE``.
+
+One flow, one testbench and one set of constraints thus serve every release.
+A change to a shared file must leave the layouts of releases 1.0 and 1.1
+byte-identical, and ``make check-start`` and ``make check-change`` show this
+against the sums of their release runs. Both passed in run 15.
+
+What changes for the chip
+-------------------------
+
+Release 1.2 keeps everything that the chip's floorplan and wiring depend on.
+The outline, the pin positions and their order, the supply pins and straps,
+the feed points, the layers, the port budgets and the test modes are those of
+releases 1.0 and 1.1. The final DEF of run 15 has the same die area, rows,
+routing tracks, macro placements, pins and supply nets as release 1.1's,
+line for line. The items that differ from release 1.1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.2
+   * - Layout and abstract
+     - New placement and routing. The abstract keeps release 1.1's outline,
+       signal pins and supply pins, and its obstructions and the antenna
+       figures of its pins differ.
+   * - Netlists
+     - New netlists of 69,229 standard cells (release 1.1 69,837), with the
+       settings clock gates, the reset trees and the new clock tree.
+   * - Timing models
+     - New models. At zero input slew the insertion delay of ``pix_clk``
+       is 1.770 ns at the slow corner and 0.763 ns at the fast corner
+       (release 1.1 1.540 and 0.668 ns), and that of ``cfg_clk`` 0.611 and
+       0.273 ns (0.446 and 0.208 ns). The largest change of an input
+       capacitance is at ``scan_en``, 41.9 fF at the slow corner against
+       59.1 fF.
+   * - Parasitics
+     - New SPEF files from the new routing.
+   * - Current
+     - 194.7 mW, 162 mA at 1.2 V in the workload run (release 1.1 206.9 mW,
+       172 mA), section 6.3.
+   * - Scan
+     - Every flop is on a chain, the 40 spare flops included. The chains
+       hold 270 and 1,009 or 1,010 flops (section 5.2), so test patterns
+       must be generated again from the new netlist.
+   * - Resets
+     - Each synchronized reset is distributed by a buffer tree built in the
+       flow (section 5.1). The reset pins and their bounds are unchanged.
+
+The chip's clock tree must be balanced again against the new insertion
+delays (section 4), and a chip-level timing run must read the new models
+or the new netlist and parasitics.
 
 Sources of the figures
 ----------------------
 
-Every measured figure in these notes comes from the run below that the text
-calls the sign-off run, unless it names another run or layout. Figures that
-rest on the kit's abstract timing or power models of the SRAM macro are
-marked as estimates. Release 1.0's figures, given for comparison, come from
-the release run.
+Every measured figure in these notes comes from run 15, the sign-off run of
+release 1.2, unless it names another run or layout. Figures that rest on the
+kit's abstract timing or power models of the SRAM macro are marked as
+estimates. Release 1.1's and release 1.0's figures, given for comparison,
+come from their release runs. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 12 58 30
 
-   * - Name here
+   * - Run
      - What was run
      - Layout
-   * - Sign-off run
-     - ``make signoff`` on a clean checkout of commit 74d9e43 (run
-       12 of the run table in Kannur-GTD runs). It built release 1.0's
-       layout as the start, made the metal-only change, ran the ECO stage
-       on it, wrote the GDS and the hand-off views, ran the whole sign-off
-       command with the release 1.1 configuration and ran the project's
-       routed checks. The figures are read from the sign-off command's
-       timing, clock, power and IR reports, from the final DEF and from the
-       change report (section 10).
-     - Release 1.0's final layout changed in the metal and via layers by
-       the change stage (section 10.2). Final DEF sha256 d73753ff..., GDS
-       ede44ea7...
-   * - Release run
-     - ``make signoff`` on a clean checkout of commit 4a24fc3 (run 10),
-       release 1.0, which ended SIGNOFF PASS with the same figures as run 8
-       on the same layout.
-     - The RTL frozen at commit af963a4, with the lane clock-gate
-       assertions of commit da6741d. Spare cells of section 10.1 and the
-       ECO stage's hold repair. Final DEF sha256 0aada86a..., GDS
-       3c7c071f...
+   * - 15
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the repository's build
+       folder at commit b814588, whose sign-off inputs are those of commit
+       279db88. Stages whose inputs had not changed were not built again.
+       It wrote the hand-off views, ran the whole sign-off command with the
+       release 1.2 configuration, which ended SIGNOFF PASS (31 checks
+       passed, frozen, levels and record not applicable), and ran the
+       project's routed checks, ``make check-start`` and ``make
+       check-change``. One routed check failed (section 11), so the target
+       ended with an error.
+     - Release 1.2's final layout. Final DEF sha256 5c39a5c7..., GDS
+       7e0b6c46...
+   * - 12
+     - ``make signoff`` on a clean checkout of commit 74d9e43, release 1.1,
+       which ended SIGNOFF PASS, and the sign-off command's release
+       judgement of the same build.
+     - Release 1.0's final layout changed in the metal and via layers.
+       Changed DEF sha256 d73753ff..., GDS ede44ea7...
+   * - 10
+     - ``make signoff`` on a clean checkout of commit 4a24fc3, release 1.0,
+       which ended SIGNOFF PASS.
+     - Revision 1. Final DEF sha256 0aada86a..., GDS 3c7c071f...
 
-The project's routed checks (scan chains, grid current, TopMetal2, stage
-balance) ran in the sign-off run on the changed layout, and the read-back of
-the views (section 9.6) and the kit's extra DRC rules (section 7.1) on the
-same layout after it. One figure still comes from release 1.0's layout, and
-it names its run and gives the reason it
-holds: the pin order (section 3.3).
+The figures of run 15 are read from the sign-off command's timing, clock,
+power and IR reports, from the final DEF, from the flow's reset report and
+from the output of the project's routed checks (scan chains, grid current,
+TopMetal2, stage balance and fanout). The read-back of release 1.2's views
+(section 9.6) was run with ``make readback`` on the same layout before run
+15, whose rebuilt check then found the committed abstract and timing models
+equal to its own. Run 15 was not made on a clean checkout. The sign-off
+command's release judgement and the kit's extra DRC rules (section 7.1) have
+not been run on release 1.2's layout.
 
 Outline
 =======
 
-The outline below is taken from the final DEF of the sign-off run. It is the
-outline that was fixed at RTL freeze (specification, section 10). The
-sign-off command's frozen check of that run found the outline, the placement
-of every cell and the base layers unchanged from release 1.0's layout.
+The outline below is taken from the final DEF of run 15. It is the outline
+that was fixed at RTL freeze (specification, section 10). Release 1.2's
+sign-off has no frozen check, because every standard cell is placed anew,
+and the die, rows and macros were compared with release 1.1's final DEF
+instead (section 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +243,8 @@ of every cell and the base layers unchanged from release 1.0's layout.
      - 12, upright, flush with the core's south edge
      - 1,155,200 um2
    * - Standard cells after the ECO stage, fill aside
-     - 69,837, with the macros 65.08% of the core
-     - 1,049,347 um2
+     - 69,229, with the macros 64.80% of the core
+     - 1,039,771 um2
 
 The origin is the die's lower-left corner and the LEF's origin (``FOREIGN
 kannur_gtd 0 0``, ``SIZE 2386.4 BY 1491.5``). The stream pins are on the
@@ -174,7 +264,7 @@ stream hub's order, within the middle 1.2 mm (x = W/2 - 600 um to
 W/2 + 600 um, here 593.2 to 1,793.2 um). Each pin is a Metal2 rectangle of
 0.2 x 0.72 um whose north edge lies on the die edge, centred on a Metal2
 track. The pitch is 3.36 or 3.84 um, 3.69 um on average. The groups are
-listed below, west to east, with the pin centres of the sign-off run.
+listed below, west to east, with the pin centres of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +330,7 @@ The 97 register port, clock, reset and scan pins lie on the west edge, level
 with the logic band. Each pin is a Metal3 rectangle of 0.72 x 0.2 um whose
 west edge lies on the die edge. The pitch is 7.14 um, or 6.72 um where a pin
 is rounded to the 0.42 um track grid. The groups are listed below, north to
-south, with the pin centres of the sign-off run.
+south, with the pin centres of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +373,9 @@ places the pins from it, ``make check-pins`` compares a placed or routed DEF
 against it, and ``make handoff`` copies it beside the views. The pins of the
 final DEF of release 1.0 follow the file in order and edge (``make
 check-pins`` passed on it in run 10), and every north pin shape lies inside
-the 1.2 mm window. The frozen check of the sign-off run found the pins and
-their order unchanged from that layout.
+the 1.2 mm window. The frozen check of run 12 found release 1.1's pins
+unchanged from that layout, and the pins of run 15's final DEF equal release
+1.1's.
 
 Clocks
 ======
@@ -300,9 +391,9 @@ clock pins of the domain's registers counted from the clock pin, midway
 between its early and late values under the 5% derate and with extracted
 parasitics. The skew is the spread of those arrivals. The port skew is the
 largest offset of a port register's arrival from the mean of its domain, over
-354 port registers of ``pix_clk`` and 221 of ``cfg_clk``. The arrivals are
-taken from the timing reports of the sign-off run and the port skew from its
-clock check, both in mode ``func``. Mode ``shift`` gives the same arrivals.
+355 port registers of ``pix_clk`` and 131 of ``cfg_clk``. The arrivals are
+taken from the timing reports of run 15 and the port skew from its clock
+check, both in mode ``func``. Mode ``shift`` gives the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -317,44 +408,47 @@ clock check, both in mode ``func``. Mode ``shift`` gives the same arrivals.
      - Port skew
    * - ``pix_clk``
      - Slow (1.08 V, 125 C)
-     - 7,024
-     - 1.620 ns
-     - 1.544 to 1.757 ns
-     - 0.213 ns
-     - 0.076 ns
+     - 7,064
+     - 1.846 ns
+     - 1.575 to 1.972 ns
+     - 0.397 ns
+     - 0.175 ns
    * - ``pix_clk``
      - Fast (1.32 V, -40 C)
-     - 7,024
-     - 0.690 ns
-     - 0.645 to 0.740 ns
-     - 0.095 ns
-     - 0.045 ns
+     - 7,064
+     - 0.783 ns
+     - 0.683 to 0.837 ns
+     - 0.154 ns
+     - 0.083 ns
    * - ``cfg_clk``
      - Slow (1.08 V, 125 C)
      - 270
-     - 0.519 ns
-     - 0.503 to 0.524 ns
-     - 0.021 ns
-     - 0.016 ns
+     - 0.690 ns
+     - 0.638 to 0.745 ns
+     - 0.107 ns
+     - 0.055 ns
    * - ``cfg_clk``
      - Fast (1.32 V, -40 C)
      - 270
-     - 0.227 ns
-     - 0.219 to 0.233 ns
-     - 0.014 ns
-     - 0.007 ns
+     - 0.293 ns
+     - 0.274 to 0.316 ns
+     - 0.043 ns
+     - 0.023 ns
 
 The twelve macro clocks are left out, because each is taken from higher up
 the tree on purpose, ahead of its read-data registers (specification,
-section 8.5).
+section 8.5). The ``pix_clk`` registers include the 40 spare flops
+(section 10.1).
 
-The ``pix_clk`` registers include the twelve full-scale registers of
-revision 2 (section 10.3), whose clock wires were added to leaves of the lane
-trees. At the slow corner two of them, on lane 2 leaves, arrive last (up to
-1.757 ns), and the other registers on those two leaves arrive up to 93 ps
-later than in release 1.0 (section 10.5). The range at the slow corner was
-1.540 to 1.693 ns in release 1.0 (run 10), and the skew 0.153 ns. The means
-moved by less than 5 ps.
+Release 1.2's tree is built for power (specification, section 8.5). Every
+sink cluster is driven by an ``sg13g2_buf_2``, the buffers above are sized
+down to a slew of 0.15 ns at the slow corner, and the settings clock gates
+(section 6.3) sit at the centre of their sinks. The tree trades insertion
+delay and skew for power. At the slow corner 6,544 of the 7,064 ``pix_clk``
+registers are clocked between 1.75 and 1.95 ns, and the earliest are
+registers behind settings gates in lane 3's aligner. In release 1.1 (run 12)
+the mean at the slow corner was 1.620 ns and the skew 0.213 ns, and the
+``cfg_clk`` mean 0.519 ns.
 
 The port budgets of section 8.1 are counted from the mean insertion delay of
 each domain, not from the clock pin. The chip must therefore balance its
@@ -407,6 +501,39 @@ its domain, 40 ns in mode ``shift``, and check no hold on it. In test mode
 (``test_mode`` high) the reset pins bypass the synchronizers, so the tester
 controls the release directly.
 
+Each synchronized reset reaches its flops through a buffer tree that the
+layout flow builds after global placement, from one test-mode select beside
+the synchronizer, with at most 8 loads a buffer (specification, section
+6.2). Later repair keeps the tree's cells. The trees of release 1.2 are given
+below, their sizes from the flow's reset report after routing and their
+slacks from run 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 20 20 20
+
+   * - Tree
+     - Reset pins
+     - Cells
+     - Cells from the synchronizer to a pin
+     - Recovery, slow corner
+     - Removal, fast corner
+   * - Pixel reset
+     - 1,523
+     - 310
+     - 5 to 7
+     - +3.817 ns
+     - +0.427 ns
+   * - Configuration reset
+     - 172
+     - 29
+     - 4
+     - +18.311 ns
+     - +0.381 ns
+
+In release 1.1 timing repair distributed the resets, and the worst recovery
+slack of the pixel reset was +0.566 ns at the slow corner (run 12).
+
 Scan hook-up
 ------------
 
@@ -416,12 +543,15 @@ k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds every
 ``cfg_clk`` flop, and chains 1 to 7 hold the ``pix_clk`` flops, cut into
 seven vertical strips of equal count from west to east. Each chain stays
 within one clock domain, so it needs no lockup latch, and no chain ends on
-the first stage of a synchronizer (specification, section 7.2). The lengths
-below are those of the project's scan shift simulation of the sign-off
-run's final netlist, which shifted a pattern through every chain, and they
-equal release 1.0's (run 10). The metal-only change moves no cell and
-connects no scan pin, and the twelve spare flops that it uses keep SCE and
-SCD tied low, so they are on no chain and the simulation counts them apart.
+the first stage of a synchronizer (specification, section 7.2).
+
+From release 1.2 on the chains hold every flop of the layout. Revision 2's
+full-scale registers are ordinary registers of the RTL, and the 40 spare
+flops are placed before stitching and stitched like the others, with their
+data input tied low (section 10.1). The lengths below are those of the
+project's scan shift simulation of run 15's final netlist, which shifted a
+pattern through every chain and counted 7,334 flops in the layout, all on
+the chains.
 
 .. list-table::
    :header-rows: 1
@@ -435,30 +565,29 @@ SCD tied low, so they are on no chain and the simulation counts them apart.
      - 270
    * - 1
      - ``pix_clk``
-     - 1,001
+     - 1,009
    * - 2
      - ``pix_clk``
-     - 1,002
+     - 1,009
    * - 3
      - ``pix_clk``
-     - 1,002
+     - 1,009
    * - 4
      - ``pix_clk``
-     - 1,001
+     - 1,009
    * - 5
      - ``pix_clk``
-     - 1,002
+     - 1,009
    * - 6
      - ``pix_clk``
-     - 1,002
+     - 1,009
    * - 7
      - ``pix_clk``
-     - 1,002
+     - 1,010
 
-The 7,282 flops are loaded in 1,002 shift cycles. The spare flops of
-section 10 join no chain. They are inserted after the chains are stitched,
-with their scan pins tied low, and the twelve that revision 2 uses as
-full-scale registers keep SCE and SCD on their tie nets.
+The 7,334 flops are loaded in 1,010 shift cycles. Release 1.1's chains held
+7,282 flops in chains of 270 and 1,001 or 1,002 (run 12), and its twelve
+full-scale registers and 28 free spare flops were on no chain.
 
 The two test pins select the mode as the table below shows. Only the two
 modes are timed.
@@ -489,16 +618,17 @@ modes are timed.
 The chip must hold ``scan_en`` and ``test_mode`` at 0 in operation, because
 the constraints, the timing models and the equivalence proofs of the block
 all assume both low. With ``test_mode`` high the reset pins reach the flops
-directly and every chain's output reaches its ``scan_out`` pin, and with
-``scan_en`` high every flop shifts and every lane clock gate stays open. The
-scan inputs may be tied to either level in operation. The capture cycles of
-a test pattern (``test_mode`` 1, ``scan_en`` 0) are not a timed mode.
+directly and every chain's output reaches its ``scan_out`` pin. With
+``scan_en`` high every flop shifts and every clock gate passes the clock,
+the lane gates, the settings gates and the spare flops' gates alike. The scan
+inputs may be tied to either level in operation. The capture cycles of a
+test pattern (``test_mode`` 1, ``scan_en`` 0) are not a timed mode.
 
 In mode ``shift`` the constraints give every port 10 ns of input and output
 delay (section 8.1). Each chain's ports are timed against the clock of its
 flops, ``scan_in[0]`` and ``scan_out[0]`` against ``cfg_clk`` and the ports
 of chains 1 to 7 against ``pix_clk``, all with setup and hold checks. The
-ports of chain 0 gave the worst slacks below in the sign-off run.
+ports of chain 0 gave the worst slacks below in run 15.
 
 .. list-table::
    :header-rows: 1
@@ -508,11 +638,11 @@ ports of chain 0 gave the worst slacks below in the sign-off run.
      - Setup, slow corner
      - Hold, fast corner
    * - ``scan_in[0]``
-     - +28.867 ns
-     - +0.170 ns
+     - +28.802 ns
+     - +0.167 ns
    * - ``scan_out[0]``
-     - +29.158 ns
-     - +0.182 ns
+     - +29.035 ns
+     - +0.227 ns
 
 Supplies
 ========
@@ -522,8 +652,8 @@ Pins and straps
 
 The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Both
 are pins on TopMetal1, formed by the block's own straps, which run north to
-south over the full core height, as the table below shows for the sign-off
-run. The same straps cross the macros.
+south over the full core height, as the table below shows for run 15. The
+same straps cross the macros, and they are those of releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -560,24 +690,24 @@ strap connects by TopVia2 to every TopMetal1 strap of its own net that it
 crosses. The block was analysed with exactly these feed points, VDD at
 y = 72.68 + k 200 um and VSS at y = 172.68 + k 200 um in block coordinates
 (seven of each, 438 VDD and 434 VSS crossings). They are listed in the
-``[power]`` section of ``signoff/kannur_gtd.toml``, which
-``flow/power_sources.py`` writes from a routed DEF. The list made from the
-final DEF of release 1.0 (run 10) is the same as the one committed, and the
-frozen check of the sign-off run found TopVia1 and TopMetal1 unchanged from
-that layout. A chip grid at another pitch or offset must be analysed again.
+``[power]`` section of ``signoff/kannur_gtd.common.toml``, which all three
+releases share and which ``flow/power_sources.py`` writes from a routed
+DEF. The list made from the final DEF of release 1.0 (run 10) is the same as
+the one committed, and the supply nets of run 15's final DEF equal those of
+releases 1.0 and 1.1. A chip grid at another pitch or offset must be
+analysed again.
 
 The block draws nothing on TopMetal2, so the layer is free for the chip over
 the whole block. ``make check-topmetal2`` found no TopMetal2 shape in the GDS
-of the sign-off run, and its frozen check found TopVia2 and TopMetal2
-unchanged from release 1.0's layout.
+of run 15.
 
 Power and static drop
 ---------------------
 
-The power below is the sign-off run's figure for the testbench's workload
-run (``+test=workload``). That run streams one tile of 32 rows of random
-texture at four pixels per cycle, with no gap between rows, and reads the
-``ID``, ``STATUS``, ``TILES`` and ``TAG`` registers while it streams. It
+The power below is the sign-off command's figure for the testbench's
+workload run (``+test=workload``). That run streams one tile of 32 rows of
+random texture at four pixels per cycle, with no gap between rows, and reads
+the ``ID``, ``STATUS``, ``TILES`` and ``TAG`` registers while it streams. It
 gives 8,192 valid beats in 9,472 ``pix_clk`` cycles (59.2 us), with
 ``pix_clk`` at 6.25 ns and ``cfg_clk`` at 20 ns. The activity of every pin
 comes from a simulation of the routed netlist without cell delays, so glitch
@@ -586,34 +716,190 @@ corner (1.20 V, 25 C) with extracted parasitics, and averaged over the whole
 run. The SRAM share rests on the kit's abstract power model of the macro, so
 it is an estimate, and the total and the static drop include it.
 
+Release 1.2 draws 194.7 mW, 5.9% less than release 1.1's 206.9 mW (run 12),
+and meets the goal of at most 196 mW that its sign-off configuration sets.
+The saving comes from the clock gates of the settings registers, the clock
+tree built for power (section 4) and smaller cells on paths with more than
+0.4 ns of setup slack after global routing (specification, section 13.3).
+The power of each group of cells is compared with release 1.1's below, from
+the specification, section 13.5. The breakdown script
+(``scripts/power_breakdown.py``) gives the same figures from run 15's table
+of instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - SRAM macros (estimate)
+     - 88.80
+     - 88.80
+   * - Clock tree buffers
+     - 21.77
+     - 15.82
+   * - Clock gates
+     - 0.03
+     - 0.40
+   * - Registers whose data changed
+     - 57.00
+     - 56.30
+   * - Registers that changed rarely
+     - 4.72
+     - 2.56
+   * - Registers whose data was constant
+     - 4.29
+     - 0.41
+   * - Logic of the units
+     - 27.99
+     - 28.16
+   * - Other buffers
+     - 1.56
+     - 1.44
+   * - Hold and delay cells
+     - 0.74
+     - 0.84
+   * - Total
+     - 206.91
+     - 194.73
+
+Every register that holds its value for a tile or longer loads through a
+clock gate of its own (specification, section 7.3). The gate's enable is the
+register's former load condition, and a gate drives at most 8 flops, so a
+register is split into slices that share an enable. Every gate is an
+``sg13g2_slgcp_1`` behind ``gtd_clock_gate``, with ``scan_en`` as its test
+enable. A gate in front of registers with a reset also opens while its
+domain's reset is asserted. The gates are listed below for the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 8 30 14
+
+   * - Module
+     - Registers
+     - Flops
+     - Gates
+     - Enable
+     - Clock
+   * - ``gtd_gain``, four lanes
+     - ``gain_e3``
+     - 144
+     - 24
+     - ``tile_start_e2`` of the channel
+     - Lane clock
+   * - ``gtd_gradient_tolerance``, four lanes
+     - ``base_e9``, ``slope_e9``
+     - 216
+     - 36
+     - ``tile_start_e8`` of the channel
+     - Lane clock
+   * - ``gtd_aligner``, four lanes
+     - ``weight_left_e4``, ``weight_right_e4``
+     - 108
+     - 24
+     - ``offset_load_e3`` of the channel
+     - Lane clock
+   * - ``gtd_aligner``, four lanes
+     - ``weight_upper_e5``, ``weight_lower_e5``
+     - 108
+     - 24
+     - ``offset_load_e4`` of the channel
+     - Lane clock
+   * - ``gtd_lane``, four lanes
+     - ``fx_e3``, ``fy_e3``
+     - 32
+     - 4
+     - ``offset_load_e2``
+     - Lane clock
+   * - ``gtd_pixel_settings``
+     - ``pending_settings``
+     - 90
+     - 12
+     - A transfer arrives, or pixel reset
+     - ``pix_clk``
+   * - ``gtd_pixel_settings``
+     - ``tile_gain``, ``tile_base``, ``tile_slope``
+     - 90
+     - 12
+     - Tile accept, or pixel reset
+     - ``pix_clk``
+   * - ``gtd_pixel_settings``
+     - ``descriptor``
+     - 32
+     - 4
+     - ``desc_valid`` with the golden stream's tile start beat, or pixel
+       reset
+     - ``pix_clk``
+   * - ``gtd_pixel_settings``
+     - ``tile_count``, ``tile_tag``
+     - 40
+     - 5
+     - Tile accept, or pixel reset
+     - ``pix_clk``
+   * - ``gtd_pixel_settings``
+     - ``status_errors``, ``status_tiles``, ``status_tag``
+     - 43
+     - 6
+     - Status launch
+     - ``pix_clk``
+   * - ``gtd_config_port``
+     - ``staging_gain``
+     - 36
+     - 6
+     - Write of ``GAIN_x`` for the channel, or configuration reset
+     - ``cfg_clk``
+   * - ``gtd_config_port``
+     - ``staging_base``, ``staging_slope``
+     - 54
+     - 9
+     - Write of ``TOL_x`` for the channel, or configuration reset
+     - ``cfg_clk``
+   * - ``gtd_config_port``
+     - ``transfer_data``
+     - 90
+     - 12
+     - Commit start
+     - ``cfg_clk``
+   * - ``gtd_config_port``
+     - ``tiles_snapshot``, ``tag_snapshot``
+     - 40
+     - 5
+     - Status capture, pixel domain in reset, or configuration reset
+     - ``cfg_clk``
+
+In all, 903 ``pix_clk`` flops sit behind 151 gates and 220 ``cfg_clk``
+flops behind 32. With the four lane gates and the 40 gates of the spare flops
+the layout holds 227 clock gates.
+
 The static drop was computed at that power from ideal sources at the feed
 points of section 6.2. The limit is the specification's 2.5% per rail, and
 the chip's own drop down to the feed points adds to these figures. The grid
-current share comes from the project's grid current check
-(``make check-current``) on the currents of the sign-off run, and it equals
-release 1.0's (run 10).
-Release 1.0 drew 206.4 mW (run 10). The metal-only change added 0.5 mW, of
-which 0.33 mW is in the registers, the twelve new ones among them, and
-0.10 mW in the clock trees.
+current share comes from the project's grid current check (``make
+check-current``) on the currents of run 15. The figures of run 15 are given
+below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (sign-off run)
+   * - Figure (run 15)
      - Value
    * - Power, workload run, typical corner
-     - 206.9 mW, 172 mA at 1.2 V
+     - 194.7 mW, 162 mA at 1.2 V
    * - SRAM macros
      - 88.8 mW (estimate)
-   * - Clock trees
-     - 21.8 mW
+   * - Clock trees, buffers and gates
+     - 16.2 mW
    * - Static drop, VDD
-     - 0.111% (1.33 mV)
+     - 0.099% (1.18 mV)
    * - Static drop, VSS
-     - 0.122% (1.46 mV)
+     - 0.130% (1.56 mV)
    * - Grid current, largest share of the DC electromigration limit
-     - 3.1%, in a Via4 cut of VDD
+     - 3.6%, in a Via4 cut of VSS
+
+Release 1.1 (run 12) dropped 0.111% on VDD and 0.122% on VSS, with a largest
+grid current share of 3.1%.
 
 Layers
 ======
@@ -656,13 +942,14 @@ spacing to the block's shapes, as it does to its own.
 
 The kit's extra DRC rules found no marker on the layout of commit e4051f7
 or on release 1.0's layout, where the density rules ran with them (run 9).
-On release 1.1's layout (the GDS of the sign-off run, ede44ea7...) they ran
-again with the density rules, with their own configuration, and found no
-extra-rule marker and the same 48 minimum-density markers as on release
-1.0's (run 12). The table below gives the densities of release 1.1's layout
-and the minimum-density rules that they miss. No maximum-density or slit
-rule failed. The sign-off run checks no density. The metal-only change
-raised Metal2 to Metal5 by 0.01 to 0.15 percentage points (Metal4 the most).
+On release 1.1's layout (GDS ede44ea7...) they ran again with the density
+rules, with their own configuration, and found no extra-rule marker and the
+same 48 minimum-density markers as on release 1.0's (run 12). Neither the
+extra rules nor the density rules have been run on release 1.2's layout, and
+the sign-off command checks no density. The table below gives the densities
+of release 1.1's layout and the minimum-density rules that they miss. No
+maximum-density or slit rule failed. Release 1.2's layout has new routing
+and 0.9% less standard-cell area, and its densities have not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -778,41 +1065,42 @@ present a weaker driver or a larger load.
 Results
 -------
 
-The sign-off run gave the figures below for these budgets, with extracted
-parasitics and the 5% derate.
+Run 15 gave the figures below for these budgets, with extracted parasitics
+and the 5% derate.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (sign-off run)
+   * - Figure (run 15)
      - Value
    * - Worst setup slack, mode ``func``, slow corner
-     - +0.311 ns, a data path (``tolerance_e10`` to ``score_e11`` in
-       lane 1)
+     - +0.240 ns, a data path (``right_e8`` to ``half_magnitude_e9`` in
+       lane 3)
    * - Worst recovery slack, mode ``func``, slow corner
-     - +0.566 ns, in the pixel reset tree
+     - +3.817 ns, in the pixel reset tree
    * - Worst setup slack from a stream input, mode ``func``, slow corner
-     - +1.108 ns (``gold_tvalid``)
+     - +0.903 ns (``gold_tuser[0]``)
    * - Worst setup slack at an output port, mode ``func``, slow corner
-     - +2.438 ns (``out_tdata[32]``)
+     - +2.336 ns (``out_tdata[34]``)
    * - Worst hold slack at a port, mode ``func``, fast corner
-     - +0.147 ns (``scan_in[1]``), and +0.157 ns at a stream input
-       (``live_tdata[111]``)
+     - +0.145 ns (``scan_in[1]``), and +0.155 ns at a stream input
+       (``live_tdata[86]``)
    * - Worst hold slack, mode ``func``, fast corner
-     - +0.115 ns, at an SRAM data input (estimate)
+     - +0.108 ns, at an SRAM data input (estimate)
    * - Worst setup slack of an SRAM read path, mode ``func``, slow
        corner
-     - +0.450 ns (estimate)
+     - +0.431 ns (estimate)
    * - Mode ``shift``, worst setup slack at the slow corner and worst hold
        slack at the fast corner
-     - +26.330 ns, +0.115 ns at an SRAM data input (estimate)
+     - +26.611 ns, +0.108 ns at an SRAM data input (estimate)
 
-In release 1.0 (run 10) the worst setup slack was +0.342 ns in mode
-``func`` and +26.404 ns in mode ``shift``. Section 10.5 gives the cause of
-each change, and every other figure above moved by less than 5 ps.
-
-The port skew that these results include is given in section 4.
+In release 1.1 (run 12) the worst setup slack was +0.311 ns in mode ``func``
+and +26.330 ns in mode ``shift``, the worst hold slack +0.115 ns and the
+worst setup slack from a stream input +1.108 ns. Release 1.2's worst setup
+path lies in lane 3's gradient and tolerance unit at pipeline edge 9, where
+release 1.1's lay in band compare. The port skew that these results
+include is given in section 4.
 
 Hand-off views
 ==============
@@ -821,31 +1109,22 @@ Views
 -----
 
 ``make handoff`` writes the views below into the ``handoff/`` folder of the
-release's build folder (``build/kannur_gtd_rev2/handoff/`` for release 1.1)
+release's build folder (``build/kannur_gtd_lp/handoff/`` for release 1.2)
 from the final database of the flow, the output of the ECO stage, and fails
 when any of them is missing or empty. ``make signoff`` writes them in the
 same way before it runs the sign-off command. Each text view starts with a
 comment line that names the target, and a rebuild from the same layout gives
 the same bytes. ``make views`` copies the abstract and the two timing models
-into ``views/``, where the rebuilt check of the sign-off command compares
-them with the files of its own run.
+into the release's views folder, ``views/`` for release 1.2, where the
+rebuilt check of the sign-off command compares them with the files of its
+own run.
 
-The views of these notes are built from the changed layout of release 1.1,
-the layout of the sign-off run (commit 74d9e43). The abstract and
-the timing models in ``views/`` come from that layout, and the rebuilt check
-of the sign-off run compares them with the files that it builds. Release
-1.0's abstract and timing models stay in ``releases/1.0/views``.
-
-The abstract differs from release 1.0's only in the obstructions on Metal2
-to Metal5, where the change drew its wires. The outline, the signal pins and
-the supply pins are the same. The timing models differ from release 1.0's
-in most arcs by a few picoseconds. The largest changes are at the slow
-corner: up to 0.16 ns in the minimum period of ``cfg_clk`` and 0.14 ns in
-the setup arcs of ``cfg_addr``, ``cfg_req`` and ``cfg_we``, whose paths now
-include the long wires from the ID read select to the two read-data muxes
-of section 10.3, and up to 0.14 ns in the setup and hold arcs of
-``scan_in[5]`` and ``scan_in[6]``, whose input wires gained 26 and 31 fF of
-coupling to new wires beside them (nominal extraction).
+The views of these notes are built from release 1.2's layout, the layout of
+run 15. The abstract and the timing models in ``views/`` come from that
+layout, and the rebuilt check of run 15 found them equal to the files that it
+built. Release 1.1's abstract and timing models stay in
+``releases/1.1/views`` and release 1.0's in ``releases/1.0/views``. Section
+1.3 gives how release 1.2's views differ from release 1.1's.
 
 The views are listed below with their corner or mode and the script that
 writes them. Each script runs in a tool session of its own.
@@ -953,7 +1232,7 @@ Netlists
 --------
 
 Both netlists leave out the cells that have no signal pin, the fill and
-decap cells, as the netlists of the sign-off run do. The chip's LVS uses
+decap cells, as the sign-off command's netlists do. The chip's LVS uses
 ``kannur_gtd.pg.v``, and ``kannur_gtd.v`` serves simulation and timing.
 
 Read-back
@@ -968,40 +1247,38 @@ port delay counted from the late arrival for ``-max`` and the early one for
 compared with the block's own extracted timing at both corners and written
 to ``readback.rpt`` in the ``handoff/`` folder.
 
-``make readback`` was run on the views of the sign-off run, in its build,
-after the sign-off. The table gives the largest differences, model minus
-block, over every port but the two resets, with release 1.0's (run 10) for
-comparison.
+``make readback`` was run on the views of release 1.2's layout, in the build
+of run 15, before that run wrote the views again. The table gives the
+largest differences, model minus block, over every port but the two resets,
+with release 1.1's (run 12) for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 22 42
+   :widths: 14 28 28 30
 
    * - Corner
      - Setup
      - Hold
      - Ports beyond 5 ps
    * - Slow
-     - -45.7 ps (``cfg_addr``), release 1.0 -7.9 ps
-     - -15.9 ps (``cfg_we``), release 1.0 -16.0 ps
-     - Setup of ``cfg_addr``, ``cfg_req`` and ``cfg_we``, hold of
-       ``cfg_we``, ``cfg_wdata`` and ``desc_data``
+     - -5.3 ps (``cfg_addr[2]``), release 1.1 -45.7 ps
+     - -3.7 ps (``desc_data[8]``), release 1.1 -15.9 ps
+     - Setup of ``cfg_addr[2]``
    * - Fast
-     - -21.6 ps (``cfg_addr``), release 1.0 -8.9 ps
-     - -2.9 ps (``desc_data``), release 1.0 -2.9 ps
-     - Setup of ``cfg_addr``, ``cfg_req`` and ``cfg_we``
+     - -3.1 ps (``cfg_addr[2]``), release 1.1 -21.6 ps
+     - -1.6 ps (``cfg_addr[6]``), release 1.1 -2.9 ps
+     - None
 
-Every difference beyond 5 ps gives the model less slack than the block. The
-stream, output and scan ports agree within 5 ps in setup at both corners
-and in hold at the fast corner. The register port's setup differences grew
-with the change, most likely because ``cfg_addr``, ``cfg_req`` and ``cfg_we`` now also
-reach the two spare muxes of the ID bits through the ID read select, and the
-model's arcs for those inputs read that longer path with more pessimism
-than the block's own timing. Their slack stays above 6.2 ns in the model.
+The model never gives a port more than 1.7 ps more slack than the block.
+The register port's setup differences of release 1.1 (up to 45.7 ps at the
+slow corner), which followed its metal-only change, do not recur in the new
+layout.
+
 The bound of the reset inputs (section 5.1) cannot be represented in a
-timing model. Release 1.1's model is therefore 4.296 ns too generous for
-``pix_rst_n`` and 0.453 ns for ``cfg_rst_n`` at the slow corner (1.759 and
-0.203 ns at the fast corner), and the chip must bound the reset wires itself.
+timing model. Release 1.2's model is therefore 1.642 ns too generous for
+``pix_rst_n`` and 0.617 ns for ``cfg_rst_n`` at the slow corner (0.703 and
+0.263 ns at the fast corner), and the chip must bound the reset wires
+itself.
 
 Spare cells and metal-only changes
 ==================================
@@ -1014,36 +1291,44 @@ made in the metal and via layers alone (specification, section 8.7). Each
 lane holds ten clusters among its arithmetic (gain, alignment, gradient and
 tolerance, band compare). The lane's arithmetic cells are split by height
 into two bands of equal count and each band by width into five groups of
-equal count, and a cluster is placed at the centre of each group. The
-spares are inserted after global placement and scan stitching, so they join
-no scan chain, and timing repair never sizes or removes them. The 40
-clusters hold 440 cells, 320 spares and 120 tie cells.
+equal count, and a cluster is placed at the centre of each group. Timing
+repair never sizes or removes a spare. Release 1.2 has the clusters of
+release 1.0, 40 of them with 440 cells, 320 spares and 120 tie cells, and
+adds a clock gate for each spare flop. The spares, their gates and their ties
+make up 0.77% of the standard cells after placement and 0.80% of their
+area.
 
 A cluster holds the cells below, as ``flow/spare_kit.tcl`` defines them. In
-an unused spare every output is left open and every input is tied low.
+an unused spare every output is left open. The table gives the inputs in
+release 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 44
+   :widths: 26 24 50
 
    * - Kind and index
      - Cell
-     - Inputs, tied low through
+     - Inputs
    * - ``inv2_0``, ``inv2_1``
      - ``sg13g2_inv_2``
-     - A, by net ``low_0``
+     - A, tied low by net ``low_0``
    * - ``nand2_0``, ``nand2_1``
      - ``sg13g2_nand2_2``
-     - A and B, by net ``low_0``
+     - A and B, tied low by net ``low_0``
    * - ``nor2_0``, ``nor2_1``
      - ``sg13g2_nor2_2``
-     - A and B, by net ``low_1``
+     - A and B, tied low by net ``low_1``
    * - ``mux2_0``
      - ``sg13g2_mux2_2``
-     - A0, A1 and S, by net ``low_1``
+     - A0, A1 and S, tied low by net ``low_1``
    * - ``flop_0``
      - ``sg13g2_sdfrbpq_1``
-     - D, SCD, SCE, CLK and RESET_B, by net ``low_2``
+     - D tied low by net ``low_2``. SCD on its scan chain, SCE on
+       ``scan_en``, CLK from its own gate, RESET_B on the pixel reset tree
+   * - ``flop_0_gate``
+     - ``sg13g2_slgcp_1``
+     - GATE from the flop's output, SCE on ``scan_en``, CLK from the
+       nearest settings clock gate of the lane with room for a load
 
 The flow names each spare ``spare_lane<L>_<NN>_<kind>_<i>`` and each tie
 cell ``spare_lane<L>_<NN>_tie_<t>`` (``sg13g2_tielo``, t from 0 to 2), which
@@ -1051,22 +1336,47 @@ drives net ``spare_lane<L>_<NN>_low_<t>``. L is the lane (0 to 3) and NN the
 cluster, 00 to 04 in the southern band of the lane's arithmetic and 05 to
 09 in the northern band, each from west to east. These names are for
 reading only. The flow and the project's checks recognize a spare by its
-wiring, through ``flow/spare_kit.tcl``: an unused spare drives nothing, and
-every input, the flop's clock among them, lies on a net driven by a tie
-cell. A change may therefore use any spare for any lane, and a used spare
-keeps its name. No tie net carries more than seven inputs, within the
-library's fanout limit of 8, and an unused tie output can serve as a
-constant in a fix.
+wiring, through ``flow/spare_kit.tcl``. An unused gate spare drives nothing
+and has every input on a net driven by a tie cell, and an unused spare flop
+of release 1.2 has its D on a tie and its clock straight from a spare gate.
+A change may therefore use any spare for any lane. No tie net carries more
+than seven inputs, within the library's fanout limit of 8, and an unused tie
+output can serve as a constant in a fix.
 
-A spare flop that a change uses keeps SCE and SCD on its tie net, so it is
-on no scan chain and always captures D. The floorplan check and the scan
-shift simulation count such flops apart from the chains, and fail when the
-clock of one reaches no clock port.
+The spare flops of release 1.2 are stitched into the chains with the other
+flops, so a spare that a later change uses has already been tested by scan.
+The pixel reset holds the flop's output low, so its gate stays closed in
+operation and ``scan_en`` alone opens it. Its settings gate opens in shift
+and only for a settings load otherwise, so the spares add no load to a
+free-running clock. In releases 1.0 and 1.1 the spare flops join no chain,
+and every input of an unused one, its clock among them, is tied low.
 
-Release 1.0's layout holds all 320 spares unused. On that layout the ECO
-stage added or resized 151 cells and routed 275 nets again to repair hold
-in mode ``func``, and found nothing to do in mode ``shift`` (Kannur-GTD
-runs, run 8). Revision 2 uses 146 of the spares (section 10.3).
+Every spare of release 1.2's layout is free, because revision 2's function
+is in the RTL. The spares are given below by kind, and the scan count of run
+15 found all 40 spare flops unused and on the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - Free in each lane
+     - Free in the block
+   * - Flop (``sg13g2_sdfrbpq_1``)
+     - 10
+     - 40
+   * - Inverter (``sg13g2_inv_2``)
+     - 20
+     - 80
+   * - MUX2 (``sg13g2_mux2_2``)
+     - 10
+     - 40
+   * - NAND2 (``sg13g2_nand2_2``)
+     - 20
+     - 80
+   * - NOR2 (``sg13g2_nor2_2``)
+     - 20
+     - 80
 
 Metal-only changes
 ------------------
@@ -1074,192 +1384,20 @@ Metal-only changes
 A metal-only change draws only on Metal1 to Metal5 and Via1 to Via4. The
 base layers (NWell, Activ, GatPoly, the pSD and nSD implants and Cont) stay
 unchanged, and with them every cell, filler and macro in its place. TopVia1,
-TopMetal1, the pins and the layers above stay unchanged as well. Revision 2
-was made in the steps below, each a target of the Makefile with
-``RELEASE=1.1``.
+TopMetal1, the pins and the layers above stay unchanged as well.
 
-#. The RTL was changed first, in commit 5dcb7ec, with the written reason
-   that every change after freeze needs (specification, section 10.2).
-   Release 1.0's two RTL files were kept under ``releases/1.0`` (section
-   1.2).
-#. Release 1.0 was built again to GDS and gave the hashes that run 10
-   recorded, which ``make check-start`` checks. Its final database,
-   ``build/kannur_gtd/eco``, is the start of the change, and the release
-   1.1 targets build it with ``RELEASE=1.0`` when it is missing or out of
-   date.
-#. ``make change`` runs ``flow/metal_change.tcl`` on the start. Each input
-   of a spare that the change uses is taken off its tie net and connected
-   to its net in the logic, the spare's output takes over the net that it
-   replaces, and the changed nets are routed again (section 10.4).
-   ``flow/changed_nets.py`` then compares the changed DEF with the start's
-   and completes the change report.
-#. ``make eco`` runs the ECO stage on the changed database with
-   ``FLOW_ECO_EXPECT_CLEAN=1``. It times both modes at both corners with
-   extracted parasitics and must find nothing to do, because any repair
-   would place or resize cells. A database short of a margin fails the
-   stage, and no database is written.
-#. ``make gds`` writes the GDS, ``make views`` copies the abstract and the
-   timing models into ``views/``, and ``make signoff`` runs the whole
-   sign-off with ``signoff/kannur_gtd_rev2.toml``. That configuration holds
-   the ``[frozen]`` table of section 10.4 and reads the synthesized netlist
-   of the revision 2 RTL beside the changed layout. Its equivalence checks
-   prove the changed layout equal to the changed RTL, and its frozen check
-   confirms that no cell, filler, pin or base-layer shape has moved.
-
-``make signoff`` runs steps 3 to 5 itself. The stages from synthesis to
-routing are those of release 1.0 and run only in ``build/kannur_gtd``.
-Synthesis of the revision 2 RTL in ``build/kannur_gtd_rev2`` serves the
-equivalence checks alone. In the sign-off run the sign-off command proved
-every output and all 7,298 register next states of the changed layout equal to
-that netlist. Its comparison with the RTL proved 6,506 register next states
-and left 792 compare points to 64 random runs of 20,000 cycles, which found no
-difference, as for release 1.0. The project's own equivalence run on the
-routed netlist (``make equivalence-routed``), run on the same layout, found it
-equivalent to the revision 2 RTL.
-
-Change of revision 2
---------------------
-
-Revision 2 sets the mask bit of every channel whose gained value is 1023,
-and the ID register reads 0x4754_4402. The full-scale test needs the AND of
-the ten bits of each gained value, which is registered at pipeline edge 9
-(``gained_e9``), and an OR into the channel's mask bit, registered at edge
-11 (``mask_e11``). The point where the new logic joins was chosen from the
-slacks of the start, timed on the flow's extraction at both corners, which
-are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Paths of the start
-     - Setup
-     - Hold
-   * - Band compare (stage 11), worst: the score path from
-       ``tolerance_e10`` to ``score_e11`` in lane 1
-     - +0.371 ns
-     -
-   * - Inputs of the 12 mask registers ``mask_e11``
-     - +2.16 to +3.21 ns, the least in lane 3 blue
-     - +0.28 to +0.43 ns
-   * - Stage-10 inputs from ``gained_e9``
-     - +2.43 ns or more
-     -
-   * - Inputs of the read-data registers ``cfg_rdata[0]`` and
-       ``cfg_rdata[1]``, on ``cfg_clk``
-     - +6.56 and +6.70 ns
-     -
-
-The score path has no room for another gate, while the mask register's
-input has more than 2 ns. The full-scale AND therefore feeds a new stage-10
-register, a spare flop with a whole period for its input, and the registered
-flag joins the old mask input through an OR at the mask register's input,
-not later in the pipeline. The latency stays at 16 cycles.
-
-Each of the twelve channels (four lanes of three) is given the logic below,
-12 spares a channel and 144 in all.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Spares
-     - Function
-   * - 5 NAND2
-     - NAND of the gained bits 0 and 1, 2 and 3, 4 and 5, 6 and 7, 8 and 9
-   * - 2 NOR2
-     - AND of bits 0 to 3 and AND of bits 4 to 7
-   * - 1 NAND2
-     - NAND of bits 0 to 7
-   * - 1 NOR2
-     - AND of bits 0 to 9, the value 1023
-   * - 1 flop
-     - Full-scale register at edge 10, with D from the AND and CLK from a
-       leaf net of the lane's gated clock
-   * - 1 inverter
-     - Logic 1 on the flop's RESET_B, with its own input left on its tie
-   * - 1 MUX2
-     - OR into the mask register's D, with S and A1 on the full-scale flag
-       and A0 on the old mask input
-
-The full-scale register of the RTL has no reset, so RESET_B is held high.
-The revision in the ID register takes two more spare muxes, for 146 spares
-in all. Bits 31 to 24 of the read data come from the ID register alone, so
-the input of every register of those bits that reads 1 in the ID (24, 25,
-26 and 30) is the ID read select. The script takes that net from bit 24 and
-stops if bits 25, 26 and 30 do not share it. The mux of bit 0 has S on the
-select, A0 on the register's old input and A1 left on its tie, which clears
-bit 0 under the select. The mux of bit 1 has S and A1 on the select and A0
-on the old input, which sets bit 1 under the select.
-
-Each full-scale flop and its clock leaf are chosen together, among the free
-spare flops and the leaf nets of the lane's gated clock with fewer than 8
-loads. The choice minimizes three times the clock wire (from the flop to the
-nearest pin of the leaf) plus the data wires (from the gained registers and to
-the mask register), because load on a leaf delays the clock of its other
-registers and eats their hold margin, while the data wires have most of a
-period to spare. A first try took the nearest leaf with room, measured from
-its driver, and connected flops to leaves up to 1.1 mm away. One leaf's load
-rose from 0.036 to 0.167 pF, its other registers were clocked 56 ps later at
-the fast corner, and the worst hold slack at the fast corner fell from +0.136
-to +0.089 ns on the flow's extraction, below the ECO stage's margin of 0.09
-ns. With the joint choice it is +0.135 ns.
-
-Routing and checks
-------------------
-
-Every net that gained or lost a pin, tie nets included, loses its wires and
-is routed again, by incremental global routing and then detailed routing.
-The other nets keep their wires, but the router may move some of them to
-make room, and it moved 26 (for example ``net11640``, ``net12321`` and the
-lane 3 clock leaf ``clknet_leaf_61_g_lane_3__u_lane__0372_``). The router
-left no violation and no antenna violation, and the stage fails on either.
-An antenna violation on a new wire is to be removed by a change of layer,
-never by a diode, which would add a cell. A run that held every other net
-(about 70,000) as fixed wiring was tried and not used. Its detailed routing
-ran for 10 minutes over 33 rounds and left 11 violations and 4 shorts,
-because some new wires could not reach their pins without moving a
-neighbour.
-
-The change report, ``build/kannur_gtd_rev2/reports/metal_change.rpt``,
-lists every spare used with its cluster, kind and function, the spares
-still free by lane and kind, the slacks of the mask and read-data
-endpoints before and after, and every changed net with its layers and vias.
-It counts the nets below.
-
-.. code-block:: text
-
-   routing compared with the start (build/kannur_gtd/eco/kannur_gtd.def)
-   components added 0, removed 0, moved or changed 0
-   nets changed 399 (new 146, rewired 227, rerouted only 26)
-
-The changed nets lie on Metal1 to Metal5 and Via1 to Via4, and none on
-TopVia1 or TopMetal1. The ECO stage found nothing to do in either mode on
-the changed database. Its figures on the flow's extraction, against margins
-of 0.15 ns for setup and 0.09 ns for hold, are given below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - Mode
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - ``func``
-     - +0.363 ns
-     - +0.336 ns
-     - +2.597 ns
-     - +0.135 ns
-   * - ``shift``
-     - +26.378 ns
-     - +0.336 ns
-     - +28.398 ns
-     - +0.135 ns
-
-The sign-off configuration of release 1.1 holds the ``[frozen]`` table
-below.
+Release 1.1 is such a change, made on release 1.0's final layout, and its
+steps are still targets of the Makefile with ``RELEASE=1.1``. The RTL was
+changed first, with the written reason that every change after freeze needs
+(specification, section 10.2). ``make check-start`` rebuilds the start and
+compares it with the sums that its release run recorded. ``make change``
+runs ``flow/metal_change.tcl`` on the start, which takes each input of a
+used spare off its tie net and connects it to the logic and reroutes every
+net that gained or lost a pin. ``make eco`` runs the ECO stage with
+``FLOW_ECO_EXPECT_CLEAN=1``, so any repair, which would place or resize a
+cell, fails the stage. The sign-off configuration reads the synthesized
+netlist of the changed RTL beside the changed layout, and its ``[frozen]``
+table, given below, holds the start's cells, pins and upper layers.
 
 .. code-block:: toml
 
@@ -1269,143 +1407,70 @@ below.
    layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
    reason = "metal-only functional change with spare cells: clipped channels always set their mask bit, and the ID register reads function revision 2"
 
-The start is release 1.0's final layout, rebuilt by the same run.
-``logic`` and ``netlist`` are not kept, because the change alters both, and
-``clock_tree`` is left out, because the full-scale flops add sinks to the
-lane trees. ``layers`` lists the layers that must not change at all, those
-above the change, and not the layers that the change draws on. The frozen
-check of the sign-off run gave the figures below, and found no change in
-any kept item or listed layer.
+A later metal-only change on release 1.2 would take release 1.2's final
+layout as its start in the same way, with its sums recorded and checked. A
+spare flop that it uses gets its D from the logic and its CLK from a leaf
+net of the lane's clock in place of its own gate. It then stays on its chain
+as a functional register, with its reset on the pixel reset tree.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+Change of revision 2
+--------------------
 
-   * - Figure (sign-off run)
-     - Value
-   * - Cells added, removed, resized, moved
-     - 0, 0, 0, 0
-   * - Nets routed again
-     - 399
+Revision 2 sets the mask bit of every channel whose gained value is 1023,
+and the ID register reads 0x4754_4402. In release 1.1 this was made on
+release 1.0's layout with 146 spares. Each of the twelve channels took 12
+spares, a tree of NAND2 and NOR2 gates for the AND of the ten gained bits,
+a spare flop as a new stage-10 full-scale register clocked from a leaf of
+the lane's gated clock, an inverter for its RESET_B and a MUX2 as an OR into
+the mask register's input. Two more MUX2 gave the ID register its new
+revision. The full-scale flops kept their scan pins tied low, so they were on
+no chain. The change routed 399 nets again (146 new, 227 rewired and 26
+moved by the router beside them), moved no cell and left 28 flops, 68
+inverters, 26 MUX2, 8 NAND2 and 44 NOR2 free. The worst setup slack fell from
++0.342 to +0.311 ns. Kannur-GTD runs, runs 11 and 12, record the change and
+its sign-off.
 
-Spares left and timing
-----------------------
-
-The spares still free after the change are given below by lane and kind,
-from the change report. A lane's count covers the spares of its clusters,
-whichever lane they serve.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 16 16 16 16
-
-   * - Lane
-     - Flop
-     - Inverter
-     - MUX2
-     - NAND2
-     - NOR2
-   * - 0
-     - 7
-     - 17
-     - 7
-     - 1
-     - 12
-   * - 1
-     - 6
-     - 16
-     - 7
-     - 0
-     - 7
-   * - 2
-     - 8
-     - 18
-     - 7
-     - 2
-     - 11
-   * - 3
-     - 7
-     - 17
-     - 5
-     - 5
-     - 14
-   * - All
-     - 28
-     - 68
-     - 26
-     - 8
-     - 44
-
-The table below compares the timing of the two releases where the change
-moved it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Release 1.0 (run 10)
-     - Release 1.1 (sign-off run)
-   * - Worst setup slack, mode ``func``, slow corner, lane 1 score path
-     - +0.342 ns, from ``tolerance_e10[10]``
-     - +0.311 ns, from ``tolerance_e10[20]``
-   * - Worst hold slack, mode ``func``, fast corner, SRAM data input
-     - +0.115 ns (estimate)
-     - +0.115 ns (estimate)
-   * - Worst setup slack, mode ``shift``, slow corner, ``cfg_addr`` to
-       ``cfg_rdata``
-     - +26.404 ns
-     - +26.330 ns
-   * - Mask register inputs, flow's extraction, setup and hold
-     - +2.16 to +3.21 ns, +0.28 to +0.43 ns
-     - +1.87 to +2.84 ns, +0.19 to +0.45 ns
-   * - Worst clock slew, typical corner (limit 150 ps)
-     - 64 ps
-     - 125 ps, at the full-scale flop of lane 2 green
-   * - Least capacitance margin on a pin, slow corner
-     - 6.6 fF of 64 fF, at an SRAM output
-     - 250.6 fF of 300 fF, at ``gained_e9[18]`` of lane 3
-
-The worst setup path is still the lane 1 score path through band compare,
-now from ``tolerance_e10[20]``. Its nets keep their wires, but new wires
-beside them added coupling, 1.8 fF at the slow corner on the 80 fF net of a
-weak gate (an ``sg13g2_nor2b_1``), whose stage alone takes 0.91 ns. The
-clock reaches both ends of the path about 4 ps later than in release 1.0,
-which cancels out. In mode ``shift`` the worst path now runs from
-``cfg_addr[0]`` through the ID read select and its new wire to the read-data
-mux of bit 1 in a lane 2 cluster. The worst hold slack, at the data input of
-lane 3's previous-golden SRAM, is unchanged.
-
-The new clock wires load the twelve leaves that the full-scale flops joined.
-On each leaf the other registers are clocked later than in release 1.0, by at
-most 11 to 93 ps at the slow corner and 5 to 29 ps at the fast corner,
-depending on the leaf. The most are on the two lane 2 leaves of the green and
-blue flags, whose wire capacitance at the slow corner rose from 13 and 16 fF
-to 88 and 60 fF. Some gained registers now drive long wires to spares in
-another lane's clusters. The least capacitance margin in the block is at
-lane 3's ``gained_e9[18]``, which drives a NAND2 in a lane 2 cluster.
+Release 1.2 carries revision 2 in its RTL. The full-scale registers are
+ordinary registers of ``gtd_band_compare``, synthesized and placed with the
+rest of the lane and stitched into the chains, and no spare is used.
 
 Open items
 ==========
 
-The following items are open for release 1.1.
+The following items are open for release 1.2.
 
+* The project's routed check of datapath fanout failed in run 15, so
+  ``make signoff`` ended with an error although the sign-off command passed.
+  The output of the register port's pixel-running synchronizer
+  (``u_sequencer.u_config_port.u_pixel_running_sync.q``) reaches 45 loads
+  through buffers and inverters, against the specification's limit of 24.
+  Forty of them are AND gates at the data inputs of the 40 snapshot flops.
+  Every other routed check passed.
+* The sign-off command's release judgement has not been run on release 1.2,
+  and release 1.2 has not been built from a clean checkout (section 1.4).
 * The block carries no metal fill, and its densities meet the kit's
   minimum-density rules only once the chip's fill enters its outline
-  (section 7.1).
-* Hold into the SRAM data inputs has the least margin in the block, in both
-  modes at the fast corner (section 8.3). That figure, the SRAM read paths
-  and the SRAM power rest on the kit's abstract models of the macro and
+  (section 7.1). The density rules and the kit's extra DRC rules have not
+  been run on release 1.2's layout.
+* Hold into the SRAM data inputs has the least margin in the block, +0.108 ns
+  in both modes at the fast corner (section 8.3). That figure, the SRAM read
+  paths and the SRAM power rest on the kit's abstract models of the macro and
   remain estimates.
-* The twelve full-scale registers of revision 2 are outside the scan chains
-  (section 10.1), so stuck-at faults on them and on their gates are not
-  covered by scan tests.
-* The project's simulator fails the testbench's ``reset_pixel`` run on both
-  revisions. A ``STATUS`` read at the exact edge of a pixel reset returns 0
-  where 1 is expected, and release 1.0's testbench and vectors fail the same
-  way. The sign-off command's testbench runs, in Verilator, pass all twelve
-  runs on both releases (runs 10 and 12).
-* The detailed router moved 26 nets that the change did not rewire, beside
-  the changed ones, and an attempt to hold every other net left violations
-  and shorts (section 10.4). The change is still confined to Metal1 to
-  Metal5 and their vias.
+* The sign-off command's mutant check leaves three survivors in control
+  logic on release 1.2's RTL, 94, 103 and 107, on the valid flags that hold a
+  lane's clock gate open. None changes an output, and each is judged in the
+  Kannur-GTD design review, section Mutant survivors.
+* The project's simulator fails the testbench's ``reset_pixel`` run on every
+  revision, release 1.2's RTL included (specification, section 7.3). A
+  ``STATUS`` read at the exact edge of a pixel reset returns 0 where 1 is
+  expected. The sign-off command's testbench runs, in Verilator, pass all
+  twelve runs on release 1.2 (run 15), and so do its gate-level simulations
+  of the synthesized and final netlists.
+* The flow's own power report (``make power``) sees no activity on the SRAM
+  data outputs, so it puts the read-data registers about 0.6 mW low (run
+  13). The power of a release is the sign-off command's figure.
+* The ``pix_clk`` tree of release 1.2 has a skew of 0.397 ns at the slow
+  corner and 0.154 ns at the fast corner (section 4), against 0.213 and
+  0.095 ns in release 1.1, because its buffers are sized for power. Timing
+  repair takes it into account, and the port skew stays within the block's
+  share of the budgets.
