@@ -14,6 +14,21 @@ kannur_gtd,setup_slack_ns,0.341923
 kannur_gtd,synth_cells,58463
 kannur_gtd,timed_endpoints,33951
 kannur_gtd,wire_length_um,3.56516e+06
+kannur_gtd-lp,bench_latency_cycles,16
+kannur_gtd-lp,bench_pixels_per_cycle,4
+kannur_gtd-lp,cell_area_um2,1.03523e+06
+kannur_gtd-lp,core_area_um2,3.38718e+06
+kannur_gtd-lp,die_area_um2,3.55932e+06
+kannur_gtd-lp,excepted_endpoints,4068
+kannur_gtd-lp,exceptions,10
+kannur_gtd-lp,hold_slack_ns,0.088745
+kannur_gtd-lp,max_delays_ns,66.25
+kannur_gtd-lp,period_ns,6.25
+kannur_gtd-lp,power_mw,194.233
+kannur_gtd-lp,setup_slack_ns,0.302637
+kannur_gtd-lp,synth_cells,56821
+kannur_gtd-lp,timed_endpoints,34464
+kannur_gtd-lp,wire_length_um,3.56059e+06
 kannur_gtd-rev2,bench_latency_cycles,16
 kannur_gtd-rev2,bench_pixels_per_cycle,4
 kannur_gtd-rev2,cell_area_um2,1.04935e+06
