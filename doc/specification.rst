@@ -1263,8 +1263,8 @@ leaves is then sized down to the smallest that keeps a slew of 0.15 ns at
 the slow corner, as long as no register below it ends later than the
 clock's latest register or its earliest plus 0.1 ns. The skew bound given to
 the tree builder stays, but the sizing pass trades skew for power, and the
-routed tree of release 1.2 has a skew of about 0.25 ns, which the timing
-repair takes into account.
+routed tree of release 1.2 has a skew of 0.35 ns at the slow corner (0.21 ns
+in release 1.1), which the timing repair takes into account.
 
 Power grid
 ----------
@@ -2054,8 +2054,9 @@ Release 1.2
 
 The table below compares release 1.2's routed layout with release 1.1's,
 group by group, from the power check of each layout and the same breakdown
-script. The run records "Power trials of release 1.2" and "Release 1.2" give
-the layouts and commits.
+script. Release 1.2's figures come from its release run (run 16, commit 5f1b29e),
+and the run records "Power trials of release 1.2" and "Release 1.2" give the
+layouts and commits.
 
 .. list-table::
    :header-rows: 1
@@ -2074,53 +2075,53 @@ the layouts and commits.
    * - Clock tree buffers
      - 1,223
      - 21.77
-     - 1,831
-     - 15.82
+     - 1,528
+     - 15.40
    * - Clock gates
      - 4
      - 0.03
      - 227
-     - 0.40
+     - 0.41
    * - Registers whose data changed
      - 5,750
      - 57.00
-     - 5,744
-     - 56.30
+     - 5,734
+     - 56.29
    * - Registers that changed rarely
      - 791
      - 4.72
-     - 797
-     - 2.56
+     - 807
+     - 2.60
    * - Registers whose data was constant (release 1.1: with the 28 spare
        flops clocked from a tie)
      - 781
      - 4.29
      - 793
-     - 0.41
+     - 0.40
    * - Logic of the units
      - 54,883
      - 27.99
-     - 53,452
-     - 28.16
+     - 53,334
+     - 28.17
    * - Other buffers
      - 2,657
      - 1.56
-     - 2,560
-     - 1.44
+     - 2,375
+     - 1.53
    * - Hold and delay cells
      - 553
      - 0.74
-     - 631
-     - 0.84
+     - 596
+     - 0.64
    * - Total
      - 181,285
      - 206.91
-     - 181,003
-     - 194.73
+     - 180,568
+     - 194.23
 
-The registers and the clock tree give 12.7 mW, and the gates cost 0.4 mW.
+The registers and the clock tree give 13.1 mW, and the gates cost 0.4 mW.
 The gated registers draw almost nothing while their gates are closed, and
 most of the leaf nets under the gates switch once a tile. The tree has more
 buffers than release 1.1's, but most are ``sg13g2_buf_2``, and those under
 the settings gates switch only when their gate opens. The logic is within
-0.2 mW of release 1.1's.
+0.3 mW of release 1.1's.

@@ -60,7 +60,28 @@ the project's own check named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-{TARGETS}
+| Pixel clock, setup at the slow corner (1.08 V, 125 C) | 160 MHz (6.25 ns) | +0.303 ns slack (lane 0 Sobel stage), reset recovery +3.621 ns | sign-off slack |
+| Configuration clock, asynchronous | 50 MHz (20 ns) | met, bounded crossings | sign-off slack, crossings |
+| Scan shift, both clocks | 25 MHz (40 ns) | +25.6 ns setup, +0.089 ns hold | sign-off slack, mode shift |
+| Hold at the fast corner | 0 ns or more | +0.089 ns (tile setting into a lane's gated copy) | sign-off slack |
+| Uncertainty, setup and hold | 0.19 ns, 50 ps | in the SDC | sign-off sdc |
+| Stream ports, in and out | 2.5 ns, 2.8 ns | met, port skew 0.118 ns | sign-off slack, clocks |
+| Register port | 10 ns | met | sign-off slack |
+| Fixed latency | 20 cycles at most | 16 cycles on every beat, RTL and both netlists | bench, gate simulation |
+| Throughput | 4 pixels per cycle | 4.000 over a full 1,024-pixel tile | bench workload |
+| Outline | 2,386.4 x 1,491.5 um (the locked die area) | 2,386.4 x 1,491.5 um, 64.67% final utilization | sign-off goals |
+| Pins | release 1.1's, in the same positions | 326 north and 97 west pins in order, pin order file unchanged | check-pins |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | sign-off routing, check-topmetal2 |
+| Power (workload) | 196 mW at most | 194.2 mW, of which SRAMs 88.8 mW (estimate) | sign-off power, goals |
+| Grid current | technology LEF DC limits | 3.0% of the limit at most (Via4) | check-current |
+| Static IR drop | 2.5% per rail | 0.10% (1.24 mV) | sign-off ir |
+| Datapath fanout | 24 | 23 | check-stages |
+| Stage balance | 50% of the period or more | 80.7% to 84.2% | check-stages |
+| Full scan | every flop on a chain | 7,334 flops on 8 chains, the 40 spare flops included | sim-scan |
+| Clock gating per lane | a gate per lane | 4 lane gates and 183 settings gates, each rule held by assertions; planted faults caught | bench, sign-off faults |
+| DRC, LVS, antennas | no violation | 0 markers, LVS clean, antennas clean | sign-off drc, lvs, antenna |
+| Coverage and mutants | 100% lines and branches; the command's bars | 100% and 100%; mutants 30 of 30 and 17 of 20 | sign-off coverage, mutants |
+| Cells | about 60,000 planned, 120,000 at most | 56,821 synthesized | sign-off size |
 
 ### What is closed and what is open in release 1.2
 
@@ -85,8 +106,12 @@ Open:
 - The simulator fails bench run `reset_pixel` (a STATUS read at the exact
   edge of a pixel reset), as on releases 1.0 and 1.1. The sign-off command
   runs the bench in Verilator, where it passes.
-- The clock tree of release 1.2 trades skew for power: about 0.25 ns at the
-  routed flops against 0.15 ns in release 1.1's.
+- The clock tree of release 1.2 trades skew for power: 0.35 ns at the slow
+  corner against release 1.1's 0.21 ns (sign-off clock figures).
+- The hand-off timing models read within 5 ps of the block's own timing on
+  every port but `cfg_addr[3]`, whose setup the slow model gives 5.2 ps less
+  slack (read-back, run 16), on the safe side. The reset pins carry no
+  maximum-delay bound in the models, as in earlier releases.
 - The flow's own power report (`make power`) sees no activity on the SRAM
   data outputs, so it reads the read-data registers about 0.6 mW low
   (run 13).
