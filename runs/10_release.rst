@@ -75,7 +75,7 @@ Sign-off summary
 ================
 
 A few lines of the sign-off command's output (the whole summary is in
-runs/signoff_excerpt.txt):
+runs/signoff_excerpt_release_1.0.txt):
 
 .. code-block:: text
 
@@ -94,7 +94,7 @@ The ECO stage repaired hold in mode func and had nothing to do in mode shift
 database, ``flow/eco.tcl`` reported nothing to do in either mode (setup
 +0.371 ns and hold +0.136 ns on the flow's extraction), so the release layout
 is closed at the stage's margins. The project's routed checks all passed
-(runs/checks_routed_excerpt.txt): stage balance 80.9% to 84.8%, datapath
+(runs/checks_routed_excerpt_release_1.0.txt): stage balance 80.9% to 84.8%, datapath
 fanout 24, utilization 62.07% at start and 65.08% final, grid current 3.1%
 of its limit at most, no TopMetal2 shape, and the four-state and scan shift
 simulations (7,282 flops on 8 chains).

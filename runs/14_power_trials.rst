@@ -1,6 +1,6 @@
-==================================
+===================================
 Run 14: power trials of release 1.2
-==================================
+===================================
 
 Release 1.2 is a new layout of revision 2 that must draw at most 196 mW in
 the sign-off command's power check, 5% below release 1.1's 206.9 mW (run 13).

@@ -157,3 +157,33 @@ decided something is listed in the last column.
      - -
      - -
      - 13_power_breakdown
+   * - 14
+     - 03d8c03 to 9d0145e
+     - power trials, routed layouts
+     - +0.249
+     - 0
+     - +0.087
+     - 0
+     - -
+     - 1.04
+     - 14_power_trials
+   * - 15
+     - b814588, 0f056be
+     - first sign-off of release 1.2
+     - +0.303
+     - 0
+     - +0.089
+     - 0
+     - 0 (deck)
+     - 1.04
+     - 15_first_signoff_1_2
+   * - 16
+     - 9a86112
+     - release 1.2
+     - +0.303
+     - 0
+     - +0.089
+     - 0
+     - 0 (deck)
+     - 1.04
+     - 16_release_1_2

@@ -8,15 +8,15 @@ that falls outside the aligned golden's 3x3 minimum and maximum widened by a
 gradient-dependent tolerance, or whose gained value is at full scale. For each
 pixel it returns a 3-bit candidate mask and an 8-bit excess score exactly 16
 cycles after the live pixel. The block is hardened flat on IHP SG13G2 at
-160 MHz, with {SYNTH} synthesized cells and twelve 256x32 two-port SRAMs.
+160 MHz, with 56,821 synthesized cells and twelve 256x32 two-port SRAMs.
 
 ![Final layout of release 1.2](runs/layout.png)
 
 ## Release 1.2
 
-Release 1.2 is commit {COMMIT}, a new layout of revision 2 of the function
+Release 1.2 is commit 9a86112, a new layout of revision 2 of the function
 (ID register 0x4754_4402, as in release 1.1) built for lower power. It draws
-{POWER} mW in the sign-off command's power check, against release 1.1's
+194.2 mW in the sign-off command's power check, against release 1.1's
 206.9 mW (the goal was 196 mW, 5% less), with every other target held, the
 same outline and the same pins in the same positions, so it drops into the
 same chip floorplan. Three things changed, each as a change after freeze
@@ -42,20 +42,29 @@ same chip floorplan. Three things changed, each as a change after freeze
 and HOME, built release 1.2 from synthesis to GDS and its hand-off views, ran
 the sign-off command with signoff/kannur_gtd_lp.toml and the project's routed
 checks, and rebuilt releases 1.0 and 1.1 byte for byte (check-start,
-check-change). {CLEAN}
+check-change). The sign-off command ended SIGNOFF PASS (31 checks passed, the power goal among the goals; lock, frozen and levels not applicable; the lock check finds the locked files only beside the working folder, where it passed in run 15), every project check passed, and both layout sums matched (run 16, 2,087 s). RELEASE_LINE
 
 ### Power of release 1.2 by group
 
 The table gives the power check's figure by group, for release 1.1's layout
-(run 13) and release 1.2's ({RUN}), from `scripts/power_breakdown.py`.
+(run 13) and release 1.2's (run 16), from `scripts/power_breakdown.py`.
 
 | Group | Release 1.1 (mW) | Release 1.2 (mW) |
 |---|---|---|
-{POWERTABLE}
+| SRAM macros (estimate) | 88.80 | 88.80 |
+| Clock tree buffers | 21.77 | 15.40 |
+| Clock gates | 0.03 | 0.41 |
+| Registers whose data changed | 57.00 | 56.29 |
+| Registers that changed rarely | 4.72 | 2.60 |
+| Registers whose data was constant | 4.29 | 0.40 |
+| Logic of the units | 27.99 | 28.17 |
+| Other buffers | 1.56 | 1.53 |
+| Hold and delay cells | 0.74 | 0.64 |
+| Total | 206.91 | 194.23 |
 
 ### Targets and results of release 1.2
 
-Every figure is from {RUN} (commit {COMMIT}): the sign-off command's run, or
+Every figure is from run 16 (commit 9a86112): the sign-off command's run, or
 the project's own check named in the last column.
 
 | Target | Limit | Measured | Source |
@@ -146,8 +155,8 @@ documents, and two clean-ups of flow scripts (commits 011ee8c and 4326cfc)
 that leave release 1.0's and release 1.1's layouts byte-identical, which
 `make check-start`, the change stage's DEF sum and the project's checks
 showed again. The records are runs/11_metal_change.rst and
-runs/12_release_1_1.rst, with excerpts in runs/signoff_excerpt.txt,
-runs/checks_routed_excerpt.txt and runs/metal_change_excerpt.txt.
+runs/12_release_1_1.rst, with excerpts in runs/signoff_excerpt_release_1.1.txt,
+runs/checks_routed_excerpt_release_1.1.txt and runs/metal_change_excerpt.txt.
 
 ### Targets and results of release 1.1
 
@@ -288,7 +297,7 @@ RTL file that a later release changed from releases/1.0/ and releases/1.1/.
 | `make signoff-1.1`, `make signoff-1.0` | The same for releases 1.1 and 1.0, with their own configurations, RTL and views |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
-| `.ci/run` | The checks run on every landing, on the release 1.2 path, with check-start and check-change ({CI}) |
+| `.ci/run` | The checks run on every landing, on the release 1.2 path, with check-start and check-change (1,876 s from a clean clone of commit 9a86112 with an empty HOME, beside the release run; run 16) |
 
 The tools that the project needs are the sign-off command `signoff` (its
 verdict SIGNOFF PASS is the only sign-off), the synthesis, layout, simulation
