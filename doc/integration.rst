@@ -24,7 +24,7 @@ anew, inside the outline, pin positions, macro row and power grid of releases
 1.0 and 1.1. Its RTL loads the settings registers through clock gates and
 holds revision 2's full-scale registers as ordinary registers, and its flow
 builds the clock tree for power and the two reset trees. Synthesis gives
-56,655 cells (run 15), and the equivalence checks of the sign-off prove the
+56,821 cells (run 16), and the equivalence checks of the sign-off prove the
 final layout equal to that netlist. The twelve testbench runs pass unchanged,
 with a latency of 16 cycles and 4 pixels a cycle. The low byte of the ID
 register is the revision of the function, which releases 1.1 and 1.2 share,
@@ -61,7 +61,7 @@ shows.
      - ``releases/1.1/views``
    * - 1.2
      - Revision 2, ID 0x4754_4402
-     - New layout for power, run 15
+     - New layout for power, signed off in run 16
      - ``build/kannur_gtd_lp``
      - ``signoff/kannur_gtd_lp.toml`` (``kannur_gtd-lp``)
      - ``views/``
@@ -116,7 +116,7 @@ three releases, and the settings that only release 1.2 uses are selected by
 One flow, one testbench and one set of constraints thus serve every release.
 A change to a shared file must leave the layouts of releases 1.0 and 1.1
 byte-identical, and ``make check-start`` and ``make check-change`` show this
-against the sums of their release runs. Both passed in run 15.
+against the sums of their release runs. Both passed in run 16.
 
 What changes for the chip
 -------------------------
@@ -124,7 +124,7 @@ What changes for the chip
 Release 1.2 keeps everything that the chip's floorplan and wiring depend on.
 The outline, the pin positions and their order, the supply pins and straps,
 the feed points, the layers, the port budgets and the test modes are those of
-releases 1.0 and 1.1. The final DEF of run 15 has the same die area, rows,
+releases 1.0 and 1.1. The final DEF of run 16 has the same die area, rows,
 routing tracks, macro placements, pins and supply nets as release 1.1's,
 line for line. The items that differ from release 1.1 are listed below.
 
@@ -139,19 +139,19 @@ line for line. The items that differ from release 1.1 are listed below.
        signal pins and supply pins, and its obstructions and the antenna
        figures of its pins differ.
    * - Netlists
-     - New netlists of 69,229 standard cells (release 1.1 69,837), with the
+     - New netlists of 68,588 standard cells (release 1.1 69,837), with the
        settings clock gates, the reset trees and the new clock tree.
    * - Timing models
      - New models. At zero input slew the insertion delay of ``pix_clk``
-       is 1.770 ns at the slow corner and 0.763 ns at the fast corner
-       (release 1.1 1.540 and 0.668 ns), and that of ``cfg_clk`` 0.611 and
-       0.273 ns (0.446 and 0.208 ns). The largest change of an input
-       capacitance is at ``scan_en``, 41.9 fF at the slow corner against
-       59.1 fF.
+       is 1.560 ns at the slow corner and 0.683 ns at the fast corner
+       (release 1.1 1.540 and 0.668 ns), and that of ``cfg_clk`` 0.681 and
+       0.304 ns (0.446 and 0.208 ns). The largest change of an input
+       capacitance is at ``pix_clk``, 117.3 fF at the slow corner against
+       76.4 fF.
    * - Parasitics
      - New SPEF files from the new routing.
    * - Current
-     - 194.7 mW, 162 mA at 1.2 V in the workload run (release 1.1 206.9 mW,
+     - 194.2 mW, 162 mA at 1.2 V in the workload run (release 1.1 206.9 mW,
        172 mA), section 6.3.
    * - Scan
      - Every flop is on a chain, the 40 spare flops included. The chains
@@ -168,7 +168,7 @@ or the new netlist and parasitics.
 Sources of the figures
 ----------------------
 
-Every measured figure in these notes comes from run 15, the sign-off run of
+Every measured figure in these notes comes from run 16, the release run of
 release 1.2, unless it names another run or layout. Figures that rest on the
 kit's abstract timing or power models of the SRAM macro are marked as
 estimates. Release 1.1's and release 1.0's figures, given for comparison,
@@ -181,18 +181,21 @@ come from their release runs. The runs are listed below.
    * - Run
      - What was run
      - Layout
-   * - 15
-     - ``make signoff SIGNOFF_FLAGS=--record`` in the repository's build
-       folder at commit b814588, whose sign-off inputs are those of commit
-       279db88. Stages whose inputs had not changed were not built again.
-       It wrote the hand-off views, ran the whole sign-off command with the
-       release 1.2 configuration, which ended SIGNOFF PASS (31 checks
-       passed, frozen, levels and record not applicable), and ran the
-       project's routed checks, ``make check-start`` and ``make
-       check-change``. One routed check failed (section 11), so the target
-       ended with an error.
-     - Release 1.2's final layout. Final DEF sha256 5c39a5c7..., GDS
-       7e0b6c46...
+   * - 16
+     - ``make signoff`` on a clean clone of commit 9a86112, with an empty
+       build folder and an empty HOME. The commit differs from the release
+       commit 5f1b29e in documents alone. The target built the layout from
+       synthesis to the GDS and the hand-off views, ran the whole sign-off
+       command with the release 1.2 configuration, which ended SIGNOFF PASS
+       (31 checks passed, record among them, and lock, frozen and levels not
+       applicable), and ran the project's routed checks, ``make
+       check-start`` and ``make check-change``. All of them passed, and the
+       target ended with exit status 0 after 2,087 s. The release judgement
+       of the same build (``signoff run signoff/kannur_gtd_lp.toml
+       --release``) then ended SIGNOFF PASS with the same checks and
+       figures, after 1,738 s.
+     - Release 1.2's final layout. Final DEF sha256 24d04fbb..., GDS
+       62dbf0eb...
    * - 12
      - ``make signoff`` on a clean checkout of commit 74d9e43, release 1.1,
        which ended SIGNOFF PASS, and the sign-off command's release
@@ -204,20 +207,23 @@ come from their release runs. The runs are listed below.
        which ended SIGNOFF PASS.
      - Revision 1. Final DEF sha256 0aada86a..., GDS 3c7c071f...
 
-The figures of run 15 are read from the sign-off command's timing, clock,
+The figures of run 16 are read from the sign-off command's timing, clock,
 power and IR reports, from the final DEF, from the flow's reset report and
 from the output of the project's routed checks (scan chains, grid current,
-TopMetal2, stage balance and fanout). The read-back of release 1.2's views
-(section 9.6) was run with ``make readback`` on the same layout before run
-15, whose rebuilt check then found the committed abstract and timing models
-equal to its own. Run 15 was not made on a clean checkout. The sign-off
-command's release judgement and the kit's extra DRC rules (section 7.1) have
+TopMetal2, stage balance and fanout). The arithmetic stages take 80.7% to
+84.2% of the ``pix_clk`` period, and the largest datapath fanout is 23,
+against the limit of 24. The read-back of release 1.2's views (section 9.6)
+was not part of run 16 and was run on the same layout in the repository's
+build folder. The layouts of releases 1.0 and 1.1, which these notes
+compare with, were found unchanged by the ``make check-start`` and ``make
+check-change`` of run 16. The release judgement leaves the kit's extra DRC
+rules (section 7.1) out for a release of over 10,000 cells, and they have
 not been run on release 1.2's layout.
 
 Outline
 =======
 
-The outline below is taken from the final DEF of run 15. It is the outline
+The outline below is taken from the final DEF of run 16. It is the outline
 that was fixed at RTL freeze (specification, section 10). Release 1.2's
 sign-off has no frozen check, because every standard cell is placed anew,
 and the die, rows and macros were compared with release 1.1's final DEF
@@ -243,8 +249,8 @@ instead (section 1.3).
      - 12, upright, flush with the core's south edge
      - 1,155,200 um2
    * - Standard cells after the ECO stage, fill aside
-     - 69,229, with the macros 64.80% of the core
-     - 1,039,771 um2
+     - 68,588, with the macros 64.67% of the core
+     - 1,035,231 um2
 
 The origin is the die's lower-left corner and the LEF's origin (``FOREIGN
 kannur_gtd 0 0``, ``SIZE 2386.4 BY 1491.5``). The stream pins are on the
@@ -264,7 +270,7 @@ stream hub's order, within the middle 1.2 mm (x = W/2 - 600 um to
 W/2 + 600 um, here 593.2 to 1,793.2 um). Each pin is a Metal2 rectangle of
 0.2 x 0.72 um whose north edge lies on the die edge, centred on a Metal2
 track. The pitch is 3.36 or 3.84 um, 3.69 um on average. The groups are
-listed below, west to east, with the pin centres of run 15.
+listed below, west to east, with the pin centres of run 16.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +336,7 @@ The 97 register port, clock, reset and scan pins lie on the west edge, level
 with the logic band. Each pin is a Metal3 rectangle of 0.72 x 0.2 um whose
 west edge lies on the die edge. The pitch is 7.14 um, or 6.72 um where a pin
 is rounded to the 0.42 um track grid. The groups are listed below, north to
-south, with the pin centres of run 15.
+south, with the pin centres of run 16.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +380,7 @@ against it, and ``make handoff`` copies it beside the views. The pins of the
 final DEF of release 1.0 follow the file in order and edge (``make
 check-pins`` passed on it in run 10), and every north pin shape lies inside
 the 1.2 mm window. The frozen check of run 12 found release 1.1's pins
-unchanged from that layout, and the pins of run 15's final DEF equal release
+unchanged from that layout, and the pins of run 16's final DEF equal release
 1.1's.
 
 Clocks
@@ -391,8 +397,8 @@ clock pins of the domain's registers counted from the clock pin, midway
 between its early and late values under the 5% derate and with extracted
 parasitics. The skew is the spread of those arrivals. The port skew is the
 largest offset of a port register's arrival from the mean of its domain, over
-355 port registers of ``pix_clk`` and 131 of ``cfg_clk``. The arrivals are
-taken from the timing reports of run 15 and the port skew from its clock
+356 port registers of ``pix_clk`` and 131 of ``cfg_clk``. The arrivals are
+taken from the timing reports of run 16 and the port skew from its clock
 check, both in mode ``func``. Mode ``shift`` gives the same arrivals.
 
 .. list-table::
@@ -409,31 +415,31 @@ check, both in mode ``func``. Mode ``shift`` gives the same arrivals.
    * - ``pix_clk``
      - Slow (1.08 V, 125 C)
      - 7,064
-     - 1.846 ns
-     - 1.575 to 1.972 ns
-     - 0.397 ns
-     - 0.175 ns
+     - 1.662 ns
+     - 1.419 to 1.766 ns
+     - 0.347 ns
+     - 0.118 ns
    * - ``pix_clk``
      - Fast (1.32 V, -40 C)
      - 7,064
-     - 0.783 ns
-     - 0.683 to 0.837 ns
-     - 0.154 ns
-     - 0.083 ns
+     - 0.710 ns
+     - 0.615 to 0.762 ns
+     - 0.147 ns
+     - 0.064 ns
    * - ``cfg_clk``
      - Slow (1.08 V, 125 C)
      - 270
-     - 0.690 ns
-     - 0.638 to 0.745 ns
-     - 0.107 ns
-     - 0.055 ns
+     - 0.747 ns
+     - 0.657 to 0.807 ns
+     - 0.149 ns
+     - 0.089 ns
    * - ``cfg_clk``
      - Fast (1.32 V, -40 C)
      - 270
-     - 0.293 ns
-     - 0.274 to 0.316 ns
-     - 0.043 ns
-     - 0.023 ns
+     - 0.321 ns
+     - 0.283 to 0.345 ns
+     - 0.061 ns
+     - 0.038 ns
 
 The twelve macro clocks are left out, because each is taken from higher up
 the tree on purpose, ahead of its read-data registers (specification,
@@ -444,11 +450,11 @@ Release 1.2's tree is built for power (specification, section 8.5). Every
 sink cluster is driven by an ``sg13g2_buf_2``, the buffers above are sized
 down to a slew of 0.15 ns at the slow corner, and the settings clock gates
 (section 6.3) sit at the centre of their sinks. The tree trades insertion
-delay and skew for power. At the slow corner 6,544 of the 7,064 ``pix_clk``
-registers are clocked between 1.75 and 1.95 ns, and the earliest are
-registers behind settings gates in lane 3's aligner. In release 1.1 (run 12)
-the mean at the slow corner was 1.620 ns and the skew 0.213 ns, and the
-``cfg_clk`` mean 0.519 ns.
+delay and skew for power. At the slow corner 6,824 of the 7,064 ``pix_clk``
+registers are clocked between 1.55 and 1.75 ns, and the earliest are the
+pending settings registers of the pixel settings, behind their settings
+gates. In release 1.1 (run 12) the mean at the slow corner was 1.620 ns and
+the skew 0.213 ns, and the ``cfg_clk`` mean 0.519 ns.
 
 The port budgets of section 8.1 are counted from the mean insertion delay of
 each domain, not from the clock pin. The chip must therefore balance its
@@ -506,7 +512,7 @@ layout flow builds after global placement, from one test-mode select beside
 the synchronizer, with at most 8 loads a buffer (specification, section
 6.2). Later repair keeps the tree's cells. The trees of release 1.2 are given
 below, their sizes from the flow's reset report after routing and their
-slacks from run 15.
+slacks from run 16.
 
 .. list-table::
    :header-rows: 1
@@ -520,16 +526,16 @@ slacks from run 15.
      - Removal, fast corner
    * - Pixel reset
      - 1,523
-     - 310
+     - 306
      - 5 to 7
-     - +3.817 ns
-     - +0.427 ns
+     - +3.621 ns
+     - +0.438 ns
    * - Configuration reset
      - 172
-     - 29
+     - 32
      - 4
-     - +18.311 ns
-     - +0.381 ns
+     - +18.233 ns
+     - +0.379 ns
 
 In release 1.1 timing repair distributed the resets, and the worst recovery
 slack of the pixel reset was +0.566 ns at the slow corner (run 12).
@@ -549,7 +555,7 @@ From release 1.2 on the chains hold every flop of the layout. Revision 2's
 full-scale registers are ordinary registers of the RTL, and the 40 spare
 flops are placed before stitching and stitched like the others, with their
 data input tied low (section 10.1). The lengths below are those of the
-project's scan shift simulation of run 15's final netlist, which shifted a
+project's scan shift simulation of run 16's final netlist, which shifted a
 pattern through every chain and counted 7,334 flops in the layout, all on
 the chains.
 
@@ -628,7 +634,7 @@ In mode ``shift`` the constraints give every port 10 ns of input and output
 delay (section 8.1). Each chain's ports are timed against the clock of its
 flops, ``scan_in[0]`` and ``scan_out[0]`` against ``cfg_clk`` and the ports
 of chains 1 to 7 against ``pix_clk``, all with setup and hold checks. The
-ports of chain 0 gave the worst slacks below in run 15.
+worst slacks of the ports of chain 0 in run 16 are given below.
 
 .. list-table::
    :header-rows: 1
@@ -638,11 +644,11 @@ ports of chain 0 gave the worst slacks below in run 15.
      - Setup, slow corner
      - Hold, fast corner
    * - ``scan_in[0]``
-     - +28.802 ns
-     - +0.167 ns
+     - +28.646 ns
+     - +0.222 ns
    * - ``scan_out[0]``
-     - +29.035 ns
-     - +0.227 ns
+     - +29.170 ns
+     - +0.178 ns
 
 Supplies
 ========
@@ -652,7 +658,7 @@ Pins and straps
 
 The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Both
 are pins on TopMetal1, formed by the block's own straps, which run north to
-south over the full core height, as the table below shows for run 15. The
+south over the full core height, as the table below shows for run 16. The
 same straps cross the macros, and they are those of releases 1.0 and 1.1.
 
 .. list-table::
@@ -693,13 +699,13 @@ y = 72.68 + k 200 um and VSS at y = 172.68 + k 200 um in block coordinates
 ``[power]`` section of ``signoff/kannur_gtd.common.toml``, which all three
 releases share and which ``flow/power_sources.py`` writes from a routed
 DEF. The list made from the final DEF of release 1.0 (run 10) is the same as
-the one committed, and the supply nets of run 15's final DEF equal those of
+the one committed, and the supply nets of run 16's final DEF equal those of
 releases 1.0 and 1.1. A chip grid at another pitch or offset must be
 analysed again.
 
 The block draws nothing on TopMetal2, so the layer is free for the chip over
 the whole block. ``make check-topmetal2`` found no TopMetal2 shape in the GDS
-of run 15.
+of run 16.
 
 Power and static drop
 ---------------------
@@ -716,14 +722,14 @@ corner (1.20 V, 25 C) with extracted parasitics, and averaged over the whole
 run. The SRAM share rests on the kit's abstract power model of the macro, so
 it is an estimate, and the total and the static drop include it.
 
-Release 1.2 draws 194.7 mW, 5.9% less than release 1.1's 206.9 mW (run 12),
+Release 1.2 draws 194.2 mW, 6.1% less than release 1.1's 206.9 mW (run 12),
 and meets the goal of at most 196 mW that its sign-off configuration sets.
 The saving comes from the clock gates of the settings registers, the clock
 tree built for power (section 4) and smaller cells on paths with more than
 0.4 ns of setup slack after global routing (specification, section 13.3).
 The power of each group of cells is compared with release 1.1's below, from
 the specification, section 13.5. The breakdown script
-(``scripts/power_breakdown.py``) gives the same figures from run 15's table
+(``scripts/power_breakdown.py``) gives the same figures from run 16's table
 of instances.
 
 .. list-table::
@@ -738,31 +744,31 @@ of instances.
      - 88.80
    * - Clock tree buffers
      - 21.77
-     - 15.82
+     - 15.40
    * - Clock gates
      - 0.03
-     - 0.40
+     - 0.41
    * - Registers whose data changed
      - 57.00
-     - 56.30
+     - 56.29
    * - Registers that changed rarely
      - 4.72
-     - 2.56
+     - 2.60
    * - Registers whose data was constant
      - 4.29
-     - 0.41
+     - 0.40
    * - Logic of the units
      - 27.99
-     - 28.16
+     - 28.17
    * - Other buffers
      - 1.56
-     - 1.44
+     - 1.53
    * - Hold and delay cells
      - 0.74
-     - 0.84
+     - 0.64
    * - Total
      - 206.91
-     - 194.73
+     - 194.23
 
 Every register that holds its value for a tile or longer loads through a
 clock gate of its own (specification, section 7.3). The gate's enable is the
@@ -872,31 +878,38 @@ In all, 903 ``pix_clk`` flops sit behind 151 gates and 220 ``cfg_clk``
 flops behind 32. With the four lane gates and the 40 gates of the spare flops
 the layout holds 227 clock gates.
 
+The two snapshots of the register port take their data on
+``snapshot_load`` (``status_capture && !pixel_in_reset``) and load zero
+otherwise. They selected on ``pixel_in_reset`` itself in the first sign-off
+runs of release 1.2 (run 15), which found a datapath fanout of 45 at the
+register port's pixel-running synchronizer, well over the limit given in
+section 1.4.
+
 The static drop was computed at that power from ideal sources at the feed
 points of section 6.2. The limit is the specification's 2.5% per rail, and
 the chip's own drop down to the feed points adds to these figures. The grid
 current share comes from the project's grid current check (``make
-check-current``) on the currents of run 15. The figures of run 15 are given
+check-current``) on the currents of run 16. The figures of run 16 are given
 below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (run 15)
+   * - Figure (run 16)
      - Value
    * - Power, workload run, typical corner
-     - 194.7 mW, 162 mA at 1.2 V
+     - 194.2 mW, 162 mA at 1.2 V
    * - SRAM macros
      - 88.8 mW (estimate)
    * - Clock trees, buffers and gates
-     - 16.2 mW
+     - 15.8 mW
    * - Static drop, VDD
-     - 0.099% (1.18 mV)
+     - 0.103% (1.24 mV)
    * - Static drop, VSS
-     - 0.130% (1.56 mV)
+     - 0.102% (1.23 mV)
    * - Grid current, largest share of the DC electromigration limit
-     - 3.6%, in a Via4 cut of VSS
+     - 3.0%, in a Via4 cut of VSS
 
 Release 1.1 (run 12) dropped 0.111% on VDD and 0.122% on VSS, with a largest
 grid current share of 3.1%.
@@ -949,7 +962,7 @@ extra rules nor the density rules have been run on release 1.2's layout, and
 the sign-off command checks no density. The table below gives the densities
 of release 1.1's layout and the minimum-density rules that they miss. No
 maximum-density or slit rule failed. Release 1.2's layout has new routing
-and 0.9% less standard-cell area, and its densities have not been measured.
+and 1.3% less standard-cell area, and its densities have not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -1065,41 +1078,47 @@ present a weaker driver or a larger load.
 Results
 -------
 
-Run 15 gave the figures below for these budgets, with extracted parasitics
+Run 16 gave the figures below for these budgets, with extracted parasitics
 and the 5% derate.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (run 15)
+   * - Figure (run 16)
      - Value
    * - Worst setup slack, mode ``func``, slow corner
-     - +0.240 ns, a data path (``right_e8`` to ``half_magnitude_e9`` in
-       lane 3)
+     - +0.303 ns, a data path (``centre_e8[80]`` to
+       ``half_magnitude_e9[34]`` in lane 0)
    * - Worst recovery slack, mode ``func``, slow corner
-     - +3.817 ns, in the pixel reset tree
+     - +3.621 ns, in the pixel reset tree
    * - Worst setup slack from a stream input, mode ``func``, slow corner
-     - +0.903 ns (``gold_tuser[0]``)
+     - +0.983 ns (``gold_tvalid``)
    * - Worst setup slack at an output port, mode ``func``, slow corner
-     - +2.336 ns (``out_tdata[34]``)
+     - +2.288 ns (``out_tdata[22]``)
    * - Worst hold slack at a port, mode ``func``, fast corner
-     - +0.145 ns (``scan_in[1]``), and +0.155 ns at a stream input
-       (``live_tdata[86]``)
+     - +0.125 ns, at a stream input (``gold_tdata[65]``), and +0.138 ns at
+       a scan input (``scan_in[3]``)
    * - Worst hold slack, mode ``func``, fast corner
-     - +0.108 ns, at an SRAM data input (estimate)
+     - +0.089 ns (``tile_base[17]`` of the pixel settings to ``base_e9[17]``
+       in lane 3)
+   * - Worst hold slack at an SRAM data input, mode ``func``, fast corner
+     - +0.094 ns (estimate)
    * - Worst setup slack of an SRAM read path, mode ``func``, slow
        corner
-     - +0.431 ns (estimate)
+     - +0.435 ns (estimate)
    * - Mode ``shift``, worst setup slack at the slow corner and worst hold
        slack at the fast corner
-     - +26.611 ns, +0.108 ns at an SRAM data input (estimate)
+     - +25.643 ns at ``scan_out[6]``, +0.089 ns on the path of the worst
+       hold slack in mode ``func``
 
 In release 1.1 (run 12) the worst setup slack was +0.311 ns in mode ``func``
-and +26.330 ns in mode ``shift``, the worst hold slack +0.115 ns and the
-worst setup slack from a stream input +1.108 ns. Release 1.2's worst setup
-path lies in lane 3's gradient and tolerance unit at pipeline edge 9, where
-release 1.1's lay in band compare. The port skew that these results
+and +26.330 ns in mode ``shift``, the worst hold slack +0.115 ns, at an SRAM
+data input, and the worst setup slack from a stream input +1.108 ns. Release
+1.2's worst setup path lies in the Sobel stage of lane 0's gradient and
+tolerance unit, at pipeline edge 9, where release 1.1's lay in band compare.
+Its worst hold path ends at a register behind a settings gate, whose clock
+arrives later than that of its source. The port skew that these results
 include is given in section 4.
 
 Hand-off views
@@ -1120,8 +1139,8 @@ rebuilt check of the sign-off command compares them with the files of its
 own run.
 
 The views of these notes are built from release 1.2's layout, the layout of
-run 15. The abstract and the timing models in ``views/`` come from that
-layout, and the rebuilt check of run 15 found them equal to the files that it
+run 16. The abstract and the timing models in ``views/`` come from that
+layout, and the rebuilt check of run 16 found them equal to the files that it
 built. Release 1.1's abstract and timing models stay in
 ``releases/1.1/views`` and release 1.0's in ``releases/1.0/views``. Section
 1.3 gives how release 1.2's views differ from release 1.1's.
@@ -1247,8 +1266,9 @@ port delay counted from the late arrival for ``-max`` and the early one for
 compared with the block's own extracted timing at both corners and written
 to ``readback.rpt`` in the ``handoff/`` folder.
 
-``make readback`` was run on the views of release 1.2's layout, in the build
-of run 15, before that run wrote the views again. The table gives the
+Run 16 did not include ``make readback``, which was run on the same layout
+in the repository's build folder, whose final DEF has the sha256 of run 16's
+(24d04fbb...), with views equal to those in ``views/``. The table gives the
 largest differences, model minus block, over every port but the two resets,
 with release 1.1's (run 12) for comparison.
 
@@ -1261,23 +1281,24 @@ with release 1.1's (run 12) for comparison.
      - Hold
      - Ports beyond 5 ps
    * - Slow
-     - -5.3 ps (``cfg_addr[2]``), release 1.1 -45.7 ps
-     - -3.7 ps (``desc_data[8]``), release 1.1 -15.9 ps
-     - Setup of ``cfg_addr[2]``
+     - -5.2 ps (``cfg_addr[3]``), release 1.1 -45.7 ps
+     - -4.6 ps (``scan_in[3]``), release 1.1 -15.9 ps
+     - Setup of ``cfg_addr[3]``
    * - Fast
-     - -3.1 ps (``cfg_addr[2]``), release 1.1 -21.6 ps
-     - -1.6 ps (``cfg_addr[6]``), release 1.1 -2.9 ps
-     - None
+     - -5.9 ps (``cfg_addr[3]``), release 1.1 -21.6 ps
+     - -2.2 ps (``scan_in[2]``), release 1.1 -2.9 ps
+     - Setup of ``cfg_addr[3]`` and ``cfg_req`` (-5.7 ps)
 
-The model never gives a port more than 1.7 ps more slack than the block.
-The register port's setup differences of release 1.1 (up to 45.7 ps at the
-slow corner), which followed its metal-only change, do not recur in the new
-layout.
+Every difference beyond 5 ps is on the safe side, with the model giving
+less setup slack than the block. The model never gives a port more than
+1.7 ps more slack than the block. The register port's setup differences of
+release 1.1 (up to 45.7 ps at the slow corner), which followed its
+metal-only change, do not recur in the new layout.
 
 The bound of the reset inputs (section 5.1) cannot be represented in a
-timing model. Release 1.2's model is therefore 1.642 ns too generous for
-``pix_rst_n`` and 0.617 ns for ``cfg_rst_n`` at the slow corner (0.703 and
-0.263 ns at the fast corner), and the chip must bound the reset wires
+timing model. Release 1.2's model is therefore 1.538 ns too generous for
+``pix_rst_n`` and 0.668 ns for ``cfg_rst_n`` at the slow corner (0.648 and
+0.292 ns at the fast corner), and the chip must bound the reset wires
 itself.
 
 Spare cells and metal-only changes
@@ -1353,7 +1374,7 @@ and every input of an unused one, its clock among them, is tied low.
 
 Every spare of release 1.2's layout is free, because revision 2's function
 is in the RTL. The spares are given below by kind, and the scan count of run
-15 found all 40 spare flops unused and on the chains.
+16 found all 40 spare flops unused and on the chains.
 
 .. list-table::
    :header-rows: 1
@@ -1439,23 +1460,16 @@ Open items
 
 The following items are open for release 1.2.
 
-* The project's routed check of datapath fanout failed in run 15, so
-  ``make signoff`` ended with an error although the sign-off command passed.
-  The output of the register port's pixel-running synchronizer
-  (``u_sequencer.u_config_port.u_pixel_running_sync.q``) reaches 45 loads
-  through buffers and inverters, against the specification's limit of 24.
-  Forty of them are AND gates at the data inputs of the 40 snapshot flops.
-  Every other routed check passed.
-* The sign-off command's release judgement has not been run on release 1.2,
-  and release 1.2 has not been built from a clean checkout (section 1.4).
 * The block carries no metal fill, and its densities meet the kit's
   minimum-density rules only once the chip's fill enters its outline
   (section 7.1). The density rules and the kit's extra DRC rules have not
   been run on release 1.2's layout.
-* Hold into the SRAM data inputs has the least margin in the block, +0.108 ns
-  in both modes at the fast corner (section 8.3). That figure, the SRAM read
-  paths and the SRAM power rest on the kit's abstract models of the macro and
-  remain estimates.
+* The least hold margin in the block is +0.089 ns in both modes at the fast
+  corner, from ``tile_base[17]`` of the pixel settings into lane 3's
+  ``base_e9[17]``, a register behind a settings gate (section 8.3). The SRAM
+  data inputs follow at +0.094 ns. Their hold, the SRAM read paths and the
+  SRAM power rest on the kit's abstract models of the macro and remain
+  estimates.
 * The sign-off command's mutant check leaves three survivors in control
   logic on release 1.2's RTL, 94, 103 and 107, on the valid flags that hold a
   lane's clock gate open. None changes an output, and each is judged in the
@@ -1464,13 +1478,13 @@ The following items are open for release 1.2.
   revision, release 1.2's RTL included (specification, section 7.3). A
   ``STATUS`` read at the exact edge of a pixel reset returns 0 where 1 is
   expected. The sign-off command's testbench runs, in Verilator, pass all
-  twelve runs on release 1.2 (run 15), and so do its gate-level simulations
+  twelve runs on release 1.2 (run 16), and so do its gate-level simulations
   of the synthesized and final netlists.
 * The flow's own power report (``make power``) sees no activity on the SRAM
   data outputs, so it puts the read-data registers about 0.6 mW low (run
   13). The power of a release is the sign-off command's figure.
-* The ``pix_clk`` tree of release 1.2 has a skew of 0.397 ns at the slow
-  corner and 0.154 ns at the fast corner (section 4), against 0.213 and
+* The ``pix_clk`` tree of release 1.2 has a skew of 0.347 ns at the slow
+  corner and 0.147 ns at the fast corner (section 4), against 0.213 and
   0.095 ns in release 1.1, because its buffers are sized for power. Timing
   repair takes it into account, and the port skew stays within the block's
   share of the budgets.
