@@ -104,6 +104,31 @@ settings gate, so it arrives later than its source's. Release 1.1's was an
 SRAM data input (+0.115 ns, estimate). The pixel reset's recovery grew from
 +0.566 ns, which placement had left, to +3.621 ns through the reset tree.
 
+Clock tree
+==========
+
+The table gives the routed ``pix_clk`` tree of each release at the slow
+corner (release 1.1 from its final layout, release 1.2 from this run's
+``reports/route_func_tree.rpt``), and the power of all tree buffers of both
+clocks from the power check.
+
+=====================================  =====================  =====================
+Figure                                 Release 1.1            Release 1.2
+=====================================  =====================  =====================
+Leaf buffers, buf_2/4/8/16             53/609/280/20          1137/8/0/0
+Above the leaves, buf_2/4/8/16         4/2/137/77             78/89/86/49
+Clock gates                            4                      195
+Sinks a leaf, min/mean/max             2/7.33/8               1/5.72/8
+Insertion at the registers (ns)        1.498 to 1.723         1.410 to 1.753
+Skew at the registers (ns)             0.225                  0.343
+Worst slew at the sinks (ns)           0.175                  0.166
+Tree buffer power, both clocks (mW)    21.8                   15.4
+=====================================  =====================  =====================
+
+The leaves under the settings gates hold fewer sinks, since each gate drives
+at most 8 flops, which brings the mean below release 1.1's. Those leaves
+switch only when their gate opens.
+
 Not run
 =======
 

@@ -42,7 +42,7 @@ same chip floorplan. Three things changed, each as a change after freeze
 and HOME, built release 1.2 from synthesis to GDS and its hand-off views, ran
 the sign-off command with signoff/kannur_gtd_lp.toml and the project's routed
 checks, and rebuilt releases 1.0 and 1.1 byte for byte (check-start,
-check-change). The sign-off command ended SIGNOFF PASS (31 checks passed, the power goal among the goals; lock, frozen and levels not applicable; the lock check finds the locked files only beside the working folder, where it passed in run 15), every project check passed, and both layout sums matched (run 16, 2,087 s). RELEASE_LINE
+check-change). The sign-off command ended SIGNOFF PASS (31 checks passed, the power goal among the goals; lock, frozen and levels not applicable; the lock check finds the locked files only beside the working folder, where it passed in run 15), every project check passed, and both layout sums matched (run 16, 2,087 s). `signoff run signoff/kannur_gtd_lp.toml --release` on the same build also ended SIGNOFF PASS (1,738 s).
 
 ### Power of release 1.2 by group
 
@@ -118,9 +118,11 @@ Open:
 - The clock tree of release 1.2 trades skew for power: 0.35 ns at the slow
   corner against release 1.1's 0.21 ns (sign-off clock figures).
 - The hand-off timing models read within 5 ps of the block's own timing on
-  every port but `cfg_addr[3]`, whose setup the slow model gives 5.2 ps less
-  slack (read-back, run 16), on the safe side. The reset pins carry no
-  maximum-delay bound in the models, as in earlier releases.
+  every port but `cfg_addr[3]` and `cfg_req`, whose setup the models give up
+  to 5.9 ps less slack (fast corner), on the safe side. The read-back ran on
+  the working build of the same layout (same DEF sum), not in run 16. The
+  reset pins carry no maximum-delay bound in the models, as in earlier
+  releases.
 - The flow's own power report (`make power`) sees no activity on the SRAM
   data outputs, so it reads the read-data registers about 0.6 mW low
   (run 13).
