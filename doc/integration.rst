@@ -182,9 +182,9 @@ come from their release runs. The runs are listed below.
      - What was run
      - Layout
    * - 16
-     - ``make signoff`` on a clean clone of commit 9a86112, with an empty
-       build folder and an empty HOME. The commit differs from the release
-       commit 5f1b29e in documents alone. The target built the layout from
+     - ``make signoff`` on a clean clone of commit 9a86112, the release
+       commit, with an empty build folder and an empty HOME. The target built
+       the layout from
        synthesis to the GDS and the hand-off views, ran the whole sign-off
        command with the release 1.2 configuration, which ended SIGNOFF PASS
        (31 checks passed, record among them, and lock, frozen and levels not
@@ -193,7 +193,10 @@ come from their release runs. The runs are listed below.
        target ended with exit status 0 after 2,087 s. The release judgement
        of the same build (``signoff run signoff/kannur_gtd_lp.toml
        --release``) then ended SIGNOFF PASS with the same checks and
-       figures, after 1,738 s.
+       figures, after 1,738 s. ``make signoff-1.0`` and ``make
+       signoff-1.1`` in the same clone ended SIGNOFF PASS (31 and 32 checks,
+       the frozen check among release 1.1's) with their routed checks and
+       layout sums, and ``make handoff`` wrote the 11 views.
      - Release 1.2's final layout. Final DEF sha256 24d04fbb..., GDS
        62dbf0eb...
    * - 12

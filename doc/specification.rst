@@ -2054,7 +2054,7 @@ Release 1.2
 
 The table below compares release 1.2's routed layout with release 1.1's,
 group by group, from the power check of each layout and the same breakdown
-script. Release 1.2's figures come from its release run (run 16, commit 5f1b29e),
+script. Release 1.2's figures come from its release run (run 16, commit 9a86112),
 and the run records "Power trials of release 1.2" and "Release 1.2" give the
 layouts and commits.
 

@@ -22,7 +22,30 @@ sign-offs then ran beside release 1.2's.
 Verdicts
 ========
 
-RUN16_VERDICTS
+Every run ended with exit 0. The verdicts and times are listed below.
+
+=========================================  ======================================================  =======
+Run                                        Verdict                                                 Time
+=========================================  ======================================================  =======
+``make signoff`` (release 1.2)             SIGNOFF PASS, 31 checks passed, the power goal among     2,087 s
+                                           the goals; every project routed check passed;
+                                           check-start and check-change found their sums
+``signoff run ... --release`` (1.2)        SIGNOFF PASS, the same 31 checks                         1,738 s
+``make signoff-1.0``                       SIGNOFF PASS (kannur_gtd), 31 checks; routed checks      1,961 s
+                                           and check-start passed
+``make signoff-1.1``                       SIGNOFF PASS (kannur_gtd-rev2), 32 checks, frozen        2,053 s
+                                           among them; routed checks, check-start and
+                                           check-change passed
+``make handoff`` (release 1.2)             11 views written                                            66 s
+``.ci/run`` (another clean clone, same     passed                                                   1,876 s
+commit, empty HOME)
+=========================================  ======================================================  =======
+
+The lock check is not applicable in these runs: it compares the project with
+the locked files, which lie beside the working folder only. In the working
+build's runs of the same inputs (run 15) it passed, and ``signoff lock``
+passes at the head. The release judgement notes that the kit's extra DRC
+rules were left out, as for every release of this size.
 
 Figures
 =======
