@@ -41,16 +41,16 @@ same chip floorplan. Three things changed, each as a change after freeze
 `make signoff` on a clean checkout of that commit, with an empty build folder
 and HOME, built release 1.2 from synthesis to GDS and its hand-off views, ran
 the sign-off command with signoff/kannur_gtd_lp.toml and the project's routed
-checks, and rebuilt releases 1.0 and 1.1 byte for byte (check-start, check-
-change). The sign-off command ended SIGNOFF PASS (31 checks passed, the power
-goal among the goals; lock, frozen and levels not applicable; the lock check
-finds the locked files only beside the working folder, where it passed in run
-15), every project check passed, and both layout sums matched (run 16, 2,087
-s). `signoff run signoff/kannur_gtd_lp.toml --release` on the same build also
-ended SIGNOFF PASS (1,738 s), and `make signoff-1.0` and `make signoff-1.1` in
-the same clone ended SIGNOFF PASS with every routed check, their layouts byte
-for byte those of their release runs. `make handoff` then wrote the 11 views.
-The record is runs/16_release_1_2.rst, with excerpts in
+checks, and rebuilt releases 1.0 and 1.1 byte for byte (check-start,
+check-change). The sign-off command ended SIGNOFF PASS (31 checks passed, the
+power goal among the goals; lock, frozen and levels not applicable; the lock
+check finds the locked files only beside the working folder, where it passed
+in run 15), every project check passed, and both layout sums matched (run 16,
+2,087 s). `signoff run signoff/kannur_gtd_lp.toml --release` on the same build
+also ended SIGNOFF PASS (1,738 s), and `make signoff-1.0` and `make
+signoff-1.1` in the same clone ended SIGNOFF PASS with every routed check,
+their layouts byte for byte those of their release runs. `make handoff` then
+wrote the 11 views. The record is runs/16_release_1_2.rst, with excerpts in
 runs/signoff_excerpt.txt and runs/checks_routed_excerpt.txt. Later commits add
 records and documents only.
 
