@@ -78,11 +78,37 @@ cluster diameter drew more, and a higher skew limit changed nothing.
 Release 1.2's layout is trial 7's. Hold cells were judged and left out
 (Kannur-GTD specification, section 13.4).
 
+Flow's own power report
+=======================
+
+``make power`` (8 threads, the workload run of the stage's netlist in the
+simulator, the report of the layout tool on its activity) judged trial 7's
+layout at each stage. The table gives its figures against the sign-off
+command's power check of the same routed layout.
+
+=============================  ============  ===========  =========
+Stage                          Total (mW)    Clock tree   Registers
+                                             (mW)         changed
+                                                          (mW)
+=============================  ============  ===========  =========
+Placement, ideal clocks        183.19        none         57.17
+Clock tree, placement wires    196.71        17.38        56.97
+Routing, extracted             194.56        16.10        55.76
+Sign-off power check           194.73        15.82        56.30
+=============================  ============  ===========  =========
+
+After routing the flow's figure lies 0.17 mW (0.09%) below the sign-off
+command's. The SRAM outputs carry no activity in the flow's report, which
+reads the read-data registers low (run 13), and the flow's extraction reads
+the clock tree a little higher. At placement the tree is missing, and after
+the tree the wires are placement estimates, which read the tree's switching
+about 1.3 mW high.
+
 Not run
 =======
 
-The flow's own power report (``make power``) judged the placed layout of the
-first gated RTL (189.5 mW without a clock tree) but not each trial. The
-trials were judged by the sign-off command's power check on their routed
-layouts instead, which is the release's figure. Trial 4's figure comes from
-a scratch build of its branch, not from a commit of main.
+The flow's own report judged trial 7 and the placed layout of the first
+gated RTL (189.5 mW without a clock tree), not every trial. The trials were
+judged by the sign-off command's power check on their routed layouts
+instead, which is the release's figure. Trial 4's figure comes from a
+scratch build of its branch, not from a commit of main.
