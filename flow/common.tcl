@@ -10,6 +10,10 @@ set output   $::env(FLOW_OUTPUT)
 set reports  $::env(FLOW_REPORTS)
 file mkdir $output $reports
 
+# Release 1.2 builds for power: reset trees, spare flops on the chains, the
+# power tree and sizing recovery. Releases 1.0 and 1.1 build as signed off.
+set low_power [expr {$::env(FLOW_RELEASE) ni {1.0 1.1}}]
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------

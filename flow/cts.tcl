@@ -15,9 +15,6 @@ set_routing_layers -signal Metal1-Metal5
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Release 1.2 builds the tree for power. Older releases keep their own tree.
-set low_power [expr {[package vcompare $::env(FLOW_RELEASE) 1.2] >= 0}]
-
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }

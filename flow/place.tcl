@@ -15,7 +15,7 @@ set dbu   [$block getDefUnits]
 # Releases 1.0 and 1.1 share one layout, which must stay as it was built.
 # From release 1.2 on, the spare flops join the scan chains and each reset
 # gets a buffer tree of its own.
-set spares_on_chains [expr {$::env(FLOW_RELEASE) ni {1.0 1.1}}]
+set spares_on_chains $low_power
 set reset_trees      $spares_on_chains
 
 # ------------------------------------------------------------------------------

@@ -34,7 +34,7 @@ proc keep_reset_tree {block port} {
     return [llength $cells]
 }
 
-if {$::env(FLOW_RELEASE) ni {1.0 1.1}} {
+if {$low_power} {
     set block [ord::get_db_block]
     foreach port {pix_rst_n cfg_rst_n} {
         puts "reset_keep: $port tree of [keep_reset_tree $block $port] cells kept from repair"

@@ -15,10 +15,6 @@ connect_supplies
 
 set block [ord::get_db_block]
 
-# Release 1.2 recovers power from paths with slack. Older releases route as
-# they always have.
-set low_power [expr {[package vcompare $::env(FLOW_RELEASE) 1.2] >= 0}]
-
 # ------------------------------------------------------------------------------
 # Layers and capacity
 # ------------------------------------------------------------------------------

@@ -90,7 +90,7 @@ proc settings_gates {block lane} {
     return $gates
 }
 
-proc spare_clock_feed {block x y} {
+proc spare_clock_feed {x y} {
     global feed_gates
     set best NULL
     set best_distance 0
@@ -148,7 +148,7 @@ proc add_cluster {block db name x y kit tie_count tie_master_name} {
         [$inst findITerm Q] connect $output
         [$gate findITerm GATE] connect $output
         [$gate findITerm SCE] connect [[$block findBTerm scan_en] getNet]
-        [$gate findITerm CLK] connect [spare_clock_feed $block $x $y]
+        [$gate findITerm CLK] connect [spare_clock_feed $x $y]
         set clock [odb::dbNet_create $block ${name}_${suffix}_clock]
         $clock setSigType CLOCK
         [$gate findITerm GCLK] connect $clock
