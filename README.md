@@ -52,7 +52,10 @@ signoff-1.1` in the same clone ended SIGNOFF PASS with every routed check,
 their layouts byte for byte those of their release runs. `make handoff` then
 wrote the 11 views. The record is runs/16_release_1_2.rst, with excerpts in
 runs/signoff_excerpt.txt and runs/checks_routed_excerpt.txt. Later commits add
-records and documents only.
+records and documents, and one clean-up of the flow scripts (commit 702cedc,
+the release test stated once) that leaves all three layouts byte-identical:
+release 1.2's final DEF and GDS sums equal run 16's, and check-start,
+check-change, check-floorplan and check-selftest pass.
 
 ### Power of release 1.2 by group
 
