@@ -25,15 +25,19 @@ SIGNOFF       ?= signoff
 # Releases
 # ------------------------------------------------------------------------------
 # Release 1.1 (revision 2) is the final layout of release 1.0 changed in the
-# metal and via layers alone, and release 1.2 is a new layout of revision 2
-# built from the RTL in rtl/. Releases 1.0 and 1.1 build from file lists of
-# their own, which read every RTL file that a later release changed from
-# releases/1.0/rtl or releases/1.1/rtl. Release 1.0 builds into the start
-# folder, and release 1.1 adds the change, its ECO check and its views in a
-# folder of its own. Both layouts must stay byte-identical, which check-start
-# and check-change show.
-RELEASE       ?= 1.2
+# metal and via layers alone, release 1.2 is a new layout of revision 2 built
+# for power, and release 1.3 is its 180 MHz speed grade, built from the RTL in
+# rtl/. Each older release builds from a file list of its own, which reads
+# every RTL file that a later release changed from its releases/ folder.
+# Release 1.0 builds into the start folder, and release 1.1 adds the change,
+# its ECO check and its views in a folder of its own. The three older layouts
+# must stay byte-identical, which check-start, check-change and check-1.2 show.
+RELEASE       ?= 1.3
 START         := build/$(DESIGN)
+
+# The pixel clock's functional period, which the constraints read: 6.25 ns up
+# to release 1.2 and 5.556 ns (180 MHz) from release 1.3 on.
+PIX_PERIOD_NS := $(if $(filter 1.0 1.1 1.2,$(RELEASE)),6.25,5.556)
 
 ifeq ($(RELEASE),1.0)
 BUILD         := $(START)
@@ -70,18 +74,30 @@ CHECK_START   ?= $(START)/pdn/$(DESIGN).def
 CHECK_DIR     ?= build/checks_rev2
 else ifeq ($(RELEASE),1.2)
 BUILD         := build/$(DESIGN)_lp
-RTL_FILES     ?= rtl/kannur_gtd.f
+RTL_FILES     ?= releases/1.2/kannur_gtd.f
 SIGNOFF_CONFIG = signoff/$(DESIGN)_lp.toml
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_lp
-VIEWS_DIR     := views
+VIEWS_DIR     := releases/1.2/views
 ECO_INPUT     := $(BUILD)/route/$(DESIGN)
 ECO_ENV       :=
 EARLY_DEF     := $(BUILD)/place/$(DESIGN).def
 CHECK_BUILD   ?= $(BUILD)
 CHECK_REVISION = 2
 CHECK_DIR     ?= build/checks_lp
+else ifeq ($(RELEASE),1.3)
+BUILD         := build/$(DESIGN)_180
+RTL_FILES     ?= rtl/kannur_gtd.f
+SIGNOFF_CONFIG = signoff/$(DESIGN)_180.toml
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_180
+VIEWS_DIR     := views
+ECO_INPUT     := $(BUILD)/route/$(DESIGN)
+ECO_ENV       :=
+EARLY_DEF     := $(BUILD)/place/$(DESIGN).def
+CHECK_BUILD   ?= $(BUILD)
+CHECK_REVISION = 2
+CHECK_DIR     ?= build/checks_180
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2)
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
 
 REPORTS       := $(BUILD)/reports
@@ -95,9 +111,9 @@ include tools/tools.mk
 -include scripts/checks.mk
 include scripts/power.mk
 
-export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER
+export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER PIX_PERIOD_NS
 
-.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 check-start \
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 check-start check-1.2 \
         check-change handoff equivalence equivalence-routed early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -163,7 +179,7 @@ $(STAMPS)/gds.hash:       | $(FINAL_DIR)/$(DESIGN).def
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@hash=$$({ echo "$(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR) $(SRAM_DIR)"; \
+	@hash=$$({ echo "$(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR) $(SRAM_DIR) $(PIX_PERIOD_NS)"; \
 	          cat $(INPUTS_$*); } | sha256sum | cut -d ' ' -f 1) || exit 1; \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; fi
 
@@ -323,14 +339,18 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 	fi
 	$(MAKE) check-start || touch $(SIGNOFF_FAILED)
 	$(if $(filter-out 1.0,$(RELEASE)),$(MAKE) check-change || touch $(SIGNOFF_FAILED))
+	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.2 || touch $(SIGNOFF_FAILED))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
 
-# Releases 1.0 and 1.1 as they were signed off, from their own RTL and views
+# Releases 1.0, 1.1 and 1.2 as they were signed off, from their own RTL and views
 signoff-1.0:
 	$(MAKE) RELEASE=1.0 signoff
 
 signoff-1.1:
 	$(MAKE) RELEASE=1.1 signoff
+
+signoff-1.2:
+	$(MAKE) RELEASE=1.2 signoff
 
 # The start of the change is release 1.0's layout only if its final DEF and
 # GDS are those that the release run recorded.
@@ -343,6 +363,12 @@ check-start:
 check-change:
 	$(MAKE) RELEASE=1.1 change gds
 	sha256sum -c releases/1.1/layout.sha256
+
+# Release 1.2 is still the layout that its release run signed off only if
+# its final DEF and GDS have the recorded sums.
+check-1.2:
+	$(MAKE) RELEASE=1.2 gds
+	sha256sum -c releases/1.2/layout.sha256
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 6.25, "target_ns": 6.25},
+    {"port": "pix_clk", "period_ns": 6.25, "target_ns": 5.556},
     {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "pix_rst_n", "active": "low", "sync": false},

@@ -10,9 +10,23 @@ if {[info exists ::SIGNOFF_MODE]} {
     set mode func
 }
 
+# The pixel clock's functional period is the release's: PIX_PERIOD_NS, set
+# by the sign-off mode's variables or the flow's environment. Releases 1.0 to
+# 1.2 run at 6.25 ns, the default.
+if {[info exists ::PIX_PERIOD_NS]} {
+    set pix_func_period $::PIX_PERIOD_NS
+} elseif {[info exists ::env(PIX_PERIOD_NS)]} {
+    set pix_func_period $::env(PIX_PERIOD_NS)
+} else {
+    set pix_func_period 6.25
+}
+if {![string is double -strict $pix_func_period] || $pix_func_period <= 0} {
+    error "kannur_gtd.sdc: PIX_PERIOD_NS is not a period: $pix_func_period"
+}
+
 switch -- $mode {
     func {
-        set pix_period    6.25
+        set pix_period    $pix_func_period
         set cfg_period    20.0
         set stream_input  2.5
         set stream_output 2.8

@@ -55,7 +55,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/route_global_timing.rpt
 report_worst_slack -min -digits 3 >> $reports/route_global_timing.rpt
 report_tns -max -digits 3 >> $reports/route_global_timing.rpt
+# An analysis build may route further down by FLOW_GLOBAL_FLOOR.
 set global_floor -0.15
+if {[info exists ::env(FLOW_GLOBAL_FLOOR)]} {
+    set global_floor $::env(FLOW_GLOBAL_FLOOR)
+}
 with_output_to_variable worst { report_worst_slack -max -digits 4 }
 regexp {([-0-9.]+)\s*$} [string trim $worst] -> global_slack
 puts "route: worst setup slack $global_slack ns on global routes"

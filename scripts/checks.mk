@@ -17,7 +17,7 @@ CHECK_LEFS     ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 
 # From release 1.2 on every flop, the spare flops among them, must be on a
 # scan chain.
-FULL_SCAN      ?= $(if $(filter 1.2,$(RELEASE)),1,0)
+FULL_SCAN      ?= $(if $(filter 1.2 1.3,$(RELEASE)),1,0)
 
 CHECK_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" $(OPENROAD) -no_init -no_splash -threads 1 -exit
 TIMED_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 1 -exit

@@ -33,14 +33,19 @@ proc write_text {path text} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# A pixel clock of twice the period, so every stage uses under half of it
+# A pixel clock of twice the release's period, so every stage uses under
+# half of it
 set sdc [read_text $::env(SDC_FILE)]
-set slow_sdc [regsub {(set pix_period\s+)6\.25} $sdc {\112.5}]
-if {$slow_sdc eq $sdc} {
-  puts "FAIL no 6.25 ns pix_period in $::env(SDC_FILE)"
+if {![info exists ::env(PIX_PERIOD_NS)] || ![string is double -strict $::env(PIX_PERIOD_NS)]} {
+  puts "FAIL PIX_PERIOD_NS does not give the release's pixel period"
   exit 1
 }
-write_text [file join $folder pix_period_doubled.sdc] $slow_sdc
+if {![regexp {set pix_period\s+\$pix_func_period} $sdc] || ![regexp {::PIX_PERIOD_NS} $sdc]} {
+  puts "FAIL $::env(SDC_FILE) does not take the pixel period from PIX_PERIOD_NS"
+  exit 1
+}
+set doubled [expr {2.0 * $::env(PIX_PERIOD_NS)}]
+write_text [file join $folder pix_period_doubled.sdc] "set ::PIX_PERIOD_NS $doubled\n$sdc"
 
 # A slew limit on every clock path
 write_text [file join $folder clock_slew_limit.sdc] \

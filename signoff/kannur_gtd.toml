@@ -11,6 +11,22 @@ design  = "releases/1.0/design.json"
 build = "build/kannur_gtd"
 
 # ============================================================================
+# Modes
+# ============================================================================
+
+# One SDC serves both modes and switches on SIGNOFF_MODE, which carries the
+# mode's name. Release 1.0 runs the pixel clock at 6.25 ns.
+[[mode]]
+name = "func"
+sdc  = ["constraints/kannur_gtd.sdc"]
+vars = { PIX_PERIOD_NS = "6.25" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kannur_gtd.sdc"]
+vars = { PIX_PERIOD_NS = "6.25" }
+
+# ============================================================================
 # Views
 # ============================================================================
 

@@ -4,12 +4,28 @@
 
 include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
 name    = "kannur_gtd-lp"
-design  = "design.json"
+design  = "releases/1.2/design.json"
 
 # The build folder, so that a copy of the layout can be judged with
 # -D build=FOLDER.
 [vars]
 build = "build/kannur_gtd_lp"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# One SDC serves both modes and switches on SIGNOFF_MODE, which carries the
+# mode's name. Release 1.2 runs the pixel clock at 6.25 ns.
+[[mode]]
+name = "func"
+sdc  = ["constraints/kannur_gtd.sdc"]
+vars = { PIX_PERIOD_NS = "6.25" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kannur_gtd.sdc"]
+vars = { PIX_PERIOD_NS = "6.25" }
 
 # ============================================================================
 # Views
@@ -52,13 +68,13 @@ max    = 196.0
 # make handoff writes the views from the final layout, and views/ holds the
 # committed abstract and the two timing models of release 1.2.
 [[rebuilt]]
-committed = "views/kannur_gtd.lef"
+committed = "releases/1.2/views/kannur_gtd.lef"
 built     = "$build/handoff/kannur_gtd.lef"
 
 [[rebuilt]]
-committed = "views/kannur_gtd_slow.lib"
+committed = "releases/1.2/views/kannur_gtd_slow.lib"
 built     = "$build/handoff/kannur_gtd_slow.lib"
 
 [[rebuilt]]
-committed = "views/kannur_gtd_fast.lib"
+committed = "releases/1.2/views/kannur_gtd_fast.lib"
 built     = "$build/handoff/kannur_gtd_fast.lib"

@@ -15,6 +15,22 @@ build = "build/kannur_gtd_rev2"
 start = "build/kannur_gtd"
 
 # ============================================================================
+# Modes
+# ============================================================================
+
+# One SDC serves both modes and switches on SIGNOFF_MODE, which carries the
+# mode's name. Release 1.1 runs the pixel clock at 6.25 ns.
+[[mode]]
+name = "func"
+sdc  = ["constraints/kannur_gtd.sdc"]
+vars = { PIX_PERIOD_NS = "6.25" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kannur_gtd.sdc"]
+vars = { PIX_PERIOD_NS = "6.25" }
+
+# ============================================================================
 # Views
 # ============================================================================
 
