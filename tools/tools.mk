@@ -28,7 +28,10 @@ LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
-SIMULATE = $(POPPY) sim
+# The locked bench sets no timescale, and without one the simulator rounds
+# its delays to 1 ns: the 3.125 ns half period becomes 3 ns, and the
+# reset_pixel run fails its one exactly timed STATUS read (run 18).
+SIMULATE = $(POPPY) sim --timescale 1ns/1ps
 
 # Netlists run in four states from X on the kit's cell models, with their
 # specify blocks off.
