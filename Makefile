@@ -114,7 +114,7 @@ include scripts/power.mk
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER PIX_PERIOD_NS
 
 .PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 check-start check-1.2 \
-        check-change handoff equivalence equivalence-routed early clean FORCE
+        check-change handoff equivalence equivalence-routed bench-sim early clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -311,6 +311,25 @@ equivalence-routed: EQ_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 equivalence-routed: EQ_DIR     = $(BUILD)/equivalence_routed
 equivalence-routed: $(FINAL_DIR)/$(DESIGN).def
 	$(EQUIVALENCE)
+
+# The sign-off bench on the RTL in the project's simulator, each run of the
+# design description with the bench's own clock
+BENCH_RUNS  = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
+BENCH_DESIGN ?= $(if $(filter 1.2,$(RELEASE)),releases/1.2/design.json,$(if $(filter 1.3,$(RELEASE)),design.json,releases/$(RELEASE)/design.json))
+BENCH_DIR    := $(BUILD)/bench
+
+bench-sim:
+	@mkdir -p $(BENCH_DIR)
+	@test -n "$(BENCH_RUNS)" || { echo "bench-sim: no runs in $(BENCH_DESIGN)"; exit 1; }
+	@status=0; for run in $(BENCH_RUNS); do \
+	  timeout 600 $(SIMULATE) --top kannur_gtd_tb tb/kannur_gtd_tb.sv $(RTL_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) \
+	    +test=$$run +period_ns=6.25 > $(BENCH_DIR)/$$run.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench-sim: $$run PASS"; \
+	  else \
+	    echo "bench-sim: $$run FAIL (exit $$code), see $(BENCH_DIR)/$$run.log"; status=1; \
+	  fi; \
+	done; exit $$status
 
 early: $(EARLY_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)_early

@@ -187,3 +187,13 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.04
      - 16_release_1_2
+   * - 18
+     - 49bb4e8
+     - RTL simulation, bench run reset_pixel
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18_reset_pixel_race
