@@ -312,35 +312,114 @@ plan was corrected for each.
        four-state simulation
      - Closed
 
-Mutant survivors
+Release 1.3 plan
 ================
 
-The mutant check of the sign-off command, on its default draw, leaves two
-survivors in control logic on the RTL of commit af963a4, and again with the
-lane gate assertions added. Both sit on the valid flags that hold a lane's
-clock gate open. They are listed below with what each one changes and what
-covers it, under their numbers in that draw.
-
-The settings gates of release 1.2 add expressions to the RTL, which moves the
-draw. On release 1.2's RTL the check kills all 30 mutants of the datapath and
-17 of 20 in control logic. The three survivors are 94 (``g_lane[1]``'s
-``valid_e10`` stuck at 1, the former 96), 103 (``g_lane[2]``'s ``valid_e3``
-never reset, the former 110) and 107 (``g_lane[3]``'s ``valid_e8`` stuck at
-1). The new one is of the same kind as 94: it holds lane 3's clock gate open,
-no output differs, and only the lane gate assertions see it, which the mutant
-runs leave out. None of the three is in the settings gates, whose mutants are
-all killed. The locked testbench cannot grow, so no case was added, and the
-design was not changed for them.
+Release 1.3 is a 180 MHz (5.556 ns) speed grade of revision 2, with the same
+latency of 16 cycles, the same pins and the same outline as release 1.2. The
+plan was checked by reading it against the requirements and release 1.2
+before work started. The reading found the five faults below (S1 to S5), and
+the plan was corrected for each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 30 20
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Blocking
+     - The locked bench vectors time three operations between the two
+       clocks for a 6.25 ns ``pix_clk`` against a 20 ns ``cfg_clk``. With
+       the bench at 5.556 ns, the ``tile_settings`` commit that starts at
+       cycle 4476 lands at cycle 4483 instead of 4482, so tile 4 runs with
+       tile 3's settings. The ``reset_pixel`` STATUS read samples 6.6 ns
+       before the pixel reset falls.
+     - The bench keeps its 6.25 ns clock (``period_ns`` 6.25 in the design
+       description, ``target_ns`` 5.556), and the constraints time
+       5.556 ns. Only the workload run of the power check takes the 180 MHz
+       period, once it has been seen to pass there.
+     - All twelve bench runs on the RTL and both netlists. The workload run
+       at 5.556 ns on the RTL and both netlists.
+   * - S2
+     - Serious
+     - Lane 1's previous-golden macro. The flow's arrival table gives its
+       clock a lead of 0.298 ns, but the setup path credits only 0.219 ns.
+       At 5.556 ns the read path (5.562 ns derated access, 0.321 ns setup
+       and 0.19 ns uncertainty) needs 0.517 ns of lead as the setup check
+       credits it. Starting the read a cycle earlier does not help, because
+       every macro is read in every cycle.
+     - The lead is stated as the setup check credits it, at least 0.52 ns
+       at the slow corner and about 0.60 ns in the arrival table.
+     - The lead report of every macro at both corners. The SRAM read paths
+       in the sign-off timing.
+   * - S3
+     - Serious
+     - The sign-off command cannot see the Makefile's ``RELEASE``. The
+       shared constraints set 6.25 ns and the mode tables of the shared
+       settings carry no variable, so release 1.3's run would miss its
+       period goal. With a default of 5.556 ns, release 1.2's would fail by
+       about 0.39 ns instead. The check self-test rejects constraints
+       without a literal period of 6.25 ns.
+     - Each release's configuration states its own modes, and release
+       1.3's mode func sets the period. The default stays 6.25 ns, and the
+       self-test reads the release's period.
+     - ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0``
+       ending SIGNOFF PASS with byte-identical layouts. Release 1.3's
+       period goal. ``make check-selftest``.
+   * - S4
+     - Serious
+     - A clock tree like release 1.1's costs about 6 mW more than release
+       1.2's power tree (run 14, 200.00 mW in trial 4 against 194.34 mW in
+       trial 5, at 160 MHz). At 180 MHz that is about 6.4 mW of the 10.5 mW left
+       under 229 mW.
+     - Skew and macro leads are won within the power tree's leaves and its
+       slew sizing, unless a run record shows why they cannot be. The
+       derivation of the power goal states the tree's cost.
+     - Power by group in each run record. The power goal in the release
+       run.
+   * - S5
+     - Minor
+     - CI took 1,876 s on release 1.2 (run 16), over its aim of 30 minutes,
+       before release 1.3's path and the rebuild of a third older release
+       are added.
+     - Steps that no longer fit move to ``make signoff`` and are named in
+       the README's build table. The measured CI time is recorded.
+     - CI on a clean clone, in the release run record.
+
+Mutant survivors
+================
+
+The mutant check of the sign-off command runs on its default draw, which
+numbers the mutants by the expressions of the RTL, so a change of the RTL
+moves the numbers. On release 1.2's RTL the check kills all 30 mutants of
+the datapath and 17 of 20 in control logic. All three survivors sit on the
+valid flags that hold a lane's clock gate open, and none is in the settings
+gates, whose mutants are all killed. Two of them survived the draw of
+release 1.0 (RTL of commit af963a4, and again with the lane gate assertions
+added) under other numbers, and release 1.1 left the same two. The locked
+testbench cannot grow (case P4), so no case was added, and the design was
+not changed for them.
+
+The survivors are listed below by the mutated signal, with their number in
+each draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 26 26 16
 
    * - Mutant
+     - Release 1.2
+     - Release 1.0
      - Effect
      - Covered by
      - Mutant check
-   * - 96, ``g_lane[1].u_lane.valid_e10`` stuck at 1
+   * - ``g_lane[1].u_lane.valid_e10`` stuck at 1
+     - 94
+     - 96
      - Reachable. Lane 1's enable is always high, so its lane clock never
        stops. Every result is still correct, but the lane is no longer
        gated, which breaks the requirement of clock gating per lane
@@ -351,7 +430,9 @@ design was not changed for them.
      - Survives, because the mutant runs simulate the RTL without its
        assertions (the sign-off command's help, section mutants) and no
        output port differs.
-   * - 110, ``g_lane[2].u_lane.valid_e3`` never reset
+   * - ``g_lane[2].u_lane.valid_e3`` never reset
+     - 103
+     - 110
      - No port differs. When a pixel reset starts while the flag is high,
        the enable stays high until the next edge, which loads the flag from
        the edge-2 flag, already cleared by the reset. That edge clocks only
@@ -367,11 +448,21 @@ design was not changed for them.
        from zero, all-ones and ten random start states, and its
        ``reset_pixel`` run starts resets while the flag is high.
      - Survives, as no output differs.
+   * - ``g_lane[3].u_lane.valid_e8`` stuck at 1
+     - 107
+     - none
+     - Of the same kind as ``valid_e10`` in lane 1. Lane 3's clock gate is
+       held open and no output differs.
+     - The lane gate assertions, the only check that sees it.
+     - Survives, because the mutant runs leave the assertions out and no
+       output port differs.
 
 Open items
 ==========
 
-No row is open.
+No row of the findings or of the release 1.2 plan is open. The release
+1.3 cases S1 to S5 are covered by the runs of release 1.3 named in their
+last column.
 
 The register copies and the edge-10 band distances (commits 3f5eb6a and
 b77f6ec) keep the latency, the interfaces and the units, so they are not
@@ -380,9 +471,11 @@ assertions, the spare cells, the ECO stage or the timing of scan chain 0's
 ports against ``cfg_clk``, which leave the function, the ports and the
 pipeline as they are.
 
-Revision 2 (release 1.1) changes the function itself: a channel at full
-scale always sets its mask bit, and the ID register reads the layout
-revision. The Kannur-GTD specification records it as a change after freeze
+Revision 2 (release 1.1) changes the function itself. A channel at full
+scale always sets its mask bit, and the ID register reads 0x4754_4402, whose
+low byte is the revision of the function (case P5). Releases 1.1, 1.2 and
+1.3 share that revision, and each layout is named by its release. The
+Kannur-GTD specification records the change as a change after freeze
 (section 10.2). It adds one register per channel beside the edge-10 band
 distances and keeps the latency, the interfaces and the units, and it was
 made in the metal layers with the spare cells, so it reopens no row of this

@@ -41,9 +41,10 @@ Run                                        Verdict                              
 commit, empty HOME)
 =========================================  ======================================================  =======
 
-The lock check is not applicable in these runs: it compares the project with
-the locked files, which lie beside the working folder only. In the working
-build's runs of the same inputs (run 15) it passed, and ``signoff lock``
+The lock check compares the project with the locked files, and it applies
+wherever those files lie beside the checkout. In this run's clone, outside
+the working folder, they did not, so it reported N/A here. It passed in the
+working folder's runs of the same inputs (run 15), and ``signoff lock``
 passes at the head. The release judgement notes that the kit's extra DRC
 rules were left out, as for every release of this size.
 
