@@ -50,6 +50,8 @@ define power_step
 	exit $$status
 endef
 
+# The workload runs at the release's pixel period, as in the sign-off
+# command's power check.
 power: $(POWER_DEF)
 	@case "$(STAGE)" in place|cts|route|eco) ;; \
 	  *) echo "power: FAIL, STAGE is $(STAGE), expected place, cts, route or eco"; exit 1 ;; esac
@@ -59,7 +61,7 @@ power: $(POWER_DEF)
 
 	$(call power_step,simulate,$(ACTIVITY_SIMULATE) --top kannur_gtd_tb --top activity_dump \
 	  tb/kannur_gtd_tb.sv tb/activity_dump.sv $(POWER_NETLIST) $(POWER_MODELS) \
-	  +test=workload +cases=tests/cases +vcd=$(POWER_VCD))
+	  +test=workload +cases=tests/cases +vcd=$(POWER_VCD) +period_ns=$(PIX_PERIOD_NS))
 	@grep -q '^BENCH PASS' $(POWER_DIR)/simulate.log || \
 	  { echo "power: FAIL, the workload run has no BENCH PASS, see $(POWER_DIR)/simulate.log"; exit 1; }
 	@test -s $(POWER_VCD) || { echo "power: FAIL, no VCD at $(POWER_VCD)"; exit 1; }
