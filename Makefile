@@ -295,6 +295,26 @@ $(BUILD)/eco/$(DESIGN).def: $(STAMPS)/eco.hash
 	@touch $@
 
 # ------------------------------------------------------------------------------
+# Setup slack by pipeline edge
+# ------------------------------------------------------------------------------
+# Times a stage already built, route by default, in mode func at the slow
+# corner. OpenROAD cannot read the layout tool's databases, so the stage's
+# DEF is read, and the tree stage has no extraction and uses placement
+# estimates. Nothing is rebuilt here. The power rules default STAGE to eco,
+# so route is taken unless STAGE is given.
+EDGES_STAGE = $(if $(filter command line environment,$(origin STAGE)),$(STAGE),route)
+EDGES_INPUT = $(BUILD)/$(EDGES_STAGE)/$(DESIGN)
+EDGES_SPEF  = $(if $(filter cts,$(EDGES_STAGE)),,FLOW_SPEF=$(EDGES_INPUT).spef)
+
+.PHONY: edges
+
+edges:
+	@case "$(EDGES_STAGE)" in route|cts|eco) ;; \
+	  *) echo "edges: STAGE is $(EDGES_STAGE), expected route, cts or eco"; exit 1 ;; esac
+	$(call run_stage,edges_$(EDGES_STAGE),$(FLOW_ENV) FLOW_INPUT=$(EDGES_INPUT).def $(EDGES_SPEF) \
+	  FLOW_OUTPUT=$(BUILD)/edges $(OPENROAD) -no_splash -threads 4 -exit flow/report_edges.tcl)
+
+# ------------------------------------------------------------------------------
 # GDS with the kit's cell and SRAM layouts
 # ------------------------------------------------------------------------------
 $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.hash
