@@ -187,6 +187,16 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.04
      - 16_release_1_2
+   * - 17
+     - e1835e7
+     - routing, release 1.2 at 5.556 ns
+     - -0.267
+     - -62.07
+     - +0.098
+     - 0
+     - 0 (router)
+     - 1.04
+     - 17_timing_at_180
    * - 18
      - 49bb4e8
      - RTL simulation, bench run reset_pixel
