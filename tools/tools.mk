@@ -18,7 +18,8 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -n 1; \
 # Synthesis
 # ------------------------------------------------------------------------------
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTHESIZE    = $(GATESYN) $(SYNTH_SCRIPT)
+SYNTH_AIM    ?= $(if $(filter 1.0 1.1 1.2,$(RELEASE)),,0.92)
+SYNTHESIZE    = SYNTH_AIM=$(SYNTH_AIM) $(GATESYN) $(SYNTH_SCRIPT)
 
 # ------------------------------------------------------------------------------
 # Layout, one flow script a call
