@@ -147,7 +147,7 @@ endif
 # Each stage depends on a stamp that holds the hash of its inputs, tools and
 # settings. The stamp is rewritten only when that hash changes, so a stage is
 # redone when the content of an input changes, not its date.
-INPUTS_synth     = $(SYNTH_SCRIPT) $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILE) $(SDC_HELPER) \
+INPUTS_synth     = $(SYNTH_SCRIPT) tools/tools.mk $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILE) $(SDC_HELPER) \
                    flow/common.tcl flow/report_cells.tcl
 INPUTS_floorplan = flow/common.tcl flow/floorplan.tcl $(PIN_ORDER) $(SYNTH_NETLIST)
 INPUTS_scan      = flow/common.tcl flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).def

@@ -14,6 +14,10 @@ file mkdir $output $reports
 # power tree and sizing recovery. Releases 1.0 and 1.1 build as signed off.
 set low_power [expr {$::env(FLOW_RELEASE) ni {1.0 1.1}}]
 
+# Release 1.3 is the 180 MHz grade of release 1.2: the same power measures,
+# with the SRAM clocks led further and timing repair at the shorter period.
+set speed_grade [expr {$::env(FLOW_RELEASE) ni {1.0 1.1 1.2}}]
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------

@@ -136,6 +136,12 @@ estimate_parasitics -placement
 set sram_lead   0.3
 set sram_buffer sg13g2_buf_8
 
+# At 5.556 ns the read path needs about 0.52 ns of lead as the setup check
+# credits it, which the arrivals here overstate by about 0.08 ns.
+if {$speed_grade} {
+    set sram_lead 0.62
+}
+
 # Two SRAM clock pins and a short wire need no more than the smallest
 # buffer, whose input loads the trunk net above less.
 if {$low_power} {
@@ -193,16 +199,37 @@ foreach sram $srams {
     $buffer setLocation [expr {$clock_x - [$master getWidth] / 2}] $clock_y
     $buffer setPlacementStatus PLACED
 
+    # The SRAM must stay behind its lane's clock gate, and off the gate's
+    # own output: the gate is a small cell, and the SRAM branches' long
+    # wires there delayed a whole lane's tree by 0.6 ns. Where no net below
+    # the gate gives the lead, the SRAM takes the net with the most.
     set level 1
+    set best_net NULL
+    set best_arrival 1e9
     while {1} {
         if {$net eq "NULL"} {
             error "cts: no tree net above [$sram getName]'s read-data registers leads by $sram_lead ns"
         }
         set driver [driver_of $net]
+        if {$driver ne "NULL" && [[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+            if {$best_net eq "NULL"} {
+                error "cts: no tree net below [$sram getName]'s clock gate has a free fanout"
+            }
+            set net $best_net
+            set arrival $best_arrival
+            [$buffer findITerm A] connect $net
+            puts [format "cts: %s leads its registers by %.3f ns, short of %.3f ns" \
+                [$sram getName] [expr {$earliest - $arrival}] $sram_lead]
+            break
+        }
         if {[load_count $net] < 8} {
             [$buffer findITerm A] connect $net
             estimate_parasitics -placement
             set arrival [clock_arrival "[$sram getName]/B_CLK"]
+            if {$arrival < $best_arrival} {
+                set best_net $net
+                set best_arrival $arrival
+            }
             if {$arrival <= $earliest - $sram_lead} break
             [$buffer findITerm A] disconnect
         }
@@ -216,6 +243,68 @@ foreach sram $srams {
     puts [format "cts: %s on %s, %d levels above the leaves, %.3f ns against %.3f ns at its registers" \
         [$sram getName] [$net getName] $level $arrival $earliest]
 }
+
+# ------------------------------------------------------------------------------
+# Read-data register clocks
+# ------------------------------------------------------------------------------
+# Where the tree below a lane's gate is too shallow for an SRAM to lead its
+# read-data registers by read_lead, the registers take their clock through a
+# buffer of their own on each leaf net. Their outputs have about 2 ns to
+# spare at 5.556 ns, so the later launch costs nothing. Routing has taken up
+# to 0.04 ns from the lead measured here, hence the margin over sram_lead.
+if {$speed_grade} {
+    set read_lead [expr {$sram_lead + 0.08}]
+    set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+    estimate_parasitics -placement
+    foreach sram $srams {
+        set registers [read_registers $sram]
+        set arrival [clock_arrival "[$sram getName]/B_CLK"]
+        set index 0
+        for {set pass 0} {1} {incr pass} {
+            set earliest 1e9
+            foreach register $registers {
+                set earliest [expr {min($earliest, [clock_arrival "[$register getName]/CLK"])}]
+            }
+            if {$pass == 0} {
+                set first_lead [expr {$earliest - $arrival}]
+            }
+            if {$earliest - $arrival >= $read_lead || $pass == 2} break
+
+            # One buffer more on each of the registers' clock nets
+            set leaves [dict create]
+            foreach register $registers {
+                set clock_pin [$register findITerm CLK]
+                dict lappend leaves [$clock_pin getNet] $clock_pin
+            }
+            dict for {leaf pins} $leaves {
+                set name "[$sram getName]__read_clock_$index"
+                set buffer [odb::dbInst_create $block $delay_master $name]
+                set read_clock [odb::dbNet_create $block "${name}_net"]
+                $read_clock setSigType CLOCK
+                set sum_x 0
+                set sum_y 0
+                foreach pin $pins {
+                    lassign [pin_centre $pin] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    $pin disconnect
+                    $pin connect $read_clock
+                }
+                [$buffer findITerm A] connect $leaf
+                [$buffer findITerm X] connect $read_clock
+                $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+                $buffer setPlacementStatus PLACED
+                incr index
+            }
+            estimate_parasitics -placement
+        }
+        if {$index > 0} {
+            puts [format "cts: %s read-data registers behind %d buffers of their own, lead %.3f ns, was %.3f ns" \
+                [$sram getName] $index [expr {$earliest - $arrival}] $first_lead]
+        }
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
 
