@@ -244,6 +244,13 @@ foreach sram $srams {
         [$sram getName] [$net getName] $level $arrival $earliest]
 }
 
+detailed_placement
+estimate_parasitics -placement
+
+if {$low_power} {
+    source [file join [file dirname [info script]] tree_sizes.tcl]
+}
+
 # ------------------------------------------------------------------------------
 # Read-data register clocks
 # ------------------------------------------------------------------------------
@@ -252,6 +259,8 @@ foreach sram $srams {
 # buffer of their own on each leaf net. Their outputs have about 2 ns to
 # spare at 5.556 ns, so the later launch costs nothing. Routing has taken up
 # to 0.04 ns from the lead measured here, hence the margin over sram_lead.
+# This follows the sizing of the tree, which would otherwise let every
+# branch slip as late as the delayed registers.
 if {$speed_grade} {
     set read_lead [expr {$sram_lead + 0.08}]
     set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -303,13 +312,7 @@ if {$speed_grade} {
                 [$sram getName] $index [expr {$earliest - $arrival}] $first_lead]
         }
     }
-}
-
-detailed_placement
-estimate_parasitics -placement
-
-if {$low_power} {
-    source [file join [file dirname [info script]] tree_sizes.tcl]
+    detailed_placement
 }
 
 # ------------------------------------------------------------------------------
