@@ -953,8 +953,9 @@ lanes hold four times as many.
        slope copy for the slope
      - Lane clock
    * - ``gtd_aligner``
-     - ``weight_left_e4``, ``weight_right_e4``
-     - 27
+     - ``weight_left_e4``, ``weight_right_e4`` (the right weight twice from
+       release 1.3 on, 27 flops before)
+     - 39
      - 6
      - ``offset_load_e3`` of the channel
      - Lane clock
@@ -1027,8 +1028,8 @@ lanes hold four times as many.
      - Status capture or pixel domain in reset, or configuration reset
      - ``cfg_clk``
 
-In all, 903 ``pix_clk`` flops sit behind 151 gates and 220 ``cfg_clk`` flops
-behind 32, and the synthesized netlist holds 187 gates with the four lane
+In all, 951 ``pix_clk`` flops (903 in release 1.2) sit behind 151 gates and
+220 ``cfg_clk`` flops behind 32, and the synthesized netlist holds 187 gates with the four lane
 gates. The register port's groups are gated too, although a ``cfg_clk`` flop
 draws about a third of the clock power of a ``pix_clk`` flop. Its 220 flops
 drew 0.47 mW in release 1.1's power table, 2.1 to 2.2 uW each, and in the
@@ -1781,6 +1782,16 @@ data never changes still draws 5 to 6.3 uW at its clock pin. The 1,123 flops
 that are now gated drew 6.4 mW in that table. The function is revision 2's,
 bit for bit. Every register keeps its name, reset value and keep attribute,
 the latency and the ports are unchanged, and the lane gates are as before.
+
+Release 1.3 holds each lane's right weights twice in ``gtd_aligner``, one
+copy for the previous golden row's product and one for the current row's,
+each loading the same ``fx_e3`` through the same gate (8 flops a gate). The
+reason is the stage report of the 180 MHz build (run 19): synthesized for
+5.556 ns, the multipliers read some right weight bits from up to 29 pins
+behind buffers, over the datapath fanout limit of 24. With the copies the
+largest datapath fanout is 23. The 48 new flops are on the scan chains like
+every other, the function and latency are unchanged, and the routed netlist
+is proved equal to the changed RTL.
 
 Verification
 ============

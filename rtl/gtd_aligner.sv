@@ -32,7 +32,7 @@ module gtd_aligner #(
   (* keep *) logic [2:0]      offset_load_e3;
   (* keep *) logic [2:0]      offset_load_e4;
   (* keep *) logic [2:0][4:0] weight_left_e4;
-  (* keep *) logic [2:0][3:0] weight_right_e4;
+  (* keep *) logic [2:0][1:0][3:0] weight_right_e4;
   (* keep *) logic [2:0][4:0] weight_upper_e5;
   (* keep *) logic [2:0][3:0] weight_lower_e5;
 
@@ -99,11 +99,13 @@ module gtd_aligner #(
       end
     end
 
+    // The right weight is held twice, once for each row's product, so that
+    // no bit drives more than 24 inputs of the multipliers.
     always_ff @(posedge right_clk[ch] or negedge rst_n) begin
       if (!rst_n) begin
         weight_right_e4[ch] <= '0;
       end else begin
-        weight_right_e4[ch] <= fx_e3;
+        weight_right_e4[ch] <= {2{fx_e3}};
       end
     end
 
@@ -181,8 +183,8 @@ module gtd_aligner #(
 
   always_ff @(posedge clk) begin
     for (int ch = 0; ch < 3; ch++) begin
-      h0_e5[ch] <= weight_left_e4[ch] * prev_e4[ch] + weight_right_e4[ch] * prev_next_e4[ch];
-      h1_e5[ch] <= weight_left_e4[ch] * gold_e4[ch] + weight_right_e4[ch] * gold_next_e4[ch];
+      h0_e5[ch] <= weight_left_e4[ch] * prev_e4[ch] + weight_right_e4[ch][0] * prev_next_e4[ch];
+      h1_e5[ch] <= weight_left_e4[ch] * gold_e4[ch] + weight_right_e4[ch][1] * gold_next_e4[ch];
     end
   end
 

@@ -7,7 +7,7 @@ rtl/gtd_sequencer.sv
 rtl/gtd_sram_256x32.sv
 rtl/gtd_line_buffer.sv
 rtl/gtd_clock_gate.sv
-rtl/gtd_aligner.sv
+releases/1.2/rtl/gtd_aligner.sv
 rtl/gtd_gain.sv
 rtl/gtd_window.sv
 rtl/gtd_gradient_tolerance.sv
