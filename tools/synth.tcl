@@ -84,12 +84,10 @@ set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp
 # ------------------------------------------------------------------------------
 # The 180 MHz grade aims below its period, since placement, the tree's skew
 # and the wires took up to 0.3 ns from paths that synthesis met.
-set effort medium
 if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
     set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
-    set effort high
 }
-synthesize -effort $effort -stages $output/stages
+synthesize -effort medium -stages $output/stages
 
 report_results                > $reports/synth_results.rpt
 report_cell_usage             > $reports/synth_cells.rpt
