@@ -14,6 +14,21 @@ kannur_gtd,setup_slack_ns,0.341923
 kannur_gtd,synth_cells,58463
 kannur_gtd,timed_endpoints,33951
 kannur_gtd,wire_length_um,3.56516e+06
+kannur_gtd-180,bench_latency_cycles,16
+kannur_gtd-180,bench_pixels_per_cycle,4
+kannur_gtd-180,cell_area_um2,1.05636e+06
+kannur_gtd-180,core_area_um2,3.38718e+06
+kannur_gtd-180,die_area_um2,3.55932e+06
+kannur_gtd-180,excepted_endpoints,4164
+kannur_gtd-180,exceptions,10
+kannur_gtd-180,hold_slack_ns,0.131698
+kannur_gtd-180,max_delays_ns,65.556
+kannur_gtd-180,period_ns,5.556
+kannur_gtd-180,power_mw,220.115
+kannur_gtd-180,setup_slack_ns,0.091545
+kannur_gtd-180,synth_cells,58712
+kannur_gtd-180,timed_endpoints,34752
+kannur_gtd-180,wire_length_um,3.52916e+06
 kannur_gtd-lp,bench_latency_cycles,16
 kannur_gtd-lp,bench_pixels_per_cycle,4
 kannur_gtd-lp,cell_area_um2,1.03523e+06
