@@ -207,3 +207,13 @@ decided something is listed in the last column.
      - -
      - -
      - 18_reset_pixel_race
+   * - 19
+     - fc4626d
+     - attempt 1 at 5.556 ns, sign-off of the working build
+     - +0.092
+     - 0
+     - +0.132
+     - 0
+     - 0 (deck)
+     - 1.06
+     - 19_attempt_1_180
