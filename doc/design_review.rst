@@ -395,8 +395,10 @@ Mutant survivors
 
 The mutant check of the sign-off command runs on its default draw, which
 numbers the mutants by the expressions of the RTL, so a change of the RTL
-moves the numbers. On release 1.2's RTL the check kills all 30 mutants of
-the datapath and 17 of 20 in control logic. All three survivors sit on the
+moves the numbers. On release 1.2's RTL, and again on release 1.3's, whose
+only change holds the right weights twice, the check kills all 30 mutants of
+the datapath and 17 of 20 in control logic, with the same three survivors
+under the same numbers. All three survivors sit on the
 valid flags that hold a lane's clock gate open, and none is in the settings
 gates, whose mutants are all killed. Two of them survived the draw of
 release 1.0 (RTL of commit af963a4, and again with the lane gate assertions
@@ -409,15 +411,17 @@ each draw.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 8 26 26 16
+   :widths: 16 7 7 7 24 24 15
 
    * - Mutant
+     - Release 1.3
      - Release 1.2
      - Release 1.0
      - Effect
      - Covered by
      - Mutant check
    * - ``g_lane[1].u_lane.valid_e10`` stuck at 1
+     - 94
      - 94
      - 96
      - Reachable. Lane 1's enable is always high, so its lane clock never
@@ -431,6 +435,7 @@ each draw.
        assertions (the sign-off command's help, section mutants) and no
        output port differs.
    * - ``g_lane[2].u_lane.valid_e3`` never reset
+     - 103
      - 103
      - 110
      - No port differs. When a pixel reset starts while the flag is high,
@@ -449,6 +454,7 @@ each draw.
        ``reset_pixel`` run starts resets while the flag is high.
      - Survives, as no output differs.
    * - ``g_lane[3].u_lane.valid_e8`` stuck at 1
+     - 107
      - 107
      - none
      - Of the same kind as ``valid_e10`` in lane 1. Lane 3's clock gate is

@@ -632,7 +632,8 @@ registers, as many levels up as needed for the macro clock to arrive at least
 0.3 ns before the earliest of them (three levels in the first tree). The
 early macro clock also eases hold at the macro inputs. The macros of a lane
 and their read-data registers hang below that lane's clock gate. The budget
-is derived in section 9.
+is derived in section 9, and that of the 180 MHz grade, whose macro clocks
+lead by 0.62 ns, in section 14.2.
 
 Clocks, resets and crossings
 ============================
@@ -652,7 +653,7 @@ inside the block.
      - Mode shift
      - Domain
    * - ``pix_clk``
-     - 6.25 ns
+     - 6.25 ns, 5.556 ns from release 1.3 on (section 14)
      - 40 ns
      - Streams, lanes, outputs, pixel part of the sequencer
    * - ``cfg_clk``
@@ -2136,3 +2137,137 @@ most of the leaf nets under the gates switch once a tile. The tree has more
 buffers than release 1.1's, but most are ``sg13g2_buf_2``, and those under
 the settings gates switch only when their gate opens. The logic is within
 0.3 mW of release 1.1's.
+
+Speed grade of 180 MHz
+======================
+
+Release 1.3 runs ``pix_clk`` at 5.556 ns (180 MHz) in mode func, with the
+function, latency, pins and outline of release 1.2. ``cfg_clk`` stays at
+20 ns, scan shift at 40 ns, and the port budgets keep their nanoseconds,
+since they are the adjacent hub's timing. The testbench keeps its 6.25 ns
+clock, because its vectors time three operations between the two clocks for
+that ratio, so the design description gives ``pix_clk`` a period of 6.25 ns
+and a target of 5.556 ns, and the constraints time 5.556 ns. The figures
+below are derived for the slow corner with the 5% derates. The run records
+"Release 1.2 at 5.556 ns, before any change" and "Attempt 1 at 5.556 ns"
+give the measured figures.
+
+Stage budgets
+-------------
+
+The budget of one register-to-register stage is set out below. Clock skew
+is the allowance for a stage whose two registers sit on different branches
+of a lane's tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ns
+     - Remaining
+   * - Period
+     - 5.556
+     - 5.556
+   * - Setup uncertainty
+     - 0.19
+     - 5.366
+   * - Scan-flop setup
+     - 0.34
+     - 5.026
+   * - Clock-to-output of the launching register
+     - 0.47
+     - 4.556
+   * - Clock skew against the stage (allowance)
+     - 0.10
+     - 4.456
+
+Each arithmetic stage thus has about 4.46 ns for its logic and wires,
+against 5.14 ns at 6.25 ns. The stage report requires each arithmetic
+stage's worst path to use at least half the period, 2.78 ns, so that no
+stage is left idle. Stages 9 and 11 (Sobel magnitude, band and score) held
+30 to 36 cells of drive strength 1 in a row at 4.7 to 4.8 ns when
+synthesized for the whole period. Synthesis for release 1.3 therefore aims
+at 92% of the period (5.11 ns), which leaves room for placement, the tree's
+skew and the derates.
+
+The port budgets leave less inside the block than at 6.25 ns. An input has
+5.556 - 2.5 - 0.19 - 0.30 - 0.3 = 2.27 ns for its wire and the few gates of
+the row counters, and an output 5.556 - 2.8 - 0.19 - 0.3 - 0.4 = 1.87 ns
+for its wire from the output register, with the same estimates of the port
+register's offset from the mean (0.3 ns) and of the clock-to-output time
+(0.4 ns) as in section 9.5. The register port keeps about 9.8 ns.
+
+Macro clock lead
+----------------
+
+Every macro is read in every cycle, and its data output changes again
+within one cycle of the next read, so the read path has exactly one period
+from the macro's clock to its read-data register. Starting the read a cycle
+earlier would not relax it. The path is budgeted below from the kit's
+abstract model, so every figure of it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ns
+     - Remaining
+   * - Period
+     - 5.556
+     - 5.556
+   * - B_CLK to B_DOUT with the 5% derate
+     - 5.56
+     - -0.004
+   * - Setup uncertainty
+     - 0.19
+     - -0.194
+   * - Scan-flop setup
+     - 0.32
+     - -0.514
+   * - Macro clock lead over its read-data registers, as the setup check
+       credits it, at least
+     - +0.52
+     - 0.006
+
+The setup check credits the lead from the macro clock's late arrival to the
+register clock's early arrival, with the reconvergence credit. The flow's
+clock report counts late arrivals on both sides, which reads 0.05 to 0.08 ns
+more, so the flow aims at 0.62 ns in its own arrivals. Each macro's clock
+buffer is hung above the leaf buffers of its read-data registers, as many
+levels up as that aim needs, but never on or above its lane's clock gate:
+the macro must stay behind the gate, and the gate's small cell would slow
+its whole lane if it drove the macro branches' long wires. Where a lane's
+tree below the gate is too shallow for the aim, the read-data registers of
+that macro take their clock through one or two buffers of their own on each
+of their leaf nets, until they lag the macro clock by 0.70 ns in the flow's
+arrivals (0.08 ns over the aim, which routing has taken from the lead).
+These buffers go in after the tree's power sizing, so that the sizing does
+not let other branches slip as late as the delayed registers.
+
+The delayed read-data registers are the only deliberate offset in the tree.
+They serve the SRAM read paths. Their own outputs pay for it, and those
+paths had 1.9 ns or more to spare at 5.556 ns (the run record of release
+1.2 at 5.556 ns). The macro inputs pay for the lead itself: their worst
+path had 1.66 ns to spare there, and the early macro clock widens their
+hold margin at the same time.
+
+Fanout
+------
+
+The faster multipliers of release 1.3 read each right weight bit of the
+aligner from more pins than at 6.25 ns, up to 29 behind buffers, against the
+datapath fanout limit of 24. Each lane therefore holds its right weights
+twice (section 10.2), one copy for each row's product, and the largest
+datapath fanout is 23.
+
+Power budget
+------------
+
+The workload power goal of release 1.3 is 229 mW at 180 MHz. Release 1.2
+drew 194.2 mW at 160 MHz, which scales to 218.5 mW at 180 MHz, and 5% is
+added for the sizing that a faster grade needs. A timing tree like release
+1.1's would cost about 6.4 mW of the 10.5 mW left, so release 1.3 keeps
+release 1.2's power tree, with its ``sg13g2_buf_2`` leaves and slew sizing,
+and wins its macro leads inside it.
