@@ -429,7 +429,7 @@ READBACK_ENV     = $(FLOW_ENV) FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).def FLOW_VIEWS=
                    FLOW_OUTPUT=$(READBACK)
 TIMER            = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 
-.PHONY: readback views
+.PHONY: readback views picture
 
 define build_handoff_views
 	@rm -rf $(HANDOFF)
@@ -467,6 +467,11 @@ readback: handoff
 	$(call run_stage,readback_model_fast,$(READBACK_ENV) FLOW_READBACK=model FLOW_CORNER=fast \
 	  FLOW_SPEF=$(HANDOFF)/$(DESIGN)_min.spef $(TIMER) flow/readback.tcl)
 	cat $(READBACK)/readback_slow.rpt $(READBACK)/readback_fast.rpt > $(HANDOFF)/readback.rpt
+
+# The README's picture of the final layout
+picture: $(FINAL_DIR)/$(DESIGN).def
+	FLOW_INPUT=$< FLOW_PICTURE=$(abspath runs/layout.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 # The views that are committed, for the rebuilt check of the sign-off command
 views: handoff
