@@ -299,7 +299,8 @@ Total (mW)                          218.87      220.11
 ==================================  ==========  ==========
 
 The right weight copies, the faster synthesis and the macro and read-data
-register buffers cost 1.2 mW against release 1.2 scaled to 180 MHz
+register buffers cost 1.24 mW against run 17 (release 1.2's RTL and flow at
+180 MHz), and the whole grade 1.6 mW against release 1.2 scaled to 180 MHz
 (218.5 mW). The workload run of the power check took the 5.556 ns period:
 it ended at 52.6 us, against 59 us at the bench's own 6.25 ns.
 
