@@ -180,13 +180,18 @@ $register setLocation $register_x $register_y
 
 # The second flop's scan input is taken from the first flop's output, which
 # makes a partly stitched design from an unstitched one and a fork from a
-# stitched one.
+# stitched one. A second flop that already follows the first on its chain
+# would make no fork, so it is passed over.
 set pair {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
     set output [$inst findITerm Q]
     if {[llength $pair] == 0 && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+      continue
+    }
+    if {[llength $pair] == 1 &&
+        [[$inst findITerm SCD] getNet] eq [[[lindex $pair 0] findITerm Q] getNet]} {
       continue
     }
     lappend pair $inst
