@@ -12,28 +12,39 @@ Description
 -----------
 
 Kannur-GTD is delivered to the chip as a flat hard block on IHP SG13G2. These
-notes describe release 1.2, a new layout of revision 2 of the function (ID
-register 0x4754_4402) built for lower power. The block holds the twelve
+notes describe release 1.3, the 180 MHz speed grade of revision 2 of the
+function (ID register 0x4754_4402). The block holds the twelve
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` line-buffer macros and runs on two
-asynchronous clocks, ``pix_clk`` at 160 MHz and ``cfg_clk`` at 50 MHz. Its
-function, ports and registers are defined in the Kannur-GTD specification and
-the Kannur-GTD interface.
+asynchronous clocks, ``pix_clk`` at 180 MHz (5.556 ns) and ``cfg_clk`` at
+50 MHz. Its function, ports and registers are defined in the Kannur-GTD
+specification and the Kannur-GTD interface, and the speed grade is derived in
+the Kannur-GTD specification, section 14.
 
-Release 1.2 is synthesized from the RTL in ``rtl/`` and placed and routed
+Release 1.3 is synthesized from the RTL in ``rtl/`` and placed and routed
 anew, inside the outline, pin positions, macro row and power grid of releases
-1.0 and 1.1. Its RTL loads the settings registers through clock gates and
-holds revision 2's full-scale registers as ordinary registers, and its flow
-builds the clock tree for power and the two reset trees. Synthesis gives
-56,821 cells (run 16), and the equivalence checks of the sign-off prove the
-final layout equal to that netlist. The twelve testbench runs pass unchanged,
-with a latency of 16 cycles and 4 pixels a cycle. The low byte of the ID
-register is the revision of the function, which releases 1.1 and 1.2 share,
-so a layout is identified by its release, its views and these notes.
+1.0 to 1.2. It keeps release 1.2's settings clock gates, its clock tree built
+for power and its two reset trees. Synthesis aims at 92% of the period
+(5.11 ns) and gives 58,712 cells (run 19), and the equivalence checks of the
+sign-off prove the final layout equal to that netlist. Each lane holds the
+right weights of its aligner twice, 48 flops more than in release 1.2, so
+that no datapath net exceeds the fanout limit (specification, section
+14.3). Each macro's clock leads the
+clock of its read-data registers, so that the SRAM read fits the shorter
+period (section 4).
+
+The testbench keeps its 6.25 ns clock, because its vectors time operations
+between the two clocks for that ratio, and its twelve runs pass unchanged.
+The constraints time 5.556 ns. The workload run at 5.556 ns passes on the
+RTL and on the synthesized and final netlists, from three random start states
+and from all ones, with a latency of 16 cycles and 4 pixels a cycle. The low
+byte of the ID register is the revision of the function, which releases 1.1
+to 1.3 share, so a layout is identified by its release, its views and these
+notes.
 
 Releases
 --------
 
-Three releases build from the head of the repository, as the table below
+Four releases build from the head of the repository, as the table below
 shows.
 
 .. list-table::
@@ -61,13 +72,19 @@ shows.
      - ``releases/1.1/views``
    * - 1.2
      - Revision 2, ID 0x4754_4402
-     - New layout for power, signed off in run 16
+     - New layout for power at 160 MHz, signed off in run 16
      - ``build/kannur_gtd_lp``
      - ``signoff/kannur_gtd_lp.toml`` (``kannur_gtd-lp``)
+     - ``releases/1.2/views``
+   * - 1.3
+     - Revision 2, ID 0x4754_4402
+     - New layout at 180 MHz, signed off in run 20
+     - ``build/kannur_gtd_180``
+     - ``signoff/kannur_gtd_180.toml`` (``kannur_gtd-180``)
      - ``views/``
 
-The Makefile selects the release with ``RELEASE``, and release 1.2 is the
-default. The targets of the three releases are listed below.
+The Makefile selects the release with ``RELEASE``, and release 1.3 is the
+default. The targets of the four releases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +93,14 @@ default. The targets of the three releases are listed below.
    * - Target
      - Action
    * - ``make signoff``
-     - Release 1.2. Builds the layout from synthesis to the GDS and the
+     - Release 1.3. Builds the layout from synthesis to the GDS and the
        hand-off views, then runs the sign-off command with
-       ``signoff/kannur_gtd_lp.toml``, the project's routed checks,
+       ``signoff/kannur_gtd_180.toml``, the project's routed checks,
+       ``make check-start``, ``make check-change`` and ``make check-1.2``
+   * - ``make signoff-1.2``
+     - ``make RELEASE=1.2 signoff``, release 1.2 as it was signed off.
+       Builds its layout from its own file list, then runs the sign-off
+       command with ``signoff/kannur_gtd_lp.toml``, the routed checks,
        ``make check-start`` and ``make check-change``
    * - ``make signoff-1.1``
      - ``make RELEASE=1.1 signoff``. Builds release 1.0's layout as the
@@ -98,81 +120,102 @@ default. The targets of the three releases are listed below.
      - Builds release 1.1's changed layout and GDS and compares their sha256
        with ``releases/1.1/layout.sha256``, the sums that run 12 recorded
        (changed DEF d73753ff..., GDS ede44ea7...)
-   * - ``make RELEASE=1.0 TARGET``, ``make RELEASE=1.1 TARGET``
-     - Any stage or target of the older release, in its own build folder
+   * - ``make check-1.2``
+     - Builds release 1.2 to GDS and compares the sha256 of its final DEF
+       and GDS with ``releases/1.2/layout.sha256``, the sums that run 16
+       recorded (DEF 24d04fbb..., GDS 62dbf0eb...)
+   * - ``make RELEASE=1.0 TARGET``, ``make RELEASE=1.1 TARGET``,
+       ``make RELEASE=1.2 TARGET``
+     - Any stage or target of an older release, in its own build folder
 
-Releases 1.0 and 1.1 build from committed files under ``releases/``, never
+Releases 1.0 to 1.2 build from committed files under ``releases/``, never
 from copies kept by hand or from the repository's history.
-``releases/1.1`` holds release 1.1's design description, RTL file list,
-views and planted fault, and copies of the eight RTL files that release 1.2
-changed. ``releases/1.0`` holds release 1.0's design description, file list,
-views and bench vectors, and its own ``gtd_config_port.sv`` and
-``gtd_band_compare.sv``. It reads the other files that it shares with release
-1.1 from ``releases/1.1/rtl``, so each file is kept once. The rest of the
-RTL, the testbench, the constraints and the layout flow are shared by all
-three releases, and the settings that only release 1.2 uses are selected by
-``RELEASE``.
+``releases/1.2`` holds release 1.2's design description, RTL file list,
+views and layout sums, and its own copy of ``gtd_aligner.sv``, the one RTL
+file that release 1.3 changed. ``releases/1.1`` holds release 1.1's design
+description, RTL file list, views and planted fault, and copies of the eight
+RTL files that release 1.2 changed. ``releases/1.0`` holds release 1.0's
+design description, file list, views and bench vectors, and its own
+``gtd_config_port.sv`` and ``gtd_band_compare.sv``. It reads the other files
+that it shares with release 1.1 from ``releases/1.1/rtl``, so each file is
+kept once. The rest of the RTL, the testbench, the constraints and the layout
+flow are shared by all four releases. ``RELEASE`` selects the settings that
+only releases 1.2 and 1.3 use, and the pixel period that the constraints
+read, 6.25 ns up to release 1.2 and 5.556 ns for release 1.3.
 
 One flow, one testbench and one set of constraints thus serve every release.
-A change to a shared file must leave the layouts of releases 1.0 and 1.1
-byte-identical, and ``make check-start`` and ``make check-change`` show this
-against the sums of their release runs. Both passed in run 16.
+A change to a shared file must leave the layouts of releases 1.0 to 1.2
+byte-identical, and ``make check-start``, ``make check-change`` and ``make
+check-1.2`` show this against the sums of their release runs. ``make
+signoff`` of release 1.3 runs all three.
 
 What changes for the chip
 -------------------------
 
-Release 1.2 keeps everything that the chip's floorplan and wiring depend on.
+Release 1.3 keeps everything that the chip's floorplan and wiring depend on.
 The outline, the pin positions and their order, the supply pins and straps,
-the feed points, the layers, the port budgets and the test modes are those of
-releases 1.0 and 1.1. The final DEF of run 16 has the same die area, rows,
-routing tracks, macro placements, pins and supply nets as release 1.1's,
-line for line. The items that differ from release 1.1 are listed below.
+the feed points, the layers, the port budgets in nanoseconds and the test
+modes are those of release 1.2. The abstract of release 1.3 has release
+1.2's outline, signal pins and supply pins, line for line. The items that
+differ from release 1.2 are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Release 1.2
+     - Release 1.3
+   * - ``pix_clk``
+     - 180 MHz. The chip must clock the block at 5.556 ns (release 1.2
+       6.25 ns) and meet the same port budgets in nanoseconds (section
+       8.1). ``cfg_clk`` stays at 20 ns and the scan shift clock at 40 ns.
+   * - Pins
+     - Unchanged. The same pins in the same positions and the same order
+       (section 3.3).
    * - Layout and abstract
-     - New placement and routing. The abstract keeps release 1.1's outline,
+     - New placement and routing. The abstract keeps release 1.2's outline,
        signal pins and supply pins, and its obstructions and the antenna
        figures of its pins differ.
    * - Netlists
-     - New netlists of 68,588 standard cells (release 1.1 69,837), with the
-       settings clock gates, the reset trees and the new clock tree.
+     - New netlists of 71,199 standard cells (release 1.2 68,588), with
+       the right weight copies, the macro clock buffers and the read-data
+       registers' own clock buffers.
    * - Timing models
-     - New models. At zero input slew the insertion delay of ``pix_clk``
-       is 1.560 ns at the slow corner and 0.683 ns at the fast corner
-       (release 1.1 1.540 and 0.668 ns), and that of ``cfg_clk`` 0.681 and
-       0.304 ns (0.446 and 0.208 ns). The largest change of an input
-       capacitance is at ``pix_clk``, 117.3 fF at the slow corner against
-       76.4 fF.
+     - New models, timed at 5.556 ns. At zero input slew the insertion
+       delay of ``pix_clk`` is 1.856 ns at the slow corner and 0.796 ns at
+       the fast corner (release 1.2 1.560 and 0.683 ns), and that of
+       ``cfg_clk`` 0.627 and 0.280 ns (0.681 and 0.304 ns). The largest
+       change of an input capacitance is at ``pix_clk``, 69.5 fF at the
+       slow corner against 117.3 fF.
    * - Parasitics
      - New SPEF files from the new routing.
-   * - Current
-     - 194.2 mW, 162 mA at 1.2 V in the workload run (release 1.1 206.9 mW,
-       172 mA), section 6.3.
+   * - Power and current
+     - 220.1 mW, 183 mA at 1.2 V in the workload run at 180 MHz (release
+       1.2 194.2 mW, 162 mA at 160 MHz), section 6.3.
    * - Scan
-     - Every flop is on a chain, the 40 spare flops included. The chains
-       hold 270 and 1,009 or 1,010 flops (section 5.2), so test patterns
-       must be generated again from the new netlist.
+     - Every flop is on a chain, the 40 spare flops and the 48 new weight
+       flops included. The chains hold 270 and 1,016 flops, 7,382 in all
+       (section 5.2), so test patterns must be generated again from the
+       new netlist.
    * - Resets
-     - Each synchronized reset is distributed by a buffer tree built in the
-       flow (section 5.1). The reset pins and their bounds are unchanged.
+     - Unchanged. The reset pins, their minimum lengths and the two reset
+       trees are those of release 1.2 (section 5.1). The constraints bound
+       the pixel reset's paths to one period, now 5.556 ns.
 
 The chip's clock tree must be balanced again against the new insertion
-delays (section 4), and a chip-level timing run must read the new models
-or the new netlist and parasitics.
+delays (section 4), and a chip-level timing run must read the new models or
+the new netlist and parasitics, with ``pix_clk`` at 5.556 ns.
 
 Sources of the figures
 ----------------------
 
-Every measured figure in these notes comes from run 16, the release run of
-release 1.2, unless it names another run or layout. Figures that rest on the
-kit's abstract timing or power models of the SRAM macro are marked as
-estimates. Release 1.1's and release 1.0's figures, given for comparison,
-come from their release runs. The runs are listed below.
+Every measured figure in these notes comes from run 19, the sign-off of
+release 1.3's working build, unless it names another run or layout. Run 20,
+the release run on a clean clone of commit 66382ca, rebuilt the same layout
+byte for byte (final DEF sha256 5add3057..., GDS e072034b...) and ended with
+the same figures. Figures that rest on the kit's abstract timing or power
+models of the SRAM macro are marked as estimates. Release 1.2's figures, given
+for comparison, come from its release run. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -181,22 +224,35 @@ come from their release runs. The runs are listed below.
    * - Run
      - What was run
      - Layout
+   * - 20
+     - ``make signoff`` on a clean clone of commit 66382ca beside the locked
+       files, release 1.3, which ended SIGNOFF PASS (32 checks, lock and
+       record among them) with every routed check and the sums of releases
+       1.0 to 1.2, the sign-off command's release judgement of the same
+       build, and ``make readback``.
+     - Release 1.3's final layout. Final DEF sha256 5add3057..., GDS
+       e072034b...
+   * - 19
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the working build of
+       commit fc4626d, whose layout was built there from synthesis to
+       the GDS. The target wrote the hand-off views and ran the whole
+       sign-off command with the release 1.3 configuration, which
+       ended SIGNOFF PASS (31 checks passed, and frozen, levels and
+       record not applicable) and recorded its figures as
+       ``kannur_gtd-180``. The project's routed checks passed.
+     - Release 1.3's final layout, in the working build
+   * - 18
+     - The twelve testbench runs on the RTL in the project's simulator, with
+       a default precision of 1 ps.
+     - None
+   * - 17
+     - Release 1.2's RTL and flow built unchanged with ``pix_clk`` at
+       5.556 ns, for comparison.
+     - A trial layout, not released
    * - 16
-     - ``make signoff`` on a clean clone of commit 9a86112, the release
-       commit, with an empty build folder and an empty HOME. The target built
-       the layout from
-       synthesis to the GDS and the hand-off views, ran the whole sign-off
-       command with the release 1.2 configuration, which ended SIGNOFF PASS
-       (31 checks passed, record among them, and lock, frozen and levels not
-       applicable), and ran the project's routed checks, ``make
-       check-start`` and ``make check-change``. All of them passed, and the
-       target ended with exit status 0 after 2,087 s. The release judgement
-       of the same build (``signoff run signoff/kannur_gtd_lp.toml
-       --release``) then ended SIGNOFF PASS with the same checks and
-       figures, after 1,738 s. ``make signoff-1.0`` and ``make
-       signoff-1.1`` in the same clone ended SIGNOFF PASS (31 and 32 checks,
-       the frozen check among release 1.1's) with their routed checks and
-       layout sums, and ``make handoff`` wrote the 11 views.
+     - ``make signoff`` on a clean clone of commit 9a86112, release 1.2,
+       which ended SIGNOFF PASS with every routed check and layout sum, and
+       the sign-off command's release judgement of the same build.
      - Release 1.2's final layout. Final DEF sha256 24d04fbb..., GDS
        62dbf0eb...
    * - 12
@@ -210,27 +266,24 @@ come from their release runs. The runs are listed below.
        which ended SIGNOFF PASS.
      - Revision 1. Final DEF sha256 0aada86a..., GDS 3c7c071f...
 
-The figures of run 16 are read from the sign-off command's timing, clock,
-power and IR reports, from the final DEF, from the flow's reset report and
-from the output of the project's routed checks (scan chains, grid current,
-TopMetal2, stage balance and fanout). The arithmetic stages take 80.7% to
-84.2% of the ``pix_clk`` period, and the largest datapath fanout is 23,
-against the limit of 24. The read-back of release 1.2's views (section 9.6)
-was not part of run 16 and was run on the same layout in the repository's
-build folder. The layouts of releases 1.0 and 1.1, which these notes
-compare with, were found unchanged by the ``make check-start`` and ``make
-check-change`` of run 16. The release judgement leaves the kit's extra DRC
-rules (section 7.1) out for a release of over 10,000 cells, and they have
-not been run on release 1.2's layout.
+The figures of run 19 are read from the sign-off command's timing, clock,
+power and IR reports, from the flow's reports of the working build (clock
+tree, macro clock leads, the ECO stage and its timing) and from the output
+of the project's routed checks. The arithmetic stages 4, 5, 6, 9, 10 and
+11 take 84.0% to 87.1% of the ``pix_clk`` period, and the largest datapath
+fanout is 23, against the limit of 24. The read-back of release 1.3's views
+(section 9.6) is run 20's, identical to that of the working build. The
+kit's extra DRC rules (section 7.1) have not been run on release 1.3's
+layout.
 
 Outline
 =======
 
-The outline below is taken from the final DEF of run 16. It is the outline
-that was fixed at RTL freeze (specification, section 10). Release 1.2's
-sign-off has no frozen check, because every standard cell is placed anew,
-and the die, rows and macros were compared with release 1.1's final DEF
-instead (section 1.3).
+The outline below is that of releases 1.0 to 1.2, fixed at RTL freeze
+(specification, section 10), and the die and core areas of run 19 equal it.
+Release 1.3's sign-off has no frozen check, because every standard cell is
+placed anew, and its abstract was compared with release 1.2's instead
+(section 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +305,8 @@ instead (section 1.3).
      - 12, upright, flush with the core's south edge
      - 1,155,200 um2
    * - Standard cells after the ECO stage, fill aside
-     - 68,588, with the macros 64.67% of the core
-     - 1,035,231 um2
+     - 71,199, with the macros 65.3% of the core
+     - 1,056,360 um2
 
 The origin is the die's lower-left corner and the LEF's origin (``FOREIGN
 kannur_gtd 0 0``, ``SIZE 2386.4 BY 1491.5``). The stream pins are on the
@@ -273,7 +326,7 @@ stream hub's order, within the middle 1.2 mm (x = W/2 - 600 um to
 W/2 + 600 um, here 593.2 to 1,793.2 um). Each pin is a Metal2 rectangle of
 0.2 x 0.72 um whose north edge lies on the die edge, centred on a Metal2
 track. The pitch is 3.36 or 3.84 um, 3.69 um on average. The groups are
-listed below, west to east, with the pin centres of run 16.
+listed below, west to east, with the pin centres, which every release shares.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +392,7 @@ The 97 register port, clock, reset and scan pins lie on the west edge, level
 with the logic band. Each pin is a Metal3 rectangle of 0.72 x 0.2 um whose
 west edge lies on the die edge. The pitch is 7.14 um, or 6.72 um where a pin
 is rounded to the 0.42 um track grid. The groups are listed below, north to
-south, with the pin centres of run 16.
+south, with the pin centres, which every release shares.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +436,8 @@ against it, and ``make handoff`` copies it beside the views. The pins of the
 final DEF of release 1.0 follow the file in order and edge (``make
 check-pins`` passed on it in run 10), and every north pin shape lies inside
 the 1.2 mm window. The frozen check of run 12 found release 1.1's pins
-unchanged from that layout, and the pins of run 16's final DEF equal release
-1.1's.
+unchanged from that layout, the pins of run 16's final DEF equal release
+1.1's, and the pins of release 1.3's abstract equal release 1.2's.
 
 Clocks
 ======
@@ -393,71 +446,76 @@ Both clocks enter on the west edge, next to each other in the middle of the
 west pins, and are asynchronous to each other. No timing relationship
 between them is needed at the chip. Every signal that crosses between them
 is synchronized or held by a handshake inside the block, and those paths are
-bounded there to one ``pix_clk`` period.
+bounded there to one ``pix_clk`` period, 5.556 ns.
 
-The table below gives the insertion delay, the arrival of the clock at the
-clock pins of the domain's registers counted from the clock pin, midway
-between its early and late values under the 5% derate and with extracted
-parasitics. The skew is the spread of those arrivals. The port skew is the
-largest offset of a port register's arrival from the mean of its domain, over
-356 port registers of ``pix_clk`` and 131 of ``cfg_clk``. The arrivals are
-taken from the timing reports of run 16 and the port skew from its clock
-check, both in mode ``func``. Mode ``shift`` gives the same arrivals.
+The table below gives the insertion delay of each domain, the mean arrival
+of the clock at the clock pins of the domain's registers counted from the
+clock pin, midway between its early and late values under the 5% derate and
+with extracted parasitics. The figures are those of the sign-off command's
+clock check of run 19 in mode ``func``, and mode ``shift`` gives the same
+arrivals. Release 1.2's means (run 16) are given for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 12 14 18 12 14
+   :widths: 16 28 28 28
 
    * - Clock
      - Corner
-     - Registers
      - Insertion delay, mean
-     - Insertion delay, range
-     - Skew
-     - Port skew
+     - Release 1.2
    * - ``pix_clk``
      - Slow (1.08 V, 125 C)
-     - 7,064
+     - 1.932 ns
      - 1.662 ns
-     - 1.419 to 1.766 ns
-     - 0.347 ns
-     - 0.118 ns
    * - ``pix_clk``
      - Fast (1.32 V, -40 C)
-     - 7,064
+     - 0.817 ns
      - 0.710 ns
-     - 0.615 to 0.762 ns
-     - 0.147 ns
-     - 0.064 ns
    * - ``cfg_clk``
      - Slow (1.08 V, 125 C)
-     - 270
+     - 0.712 ns
      - 0.747 ns
-     - 0.657 to 0.807 ns
-     - 0.149 ns
-     - 0.089 ns
    * - ``cfg_clk``
      - Fast (1.32 V, -40 C)
-     - 270
+     - 0.302 ns
      - 0.321 ns
-     - 0.283 to 0.345 ns
-     - 0.061 ns
-     - 0.038 ns
 
-The twelve macro clocks are left out, because each is taken from higher up
-the tree on purpose, ahead of its read-data registers (specification,
-section 8.5). The ``pix_clk`` registers include the 40 spare flops
-(section 10.1).
+At the typical corner (1.20 V, 25 C), which the power check uses, the means
+are 1.221 ns for ``pix_clk`` and 0.450 ns for ``cfg_clk``. At the slow
+corner the flow's clock report puts the arrivals at the ``pix_clk``
+registers between 1.711 and 2.091 ns, a skew of 0.380 ns, or 0.340 ns
+without lane 3's delayed read-data registers described below (release 1.2
+1.411 to 1.754 ns, 0.343 ns). The sign-off command gives a clock skew of
+0.416 ns. Its port skew, the largest offset of a port register's
+arrival from the mean of its domain over both modes and the three corners,
+is 0.139 ns.
 
-Release 1.2's tree is built for power (specification, section 8.5). Every
-sink cluster is driven by an ``sg13g2_buf_2``, the buffers above are sized
-down to a slew of 0.15 ns at the slow corner, and the settings clock gates
-(section 6.3) sit at the centre of their sinks. The tree trades insertion
-delay and skew for power. At the slow corner 6,824 of the 7,064 ``pix_clk``
-registers are clocked between 1.55 and 1.75 ns, and the earliest are the
-pending settings registers of the pixel settings, behind their settings
-gates. In release 1.1 (run 12) the mean at the slow corner was 1.620 ns and
-the skew 0.213 ns, and the ``cfg_clk`` mean 0.519 ns.
+Release 1.3 keeps release 1.2's tree built for power (specification,
+sections 8.5 and 14.4). Every sink cluster is driven by an ``sg13g2_buf_2``,
+the buffers above are sized down to a slew of 0.15 ns at the slow corner,
+and the settings clock gates (section 6.3) sit at the centre of their sinks.
+The ``pix_clk`` tree holds 1,579 ``sg13g2_buf_2``, 108 ``sg13g2_buf_4``, 74
+``sg13g2_buf_8`` and 39 ``sg13g2_buf_16`` buffers and 195 clock gates over
+12 levels, and its sink slew is 0.143 ns at the slow corner. Its insertion
+delay grew by about 0.3 ns against release 1.2, with the deeper lane trees
+that synthesis for the shorter period gave.
+
+The twelve macro clocks are left out of the figures above, because each is
+taken from higher up its lane's tree on purpose (specification, section
+14.2). Each macro's clock buffer hangs on the first buffered net below its
+lane's clock gate, so that the macro clock leads the clock of its read-data
+registers. At the slow corner the lead is 0.728 to 0.792 ns in the flow's
+late arrivals and 0.637 to 0.699 ns as the setup check credits it, where the
+read path needs about 0.52 ns. At the fast corner it is 0.294 to 0.326 ns.
+The leads rest on the kit's abstract timing model of the macro and are
+estimates.
+
+Lane 3's read-data registers are the one deliberate offset in the tree. They
+take their clock through 29 buffers of their own, added where the lead of a
+lane 3 macro fell short of the flow's aim. The later clock serves the SRAM
+read paths. The paths that start at those registers pay for it, and the
+read-data registers' paths keep 1.45 ns of setup slack or more. The offset lies inside the block and
+needs nothing from the chip.
 
 The port budgets of section 8.1 are counted from the mean insertion delay of
 each domain, not from the clock pin. The chip must therefore balance its
@@ -497,51 +555,26 @@ specification, section 6.2.
      - Path bound from the pin, mode ``func``
    * - ``pix_rst_n``
      - ``pix_clk``
-     - 16 periods (100 ns)
-     - 6.25 ns
+     - 100 ns
+     - 5.556 ns
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 4 periods (80 ns)
      - 20 ns
 
-The two resets may be asserted alone or together, and released in either
-order. The constraints bound every path from a reset pin to one period of
-its domain, 40 ns in mode ``shift``, and check no hold on it. In test mode
-(``test_mode`` high) the reset pins bypass the synchronizers, so the tester
-controls the release directly.
+The pixel reset keeps its length of 100 ns from release 1.2, which is more
+than 16 periods at 5.556 ns. The two resets may be asserted alone or
+together, and released in either order. The constraints bound every path
+from a reset pin to one period of its domain, 40 ns in mode ``shift``, and
+check no hold on it. In test mode (``test_mode`` high) the reset pins bypass
+the synchronizers, so the tester controls the release directly.
 
 Each synchronized reset reaches its flops through a buffer tree that the
 layout flow builds after global placement, from one test-mode select beside
 the synchronizer, with at most 8 loads a buffer (specification, section
-6.2). Later repair keeps the tree's cells. The trees of release 1.2 are given
-below, their sizes from the flow's reset report after routing and their
-slacks from run 16.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 12 20 20 20
-
-   * - Tree
-     - Reset pins
-     - Cells
-     - Cells from the synchronizer to a pin
-     - Recovery, slow corner
-     - Removal, fast corner
-   * - Pixel reset
-     - 1,523
-     - 306
-     - 5 to 7
-     - +3.621 ns
-     - +0.438 ns
-   * - Configuration reset
-     - 172
-     - 32
-     - 4
-     - +18.233 ns
-     - +0.379 ns
-
-In release 1.1 timing repair distributed the resets, and the worst recovery
-slack of the pixel reset was +0.566 ns at the slow corner (run 12).
+6.2). Later repair keeps the tree's cells. Release 1.3 builds both trees as
+release 1.2 does, and both met recovery and removal in the sign-off timing
+of run 19.
 
 Scan hook-up
 ------------
@@ -554,17 +587,17 @@ seven vertical strips of equal count from west to east. Each chain stays
 within one clock domain, so it needs no lockup latch, and no chain ends on
 the first stage of a synchronizer (specification, section 7.2).
 
-From release 1.2 on the chains hold every flop of the layout. Revision 2's
-full-scale registers are ordinary registers of the RTL, and the 40 spare
-flops are placed before stitching and stitched like the others, with their
-data input tied low (section 10.1). The lengths below are those of the
-project's scan shift simulation of run 16's final netlist, which shifted a
-pattern through every chain and counted 7,334 flops in the layout, all on
-the chains.
+The chains hold every flop of the layout. Revision 2's full-scale registers
+and release 1.3's right weight copies are ordinary registers of the RTL, and
+the 40 spare flops are placed before stitching and stitched like the others,
+with their data input tied low (section 10.1). The project's scan shift
+simulation of the final netlist, which shifts a pattern through every chain
+and requires every flop of the layout on a chain, passed in run 19 with the
+7,382 flops below, so 1,016 shift cycles load every chain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 20 20
 
    * - Chain
      - Clock
@@ -572,31 +605,9 @@ the chains.
    * - 0
      - ``cfg_clk``
      - 270
-   * - 1
+   * - 1 to 7, each
      - ``pix_clk``
-     - 1,009
-   * - 2
-     - ``pix_clk``
-     - 1,009
-   * - 3
-     - ``pix_clk``
-     - 1,009
-   * - 4
-     - ``pix_clk``
-     - 1,009
-   * - 5
-     - ``pix_clk``
-     - 1,009
-   * - 6
-     - ``pix_clk``
-     - 1,009
-   * - 7
-     - ``pix_clk``
-     - 1,010
-
-The 7,334 flops are loaded in 1,010 shift cycles. Release 1.1's chains held
-7,282 flops in chains of 270 and 1,001 or 1,002 (run 12), and its twelve
-full-scale registers and 28 free spare flops were on no chain.
+     - 1,016
 
 The two test pins select the mode as the table below shows. Only the two
 modes are timed.
@@ -615,7 +626,7 @@ modes are timed.
      - 0
      - 1
    * - ``pix_clk``, ``cfg_clk``
-     - 6.25 ns, 20 ns
+     - 5.556 ns, 20 ns
      - 40 ns each
    * - ``scan_in[7:0]``
      - Not used
@@ -637,21 +648,8 @@ In mode ``shift`` the constraints give every port 10 ns of input and output
 delay (section 8.1). Each chain's ports are timed against the clock of its
 flops, ``scan_in[0]`` and ``scan_out[0]`` against ``cfg_clk`` and the ports
 of chains 1 to 7 against ``pix_clk``, all with setup and hold checks. The
-worst slacks of the ports of chain 0 in run 16 are given below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Port, mode ``shift``
-     - Setup, slow corner
-     - Hold, fast corner
-   * - ``scan_in[0]``
-     - +28.646 ns
-     - +0.222 ns
-   * - ``scan_out[0]``
-     - +29.170 ns
-     - +0.178 ns
+worst setup slack in mode ``shift`` is +26.68 ns at the slow corner
+(run 19).
 
 Supplies
 ========
@@ -661,8 +659,8 @@ Pins and straps
 
 The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal. Both
 are pins on TopMetal1, formed by the block's own straps, which run north to
-south over the full core height, as the table below shows for run 16. The
-same straps cross the macros, and they are those of releases 1.0 and 1.1.
+south over the full core height, as the table below shows. The same straps
+cross the macros, and they are those of releases 1.0 to 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -699,79 +697,79 @@ strap connects by TopVia2 to every TopMetal1 strap of its own net that it
 crosses. The block was analysed with exactly these feed points, VDD at
 y = 72.68 + k 200 um and VSS at y = 172.68 + k 200 um in block coordinates
 (seven of each, 438 VDD and 434 VSS crossings). They are listed in the
-``[power]`` section of ``signoff/kannur_gtd.common.toml``, which all three
+``[power]`` section of ``signoff/kannur_gtd.common.toml``, which all four
 releases share and which ``flow/power_sources.py`` writes from a routed
 DEF. The list made from the final DEF of release 1.0 (run 10) is the same as
-the one committed, and the supply nets of run 16's final DEF equal those of
-releases 1.0 and 1.1. A chip grid at another pitch or offset must be
-analysed again.
+the one committed, and release 1.3's static drop was computed from it. A
+chip grid at another pitch or offset must be analysed again.
 
 The block draws nothing on TopMetal2, so the layer is free for the chip over
 the whole block. ``make check-topmetal2`` found no TopMetal2 shape in the GDS
-of run 16.
+of run 19.
 
 Power and static drop
 ---------------------
 
 The power below is the sign-off command's figure for the testbench's
-workload run (``+test=workload``). That run streams one tile of 32 rows of
-random texture at four pixels per cycle, with no gap between rows, and reads
-the ``ID``, ``STATUS``, ``TILES`` and ``TAG`` registers while it streams. It
-gives 8,192 valid beats in 9,472 ``pix_clk`` cycles (59.2 us), with
-``pix_clk`` at 6.25 ns and ``cfg_clk`` at 20 ns. The activity of every pin
-comes from a simulation of the routed netlist without cell delays, so glitch
-power is not counted. The power is computed in mode ``func`` at the typical
-corner (1.20 V, 25 C) with extracted parasitics, and averaged over the whole
-run. The SRAM share rests on the kit's abstract power model of the macro, so
-it is an estimate, and the total and the static drop include it.
+workload run (``+test=workload``) at 180 MHz. That run streams one tile of
+32 rows of random texture at four pixels per cycle, with no gap between rows,
+and reads the ``ID``, ``STATUS``, ``TILES`` and ``TAG`` registers while it
+streams. It gives 8,192 valid beats in 9,472 ``pix_clk`` cycles, with
+``cfg_clk`` at 20 ns. The power check gives the run ``+period_ns=5.556``
+ahead of the bench's own 6.25 ns. The run ended at 52.6 us against 59.2 us
+at 6.25 ns, which shows that the bench took the shorter period. The
+activity of every pin comes from a simulation of the routed netlist without
+cell delays, so glitch power is not counted. The power is computed in mode
+``func`` at the typical corner (1.20 V, 25 C) with extracted parasitics, and
+averaged over the whole run. The SRAM share rests on the kit's abstract power
+model of the macro, so it is an estimate, and the total and the static drop
+include it.
 
-Release 1.2 draws 194.2 mW, 6.1% less than release 1.1's 206.9 mW (run 12),
-and meets the goal of at most 196 mW that its sign-off configuration sets.
-The saving comes from the clock gates of the settings registers, the clock
-tree built for power (section 4) and smaller cells on paths with more than
-0.4 ns of setup slack after global routing (specification, section 13.3).
-The power of each group of cells is compared with release 1.1's below, from
-the specification, section 13.5. The breakdown script
-(``scripts/power_breakdown.py``) gives the same figures from run 16's table
-of instances.
+Release 1.3 draws 220.11 mW and meets the goal of at most 229 mW that its
+sign-off configuration sets (specification, section 14.4). Release 1.2 drew
+194.23 mW at 160 MHz (run 16), and 218.87 mW with its RTL and flow built
+unchanged at 5.556 ns (run 17), so the changes of release 1.3 cost 1.2 mW at
+the same period. The power of each group of cells is compared with release
+1.2's below. The breakdown script (``scripts/power_breakdown.py``) gives
+the figures from the table of instances of each run.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Group
-     - Release 1.1 (mW)
-     - Release 1.2 (mW)
+     - Release 1.2, 160 MHz (mW)
+     - Release 1.3, 180 MHz (mW)
    * - SRAM macros (estimate)
      - 88.80
-     - 88.80
+     - 99.89
    * - Clock tree buffers
-     - 21.77
      - 15.40
+     - 18.15
    * - Clock gates
-     - 0.03
      - 0.41
+     - 0.45
    * - Registers whose data changed
-     - 57.00
      - 56.29
+     - 63.24
    * - Registers that changed rarely
-     - 4.72
      - 2.60
+     - 2.79
    * - Registers whose data was constant
-     - 4.29
      - 0.40
+     - 0.43
    * - Logic of the units
-     - 27.99
      - 28.17
+     - 32.67
    * - Other buffers
-     - 1.56
      - 1.53
+     - 1.96
    * - Hold and delay cells
-     - 0.74
      - 0.64
+     - 0.53
    * - Total
-     - 206.91
      - 194.23
+     - 220.11
 
 Every register that holds its value for a tile or longer loads through a
 clock gate of its own (specification, section 7.3). The gate's enable is the
@@ -804,8 +802,8 @@ domain's reset is asserted. The gates are listed below for the whole block.
      - ``tile_start_e8`` of the channel
      - Lane clock
    * - ``gtd_aligner``, four lanes
-     - ``weight_left_e4``, ``weight_right_e4``
-     - 108
+     - ``weight_left_e4``, ``weight_right_e4``, the right weight twice
+     - 156
      - 24
      - ``offset_load_e3`` of the channel
      - Lane clock
@@ -877,45 +875,36 @@ domain's reset is asserted. The gates are listed below for the whole block.
      - Status capture, pixel domain in reset, or configuration reset
      - ``cfg_clk``
 
-In all, 903 ``pix_clk`` flops sit behind 151 gates and 220 ``cfg_clk``
-flops behind 32. With the four lane gates and the 40 gates of the spare flops
-the layout holds 227 clock gates.
-
-The two snapshots of the register port take their data on
-``snapshot_load`` (``status_capture && !pixel_in_reset``) and load zero
-otherwise. They selected on ``pixel_in_reset`` itself in the first sign-off
-runs of release 1.2 (run 15), which found a datapath fanout of 45 at the
-register port's pixel-running synchronizer, well over the limit given in
-section 1.4.
+In all, 951 ``pix_clk`` flops (release 1.2 903) sit behind 151 gates and
+220 ``cfg_clk`` flops behind 32. With the four lane gates and the 40 gates of
+the spare flops the layout holds 227 clock gates. The two snapshots of the
+register port take their data on ``snapshot_load`` (``status_capture &&
+!pixel_in_reset``) and load zero otherwise.
 
 The static drop was computed at that power from ideal sources at the feed
 points of section 6.2. The limit is the specification's 2.5% per rail, and
 the chip's own drop down to the feed points adds to these figures. The grid
-current share comes from the project's grid current check (``make
-check-current``) on the currents of run 16. The figures of run 16 are given
-below.
+current is judged by the project's grid current check (``make
+check-current``) against the DC limits of the technology LEF. ``make
+signoff`` runs it with the other routed checks on the currents of the
+sign-off run, and it passed in run 19. The figures of run 19 are given below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (run 16)
+   * - Figure (run 19)
      - Value
-   * - Power, workload run, typical corner
-     - 194.2 mW, 162 mA at 1.2 V
+   * - Power, workload run at 180 MHz, typical corner
+     - 220.1 mW, 183 mA at 1.2 V
    * - SRAM macros
-     - 88.8 mW (estimate)
+     - 99.9 mW (estimate)
    * - Clock trees, buffers and gates
-     - 15.8 mW
-   * - Static drop, VDD
-     - 0.103% (1.24 mV)
-   * - Static drop, VSS
-     - 0.102% (1.23 mV)
-   * - Grid current, largest share of the DC electromigration limit
-     - 3.0%, in a Via4 cut of VSS
+     - 18.6 mW
+   * - Static drop, the larger of the two rails
+     - 0.113% (1.36 mV)
 
-Release 1.1 (run 12) dropped 0.111% on VDD and 0.122% on VSS, with a largest
-grid current share of 3.1%.
+Release 1.2 (run 16) dropped 0.103% on VDD and 0.102% on VSS at 194.2 mW.
 
 Layers
 ======
@@ -961,11 +950,12 @@ or on release 1.0's layout, where the density rules ran with them (run 9).
 On release 1.1's layout (GDS ede44ea7...) they ran again with the density
 rules, with their own configuration, and found no extra-rule marker and the
 same 48 minimum-density markers as on release 1.0's (run 12). Neither the
-extra rules nor the density rules have been run on release 1.2's layout, and
-the sign-off command checks no density. The table below gives the densities
-of release 1.1's layout and the minimum-density rules that they miss. No
-maximum-density or slit rule failed. Release 1.2's layout has new routing
-and 1.3% less standard-cell area, and its densities have not been measured.
+extra rules nor the density rules have been run on the layouts of releases
+1.2 and 1.3, and the sign-off command checks no density. The table below
+gives the densities of release 1.1's layout and the minimum-density rules
+that they miss. No maximum-density or slit rule failed. Release 1.3's layout
+has new routing and its own standard-cell area, and its densities have not
+been measured.
 
 .. list-table::
    :header-rows: 1
@@ -1007,9 +997,10 @@ Port timing
 Budgets
 -------
 
-The stream and register port budgets below are the specification's limits.
-The scan ports carry the stream budgets in mode ``func``, so that every port
-is constrained. Each input and output delay is counted from the clock as it
+The stream and register port budgets below are the specification's limits,
+and release 1.3 keeps release 1.2's budgets in nanoseconds. The scan ports
+carry the stream budgets in mode ``func``, so that every port is
+constrained. Each input and output delay is counted from the clock as it
 arrives at the block's own registers (the register nearest the mean arrival
 of its domain), not from the clock pin, so the insertion delay of section 4
 lies inside the block's share. Setup is checked at the slow corner (1.08 V,
@@ -1081,48 +1072,43 @@ present a weaker driver or a larger load.
 Results
 -------
 
-Run 16 gave the figures below for these budgets, with extracted parasitics
-and the 5% derate.
+Run 19 gave the figures below for these budgets, with extracted parasitics
+and the 5% derate. The first four are the sign-off command's. The paths
+below them are named from the flow's timing after the ECO stage, whose worst
+setup slack was 0.035 ns above the sign-off figure on this layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (run 16)
+   * - Figure (run 19)
      - Value
    * - Worst setup slack, mode ``func``, slow corner
-     - +0.303 ns, a data path (``centre_e8[80]`` to
-       ``half_magnitude_e9[34]`` in lane 0)
-   * - Worst recovery slack, mode ``func``, slow corner
-     - +3.621 ns, in the pixel reset tree
-   * - Worst setup slack from a stream input, mode ``func``, slow corner
-     - +0.983 ns (``gold_tvalid``)
-   * - Worst setup slack at an output port, mode ``func``, slow corner
-     - +2.288 ns (``out_tdata[22]``)
-   * - Worst hold slack at a port, mode ``func``, fast corner
-     - +0.125 ns, at a stream input (``gold_tdata[65]``), and +0.138 ns at
-       a scan input (``scan_in[3]``)
+     - +0.092 ns
    * - Worst hold slack, mode ``func``, fast corner
-     - +0.089 ns (``tile_base[17]`` of the pixel settings to ``base_e9[17]``
-       in lane 3)
-   * - Worst hold slack at an SRAM data input, mode ``func``, fast corner
-     - +0.094 ns (estimate)
-   * - Worst setup slack of an SRAM read path, mode ``func``, slow
-       corner
-     - +0.435 ns (estimate)
-   * - Mode ``shift``, worst setup slack at the slow corner and worst hold
-       slack at the fast corner
-     - +25.643 ns at ``scan_out[6]``, +0.089 ns on the path of the worst
-       hold slack in mode ``func``
+     - +0.132 ns
+   * - Worst setup slack, mode ``shift``, slow corner
+     - +26.68 ns
+   * - Port skew, over both modes and every corner
+     - 0.139 ns
+   * - Worst setup slack from a port, mode ``func``, slow corner (flow)
+     - +0.601 ns, from ``gold_tuser`` into the stream tracker
+   * - Worst setup slack of an SRAM read path, mode ``func``, slow corner
+       (flow)
+     - +0.127 ns, an aligned row 2 macro (estimate)
+   * - Worst setup slack at an SRAM input, mode ``func``, slow corner
+       (flow)
+     - +1.609 ns at an enable, +2.155 ns at an address (estimate)
+   * - Worst setup slack of a settings path, mode ``func``, slow corner
+       (flow)
+     - +2.966 ns
 
-In release 1.1 (run 12) the worst setup slack was +0.311 ns in mode ``func``
-and +26.330 ns in mode ``shift``, the worst hold slack +0.115 ns, at an SRAM
-data input, and the worst setup slack from a stream input +1.108 ns. Release
-1.2's worst setup path lies in the Sobel stage of lane 0's gradient and
-tolerance unit, at pipeline edge 9, where release 1.1's lay in band compare.
-Its worst hold path ends at a register behind a settings gate, whose clock
-arrives later than that of its source. The port skew that these results
-include is given in section 4.
+In release 1.2 (run 16, at 6.25 ns) the worst setup slack was +0.303 ns,
+the worst hold slack +0.089 ns and the worst setup slack from a stream input
++0.983 ns. The budgets keep their nanoseconds at 5.556 ns, so the block's own
+share of each stream port's period is smaller, as the specification,
+section 14.1, derives. The port skew that these results include is given in
+section 4.
 
 Hand-off views
 ==============
@@ -1131,25 +1117,27 @@ Views
 -----
 
 ``make handoff`` writes the views below into the ``handoff/`` folder of the
-release's build folder (``build/kannur_gtd_lp/handoff/`` for release 1.2)
+release's build folder (``build/kannur_gtd_180/handoff/`` for release 1.3)
 from the final database of the flow, the output of the ECO stage, and fails
 when any of them is missing or empty. ``make signoff`` writes them in the
 same way before it runs the sign-off command. Each text view starts with a
 comment line that names the target, and a rebuild from the same layout gives
 the same bytes. ``make views`` copies the abstract and the two timing models
-into the release's views folder, ``views/`` for release 1.2, where the
+into the release's views folder, ``views/`` for release 1.3, where the
 rebuilt check of the sign-off command compares them with the files of its
 own run.
 
-The views of these notes are built from release 1.2's layout, the layout of
-run 16. The abstract and the timing models in ``views/`` come from that
-layout, and the rebuilt check of run 16 found them equal to the files that it
-built. Release 1.1's abstract and timing models stay in
-``releases/1.1/views`` and release 1.0's in ``releases/1.0/views``. Section
-1.3 gives how release 1.2's views differ from release 1.1's.
+The views of these notes are built from release 1.3's layout, the working
+build of run 19. The abstract and the timing models in ``views/`` come from
+that layout, and the rebuilt check of run 19 found them equal to the files
+that it built. Release 1.2's abstract and timing models stay in
+``releases/1.2/views``, release 1.1's in ``releases/1.1/views`` and release
+1.0's in ``releases/1.0/views``. Section 1.3 gives how release 1.3's views
+differ from release 1.2's.
 
 The views are listed below with their corner or mode and the script that
-writes them. Each script runs in a tool session of its own.
+writes them. Each script runs in a tool session of its own. Mode ``func``
+times ``pix_clk`` at 5.556 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1211,13 +1199,13 @@ Timing models
 
 Each model is written in a session that has loaded only its own corner, with
 the extracted parasitics of its RC corner, from the constraints of mode
-``func`` without their ``set_driving_cell`` lines. A driving cell would be
-counted into every arc of the model, so the chip's own drivers act through
-the model's tables instead. The check arcs (setup, hold, recovery) include
-the 5% derates of the constraints. The delay arcs and the clock tree paths
-do not, so that the chip's derates apply to them once. Each output has an
-early and a late clock-to-output arc, and the early one carries an
-``sdf_cond``.
+``func`` (``pix_clk`` at 5.556 ns) without their ``set_driving_cell`` lines.
+A driving cell would be counted into every arc of the model, so the chip's
+own drivers act through the model's tables instead. The check arcs (setup,
+hold, recovery) include the 5% derates of the constraints. The delay arcs
+and the clock tree paths do not, so that the chip's derates apply to them
+once. Each output has an early and a late clock-to-output arc, and the early
+one carries an ``sdf_cond``.
 
 The clock tree paths of each clock pin, minimum and maximum alike, give the
 mean arrival of the rising edge at the block's registers against the slew at
@@ -1269,40 +1257,40 @@ port delay counted from the late arrival for ``-max`` and the early one for
 compared with the block's own extracted timing at both corners and written
 to ``readback.rpt`` in the ``handoff/`` folder.
 
-Run 16 did not include ``make readback``, which was run on the same layout
-in the repository's build folder, whose final DEF has the sha256 of run 16's
-(24d04fbb...), with views equal to those in ``views/``. The table gives the
-largest differences, model minus block, over every port but the two resets,
-with release 1.1's (run 12) for comparison.
+On release 1.3's final layout (run 20) the models agree with the block's
+own timing as the table below shows, in ps, model less block. A negative
+setup difference means that the model gives less slack than the block, so
+the chip's timing is then pessimistic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 28 28 30
+   :widths: 34 22 22 22
 
-   * - Corner
-     - Setup
-     - Hold
-     - Ports beyond 5 ps
-   * - Slow
-     - -5.2 ps (``cfg_addr[3]``), release 1.1 -45.7 ps
-     - -4.6 ps (``scan_in[3]``), release 1.1 -15.9 ps
-     - Setup of ``cfg_addr[3]``
-   * - Fast
-     - -5.9 ps (``cfg_addr[3]``), release 1.1 -21.6 ps
-     - -2.2 ps (``scan_in[2]``), release 1.1 -2.9 ps
-     - Setup of ``cfg_addr[3]`` and ``cfg_req`` (-5.7 ps)
+   * - Ports
+     - Setup, slow
+     - Setup, fast
+     - Hold, both corners
+   * - ``out_tdata``, ``out_tuser``, ``out_tvalid``
+     - -4.5 to -6.6
+     - -2.0 to -2.5
+     - within 2.6
+   * - ``cfg_addr``
+     - -2.1 to -6.5
+     - up to -4.5
+     - within 1.2
+   * - Every other data port
+     - within 3.1
+     - within 1.3
+     - within 4.1
 
-Every difference beyond 5 ps is on the safe side, with the model giving
-less setup slack than the block. The model never gives a port more than
-1.7 ps more slack than the block. The register port's setup differences of
-release 1.1 (up to 45.7 ps at the slow corner), which followed its
-metal-only change, do not recur in the new layout.
+The read-back misses its aim of 5 ps on ``out_tdata``, ``out_tuser``,
+``out_tvalid`` and ``cfg_addr[0]`` at the slow corner, by up to 1.6 ps and
+always on the pessimistic side. Release 1.2's models missed it in the same
+direction on two register-port inputs, by up to 0.9 ps.
 
 The bound of the reset inputs (section 5.1) cannot be represented in a
-timing model. Release 1.2's model is therefore 1.538 ns too generous for
-``pix_rst_n`` and 0.668 ns for ``cfg_rst_n`` at the slow corner (0.648 and
-0.292 ns at the fast corner), and the chip must bound the reset wires
-itself.
+timing model, so the model is too generous for ``pix_rst_n`` and
+``cfg_rst_n``, and the chip must bound the reset wires itself.
 
 Spare cells and metal-only changes
 ==================================
@@ -1316,15 +1304,13 @@ lane holds ten clusters among its arithmetic (gain, alignment, gradient and
 tolerance, band compare). The lane's arithmetic cells are split by height
 into two bands of equal count and each band by width into five groups of
 equal count, and a cluster is placed at the centre of each group. Timing
-repair never sizes or removes a spare. Release 1.2 has the clusters of
-release 1.0, 40 of them with 440 cells, 320 spares and 120 tie cells, and
-adds a clock gate for each spare flop. The spares, their gates and their ties
-make up 0.77% of the standard cells after placement and 0.80% of their
-area.
+repair never sizes or removes a spare. Releases 1.2 and 1.3 have the
+clusters of release 1.0, 40 of them with 440 cells, 320 spares and 120 tie
+cells, and add a clock gate for each spare flop.
 
 A cluster holds the cells below, as ``flow/spare_kit.tcl`` defines them. In
 an unused spare every output is left open. The table gives the inputs in
-release 1.2.
+releases 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -1362,22 +1348,21 @@ cluster, 00 to 04 in the southern band of the lane's arithmetic and 05 to
 reading only. The flow and the project's checks recognize a spare by its
 wiring, through ``flow/spare_kit.tcl``. An unused gate spare drives nothing
 and has every input on a net driven by a tie cell, and an unused spare flop
-of release 1.2 has its D on a tie and its clock straight from a spare gate.
-A change may therefore use any spare for any lane. No tie net carries more
-than seven inputs, within the library's fanout limit of 8, and an unused tie
-output can serve as a constant in a fix.
+from release 1.2 on has its D on a tie and its clock straight from a spare
+gate. A change may therefore use any spare for any lane. No tie net carries
+more than seven inputs, within the library's fanout limit of 8, and an
+unused tie output can serve as a constant in a fix.
 
-The spare flops of release 1.2 are stitched into the chains with the other
-flops, so a spare that a later change uses has already been tested by scan.
-The pixel reset holds the flop's output low, so its gate stays closed in
-operation and ``scan_en`` alone opens it. Its settings gate opens in shift
-and only for a settings load otherwise, so the spares add no load to a
+From release 1.2 on the spare flops are stitched into the chains with the
+other flops, so a spare that a later change uses has already been tested by
+scan. The pixel reset holds the flop's output low, so its gate stays closed
+in operation and ``scan_en`` alone opens it. Its settings gate opens in
+shift and only for a settings load otherwise, so the spares add no load to a
 free-running clock. In releases 1.0 and 1.1 the spare flops join no chain,
 and every input of an unused one, its clock among them, is tied low.
 
-Every spare of release 1.2's layout is free, because revision 2's function
-is in the RTL. The spares are given below by kind, and the scan count of run
-16 found all 40 spare flops unused and on the chains.
+Every spare of release 1.3's layout is free, because revision 2's function
+is in the RTL. The spares are given below by kind.
 
 .. list-table::
    :header-rows: 1
@@ -1431,7 +1416,7 @@ table, given below, holds the start's cells, pins and upper layers.
    layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
    reason = "metal-only functional change with spare cells: clipped channels always set their mask bit, and the ID register reads function revision 2"
 
-A later metal-only change on release 1.2 would take release 1.2's final
+A later metal-only change on release 1.3 would take release 1.3's final
 layout as its start in the same way, with its sums recorded and checked. A
 spare flop that it uses gets its D from the logic and its CLK from a leaf
 net of the lane's clock in place of its own gate. It then stays on its chain
@@ -1441,53 +1426,45 @@ Change of revision 2
 --------------------
 
 Revision 2 sets the mask bit of every channel whose gained value is 1023,
-and the ID register reads 0x4754_4402. In release 1.1 this was made on
-release 1.0's layout with 146 spares. Each of the twelve channels took 12
-spares, a tree of NAND2 and NOR2 gates for the AND of the ten gained bits,
-a spare flop as a new stage-10 full-scale register clocked from a leaf of
-the lane's gated clock, an inverter for its RESET_B and a MUX2 as an OR into
-the mask register's input. Two more MUX2 gave the ID register its new
-revision. The full-scale flops kept their scan pins tied low, so they were on
-no chain. The change routed 399 nets again (146 new, 227 rewired and 26
-moved by the router beside them), moved no cell and left 28 flops, 68
-inverters, 26 MUX2, 8 NAND2 and 44 NOR2 free. The worst setup slack fell from
-+0.342 to +0.311 ns. Kannur-GTD runs, runs 11 and 12, record the change and
-its sign-off.
+and the ID register reads 0x4754_4402. Release 1.1 made this change on
+release 1.0's layout with 146 spares, as the Kannur-GTD release history,
+section Release 1.1, describes.
 
-Release 1.2 carries revision 2 in its RTL. The full-scale registers are
-ordinary registers of ``gtd_band_compare``, synthesized and placed with the
-rest of the lane and stitched into the chains, and no spare is used.
+Releases 1.2 and 1.3 carry revision 2 in their RTL. The full-scale registers
+are ordinary registers of ``gtd_band_compare``, synthesized and placed with
+the rest of the lane and stitched into the chains, and no spare is used.
 
 Open items
 ==========
 
-The following items are open for release 1.2.
+The following items are open for release 1.3.
 
+* The SRAM read paths, the macro clock leads, the hold of the SRAM inputs
+  and the SRAM power rest on the kit's abstract models of the macro and
+  remain estimates.
+* The sign-off command's mutant check leaves three survivors in control
+  logic on release 1.3's RTL, 94, 103 and 107, as on release 1.2's. All
+  three sit on the valid flags that hold a lane's clock gate open. None
+  changes an output, and each is judged in the Kannur-GTD design review,
+  section Mutant survivors.
 * The block carries no metal fill, and its densities meet the kit's
   minimum-density rules only once the chip's fill enters its outline
   (section 7.1). The density rules and the kit's extra DRC rules have not
-  been run on release 1.2's layout.
-* The least hold margin in the block is +0.089 ns in both modes at the fast
-  corner, from ``tile_base[17]`` of the pixel settings into lane 3's
-  ``base_e9[17]``, a register behind a settings gate (section 8.3). The SRAM
-  data inputs follow at +0.094 ns. Their hold, the SRAM read paths and the
-  SRAM power rest on the kit's abstract models of the macro and remain
-  estimates.
-* The sign-off command's mutant check leaves three survivors in control
-  logic on release 1.2's RTL, 94, 103 and 107, on the valid flags that hold a
-  lane's clock gate open. None changes an output, and each is judged in the
-  Kannur-GTD design review, section Mutant survivors.
-* The project's simulator fails the testbench's ``reset_pixel`` run on every
-  revision, release 1.2's RTL included (specification, section 7.3). A
-  ``STATUS`` read at the exact edge of a pixel reset returns 0 where 1 is
-  expected. The sign-off command's testbench runs, in Verilator, pass all
-  twelve runs on release 1.2 (run 16), and so do its gate-level simulations
-  of the synthesized and final netlists.
+  been run on release 1.3's layout.
 * The flow's own power report (``make power``) sees no activity on the SRAM
-  data outputs, so it puts the read-data registers about 0.6 mW low (run
-  13). The power of a release is the sign-off command's figure.
-* The ``pix_clk`` tree of release 1.2 has a skew of 0.347 ns at the slow
-  corner and 0.147 ns at the fast corner (section 4), against 0.213 and
-  0.095 ns in release 1.1, because its buffers are sized for power. Timing
-  repair takes it into account, and the port skew stays within the block's
-  share of the budgets.
+  data outputs, so it puts the read-data registers about 0.6 mW low. The
+  power of a release is the sign-off command's figure.
+* The insertion delay of the ``pix_clk`` tree grew by about 0.3 ns against
+  release 1.2, with 12 levels (section 4). The port budgets count from the
+  mean arrival and do not see it, but the chip's tree must be balanced
+  against the new mean.
+* The timing models agree with the block within 5 ps on every data port
+  but the pixel outputs and ``cfg_addr[0]`` at the slow corner, which read
+  up to 6.6 ps less setup slack through the models (section 9.6).
+
+The ``reset_pixel`` item of release 1.2 is closed. The project's simulator
+failed that testbench run on every release. The bench sets no timescale, so
+it ran at the simulator's default precision of 1 ns, and the 3.125 ns half
+period of ``pix_clk`` was rounded to 3 ns. The simulator is now given a
+default precision of 1 ps, with which ``reset_pixel`` passes (run 18), and
+``make bench-sim`` runs all twelve testbench runs in it.

@@ -2248,8 +2248,9 @@ not let other branches slip as late as the delayed registers.
 
 The delayed read-data registers are the only deliberate offset in the tree.
 They serve the SRAM read paths. Their own outputs pay for it, and those
-paths had 1.9 ns or more to spare at 5.556 ns (the run record of release
-1.2 at 5.556 ns). The macro inputs pay for the lead itself: their worst
+paths had 1.9 ns or more to spare at 5.556 ns before any change (the run
+record of release 1.2 at 5.556 ns) and keep 1.45 ns or more in release
+1.3's layout. The macro inputs pay for the lead itself: their worst
 path had 1.66 ns to spare there, and the early macro clock widens their
 hold margin at the same time.
 
