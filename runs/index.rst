@@ -217,3 +217,13 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.06
      - 19_attempt_1_180
+   * - 20
+     - 66382ca
+     - release 1.3
+     - +0.092
+     - 0
+     - +0.132
+     - 0
+     - 0 (deck)
+     - 1.06
+     - 20_release_1_3

@@ -7,54 +7,95 @@ of the tile descriptor, and flags every live pixel, after a per-channel gain,
 that falls outside the aligned golden's 3x3 minimum and maximum widened by a
 gradient-dependent tolerance, or whose gained value is at full scale. For each
 pixel it returns a 3-bit candidate mask and an 8-bit excess score exactly 16
-cycles after the live pixel. The block is hardened flat on IHP SG13G2 at
-160 MHz, with 56,821 synthesized cells and twelve 256x32 two-port SRAMs.
+cycles after the live pixel. The block is hardened flat on IHP SG13G2. Its
+current release, 1.3, runs at 180 MHz with 58,712 synthesized cells and
+twelve 256x32 two-port SRAMs.
 
-![Final layout of release 1.2](runs/layout.png)
+![Final layout of release 1.3](runs/layout.png)
 
 ## Releases
 
-The block has been signed off in three releases, and release 1.3 is being
-built. The table lists each release with the run that signed it off.
+The block has been signed off in four releases. The table lists each
+release with the run that signed it off.
 
 | Release | Commit | Function revision | pix_clk | Workload power | Sign-off verdict | Run |
 |---|---|---|---|---|---|---|
 | 1.0 | 4a24fc3 | 1 (ID 0x4754_4401) | 160 MHz (6.25 ns) | 206 mW | SIGNOFF PASS | 10 |
 | 1.1 | 74d9e43 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 206.9 mW | SIGNOFF PASS | 12 |
 | 1.2 | 9a86112 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 194.2 mW | SIGNOFF PASS | 16 |
-| 1.3 | in progress | 2 (ID 0x4754_4402) | 180 MHz (5.556 ns) | in progress | in progress | in progress |
+| 1.3 | 66382ca | 2 (ID 0x4754_4402) | 180 MHz (5.556 ns) | 220.1 mW | SIGNOFF PASS | 20 |
 
 Release 1.3 is a 180 MHz speed grade of revision 2, with the same latency,
 pins and outline as release 1.2. Its sign-off configuration is
 signoff/kannur_gtd_180.toml (`kannur_gtd-180`), and it builds into
-build/kannur_gtd_180/. doc/release_history.rst describes releases 1.0 to 1.2
-with their targets, figures and open items.
+build/kannur_gtd_180/. The Kannur-GTD release history, in doc/, describes
+releases 1.0 to 1.2 with their targets, figures and open items.
 
 ## Release 1.3 targets and results
 
-Release 1.3 must meet the targets below. Timing is in mode func unless
-stated.
+Release 1.3 must meet the targets below, and the table gives each measured
+figure with the run that gave it. Timing is in mode func unless stated.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at the slow corner | 5.556 ns (180 MHz), slack 0 ns or more with 0.19 ns uncertainty and 5% derates | open | open |
-| Hold, both corners | 0 ns or more with 0.05 ns uncertainty | open | open |
-| Pixel reset recovery | 0 ns or more | open | open |
-| Configuration clock, scan shift | 20 ns and 40 ns, unchanged | open | open |
-| Port budgets | 2.5 ns in and 2.8 ns out on the streams, 10 ns on the register port | open | open |
-| Port skew | within the sign-off bound | open | open |
-| Latency, throughput | 16 cycles, 4 pixels per cycle | open | open |
-| Power (workload) | 229 mW at most, at 180 MHz | open | open |
-| Outline, pins | 2,386.4 x 1,491.5 um, pins unchanged | open | open |
-| Signal layers | Metal1 to Metal5, nothing on TopMetal2 | open | open |
-| Grid current | within the technology LEF's DC limits | open | open |
-| Static IR drop | 2.5% per rail at most | open | open |
-| Datapath fanout | 24 at most | open | open |
-| Stage balance | every arithmetic stage's worst path 50% of the period (2.78 ns) or more | open | open |
-| Full scan | every flop on a scan chain | open | open |
-| DRC, LVS, antennas | clean | open | open |
-| Coverage | 100% of lines and branches | open | open |
-| Mutants | 30 of 30 and 17 of 20, or the command's bars | open | open |
+| Pixel clock, setup at the slow corner | 5.556 ns (180 MHz), slack 0 ns or more with 0.19 ns uncertainty and 5% derates | +0.092 ns | 20 |
+| Hold, both corners | 0 ns or more with 0.05 ns uncertainty | +0.132 ns (fast corner) | 20 |
+| Pixel reset recovery | 0 ns or more | +3.052 ns (slow corner, flow's reset report) | 20 |
+| Configuration clock, scan shift | 20 ns and 40 ns, unchanged | 20 ns, 40 ns; shift setup +26.68 ns | 20 |
+| Port budgets | 2.5 ns in and 2.8 ns out on the streams, 10 ns on the register port | unchanged, sdc check passed | 20 |
+| Port skew | within the sign-off bound | 0.139 ns | 20 |
+| Latency, throughput | 16 cycles, 4 pixels per cycle | 16 cycles, 4.0 | 20 |
+| Power (workload) | 229 mW at most, at 180 MHz | 220.11 mW, workload run at 5.556 ns | 20 |
+| Outline, pins | 2,386.4 x 1,491.5 um, pins unchanged | unchanged (die area goal, pin order file) | 20 |
+| Signal layers | Metal1 to Metal5, nothing on TopMetal2 | no wire above Metal5, 0 shapes on TopMetal2 | 20 |
+| Grid current | within the technology LEF's DC limits | 2.8% of the limit at most (Via4) | 20 |
+| Static IR drop | 2.5% per rail at most | 0.11% | 20 |
+| Datapath fanout | 24 at most | 23 | 20 |
+| Stage balance | every arithmetic stage's worst path 50% of the period (2.78 ns) or more | 84.0 to 87.1% | 20 |
+| Full scan | every flop on a scan chain | 7,382 flops on 8 chains, none outside | 20 |
+| DRC, LVS, antennas | clean | clean | 20 |
+| Coverage | 100% of lines and branches | 100%, 100% | 20 |
+| Mutants | 30 of 30 and 17 of 20, or the command's bars | 30 of 30, 17 of 20 (survivors 94, 103, 107) | 20 |
+| Hand-off views | rebuilt from the layout, read back within 5 ps | rebuilt; within 5 ps but the pixel outputs and cfg_addr[0] at the slow corner (up to 6.6 ps, pessimistic) | 20 |
+
+Three levers closed the period, each chosen from the per-edge timing of
+release 1.2's flow at 5.556 ns (run 17, setup -0.267 ns). The SRAM clocks
+now lead their read-data registers by 0.64 to 0.70 ns as the setup check
+credits it, won inside the power tree: each macro hangs higher in its
+lane's tree, and lane 3's read-data registers take their clock through
+buffers of their own. Synthesis aims at 92% of the period, which took the
+Sobel and score stages from 30 to 36 cells in a row to 25 to 29. The ECO
+stage repairs the last 0.06 ns. One RTL change, two copies of each lane's
+right weights, keeps the datapath fanout within 24 (run 19). Section 14 of
+the Kannur-GTD specification derives the budgets.
+
+The bench keeps its 6.25 ns clock, since its vectors time operations
+between the two clocks for that ratio. The constraints time 5.556 ns, and
+the power check's workload run is given the 5.556 ns period, which the run's
+length (52.6 us against 59 us) shows the bench took.
+
+What stays open in release 1.3:
+
+- SRAM timing and power rest on the kit's abstract models, so the read
+  paths, the macro leads and the 99.9 mW of the macros are estimates.
+- Mutant survivors 94, 103 and 107, all on lane-gate valid flags (design
+  review, mutant survivors).
+- No metal fill, and the kit's extra DRC rules (density) were not run on
+  release 1.3's layout.
+- The pixel clock's insertion grew by about 0.3 ns against release 1.2
+  (12 levels), which the chip's tree must balance against.
+- The flow's own power report sees no activity on the SRAM data outputs
+  (about 0.6 mW low); the sign-off power check is not affected.
+- The timing models read back up to 6.6 ps less setup slack than the block
+  on the pixel outputs and cfg_addr[0] at the slow corner, against an aim of
+  5 ps. The error is on the safe side for the chip.
+- CI took 2,053 s, over its aim of 30 minutes, although the older releases'
+  layout rebuilds moved to `make signoff`; the proof of the routed netlist
+  takes 917 s of it (run 20).
+
+Closed on the way: the project's simulator now passes bench run
+reset_pixel. It had run the bench at a 1 ns default precision, which
+rounded the 3.125 ns half period to 3 ns (run 18).
 
 ## Hand-off views
 
@@ -107,7 +148,9 @@ release changed from releases/1.0/ and releases/1.1/.
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | The same for releases 1.2, 1.1 and 1.0, with their own configurations, RTL and views |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
-| `.ci/run` | The checks run on every landing, as the table below shows (1,876 s on release 1.2 with check-start and check-change, run 16) |
+| `make bench-sim` | The twelve bench runs on the RTL in the project's simulator (run 18) |
+| `make edges STAGE=route\|eco` | Setup at the slow corner by pipeline edge and path class, and each SRAM clock's lead (runs 17 and 19) |
+| `.ci/run` | The checks run on every landing, as the table below shows (2,053 s on a clean clone of release 1.3's head, run 20, of which 917 s prove the routed netlist) |
 
 Continuous integration and `make signoff` share the work as the table below
 shows. Steps that no longer fit in CI's 30 minutes run in `make signoff`
@@ -115,8 +158,11 @@ alone.
 
 | Step | `.ci/run` | `make signoff` |
 |---|---|---|
-| Release 1.3 from synthesis through routing, and its checks | yes | yes |
-| Release 1.3's ECO stage, GDS, hand-off views and sign-off command | no | yes |
+| Release 1.3's function checks (bench, coverage, mutants) | yes | yes |
+| Release 1.3 from synthesis to the GDS, with equivalence, early sign-off and the project's placed and routed checks | yes | yes |
+| The bench in the project's simulator, the reference model and the test cases | yes | no |
+| Design description and bench of releases 1.2, 1.1 and 1.0 | yes | in `make signoff-1.x` |
+| Release 1.3's hand-off views and the whole sign-off command | no | yes |
 | check-start and check-change (releases 1.0 and 1.1 rebuilt against their sums) | no | yes |
 | check-1.2 (release 1.2 rebuilt against releases/1.2/layout.sha256) | no | yes |
 
