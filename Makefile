@@ -304,14 +304,15 @@ $(BUILD)/eco/$(DESIGN).def: $(STAMPS)/eco.hash
 # so route is taken unless STAGE is given.
 EDGES_STAGE = $(if $(filter command line environment,$(origin STAGE)),$(STAGE),route)
 EDGES_INPUT = $(BUILD)/$(EDGES_STAGE)/$(DESIGN)
-EDGES_SPEF  = $(if $(filter cts,$(EDGES_STAGE)),,FLOW_SPEF=$(EDGES_INPUT).spef)
+EDGES_CORNER ?= slow
+EDGES_SPEF  = $(if $(filter cts,$(EDGES_STAGE)),,FLOW_SPEF=$(if $(filter fast,$(EDGES_CORNER)),$(HANDOFF)/$(DESIGN)_min.spef,$(EDGES_INPUT).spef))
 
 .PHONY: edges
 
 edges:
 	@case "$(EDGES_STAGE)" in route|cts|eco) ;; \
 	  *) echo "edges: STAGE is $(EDGES_STAGE), expected route, cts or eco"; exit 1 ;; esac
-	$(call run_stage,edges_$(EDGES_STAGE),$(FLOW_ENV) FLOW_INPUT=$(EDGES_INPUT).def $(EDGES_SPEF) \
+	$(call run_stage,edges_$(EDGES_STAGE),$(FLOW_ENV) FLOW_CORNER=$(EDGES_CORNER) FLOW_INPUT=$(EDGES_INPUT).def $(EDGES_SPEF) \
 	  FLOW_OUTPUT=$(BUILD)/edges $(OPENROAD) -no_splash -threads 4 -exit flow/report_edges.tcl)
 
 # ------------------------------------------------------------------------------

@@ -506,7 +506,8 @@ taken from higher up its lane's tree on purpose (specification, section
 lane's clock gate, so that the macro clock leads the clock of its read-data
 registers. At the slow corner the lead is 0.728 to 0.792 ns in the flow's
 late arrivals and 0.637 to 0.699 ns as the setup check credits it, where the
-read path needs about 0.52 ns. At the fast corner it is 0.294 to 0.326 ns.
+read path needs about 0.52 ns. At the fast corner it is 0.294 to 0.326 ns in
+the flow's arrivals and 0.261 to 0.288 ns as the check credits it.
 The leads rest on the kit's abstract timing model of the macro and are
 estimates.
 

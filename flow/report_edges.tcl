@@ -18,9 +18,17 @@ foreach file $inputs {
 }
 
 # ------------------------------------------------------------------------------
-# Layout, slow corner, mode func
+# Layout, one corner, mode func
 # ------------------------------------------------------------------------------
+# The slow corner unless FLOW_CORNER names the fast one, which then wants the
+# minimum-RC parasitics in FLOW_SPEF.
 set corners slow
+if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
+    set corners $::env(FLOW_CORNER)
+}
+if {$corners ni {slow fast}} {
+    error "report_edges: FLOW_CORNER is $corners, expected slow or fast"
+}
 source [file join [file dirname [info script]] common.tcl]
 
 # The layout tool writes its databases in a newer schema than OpenROAD
@@ -46,7 +54,7 @@ if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 
-set prefix edges_$stage
+set prefix [expr {$corners eq "slow" ? "edges_$stage" : "edges_${stage}_$corners"}]
 set pix_period [get_property [get_clocks pix_clk] period]
 
 # ------------------------------------------------------------------------------
@@ -586,7 +594,7 @@ puts $report "Setup timing by pipeline edge and path class, $design, stage $stag
 puts $report ""
 puts $report "Layout      $::env(FLOW_INPUT)"
 puts $report "Parasitics  $parasitics"
-puts $report "Mode        func, slow corner (sg13g2_stdcell_slow_1p08V_125C), propagated clocks"
+puts $report "Mode        func, $corners corner ([lindex [dict get $corner_views $corners] 0]), propagated clocks"
 puts $report [format "Clocks      pix_clk %.3f ns, cfg_clk %.3f ns" $pix_period [get_property [get_clocks cfg_clk] period]]
 puts $report [format "Endpoints   %d timed, %d failing, worst slack %.3f ns" [dict size $endpoints] \
     [dict size $failing] $worst_slack]

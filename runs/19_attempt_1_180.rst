@@ -194,26 +194,29 @@ clock gate (5 or 6 levels above the leaves). The credited lead is 0.637 to
 0.699 ns against the 0.52 ns that the read path needs. Lane 3's aligned
 row 1 macro reached only 0.591 ns there, so lane 3's read-data registers
 take their clock through 29 buffers of their own, and lead by 0.77 to
-0.81 ns at the tree stage. The table gives the lead of each macro on the final layout: at
-the slow corner in the flow's arrivals and as the setup check credits it,
-and at the fast corner in the flow's arrivals.
+0.81 ns at the tree stage. The table gives the lead of each macro on the final layout, at
+both corners in the flow's arrivals and as the setup check credits it. The
+fast-corner credit comes from ``make edges STAGE=eco EDGES_CORNER=fast``,
+which times the final layout with the fast libraries and the hand-off
+parasitics at minimum RC (setup slack 3.48 ns or more on the read paths
+there).
 
-=========================  ==========  ===============  ==========
-Macro                      Slow lead   Slow, credited   Fast lead
-=========================  ==========  ===============  ==========
-lane 0, aligned row 1      0.730       0.637            0.294
-lane 0, aligned row 2      0.738       0.644            0.298
-lane 0, previous golden    0.762       0.667            0.308
-lane 1, aligned row 1      0.728       0.640            0.299
-lane 1, aligned row 2      0.792       0.699            0.326
-lane 1, previous golden    0.773       0.681            0.317
-lane 2, aligned row 1      0.761       0.671            0.307
-lane 2, aligned row 2      0.755       0.665            0.304
-lane 2, previous golden    0.761       0.670            0.310
-lane 3, aligned row 1      0.772       0.681            0.320
-lane 3, aligned row 2      0.752       0.658            0.308
-lane 3, previous golden    0.774       0.678            0.320
-=========================  ==========  ===============  ==========
+=========================  ==========  ===============  ==========  ===============
+Macro                      Slow lead   Slow, credited   Fast lead   Fast, credited
+=========================  ==========  ===============  ==========  ===============
+lane 0, aligned row 1      0.730       0.637            0.294       0.262
+lane 0, aligned row 2      0.738       0.644            0.298       0.269
+lane 0, previous golden    0.762       0.667            0.308       0.276
+lane 1, aligned row 1      0.728       0.640            0.299       0.261
+lane 1, aligned row 2      0.792       0.699            0.326       0.287
+lane 1, previous golden    0.773       0.681            0.317       0.277
+lane 2, aligned row 1      0.761       0.671            0.307       0.269
+lane 2, aligned row 2      0.755       0.665            0.304       0.266
+lane 2, previous golden    0.761       0.670            0.310       0.271
+lane 3, aligned row 1      0.772       0.681            0.320       0.282
+lane 3, aligned row 2      0.752       0.658            0.308       0.275
+lane 3, previous golden    0.774       0.678            0.320       0.288
+=========================  ==========  ===============  ==========  ===============
 
 Clock tree
 ==========
