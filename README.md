@@ -149,7 +149,7 @@ release changed from releases/1.0/ and releases/1.1/.
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
 | `make bench-sim` | The twelve bench runs on the RTL in the project's simulator (run 18) |
-| `make edges STAGE=route\|eco` | Setup at the slow corner by pipeline edge and path class, and each SRAM clock's lead (runs 17 and 19) |
+| `make edges STAGE=route\|eco` | Setup by pipeline edge and path class, and each SRAM clock's lead, at the slow corner or with `EDGES_CORNER=fast` at the fast one (runs 17 and 19) |
 | `.ci/run` | The checks run on every landing, as the table below shows (2,053 s on a clean clone of release 1.3's head, run 20, of which 917 s prove the routed netlist) |
 
 Continuous integration and `make signoff` share the work as the table below
