@@ -80,9 +80,10 @@ Flops on scan chains               7,334 (all)     7,382 (all)
 
 Release 1.3's final DEF has sha256 5add3057..., its GDS e072034b.... The
 recovery figure is the flow's reset report at the slow corner, and the clock
-skew is the sign-off command's figure over every register and macro clock
-pin (0.340 ns over the registers alone without lane 3's delayed read-data
-registers, run 19). The edge table of ``make edges STAGE=eco`` in the clone
+skew is the sign-off command's figure for both releases. The flow's own
+clock report gives 0.380 ns over the registers of release 1.3, and 0.340 ns
+without lane 3's delayed read-data registers (release 1.2: 0.343 ns, run
+19). The edge table of ``make edges STAGE=eco`` in the clone
 is identical, line for line, to run 19's, so run 19's per-edge table, macro
 leads, clock tree and power by group stand for this layout.
 
