@@ -129,8 +129,8 @@ build/kannur_gtd_180/. `RELEASE=1.2` builds release 1.2 into
 build/kannur_gtd_lp/ from the file list, design description and views in
 releases/1.2/. `RELEASE=1.1` builds release 1.1 into build/kannur_gtd_rev2/
 from release 1.0's final layout, and `RELEASE=1.0` builds release 1.0 into
-build/kannur_gtd/. Releases 1.0 and 1.1 read every RTL file that a later
-release changed from releases/1.0/ and releases/1.1/.
+build/kannur_gtd/. Releases 1.0 to 1.2 read every RTL file that a later
+release changed from their own folders under releases/.
 
 | Command | What it does |
 |---|---|
@@ -147,6 +147,7 @@ release changed from releases/1.0/ and releases/1.1/.
 | `make signoff` | Release 1.3: everything to GDS, the hand-off views, then the sign-off command, the project's own checks, `make check-start`, `make check-change` and `make check-1.2` |
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | The same for releases 1.2, 1.1 and 1.0, with their own configurations, RTL and views |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
+| `make picture` | The small picture of the final layout at the top of this README |
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
 | `make bench-sim` | The twelve bench runs on the RTL in the project's simulator (run 18) |
 | `make edges STAGE=route\|eco` | Setup by pipeline edge and path class, and each SRAM clock's lead, at the slow corner or with `EDGES_CORNER=fast` at the fast one (runs 17 and 19) |
