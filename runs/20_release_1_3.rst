@@ -163,7 +163,9 @@ Design and bench of releases 1.2, 1.1, 1.0     47
 Final slack, router report, stages, fanout     22
 =============================================  ========
 
-CI stays over its aim of 30 minutes by about 4 minutes. Moving the older
+A second run on a clean clone of commit 721e94f, the head after the
+records, with the machine otherwise idle, passed in 2,007 s (routed
+netlist 882 s). CI stays over its aim of 30 minutes by about 4 minutes. Moving the older
 releases' rebuilds to ``make signoff`` saved their share, but the proof of
 the routed netlist against the RTL now takes 917 s of the run, against
 about 9 minutes for release 1.1's changed netlist, and it stays in CI as the
