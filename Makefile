@@ -298,9 +298,10 @@ $(BUILD)/eco/$(DESIGN).def: $(STAMPS)/eco.hash
 # Setup slack by pipeline edge
 # ------------------------------------------------------------------------------
 # Times a stage already built, route by default, in mode func at the slow
-# corner. OpenROAD cannot read the layout tool's databases, so the stage's
-# DEF is read, and the tree stage has no extraction and uses placement
-# estimates. Nothing is rebuilt here. The power rules default STAGE to eco,
+# corner, or at the fast one with EDGES_CORNER=fast and the hand-off
+# parasitics at minimum RC. OpenROAD cannot read the layout tool's databases,
+# so the stage's DEF is read, and the tree stage has no extraction and uses
+# placement estimates. Nothing is rebuilt here. The power rules default STAGE to eco,
 # so route is taken unless STAGE is given.
 EDGES_STAGE = $(if $(filter command line environment,$(origin STAGE)),$(STAGE),route)
 EDGES_INPUT = $(BUILD)/$(EDGES_STAGE)/$(DESIGN)

@@ -163,16 +163,21 @@ proc clock_arrival {pin_name} {
     get_property [get_pins $pin_name] arrival_max_rise
 }
 
+proc earliest_clock {registers} {
+    set earliest 1e9
+    foreach register $registers {
+        set earliest [expr {min($earliest, [clock_arrival "[$register getName]/CLK"])}]
+    }
+    return $earliest
+}
+
 set master [[ord::get_db] findMaster $sram_buffer]
 foreach sram $srams {
     set registers [read_registers $sram]
     if {[llength $registers] == 0} {
         error "cts: [$sram getName] has no read-data registers"
     }
-    set earliest 1e9
-    foreach register $registers {
-        set earliest [expr {min($earliest, [clock_arrival "[$register getName]/CLK"])}]
-    }
+    set earliest [earliest_clock $registers]
 
     # Read-data register nearest the SRAM clock pin
     lassign [pin_centre [$sram findITerm B_CLK]] clock_x clock_y
@@ -217,6 +222,7 @@ foreach sram $srams {
             }
             set net $best_net
             set arrival $best_arrival
+            set level $best_level
             [$buffer findITerm A] connect $net
             puts [format "cts: %s leads its registers by %.3f ns, short of %.3f ns" \
                 [$sram getName] [expr {$earliest - $arrival}] $sram_lead]
@@ -229,6 +235,7 @@ foreach sram $srams {
             if {$arrival < $best_arrival} {
                 set best_net $net
                 set best_arrival $arrival
+                set best_level $level
             }
             if {$arrival <= $earliest - $sram_lead} break
             [$buffer findITerm A] disconnect
@@ -256,8 +263,8 @@ if {$low_power} {
 # ------------------------------------------------------------------------------
 # Where the tree below a lane's gate is too shallow for an SRAM to lead its
 # read-data registers by read_lead, the registers take their clock through a
-# buffer of their own on each leaf net. Their outputs have about 2 ns to
-# spare at 5.556 ns, so the later launch costs nothing. Routing has taken up
+# buffer of their own on each leaf net. Their outputs have 1.45 ns or more
+# to spare at 5.556 ns, so the later launch costs nothing. Routing has taken up
 # to 0.04 ns from the lead measured here, hence the margin over sram_lead.
 # This follows the sizing of the tree, which would otherwise let every
 # branch slip as late as the delayed registers.
@@ -270,10 +277,7 @@ if {$speed_grade} {
         set arrival [clock_arrival "[$sram getName]/B_CLK"]
         set index 0
         for {set pass 0} {1} {incr pass} {
-            set earliest 1e9
-            foreach register $registers {
-                set earliest [expr {min($earliest, [clock_arrival "[$register getName]/CLK"])}]
-            }
+            set earliest [earliest_clock $registers]
             if {$pass == 0} {
                 set first_lead [expr {$earliest - $arrival}]
             }
