@@ -26,7 +26,9 @@ release with the run that signed it off.
 | 1.3 | 66382ca | 2 (ID 0x4754_4402) | 180 MHz (5.556 ns) | 220.1 mW | SIGNOFF PASS | 20 |
 
 Release 1.3 is a 180 MHz speed grade of revision 2, with the same latency,
-pins and outline as release 1.2. Its sign-off configuration is
+pins and outline as release 1.2. The commits after 66382ca are records,
+documents, CI and self-test changes and one flow clean-up (3523648), which
+leaves all four layouts byte-identical. Its sign-off configuration is
 signoff/kannur_gtd_180.toml (`kannur_gtd-180`), and it builds into
 build/kannur_gtd_180/. The Kannur-GTD release history, in doc/, describes
 releases 1.0 to 1.2 with their targets, figures and open items.
