@@ -26,12 +26,12 @@ SIGNOFF       ?= signoff
 # ------------------------------------------------------------------------------
 # Release 1.1 (revision 2) is the final layout of release 1.0 changed in the
 # metal and via layers alone, release 1.2 is a new layout of revision 2 built
-# for power, and release 1.3 is its 180 MHz speed grade, built from the RTL in
-# rtl/. Each older release builds from a file list of its own, which reads
-# every RTL file that a later release changed from its releases/ folder.
-# Release 1.0 builds into the start folder, and release 1.1 adds the change,
-# its ECO check and its views in a folder of its own. The three older layouts
-# must stay byte-identical, which check-start, check-change and check-1.2 show.
+# for power, and release 1.3 is its 180 MHz speed grade. Each release builds
+# from a file list of its own, which reads every RTL file that a later change
+# touched from its releases/ folder. Release 1.0 builds into the start folder,
+# and release 1.1 adds the change, its ECO check and its views in a folder of
+# its own. The four layouts must stay byte-identical, which check-start,
+# check-change, check-1.2 and check-1.3 show.
 RELEASE       ?= 1.3
 START         := build/$(DESIGN)
 
@@ -86,10 +86,10 @@ CHECK_REVISION = 2
 CHECK_DIR     ?= build/checks_lp
 else ifeq ($(RELEASE),1.3)
 BUILD         := build/$(DESIGN)_180
-RTL_FILES     ?= rtl/kannur_gtd.f
+RTL_FILES     ?= releases/1.3/kannur_gtd.f
 SIGNOFF_CONFIG = signoff/$(DESIGN)_180.toml
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)_180
-VIEWS_DIR     := views
+VIEWS_DIR     := releases/1.3/views
 ECO_INPUT     := $(BUILD)/route/$(DESIGN)
 ECO_ENV       :=
 EARLY_DEF     := $(BUILD)/place/$(DESIGN).def
@@ -113,7 +113,7 @@ include scripts/power.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER PIX_PERIOD_NS
 
-.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 check-start check-1.2 \
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 check-start check-1.2 check-1.3 \
         check-change handoff equivalence equivalence-routed bench-sim early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -337,7 +337,7 @@ equivalence-routed: $(FINAL_DIR)/$(DESIGN).def
 # The sign-off bench on the RTL in the project's simulator, each run of the
 # design description with the bench's own clock
 BENCH_RUNS  = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
-BENCH_DESIGN ?= $(if $(filter 1.2,$(RELEASE)),releases/1.2/design.json,$(if $(filter 1.3,$(RELEASE)),design.json,releases/$(RELEASE)/design.json))
+BENCH_DESIGN ?= releases/$(RELEASE)/design.json
 BENCH_DIR    := $(BUILD)/bench
 
 bench-sim:
@@ -381,6 +381,7 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) check-start || touch $(SIGNOFF_FAILED)
 	$(if $(filter-out 1.0,$(RELEASE)),$(MAKE) check-change || touch $(SIGNOFF_FAILED))
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.2 || touch $(SIGNOFF_FAILED))
+	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.3 || touch $(SIGNOFF_FAILED))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
 
 # Releases 1.0, 1.1 and 1.2 as they were signed off, from their own RTL and views
@@ -410,6 +411,11 @@ check-change:
 check-1.2:
 	$(MAKE) RELEASE=1.2 gds
 	sha256sum -c releases/1.2/layout.sha256
+
+# Release 1.3 likewise, against the sums of its release run
+check-1.3:
+	$(MAKE) RELEASE=1.3 gds
+	sha256sum -c releases/1.3/layout.sha256
 
 # ------------------------------------------------------------------------------
 # Hand-off views

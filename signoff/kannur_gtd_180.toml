@@ -4,7 +4,7 @@
 
 include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
 name    = "kannur_gtd-180"
-design  = "design.json"
+design  = "releases/1.3/design.json"
 
 # The build folder, so that a copy of the layout can be judged with
 # -D build=FOLDER.
@@ -76,16 +76,16 @@ workload = "test=workload +period_ns=5.556"
 # Hand-off views
 # ============================================================================
 
-# make handoff writes the views from the final layout, and views/ holds the
-# committed abstract and the two timing models of release 1.3.
+# make handoff writes the views from the final layout, and releases/1.3/views
+# holds the committed abstract and the two timing models of release 1.3.
 [[rebuilt]]
-committed = "views/kannur_gtd.lef"
+committed = "releases/1.3/views/kannur_gtd.lef"
 built     = "$build/handoff/kannur_gtd.lef"
 
 [[rebuilt]]
-committed = "views/kannur_gtd_slow.lib"
+committed = "releases/1.3/views/kannur_gtd_slow.lib"
 built     = "$build/handoff/kannur_gtd_slow.lib"
 
 [[rebuilt]]
-committed = "views/kannur_gtd_fast.lib"
+committed = "releases/1.3/views/kannur_gtd_fast.lib"
 built     = "$build/handoff/kannur_gtd_fast.lib"

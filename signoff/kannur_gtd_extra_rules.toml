@@ -17,7 +17,7 @@
 
 include = "signoff/kannur_gtd.limits.toml"
 name    = "kannur_gtd"
-design  = "design.json"
+design  = "releases/1.0/design.json"
 patience = 3
 
 [vars]

@@ -3,10 +3,10 @@
   "files": [
     "rtl/gtd_sync.sv",
     "rtl/gtd_reset_sync.sv",
-    "rtl/gtd_config_port.sv",
+    "releases/1.3/rtl/gtd_config_port.sv",
     "rtl/gtd_stream_tracker.sv",
     "rtl/gtd_pixel_settings.sv",
-    "rtl/gtd_sequencer.sv",
+    "releases/1.3/rtl/gtd_sequencer.sv",
     "rtl/gtd_sram_256x32.sv",
     "rtl/gtd_line_buffer.sv",
     "rtl/gtd_clock_gate.sv",
@@ -18,7 +18,7 @@
     "rtl/gtd_lane.sv",
     "rtl/gtd_input_stage.sv",
     "rtl/gtd_output_stage.sv",
-    "rtl/kannur_gtd.sv"
+    "releases/1.3/rtl/kannur_gtd.sv"
   ],
   "inc": [],
   "clocks": [
