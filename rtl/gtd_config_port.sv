@@ -3,7 +3,9 @@
 // Register file, commit handshake and status receive
 // ============================================================================
 
-module gtd_config_port (
+module gtd_config_port #(
+  parameter logic [31:0] ID_VALUE = 32'h4754_4402
+) (
   input  logic        cfg_clk,
   input  logic        cfg_rst_sync_n,
   input  logic        scan_en,
@@ -41,8 +43,6 @@ module gtd_config_port (
   localparam logic [7:0]  ADDR_TILES  = 8'h13;
   localparam logic [7:0]  ADDR_TAG    = 8'h14;
 
-  // The low byte counts changes of the function
-  localparam logic [31:0] ID_VALUE    = 32'h4754_4402;
   localparam logic [11:0] GAIN_RESET  = 12'h400;
   localparam logic [9:0]  BASE_RESET  = 10'h020;
   localparam logic [7:0]  SLOPE_RESET = 8'h10;

@@ -3,7 +3,9 @@
 // Register file, clock crossings and stream tracking
 // ============================================================================
 
-module gtd_sequencer (
+module gtd_sequencer #(
+  parameter logic [31:0] ID_VALUE = 32'h4754_4402
+) (
   input  logic        cfg_clk,
   input  logic        cfg_rst_sync_n,
   input  logic        cfg_req,
@@ -56,7 +58,9 @@ module gtd_sequencer (
   // Configuration clock
   // --------------------------------------------------------------------------
 
-  gtd_config_port u_config_port (
+  gtd_config_port #(
+    .ID_VALUE (ID_VALUE)
+  ) u_config_port (
     .cfg_clk        (cfg_clk),
     .cfg_rst_sync_n (cfg_rst_sync_n),
     .scan_en        (scan_en),

@@ -3,8 +3,11 @@
 // Golden-template alignment and difference engine, top level
 // ============================================================================
 
+// ID_VALUE holds the part in bits 15:8 and counts changes of the function in
+// bits 7:0.
 module kannur_gtd #(
-  parameter int LANES = 4
+  parameter int          LANES    = 4,
+  parameter logic [31:0] ID_VALUE = 32'h4754_4402
 ) (
   input  logic                pix_clk,
   input  logic                pix_rst_n,
@@ -81,7 +84,9 @@ module kannur_gtd #(
   logic [2:0][9:0]     tile_base;
   logic [2:0][7:0]     tile_slope;
 
-  gtd_sequencer u_sequencer (
+  gtd_sequencer #(
+    .ID_VALUE (ID_VALUE)
+  ) u_sequencer (
     .cfg_clk         (cfg_clk),
     .cfg_rst_sync_n  (cfg_rst_sync_n),
     .cfg_req         (cfg_req),
