@@ -8,16 +8,33 @@ from dataclasses import dataclass, field
 # ------------------------------------------------------------------------------
 #  Geometry
 # ------------------------------------------------------------------------------
-TILE_WIDTH   = 1024
-LANES        = 4
-BEATS        = TILE_WIDTH // LANES
+BEATS        = 256
 LATENCY      = 16
 MIN_HEIGHT   = 3
 CHANNELS     = 3
 PIXEL_MAX    = 1023
+LANE_COUNTS  = (2, 3, 4)
+
+LANES        = 4
+TILE_WIDTH   = BEATS * LANES
 
 LEFT  = [max(x - 1, 0) for x in range(TILE_WIDTH)]
 RIGHT = [min(x + 1, TILE_WIDTH - 1) for x in range(TILE_WIDTH)]
+
+
+def set_lanes(lanes):
+    """Resize the model to a lane count. The row keeps its 256 beats, so
+    the tile row is 256 x lanes pixels and every cycle-level rule stays."""
+    global LANES, TILE_WIDTH, LEFT, RIGHT, PIX_FIELDS, PIX_BITS, PIX_DIGITS
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"no model for {lanes} lanes")
+    LANES = lanes
+    TILE_WIDTH = BEATS * lanes
+    LEFT = [max(x - 1, 0) for x in range(TILE_WIDTH)]
+    RIGHT = [min(x + 1, TILE_WIDTH - 1) for x in range(TILE_WIDTH)]
+    PIX_FIELDS = pix_fields(lanes)
+    PIX_BITS = sum(width for _, width in PIX_FIELDS)
+    PIX_DIGITS = PIX_BITS // 4
 
 # ------------------------------------------------------------------------------
 #  Register map
@@ -50,16 +67,20 @@ FULL_MASK    = 0xFFFFFFFF
 #  Revisions
 # ------------------------------------------------------------------------------
 # Revision 1 is release 1.0. Revision 2 sets the mask bit of every channel at
-# full scale and reads its number in the low byte of ID.
+# full scale and reads its number in the low byte of ID. The byte above it
+# names the part, which follows the lane count.
 REVISIONS    = (1, 2)
 REVISION     = 2
-ID_BASE      = 0x47544400
+ID_PREFIX    = 0x47540000
+PART_CODES   = {4: 0x44, 2: 0x32}
 
 
 def id_value(revision=REVISION):
     if revision not in REVISIONS:
         raise ValueError(f"no revision {revision}")
-    return ID_BASE | revision
+    if LANES not in PART_CODES:
+        raise ValueError(f"no part with {LANES} lanes")
+    return ID_PREFIX | (PART_CODES[LANES] << 8) | revision
 
 
 # ==============================================================================
@@ -1231,13 +1252,21 @@ def error_register(engine, status, lo, hi):
 #  Scenario evaluation and vector files
 # ==============================================================================
 
-PIX_FIELDS = (
-    ("repeat", 16), ("pix_rst_n", 1),
-    ("live_tvalid", 1), ("live_tuser", 2), ("live_tdata", 120),
-    ("gold_tvalid", 1), ("gold_tuser", 2), ("gold_tdata", 120),
-    ("desc_valid", 1), ("desc_data", 32),
-    ("exp_care", 1), ("exp_valid", 1), ("exp_tuser", 2), ("exp_tdata", 44),
-)
+def pix_fields(lanes):
+    """Layout of a .pix line. A spare field on top fills the line to whole
+    hex digits, which the four-lane line (344 bits) needs none of."""
+    fields = (
+        ("repeat", 16), ("pix_rst_n", 1),
+        ("live_tvalid", 1), ("live_tuser", 2), ("live_tdata", 30 * lanes),
+        ("gold_tvalid", 1), ("gold_tuser", 2), ("gold_tdata", 30 * lanes),
+        ("desc_valid", 1), ("desc_data", 32),
+        ("exp_care", 1), ("exp_valid", 1), ("exp_tuser", 2), ("exp_tdata", 11 * lanes),
+    )
+    spare = -sum(width for _, width in fields) % 4
+    return ((("spare", spare),) if spare else ()) + fields
+
+
+PIX_FIELDS = pix_fields(LANES)
 CFG_FIELDS = (
     ("op", 4), ("after", 32), ("addr", 8), ("data", 32), ("expect", 32), ("mask", 32),
 )

@@ -38,19 +38,22 @@ class LargeEqual:
             self.fail(f"{note} first difference at {difference[0]}: {difference[1]} != {difference[2]}")
 
 
+# The helpers read the row width from the model, so that they follow
+# set_lanes in the two-lane tests.
 def uniform_rows(height, value):
-    return [[[value] * TILE_WIDTH for _ in range(3)] for _ in range(height)]
+    return [[[value] * gtd.TILE_WIDTH for _ in range(3)] for _ in range(height)]
 
 
 def random_rows(rng, height, low=0, high=1023):
-    return [[[rng.randint(low, high) for _ in range(TILE_WIDTH)] for _ in range(3)]
+    return [[[rng.randint(low, high) for _ in range(gtd.TILE_WIDTH)] for _ in range(3)]
             for _ in range(height)]
 
 
 def reference_tile(golden, live, fx, fy, settings):
     """Pixel-by-pixel tile result on explicitly padded arrays."""
+    width = gtd.TILE_WIDTH
     height = len(golden)
-    padded = [[[golden[y][c][x] for x in [0] + list(range(TILE_WIDTH)) + [TILE_WIDTH - 1]]
+    padded = [[[golden[y][c][x] for x in [0] + list(range(width)) + [width - 1]]
                for c in range(3)]
               for y in [0] + list(range(height)) + [height - 1, height - 1]]
     aligned = []
@@ -59,14 +62,14 @@ def reference_tile(golden, live, fx, fy, settings):
         for c in range(3):
             row.append([gtd.bilinear(padded[y][c][x], padded[y][c][x + 1],
                                      padded[y + 1][c][x], padded[y + 1][c][x + 1], fx, fy)
-                        for x in range(1, TILE_WIDTH + 1)])
+                        for x in range(1, width + 1)])
         aligned.append(row)
     framed = [aligned[0]] + aligned + [aligned[-1]]
     result = []
     for y in range(height):
         scores, masks = [], []
-        for x in range(TILE_WIDTH):
-            columns = [max(x - 1, 0), x, min(x + 1, TILE_WIDTH - 1)]
+        for x in range(width):
+            columns = [max(x - 1, 0), x, min(x + 1, width - 1)]
             score, mask = 0, 0
             for c in range(3):
                 window = [[framed[y + dy][c][cx] for cx in columns] for dy in range(3)]
@@ -822,6 +825,129 @@ class EvaluateTest(LargeEqual, unittest.TestCase):
         program.commit_settings(Settings(), after=600 + 2 * BEATS - 300)
         with self.assertRaises(ScenarioError):
             gtd.evaluate(stream, program)
+
+
+# ==============================================================================
+#  Two lanes
+# ==============================================================================
+
+class TwoLanes:
+    def setUp(self):
+        gtd.set_lanes(2)
+        self.addCleanup(gtd.set_lanes, 4)
+
+
+class TwoLaneGeometryTest(TwoLanes, LargeEqual, unittest.TestCase):
+    def test_sizes(self):
+        self.assertEqual((gtd.LANES, gtd.TILE_WIDTH, gtd.BEATS), (2, 512, 256))
+        self.assertEqual((gtd.LEFT[0], gtd.RIGHT[511], len(gtd.RIGHT)), (0, 511, 512))
+
+    def test_lane_counts(self):
+        for lanes in (1, 5):
+            with self.assertRaises(ValueError):
+                gtd.set_lanes(lanes)
+        gtd.set_lanes(3)
+        self.assertEqual(gtd.TILE_WIDTH, 768)
+        with self.assertRaises(ValueError):
+            gtd.id_value()
+
+    def test_id(self):
+        self.assertEqual(gtd.id_value(), 0x47543202)
+        self.assertEqual(gtd.id_value(1), 0x47543201)
+        gtd.set_lanes(4)
+        self.assertEqual(gtd.id_value(), 0x47544402)
+
+    def test_line_widths(self):
+        self.assertEqual(gtd.PIX_BITS, 204)
+        self.assertEqual(gtd.PIX_DIGITS, 51)
+        self.assertEqual(gtd.PIX_FIELDS[0], ("spare", 2))
+        word = gtd.pack_fields(gtd.PIX_FIELDS, {"repeat": 1, "pix_rst_n": 1, "exp_care": 1})
+        self.assertEqual(word, (1 << 186) | (1 << 185) | (1 << 25))
+        values = {"repeat": 3, "live_tdata": (1 << 60) - 1, "exp_tdata": (1 << 22) - 1}
+        self.assertEqual({k: v for k, v in gtd.unpack_fields(gtd.PIX_FIELDS, gtd.pack_fields(
+            gtd.PIX_FIELDS, values)).items() if v}, values)
+        with self.assertRaises(ValueError):
+            gtd.pack_fields(gtd.PIX_FIELDS, {"exp_tdata": 1 << 22})
+
+    def test_pixel_packing(self):
+        width = gtd.TILE_WIDTH
+        row = [[x & 0x3FF for x in range(width)], [1] * width, [2] * width]
+        word = gtd.pack_row_beat(row, 255)
+        self.assertEqual(word & 0x3FFFFFFF, 510 | (1 << 10) | (2 << 20))
+        self.assertEqual(word >> 30, 511 | (1 << 10) | (2 << 20))
+        scores = [0] * width
+        masks = [0] * width
+        scores[3], masks[3] = 255, 5
+        self.assertEqual(gtd.pack_result_beat(scores, masks, 1), ((255 << 3) | 5) << 11)
+
+    def test_borders_at_511(self):
+        rng = random.Random(13)
+        golden = random_rows(rng, 4)
+        for y in range(4):
+            for c in range(3):
+                golden[y][c][511] = 1023
+                golden[y][c][0] = 0
+        live = random_rows(rng, 4)
+        settings = Settings(gain=(0x400, 0x420, 0x3E0), base=(4, 8, 2), slope=(0x02, 0x01, 0x03))
+        for fx, fy in ((0, 0), (15, 15), (9, 4)):
+            expected = reference_tile(golden, live, fx, fy, settings)
+            self.assert_same(gtd.tile_result(golden, live, fx, fy, settings), expected,
+                             f"fx {fx} fy {fy}")
+
+    def test_halves_of_a_four_lane_row(self):
+        """A two-lane tile whose columns repeat the left half of a four-lane
+        tile gives the same result, except at the new right border."""
+        rng = random.Random(17)
+        settings = Settings(gain=(0x3F0, 0x400, 0x410), base=(6, 3, 9), slope=(0x04, 0x0C, 0x02))
+        gtd.set_lanes(4)
+        golden = random_rows(rng, 3)
+        live = random_rows(rng, 3)
+        wide = gtd.tile_result(golden, live, 7, 5, settings)
+        gtd.set_lanes(2)
+        half = [[channel[:512] for channel in row] for row in golden]
+        narrow = gtd.tile_result(half, [[channel[:512] for channel in row] for row in live],
+                                 7, 5, settings)
+        for y in range(3):
+            self.assertEqual(narrow[y][0][:510], wide[y][0][:510])
+            self.assertEqual(narrow[y][1][:510], wide[y][1][:510])
+
+
+class TwoLaneEvaluateTest(TwoLanes, LargeEqual, unittest.TestCase):
+    def test_scenario_outputs(self):
+        rng = random.Random(41)
+        stream = powered_stream()
+        program = CfgProgram()
+        settings = Settings(gain=(0x480, 0x3C0, 0x400), base=(6, 12, 3), slope=(0x04, 0x02, 0x08))
+        program.commit_settings(settings, after=64)
+        stream.idle_until(600)
+        tiles = [tile(rng, 3), tile(rng, 4)]
+        stream.frame(tiles, gaps=16)
+        program.read(gtd.ADDR_ID, after=stream.now - 200)
+        vectors = gtd.evaluate(stream, program)
+        expected = []
+        for t in tiles:
+            for scores, masks in gtd.tile_result(t.golden, t.live, t.fx, t.fy, settings):
+                expected += [gtd.pack_result_beat(scores, masks, beat) for beat in range(BEATS)]
+        found = []
+        for word in vectors.pix_lines[:-1]:
+            self.assertLess(word, 1 << 202)
+            fields = gtd.unpack_fields(gtd.PIX_FIELDS, word)
+            if fields["exp_valid"]:
+                found += [fields["exp_tdata"]] * fields["repeat"]
+        self.assert_same(found, expected)
+        self.assertEqual(vectors.summary["checked_rows"], 7)
+        reads = [gtd.unpack_fields(gtd.CFG_FIELDS, w) for w in vectors.cfg_lines if w >> 136 == 2]
+        self.assertEqual([r["expect"] for r in reads], [0x47543202])
+
+    def test_workload_sustains_two_pixels_a_cycle(self):
+        import gen_cases
+        case = gen_cases.Case(0x47540101)
+        gen_cases.run_workload(case)
+        valid = bytes(case.stream.live_valid)
+        self.assertIn(b"\x01" * (32 * BEATS), valid)
+        self.assertEqual(sum(valid), 32 * BEATS)
+        self.assertEqual(len(case.stream.live_data), len(valid))
+        self.assertLess(max(case.stream.live_data), 1 << 60)
 
 
 if __name__ == "__main__":
