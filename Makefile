@@ -2,7 +2,10 @@
 # Makefile : kannur_gtd from RTL to GDS and sign-off
 # ------------------------------------------------------------------------------
 
-DESIGN        := kannur_gtd
+# The block: kannur_gtd, the four-lane block, or kannur_gtd_2l, its two-lane
+# derivative, whose own settings stand in blocks/kannur_gtd_2l/.
+BLOCK         ?= kannur_gtd
+DESIGN        := $(BLOCK)
 FLOW_HOME     ?= /opt/orfs/flow
 PDK_ROOT      ?= /opt/pdk
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -35,11 +38,11 @@ SIGNOFF       ?= signoff
 RELEASE       ?= 1.3
 START         := build/$(DESIGN)
 
-# The pixel clock's functional period, which the constraints read: 6.25 ns up
-# to release 1.2 and 5.556 ns (180 MHz) from release 1.3 on.
-PIX_PERIOD_NS := $(if $(filter 1.0 1.1 1.2,$(RELEASE)),6.25,5.556)
-
-ifeq ($(RELEASE),1.0)
+ifeq ($(BLOCK),kannur_gtd_2l)
+include blocks/kannur_gtd_2l/settings.mk
+else ifneq ($(BLOCK),kannur_gtd)
+$(error BLOCK must be kannur_gtd or kannur_gtd_2l)
+else ifeq ($(RELEASE),1.0)
 BUILD         := $(START)
 RTL_FILES     ?= releases/1.0/kannur_gtd.f
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
@@ -100,6 +103,11 @@ else
 $(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
 
+# The pixel clock's functional period, which the constraints read: 6.25 ns up
+# to release 1.2 and 5.556 ns (180 MHz) from release 1.3 on. The derivative
+# states its own.
+PIX_PERIOD_NS ?= $(if $(filter 1.0 1.1 1.2,$(RELEASE)),6.25,5.556)
+
 REPORTS       := $(BUILD)/reports
 LOGS          := $(BUILD)/logs
 STAMPS        := $(BUILD)/stamps
@@ -113,7 +121,7 @@ include scripts/power.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER PIX_PERIOD_NS
 
-.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 check-start check-1.2 check-1.3 \
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2l check-start check-1.2 check-1.3 \
         check-change handoff equivalence equivalence-routed bench-sim early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -148,22 +156,22 @@ endif
 # settings. The stamp is rewritten only when that hash changes, so a stage is
 # redone when the content of an input changes, not its date.
 INPUTS_synth     = $(SYNTH_SCRIPT) tools/tools.mk $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILE) $(SDC_HELPER) \
-                   flow/common.tcl flow/report_cells.tcl
-INPUTS_floorplan = flow/common.tcl flow/floorplan.tcl $(PIN_ORDER) $(SYNTH_NETLIST)
-INPUTS_scan      = flow/common.tcl flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).def
-INPUTS_pdn       = flow/common.tcl flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
-INPUTS_place     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_kit.tcl flow/spare_cells.tcl \
+                   flow/common.tcl $(BLOCK_SETTINGS) flow/report_cells.tcl
+INPUTS_floorplan = flow/common.tcl $(BLOCK_SETTINGS) flow/floorplan.tcl $(PIN_ORDER) $(SYNTH_NETLIST)
+INPUTS_scan      = flow/common.tcl $(BLOCK_SETTINGS) flow/scan.tcl $(BUILD)/floorplan/$(DESIGN).def
+INPUTS_pdn       = flow/common.tcl $(BLOCK_SETTINGS) flow/pdn.tcl $(BUILD)/scan/$(DESIGN).def
+INPUTS_place     = flow/common.tcl $(BLOCK_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spare_kit.tcl flow/spare_cells.tcl \
                    flow/reset_tree.tcl flow/report_place.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/pdn/$(DESIGN).def
-INPUTS_cts       = flow/common.tcl flow/cts.tcl flow/tree_sizes.tcl flow/reset_keep.tcl flow/reset_tree.tcl \
+INPUTS_cts       = flow/common.tcl $(BLOCK_SETTINGS) flow/cts.tcl flow/tree_sizes.tcl flow/reset_keep.tcl flow/reset_tree.tcl \
                    flow/report_clocks.tcl $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/place/$(DESIGN).def
-INPUTS_route     = flow/common.tcl flow/route.tcl flow/report_clocks.tcl flow/report_reset.tcl flow/reset_tree.tcl \
+INPUTS_route     = flow/common.tcl $(BLOCK_SETTINGS) flow/route.tcl flow/report_clocks.tcl flow/report_reset.tcl flow/reset_tree.tcl \
                    $(SDC_FILE) $(SDC_HELPER) \
                    $(BUILD)/cts/$(DESIGN).def
-INPUTS_change    = flow/common.tcl flow/spare_kit.tcl flow/metal_change.tcl flow/changed_nets.py \
+INPUTS_change    = flow/common.tcl $(BLOCK_SETTINGS) flow/spare_kit.tcl flow/metal_change.tcl flow/changed_nets.py \
                    $(SDC_FILE) $(SDC_HELPER) $(START)/eco/$(DESIGN).def
-INPUTS_eco       = flow/common.tcl flow/eco.tcl $(SDC_FILE) $(SDC_HELPER) $(ECO_INPUT).def
+INPUTS_eco       = flow/common.tcl $(BLOCK_SETTINGS) flow/eco.tcl $(SDC_FILE) $(SDC_HELPER) $(ECO_INPUT).def
 INPUTS_gds       = flow/gds.py $(FINAL_DIR)/$(DESIGN).def
 
 $(STAMPS)/synth.hash:
@@ -198,7 +206,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 20 $(LOGS)/$(1).log; fi; exit $$status
 endef
 
-FLOW_ENV = FLOW_REPORTS=$(REPORTS) FLOW_RELEASE=$(RELEASE)
+FLOW_ENV = FLOW_REPORTS=$(REPORTS) FLOW_RELEASE=$(RELEASE) FLOW_BLOCK_SETTINGS=$(BLOCK_SETTINGS)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -339,12 +347,14 @@ equivalence-routed: $(FINAL_DIR)/$(DESIGN).def
 BENCH_RUNS  = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_DESIGN ?= releases/$(RELEASE)/design.json
 BENCH_DIR    := $(BUILD)/bench
+BENCH_TOP     = $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])')
+BENCH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 
 bench-sim:
 	@mkdir -p $(BENCH_DIR)
 	@test -n "$(BENCH_RUNS)" || { echo "bench-sim: no runs in $(BENCH_DESIGN)"; exit 1; }
 	@status=0; for run in $(BENCH_RUNS); do \
-	  timeout 600 $(SIMULATE) --top kannur_gtd_tb tb/kannur_gtd_tb.sv $(RTL_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) \
+	  timeout 600 $(SIMULATE) --top $(BENCH_TOP) $(BENCH_FILES) $(RTL_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) \
 	    +test=$$run +period_ns=6.25 > $(BENCH_DIR)/$$run.log 2>&1; code=$$?; \
 	  if [ $$code -eq 0 ] && [ "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "bench-sim: $$run PASS"; \
@@ -378,8 +388,8 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 	else \
 	  echo "signoff: scripts/checks.mk has no target checks-routed"; \
 	fi
-	$(MAKE) check-start || touch $(SIGNOFF_FAILED)
-	$(if $(filter-out 1.0,$(RELEASE)),$(MAKE) check-change || touch $(SIGNOFF_FAILED))
+	$(if $(filter kannur_gtd,$(BLOCK)),$(MAKE) check-start || touch $(SIGNOFF_FAILED))
+	$(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(MAKE) check-change || touch $(SIGNOFF_FAILED))
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.2 || touch $(SIGNOFF_FAILED))
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.3 || touch $(SIGNOFF_FAILED))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
@@ -393,6 +403,10 @@ signoff-1.1:
 
 signoff-1.2:
 	$(MAKE) RELEASE=1.2 signoff
+
+# The two-lane derivative, with its own build folder and configuration
+signoff-2l:
+	$(MAKE) BLOCK=kannur_gtd_2l signoff
 
 # The start of the change is release 1.0's layout only if its final DEF and
 # GDS are those that the release run recorded.

@@ -19,6 +19,19 @@ set low_power [expr {$::env(FLOW_RELEASE) ni {1.0 1.1}}]
 set speed_grade [expr {$::env(FLOW_RELEASE) ni {1.0 1.1 1.2}}]
 
 # ------------------------------------------------------------------------------
+# Block
+# ------------------------------------------------------------------------------
+# The four-lane block's figures. A derivative's settings file, named by
+# FLOW_BLOCK_SETTINGS, sets its own.
+set lane_count      4
+set core_prefix     ""
+set die_height      1491.5
+set macro_placement columns
+if {[info exists ::env(FLOW_BLOCK_SETTINGS)] && $::env(FLOW_BLOCK_SETTINGS) ne ""} {
+    source $::env(FLOW_BLOCK_SETTINGS)
+}
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 read_lef $platform/lef/sg13g2_tech.lef

@@ -23,8 +23,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # The outline was fixed at RTL freeze from that netlist's area and is held
-# from then on. The area of the present netlist is still reported against it.
-set die_height 1491.5
+# from then on (die_height, common.tcl or the block's settings). The area of
+# the present netlist is still reported against it.
 set die_width  [expr {$aspect * $die_height}]
 
 set cell_area 0.0
@@ -62,14 +62,21 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 # ------------------------------------------------------------------------------
 # Line-buffer SRAMs
 # ------------------------------------------------------------------------------
-# Each lane owns a quarter of the die width. Its three SRAMs stand upright at
-# the south core edge, each strip laid out alike from the core inset on. The
-# previous-golden SRAM faces a channel of its own. Aligned row 1 and aligned
-# row 2 face each other across the wider channel, 60% of the room left,
-# because row 1's read data registers feed row 2's write data.
-set lane_width     [expr {$die_width / 4.0}]
+# Columns (four lanes): each lane owns a quarter of the die width. Its three
+# SRAMs stand upright at the south core edge, each strip laid out alike from
+# the core inset on. The previous-golden SRAM faces a channel of its own.
+# Aligned row 1 and aligned row 2 face each other across the wider channel,
+# 60% of the room left, because row 1's read data registers feed row 2's
+# write data.
+#
+# Stacks (two lanes): each lane's SRAMs lie flat, one above the other,
+# centred under the lane's half of the logic band. Aligned row 1 sits at the
+# south core edge and faces aligned row 2 across a shared channel, and the
+# previous golden SRAM lies back to back on row 2, facing the logic band.
+set lane_width     [expr {$die_width / double($lane_count)}]
 set macro_halo     2.5
 set least_channel  50.0
+set shared_stack_channel 90.72
 
 proc snap {value step} {
     expr {$step * floor($value / $step + 1e-9)}
@@ -114,8 +121,8 @@ foreach inst [$block getInsts] {
         dict lappend lanes [lane_of [$inst getName]] $inst
     }
 }
-if {[dict size $lanes] != 4} {
-    error "expected SRAMs in 4 lanes, found lanes [dict keys $lanes]"
+if {[dict size $lanes] != $lane_count} {
+    error "expected SRAMs in $lane_count lanes, found lanes [dict keys $lanes]"
 }
 
 # Order of each lane, west to east: previous golden, aligned row 1, row 2.
@@ -136,61 +143,103 @@ proc lane_order {macros} {
 
 set macro_width  [expr {double([[[lindex [dict get $lanes 0] 0] getMaster] getHeight]) / $dbu}]
 set macro_height [expr {double([[[lindex [dict get $lanes 0] 0] getMaster] getWidth]) / $dbu}]
-set channel_room [expr {$lane_width - 2 * $core_inset - 3 * $macro_width}]
-set golden_channel [snap [expr {0.4 * $channel_room}] 0.48]
-set shared_channel [snap [expr {$channel_room - $golden_channel - 0.48}] 0.48]
-if {$golden_channel < $least_channel || $shared_channel < $least_channel} {
-    error "floorplan: channels of $golden_channel and $shared_channel um, less than $least_channel um"
-}
-puts "floorplan: channels of $golden_channel um (previous golden) and $shared_channel um (aligned rows)"
 
-dict for {lane macros} $lanes {
-    if {[llength $macros] != 3} {
-        error "lane $lane holds [llength $macros] SRAMs, not 3"
+if {$macro_placement eq "columns"} {
+    set channel_room [expr {$lane_width - 2 * $core_inset - 3 * $macro_width}]
+    set golden_channel [snap [expr {0.4 * $channel_room}] 0.48]
+    set shared_channel [snap [expr {$channel_room - $golden_channel - 0.48}] 0.48]
+    if {$golden_channel < $least_channel || $shared_channel < $least_channel} {
+        error "floorplan: channels of $golden_channel and $shared_channel um, less than $least_channel um"
     }
-    lassign [lane_order $macros] golden row1 row2
-    set x [snap [expr {$lane * $lane_width + $core_inset}] 0.48]
-    place_macro -macro_name [$golden getName] -location [list $x $core_lly] -orientation R90 -exact
-    set x [snap [expr {$x + $macro_width + $golden_channel}] 0.48]
-    place_macro -macro_name [$row1 getName] -location [list $x $core_lly] -orientation R90 -exact
-    set x [snap [expr {$x + $macro_width + $shared_channel}] 0.48]
-    place_macro -macro_name [$row2 getName] -location [list $x $core_lly] -orientation R270 -exact
-    foreach inst [list $golden $row1 $row2] {
-        $inst setPlacementStatus FIRM
-        puts [format "floorplan: lane %d %-60s %s" $lane [$inst getName] [$inst getOrient]]
+    puts "floorplan: channels of $golden_channel um (previous golden) and $shared_channel um (aligned rows)"
+
+    dict for {lane macros} $lanes {
+        if {[llength $macros] != 3} {
+            error "lane $lane holds [llength $macros] SRAMs, not 3"
+        }
+        lassign [lane_order $macros] golden row1 row2
+        set x [snap [expr {$lane * $lane_width + $core_inset}] 0.48]
+        place_macro -macro_name [$golden getName] -location [list $x $core_lly] -orientation R90 -exact
+        set x [snap [expr {$x + $macro_width + $golden_channel}] 0.48]
+        place_macro -macro_name [$row1 getName] -location [list $x $core_lly] -orientation R90 -exact
+        set x [snap [expr {$x + $macro_width + $shared_channel}] 0.48]
+        place_macro -macro_name [$row2 getName] -location [list $x $core_lly] -orientation R270 -exact
+        foreach inst [list $golden $row1 $row2] {
+            $inst setPlacementStatus FIRM
+            puts [format "floorplan: lane %d %-60s %s" $lane [$inst getName] [$inst getOrient]]
+        }
+    }
+} else {
+    # Flat, the SRAM is macro_height wide and macro_width tall. The stack's
+    # y positions fall on the row grid, so the cut rows stay whole.
+    set back_gap [expr {2 * 3.78}]
+    dict for {lane macros} $lanes {
+        if {[llength $macros] != 3} {
+            error "lane $lane holds [llength $macros] SRAMs, not 3"
+        }
+        lassign [lane_order $macros] golden row1 row2
+        set x [snap [expr {($lane + 0.5) * $lane_width - $macro_height / 2.0}] 0.48]
+        set y $core_lly
+        place_macro -macro_name [$row1 getName] -location [list $x $y] -orientation MX -exact
+        set y [expr {$core_lly + 3.78 * ceil(($y + $macro_width + $shared_stack_channel - $core_lly) / 3.78)}]
+        place_macro -macro_name [$row2 getName] -location [list $x $y] -orientation R0 -exact
+        set y [expr {$core_lly + 3.78 * ceil(($y + $macro_width + $back_gap - $core_lly) / 3.78)}]
+        place_macro -macro_name [$golden getName] -location [list $x $y] -orientation MX -exact
+        foreach inst [list $golden $row1 $row2] {
+            $inst setPlacementStatus FIRM
+            puts [format "floorplan: lane %d %-60s %s" $lane [$inst getName] [$inst getOrient]]
+        }
     }
 }
 
-# Every signal pin lies on one long edge. Check that it faces its channel.
+# Every signal pin lies on one long edge. Check that it faces a channel or the
+# logic band, with no other SRAM within 50 um in front of it.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box  [$inst getBBox]
-    set xmin [expr {double([$box xMax]) / $dbu}]
-    set xmax [expr {double([$box xMin]) / $dbu}]
+    set llx [expr {double([$box xMin]) / $dbu}]
+    set lly [expr {double([$box yMin]) / $dbu}]
+    set urx [expr {double([$box xMax]) / $dbu}]
+    set ury [expr {double([$box yMax]) / $dbu}]
+    set xmin $urx
+    set xmax $llx
+    set ymin $ury
+    set ymax $lly
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
         set pin [$iterm getBBox]
         set xmin [expr {min($xmin, double([$pin xMin]) / $dbu)}]
         set xmax [expr {max($xmax, double([$pin xMax]) / $dbu)}]
+        set ymin [expr {min($ymin, double([$pin yMin]) / $dbu)}]
+        set ymax [expr {max($ymax, double([$pin yMax]) / $dbu)}]
     }
-    if {$xmax - $xmin > 1.0} {
-        error "SRAM [$inst getName]: signal pins span $xmin to $xmax, not one upright edge"
+    if {$xmax - $xmin <= 1.0} {
+        set side [expr {abs($xmin - $urx) < abs($xmin - $llx) ? "east" : "west"}]
+    } elseif {$ymax - $ymin <= 1.0} {
+        set side [expr {abs($ymin - $ury) < abs($ymin - $lly) ? "north" : "south"}]
+    } else {
+        error "SRAM [$inst getName]: signal pins span $xmin to $xmax and $ymin to $ymax, not one edge"
     }
-    set inst_llx [expr {double([$box xMin]) / $dbu}]
-    set inst_urx [expr {double([$box xMax]) / $dbu}]
-    set side [expr {abs($xmin - $inst_urx) < abs($xmin - $inst_llx) ? "east" : "west"}]
-    set facing [expr {$side eq "east" ? $inst_urx + 50.0 : $inst_llx - 50.0}]
+    set facing_x [expr {($llx + $urx) / 2.0}]
+    set facing_y [expr {($lly + $ury) / 2.0}]
+    switch -- $side {
+        east  { set facing_x [expr {$urx + 50.0}] }
+        west  { set facing_x [expr {$llx - 50.0}] }
+        north { set facing_y [expr {$ury + 50.0}] }
+        south { set facing_y [expr {$lly - 50.0}] }
+    }
     foreach other [$block getInsts] {
         if {$other eq $inst || ![[$other getMaster] isBlock]} continue
         set obox [$other getBBox]
-        if {$facing > double([$obox xMin]) / $dbu && $facing < double([$obox xMax]) / $dbu} {
+        if {$facing_x > double([$obox xMin]) / $dbu && $facing_x < double([$obox xMax]) / $dbu &&
+            $facing_y > double([$obox yMin]) / $dbu && $facing_y < double([$obox yMax]) / $dbu} {
             error "SRAM [$inst getName]: pin edge faces [$other getName] within 50 um"
         }
     }
-    if {double([$box xMin]) / $dbu < $core_llx || double([$box xMax]) / $dbu > $core_urx} {
+    if {$llx < $core_llx || $urx > $core_urx || $lly < $core_lly || $ury > $core_ury} {
         error "SRAM [$inst getName] lies outside the core"
     }
-    if {$facing < $core_llx || $facing > $core_urx} {
+    if {$facing_x < $core_llx || $facing_x > $core_urx || $facing_y < $core_lly || $facing_y > $core_ury} {
         error "SRAM [$inst getName]: pin edge faces the core edge"
     }
 }
@@ -206,7 +255,17 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # General logic belongs in the band north of the SRAMs. The channels stay
 # sparse, so the read-data registers, the write-path buffers and the wires to
 # the pins have room.
-set sram_top [expr {$core_lly + $macro_height + $macro_halo}]
+if {$macro_placement eq "columns"} {
+    set sram_top [expr {$core_lly + $macro_height + $macro_halo}]
+} else {
+    set sram_top $core_lly
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set sram_top [expr {max($sram_top, double([[$inst getBBox] yMax]) / $dbu)}]
+        }
+    }
+    set sram_top [expr {$sram_top + $macro_halo}]
+}
 create_blockage -region [list $core_llx $core_lly $core_urx $sram_top] -max_density 40
 
 # ------------------------------------------------------------------------------

@@ -89,17 +89,48 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A flat SRAM's stripes run along y instead. Its Metal5 straps then cross
+# them: one VDD strap across each band of VDD! and VDDARRAY! stripes, and a
+# VSS strap midway between the two.
+proc crossing_straps {stripes} {
+    set power {}
+    dict for {span net} $stripes {
+        if {$net eq "VDD"} {
+            lassign $span low high
+            lappend power [expr {($low + $high) / 2.0}]
+        }
+    }
+    set power [lsort -real -unique $power]
+    set straps {}
+    foreach centre $power {
+        lappend straps $centre VDD
+    }
+    for {set index 1} {$index < [llength $power]} {incr index} {
+        lappend straps [expr {([lindex $power [expr {$index - 1}]] + [lindex $power $index]) / 2.0}] VSS
+    }
+    return $straps
+}
+
 set sram_halo 2.0
+set flat_strap_width 6.0
 dict for {orient inst} $orientations {
     set grid sram_$orient
     define_pdn_grid -name $grid -macro -cells $sram -orient $orient \
         -halo $sram_halo -grid_over_boundary -voltage_domains CORE
     set count 0
-    dict for {span net} [supply_stripes $inst] {
-        lassign $span low high
-        add_pdn_stripe -grid $grid -layer Metal5 -nets $net \
-            -width [expr {$high - $low}] -offset $low -pitch 40.0 -number_of_straps 1
-        incr count
+    if {$orient in {R0 R180 MX MY}} {
+        foreach {centre net} [crossing_straps [supply_stripes $inst]] {
+            add_pdn_stripe -grid $grid -layer Metal5 -nets $net -width $flat_strap_width \
+                -offset [expr {round(100 * ($centre - $flat_strap_width / 2.0)) / 100.0}] -pitch 40.0 -number_of_straps 1
+            incr count
+        }
+    } else {
+        dict for {span net} [supply_stripes $inst] {
+            lassign $span low high
+            add_pdn_stripe -grid $grid -layer Metal5 -nets $net \
+                -width [expr {$high - $low}] -offset $low -pitch 40.0 -number_of_straps 1
+            incr count
+        }
     }
     puts "pdn: $grid has $count Metal5 straps over the SRAM supply stripes"
     add_pdn_connect -grid $grid -layers {Metal4 Metal5}

@@ -56,19 +56,33 @@ foreach inst [$block getInsts] {
         set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         set east  [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])}]
+        set north [expr {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])}]
         foreach load [[$iterm getNet] getITerms] {
             set flop [$load getInst]
             if {$flop eq $inst || [[$load getMTerm] getName] ne "D"} continue
-            set row  [row_at $block $pin_y]
-            set site [[$row getSite] getWidth]
-            set origin [[$row getBBox] xMin]
             set width [[$flop getMaster] getWidth]
-            if {$east} {
-                set x [expr {[$box xMax] + round($halo_gap * $dbu)}]
-                set x [expr {$origin + $site * int(ceil(double($x - $origin) / $site))}]
+            if {$macro_placement eq "columns"} {
+                set row  [row_at $block $pin_y]
+                set site [[$row getSite] getWidth]
+                set origin [[$row getBBox] xMin]
+                if {$east} {
+                    set x [expr {[$box xMax] + round($halo_gap * $dbu)}]
+                    set x [expr {$origin + $site * int(ceil(double($x - $origin) / $site))}]
+                } else {
+                    set x [expr {[$box xMin] - round($halo_gap * $dbu) - $width}]
+                    set x [expr {$origin + $site * int(floor(double($x - $origin) / $site))}]
+                }
             } else {
-                set x [expr {[$box xMin] - round($halo_gap * $dbu) - $width}]
-                set x [expr {$origin + $site * int(floor(double($x - $origin) / $site))}]
+                # A flat SRAM's pins face north or south: the register takes
+                # the first row clear of the halo, centred on its pin.
+                if {$north} {
+                    set row [row_at $block [expr {[$box yMax] + round(($halo_gap + 1.0) * $dbu)}]]
+                } else {
+                    set row [row_at $block [expr {[$box yMin] - round(($halo_gap + 1.0) * $dbu)}]]
+                }
+                set site [[$row getSite] getWidth]
+                set origin [[$row getBBox] xMin]
+                set x [expr {$origin + $site * int(round(double($pin_x - $width / 2 - $origin) / $site))}]
             }
             $flop setOrient [$row getOrient]
             $flop setLocation $x [[$row getBBox] yMin]

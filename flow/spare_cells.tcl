@@ -25,7 +25,8 @@ set group_columns 5
 set group_rows    2
 
 proc lane_arithmetic {block lane units} {
-    set pattern "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\.([join $units |])\\."
+    global core_prefix
+    set pattern "^[string map {. \\.} $core_prefix]g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\.([join $units |])\\."
     set centres {}
     foreach inst [$block getInsts] {
         if {[regexp $pattern [$inst getName]]} {
@@ -78,8 +79,8 @@ proc place_near {inst x y} {
 # spare shifts, and only for a settings load otherwise, so the spare gate
 # adds no load to the free-running lane tree.
 proc settings_gates {block lane} {
-    global spare_gate_master
-    set pattern "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\."
+    global spare_gate_master core_prefix
+    set pattern "^[string map {. \\.} $core_prefix]g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\."
     set gates {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $spare_gate_master} continue
@@ -161,7 +162,7 @@ proc add_cluster {block db name x y kit tie_count tie_master_name} {
 
 set spare_reset_pins {}
 set clusters 0
-foreach lane {0 1 2 3} {
+for {set lane 0} {$lane < $lane_count} {incr lane} {
     set centres [lane_arithmetic $block $lane $arithmetic_units]
     if {[llength $centres] < $group_columns * $group_rows} {
         error "spare_cells: no arithmetic cells found in lane $lane"

@@ -2,7 +2,8 @@
 # kannur_gtd.toml : sign-off configuration of release 1.0
 # ============================================================================
 
-include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
+include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml",
+           "signoff/kannur_gtd.power.toml"]
 design  = "releases/1.0/design.json"
 
 # The build folder, so that a copy of the layout can be judged with

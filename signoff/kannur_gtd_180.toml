@@ -2,7 +2,8 @@
 # kannur_gtd_180.toml : sign-off configuration of release 1.3
 # ============================================================================
 
-include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
+include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml",
+           "signoff/kannur_gtd.power.toml"]
 name    = "kannur_gtd-180"
 design  = "releases/1.3/design.json"
 

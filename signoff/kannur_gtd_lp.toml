@@ -2,7 +2,8 @@
 # kannur_gtd_lp.toml : sign-off configuration of release 1.2
 # ============================================================================
 
-include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
+include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml",
+           "signoff/kannur_gtd.power.toml"]
 name    = "kannur_gtd-lp"
 design  = "releases/1.2/design.json"
 

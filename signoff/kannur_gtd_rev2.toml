@@ -4,7 +4,8 @@
 # Revision 2 is release 1.0's routed layout changed in the metal and via
 # layers alone, so this variant judges that layout against its start.
 
-include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml"]
+include = ["signoff/kannur_gtd.limits.toml", "signoff/kannur_gtd.common.toml",
+           "signoff/kannur_gtd.power.toml"]
 name    = "kannur_gtd-rev2"
 design  = "releases/1.1/design.json"
 
