@@ -105,8 +105,9 @@ endif
 
 # The pixel clock's functional period, which the constraints read: 6.25 ns up
 # to release 1.2 and 5.556 ns (180 MHz) from release 1.3 on. The derivative
-# states its own.
-PIX_PERIOD_NS ?= $(if $(filter 1.0 1.1 1.2,$(RELEASE)),6.25,5.556)
+# states its own. The period is exported, so it is set here and never taken
+# from a calling make of another release.
+PIX_PERIOD_NS := $(or $(BLOCK_PERIOD_NS),$(if $(filter 1.0 1.1 1.2,$(RELEASE)),6.25,5.556))
 
 REPORTS       := $(BUILD)/reports
 LOGS          := $(BUILD)/logs
