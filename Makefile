@@ -492,8 +492,10 @@ readback: handoff
 	cat $(READBACK)/readback_slow.rpt $(READBACK)/readback_fast.rpt > $(HANDOFF)/readback.rpt
 
 # The README's picture of the final layout
+PICTURE ?= runs/layout.png
+
 picture: $(FINAL_DIR)/$(DESIGN).def
-	FLOW_INPUT=$< FLOW_PICTURE=$(abspath runs/layout.png) QT_QPA_PLATFORM=offscreen \
+	FLOW_INPUT=$< FLOW_PICTURE=$(abspath $(PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 # The views that are committed, for the rebuilt check of the sign-off command

@@ -59,3 +59,18 @@ kannur_gtd-rev2,setup_slack_ns,0.31112
 kannur_gtd-rev2,synth_cells,58629
 kannur_gtd-rev2,timed_endpoints,33975
 kannur_gtd-rev2,wire_length_um,3.62862e+06
+kannur_gtd_2l,bench_latency_cycles,16
+kannur_gtd_2l,bench_pixels_per_cycle,2
+kannur_gtd_2l,cell_area_um2,555036
+kannur_gtd_2l,core_area_um2,1.72682e+06
+kannur_gtd_2l,die_area_um2,1.849e+06
+kannur_gtd_2l,excepted_endpoints,2976
+kannur_gtd_2l,exceptions,10
+kannur_gtd_2l,hold_slack_ns,0.090287
+kannur_gtd_2l,max_delays_ns,66.25
+kannur_gtd_2l,period_ns,6.25
+kannur_gtd_2l,power_mw,97.8516
+kannur_gtd_2l,setup_slack_ns,0.295304
+kannur_gtd_2l,synth_cells,28943
+kannur_gtd_2l,timed_endpoints,19444
+kannur_gtd_2l,wire_length_um,1.70704e+06
