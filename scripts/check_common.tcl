@@ -44,6 +44,16 @@ proc require_settings {names} {
   }
 }
 
+# A figure of the block that checks.mk gives: lane count, targets and limits
+proc block_figure {name type} {
+  require_settings [list $name]
+  set value $::env($name)
+  if {![string is $type -strict $value]} {
+    give_up "$name is '$value', expected a value of type $type"
+  }
+  return $value
+}
+
 proc require_files {paths} {
   foreach path $paths {
     if {![file readable $path]} {

@@ -12,19 +12,27 @@ source [file join [file dirname [info script]] check_common.tcl]
 # The outline is rounded to the row and half-micron grids, and from RTL freeze
 # on it stays fixed while later netlists still move the cell area, so the
 # starting utilization may sit one point either side of its target.
-set aspect_target       1.6
 set aspect_tolerance    0.01
-set utilization_target  0.62
 set utilization_margin  0.01
 set macro_master        RM_IHPSG13_2P_256x32_c2_bm_bist
-set macro_count         12
 set macros_per_lane     3
-set lanes               4
+set pin_channel_um      50.0
 set register_reach_um   20.0
 set register_bits       30
 set top_signal_layer    Metal5
 set chip_layer          TopMetal2
 set chain_count         8
+
+# Block figures
+set lanes               [block_figure BLOCK_LANES integer]
+set macro_placement     [block_figure BLOCK_MACRO_PLACEMENT alpha]
+set aspect_target       [block_figure BLOCK_ASPECT double]
+set utilization_target  [block_figure BLOCK_UTILIZATION double]
+set chain_spread        [block_figure BLOCK_CHAIN_SPREAD double]
+set macro_count         [expr {$lanes * $macros_per_lane}]
+if {$macro_placement ni {columns stacks}} {
+  give_up "BLOCK_MACRO_PLACEMENT is $macro_placement, expected columns or stacks"
+}
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -198,8 +206,11 @@ if {[llength $macros] != $macro_count} {
   fail "[llength $macros] macros, expected $macro_count"
 }
 
+# Columns stand upright, each on the south core edge. Stacks lie flat, one
+# above the other, and each stack stands on the south core edge.
 set strip_width [expr {double($die_width) / $lanes}]
 array set lane_macros {}
+set placed_macros {}
 foreach macro $macros {
   set name [$macro getName]
   set master [[$macro getMaster] getName]
@@ -210,28 +221,33 @@ foreach macro $macros {
     fail "macro $name is not placed"
     continue
   }
+  lappend placed_macros $macro
   set box [$macro getBBox]
   set x0 [$box xMin]
   set y0 [$box yMin]
   set x1 [$box xMax]
   set y1 [$box yMax]
 
-  # upright: the long side runs north to south
-  if {$y1 - $y0 <= $x1 - $x0} {
-    fail "macro $name in [$macro getOrient] is not upright ([um [expr {$x1 - $x0}]] um wide, [um [expr {$y1 - $y0}]] um tall)"
+  # upright: the long side runs north to south, flat: west to east
+  set size "[um [expr {$x1 - $x0}]] um wide, [um [expr {$y1 - $y0}]] um tall"
+  if {$macro_placement eq "columns" && $y1 - $y0 <= $x1 - $x0} {
+    fail "macro $name in [$macro getOrient] is not upright ($size)"
+  }
+  if {$macro_placement eq "stacks" && $y1 - $y0 >= $x1 - $x0} {
+    fail "macro $name in [$macro getOrient] is not flat ($size)"
   }
 
   if {![regexp {lane\D{0,3}(\d+)} $name -> lane] || $lane >= $lanes} {
     fail "macro $name names no lane 0 to [expr {$lanes - 1}]"
     continue
   }
-  lappend lane_macros($lane) $name
+  lappend lane_macros($lane) $macro
   set strip_x0 [expr {$die_x0 + $lane * $strip_width}]
   set strip_x1 [expr {$strip_x0 + $strip_width}]
   if {$x0 < $strip_x0 || $x1 > $strip_x1} {
     fail "macro $name spans x = [um $x0] to [um $x1] um, outside lane $lane's strip [um $strip_x0] to [um $strip_x1] um"
   }
-  if {$y0 != $core_y0} {
+  if {$macro_placement eq "columns" && $y0 != $core_y0} {
     fail "macro $name lower edge at y = [um $y0] um, not flush with the south core edge at [um $core_y0] um"
   }
 }
@@ -239,6 +255,92 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   if {![info exists lane_macros($lane)] || [llength $lane_macros($lane)] != $macros_per_lane} {
     set found [expr {[info exists lane_macros($lane)] ? [llength $lane_macros($lane)] : 0}]
     fail "lane $lane has $found macros, expected $macros_per_lane"
+  }
+  if {$macro_placement ne "stacks" || ![info exists lane_macros($lane)]} {
+    continue
+  }
+  set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $lane_macros($lane)]
+  set base [[lindex $stack 0] getBBox]
+  if {[$base yMin] != $core_y0} {
+    fail "macro [[lindex $stack 0] getName] lower edge at y = [um [$base yMin]] um, not flush with the south core edge at [um $core_y0] um"
+  }
+  foreach macro [lrange $stack 1 end] {
+    set box [$macro getBBox]
+    if {[$box xMin] != [$base xMin] || [$box xMax] != [$base xMax]} {
+      fail "macro [$macro getName] spans x = [um [$box xMin]] to [um [$box xMax]] um, off lane $lane's stack at [um [$base xMin]] to [um [$base xMax]] um"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macro pin edges
+# ------------------------------------------------------------------------------
+
+# Every signal pin of a macro lies on one long edge, east or west in a column
+# and north or south in a stack. That edge must face a channel of at least
+# pin_channel_um before the next macro or the core edge, or the logic band.
+foreach macro $placed_macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set pin_x0 $x1
+  set pin_y0 $y1
+  set pin_x1 $x0
+  set pin_y1 $y0
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x0 [expr {min($pin_x0, [$pin xMin])}]
+    set pin_y0 [expr {min($pin_y0, [$pin yMin])}]
+    set pin_x1 [expr {max($pin_x1, [$pin xMax])}]
+    set pin_y1 [expr {max($pin_y1, [$pin yMax])}]
+  }
+  if {$pin_x1 < $pin_x0} {
+    fail "macro $name has no signal pins"
+    continue
+  }
+  if {$pin_x1 - $pin_x0 <= $dbu} {
+    set side [expr {$x1 - $pin_x1 < $pin_x0 - $x0 ? "east" : "west"}]
+  } elseif {$pin_y1 - $pin_y0 <= $dbu} {
+    set side [expr {$y1 - $pin_y1 < $pin_y0 - $y0 ? "north" : "south"}]
+  } else {
+    fail "macro $name has signal pins from ([um $pin_x0], [um $pin_y0]) to ([um $pin_x1], [um $pin_y1]) um, not on one edge"
+    continue
+  }
+
+  switch $side {
+    east  {set room [expr {$core_x1 - $x1}]}
+    west  {set room [expr {$x0 - $core_x0}]}
+    north {set room [expr {$core_y1 - $y1}]}
+    south {set room [expr {$y0 - $core_y0}]}
+  }
+  set facing "the core edge"
+  foreach other $placed_macros {
+    if {$other eq $macro} {
+      continue
+    }
+    set other_box [$other getBBox]
+    lassign [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]] ox0 oy0 ox1 oy1
+    set across_y [expr {$oy0 < $y1 && $oy1 > $y0}]
+    set across_x [expr {$ox0 < $x1 && $ox1 > $x0}]
+    switch $side {
+      east  {set gap [expr {$across_y && $ox0 >= $x1 ? $ox0 - $x1 : -1}]}
+      west  {set gap [expr {$across_y && $ox1 <= $x0 ? $x0 - $ox1 : -1}]}
+      north {set gap [expr {$across_x && $oy0 >= $y1 ? $oy0 - $y1 : -1}]}
+      south {set gap [expr {$across_x && $oy1 <= $y0 ? $y0 - $oy1 : -1}]}
+    }
+    if {$gap >= 0 && $gap < $room} {
+      set room $gap
+      set facing "macro [$other getName]"
+    }
+  }
+  if {$room < $pin_channel_um * $dbu} {
+    fail "macro $name has its signal pins on the $side edge, [um $room] um from $facing, less than a $pin_channel_um um channel"
   }
 }
 
@@ -657,14 +759,19 @@ if {$stitched == 0} {
 
   # Walk each chain from its scan input to the flop that drives its scan output.
   set chained 0
+  array set domain_lengths {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set head "port scan_in\[$chain\]"
     set length 0
     set domains {}
     set current $head
+    set first ""
     while {[info exists successors($current)] && $length <= [llength $scan_flops]} {
       set current [lindex $successors($current) 0]
       incr length
+      if {$first eq ""} {
+        set first $current
+      }
       set root [clock_root [[[$block findInst $current] findITerm CLK] getNet]]
       if {$root ni $domains} {
         lappend domains $root
@@ -680,6 +787,10 @@ if {$stitched == 0} {
     }
     if {"none" in $domains} {
       fail "scan chain $chain has a flop whose clock reaches no clock port"
+    }
+    puts "scan chain $chain: $length flops on [join $domains {, }], first $first, last $current"
+    if {[llength $domains] == 1} {
+      lappend domain_lengths($domains) $length
     }
 
     # The scan output is gated by test_mode, so step over the gate's other input.
@@ -728,6 +839,18 @@ if {$stitched == 0} {
   }
   if {$chained != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - $chained}] of [llength $scan_flops] scan flops are on no chain from scan_in"
+  }
+
+  # Chains of one clock domain share its flops about evenly, so the longest
+  # may exceed the shortest by chain_spread at most.
+  foreach domain [lsort [array names domain_lengths]] {
+    set lengths [lsort -integer $domain_lengths($domain)]
+    set shortest [lindex $lengths 0]
+    set longest [lindex $lengths end]
+    if {$longest > (1.0 + $chain_spread) * $shortest} {
+      fail "the [llength $lengths] chains on $domain hold $shortest to $longest flops,\
+more than [format %g [expr {100 * $chain_spread}]]% apart"
+    }
   }
   puts "scan chains: $chained scan flops on $chain_count chains"
 }

@@ -10,8 +10,8 @@ source [file join [file dirname [info script]] check_common.tcl]
 # ------------------------------------------------------------------------------
 
 # The outline is fixed at RTL freeze while later netlists still move the
-# cell area, so the start may sit one point either side of the target.
-set utilization_target 0.62
+# cell area, so the start may sit one point either side of the block's target.
+set utilization_target [block_figure BLOCK_UTILIZATION double]
 set utilization_margin 0.01
 
 # ------------------------------------------------------------------------------

@@ -7,8 +7,8 @@ CHECK_BUILD    ?= build/$(DESIGN)
 CHECK_REVISION ?= 2
 CHECK_DEF      ?= $(CHECK_BUILD)/place/$(DESIGN).def
 CHECK_START    ?= $(CHECK_BUILD)/pdn/$(DESIGN).def
-CHECK_ORDER    ?= flow/pin_order.txt
-CHECK_SETTINGS ?= $(sort $(wildcard flow/*.tcl))
+CHECK_ORDER    ?= $(PIN_ORDER)
+CHECK_SETTINGS ?= $(sort $(wildcard flow/*.tcl)) $(BLOCK_SETTINGS)
 CHECK_DIR      ?= build/checks
 CHECK_SRAM     ?= RM_IHPSG13_2P_256x32_c2_bm_bist
 CHECK_LEFS     ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -18,6 +18,16 @@ CHECK_LEFS     ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 # From release 1.2 on every flop, the spare flops among them, must be on a
 # scan chain.
 FULL_SCAN      ?= $(if $(filter 1.2 1.3,$(RELEASE)),1,0)
+
+# Figures of the four-lane block. A derivative's settings.mk gives its own.
+CHECK_LANES           ?= 4
+CHECK_MACRO_PLACEMENT ?= columns
+CHECK_ASPECT          ?= 1.6
+CHECK_UTILIZATION     ?= 0.62
+CHECK_CHAIN_SPREAD    ?= 0.10
+BLOCK_FIGURES = BLOCK_LANES=$(CHECK_LANES) BLOCK_MACRO_PLACEMENT=$(CHECK_MACRO_PLACEMENT) \
+                BLOCK_ASPECT=$(CHECK_ASPECT) BLOCK_UTILIZATION=$(CHECK_UTILIZATION) \
+                BLOCK_CHAIN_SPREAD=$(CHECK_CHAIN_SPREAD)
 
 CHECK_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" $(OPENROAD) -no_init -no_splash -threads 1 -exit
 TIMED_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 1 -exit
@@ -34,7 +44,7 @@ check-pins:
 
 check-floorplan:
 	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) FLOW_SETTINGS="$(strip $(CHECK_SETTINGS))" FULL_SCAN=$(FULL_SCAN) \
-	  $(CHECK_TOOL) scripts/check_floorplan.tcl
+	  $(BLOCK_FIGURES) $(CHECK_TOOL) scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
 # Sign-off scripts
@@ -52,13 +62,17 @@ CHECK_LIBS     ?= $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 FINAL_GDS      ?= $(CHECK_BUILD)/final/$(DESIGN).gds
 IR_DIR         ?= $(SIGNOFF_OUT)/ir
 LAYER_MAP      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-CLOCK_SLEW_SDC ?= $(SDC_FILE)
+CLOCK_SLEW_DEF ?= $(STAGE_DEF)
 SCAN_NETLIST   ?= $(STAGE_DIR)/$(DESIGN).v
 SCAN_DEF       ?= $(STAGE_DEF)
 CELL_MODELS    ?= $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_stdcell.v
 SRAM_MODELS    ?= $(SRAM_DIR)/verilog/$(CHECK_SRAM).v \
                   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PYTHON_EXE     ?= python3
+
+# The benches hold the four-lane block unless these macros name another top,
+# its lane count and the upper three bytes of its ID.
+SIM_DEFINES    ?=
 
 ifeq ($(CHECK_STAGE),place)
 STAGE_PARASITICS = placement
@@ -75,7 +89,8 @@ check-stages:
 	  $(TIMED_TOOL) scripts/check_stages.tcl
 
 check-utilization:
-	START_DEF=$(CHECK_START) FINAL_DEF=$(STAGE_DEF) $(TIMED_TOOL) scripts/check_utilization.tcl
+	START_DEF=$(CHECK_START) FINAL_DEF=$(STAGE_DEF) BLOCK_UTILIZATION=$(CHECK_UTILIZATION) \
+	  $(TIMED_TOOL) scripts/check_utilization.tcl
 
 check-current:
 	DEF=$(STAGE_DEF) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef IR_DIR=$(IR_DIR) \
@@ -84,14 +99,18 @@ check-current:
 check-topmetal2:
 	GDS=$(FINAL_GDS) LAYER_MAP=$(LAYER_MAP) timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/check_topmetal2.py
 
-# The slew of the clock tree is measured only where the SDC limits it, so
-# this fails when a clock-path limit appears before its measurement.
+# The placed layout has no clock tree yet, so the slew is only judged on the
+# routed one, with its extracted parasitics.
+CLOCK_SLEW_LIMIT ?= 0.20
+
 check-clock-slew:
-	@test -r $(CLOCK_SLEW_SDC) || { echo "FAIL cannot read $(CLOCK_SLEW_SDC)"; exit 1; }
-	@if grep -v '^\s*#' $(CLOCK_SLEW_SDC) | grep -q 'set_max_transition.*-clock_path'; then \
-	  echo "FAIL $(CLOCK_SLEW_SDC) limits the slew on clock paths, which no script measures yet"; exit 1; \
+	@if [ "$(CHECK_STAGE)" = place ]; then \
+	  echo "FAIL the placed layout has no clock tree, run with CHECK_STAGE=eco"; \
+	  echo "check_clock_slew: FAIL (cannot run)"; exit 1; \
 	fi
-	@echo "check-clock-slew: PASS, $(CLOCK_SLEW_SDC) sets no slew limit on clock paths, so there is none to measure"
+	DEF=$(CLOCK_SLEW_DEF) LIB_FILES="$(strip $(CHECK_LIBS))" SDC_FILE=$(STAGE_SDC) \
+	  SPEF_FILE=$(STAGE_DIR)/$(DESIGN).spef CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(TIMED_TOOL) scripts/check_clock_slew.tcl
 
 # A run passes on exit 0 and its bench's PASS line: case, log, command.
 define run_bench
@@ -105,8 +124,8 @@ endef
 sim-four-state:
 	@test -r $(SIM_NETLIST) || { echo "sim-four-state: FAIL, no netlist $(SIM_NETLIST)"; exit 1; }
 	$(call run_bench,four_state_tb,$(CHECK_DIR)/$(CHECK_STAGE)/four_state.log, \
-	  $(GATE_SIMULATE) --top four_state_tb tb/four_state_tb.sv $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
-	  +revision=$(CHECK_REVISION))
+	  $(GATE_SIMULATE) --top four_state_tb $(SIM_DEFINES) tb/four_state_tb.sv $(SIM_NETLIST) $(CELL_MODELS) \
+	  $(SRAM_MODELS) +revision=$(CHECK_REVISION))
 
 # Chains are stitched after the first global placement, so the placed and
 # routed netlists have them and the synthesized one does not. The lane clock
@@ -127,7 +146,8 @@ sim-scan:
 	  { grep -E '^FAIL|: FAIL' $(SCAN_COUNT_LOG); echo "sim-scan: FAIL, no count of the chain flops, see $(SCAN_COUNT_LOG)"; exit 1; }
 	@grep -E '^(flops|scan flops|spare flops|[0-9]+ flops outside)' $(SCAN_COUNT_LOG)
 	$(call run_bench,scan_shift_tb,$(CHECK_DIR)/$(CHECK_STAGE)/scan_shift.log, \
-	  $(GATE_SIMULATE) --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(GATE_SIMULATE) --top scan_shift_tb $(SIM_DEFINES) tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) \
+	  $(SRAM_MODELS) \
 	  +scan_flops=$$(awk '/^chain flops: / { print $$3 }' $(SCAN_COUNT_LOG)) \
 	  $(if $(filter 1,$(FULL_SCAN)),+flops=$$(awk '/^flops: / { print $$2 }' $(SCAN_COUNT_LOG))))
 
@@ -135,8 +155,9 @@ sim-scan:
 # Groups
 # ------------------------------------------------------------------------------
 # Each check runs even when another has failed, and any failure fails the
-# group. The grid current and TopMetal2 need the sign-off run and the GDS, so
-# they run on the routed layout alone.
+# group. The grid current and TopMetal2 need the sign-off run and the GDS,
+# and the clock slew needs the built tree, so they run on the routed layout
+# alone.
 define run_group
 	@status=0; \
 	for target in $(2); do \
@@ -146,7 +167,7 @@ define run_group
 endef
 
 checks-placed:
-	$(call run_group,place,check-stages check-utilization check-clock-slew sim-four-state sim-scan)
+	$(call run_group,place,check-stages check-utilization sim-four-state sim-scan)
 
 checks-routed:
 	$(call run_group,eco,check-stages check-utilization check-current check-topmetal2 check-clock-slew \
@@ -164,7 +185,7 @@ comma       := ,
 
 define check_fault
 	@DEF=$(3) START_DEF=$(CHECK_START) PIN_ORDER=$(4) FLOW_SETTINGS="$(or $(6),$(strip $(CHECK_SETTINGS)))" \
-	  FULL_SCAN=$(FULL_SCAN) $(CHECK_TOOL) scripts/$(2).tcl > $(CHECK_FAULTS)/$(1).log 2>&1; \
+	  FULL_SCAN=$(FULL_SCAN) $(BLOCK_FIGURES) $(CHECK_TOOL) scripts/$(2).tcl > $(CHECK_FAULTS)/$(1).log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "check-selftest: $(2) passed on $(1), expected a failure"; exit 1; \
@@ -176,6 +197,57 @@ define check_fault
 
 endef
 
+# Faults planted in the DEF text, for columns and stacks alike. One SRAM is
+# turned so that its pin edge faces the core edge: lane 0's previous golden
+# SRAM in a column, its aligned row 1 in a stack. The first flop of chain 1
+# and the last of chain 2, which a run on the good layout names, trade scan
+# inputs, which leaves chain 1 one flop long.
+TURN_columns := u_prev_gold W E
+TURN_stacks  := u_aligned_row1 FS N
+
+define block_faults
+	UNIT=$(word 1,$(TURN_$(CHECK_MACRO_PLACEMENT))) FROM=$(word 2,$(TURN_$(CHECK_MACRO_PLACEMENT))) \
+	  TO=$(word 3,$(TURN_$(CHECK_MACRO_PLACEMENT))) perl -pe \
+	  '$$turned += s/^(\s*- \S*\Q$$ENV{UNIT}\E\.u_sram\.u_macro \S+ \+ \w+ \( -?\d+ -?\d+ \)) \Q$$ENV{FROM}\E ;/$$1 $$ENV{TO} ;/ if !$$turned; END { exit !$$turned }' \
+	  $(CHECK_DEF) > $(CHECK_FAULTS)/macro_turned.def
+	$(call check_fault,macro_turned,check_floorplan,$(CHECK_FAULTS)/macro_turned.def,$(CHECK_ORDER),um from the core edge)
+	DEF=$(CHECK_DEF) START_DEF=$(CHECK_START) FLOW_SETTINGS="$(strip $(CHECK_SETTINGS))" FULL_SCAN=$(FULL_SCAN) \
+	  $(BLOCK_FIGURES) $(CHECK_TOOL) scripts/check_floorplan.tcl > $(CHECK_FAULTS)/chains.log 2>&1 || true
+	FIRST=$$(sed -n 's/^scan chain 1: .*, first \(.*\), last .*/\1/p' $(CHECK_FAULTS)/chains.log) \
+	LAST=$$(sed -n 's/^scan chain 2: .*, last \(.*\)$$/\1/p' $(CHECK_FAULTS)/chains.log) perl -pe \
+	  '$$swapped += s/\( \Q$$ENV{FIRST}\E SCD \)/( $$ENV{LAST} SCD )/ || s/\( \Q$$ENV{LAST}\E SCD \)/( $$ENV{FIRST} SCD )/; END { exit($$swapped != 2) }' \
+	  $(CHECK_DEF) > $(CHECK_FAULTS)/chains_unbalanced.def
+	$(call check_fault,chains_unbalanced,check_floorplan,$(CHECK_FAULTS)/chains_unbalanced.def,$(CHECK_ORDER),% apart)
+endef
+
+# The two-lane derivative's stacks: an SRAM turned upright, and a stack
+# lifted off the core edge. Then its benches: an ID read against the wrong
+# revision, and the first scan input of the placed netlist tied low. The
+# planting scripts find cells by the four-lane block's names, so the
+# derivative runs only these faults and the power breakdown's.
+define stack_faults
+	perl -pe '$$turned += s/^(\s*- \S*u_aligned_row1\.u_sram\.u_macro \S+ \+ \w+ \( -?\d+ -?\d+ \)) FS ;/$$1 W ;/ if !$$turned; END { exit !$$turned }' \
+	  $(CHECK_DEF) > $(CHECK_FAULTS)/macro_upright.def
+	$(call check_fault,macro_upright,check_floorplan,$(CHECK_FAULTS)/macro_upright.def,$(CHECK_ORDER),is not flat)
+	perl -pe '$$unit = $$1 if /^UNITS DISTANCE MICRONS (\d+)/; $$lifted += s/^(\s*- \S*u_aligned_row1\.u_sram\.u_macro \S+ \+ \w+ \( -?\d+ )(-?\d+)/$$1 . ($$2 + 10 * $$unit)/e if !$$lifted; END { exit !$$lifted }' \
+	  $(CHECK_DEF) > $(CHECK_FAULTS)/stack_lifted.def
+	$(call check_fault,stack_lifted,check_floorplan,$(CHECK_FAULTS)/stack_lifted.def,$(CHECK_ORDER),not flush with the south core edge)
+	$(call expect_failure,id_revision,$(MAKE) -s sim-four-state CHECK_REVISION=1 CHECK_DIR=$(CHECK_FAULTS),$(comma) expected 4754)
+	perl -pe "\$$tied += s/\.SCD\([^)]*\)/.SCD(1'b0)/ if !\$$tied; END { exit !\$$tied }" \
+	  $(CHECK_BUILD)/place/$(DESIGN).v > $(CHECK_FAULTS)/scan_input_tied.v
+	$(call expect_failure,scan_input_tied,$(MAKE) -s sim-scan \
+	  SCAN_NETLIST=$(CHECK_FAULTS)/scan_input_tied.v CHECK_DIR=$(CHECK_FAULTS),scan_shift_tb: FAIL)
+endef
+
+ifeq ($(CHECK_MACRO_PLACEMENT),stacks)
+check-selftest:
+	rm -rf $(CHECK_FAULTS)
+	mkdir -p $(CHECK_FAULTS)
+	$(block_faults)
+	$(stack_faults)
+	@$(MAKE) --no-print-directory power-selftest
+	@echo "check-selftest: PASS, every check failed on its planted fault (the derivative's own cases)"
+else
 check-selftest:
 	rm -rf $(CHECK_FAULTS)
 	mkdir -p $(CHECK_FAULTS)
@@ -195,6 +267,7 @@ check-selftest:
 	$(call check_fault,pin_top_metal,check_floorplan,$(CHECK_FAULTS)/pin_top_metal.def,$(CHECK_ORDER),pin desc_valid on TopMetal1)
 	$(call check_fault,strap_top_metal2,check_floorplan,$(CHECK_FAULTS)/strap_top_metal2.def,$(CHECK_ORDER),net VDD has a shape on TopMetal2)
 	$(call check_fault,settings_top_layer,check_floorplan,$(CHECK_DEF),$(CHECK_ORDER),top routing layer to TopMetal1,$$(cat $(CHECK_FAULTS)/settings_top_layer.txt))
+	$(block_faults)
 	$(if $(filter 1,$(FULL_SCAN)),$(spare_faults_on_chains),$(spare_faults_off_chains))
 	$(call plant_script_faults)
 	$(call expect_failure,stage_period,$(MAKE) -s check-stages STAGE_SDC=$(CHECK_FAULTS)/pix_period_doubled.sdc \
@@ -207,8 +280,12 @@ check-selftest:
 	$(call expect_failure,current_missing,$(MAKE) -s check-current IR_DIR=$(CHECK_FAULTS)/no_current,cannot read)
 	$(call expect_failure,topmetal2_straps,$(MAKE) -s check-topmetal2 FINAL_GDS=$(CHECK_FAULTS)/topmetal2_straps.gds,FAIL TM2.bR)
 	$(call expect_success,topmetal2_none,$(MAKE) -s check-topmetal2 FINAL_GDS=$(CHECK_FAULTS)/topmetal2_none.gds,0 shapes)
-	$(call expect_failure,clock_slew_limit,$(MAKE) -s check-clock-slew \
-	  CLOCK_SLEW_SDC=$(CHECK_FAULTS)/clock_slew_limit.sdc,limits the slew on clock paths)
+	sed -e 's/^\( *- clkbuf_0_cfg_clk \)sg13g2_buf_16 /\1sg13g2_buf_1 /' $(FINAL_DIR)/$(DESIGN).def \
+	  > $(CHECK_FAULTS)/clock_root_downsized.def
+	@grep -q -e '- clkbuf_0_cfg_clk sg13g2_buf_1 ' $(CHECK_FAULTS)/clock_root_downsized.def || \
+	  { echo "check-selftest: no cfg_clk root buffer sg13g2_buf_16 to downsize in $(FINAL_DIR)/$(DESIGN).def"; exit 1; }
+	$(call expect_failure,clock_root_downsized,$(MAKE) -s check-clock-slew CHECK_STAGE=eco \
+	  CLOCK_SLEW_DEF=$(CHECK_FAULTS)/clock_root_downsized.def,FAIL cfg_clk slew over the limit)
 	$(call expect_failure,out_tvalid_from_data,$(MAKE) -s sim-four-state \
 	  SIM_NETLIST=$(CHECK_FAULTS)/out_tvalid_from_data.v CHECK_DIR=$(CHECK_FAULTS),out_tvalid is)
 	$(call expect_failure,scan_input_tied,$(MAKE) -s sim-scan \
@@ -216,6 +293,7 @@ check-selftest:
 	$(if $(filter 1,$(FULL_SCAN)),$(spare_simulations_on_chains),$(spare_simulations_off_chains))
 	@$(MAKE) --no-print-directory power-selftest
 	@echo "check-selftest: PASS, every check failed on its planted fault"
+endif
 
 # Spare flops up to release 1.1: one given a chain's scan enable must be
 # found on no chain, and renamed or wired in by a metal-only change they

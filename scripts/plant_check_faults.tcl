@@ -47,10 +47,6 @@ if {![regexp {set pix_period\s+\$pix_func_period} $sdc] || ![regexp {::PIX_PERIO
 set doubled [expr {2.0 * $::env(PIX_PERIOD_NS)}]
 write_text [file join $folder pix_period_doubled.sdc] "set ::PIX_PERIOD_NS $doubled\n$sdc"
 
-# A slew limit on every clock path
-write_text [file join $folder clock_slew_limit.sdc] \
-  "$sdc\n# Clock slew limit, planted\nset_max_transition 0.5 -clock_path \[all_clocks\]\n"
-
 # ------------------------------------------------------------------------------
 # Netlists
 # ------------------------------------------------------------------------------

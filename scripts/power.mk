@@ -8,7 +8,10 @@ POWER_DIR        ?= $(BUILD)/power/$(STAGE)
 POWER_DEF        ?= $(POWER_BUILD)/$(STAGE)/$(DESIGN).def
 POWER_SPEF       ?= $(POWER_BUILD)/$(STAGE)/$(DESIGN).spef
 POWER_VCD        ?= $(POWER_DIR)/activity.vcd
-POWER_SCOPE      := kannur_gtd_tb/dut
+POWER_BENCH      ?= kannur_gtd_tb
+POWER_CASES      ?= tests/cases
+POWER_SCOPE      := $(POWER_BENCH)/dut
+POWER_PREFIX     ?=
 POWER_TIMEOUT    ?= 1800
 POWER_KEEP_VCD   ?= 0
 POWER_CLOCK_SLEW ?= 0.047
@@ -50,6 +53,10 @@ define power_step
 	exit $$status
 endef
 
+# The dump module names the four-lane bench, so another bench runs with a
+# copy that names its own.
+POWER_DUMP = $(if $(filter kannur_gtd_tb,$(POWER_BENCH)),tb/activity_dump.sv,$(POWER_DIR)/activity_dump.sv)
+
 # The workload runs at the release's pixel period, as in the sign-off
 # command's power check.
 power: $(POWER_DEF)
@@ -58,10 +65,12 @@ power: $(POWER_DEF)
 	@test -r $(POWER_NETLIST) || { echo "power: FAIL, no netlist at $(POWER_NETLIST)"; exit 1; }
 	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)
+	$(if $(filter-out tb/%,$(POWER_DUMP)),sed 's/\bkannur_gtd_tb\.dut\b/$(POWER_BENCH).dut/' tb/activity_dump.sv > $(POWER_DUMP))
+	@grep -q '$(POWER_BENCH)\.dut' $(POWER_DUMP) || { echo "power: FAIL, $(POWER_DUMP) does not dump $(POWER_BENCH).dut"; exit 1; }
 
-	$(call power_step,simulate,$(ACTIVITY_SIMULATE) --top kannur_gtd_tb --top activity_dump \
-	  tb/kannur_gtd_tb.sv tb/activity_dump.sv $(POWER_NETLIST) $(POWER_MODELS) \
-	  +test=workload +cases=tests/cases +vcd=$(POWER_VCD) +period_ns=$(PIX_PERIOD_NS))
+	$(call power_step,simulate,$(ACTIVITY_SIMULATE) --top $(POWER_BENCH) --top activity_dump \
+	  tb/$(POWER_BENCH).sv $(POWER_DUMP) $(POWER_NETLIST) $(POWER_MODELS) \
+	  +test=workload +cases=$(POWER_CASES) +vcd=$(POWER_VCD) +period_ns=$(PIX_PERIOD_NS))
 	@grep -q '^BENCH PASS' $(POWER_DIR)/simulate.log || \
 	  { echo "power: FAIL, the workload run has no BENCH PASS, see $(POWER_DIR)/simulate.log"; exit 1; }
 	@test -s $(POWER_VCD) || { echo "power: FAIL, no VCD at $(POWER_VCD)"; exit 1; }
@@ -73,7 +82,8 @@ power: $(POWER_DEF)
 	@if [ "$(POWER_KEEP_VCD)" != 1 ]; then rm -f $(POWER_VCD); fi
 
 	$(call power_step,breakdown,python3 scripts/power_breakdown.py $(POWER_DIR)/instances.tsv $(POWER_DEF) \
-	  $(POWER_DIR) --title "$(STAGE) of $(POWER_BUILD) on the workload run")
+	  $(POWER_DIR) --title "$(STAGE) of $(POWER_BUILD) on the workload run" \
+	  $(if $(POWER_PREFIX),--core-prefix $(POWER_PREFIX)))
 	@cat $(POWER_DIR)/summary.txt $(POWER_DIR)/breakdown.txt
 
 # ------------------------------------------------------------------------------
@@ -134,6 +144,7 @@ power-selftest:
 	$(call power_fault,def_count,$(POWER_FAULTS)/good.tsv,$(POWER_FAULTS)/def_count.def,declares 13 components and holds 12)
 	$(call power_fault,def_connection,$(POWER_FAULTS)/good.tsv,$(POWER_FAULTS)/def_connection.def,does not parse)
 	$(call power_fault,def_no_clock,$(POWER_FAULTS)/good.tsv,$(POWER_FAULTS)/def_no_clock.def,no net on clock port)
+	$(call power_fault,core_prefix_absent,$(POWER_FAULTS)/good.tsv,$(POWER_FAULTS)/good.def --core-prefix u_gtd.,under the core prefix)
 	$(call power_target_fault,stage_unknown,STAGE=synth,stage_unknown,STAGE is synth)
 	$(call power_target_fault,netlist_missing,POWER_NETLIST=$(POWER_FAULTS)/none.v,netlist_missing,no netlist at)
 	$(call power_target_fault,simulation_fails,POWER_NETLIST=$(POWER_FAULTS)/broken_netlist.v,simulation_fails,FAIL in simulate)

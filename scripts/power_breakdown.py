@@ -2,12 +2,13 @@
 # ==============================================================================
 # power_breakdown.py : power by group from a per-instance table
 # ==============================================================================
-"""usage: power_breakdown.py TABLE DEF OUTPUT_DIR [--title TEXT]
+"""usage: power_breakdown.py TABLE DEF OUTPUT_DIR [--title TEXT] [--core-prefix PREFIX]
 
 TABLE is a tab-separated power table with the header
 instance, cell, internal_w, switching_w, leakage_w, total_w. DEF is the
 layout the table belongs to. OUTPUT_DIR receives breakdown.txt,
-breakdown.tsv and breakdown.json."""
+breakdown.tsv and breakdown.json. PREFIX is the instance path of the
+four-lane core in a block that wraps it, such as u_gtd."""
 
 import argparse
 import collections
@@ -54,6 +55,9 @@ GROUP_ORDER = (["SRAM macros", "clock tree buffers", "clock gates",
                + ["logic: " + unit for unit in UNIT_ORDER]
                + ["other buffers", "hold and delay cells", "antenna, fill and tie cells"])
 
+# Instance path of the four-lane core in a block that wraps it
+core_prefix = ""
+
 
 class Failure(Exception):
     pass
@@ -94,8 +98,13 @@ def is_output(cell, pin):
     return pin in OUTPUT_PINS
 
 
+# Path within the core, or the path itself outside it
+def core_path(name):
+    return name[len(core_prefix):] if core_prefix and name.startswith(core_prefix) else name
+
+
 def unit_of(name):
-    parts = name.split(".")
+    parts = core_path(name).split(".")
     if parts[0].startswith("g_lane[") and len(parts) >= 3 and parts[1] == "u_lane":
         if len(parts) >= 4:
             return LANE_UNITS.get(parts[2], LANE_REST)
@@ -108,7 +117,7 @@ def unit_of(name):
 
 
 def register_family(name):
-    base = re.sub(r"\$.*$", "", name)
+    base = re.sub(r"\$.*$", "", core_path(name))
     base = re.sub(r"(\[\d+\])+$", "", base)
     return re.sub(r"^g_lane\[\d+\]\.u_lane\.", "lane.", base)
 
@@ -613,9 +622,14 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--title", default="")
     parser.add_argument("--families", type=int, default=20, help="register names listed")
+    parser.add_argument("--core-prefix", default="", help="instance path of the four-lane core")
     options = parser.parse_args()
+    global core_prefix
+    core_prefix = options.core_prefix
     try:
         table = read_table(options.table)
+        if core_prefix and not any(name.startswith(core_prefix) for name in table):
+            raise Failure(f"no instance of the table lies under the core prefix {core_prefix}")
         components, nets = read_def(options.def_file)
         missing = [name for name in table if name not in components]
         if missing:

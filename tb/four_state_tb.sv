@@ -4,6 +4,18 @@
 
 `timescale 1ns / 1ps
 
+// The four-lane block unless the command line names another top, its lane
+// count and the upper three bytes of its ID
+`ifndef GTD_TOP
+`define GTD_TOP kannur_gtd
+`endif
+`ifndef GTD_LANES
+`define GTD_LANES 4
+`endif
+`ifndef GTD_ID_BASE
+`define GTD_ID_BASE 24'h4754_44
+`endif
+
 module four_state_tb;
 
   localparam real PIX_PERIOD  = 6.25;
@@ -14,38 +26,39 @@ module four_state_tb;
   localparam int  PIX_CYCLES  = 200;
   localparam int  ACK_TIMEOUT = 64;
   localparam int  ERROR_LIMIT = 10;
+  localparam int  LANES       = `GTD_LANES;
 
   // ==========================================================================
   // Design under test
   // ==========================================================================
 
-  logic         pix_clk;
-  logic         pix_rst_n;
-  logic         cfg_clk;
-  logic         cfg_rst_n;
-  logic         live_tvalid;
-  logic [1:0]   live_tuser;
-  logic [119:0] live_tdata;
-  logic         gold_tvalid;
-  logic [1:0]   gold_tuser;
-  logic [119:0] gold_tdata;
-  logic         desc_valid;
-  logic [31:0]  desc_data;
-  logic         out_tvalid;
-  logic [1:0]   out_tuser;
-  logic [43:0]  out_tdata;
-  logic         cfg_req;
-  logic         cfg_we;
-  logic [7:0]   cfg_addr;
-  logic [31:0]  cfg_wdata;
-  logic         cfg_ack;
-  logic [31:0]  cfg_rdata;
-  logic         scan_en;
-  logic         test_mode;
-  logic [7:0]   scan_in;
-  logic [7:0]   scan_out;
+  logic                pix_clk;
+  logic                pix_rst_n;
+  logic                cfg_clk;
+  logic                cfg_rst_n;
+  logic                live_tvalid;
+  logic [1:0]          live_tuser;
+  logic [30*LANES-1:0] live_tdata;
+  logic                gold_tvalid;
+  logic [1:0]          gold_tuser;
+  logic [30*LANES-1:0] gold_tdata;
+  logic                desc_valid;
+  logic [31:0]         desc_data;
+  logic                out_tvalid;
+  logic [1:0]          out_tuser;
+  logic [11*LANES-1:0] out_tdata;
+  logic                cfg_req;
+  logic                cfg_we;
+  logic [7:0]          cfg_addr;
+  logic [31:0]         cfg_wdata;
+  logic                cfg_ack;
+  logic [31:0]         cfg_rdata;
+  logic                scan_en;
+  logic                test_mode;
+  logic [7:0]          scan_in;
+  logic [7:0]          scan_out;
 
-  kannur_gtd dut (
+  `GTD_TOP dut (
     .pix_clk     (pix_clk),
     .pix_rst_n   (pix_rst_n),
     .cfg_clk     (cfg_clk),
@@ -194,7 +207,7 @@ module four_state_tb;
     // is the layout revision, 2 unless +revision=N names another.
     if (!$value$plusargs("revision=%d", revision))
       revision = 2;
-    read_register(8'h00, {24'h4754_44, revision[7:0]});
+    read_register(8'h00, {`GTD_ID_BASE, revision[7:0]});
     repeat (8) @(posedge cfg_clk);
     read_register(8'h11, 32'h0000_0000);
 

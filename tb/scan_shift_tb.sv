@@ -4,40 +4,50 @@
 
 `timescale 1ns / 1ps
 
+// The four-lane block unless the command line names another top and its
+// lane count
+`ifndef GTD_TOP
+`define GTD_TOP kannur_gtd
+`endif
+`ifndef GTD_LANES
+`define GTD_LANES 4
+`endif
+
 module scan_shift_tb;
 
   localparam real PERIOD     = 40.0;
   localparam int  CHAINS     = 8;
   localparam int  MAX_LENGTH = 4096;
   localparam int  PATTERN    = MAX_LENGTH + 1024;
+  localparam int  LANES      = `GTD_LANES;
 
   // ==========================================================================
   // Design under test
   // ==========================================================================
 
-  logic               pix_clk;
-  logic               cfg_clk;
-  logic               scan_en;
-  logic               test_mode;
-  logic [CHAINS-1:0]  scan_in;
-  logic [CHAINS-1:0]  scan_out;
-  logic               out_tvalid;
-  logic [1:0]         out_tuser;
-  logic [43:0]        out_tdata;
-  logic               cfg_ack;
-  logic [31:0]        cfg_rdata;
+  logic                pix_clk;
+  logic                cfg_clk;
+  logic                scan_en;
+  logic                test_mode;
+  logic [CHAINS-1:0]   scan_in;
+  logic [CHAINS-1:0]   scan_out;
+  logic                out_tvalid;
+  logic [1:0]          out_tuser;
+  logic [11*LANES-1:0] out_tdata;
+  logic                cfg_ack;
+  logic [31:0]         cfg_rdata;
 
-  kannur_gtd dut (
+  `GTD_TOP dut (
     .pix_clk     (pix_clk),
     .pix_rst_n   (1'b1),
     .cfg_clk     (cfg_clk),
     .cfg_rst_n   (1'b1),
     .live_tvalid (1'b0),
     .live_tuser  (2'b00),
-    .live_tdata  (120'd0),
+    .live_tdata  ('0),
     .gold_tvalid (1'b0),
     .gold_tuser  (2'b00),
-    .gold_tdata  (120'd0),
+    .gold_tdata  ('0),
     .desc_valid  (1'b0),
     .desc_data   (32'd0),
     .out_tvalid  (out_tvalid),
