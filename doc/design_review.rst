@@ -390,6 +390,74 @@ the plan was corrected for each.
        the README's build table. The measured CI time is recorded.
      - CI on a clean clone, in the release run record.
 
+Two-lane derivative plan
+========================
+
+The derivative ``kannur_gtd_2l`` is revision 2 of the function at two
+lanes, with six macros, its own outline and release 1.2's clocks, hardened
+beside the four-lane block, whose four releases stay as they are. The plan
+was checked by reading it against the requirements and the project at
+release 1.3 before work started. The reading found the five faults below
+(D1 to D5), and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - Blocking
+     - The four-lane limits set ``bench_pixels_per_cycle`` to at least 4.0
+       and the die area to 3,559,000 to 3,560,000 um2. The derivative gives
+       2.0 pixels a cycle and about 1,850,000 um2, and included settings
+       files cannot override one another.
+     - The derivative has limits of its own, and its outline is a goal on
+       ``die_area_um2`` in its own configuration, derived in the
+       specification (section 15.5).
+     - The lock check in CI. ``make signoff-2l`` with the locked files
+       beside the checkout (runs 21 and 23).
+   * - D2
+     - Serious
+     - No chain may cross a clock domain, so the ``cfg_clk`` chain keeps
+       its 270 flops while about 3,800 ``pix_clk`` flops share seven chains
+       of about 540. Every chain within 10% of every other cannot hold.
+     - Only the ``pix_clk`` chains are balanced against each other. The
+       eight chains and their shift time are stated in the specification
+       (section 15.9).
+     - The floorplan check of the chains. The scan shift simulation of the
+       final layout (runs 21 and 23).
+   * - D3
+     - Serious
+     - The shared sign-off settings hold the four-lane die's 872 feed
+       points, 373 of which lie outside a die of 1,730 x 1,080 um.
+     - The settings of both blocks stand in one file and each outline's
+       feed points in a file of its own, written by the same generator
+       from that layout's grid.
+     - The ir and grid checks of the derivative. The four-lane releases'
+       sign-off runs (run 23).
+   * - D4
+     - Serious
+     - The ID is a local constant of ``gtd_config_port``, which releases
+       1.2 and 1.3 read from ``rtl/``, and release 1.3 has no folder of its
+       own.
+     - Release 1.3's folder comes first, and every shared RTL file that the
+       derivative changes is copied into the folders of the releases that
+       read it before the edit.
+     - ``check-1.3``, ``check-1.2``, ``check-start`` and ``check-change``
+       in the release run (run 23).
+   * - D5
+     - Minor
+     - The build gives every release outside 1.0 to 1.2 release 1.3's
+       period of 5.556 ns and its synthesis aim of 92%.
+     - The derivative's settings name its period, synthesis aim and effort,
+       build folder and configuration.
+     - The derivative's synthesis log and the period of its sign-off run
+       (run 21).
+
 Mutant survivors
 ================
 
@@ -468,7 +536,8 @@ Open items
 
 No row of the findings or of the release 1.2 plan is open. The release
 1.3 cases S1 to S5 are covered by the runs of release 1.3 named in their
-last column.
+last column, and the derivative's cases D1 to D5 by the runs named in
+theirs.
 
 The register copies and the edge-10 band distances (commits 3f5eb6a and
 b77f6ec) keep the latency, the interfaces and the units, so they are not

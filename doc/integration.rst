@@ -44,7 +44,8 @@ notes.
 Releases
 --------
 
-Four releases build from the head of the repository, as the table below
+Four releases of the four-lane block and the two-lane derivative's
+release 2L-1.0 build from the head of the repository, as the table below
 shows.
 
 .. list-table::
@@ -81,10 +82,20 @@ shows.
      - New layout at 180 MHz, signed off in run 20
      - ``build/kannur_gtd_180``
      - ``signoff/kannur_gtd_180.toml`` (``kannur_gtd-180``)
-     - ``views/``
+     - ``releases/1.3/views``
+   * - 2L-1.0
+     - Revision 2 at two lanes, ID 0x4754_3202
+     - The derivative ``kannur_gtd_2l``, its own outline at 160 MHz,
+       signed off in run 23
+     - ``build/kannur_gtd_2l``
+     - ``signoff/kannur_gtd_2l.toml`` (``kannur_gtd_2l``)
+     - ``blocks/kannur_gtd_2l/views``
 
-The Makefile selects the release with ``RELEASE``, and release 1.3 is the
-default. The targets of the four releases are listed below.
+The Makefile selects the block with ``BLOCK`` (``kannur_gtd`` by default,
+or ``kannur_gtd_2l``) and the four-lane block's release with ``RELEASE``,
+whose default is 1.3. Release 1.3 builds from its own file list and design
+description in ``releases/1.3``, as the older releases do from theirs. The
+targets are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +107,12 @@ default. The targets of the four releases are listed below.
      - Release 1.3. Builds the layout from synthesis to the GDS and the
        hand-off views, then runs the sign-off command with
        ``signoff/kannur_gtd_180.toml``, the project's routed checks,
-       ``make check-start``, ``make check-change`` and ``make check-1.2``
+       ``make check-start``, ``make check-change``, ``make check-1.2`` and
+       ``make check-1.3``
+   * - ``make signoff-2l``
+     - ``make BLOCK=kannur_gtd_2l signoff``, the derivative. Builds its
+       layout, the hand-off views, then runs the sign-off command with
+       ``signoff/kannur_gtd_2l.toml`` and the routed checks
    * - ``make signoff-1.2``
      - ``make RELEASE=1.2 signoff``, release 1.2 as it was signed off.
        Builds its layout from its own file list, then runs the sign-off
@@ -124,30 +140,42 @@ default. The targets of the four releases are listed below.
      - Builds release 1.2 to GDS and compares the sha256 of its final DEF
        and GDS with ``releases/1.2/layout.sha256``, the sums that run 16
        recorded (DEF 24d04fbb..., GDS 62dbf0eb...)
+   * - ``make check-1.3``
+     - Builds release 1.3 to GDS and compares the sha256 of its final DEF
+       and GDS with ``releases/1.3/layout.sha256``, the sums that run 20
+       recorded (DEF 5add3057..., GDS e072034b...)
    * - ``make RELEASE=1.0 TARGET``, ``make RELEASE=1.1 TARGET``,
-       ``make RELEASE=1.2 TARGET``
-     - Any stage or target of an older release, in its own build folder
+       ``make RELEASE=1.2 TARGET``, ``make BLOCK=kannur_gtd_2l TARGET``
+     - Any stage or target of an older release or of the derivative, in its
+       own build folder
 
-Releases 1.0 to 1.2 build from committed files under ``releases/``, never
+Releases 1.0 to 1.3 build from committed files under ``releases/``, never
 from copies kept by hand or from the repository's history.
-``releases/1.2`` holds release 1.2's design description, RTL file list,
-views and layout sums, and its own copy of ``gtd_aligner.sv``, the one RTL
-file that release 1.3 changed. ``releases/1.1`` holds release 1.1's design
+``releases/1.3`` holds release 1.3's design description, RTL file list,
+views and layout sums, and its own copies of ``gtd_config_port.sv``,
+``gtd_sequencer.sv`` and ``kannur_gtd.sv``, the three RTL files that the
+derivative changed to carry its ID from the top level. ``releases/1.2``
+holds release 1.2's design description, RTL file list, views and layout
+sums, and its own copies of ``gtd_aligner.sv``, which release 1.3 changed,
+and of the same three files. ``releases/1.1`` holds release 1.1's design
 description, RTL file list, views and planted fault, and copies of the eight
 RTL files that release 1.2 changed. ``releases/1.0`` holds release 1.0's
 design description, file list, views and bench vectors, and its own
 ``gtd_config_port.sv`` and ``gtd_band_compare.sv``. It reads the other files
 that it shares with release 1.1 from ``releases/1.1/rtl``, so each file is
 kept once. The rest of the RTL, the testbench, the constraints and the layout
-flow are shared by all four releases. ``RELEASE`` selects the settings that
-only releases 1.2 and 1.3 use, and the pixel period that the constraints
-read, 6.25 ns up to release 1.2 and 5.556 ns for release 1.3.
+flow are shared by all four releases and by the derivative, which has its
+own testbench and vectors. ``RELEASE`` selects the settings that only
+releases 1.2 and 1.3 use, and the pixel period that the constraints read,
+6.25 ns up to release 1.2 and 5.556 ns for release 1.3. ``BLOCK`` selects
+the derivative's settings in ``blocks/kannur_gtd_2l``.
 
-One flow, one testbench and one set of constraints thus serve every release.
-A change to a shared file must leave the layouts of releases 1.0 to 1.2
-byte-identical, and ``make check-start``, ``make check-change`` and ``make
-check-1.2`` show this against the sums of their release runs. ``make
-signoff`` of release 1.3 runs all three.
+One flow, one testbench and one set of constraints thus serve every release
+of the four-lane block. A change to a shared file must leave the layouts of
+releases 1.0 to 1.3 byte-identical, and ``make check-start``, ``make
+check-change``, ``make check-1.2`` and ``make check-1.3`` show this against
+the sums of their release runs. ``make signoff`` of release 1.3 runs all
+four.
 
 What changes for the chip
 -------------------------
@@ -1124,13 +1152,13 @@ when any of them is missing or empty. ``make signoff`` writes them in the
 same way before it runs the sign-off command. Each text view starts with a
 comment line that names the target, and a rebuild from the same layout gives
 the same bytes. ``make views`` copies the abstract and the two timing models
-into the release's views folder, ``views/`` for release 1.3, where the
-rebuilt check of the sign-off command compares them with the files of its
-own run.
+into the release's views folder, ``releases/1.3/views`` for release 1.3,
+where the rebuilt check of the sign-off command compares them with the
+files of its own run.
 
 The views of these notes are built from release 1.3's layout, the working
-build of run 19. The abstract and the timing models in ``views/`` come from
-that layout, and the rebuilt check of run 19 found them equal to the files
+build of run 19. The abstract and the timing models in
+``releases/1.3/views`` come from that layout, and the rebuilt check of run 19 found them equal to the files
 that it built. Release 1.2's abstract and timing models stay in
 ``releases/1.2/views``, release 1.1's in ``releases/1.1/views`` and release
 1.0's in ``releases/1.0/views``. Section 1.3 gives how release 1.3's views
@@ -1434,6 +1462,145 @@ section Release 1.1, describes.
 Releases 1.2 and 1.3 carry revision 2 in their RTL. The full-scale registers
 are ordinary registers of ``gtd_band_compare``, synthesized and placed with
 the rest of the lane and stitched into the chains, and no spare is used.
+
+Two-lane derivative
+===================
+
+Description
+-----------
+
+``kannur_gtd_2l`` is the two-lane derivative of revision 2 for tiles 512
+pixels wide, hardened as a flat block of its own on IHP SG13G2 (release
+2L-1.0). It holds six ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros and runs
+``pix_clk`` at 160 MHz (6.25 ns) and ``cfg_clk`` at 50 MHz, with the
+four-lane block's latency of 16 cycles, two pixels a cycle and ID
+0x4754_3202 (Kannur-GTD specification, section 15). It is built with
+``make BLOCK=kannur_gtd_2l`` and signed off with ``make signoff-2l``. The
+figures below are those of run 21 unless another run is named, and every
+figure of the SRAM read paths and SRAM power rests on the kit's abstract
+models of the macro and is an estimate.
+
+Outline and pins
+----------------
+
+The outline is 1,720.0 x 1,075.0 um (1,849,000 um2), with its origin at the
+south-west corner, and the core is inset by 20.16 um west and east and
+22.68 um south and north. The north edge holds 184 pins on Metal2 over the
+middle 1.2 mm (x = 260.6 to 1,458.7 um): lane 0's live and golden pixels, then
+lane 1's, then the stream valids and TUSER bits, the descriptor and the
+outputs. The west edge holds the four-lane block's 97 pins on Metal3,
+level with the logic band (y = 580 to 1,031 um). The order is that of
+``blocks/kannur_gtd_2l/pin_order.txt``, and the abstract
+``blocks/kannur_gtd_2l/views/kannur_gtd_2l.lef`` gives every pin shape.
+Signals use Metal1 to Metal5, the supply pins are TopMetal1 straps, and
+the block leaves TopMetal2 to the chip.
+
+Clocks and insertion delay
+--------------------------
+
+The table below gives the mean insertion delay of each domain from the
+clock pin to its registers, as the sign-off command's clock check of run 21
+gives it in mode ``func``. Mode ``shift`` gives the same arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``pix_clk``
+     - 1.645 ns
+     - 1.038 ns
+     - 0.686 ns
+   * - ``cfg_clk``
+     - 0.663 ns
+     - 0.417 ns
+     - 0.279 ns
+
+The ``pix_clk`` tree has 9 levels, 117 clock gates and 685 leaf buffers,
+and reaches its registers between 1.502 and 1.710 ns at the slow corner in
+the flow's clock report. The sign-off command reads a clock skew of
+0.224 ns and a port skew of 0.122 ns. The derivative's tree holds no
+deliberate offset, so its skew is the same with and without offsets. Each
+macro's clock leads its read-data registers by 0.358 to 0.527 ns at the
+slow corner (``route_func_sram_clocks.rpt``), which the read path of
+6.25 ns does not need beyond its own margin.
+
+Port timing
+-----------
+
+The port budgets, driving cells and loads are those of the four-lane block
+(section 8): 2.5 ns in and 2.8 ns out on the streams, the descriptor and
+the outputs, 10 ns on the register port, all counted from the clock at the
+block's own registers. The timing models
+``blocks/kannur_gtd_2l/views/kannur_gtd_2l_slow.lib`` and ``_fast.lib``
+are written from the final layout, each corner in a session of its own, by
+``make BLOCK=kannur_gtd_2l handoff``, and ``make BLOCK=kannur_gtd_2l
+readback`` times the block from them in a stand-in top against its own
+extracted timing.
+
+Supplies, power and current
+---------------------------
+
+VDD and VSS are TopMetal1 straps at 37.8 um, north to south over the full
+core height, as in the four-lane block. The chip's TopMetal2 straps feed
+them every 200 um a net, 100 um apart, and the sign-off settings list the
+derivative's 113 feed points (``signoff/kannur_gtd_2l.power.toml``). The
+workload run draws 97.85 mW at 160 MHz (goal 102 mW): 44.45 mW in the
+macros, 29.96 mW in the registers, 15.52 mW in combinational logic and
+7.93 mW in the clock tree. The static drop is 0.08% (0.96 mV) on the
+worst rail, against a limit of 2.5%.
+
+Scan
+----
+
+Every flop is on one of eight chains, as in the four-lane block, and no
+chain crosses a clock domain. Chain 0 holds the 270 ``cfg_clk`` flops, and
+chains 1 to 7 hold the 3,772 ``pix_clk`` flops in strips of 538 or 539.
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. A full load of
+the longest chain takes 539 cycles of the 25 MHz shift clock, 21.6 us.
+
+What differs from the four-lane block
+-------------------------------------
+
+The table below lists the differences that the chip sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Four-lane block, release 1.3
+     - Derivative, release 2L-1.0
+   * - Pixels a beat, tile width
+     - 4, 1,024 pixels
+     - 2, 512 pixels
+   * - ``live_tdata``, ``gold_tdata``, ``out_tdata``
+     - 120, 120 and 44 bits
+     - 60, 60 and 22 bits
+   * - ID register
+     - 0x4754_4402
+     - 0x4754_3202
+   * - ``pix_clk``
+     - 180 MHz
+     - 160 MHz
+   * - Outline
+     - 2,386.4 x 1,491.5 um
+     - 1,720.0 x 1,075.0 um
+   * - Pins
+     - 326 north, 97 west
+     - 184 north, 97 west
+   * - Macros
+     - 12, upright
+     - 6, flat, stacked in two columns
+   * - Scan chains
+     - 270 and 7 x 1,016 flops
+     - 270 and 7 x 538 or 539 flops
+   * - Workload power
+     - 220.11 mW at 180 MHz (run 20)
+     - 97.85 mW at 160 MHz
 
 Open items
 ==========

@@ -1268,6 +1268,11 @@ the tree builder stays, but the sizing pass trades skew for power, and the
 routed tree of release 1.2 has a skew of 0.35 ns at the slow corner (0.21 ns
 in release 1.1), which the timing repair takes into account.
 
+The 0.15 ns is the sizing pass's aim on the placement estimate of the
+wires. On the routed layout the slew at the slow corner must stay within
+0.20 ns at every pin of both clock trees, from the clock port through the
+buffers and clock gates to the clock pins of the flops and SRAMs.
+
 Power grid
 ----------
 
@@ -2272,3 +2277,209 @@ added for the sizing that a faster grade needs. A timing tree like release
 1.1's would cost about 6.4 mW of the 10.5 mW left, so release 1.3 keeps
 release 1.2's power tree, with its ``sg13g2_buf_2`` leaves and slew sizing,
 and wins its macro leads inside it.
+
+Two-lane derivative
+===================
+
+Function and size
+-----------------
+
+``kannur_gtd_2l`` is the two-lane derivative of revision 2 of the function,
+for camera front ends whose tiles are 512 pixels wide. Its rows keep 272
+cycles (256 active beats and 16 of blanking) at 588 k rows/s, so the pixel
+clock stays at 160 MHz, and each beat carries two pixels instead of four.
+Beat k of a row carries pixels 2k and 2k+1, and lane i handles pixel 2k+i.
+Column -1 takes column 0 and column 512 takes column 511. The latency is 16
+cycles on every beat, as in the four-lane block, and a full tile is taken at
+two pixels per cycle.
+
+The top module ``kannur_gtd_2l`` holds ``kannur_gtd`` at ``LANES`` = 2 as
+its instance ``u_gtd``, so every unit, register and assertion is that of
+the four-lane block, and the cross-lane columns of section 1 run between
+lanes 0 and 1. Its own ports are sized for two lanes, because the testbench
+cannot override parameters. ``kannur_gtd`` keeps ``LANES`` = 4 as its
+default.
+
+Ports
+-----
+
+The ports keep the four-lane block's names, prefixes and timing. Only the
+widths in the table below differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - Four-lane block
+     - Derivative
+   * - ``live_tdata``
+     - [119:0]
+     - [59:0]
+   * - ``gold_tdata``
+     - [119:0]
+     - [59:0]
+   * - ``out_tdata``
+     - [43:0]
+     - [21:0]
+
+Registers
+---------
+
+The register map is that of the four-lane block. ID reads 0x4754_3202. Its
+bits 15:8 name the part (0x44 for the four-lane block, 0x32 for the
+derivative), and its bits 7:0 count changes of the function, as in
+section 10.2. The value reaches the register file as the parameter
+``ID_VALUE`` of ``kannur_gtd``, ``gtd_sequencer`` and ``gtd_config_port``,
+whose default is the four-lane block's 0x4754_4402.
+
+Memories
+--------
+
+Six ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros hold the three line buffers
+of each lane (previous golden row, aligned rows 1 and 2), each 256 words,
+read and written in every cycle with the read data registered at once, as in
+section 5.
+
+Outline
+-------
+
+The outline follows from the derivative's first synthesis by the rule of
+the frozen outline (section 10.1): every flop at the area of its scan twin,
+the six macros, a 1.6:1 rectangle, 62% of the core, core insets of 20.16 um
+west and east and 22.68 um south and north, and rows of 3.78 um. The
+arithmetic is set out below for the synthesis of commit 1203de7, the
+derivative's first RTL. The outline is held from then on, and the
+derivative's sign-off configuration holds the die area within a window of
+1,000 um2 around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Cells after synthesis
+     - 28,949, of which 4,022 flops
+   * - Standard-cell area after synthesis
+     - 436,155 um2
+   * - Standard-cell area, every flop as its scan twin
+     - 494,535 um2
+   * - Macros, 6 x 702.83 x 136.97 um
+     - 577,600 um2
+   * - Sum A
+     - 1,072,134 um2
+   * - Core at 62%, A / 0.62
+     - 1,729,248 um2
+   * - Die height h, from (1.6 h - 40.32)(h - 45.36) = 1,729,248
+     - 1,074.93 um, rounded up to 1,075.0 um
+   * - Die width, 1.6 x 1,075.0 um
+     - 1,720.0 um
+   * - Die area, 1,720.0 x 1,075.0 um
+     - 1,849,000 um2
+   * - Core rows, (1,075.0 - 45.36) / 3.78, rounded down
+     - 272
+   * - Starting utilization
+     - 62.08%
+
+Pins
+----
+
+The north edge holds 184 pins, evenly spread over the middle 1.2 mm on
+Metal2 in the stream hub's order: lane 0's live R, G, B and golden R, G, B,
+then lane 1's, then the stream valids and TUSER bits, the descriptor and
+the outputs with their valid and TUSER last. The west edge holds the
+four-lane block's 97 pins on Metal3 in the same order, level with the logic
+band: the register port, both clocks with their resets, and the scan ports.
+The pin order file of the derivative lists them, and the same pin check
+holds the placed pins to it.
+
+Floorplan
+---------
+
+Each lane owns half of the die width. Its logic sits in the northern band
+under its pins, and its three macros lie flat (long edge west to east),
+stacked in the southern band and centred in the lane's half. The four-lane
+block's upright columns would fill two thirds of the derivative's height
+and leave a logic band of about 300 um, so the derivative stacks its
+macros instead. The stack follows the line buffers' data flow, as the table
+below shows from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Macro
+     - Orientation
+     - Placement
+   * - Aligned row 1
+     - MX
+     - At the south core edge, pins facing north into the shared channel
+   * - Aligned row 2
+     - R0
+     - Above a shared channel of 90.72 um, pins facing south, so that row
+       1's read-data registers and row 2's write data meet in the channel
+   * - Previous golden row
+     - MX
+     - Back to back on row 2 (two rows apart), pins facing north into the
+       logic band, next to the golden stream's input registers and the
+       aligner
+
+The 157 um gap between the two stacks and the 58 to 79 um strips beside
+them carry the shared channels' wires up to the logic band. The macro band
+keeps a density limit of 40% during global placement, as in the four-lane
+block, so the read-data registers, the write-path buffers and those wires
+have room. Each read-data register is placed in the first row clear of its
+macro's halo, centred on its ``B_DOUT`` pin, before global placement.
+
+Power grid
+----------
+
+The core grid is the four-lane block's: Metal1 rails, Metal5 straps above
+the macro band and TopMetal1 straps at 37.8 um. A flat macro's ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` stripes run north to south on Metal4, so its
+Metal5 straps cross them: one VDD strap of 6 um over each band of power
+stripes (three a macro) and a VSS strap of 6 um midway between each pair,
+each joined to TopMetal1 above. The static drop limit is 2.5% a rail, as
+for the four-lane block. The chip's feed points, where its TopMetal2 straps
+cross the block's TopMetal1 straps every 200 um a net, are the derivative's
+own in the sign-off settings.
+
+Scan
+----
+
+Every flop is on a chain, and no chain crosses a clock domain. The eight
+chains of section 7.2 remain, so ``scan_in`` and ``scan_out`` keep 8 bits:
+chain 0 holds the 270 ``cfg_clk`` flops, and chains 1 to 7 share the
+``pix_clk`` flops in seven strips of equal count (3,772 flops, 538 or 539
+a chain in the first layout). Only the ``pix_clk`` chains are balanced
+against each other, to within 10%. A full load of the longest chain takes
+539 cycles of the 25 MHz shift clock, 21.6 us.
+
+Clocks and timing
+-----------------
+
+The clocks, modes, uncertainties, derates, port budgets and fanout limit
+are those of release 1.2 (sections 6 and 9): ``pix_clk`` at 6.25 ns,
+``cfg_clk`` at 20 ns asynchronous to it, shift at 40 ns, the stream budgets
+of 2.5 ns in and 2.8 ns out, and 10 ns on the register port. The layout
+flow is that of release 1.2 (section 13), with its power tree and sizing
+recovery. Synthesis aims at the whole period. The 180 MHz grade's macro
+clock lead and delayed read-data registers (section 14.2) are left out,
+because the read path of section 5.2 meets 6.25 ns without them, so the
+derivative's tree holds no deliberate offset.
+
+Power
+-----
+
+The workload goal is 102 mW at 160 MHz. Release 1.2 drew 194.2 mW at
+160 MHz, and half of it is 97.1 mW. The clock root, the register port and
+sequencer and the reset trees do not halve, so 5% is added.
+
+What is the same
+----------------
+
+The function, the register map but the ID, the stream rules, the latency,
+the clocks and resets, the crossings, the clock gating and its assertions,
+the settings copies, the spare cells of each lane and the RTL of every unit
+are those of the four-lane block at revision 2.

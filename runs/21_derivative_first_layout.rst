@@ -113,5 +113,59 @@ no row for the block yet. Its figures are given below.
    * - DRC, LVS, antennas
      - Clean
 
-What this run did not check: the kit's extra DRC rules (run 22), the
-project's own routed checks and the read-back of the views (run 23).
+The project's power run (``make BLOCK=kannur_gtd_2l power STAGE=eco``,
+scripts/power_breakdown.py) on the same layout and the workload run's
+activity gives 97.825 mW, split by group as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - mW
+     - Share
+   * - SRAM macros (6)
+     - 44.412
+     - 45.4%
+   * - Registers whose data changed (2,912)
+     - 27.878
+     - 28.5%
+   * - Clock tree buffers (873) and clock gates (149)
+     - 8.069
+     - 8.3%
+   * - Aligner logic
+     - 4.810
+     - 4.9%
+   * - Gradient and tolerance logic
+     - 3.057
+     - 3.1%
+   * - Band compare logic
+     - 2.965
+     - 3.0%
+   * - Registers changed rarely or held (1,130)
+     - 1.784
+     - 1.8%
+   * - Gain, window, line buffer, lane, sequencer, input and output logic
+     - 3.573
+     - 3.7%
+   * - Other buffers, hold and delay cells
+     - 1.278
+     - 1.3%
+
+The project's stage report (``check-stages`` on the final layout) gives
+every arithmetic stage 80.9 to 86.1% of the period, the worst at edge 9
+(lane 0's window to its Sobel magnitude), and a largest datapath fanout of
+21, against the limit of 24.
+
+The project's routed checks passed on the same layout: grid current at
+2.3% of the limit at most (Via4 and TopVia1), nothing on TopMetal2, clock
+slew 0.175 ns at most against 0.20 ns, the four-state and scan shift
+simulations. The read-back of the views in a stand-in top agrees with the
+block within 5 ps on every data port but ``cfg_addr``, which reads up to
+7.6 ps less setup slack through the model at the slow corner and 6.5 ps at
+the fast one, the safe side for the chip. This misses the aim of 5 ps and
+is listed as open. The bound of the reset inputs cannot be represented in a
+timing model, as in the four-lane block.
+
+What this run did not check: the kit's extra DRC rules (run 22) and a
+build from a clean checkout (run 23).

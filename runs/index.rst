@@ -7,7 +7,9 @@ Kannur-GTD runs
 Run table
 =========
 
-Each row is one run of the flow at full size (LANES = 4, twelve SRAMs). WNS and
+Each row is one run of the flow at full size, of the four-lane block (LANES = 4,
+twelve SRAMs) unless the stage names the two-lane derivative (LANES = 2, six
+SRAMs). WNS and
 TNS are setup figures in mode func at the slow corner, hold is the worst hold
 slack at the fast corner, and area is standard-cell area without the SRAMs.
 Placed figures use ideal clocks and estimated parasitics. A dash means the run
@@ -227,3 +229,13 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.06
      - 20_release_1_3
+   * - 21
+     - 8371220
+     - derivative, first layout and sign-off of the working build
+     - +0.295
+     - 0
+     - +0.090
+     - 0
+     - 0 (deck)
+     - 0.56
+     - 21_derivative_first_layout
