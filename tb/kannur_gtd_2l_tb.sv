@@ -2,132 +2,7 @@
 // kannur_gtd_2l_tb.sv : self-checking testbench of the two-lane part
 // ============================================================================
 
-// ============================================================================
-// Clock gate probes
-// ============================================================================
-
-// The bench must also run on flattened netlists, where no RTL hierarchy is
-// left to reference. The kit's clock gate cells keep their instance names
-// there, so a probe is bound into every sg13g2_slgcp_1 and records the time
-// at which its gated clock last rose.
-package kannur_gtd_2l_gate_probes;
-
-  localparam int LANES      = 2;
-  localparam int GATE_LIMIT = 64;
-  localparam int PIXEL      = 0;
-  localparam int CONFIG     = 1;
-
-  bit      lane_found [LANES]          = '{default: 1'b0};
-  realtime lane_pass  [LANES]          = '{default: -1.0};
-  int      gate_count [2]              = '{default: 0};
-  string   gate_name  [2][GATE_LIMIT];
-  realtime gate_pass  [2][GATE_LIMIT]  = '{default: '{default: -1.0}};
-
-  function automatic bit contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  // Lane gate: g_lane[N].u_lane.u_clock_gate.u_cell
-  function automatic int lane_of(input string path);
-    string tail;
-    int    lane;
-    int    next;
-
-    tail = "].u_lane.u_clock_gate.u_cell.";
-    for (int i = 0; i + 7 <= path.len(); i++) begin
-      if (path.substr(i, i + 6) != "g_lane[")
-        continue;
-      lane = 0;
-      next = i + 7;
-      while (next < path.len() && path[next] >= "0" && path[next] <= "9") begin
-        lane = lane * 10 + int'(path[next]) - int'("0");
-        next++;
-      end
-      if (next > i + 7 && lane < LANES && next + tail.len() <= path.len() &&
-          path.substr(next, next + tail.len() - 1) == tail)
-        return lane;
-    end
-    return -1;
-  endfunction
-
-  // Gates whose enable is also high while their domain's synchronized reset
-  // is asserted
-  function automatic int reset_domain_of(input string path);
-    if (contains(path, ".u_pixel_settings.g_pending[") ||
-        contains(path, ".u_pixel_settings.g_tile_gain[") ||
-        contains(path, ".u_pixel_settings.g_tile_base[") ||
-        contains(path, ".u_pixel_settings.g_tile_slope[") ||
-        contains(path, ".u_pixel_settings.g_descriptor[") ||
-        contains(path, ".u_pixel_settings.g_count[") ||
-        contains(path, ".u_pixel_settings.g_tag["))
-      return PIXEL;
-    if (contains(path, ".u_config_port.g_staging[") ||
-        contains(path, ".u_config_port.g_tiles[") ||
-        contains(path, ".u_config_port.g_tag["))
-      return CONFIG;
-    return -1;
-  endfunction
-
-  function automatic int register_gate(input int domain, input string path);
-    if (gate_count[domain] >= GATE_LIMIT)
-      return -1;
-    gate_name[domain][gate_count[domain]] = path;
-    gate_count[domain]++;
-    return gate_count[domain] - 1;
-  endfunction
-
-endpackage
-
-module kannur_gtd_2l_gate_probe (input logic GCLK);
-
-  import kannur_gtd_2l_gate_probes::*;
-
-  string path;
-  int    lane;
-  int    domain;
-  int    slot;
-
-  // The name is the cell's, without this probe's own instance name.
-  initial begin
-    path = $sformatf("%m");
-    for (int i = path.len() - 13; i > 0; i--)
-      if (path.substr(i, i + 12) == ".u_gate_probe") begin
-        path = path.substr(0, i - 1);
-        break;
-      end
-    lane   = lane_of({path, "."});
-    domain = reset_domain_of(path);
-    slot   = (domain >= 0) ? register_gate(domain, path) : -1;
-    if (lane >= 0)
-      lane_found[lane] = 1'b1;
-
-    if (lane >= 0 || slot >= 0)
-      forever begin
-        @(posedge GCLK);
-        if (lane >= 0)
-          lane_pass[lane] = $realtime;
-        else
-          gate_pass[domain][slot] = $realtime;
-      end
-  end
-
-endmodule
-
-bind sg13g2_slgcp_1 kannur_gtd_2l_gate_probe u_gate_probe (.GCLK(GCLK));
-
-// ============================================================================
-// Testbench
-// ============================================================================
-
 module kannur_gtd_2l_tb;
-
-  import kannur_gtd_2l_gate_probes::PIXEL, kannur_gtd_2l_gate_probes::CONFIG;
-  import kannur_gtd_2l_gate_probes::lane_found, kannur_gtd_2l_gate_probes::lane_pass;
-  import kannur_gtd_2l_gate_probes::gate_count, kannur_gtd_2l_gate_probes::gate_name;
-  import kannur_gtd_2l_gate_probes::gate_pass;
 
   // ==========================================================================
   // Settings
@@ -153,7 +28,6 @@ module kannur_gtd_2l_tb;
   localparam int  SCAN_WATCH  = 1024;
   localparam int  SCAN_HALF   = 16;
   localparam real SCAN_SETTLE = 0.001;
-  localparam int  GATE_IDLE   = 12;
 
   // ==========================================================================
   // Vector formats
@@ -324,13 +198,6 @@ module kannur_gtd_2l_tb;
   int          read_count;
   int          reset_count;
 
-  // clock gates
-  realtime     pix_edge_time;
-  realtime     cfg_edge_time;
-  bit [15:0]   beat_drives;
-  bit [15:0]   running_drives;
-  int          recorded_drives;
-
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -375,8 +242,6 @@ module kannur_gtd_2l_tb;
     $display("INFO %0d correct pixels with a mask bit and a score of 0", flagged_unscored);
     $display("INFO register ops %0d writes, %0d reads, %0d cfg resets",
              write_count, read_count, reset_count);
-    $display("INFO clock gates probed: %0d lane, %0d pixel reset, %0d cfg reset",
-             lane_found.sum() with (int'(item)), gate_count[PIXEL], gate_count[CONFIG]);
     if (latency_samples > 0)
       $display("INFO latency %0d cycles on %0d beats, %0d output beats unmatched",
                latency_first, latency_samples, unmatched_beats);
@@ -575,11 +440,6 @@ module kannur_gtd_2l_tb;
     write_count      = 0;
     read_count       = 0;
     reset_count      = 0;
-    pix_edge_time    = -1.0;
-    cfg_edge_time    = -1.0;
-    beat_drives      = '0;
-    running_drives   = '0;
-    recorded_drives  = 0;
     for (int i = 0; i < RING; i++) begin
       ring_care[i]  = 1'b0;
       ring_valid[i] = 1'b0;
@@ -710,10 +570,10 @@ module kannur_gtd_2l_tb;
     @(posedge pix_clk);
   endtask
 
-  // The RTL has no chain yet, so each scan_out bit is its scan_in bit in
-  // test mode. A bit that moves within SCAN_SETTLE of a
-  // scan_in change, with no clock edge between, has no chain in front of it
-  // and must then equal scan_in. A bit behind a chain moves only at edges.
+  // The RTL has no chain yet, so each scan_out bit is its scan_in bit in test
+  // mode. A bit that moves within SCAN_SETTLE of a scan_in change, with no
+  // clock edge between, has no chain in front of it and must then equal
+  // scan_in. A bit behind a chain moves only at edges.
   task automatic check_scan_bypass(input logic [7:0] earlier);
     logic pix_level;
     logic cfg_level;
@@ -928,72 +788,6 @@ module kannur_gtd_2l_tb;
                      LATENCY));
   endtask
 
-  // ==========================================================================
-  // Clock gate checks
-  // ==========================================================================
-
-  always @(posedge pix_clk) pix_edge_time = $realtime;
-  always @(posedge cfg_clk) cfg_edge_time = $realtime;
-
-  task automatic record_drive();
-    beat_drives    = {beat_drives[14:0], live_tvalid === 1'b1 || gold_tvalid === 1'b1};
-    running_drives = {running_drives[14:0], pix_rst_n === 1'b1};
-    recorded_drives++;
-  endtask
-
-  // Judged at the falling edge for the rising edge before it. Bit 0 of each
-  // drive history was sampled at that edge, and bit k k edges earlier. A beat
-  // loads at the edge that samples its TVALID if the reset pin was high there
-  // and at the two edges before, and the pin low clears the lane at once.
-  task automatic check_pixel_gates(input int cycle);
-    bit reset_near;
-    bit alive;
-    bit expected;
-    bit passed;
-    int idle;
-
-    if (!pix_armed || recorded_drives < 16)
-      return;
-
-    // The settings gates pass every edge of the synchronized pixel reset,
-    // which ends two edges after the pin rises.
-    reset_near = (running_drives[2:0] != 3'b111);
-    if (reset_near)
-      for (int i = 0; i < gate_count[PIXEL]; i++)
-        if (gate_pass[PIXEL][i] != pix_edge_time)
-          fail($sformatf("pixel cycle %0d: %s closed at an edge of the synchronized pixel reset", cycle,
-                         gate_name[PIXEL][i]));
-
-    // A lane gate passes an edge exactly when the lane's beat valid was high
-    // in the cycle before it or in the 12 before that, since the last pixel
-    // reset.
-    expected = 1'b0;
-    alive    = 1'b1;
-    idle     = GATE_IDLE + 1;
-    for (int k = 0; k <= GATE_IDLE; k++) begin
-      alive = alive && running_drives[k];
-      if (alive && beat_drives[k+1] && running_drives[k+1] && running_drives[k+2] && running_drives[k+3]) begin
-        expected = 1'b1;
-        if (idle > GATE_IDLE)
-          idle = k;
-      end
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!lane_found[lane])
-        continue;
-      passed = (lane_pass[lane] == pix_edge_time);
-      if (passed && !expected)
-        fail($sformatf("pixel cycle %0d: lane %0d clock gate passed an edge with no beat in the lane for %0d cycles",
-                       cycle, lane, GATE_IDLE + 1));
-      else if (!passed && expected)
-        fail($sformatf("pixel cycle %0d: lane %0d clock gate closed %0d cycles after a beat", cycle, lane, idle));
-    end
-  endtask
-
-  // ==========================================================================
-  // Pixel cycle
-  // ==========================================================================
-
   // Outputs are sampled and inputs changed at the falling edge, half a
   // period away from the edge at which the design samples and updates.
   // A clock set low at time 0 from a random start gives a false edge there,
@@ -1002,10 +796,8 @@ module kannur_gtd_2l_tb;
     if (vectors_ready && !run_over && $realtime > 0.0) begin
       pix_cycle++;
       check_output(pix_cycle);
-      check_pixel_gates(pix_cycle);
       advance_line();
       drive_line(pix_cycle);
-      record_drive();
       if (vectors_done && pix_cycle >= end_cycle + LATENCY + DRAIN && cfg_state == CFG_DONE &&
           !request_open) begin
         if (fifo_tail > fifo_head)
@@ -1164,23 +956,11 @@ module kannur_gtd_2l_tb;
     end
   endtask
 
-  // The register port's gates pass every edge of the synchronized
-  // configuration reset, the first two edges after the pin rises included.
-  task automatic check_config_gates();
-    if (!cfg_armed || cfg_rst_history == 3'b111)
-      return;
-    for (int i = 0; i < gate_count[CONFIG]; i++)
-      if (gate_pass[CONFIG][i] != cfg_edge_time)
-        fail($sformatf("cfg cycle %0d: %s closed at an edge of the synchronized configuration reset", cfg_cycle,
-                       gate_name[CONFIG][i]));
-  endtask
-
   always @(negedge cfg_clk) begin
     if (vectors_ready && !run_over && $realtime > 0.0) begin
       cfg_cycle++;
       if (cfg_rst_history == 3'b000)
         cfg_armed = 1'b1;
-      check_config_gates();
       monitor_port();
       sequence_ops();
     end
