@@ -531,6 +531,44 @@ each draw.
      - Survives, because the mutant runs leave the assertions out and no
        output port differs.
 
+The derivative's draw
+---------------------
+
+The derivative's draw numbers the mutants of its own RTL, the four-lane RTL
+at two lanes under ``u_gtd``. Its bench is not locked, so each survivor of
+run 21 was answered by a better test where one could be written. The
+sign-off command's design check allows no bench that reaches inside the
+design, so only the ports can be observed. A check of the scan bypass at
+RTL (``scan_out`` follows ``scan_in`` bit for bit in test mode) kills
+mutant 15, and the draw then kills 27 of 30 mutants and 19 of 20 in control
+logic (commit cbf0b20). The survivors are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+   * - 2, 25
+     - Lane 1's ``u_gradient_tolerance.slope_e9`` and ``u_gain.gain_e3``
+       never reset
+     - Each copy loads the tile's setting at every accepted tile start,
+       before any beat uses it, and the outputs stay low until then, so no
+       port shows the reset value.
+   * - 13
+     - ``test_mode`` inverted in a reset synchronizer, so that mode func
+       takes the reset pin past the two flops
+     - The domain's logic then leaves reset two edges early. The vectors
+       start no transfer in the first edges after a release, and a test that
+       does would need the reference model to place beats there, so the
+       mutant is only seen as the loss of the synchronizer.
+   * - 99
+     - Lane 0's ``valid_e7`` stuck at 1
+     - The lane's clock gate stays open and no output differs. The lane
+       gate assertions see it, and the mutant runs leave them out, as for
+       the four-lane survivors above.
+
 Open items
 ==========
 
