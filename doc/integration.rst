@@ -301,8 +301,8 @@ of the project's routed checks. The arithmetic stages 4, 5, 6, 9, 10 and
 11 take 84.0% to 87.1% of the ``pix_clk`` period, and the largest datapath
 fanout is 23, against the limit of 24. The read-back of release 1.3's views
 (section 9.6) is run 20's, identical to that of the working build. The
-kit's extra DRC rules (section 7.1) have not been run on release 1.3's
-layout.
+kit's extra DRC rules (section 7.1) found no marker on release 1.3's layout
+but the 48 minimum-density markers of the unfilled block (run 22).
 
 Outline
 =======
@@ -978,13 +978,14 @@ The kit's extra DRC rules found no marker on the layout of commit e4051f7
 or on release 1.0's layout, where the density rules ran with them (run 9).
 On release 1.1's layout (GDS ede44ea7...) they ran again with the density
 rules, with their own configuration, and found no extra-rule marker and the
-same 48 minimum-density markers as on release 1.0's (run 12). Neither the
-extra rules nor the density rules have been run on the layouts of releases
-1.2 and 1.3, and the sign-off command checks no density. The table below
-gives the densities of release 1.1's layout and the minimum-density rules
-that they miss. No maximum-density or slit rule failed. Release 1.3's layout
-has new routing and its own standard-cell area, and its densities have not
-been measured.
+same 48 minimum-density markers as on release 1.0's (run 12). On release
+1.3's layout and on the derivative's they found no extra-rule marker and
+48 and 38 minimum-density markers (run 22). Neither set has been run on
+release 1.2's layout, and the sign-off command checks no density. The table
+below gives the densities of release 1.1's layout and the minimum-density
+rules that they miss. No maximum-density or slit rule failed. Run 22 gives
+those of release 1.3 and the derivative, within 1 point of release 1.1's
+but on Metal5 of the derivative (13.19%).
 
 .. list-table::
    :header-rows: 1
@@ -1617,8 +1618,8 @@ The following items are open for release 1.3.
   section Mutant survivors.
 * The block carries no metal fill, and its densities meet the kit's
   minimum-density rules only once the chip's fill enters its outline
-  (section 7.1). The density rules and the kit's extra DRC rules have not
-  been run on release 1.3's layout.
+  (section 7.1). The kit's extra DRC rules found no other marker on
+  release 1.3's layout or the derivative's (run 22).
 * The flow's own power report (``make power``) sees no activity on the SRAM
   data outputs, so it puts the read-data registers about 0.6 mW low. The
   power of a release is the sign-off command's figure.

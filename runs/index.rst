@@ -239,3 +239,13 @@ decided something is listed in the last column.
      - 0 (deck)
      - 0.56
      - 21_derivative_first_layout
+   * - 22
+     - 66382ca (1.3), 8371220 (derivative)
+     - extra DRC rules on release 1.3 and the derivative
+     - -
+     - -
+     - -
+     - -
+     - 0 (extra rules), 48 and 38 (density, no fill)
+     - -
+     - 22_extra_rules_1_3_and_2l

@@ -9,29 +9,36 @@ gradient-dependent tolerance, or whose gained value is at full scale. For each
 pixel it returns a 3-bit candidate mask and an 8-bit excess score exactly 16
 cycles after the live pixel. The block is hardened flat on IHP SG13G2. Its
 current release, 1.3, runs at 180 MHz with 58,712 synthesized cells and
-twelve 256x32 two-port SRAMs.
+twelve 256x32 two-port SRAMs. Its two-lane derivative, kannur_gtd_2l, takes
+tiles 512 pixels wide at two pixels per cycle and 160 MHz, with 28,943
+synthesized cells and six SRAMs, in a block of its own.
 
-![Final layout of release 1.3](runs/layout.png)
+| Release 1.3 (kannur_gtd, 2,386 x 1,492 um) | Release 2L-1.0 (kannur_gtd_2l, 1,720 x 1,075 um) |
+|---|---|
+| ![Final layout of release 1.3](runs/layout.png) | ![Final layout of the two-lane derivative](runs/layout_2l.png) |
 
 ## Releases
 
-The block has been signed off in four releases. The table lists each
-release with the run that signed it off.
+The four-lane block has been signed off in four releases and the
+derivative in one. The table lists each release with the run that signed
+it off.
 
-| Release | Commit | Function revision | pix_clk | Workload power | Sign-off verdict | Run |
-|---|---|---|---|---|---|---|
-| 1.0 | 4a24fc3 | 1 (ID 0x4754_4401) | 160 MHz (6.25 ns) | 206 mW | SIGNOFF PASS | 10 |
-| 1.1 | 74d9e43 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 206.9 mW | SIGNOFF PASS | 12 |
-| 1.2 | 9a86112 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 194.2 mW | SIGNOFF PASS | 16 |
-| 1.3 | 66382ca | 2 (ID 0x4754_4402) | 180 MHz (5.556 ns) | 220.1 mW | SIGNOFF PASS | 20 |
+| Release | Block | Commit | Function revision | pix_clk | Workload power | Sign-off verdict | Run |
+|---|---|---|---|---|---|---|---|
+| 1.0 | kannur_gtd | 4a24fc3 | 1 (ID 0x4754_4401) | 160 MHz (6.25 ns) | 206 mW | SIGNOFF PASS | 10 |
+| 1.1 | kannur_gtd | 74d9e43 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 206.9 mW | SIGNOFF PASS | 12 |
+| 1.2 | kannur_gtd | 9a86112 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 194.2 mW | SIGNOFF PASS | 16 |
+| 1.3 | kannur_gtd | 66382ca | 2 (ID 0x4754_4402) | 180 MHz (5.556 ns) | 220.1 mW | SIGNOFF PASS | 20 |
+| 2L-1.0 | kannur_gtd_2l | RELEASE_2L_COMMIT | 2 (ID 0x4754_3202) | 160 MHz (6.25 ns) | 97.85 mW | SIGNOFF PASS | 23 |
 
 Release 1.3 is a 180 MHz speed grade of revision 2, with the same latency,
-pins and outline as release 1.2. The commits after 66382ca are records,
-documents, CI and self-test changes and one flow clean-up (3523648), which
-leaves all four layouts byte-identical. Its sign-off configuration is
-signoff/kannur_gtd_180.toml (`kannur_gtd-180`), and it builds into
-build/kannur_gtd_180/. The Kannur-GTD release history, in doc/, describes
-releases 1.0 to 1.2 with their targets, figures and open items.
+pins and outline as release 1.2. It builds from releases/1.3/ into
+build/kannur_gtd_180/, and its sign-off configuration is
+signoff/kannur_gtd_180.toml (`kannur_gtd-180`). The commits after 66382ca
+leave all four layouts of the four-lane block byte-identical, as
+check-start, check-change, check-1.2 and check-1.3 show (run 23). The
+Kannur-GTD release history, in doc/, describes releases 1.0 to 1.2 with
+their targets, figures and open items.
 
 ## Release 1.3 targets and results
 
@@ -82,8 +89,8 @@ What stays open in release 1.3:
   paths, the macro leads and the 99.9 mW of the macros are estimates.
 - Mutant survivors 94, 103 and 107, all on lane-gate valid flags (design
   review, mutant survivors).
-- No metal fill, and the kit's extra DRC rules (density) were not run on
-  release 1.3's layout.
+- No metal fill. The kit's extra DRC rules on release 1.3's layout:
+  clean but for the 48 density markers of the unfilled block (run 22).
 - The pixel clock's insertion grew by about 0.3 ns against release 1.2
   (12 levels), which the chip's tree must balance against.
 - The flow's own power report sees no activity on the SRAM data outputs
@@ -91,22 +98,82 @@ What stays open in release 1.3:
 - The timing models read back up to 6.6 ps less setup slack than the block
   on the pixel outputs and cfg_addr[0] at the slow corner, against an aim of
   5 ps. The error is on the safe side for the chip.
-- CI took 2,053 s, over its aim of 30 minutes, although the older releases'
-  layout rebuilds moved to `make signoff`; the proof of the routed netlist
-  takes 917 s of it (run 20).
 
 Closed on the way: the project's simulator now passes bench run
 reset_pixel. It had run the bench at a 1 ns default precision, which
-rounded the 3.125 ns half period to 3 ns (run 18).
+rounded the 3.125 ns half period to 3 ns (run 18). check-clock-slew now
+measures the worst slew at every clock pin of the final layout against
+0.20 ns (specification, section 8.5), where it used to pass whenever the
+constraints set no limit.
+
+## Release 2L-1.0 targets and results
+
+The derivative kannur_gtd_2l is revision 2 at two lanes (Kannur-GTD
+specification, section 15). It builds with `make BLOCK=kannur_gtd_2l` from
+blocks/kannur_gtd_2l/ into build/kannur_gtd_2l/, and `make signoff-2l`
+signs it off with signoff/kannur_gtd_2l.toml (`kannur_gtd_2l`), which reads
+the locked limits signoff/kannur_gtd_2l.limits.toml. The table gives each
+target with its measured figure and the run that gave it.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Pixel clock, setup at the slow corner | 6.25 ns, slack 0 ns or more with 0.19 ns uncertainty and 5% derates | +0.295 ns | 23 |
+| Hold, both corners | 0 ns or more with 0.05 ns uncertainty | +0.090 ns (fast corner) | 23 |
+| Pixel reset recovery | reported | +4.054 ns (slow corner, sign-off timing) | 23 |
+| Configuration clock, scan shift | 20 ns, 40 ns | met; shift setup +26.71 ns | 23 |
+| Port budgets, port skew | 2.5 ns in and 2.8 ns out on the streams, 10 ns on the register port; skew within the sign-off bound | sdc check passed; port skew 0.122 ns | 23 |
+| Latency, throughput | 20 cycles at most, 2 pixels per cycle at least | 16 cycles, 2.0 | 23 |
+| Outline | 1.6:1 at 62% by the frozen-outline rule, die area goal 1,848,500 to 1,849,500 um2 | 1,720.0 x 1,075.0 um, 1,849,000 um2, 62.08% at the floorplan | 21, 23 |
+| Pins | north: streams, descriptor, outputs within the middle 1.2 mm; west: register port, clocks, scan | 184 north from x = 260.6 to 1,458.7 um, 97 west; pin check passed | 23 |
+| Size | 60,000 cells at most | 28,943 synthesized cells | 23 |
+| Power (workload) | 102 mW at most, at 160 MHz | 97.85 mW | 23 |
+| Signal layers | Metal1 to Metal5, nothing on TopMetal2 | no wire above Metal5, 0 shapes on TopMetal2 | 23 |
+| Grid current | within the technology LEF's DC limits | 2.3% of the limit at most (Via4, TopVia1) | 23 |
+| Static IR drop | 2.5% per rail at most | 0.08% | 23 |
+| Datapath fanout | 24 at most | 21 | 23 |
+| Stage balance | every arithmetic stage's worst path 50% of the period or more | 80.9 to 86.1% of 6.25 ns | 23 |
+| Full scan | every flop on a chain, pix_clk chains within 10% | 4,042 flops on 8 chains (270 and 7 of 538 or 539) | 21, 23 |
+| Clock skew | stated with and without deliberate offsets | 0.224 ns, no deliberate offset | 23 |
+| DRC, LVS, antennas | clean; the kit's extra rules run once | clean; extra rules clean, 38 density markers of the unfilled block | 22, 23 |
+| Coverage | 100% of lines and branches | 100%, 100% | 23 |
+| Mutants | the command's bars, survivors answered or listed | 27 of 30, 19 of 20; survivors 2, 13, 25 and 99 with their reasons (design review), 15 killed by a new bench check | 23 |
+| Hand-off views | rebuilt from the layout, read back within 5 ps | rebuilt check passed; within 5 ps on every data port but cfg_addr (up to 7.6 ps at the slow and 6.5 ps at the fast corner, pessimistic); the reset inputs cannot be modelled | 23 |
+
+The floorplan is the derivative's own. The four-lane block's upright SRAM
+columns would take two thirds of the shorter die's height, so each lane's
+three SRAMs lie flat in a stack under its half of the logic band: aligned
+row 1 at the south edge faces aligned row 2 across a shared channel, and
+the previous golden row lies back to back on row 2, facing the logic (run
+21). The flow is release 1.2's, selected by `BLOCK` with the derivative's
+settings in blocks/kannur_gtd_2l/, and met timing without the 180 MHz
+grade's SRAM clock lead or delayed read-data registers.
+
+What stays open in release 2L-1.0:
+
+- SRAM timing and power rest on the kit's abstract models, so the read
+  paths and the 44.45 mW of the macros are estimates.
+- The timing models read back up to 7.6 ps less setup slack than the block
+  on cfg_addr (slow corner, 6.5 ps at the fast corner), against an aim of
+  5 ps, on the safe side for the chip; the reset inputs' bound cannot be
+  modelled, as in the four-lane block.
+- Mutant survivors 2, 13, 25 and 99 of the derivative's draw, which no
+  port shows (design review, the derivative's draw).
+- No metal fill; the density markers of the extra rules are the chip's fill
+  (run 22).
+- The flow's own power report sees no activity on the SRAM data outputs,
+  as in the four-lane block; the sign-off power check is not affected.
 
 ## Hand-off views
 
 `make handoff` writes every view of release 1.3 into
 build/kannur_gtd_180/handoff/ from the final layout, and `make signoff`
-builds them the same way before it runs the sign-off command. views/ holds
-the committed abstract LEF and the slow and fast timing models of release
-1.3, and releases/1.2/views/, releases/1.1/views/ and releases/1.0/views/
-those of the older releases. The sign-off command's rebuilt check compares
+builds them the same way before it runs the sign-off command.
+releases/1.3/views/ holds the committed abstract LEF and the slow and fast
+timing models of release 1.3, releases/1.2/views/, releases/1.1/views/ and
+releases/1.0/views/ those of the older releases, and
+blocks/kannur_gtd_2l/views/ those of the derivative, whose views
+`make BLOCK=kannur_gtd_2l handoff` writes into build/kannur_gtd_2l/handoff/
+under the name kannur_gtd_2l. The sign-off command's rebuilt check compares
 each with the one just built. `make readback` times the views in a stand-in
 top against the block's own extracted timing. The integration notes describe
 each view and what changes for the chip.
@@ -114,9 +181,9 @@ each view and what changes for the chip.
 | View | File in build/kannur_gtd_180/handoff/ |
 |---|---|
 | GDS, merged with the kit's cells and SRAMs | kannur_gtd.gds |
-| Abstract | kannur_gtd.lef (also views/) |
+| Abstract | kannur_gtd.lef (also releases/1.3/views/) |
 | Netlist, and with supply pins for the chip's LVS | kannur_gtd.v, kannur_gtd.pg.v |
-| Timing models, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) | kannur_gtd_slow.lib, kannur_gtd_fast.lib (also views/) |
+| Timing models, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) | kannur_gtd_slow.lib, kannur_gtd_fast.lib (also releases/1.3/views/) |
 | Parasitics, maximum and minimum RC | kannur_gtd_max.spef, kannur_gtd_min.spef |
 | Constraints, mode func and mode shift | kannur_gtd_func.sdc, kannur_gtd_shift.sdc |
 | Pin order | pin_order.txt |
@@ -125,14 +192,16 @@ each view and what changes for the chip.
 
 Every step is started by make from the top of the repository. The stages
 write checkpoints under build/ and are redone when the content of their
-inputs changes. A new user needs only `make signoff` and `make handoff` from
-an empty build folder. `RELEASE=1.3` is the default and builds into
-build/kannur_gtd_180/. `RELEASE=1.2` builds release 1.2 into
-build/kannur_gtd_lp/ from the file list, design description and views in
-releases/1.2/. `RELEASE=1.1` builds release 1.1 into build/kannur_gtd_rev2/
-from release 1.0's final layout, and `RELEASE=1.0` builds release 1.0 into
-build/kannur_gtd/. Releases 1.0 to 1.2 read every RTL file that a later
-release changed from their own folders under releases/.
+inputs changes. A new user needs only `make signoff`, `make signoff-2l`
+and `make handoff` from an empty build folder. `RELEASE=1.3` is the default
+and builds into build/kannur_gtd_180/ from the file list, design
+description and views in releases/1.3/. `RELEASE=1.2` builds release 1.2
+into build/kannur_gtd_lp/ from releases/1.2/. `RELEASE=1.1` builds release
+1.1 into build/kannur_gtd_rev2/ from release 1.0's final layout, and
+`RELEASE=1.0` builds release 1.0 into build/kannur_gtd/. Each release reads
+every RTL file that a later change touched from its own folder under
+releases/. `BLOCK=kannur_gtd_2l` builds the derivative from rtl/ into
+build/kannur_gtd_2l/ with the settings in blocks/kannur_gtd_2l/.
 
 | Command | What it does |
 |---|---|
@@ -141,13 +210,14 @@ release changed from their own folders under releases/.
 | `make eco gds` | The ECO stage and the merged GDS |
 | `make RELEASE=1.1 change` | Release 1.1's metal-only change of release 1.0's final layout, with its report |
 | `make check-start`, `make check-change` | Releases 1.0 and 1.1 rebuilt and compared with the sums that runs 10 and 12 recorded |
-| `make check-1.2` | Release 1.2 rebuilt and compared with releases/1.2/layout.sha256 (run 16's sums) |
+| `make check-1.2`, `make check-1.3` | Releases 1.2 and 1.3 rebuilt and compared with releases/1.2/layout.sha256 and releases/1.3/layout.sha256 (the sums of runs 16 and 20) |
 | `make equivalence equivalence-routed` | Equivalence of the synthesized and the final netlist with the RTL |
 | `make early` | Early sign-off on the placed layout |
 | `make check-pins check-floorplan check-selftest` | Pin order, floorplan and scan targets, and each check on a planted fault |
 | `make checks-routed` | Stage report, utilization, current density, TopMetal2, clock slew, four-state and scan shift simulations on the final layout |
-| `make signoff` | Release 1.3: everything to GDS, the hand-off views, then the sign-off command, the project's own checks, `make check-start`, `make check-change` and `make check-1.2` |
+| `make signoff` | Release 1.3: everything to GDS, the hand-off views, then the sign-off command, the project's own checks, `make check-start`, `make check-change`, `make check-1.2` and `make check-1.3` |
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | The same for releases 1.2, 1.1 and 1.0, with their own configurations, RTL and views |
+| `make signoff-2l` | The derivative: everything to GDS, its hand-off views, the sign-off command with signoff/kannur_gtd_2l.toml and the project's own checks |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
 | `make picture` | The small picture of the final layout at the top of this README |
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
