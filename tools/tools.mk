@@ -47,7 +47,8 @@ ACTIVITY_SIMULATE = $(GATE_SIMULATE) --timescale 1ns/1ps
 # Equivalence, synthesized or routed netlist against the RTL
 # ------------------------------------------------------------------------------
 # The checker refuses inputs in its working folder and paths through symbolic
-# links, so it runs in the real folder with its inputs one folder below.
+# links, so it runs in the real folder with its inputs one folder below. The
+# job names the block, which the copy takes from DESIGN.
 EQ_JOB     := tools/eqcheck.yaml
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -58,7 +59,7 @@ define EQUIVALENCE
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	cp $(CELL_SLOW_LIB) $(EQ_DIR)/in/cells.lib
 	cp $(SRAM_SLOW_LIB) $(EQ_DIR)/in/sram.lib
-	cp $(EQ_JOB) $(EQ_DIR)/job.yaml
+	sed 's/\bkannur_gtd\b/$(DESIGN)/g' $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	echo "threads: $(THREADS)" >> $(EQ_DIR)/job.yaml
 	$(GATESYN) ref --top $(DESIGN) --lib $(CELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_SOURCES) \
