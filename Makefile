@@ -122,7 +122,7 @@ include scripts/power.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER PIX_PERIOD_NS
 
-.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2l check-start check-1.2 check-1.3 \
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2l check-start check-1.2 check-1.3 check-2l \
         check-change handoff equivalence equivalence-routed bench-sim early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -393,6 +393,7 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 	$(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(MAKE) check-change || touch $(SIGNOFF_FAILED))
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.2 || touch $(SIGNOFF_FAILED))
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.3 || touch $(SIGNOFF_FAILED))
+	$(if $(filter kannur_gtd_2l,$(BLOCK)),$(MAKE) check-2l || touch $(SIGNOFF_FAILED))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
 
 # Releases 1.0, 1.1 and 1.2 as they were signed off, from their own RTL and views
@@ -431,6 +432,11 @@ check-1.2:
 check-1.3:
 	$(MAKE) RELEASE=1.3 gds
 	sha256sum -c releases/1.3/layout.sha256
+
+# The derivative likewise, against the sums of its release run
+check-2l:
+	$(MAKE) BLOCK=kannur_gtd_2l gds
+	sha256sum -c blocks/kannur_gtd_2l/layout.sha256
 
 # ------------------------------------------------------------------------------
 # Hand-off views
