@@ -1606,7 +1606,8 @@ The table below lists the differences that the chip sees.
 Open items
 ==========
 
-The following items are open for release 1.3.
+The following items are open for release 1.3, and the derivative's follow
+them.
 
 * The SRAM read paths, the macro clock leads, the hold of the SRAM inputs
   and the SRAM power rest on the kit's abstract models of the macro and
@@ -1630,6 +1631,21 @@ The following items are open for release 1.3.
 * The timing models agree with the block within 5 ps on every data port
   but the pixel outputs and ``cfg_addr[0]`` at the slow corner, which read
   up to 6.6 ps less setup slack through the models (section 9.6).
+
+For the derivative (section 11) the following items are open.
+
+* Its SRAM read paths, macro clock leads and SRAM power rest on the kit's
+  abstract models too, and remain estimates.
+* The mutant check leaves survivors 2, 13, 25 and 99 of the derivative's
+  draw, which no port shows (Kannur-GTD design review, section The
+  derivative's draw).
+* The timing models agree with the block within 5 ps on every data port but
+  ``cfg_addr``, which reads up to 7.6 ps less setup slack through the model
+  at the slow corner and 6.5 ps at the fast one, the safe side for the
+  chip. The bound of the reset inputs cannot be represented in a timing
+  model.
+* The block carries no metal fill, and its 38 minimum-density markers are
+  left to the chip's fill (run 22).
 
 The ``reset_pixel`` item of release 1.2 is closed. The project's simulator
 failed that testbench run on every release. The bench sets no timescale, so

@@ -249,3 +249,13 @@ decided something is listed in the last column.
      - 0 (extra rules), 48 and 38 (density, no fill)
      - -
      - 22_extra_rules_1_3_and_2l
+   * - 23
+     - cbf0b20
+     - derivative, release 2L-1.0 (clean clone); releases 1.0 to 1.3 signed off again
+     - +0.295
+     - 0
+     - +0.090
+     - 0
+     - 0 (deck)
+     - 0.56
+     - 23_release_2l_1_0

@@ -29,7 +29,7 @@ it off.
 | 1.1 | kannur_gtd | 74d9e43 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 206.9 mW | SIGNOFF PASS | 12 |
 | 1.2 | kannur_gtd | 9a86112 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 194.2 mW | SIGNOFF PASS | 16 |
 | 1.3 | kannur_gtd | 66382ca | 2 (ID 0x4754_4402) | 180 MHz (5.556 ns) | 220.1 mW | SIGNOFF PASS | 20 |
-| 2L-1.0 | kannur_gtd_2l | RELEASE_2L_COMMIT | 2 (ID 0x4754_3202) | 160 MHz (6.25 ns) | 97.85 mW | SIGNOFF PASS | 23 |
+| 2L-1.0 | kannur_gtd_2l | cbf0b20 | 2 (ID 0x4754_3202) | 160 MHz (6.25 ns) | 97.85 mW | SIGNOFF PASS | 23 |
 
 Release 1.3 is a 180 MHz speed grade of revision 2, with the same latency,
 pins and outline as release 1.2. It builds from releases/1.3/ into
@@ -58,6 +58,7 @@ figure with the run that gave it. Timing is in mode func unless stated.
 | Outline, pins | 2,386.4 x 1,491.5 um, pins unchanged | unchanged (die area goal, pin order file) | 20 |
 | Signal layers | Metal1 to Metal5, nothing on TopMetal2 | no wire above Metal5, 0 shapes on TopMetal2 | 20 |
 | Grid current | within the technology LEF's DC limits | 2.8% of the limit at most (Via4) | 20 |
+| Clock slew | 0.20 ns at most at every clock pin, slow corner | 0.160 ns | 23 |
 | Static IR drop | 2.5% per rail at most | 0.11% | 20 |
 | Datapath fanout | 24 at most | 23 | 20 |
 | Stage balance | every arithmetic stage's worst path 50% of the period (2.78 ns) or more | 84.0 to 87.1% | 20 |
@@ -133,7 +134,7 @@ target with its measured figure and the run that gave it.
 | Datapath fanout | 24 at most | 21 | 23 |
 | Stage balance | every arithmetic stage's worst path 50% of the period or more | 80.9 to 86.1% of 6.25 ns | 23 |
 | Full scan | every flop on a chain, pix_clk chains within 10% | 4,042 flops on 8 chains (270 and 7 of 538 or 539) | 21, 23 |
-| Clock skew | stated with and without deliberate offsets | 0.224 ns, no deliberate offset | 23 |
+| Clock skew, clock slew | skew stated with and without deliberate offsets; slew 0.20 ns at most at every clock pin | skew 0.224 ns, no deliberate offset; slew 0.175 ns | 23 |
 | DRC, LVS, antennas | clean; the kit's extra rules run once | clean; extra rules clean, 38 density markers of the unfilled block | 22, 23 |
 | Coverage | 100% of lines and branches | 100%, 100% | 23 |
 | Mutants | the command's bars, survivors answered or listed | 27 of 30, 19 of 20; survivors 2, 13, 25 and 99 with their reasons (design review), 15 killed by a new bench check | 23 |
@@ -210,7 +211,7 @@ build/kannur_gtd_2l/ with the settings in blocks/kannur_gtd_2l/.
 | `make eco gds` | The ECO stage and the merged GDS |
 | `make RELEASE=1.1 change` | Release 1.1's metal-only change of release 1.0's final layout, with its report |
 | `make check-start`, `make check-change` | Releases 1.0 and 1.1 rebuilt and compared with the sums that runs 10 and 12 recorded |
-| `make check-1.2`, `make check-1.3` | Releases 1.2 and 1.3 rebuilt and compared with releases/1.2/layout.sha256 and releases/1.3/layout.sha256 (the sums of runs 16 and 20) |
+| `make check-1.2`, `make check-1.3`, `make check-2l` | Releases 1.2 and 1.3 and the derivative rebuilt and compared with the sums in releases/1.2/, releases/1.3/ and blocks/kannur_gtd_2l/ (runs 16, 20 and 23) |
 | `make equivalence equivalence-routed` | Equivalence of the synthesized and the final netlist with the RTL |
 | `make early` | Early sign-off on the placed layout |
 | `make check-pins check-floorplan check-selftest` | Pin order, floorplan and scan targets, and each check on a planted fault |
@@ -223,21 +224,23 @@ build/kannur_gtd_2l/ with the settings in blocks/kannur_gtd_2l/.
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
 | `make bench-sim` | The twelve bench runs on the RTL in the project's simulator (run 18) |
 | `make edges STAGE=route\|eco` | Setup by pipeline edge and path class, and each SRAM clock's lead, at the slow corner or with `EDGES_CORNER=fast` at the fast one (runs 17 and 19) |
-| `.ci/run` | The checks run on every landing, as the table below shows (2,053 s on a clean clone of release 1.3's head, run 20, of which 917 s prove the routed netlist) |
+| `.ci/run` | The checks run on every landing, as the table below shows (2,056 s on a clean clone of commit c731806, run 23, with both blocks side by side) |
 
-Continuous integration and `make signoff` share the work as the table below
-shows. Steps that no longer fit in CI's 30 minutes run in `make signoff`
-alone.
+Continuous integration, `make signoff` and `make signoff-2l` share the work
+as the table below shows. CI runs the derivative's steps beside the
+four-lane block's, and its aim for both blocks together is 60 minutes.
 
-| Step | `.ci/run` | `make signoff` |
-|---|---|---|
-| Release 1.3's function checks (bench, coverage, mutants) | yes | yes |
-| Release 1.3 from synthesis to the GDS, with equivalence, early sign-off and the project's placed and routed checks | yes | yes |
-| The bench in the project's simulator, the reference model and the test cases | yes | no |
-| Design description and bench of releases 1.2, 1.1 and 1.0 | yes | in `make signoff-1.x` |
-| Release 1.3's hand-off views and the whole sign-off command | no | yes |
-| check-start and check-change (releases 1.0 and 1.1 rebuilt against their sums) | no | yes |
-| check-1.2 (release 1.2 rebuilt against releases/1.2/layout.sha256) | no | yes |
+| Step | `.ci/run` | `make signoff` | `make signoff-2l` |
+|---|---|---|---|
+| Release 1.3's function checks (bench, coverage, mutants) | yes | yes | no |
+| Release 1.3 from synthesis to the GDS, with equivalence of both netlists, early sign-off and the project's placed and routed checks | yes | yes | no |
+| The derivative's function checks (bench, coverage, mutants) | yes | no | yes |
+| The derivative from synthesis to the GDS, with equivalence of both netlists, early sign-off, the project's placed and routed checks and their self-test | yes | no | yes |
+| Both benches in the project's simulator, the reference model and the test cases | yes | no | no |
+| Design description and bench of releases 1.2, 1.1 and 1.0 | yes | in `make signoff-1.x` | no |
+| Hand-off views and the whole sign-off command | no | release 1.3 | the derivative |
+| check-start, check-change, check-1.2, check-1.3 (the four layouts rebuilt against their sums) | no | yes | no |
+| check-2l (the derivative rebuilt against blocks/kannur_gtd_2l/layout.sha256) | no | no | yes |
 
 The tools that the project needs are the sign-off command `signoff` (its
 verdict SIGNOFF PASS is the only sign-off), the synthesis, layout, simulation
