@@ -18,21 +18,14 @@ if {![string is double -strict $limit] || $limit <= 0} {
 }
 require_files [concat $::env(LEF_FILES) $::env(LIB_FILES) $::env(DEF) $::env(SDC_FILE) $::env(SPEF_FILE)]
 read_views
-foreach lib $::env(LIB_FILES) {
-  if {[catch {read_liberty $lib} message]} {
-    give_up "read_liberty $lib: $message"
-  }
-}
+read_timing_views
 set block [read_layout $::env(DEF)]
 
 # ------------------------------------------------------------------------------
 # Timing, mode func, slow corner
 # ------------------------------------------------------------------------------
 
-set ::env(SIGNOFF_MODE) func
-if {[catch {read_sdc $::env(SDC_FILE)} message]} {
-  give_up "read_sdc $::env(SDC_FILE): $message"
-}
+read_func_constraints
 foreach clock_name $clock_names {
   if {[llength [get_clocks -quiet $clock_name]] != 1} {
     give_up "the SDC defines no clock $clock_name"

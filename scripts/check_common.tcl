@@ -70,6 +70,22 @@ proc read_views {} {
   }
 }
 
+proc read_timing_views {} {
+  foreach lib $::env(LIB_FILES) {
+    if {[catch {read_liberty $lib} message]} {
+      give_up "read_liberty $lib: $message"
+    }
+  }
+}
+
+# The constraints of mode func, which the SDC takes from SIGNOFF_MODE
+proc read_func_constraints {} {
+  set ::env(SIGNOFF_MODE) func
+  if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+    give_up "read_sdc $::env(SDC_FILE): $message"
+  }
+}
+
 # The layout that the check judges, in the tool's own database
 proc read_layout {def} {
   if {[catch {read_def $def} message]} {

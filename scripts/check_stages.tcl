@@ -30,21 +30,14 @@ set rc_file [expr {$parasitics eq "placement" ? "RC_SETTINGS" : "SPEF_FILE"}]
 require_settings $rc_file
 require_files [concat $::env(LEF_FILES) $::env(LIB_FILES) $::env(DEF) $::env(SDC_FILE) $::env($rc_file)]
 read_views
-foreach lib $::env(LIB_FILES) {
-  if {[catch {read_liberty $lib} message]} {
-    give_up "read_liberty $lib: $message"
-  }
-}
+read_timing_views
 set block [read_layout $::env(DEF)]
 
 # ------------------------------------------------------------------------------
 # Timing, mode func, slow corner
 # ------------------------------------------------------------------------------
 
-set ::env(SIGNOFF_MODE) func
-if {[catch {read_sdc $::env(SDC_FILE)} message]} {
-  give_up "read_sdc $::env(SDC_FILE): $message"
-}
+read_func_constraints
 if {[llength [get_clocks -quiet $clock_name]] != 1} {
   give_up "the SDC defines no clock $clock_name"
 }
