@@ -2417,16 +2417,17 @@ below shows from south to north.
      - At the south core edge, pins facing north into the shared channel
    * - Aligned row 2
      - R0
-     - Above a shared channel of 90.72 um, pins facing south, so that row
-       1's read-data registers and row 2's write data meet in the channel
+     - Above a shared channel of 93.61 um (the 90.72 um of the setting,
+       rounded up to the row grid), pins facing south, so that row 1's
+       read-data registers and row 2's write data meet in the channel
    * - Previous golden row
      - MX
-     - Back to back on row 2 (two rows apart), pins facing north into the
-       logic band, next to the golden stream's input registers and the
+     - Back to back on row 2, 10.45 um above it, pins facing north into
+       the logic band, next to the golden stream's input registers and the
        aligner
 
-The 157 um gap between the two stacks and the 58 to 79 um strips beside
-them carry the shared channels' wires up to the logic band. The macro band
+The 157 um gap between the two stacks and the 58 um strips at the west
+and east core edges carry the shared channels' wires up to the logic band. The macro band
 keeps a density limit of 40% during global placement, as in the four-lane
 block, so the read-data registers, the write-path buffers and those wires
 have room. Each read-data register is placed in the first row clear of its

@@ -32,7 +32,7 @@ Floorplan
 The picture shows the final layout, north up. Each lane owns half of the
 die, lane 0 to the west. Its three macros lie flat in a stack centred in
 its half: aligned row 1 at the south core edge with its pins facing north,
-aligned row 2 above a shared channel of 90.72 um with its pins facing
+aligned row 2 above a shared channel of 93.61 um with its pins facing
 south, and the previous golden row back to back on row 2 with its pins
 facing the logic band. Row 1's read-data registers feed row 2's write data
 across the channel, and the previous golden macro sits next to the golden
