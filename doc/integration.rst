@@ -1548,8 +1548,8 @@ Supplies, power and current
 VDD and VSS are TopMetal1 straps at 37.8 um, north to south over the full
 core height, as in the four-lane block. The chip's TopMetal2 straps feed
 them every 200 um a net, 100 um apart, and the sign-off settings list the
-derivative's 445 feed points (220 VDD, 225 VSS) (``signoff/kannur_gtd_2l.power.toml``). The
-workload run draws 97.85 mW at 160 MHz (goal 102 mW): 44.45 mW in the
+derivative's 445 feed points, 220 of VDD and 225 of VSS
+(``signoff/kannur_gtd_2l.power.toml``). The workload run draws 97.85 mW at 160 MHz (goal 102 mW): 44.45 mW in the
 macros, 29.96 mW in the registers, 15.52 mW in combinational logic and
 7.93 mW in the clock tree. The static drop is 0.08% (0.96 mV) on the
 worst rail, against a limit of 2.5%.
