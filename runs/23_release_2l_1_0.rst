@@ -56,8 +56,8 @@ The table gives each step with its verdict and its time.
      - SIGNOFF PASS, 32 checks; check-start and check-change found their sums
      - 1,673 s
    * - ``make signoff-1.1``
-     - @@S11@@
-     - @@T11@@
+     - SIGNOFF PASS, 33 checks (frozen among them); check-start and check-change found their sums
+     - 1,744 s
    * - ``make signoff-1.0``
      - SIGNOFF PASS, 32 checks; check-start found its sums
      - 1,743 s
