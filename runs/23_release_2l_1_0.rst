@@ -98,7 +98,9 @@ passed in 2,056 s with an empty HOME, beside ``make signoff-1.2`` of this
 run. The four-lane path took the whole time again (its routed-netlist proof
 768 s), and the derivative's path 1,753 s (its routed-netlist proof
 1,327 s). CI's derivative, built with 4 threads, has the release's DEF and
-GDS sums.
+GDS sums. A third run, on commit bd08e71 with the machine otherwise idle,
+passed in 1,928 s, its routed-netlist proofs taking 726 s (four-lane
+block) and 1,269 s (derivative).
 
 What was not run
 ================
