@@ -53,10 +53,6 @@ define power_step
 	exit $$status
 endef
 
-# The dump module names the four-lane bench, so another bench runs with a
-# copy that names its own.
-POWER_DUMP = $(if $(filter kannur_gtd_tb,$(POWER_BENCH)),tb/activity_dump.sv,$(POWER_DIR)/activity_dump.sv)
-
 # The workload runs at the release's pixel period, as in the sign-off
 # command's power check.
 power: $(POWER_DEF)
@@ -65,11 +61,10 @@ power: $(POWER_DEF)
 	@test -r $(POWER_NETLIST) || { echo "power: FAIL, no netlist at $(POWER_NETLIST)"; exit 1; }
 	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)
-	$(if $(filter-out tb/%,$(POWER_DUMP)),sed 's/\bkannur_gtd_tb\.dut\b/$(POWER_BENCH).dut/' tb/activity_dump.sv > $(POWER_DUMP))
-	@grep -q '$(POWER_BENCH)\.dut' $(POWER_DUMP) || { echo "power: FAIL, $(POWER_DUMP) does not dump $(POWER_BENCH).dut"; exit 1; }
 
 	$(call power_step,simulate,$(ACTIVITY_SIMULATE) --top $(POWER_BENCH) --top activity_dump \
-	  tb/$(POWER_BENCH).sv $(POWER_DUMP) $(POWER_NETLIST) $(POWER_MODELS) \
+	  +define+ACTIVITY_BENCH=$(POWER_BENCH) tb/$(POWER_BENCH).sv tb/activity_dump.sv $(POWER_NETLIST) \
+	  $(POWER_MODELS) \
 	  +test=workload +cases=$(POWER_CASES) +vcd=$(POWER_VCD) +period_ns=$(PIX_PERIOD_NS))
 	@grep -q '^BENCH PASS' $(POWER_DIR)/simulate.log || \
 	  { echo "power: FAIL, the workload run has no BENCH PASS, see $(POWER_DIR)/simulate.log"; exit 1; }
