@@ -102,6 +102,10 @@ GDS sums. A third run, on commit bd08e71 with the machine otherwise idle,
 passed in 1,928 s, its routed-netlist proofs taking 726 s (four-lane
 block) and 1,269 s (derivative).
 
+Excerpts of the sign-off command's summary and of the routed checks of
+``make signoff-2l`` are in runs/signoff_excerpt_2l.txt and
+runs/checks_routed_excerpt_2l.txt.
+
 What was not run
 ================
 
