@@ -87,7 +87,12 @@ set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp
 if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
     set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
 }
-synthesize -effort medium -stages $output/stages
+# Release 1.4 builds at high effort, which trades run time for area.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $output/stages
 
 report_results                > $reports/synth_results.rpt
 report_cell_usage             > $reports/synth_cells.rpt

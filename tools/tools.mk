@@ -19,7 +19,8 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -n 1; \
 # ------------------------------------------------------------------------------
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_AIM    ?= $(if $(filter 1.0 1.1 1.2,$(RELEASE)),,0.92)
-SYNTHESIZE    = SYNTH_AIM=$(SYNTH_AIM) $(GATESYN) $(SYNTH_SCRIPT)
+SYNTH_EFFORT ?=
+SYNTHESIZE    = SYNTH_AIM=$(SYNTH_AIM) SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) $(SYNTH_SCRIPT)
 
 # ------------------------------------------------------------------------------
 # Layout, one flow script a call
