@@ -29,13 +29,15 @@ SIGNOFF       ?= signoff
 # ------------------------------------------------------------------------------
 # Release 1.1 (revision 2) is the final layout of release 1.0 changed in the
 # metal and via layers alone, release 1.2 is a new layout of revision 2 built
-# for power, and release 1.3 is its 180 MHz speed grade. Each release builds
-# from a file list of its own, which reads every RTL file that a later change
-# touched from its releases/ folder. Release 1.0 builds into the start folder,
-# and release 1.1 adds the change, its ECO check and its views in a folder of
-# its own. The four layouts must stay byte-identical, which check-start,
-# check-change, check-1.2 and check-1.3 show.
-RELEASE       ?= 1.3
+# for power, release 1.3 is its 180 MHz speed grade, and release 1.4 is
+# revision 2 at 160 MHz in the smaller slot, whose settings stand in
+# releases/1.4/. Releases 1.0 to 1.3 build from file lists of their own,
+# which read every RTL file that a later change touched from their releases/
+# folders. Release 1.0 builds into the start folder, and release 1.1 adds the
+# change, its ECO check and its views in a folder of its own. The earlier
+# layouts must stay byte-identical, which check-start, check-change,
+# check-1.2 and check-1.3 show.
+RELEASE       ?= 1.4
 START         := build/$(DESIGN)
 
 ifeq ($(BLOCK),kannur_gtd_2l)
@@ -99,13 +101,16 @@ EARLY_DEF     := $(BUILD)/place/$(DESIGN).def
 CHECK_BUILD   ?= $(BUILD)
 CHECK_REVISION = 2
 CHECK_DIR     ?= build/checks_180
+PICTURE       := runs/layout_release_1.3.png
+else ifeq ($(RELEASE),1.4)
+include releases/1.4/settings.mk
 else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 
 # The pixel clock's functional period, which the constraints read: 6.25 ns up
-# to release 1.2 and 5.556 ns (180 MHz) from release 1.3 on. The derivative
-# states its own. The period is exported, so it is set here and never taken
+# to release 1.2 and 5.556 ns (180 MHz) in release 1.3. Release 1.4 and the
+# derivative state their own. The period is exported, so it is set here and never taken
 # from a calling make of another release.
 PIX_PERIOD_NS := $(or $(BLOCK_PERIOD_NS),$(if $(filter 1.0 1.1 1.2,$(RELEASE)),6.25,5.556))
 
@@ -122,7 +127,7 @@ include scripts/power.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER PIX_PERIOD_NS
 
-.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2l check-start check-1.2 check-1.3 check-2l \
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2l check-start check-1.2 check-1.3 check-2l \
         check-change handoff equivalence equivalence-routed bench-sim early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -390,13 +395,13 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).gds
 	  echo "signoff: scripts/checks.mk has no target checks-routed"; \
 	fi
 	$(if $(filter kannur_gtd,$(BLOCK)),$(MAKE) check-start || touch $(SIGNOFF_FAILED))
-	$(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(MAKE) check-change || touch $(SIGNOFF_FAILED))
-	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.2 || touch $(SIGNOFF_FAILED))
-	$(if $(filter 1.3,$(RELEASE)),$(MAKE) check-1.3 || touch $(SIGNOFF_FAILED))
+	$(if $(filter 1.1 1.2 1.3 1.4,$(RELEASE)),$(MAKE) check-change || touch $(SIGNOFF_FAILED))
+	$(if $(filter 1.3 1.4,$(RELEASE)),$(MAKE) check-1.2 || touch $(SIGNOFF_FAILED))
+	$(if $(filter 1.3 1.4,$(RELEASE)),$(MAKE) check-1.3 || touch $(SIGNOFF_FAILED))
 	$(if $(filter kannur_gtd_2l,$(BLOCK)),$(MAKE) check-2l || touch $(SIGNOFF_FAILED))
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL"; exit 1; fi
 
-# Releases 1.0, 1.1 and 1.2 as they were signed off, from their own RTL and views
+# Releases 1.0 to 1.3 as they were signed off, from their own RTL and views
 signoff-1.0:
 	$(MAKE) RELEASE=1.0 signoff
 
@@ -405,6 +410,9 @@ signoff-1.1:
 
 signoff-1.2:
 	$(MAKE) RELEASE=1.2 signoff
+
+signoff-1.3:
+	$(MAKE) RELEASE=1.3 signoff
 
 # The two-lane derivative, with its own build folder and configuration
 signoff-2l:

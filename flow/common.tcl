@@ -27,6 +27,17 @@ set lane_count      4
 set core_prefix     ""
 set die_height      1491.5
 set macro_placement columns
+
+# Columns: each lane's strip keeps both core insets (lanes) and splits the
+# room left 40/60 between its two channels, or the core insets stand at the
+# die edges alone (edges) and the channels take the widths below.
+set core_insets     lanes
+set golden_channel  0.0
+set shared_channel  0.0
+set least_golden_channel 50.0
+set least_shared_channel 50.0
+set place_density   0.65
+set channel_density 40
 if {[info exists ::env(FLOW_BLOCK_SETTINGS)] && $::env(FLOW_BLOCK_SETTINGS) ne ""} {
     source $::env(FLOW_BLOCK_SETTINGS)
 }

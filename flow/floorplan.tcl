@@ -145,25 +145,50 @@ set macro_width  [expr {double([[[lindex [dict get $lanes 0] 0] getMaster] getHe
 set macro_height [expr {double([[[lindex [dict get $lanes 0] 0] getMaster] getWidth]) / $dbu}]
 
 if {$macro_placement eq "columns"} {
-    set channel_room [expr {$lane_width - 2 * $core_inset - 3 * $macro_width}]
-    set golden_channel [snap [expr {0.4 * $channel_room}] 0.48]
-    set shared_channel [snap [expr {$channel_room - $golden_channel - 0.48}] 0.48]
-    if {$golden_channel < $least_channel || $shared_channel < $least_channel} {
-        error "floorplan: channels of $golden_channel and $shared_channel um, less than $least_channel um"
+    # Each lane's footprint, west to east: previous golden, its channel,
+    # aligned row 1, the shared channel, aligned row 2.
+    if {$core_insets eq "lanes"} {
+        set channel_room [expr {$lane_width - 2 * $core_inset - 3 * $macro_width}]
+        set golden_channel [snap [expr {0.4 * $channel_room}] 0.48]
+        set shared_channel [snap [expr {$channel_room - $golden_channel - 0.48}] 0.48]
+        set least_golden_channel $least_channel
+        set least_shared_channel $least_channel
+    }
+    if {$golden_channel < $least_golden_channel || $shared_channel < $least_shared_channel} {
+        error "floorplan: channels of $golden_channel and $shared_channel um, less than\
+$least_golden_channel and $least_shared_channel um"
     }
     puts "floorplan: channels of $golden_channel um (previous golden) and $shared_channel um (aligned rows)"
+
+    # With the insets at the die edges alone, lane 0 starts at the west core
+    # edge, lane 3 ends at the east one, and the lanes in between are spread
+    # evenly, each within its quarter of the die.
+    set footprint [expr {3 * $macro_width + $golden_channel + $shared_channel}]
+    set lane_gap  [expr {($core_urx - $core_llx - $lane_count * $footprint) / ($lane_count - 1)}]
+    if {$core_insets eq "edges" && $lane_gap < 2 * $macro_halo} {
+        error "floorplan: lanes of $footprint um leave [format %.2f $lane_gap] um between them"
+    }
 
     dict for {lane macros} $lanes {
         if {[llength $macros] != 3} {
             error "lane $lane holds [llength $macros] SRAMs, not 3"
         }
         lassign [lane_order $macros] golden row1 row2
-        set x [snap [expr {$lane * $lane_width + $core_inset}] 0.48]
+        if {$core_insets eq "lanes"} {
+            set x [snap [expr {$lane * $lane_width + $core_inset}] 0.48]
+        } else {
+            set x [expr {0.48 * ceil(($core_llx + $lane * ($footprint + $lane_gap)) / 0.48 - 1e-9)}]
+        }
+        set lane_west $x
         place_macro -macro_name [$golden getName] -location [list $x $core_lly] -orientation R90 -exact
         set x [snap [expr {$x + $macro_width + $golden_channel}] 0.48]
         place_macro -macro_name [$row1 getName] -location [list $x $core_lly] -orientation R90 -exact
         set x [snap [expr {$x + $macro_width + $shared_channel}] 0.48]
         place_macro -macro_name [$row2 getName] -location [list $x $core_lly] -orientation R270 -exact
+        set lane_east [expr {$x + $macro_width}]
+        if {$lane_west < $lane * $lane_width || $lane_east > ($lane + 1) * $lane_width} {
+            error "floorplan: lane $lane's SRAMs span $lane_west to $lane_east um, outside its quarter of the die"
+        }
         foreach inst [list $golden $row1 $row2] {
             $inst setPlacementStatus FIRM
             puts [format "floorplan: lane %d %-60s %s" $lane [$inst getName] [$inst getOrient]]
@@ -266,7 +291,7 @@ if {$macro_placement eq "columns"} {
     }
     set sram_top [expr {$sram_top + $macro_halo}]
 }
-create_blockage -region [list $core_llx $core_lly $core_urx $sram_top] -max_density 40
+create_blockage -region [list $core_llx $core_lly $core_urx $sram_top] -max_density $channel_density
 
 # ------------------------------------------------------------------------------
 # Pins

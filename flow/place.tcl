@@ -96,7 +96,7 @@ puts "place: [llength $held] SRAM read-data registers held beside their B_DOUT p
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
-set place_density 0.65
+# The density comes from the settings: 0.65 unless the block sets its own.
 global_placement -timing_driven -density $place_density
 
 # The legalizer takes the channels' density limit for a hard blockage and

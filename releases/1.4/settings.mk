@@ -1,0 +1,32 @@
+# ==============================================================================
+# settings.mk : build settings of release 1.4
+# ==============================================================================
+# Release 1.4 is revision 2 of the four-lane block at 160 MHz in the smaller
+# slot: the head's RTL, a new outline at 72% starting utilization and a
+# floorplan of its own. Every setting that differs from the 180 MHz grade's
+# defaults is named here, so that no other release inherits it.
+
+BUILD          := build/kannur_gtd_compact
+RTL_FILES      ?= rtl/kannur_gtd.f
+SIGNOFF_CONFIG  = signoff/kannur_gtd_compact.toml
+SIGNOFF_OUT    ?= build/signoff/kannur_gtd_compact
+VIEWS_DIR      := releases/1.4/views
+ECO_INPUT      := $(BUILD)/route/$(DESIGN)
+ECO_ENV        :=
+EARLY_DEF      := $(BUILD)/place/$(DESIGN).def
+CHECK_BUILD    ?= $(BUILD)
+CHECK_REVISION  = 2
+CHECK_DIR      ?= build/checks_compact
+BLOCK_SETTINGS := releases/1.4/settings.tcl
+PICTURE        := runs/layout.png
+FULL_SCAN      := 1
+
+# Timed at 160 MHz, with synthesis aiming at the period itself, at high
+# effort for area
+BLOCK_PERIOD_NS := 6.25
+SYNTH_AIM      :=
+SYNTH_EFFORT   := high
+
+# Figures of the project's checks: four lanes of upright columns in an
+# outline at 72% starting utilization
+CHECK_UTILIZATION := 0.72
