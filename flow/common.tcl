@@ -38,6 +38,8 @@ set least_golden_channel 50.0
 set least_shared_channel 50.0
 set place_density   0.65
 set channel_density 40
+set lane_regions    0
+set transport_strip 60.0
 if {[info exists ::env(FLOW_BLOCK_SETTINGS)] && $::env(FLOW_BLOCK_SETTINGS) ne ""} {
     source $::env(FLOW_BLOCK_SETTINGS)
 }

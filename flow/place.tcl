@@ -94,10 +94,65 @@ foreach inst [$block getInsts] {
 puts "place: [llength $held] SRAM read-data registers held beside their B_DOUT pins"
 
 # ------------------------------------------------------------------------------
+# Lane regions
+# ------------------------------------------------------------------------------
+# With lane_regions set, global placement keeps each lane's cells in a strip
+# of the core over its own SRAMs, below a transport strip along the north
+# edge that holds the cells of no lane. The strips are sized so that each
+# holds its cells at the same density, and lane 0's also takes the sequencer.
+# No release sets it: release 1.4 tried it as a floorplan candidate.
+if {[info exists lane_regions] && $lane_regions} {
+    set core [$block getCoreArea]
+    set lane_area {}
+    set lane_cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^g_lane\[([0-9]+)\]} $name -> lane]} {
+        } elseif {[string match u_sequencer.* $name]} {
+            set lane 0
+        } else {
+            continue
+        }
+        dict lappend lane_cells $lane $inst
+        dict incr lane_area $lane [expr {[$master getWidth] * [$master getHeight] / 1000}]
+    }
+    set total 0
+    dict for {lane area} $lane_area { incr total $area }
+    set width [expr {[$core xMax] - [$core xMin]}]
+    set x0 [$core xMin]
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+        set x1 [expr {$lane == $lane_count - 1 ? [$core xMax] :
+                      $x0 + round(double($width) * [dict get $lane_area $lane] / $total)}]
+        set region [odb::dbRegion_create $block lane_$lane]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region $x0 [$core yMin] $x1 [expr {[$core yMax] - round($transport_strip * $dbu)}]
+        set group [odb::dbGroup_create $region lane_$lane]
+        foreach inst [dict get $lane_cells $lane] {
+            if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}} continue
+            $group addInst $inst
+        }
+        puts [format "place: lane %d region x = %.1f to %.1f um, %d cells" $lane \
+            [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [llength [dict get $lane_cells $lane]]]
+        set x0 $x1
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # The density comes from the settings: 0.65 unless the block sets its own.
 global_placement -timing_driven -density $place_density
+
+# The regions steer global placement alone. Legalization, the clock tree and
+# repair may then use every row.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # The legalizer takes the channels' density limit for a hard blockage and
 # would push every cell out of them, so the limit ends with global placement.
@@ -170,6 +225,30 @@ foreach bterm [$block getBTerms] {
         -buffer_name scan_output -net_name scan_output
 }
 repair_design
+
+# buffer_ports passes by an input whose loads include a cell kept from
+# repair, such as a reset synchronizer's flop, so such an input gets its
+# buffer here.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set kept 0
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+            set kept 1
+        }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set unbuffered 1
+        }
+    }
+    if {$kept && $unbuffered} {
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+            -buffer_name input_buffer -net_name input_buffer
+        puts "place: [$bterm getName] buffered"
+    }
+}
 
 detailed_placement
 check_placement

@@ -16,7 +16,6 @@ set aspect_tolerance    0.01
 set utilization_margin  0.01
 set macro_master        RM_IHPSG13_2P_256x32_c2_bm_bist
 set macros_per_lane     3
-set pin_channel_um      50.0
 set register_reach_um   20.0
 set register_bits       30
 set top_signal_layer    Metal5
@@ -29,6 +28,8 @@ set macro_placement     [block_figure BLOCK_MACRO_PLACEMENT alpha]
 set aspect_target       [block_figure BLOCK_ASPECT double]
 set utilization_target  [block_figure BLOCK_UTILIZATION double]
 set chain_spread        [block_figure BLOCK_CHAIN_SPREAD double]
+set golden_channel_um   [block_figure BLOCK_GOLDEN_CHANNEL double]
+set shared_channel_um   [block_figure BLOCK_SHARED_CHANNEL double]
 set macro_count         [expr {$lanes * $macros_per_lane}]
 if {$macro_placement ni {columns stacks}} {
   give_up "BLOCK_MACRO_PLACEMENT is $macro_placement, expected columns or stacks"
@@ -277,10 +278,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # ------------------------------------------------------------------------------
 
 # Every signal pin of a macro lies on one long edge, east or west in a column
-# and north or south in a stack. That edge must face a channel of at least
-# pin_channel_um before the next macro or the core edge, or the logic band.
+# and north or south in a stack. That edge must face a channel before the
+# next macro or the core edge, or the logic band. A channel between two pin
+# edges is shared by aligned rows 1 and 2 and must be at least
+# shared_channel_um wide, any other at least golden_channel_um.
+set pin_sides {}
 foreach macro $placed_macros {
-  set name [$macro getName]
   set box [$macro getBBox]
   set x0 [$box xMin]
   set y0 [$box yMin]
@@ -301,18 +304,26 @@ foreach macro $placed_macros {
     set pin_y1 [expr {max($pin_y1, [$pin yMax])}]
   }
   if {$pin_x1 < $pin_x0} {
-    fail "macro $name has no signal pins"
+    fail "macro [$macro getName] has no signal pins"
     continue
   }
   if {$pin_x1 - $pin_x0 <= $dbu} {
-    set side [expr {$x1 - $pin_x1 < $pin_x0 - $x0 ? "east" : "west"}]
+    dict set pin_sides $macro [expr {$x1 - $pin_x1 < $pin_x0 - $x0 ? "east" : "west"}]
   } elseif {$pin_y1 - $pin_y0 <= $dbu} {
-    set side [expr {$y1 - $pin_y1 < $pin_y0 - $y0 ? "north" : "south"}]
+    dict set pin_sides $macro [expr {$y1 - $pin_y1 < $pin_y0 - $y0 ? "north" : "south"}]
   } else {
-    fail "macro $name has signal pins from ([um $pin_x0], [um $pin_y0]) to ([um $pin_x1], [um $pin_y1]) um, not on one edge"
-    continue
+    fail "macro [$macro getName] has signal pins from ([um $pin_x0], [um $pin_y0]) to ([um $pin_x1], [um $pin_y1]) um, not on one edge"
   }
+}
+set opposite {east west west east north south south north}
 
+dict for {macro side} $pin_sides {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
   switch $side {
     east  {set room [expr {$core_x1 - $x1}]}
     west  {set room [expr {$x0 - $core_x0}]}
@@ -320,6 +331,7 @@ foreach macro $placed_macros {
     south {set room [expr {$y0 - $core_y0}]}
   }
   set facing "the core edge"
+  set facing_macro ""
   foreach other $placed_macros {
     if {$other eq $macro} {
       continue
@@ -337,10 +349,18 @@ foreach macro $placed_macros {
     if {$gap >= 0 && $gap < $room} {
       set room $gap
       set facing "macro [$other getName]"
+      set facing_macro $other
     }
   }
-  if {$room < $pin_channel_um * $dbu} {
-    fail "macro $name has its signal pins on the $side edge, [um $room] um from $facing, less than a $pin_channel_um um channel"
+  set least $golden_channel_um
+  set channel_kind "channel"
+  if {$facing_macro ne "" && [dict exists $pin_sides $facing_macro] &&
+      [dict get $pin_sides $facing_macro] eq [dict get $opposite $side]} {
+    set least $shared_channel_um
+    set channel_kind "shared channel"
+  }
+  if {$room < $least * $dbu} {
+    fail "macro $name has its signal pins on the $side edge, [um $room] um from $facing, less than a $least um $channel_kind"
   }
 }
 

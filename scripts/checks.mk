@@ -17,7 +17,7 @@ CHECK_LEFS     ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 
 # From release 1.2 on every flop, the spare flops among them, must be on a
 # scan chain.
-FULL_SCAN      ?= $(if $(filter 1.2 1.3,$(RELEASE)),1,0)
+FULL_SCAN      ?= $(if $(filter 1.2 1.3 1.4,$(RELEASE)),1,0)
 
 # Figures of the four-lane block. A derivative's settings.mk gives its own.
 CHECK_LANES           ?= 4
@@ -25,9 +25,12 @@ CHECK_MACRO_PLACEMENT ?= columns
 CHECK_ASPECT          ?= 1.6
 CHECK_UTILIZATION     ?= 0.62
 CHECK_CHAIN_SPREAD    ?= 0.10
+CHECK_GOLDEN_CHANNEL  ?= 50.0
+CHECK_SHARED_CHANNEL  ?= 50.0
 BLOCK_FIGURES = BLOCK_LANES=$(CHECK_LANES) BLOCK_MACRO_PLACEMENT=$(CHECK_MACRO_PLACEMENT) \
                 BLOCK_ASPECT=$(CHECK_ASPECT) BLOCK_UTILIZATION=$(CHECK_UTILIZATION) \
-                BLOCK_CHAIN_SPREAD=$(CHECK_CHAIN_SPREAD)
+                BLOCK_CHAIN_SPREAD=$(CHECK_CHAIN_SPREAD) BLOCK_GOLDEN_CHANNEL=$(CHECK_GOLDEN_CHANNEL) \
+                BLOCK_SHARED_CHANNEL=$(CHECK_SHARED_CHANNEL)
 
 CHECK_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" $(OPENROAD) -no_init -no_splash -threads 1 -exit
 TIMED_TOOL = LEF_FILES="$(strip $(CHECK_LEFS))" timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 1 -exit

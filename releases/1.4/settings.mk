@@ -29,4 +29,6 @@ SYNTH_EFFORT   := high
 
 # Figures of the project's checks: four lanes of upright columns in an
 # outline at 72% starting utilization
-CHECK_UTILIZATION := 0.72
+CHECK_UTILIZATION    := 0.72
+CHECK_GOLDEN_CHANNEL := 46.08
+CHECK_SHARED_CHANNEL := 62.88
