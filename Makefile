@@ -127,7 +127,7 @@ include scripts/power.mk
 
 export DESIGN PLATFORM_DIR SRAM_DIR CELL_DIR SDC_FILE PIN_ORDER PIX_PERIOD_NS
 
-.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2l check-start check-1.2 check-1.3 check-2l \
+.PHONY: all synth floorplan scan pdn place cts route change eco gds signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2l check-start check-1.2 check-1.3 check-1.4 check-2l \
         check-change handoff equivalence equivalence-routed bench-sim early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -440,6 +440,11 @@ check-1.2:
 check-1.3:
 	$(MAKE) RELEASE=1.3 gds
 	sha256sum -c releases/1.3/layout.sha256
+
+# Release 1.4 likewise, against the sums of its release run
+check-1.4:
+	$(MAKE) RELEASE=1.4 gds
+	sha256sum -c releases/1.4/layout.sha256
 
 # The derivative likewise, against the sums of its release run
 check-2l:

@@ -458,6 +458,82 @@ release 1.3 before work started. The reading found the five faults below
      - The derivative's synthesis log and the period of its sign-off run
        (run 21).
 
+Release 1.4 plan
+================
+
+Release 1.4 is revision 2 of the four-lane block at 160 MHz in a smaller
+slot of the chip's floorplan, a 1.6:1 rectangle of at most 3,100,000 um2,
+laid out anew; releases 1.0 to 1.3 and the derivative stay as they are. The
+plan was checked by reading it against the requirements and the project at
+release 2L-1.0 before work started. The reading found the four faults below
+(A1 to A4), and the plan was corrected for each. The review of release
+2L-1.0 added case A5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - Blocking
+     - The outline target is a 1.6:1 rectangle at 62% starting
+       utilization, fixed at RTL freeze. At 3,100,000 um2 a 62% core holds
+       at most 1,824,500 um2 against the 2,102,414 um2 of release 1.0's
+       sum, so release 1.4 cannot meet it, and the utilization check
+       (0.62 within a point) fails.
+     - Release 1.4 states the outline as the one changed target, toward
+       less area: the same rule at 72% for the smaller slot, with the
+       check's figure at 0.72. Releases 1.0 to 1.3 keep 62%.
+     - The utilization check on release 1.4; the README's target table.
+   * - A2
+     - Serious
+     - A new release falls to the 180 MHz grade's defaults (5.556 ns,
+       synthesis aim of 92%, speed grade 1, no full scan); a new block
+       would rename the top; a new default could leak into the older
+       releases' checks.
+     - Release 1.4 is a release of ``kannur_gtd`` with a settings file of
+       its own that names its period, aim, effort, speed grade, scan rule,
+       utilization and outline. The sign-off target's filters take 1.4,
+       and the older releases are checked with their own release.
+     - Release 1.4's synthesis log and sign-off period; check-start,
+       check-change, check-1.2 and check-1.3 in the release run.
+   * - A3
+     - Serious
+     - Only Metal2 and Metal4 run north to south. About 115 nets leave a
+       shared aligned-row channel, and a 50 um channel holds about 97
+       usable tracks after the layer adjustments and via stacks, so scaled
+       channels of 41 and 62 um or a 50 um least channel overflow.
+     - Core insets at the die edges alone; channel widths derived from the
+       Metal2 and Metal4 capacity (least 62.88 um shared, 46.08 um previous
+       golden, specification section 16.5), with the floorplan's least
+       widths and the floorplan check following them.
+     - Global-route overflow of each floorplan candidate in the run
+       record; the floorplan check.
+   * - A4
+     - Serious
+     - The logic under the 1.2 mm pin window alone would need 125%
+       density; the band needs a global placement density of about 0.7
+       against the flow's 0.65; lane 0's strip also holds the register
+       port.
+     - Release 1.4's own placement density (0.76) and channel density
+       limit (25%). Lane regions sized for equal density were tried as a
+       candidate and left out, with the reason in the specification
+       (section 16.6).
+     - Placement density, congestion and timing of each candidate in the
+       run record.
+   * - A5
+     - Serious
+     - The derivative's routed-netlist equivalence proof takes 1,269 to
+       1,640 s of the checker's 1,800 s budget, against 726 to 768 s for
+       the four-lane block at twice the size, so a loaded machine can time
+       it out and fail CI.
+     - See the run record of release 1.4's equivalence work.
+     - CI on a clean clone.
+
 Mutant survivors
 ================
 
@@ -574,8 +650,8 @@ Open items
 
 No row of the findings or of the release 1.2 plan is open. The release
 1.3 cases S1 to S5 are covered by the runs of release 1.3 named in their
-last column, and the derivative's cases D1 to D5 by the runs named in
-theirs.
+last column, the derivative's cases D1 to D5 by the runs named in theirs,
+and release 1.4's cases A1 to A5 by the runs named in theirs.
 
 The register copies and the edge-10 band distances (commits 3f5eb6a and
 b77f6ec) keep the latency, the interfaces and the units, so they are not

@@ -2484,3 +2484,217 @@ The function, the register map but the ID, the stream rules, the latency,
 the clocks and resets, the crossings, the clock gating and its assertions,
 the settings copies, the spare cells of each lane and the RTL of every unit
 are those of the four-lane block at revision 2.
+
+Release 1.4
+===========
+
+Purpose
+-------
+
+Release 1.4 is revision 2 of the function at four lanes and 160 MHz for a
+smaller slot in the chip's floorplan: a 1.6:1 rectangle of at most
+3,100,000 um2. It is a new layout of the same block, not an ECO. The RTL is
+the head's at ``LANES`` = 4 (release 1.3's function, with the ID as a
+parameter, ID 0x4754_4402), and the pins, ports, latency, throughput,
+clocks, modes and port budgets are those of release 1.2. The outline is
+the one target that changes, and it changes toward less area: releases 1.0
+to 1.3 keep the outline fixed at RTL freeze (1.6:1 at 62% starting
+utilization, section 10.1), and release 1.4 takes the same rule at 72%.
+
+Synthesis
+---------
+
+Synthesis aims at the whole period of 6.25 ns, as in release 1.2, and runs
+at high effort, which trades run time for area. The table compares the two
+efforts on the same RTL. The layout at high effort met timing with more
+slack than the one at medium effort on the same floorplan (run record
+"Release 1.4: synthesis, outline and floorplan candidates"), so the paths
+allow the trade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Medium effort
+     - High effort
+   * - Cells after synthesis
+     - 56,483
+     - 55,094
+   * - Flops
+     - 7,342
+     - 7,342
+   * - Standard-cell area after synthesis
+     - 830,480 um2
+     - 817,788 um2
+   * - Standard-cell area, every flop as its scan twin
+     - 937,262 um2
+     - 924,581 um2
+   * - Worst slack of the synthesis estimate, ideal clocks
+     - -1.07 ns
+     - -1.26 ns
+
+Outline
+-------
+
+The outline follows from this synthesis by the rule of the frozen outline
+(section 10.1): every flop at the area of its scan twin, the twelve macros,
+a 1.6:1 rectangle, core insets of 20.16 um west and east and 22.68 um south
+and north, and rows of 3.78 um, with the core held at 72% instead of 62%.
+The die height h solves (1.6 h - 40.32)(h - 45.36) = A / 0.72, rounded up
+to 0.5 um. The sign-off configuration of release 1.4 holds the die area
+within a window of 1,000 um2 around the result, below the slot's ceiling of
+3,100,000 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Standard-cell area, every flop as its scan twin
+     - 924,581 um2
+   * - Macros, 12 x 702.83 x 136.97 um
+     - 1,155,200 um2
+   * - Sum A
+     - 2,079,781 um2
+   * - Core at 72%, A / 0.72
+     - 2,888,585 um2
+   * - Die height h, from (1.6 h - 40.32)(h - 45.36) = 2,888,585
+     - 1,378.96 um, rounded up to 1,379.0 um
+   * - Die width, 1.6 x 1,379.0 um
+     - 2,206.4 um
+   * - Die area, 2,206.4 x 1,379.0 um
+     - 3,042,626 um2, 14.5% less than release 1.2's 3,559,316 um2
+   * - Core rows, (1,379.0 - 45.36) / 3.78, rounded down
+     - 352 rows, 1,330.56 um
+   * - Core, 2,166.08 x 1,330.56 um
+     - 2,882,099 um2
+   * - Starting utilization, A / core
+     - 72.16%
+
+Macro arrangement
+-----------------
+
+The macros stand in upright columns at the south core edge, three to a
+lane, in release 1.2's order and orientations (section 8.4): previous
+golden (pin edge east), aligned row 1 (east) and aligned row 2 (west).
+Stacks of flat macros (section 15.7) do not fit, since four lanes of
+702.83 um would need 2,811 um of width. Scaling release 1.2's arrangement
+does not work either: there every lane's strip keeps both core insets and
+splits the rest 40/60 between its channels, which at a strip of 551.6 um
+gives channels of 40.8 and 61.4 um, and the previous golden channel falls
+below the flow's least channel of 50 um.
+
+In release 1.4 the core insets stand at the die edges alone. Lane 0's
+macros start at the west core edge, lane 3's end at the east one, and
+lanes 1 and 2 lie evenly between them, each lane inside its quarter of the
+die. A lane's footprint is 3 x 136.97 um of macros plus its two channels,
+and the quarter of 551.6 um less the core inset leaves 531.44 um for it, so
+the two channels of a lane take at most 120.53 um together. The gap
+between two lanes, where aligned row 2 of one lane stands back to back with
+the previous golden macro of the next, is about 14 um and carries no pins.
+
+Channel widths
+--------------
+
+Only Metal2 and Metal4 run north to south, so a channel's capacity for the
+nets that leave it northward, into the logic band, is its Metal2 and Metal4
+tracks. Both layers have a pitch of 0.48 um, 2.083 tracks a micron. The
+global router's layer adjustments leave 35% of Metal2 and 85% of Metal4, and
+the TopMetal1 straps (2.2 um every 37.8 um) take about 3 um of both layers
+under each strap for their via stacks, 8% of the width. That leaves
+
+  c = 2.083 x (0.35 + 0.85) x 0.92 = 2.30 tracks a micron.
+
+The demand is the count of nets that cross a channel's mouth, the north
+edge of the macro band. ``gtd_lane`` sends the valid, column, aligned,
+centre and above fields north from the aligned rows' read-data registers,
+with clocks, scan and reset, about 115 nets out of a shared channel, and
+the previous golden row's data, about 84 nets out of its own. A channel is
+sized so that this demand fills at most 80% of its capacity, which leaves
+the detailed router room for pin access and vias:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Channel
+     - Demand
+     - Least width, demand / (0.8 c)
+     - Width in release 1.4
+   * - Shared by aligned rows 1 and 2
+     - about 115 nets
+     - 62.5 um, set at 62.88 um
+     - 67.20 um
+   * - Previous golden
+     - about 84 nets
+     - 45.7 um, set at 46.08 um
+     - 52.80 um
+
+The two least widths take 108.96 um of the 120.53 um that a lane has, and
+the remaining 11.57 um is shared so that the previous golden channel gains
+6.72 um and the shared channel 4.32 um, both on the 0.48 um grid. After
+the macros' edges are snapped to the grid, the placed channels measure
+52.63 and 67.03 um. The floorplan stage fails when a channel would be
+narrower than its least width, and the floorplan check holds every shared
+channel (one between two pin edges) to 62.88 um and every other pin channel
+to 46.08 um. The placement of release 1.4 counted 54 to 95 nets across the
+previous golden channels' mouths and 91 to 127 across the shared channels',
+78% and 82% of their capacity at most.
+
+Density
+-------
+
+The logic band runs from the macro band's top, with its halo, at
+y = 728.0 um to the core top at 1,353.24 um, 2,166.08 x 625.23 um or
+1,354,300 um2. Release 1.4's placement holds about 999,000 um2 of standard
+cells, so the band's mean density is near 74% if the channels take none.
+Global placement therefore aims at a density of 0.76, and the macro band
+keeps a density limit during global placement, lowered from release 1.2's
+40% to 25%. At 40% the placer filled the channels' mouths with logic of the
+band, and the global route overflowed there (244 overflows on Metal2 and
+Metal4, all in the top 125 um of the channels); at 25% it did not overflow.
+
+The plan also weighed a region for each lane over its own quarter of the
+die, sized for equal density with the sequencer in lane 0's, below a
+60 um transport strip along the north edge for the input and output stages
+and the cells of no lane. The lanes exchange their edge columns with their
+neighbours, and lane 0 takes column -1 from lane 3's previous beat, so the
+regions lengthened the wires by a fifth and overflowed in the band (106
+overflows), for 73 ps more setup slack before the ECO stage. Release 1.4
+therefore places without regions: the timing-driven placer spreads the
+lanes over the band in lane order. The median cells of lanes 1 and 2 lie
+in their own quarters, and those of lanes 0 and 3 lie 128 and 56 um past
+their quarters' inner edges, toward the pins.
+
+Pins
+----
+
+The pin order file, edges and layers are release 1.2's (section 8.2). The
+326 north pins spread over the middle
+1.2 mm of the north edge, x = 503.2 to 1,703.2 um, and the 97 west pins lie
+level with the logic band, from 20 um below the core top down to 40 um
+above the macro band.
+
+Power grid
+----------
+
+The grid is release 1.2's (section 8.6): Metal1 rails, Metal5 straps of
+2.0 um at 75.6 um above the macro band, a Metal5 strap over every Metal4
+supply stripe of every upright macro, and TopMetal1 straps of 2.2 um at
+37.8 um across the core, which are the block's supply pins. Nothing is drawn
+on TopMetal2. The chip's feed points, where its TopMetal2 straps cross the
+block's TopMetal1 straps every 200 um a net, are written for this outline
+by the generator of the other outlines (407 VDD and 354 VSS points), and
+the static drop limit stays 2.5% a rail.
+
+Clocks, scan and power
+----------------------
+
+The clocks, modes, uncertainties, derates, port budgets and fanout limit
+are those of release 1.2. The layout flow is release 1.2's, with its power
+tree and sizing recovery, and without the 180 MHz grade's macro clock lead
+and delayed read-data registers (section 14.2). Every flop is on one of the
+eight chains, with the ``pix_clk`` chains within 10% of each other. The
+workload power goal is release 1.2's, 196 mW.
