@@ -29,6 +29,21 @@ kannur_gtd-180,setup_slack_ns,0.091545
 kannur_gtd-180,synth_cells,58712
 kannur_gtd-180,timed_endpoints,34752
 kannur_gtd-180,wire_length_um,3.52916e+06
+kannur_gtd-compact,bench_latency_cycles,16
+kannur_gtd-compact,bench_pixels_per_cycle,4
+kannur_gtd-compact,cell_area_um2,1.03035e+06
+kannur_gtd-compact,core_area_um2,2.88167e+06
+kannur_gtd-compact,die_area_um2,3.04263e+06
+kannur_gtd-compact,excepted_endpoints,4164
+kannur_gtd-compact,exceptions,10
+kannur_gtd-compact,hold_slack_ns,0.105407
+kannur_gtd-compact,max_delays_ns,66.25
+kannur_gtd-compact,period_ns,6.25
+kannur_gtd-compact,power_mw,192.699
+kannur_gtd-compact,setup_slack_ns,0.347248
+kannur_gtd-compact,synth_cells,55082
+kannur_gtd-compact,timed_endpoints,34752
+kannur_gtd-compact,wire_length_um,3.28844e+06
 kannur_gtd-lp,bench_latency_cycles,16
 kannur_gtd-lp,bench_pixels_per_cycle,4
 kannur_gtd-lp,cell_area_um2,1.03523e+06
