@@ -13,7 +13,9 @@ Description
 
 Kannur-GTD is delivered to the chip as a flat hard block on IHP SG13G2. These
 notes describe release 1.3, the 180 MHz speed grade of revision 2 of the
-function (ID register 0x4754_4402). The block holds the twelve
+function (ID register 0x4754_4402), unless they name another release.
+Release 1.4, the newest, is revision 2 at 160 MHz in the chip's smaller
+slot; section 12 gives what differs for the chip. The block holds the twelve
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` line-buffer macros and runs on two
 asynchronous clocks, ``pix_clk`` at 180 MHz (5.556 ns) and ``cfg_clk`` at
 50 MHz. Its function, ports and registers are defined in the Kannur-GTD
@@ -44,7 +46,7 @@ notes.
 Releases
 --------
 
-Four releases of the four-lane block and the two-lane derivative's
+Five releases of the four-lane block and the two-lane derivative's
 release 2L-1.0 build from the head of the repository, as the table below
 shows.
 
@@ -83,6 +85,13 @@ shows.
      - ``build/kannur_gtd_180``
      - ``signoff/kannur_gtd_180.toml`` (``kannur_gtd-180``)
      - ``releases/1.3/views``
+   * - 1.4
+     - Revision 2, ID 0x4754_4402
+     - New layout at 160 MHz in the smaller slot, 2,206.4 x 1,379.0 um,
+       signed off in run 27
+     - ``build/kannur_gtd_compact``
+     - ``signoff/kannur_gtd_compact.toml`` (``kannur_gtd-compact``)
+     - ``releases/1.4/views``
    * - 2L-1.0
      - Revision 2 at two lanes, ID 0x4754_3202
      - The derivative ``kannur_gtd_2l``, its own outline at 160 MHz,
@@ -93,9 +102,10 @@ shows.
 
 The Makefile selects the block with ``BLOCK`` (``kannur_gtd`` by default,
 or ``kannur_gtd_2l``) and the four-lane block's release with ``RELEASE``,
-whose default is 1.3. Release 1.3 builds from its own file list and design
-description in ``releases/1.3``, as the older releases do from theirs. The
-targets are listed below.
+whose default is 1.4. Release 1.4 builds from the head's RTL with its own
+settings and design description in ``releases/1.4``, and release 1.3 from
+its own file list and design description in ``releases/1.3``, as the older
+releases do from theirs. The targets are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +114,14 @@ targets are listed below.
    * - Target
      - Action
    * - ``make signoff``
-     - Release 1.3. Builds the layout from synthesis to the GDS and the
+     - Release 1.4. Builds the layout from synthesis to the GDS and the
        hand-off views, then runs the sign-off command with
-       ``signoff/kannur_gtd_180.toml``, the project's routed checks,
+       ``signoff/kannur_gtd_compact.toml``, the project's routed checks,
        ``make check-start``, ``make check-change``, ``make check-1.2`` and
        ``make check-1.3``
+   * - ``make signoff-1.3``
+     - ``make RELEASE=1.3 signoff``, release 1.3 as it was signed off, with
+       ``signoff/kannur_gtd_180.toml`` and the same four layout checks
    * - ``make signoff-2l``
      - ``make BLOCK=kannur_gtd_2l signoff``, the derivative. Builds its
        layout, the hand-off views, then runs the sign-off command with
@@ -144,8 +157,13 @@ targets are listed below.
      - Builds release 1.3 to GDS and compares the sha256 of its final DEF
        and GDS with ``releases/1.3/layout.sha256``, the sums that run 20
        recorded (DEF 5add3057..., GDS e072034b...)
+   * - ``make check-1.4``
+     - Builds release 1.4 to GDS and compares the sha256 of its final DEF
+       and GDS with ``releases/1.4/layout.sha256``, the sums that run 27
+       recorded (DEF de6f427c..., GDS 435968d2...)
    * - ``make RELEASE=1.0 TARGET``, ``make RELEASE=1.1 TARGET``,
-       ``make RELEASE=1.2 TARGET``, ``make BLOCK=kannur_gtd_2l TARGET``
+       ``make RELEASE=1.2 TARGET``, ``make RELEASE=1.3 TARGET``,
+       ``make BLOCK=kannur_gtd_2l TARGET``
      - Any stage or target of an older release or of the derivative, in its
        own build folder
 
@@ -168,14 +186,17 @@ flow are shared by all four releases and by the derivative, which has its
 own testbench and vectors. ``RELEASE`` selects the settings that only
 releases 1.2 and 1.3 use, and the pixel period that the constraints read,
 6.25 ns up to release 1.2 and 5.556 ns for release 1.3. ``BLOCK`` selects
-the derivative's settings in ``blocks/kannur_gtd_2l``.
+the derivative's settings in ``blocks/kannur_gtd_2l``. Release 1.4 names
+every setting of its own in ``releases/1.4/settings.mk`` and
+``settings.tcl`` (period, synthesis aim and effort, speed grade, full scan,
+outline, channels, densities), so no other release takes one of them.
 
 One flow, one testbench and one set of constraints thus serve every release
 of the four-lane block. A change to a shared file must leave the layouts of
 releases 1.0 to 1.3 byte-identical, and ``make check-start``, ``make
 check-change``, ``make check-1.2`` and ``make check-1.3`` show this against
-the sums of their release runs. ``make signoff`` of release 1.3 runs all
-four.
+the sums of their release runs. ``make signoff`` of releases 1.3 and 1.4
+runs all four.
 
 What changes for the chip
 -------------------------
@@ -1603,6 +1624,147 @@ The table below lists the differences that the chip sees.
      - 220.11 mW at 180 MHz (run 20)
      - 97.85 mW at 160 MHz
 
+Release 1.4
+===========
+
+Description
+-----------
+
+Release 1.4 is revision 2 of the four-lane block (ID 0x4754_4402) at
+160 MHz in the chip's smaller slot, a new layout of the same block with
+the ports, latency, throughput, clocks, modes, port budgets and pin order
+of release 1.2 (Kannur-GTD specification, section 16). It is built with
+``make`` (``RELEASE=1.4``, the default) and signed off with ``make
+signoff``. The figures below are those of run 25, and the release run 27
+gave the same on a clean checkout. Every figure of the SRAM read paths and
+SRAM power rests on the kit's abstract models of the macro and is an
+estimate.
+
+Outline and pins
+----------------
+
+The outline is 2,206.4 x 1,379.0 um (3,042,626 um2), with its origin at
+the south-west corner, 14.5% less area than the 2,386.4 x 1,491.5 um of
+releases 1.0 to 1.3, and the core is inset by 20.16 um west and east and
+22.68 um south and north. The pins keep their order, edges and layers, but
+not their coordinates, since the die is narrower and lower. The north edge
+holds the 326 pins on Metal2, spread evenly over the middle 1.2 mm
+(x = 503.2 to 1,703.2 um, release 1.3: 593.2 to 1,793.2 um). The west edge
+holds the 97 pins on Metal3, level with the logic band, from 20 um below
+the core top down to 40 um above the macro band. The abstract
+``releases/1.4/views/kannur_gtd.lef`` gives every pin shape. Signals use
+Metal1 to Metal5, the supply pins are TopMetal1 straps at 37.8 um over the
+full core height, and the block leaves TopMetal2 to the chip.
+
+Clocks and insertion delay
+--------------------------
+
+The timing models give the insertion delays below at zero input slew,
+taken from the models' clock-tree arcs, against those of release 1.2 at
+the same period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Corner
+     - Release 1.4
+     - Release 1.2
+   * - ``pix_clk``
+     - Slow
+     - 1.624 ns
+     - 1.560 ns
+   * - ``pix_clk``
+     - Fast
+     - 0.700 ns
+     - 0.683 ns
+   * - ``cfg_clk``
+     - Slow
+     - 0.607 ns
+     - 0.681 ns
+   * - ``cfg_clk``
+     - Fast
+     - 0.263 ns
+     - 0.304 ns
+
+The ``pix_clk`` tree has 10 levels and reaches its registers between 1.472
+and 1.852 ns at the slow corner in the flow's clock report (mean
+1.739 ns). The sign-off command reads a clock skew of 0.408 ns and a port
+skew of 0.133 ns, and the tree holds no deliberate offset. The input
+capacitance of ``pix_clk`` is 144.4 fF at the slow corner (release 1.2
+117.3 fF). The chip's tree must be balanced again against these delays.
+
+Port timing
+-----------
+
+The port budgets, driving cells and loads are those of release 1.2
+(section 8): 2.5 ns in and 2.8 ns out on the streams, the descriptor and
+the outputs, 10 ns on the register port. The timing models
+``releases/1.4/views/kannur_gtd_slow.lib`` and ``_fast.lib`` are written at
+6.25 ns from the final layout, each corner in a session of its own, and
+``make readback`` times the block from them in a stand-in top. They agree
+with the block within 5 ps on every data port but ``cfg_addr`` (10.3 ps
+less setup slack at the slow corner, 6.3 ps at the fast one) and
+``out_tdata`` (5.2 ps at the slow corner), the safe side for the chip.
+
+Supplies, power and current
+---------------------------
+
+VDD and VSS are TopMetal1 straps at 37.8 um, as in every release. The
+chip's TopMetal2 straps feed them every 200 um a net, 100 um apart, and the
+sign-off settings list this outline's 761 feed points, 407 of VDD and 354
+of VSS (``signoff/kannur_gtd_compact.power.toml``). The workload run draws
+192.70 mW at 160 MHz, 160.6 mA at 1.2 V (goal 196 mW; release 1.2
+194.2 mW): 88.80 mW in the macros, 59.27 mW in the registers, 29.39 mW in
+combinational logic and 15.24 mW in the clock tree. The static drop is
+0.12% (1.42 mV) on the worst rail, against a limit of 2.5%, and the largest
+current is 3.1% of the technology LEF's limit (Via4).
+
+Scan and resets
+---------------
+
+Every flop is on one of eight chains, as in releases 1.2 and 1.3: chain 0
+holds the 270 ``cfg_clk`` flops and chains 1 to 7 hold the 7,112
+``pix_clk`` flops, 1,016 each. Test patterns must be generated from
+release 1.4's netlist. The reset pins and their minimum lengths are those
+of release 1.2, and each reset is a buffer tree built in the flow; the
+pixel reset reaches its 1,571 pins with a recovery slack of 3.80 ns at the
+slow corner. ``cfg_rst_n`` enters through a buffer of its own
+(``sg13g2_buf_2``) before the synchronizer.
+
+What differs from release 1.3
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``pix_clk``
+     - 180 MHz
+     - 160 MHz, as release 1.2
+   * - Outline
+     - 2,386.4 x 1,491.5 um
+     - 2,206.4 x 1,379.0 um
+   * - Pin coordinates
+     - north x = 593.2 to 1,793.2 um
+     - north x = 503.2 to 1,703.2 um; same order, edges and layers
+   * - Feed points
+     - the four-lane outline's
+     - this outline's 761
+   * - Synthesized cells
+     - 58,712
+     - 55,082
+   * - Macro clock lead
+     - 0.64 to 0.70 ns, led on purpose
+     - none on purpose (0.35 to 0.60 ns from the tree)
+   * - Workload power
+     - 220.11 mW at 180 MHz
+     - 192.70 mW at 160 MHz
+
 Open items
 ==========
 
@@ -1631,6 +1793,18 @@ them.
 * The timing models agree with the block within 5 ps on every data port
   but the pixel outputs and ``cfg_addr[0]`` at the slow corner, which read
   up to 6.6 ps less setup slack through the models (section 9.6).
+
+For release 1.4 (section 12) the items of release 1.3 hold but the macro
+clock lead and the insertion growth, which it does not have, and the
+following.
+
+* The timing models read up to 10.3 ps less setup slack than the block on
+  ``cfg_addr`` at the slow corner and 5.2 ps on ``out_tdata``, against an
+  aim of 5 ps, the safe side for the chip.
+* The skew of the ``pix_clk`` tree is 0.408 ns at the slow corner, above
+  release 1.2's 0.35 ns, which the timing repair takes into account.
+* The block carries no metal fill; the kit's extra DRC rules on its final
+  layout are recorded in run 27.
 
 For the derivative (section 11) the following items are open.
 

@@ -8,37 +8,107 @@ that falls outside the aligned golden's 3x3 minimum and maximum widened by a
 gradient-dependent tolerance, or whose gained value is at full scale. For each
 pixel it returns a 3-bit candidate mask and an 8-bit excess score exactly 16
 cycles after the live pixel. The block is hardened flat on IHP SG13G2. Its
-current release, 1.3, runs at 180 MHz with 58,712 synthesized cells and
-twelve 256x32 two-port SRAMs. Its two-lane derivative, kannur_gtd_2l, takes
-tiles 512 pixels wide at two pixels per cycle and 160 MHz, with 28,943
-synthesized cells and six SRAMs, in a block of its own.
+current release, 1.4, runs at 160 MHz with 55,082 synthesized cells and
+twelve 256x32 two-port SRAMs in the chip's smaller slot, 2,206.4 x
+1,379.0 um. Release 1.3 is its 180 MHz grade in the original outline. Its
+two-lane derivative, kannur_gtd_2l, takes tiles 512 pixels wide at two
+pixels per cycle and 160 MHz, with 28,943 synthesized cells and six SRAMs,
+in a block of its own.
 
-| Release 1.3 (kannur_gtd, 2,386 x 1,492 um) | Release 2L-1.0 (kannur_gtd_2l, 1,720 x 1,075 um) |
-|---|---|
-| ![Final layout of release 1.3](runs/layout.png) | ![Final layout of the two-lane derivative](runs/layout_2l.png) |
+| Release 1.4 (kannur_gtd, 2,206 x 1,379 um) | Release 1.3 (kannur_gtd, 2,386 x 1,492 um) | Release 2L-1.0 (kannur_gtd_2l, 1,720 x 1,075 um) |
+|---|---|---|
+| ![Final layout of release 1.4](runs/layout.png) | ![Final layout of release 1.3](runs/layout_release_1.3.png) | ![Final layout of the two-lane derivative](runs/layout_2l.png) |
 
 ## Releases
 
-The four-lane block has been signed off in four releases and the
+The four-lane block has been signed off in five releases and the
 derivative in one. The table lists each release with the run that signed
 it off.
 
-| Release | Block | Commit | Function revision | pix_clk | Workload power | Sign-off verdict | Run |
-|---|---|---|---|---|---|---|---|
-| 1.0 | kannur_gtd | 4a24fc3 | 1 (ID 0x4754_4401) | 160 MHz (6.25 ns) | 206 mW | SIGNOFF PASS | 10 |
-| 1.1 | kannur_gtd | 74d9e43 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 206.9 mW | SIGNOFF PASS | 12 |
-| 1.2 | kannur_gtd | 9a86112 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 194.2 mW | SIGNOFF PASS | 16 |
-| 1.3 | kannur_gtd | 66382ca | 2 (ID 0x4754_4402) | 180 MHz (5.556 ns) | 220.1 mW | SIGNOFF PASS | 20 |
-| 2L-1.0 | kannur_gtd_2l | cbf0b20 | 2 (ID 0x4754_3202) | 160 MHz (6.25 ns) | 97.85 mW | SIGNOFF PASS | 23 |
+| Release | Block | Commit | Function revision | pix_clk | Outline | Workload power | Sign-off verdict | Run |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | kannur_gtd | 4a24fc3 | 1 (ID 0x4754_4401) | 160 MHz (6.25 ns) | 2,386.4 x 1,491.5 um | 206 mW | SIGNOFF PASS | 10 |
+| 1.1 | kannur_gtd | 74d9e43 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 2,386.4 x 1,491.5 um | 206.9 mW | SIGNOFF PASS | 12 |
+| 1.2 | kannur_gtd | 9a86112 | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 2,386.4 x 1,491.5 um | 194.2 mW | SIGNOFF PASS | 16 |
+| 1.3 | kannur_gtd | 66382ca | 2 (ID 0x4754_4402) | 180 MHz (5.556 ns) | 2,386.4 x 1,491.5 um | 220.1 mW | SIGNOFF PASS | 20 |
+| 2L-1.0 | kannur_gtd_2l | cbf0b20 | 2 (ID 0x4754_3202) | 160 MHz (6.25 ns) | 1,720.0 x 1,075.0 um | 97.85 mW | SIGNOFF PASS | 23 |
+| 1.4 | kannur_gtd | c3ee85c | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 2,206.4 x 1,379.0 um | 192.7 mW | SIGNOFF PASS | 27 |
 
-Release 1.3 is a 180 MHz speed grade of revision 2, with the same latency,
-pins and outline as release 1.2. It builds from releases/1.3/ into
-build/kannur_gtd_180/, and its sign-off configuration is
-signoff/kannur_gtd_180.toml (`kannur_gtd-180`). The commits after 66382ca
-leave all four layouts of the four-lane block byte-identical, as
-check-start, check-change, check-1.2 and check-1.3 show (run 23). The
-Kannur-GTD release history, in doc/, describes releases 1.0 to 1.2 with
-their targets, figures and open items.
+Release 1.4 is revision 2 at 160 MHz in the chip's smaller slot, with the
+latency, pins, ports, clocks and modes of release 1.2 and a new layout. It
+builds from releases/1.4/ and the head's RTL into
+build/kannur_gtd_compact/, and its sign-off configuration is
+signoff/kannur_gtd_compact.toml (`kannur_gtd-compact`). Release 1.3, the
+180 MHz grade, builds from releases/1.3/ into build/kannur_gtd_180/ and is
+signed off with `make signoff-1.3`. The commits after 66382ca leave the
+four layouts of releases 1.0 to 1.3 byte-identical, and those after
+cbf0b20 the derivative's, as check-start, check-change, check-1.2,
+check-1.3 and check-2l show (run 27). The Kannur-GTD release history, in
+doc/, describes releases 1.0 to 1.2 with their targets, figures and open
+items.
+
+## Release 1.4 targets and results
+
+Release 1.4 must meet the targets below, and the table gives each measured
+figure with the run that gave it. Timing is in mode func at the slow corner
+(1.08 V, 125 C) unless stated. The outline is the one target that differs
+from release 1.2's: releases 1.0 to 1.3 keep the outline fixed at RTL
+freeze (1.6:1 at 62% starting utilization), and release 1.4 is the same
+block in the chip's smaller slot, a 1.6:1 rectangle at 72% by the same rule
+(Kannur-GTD specification, section 16).
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Pixel clock, setup | 6.25 ns, slack 0 ns or more with 0.19 ns uncertainty and 5% derates | +0.347 ns | 25, 27 |
+| Hold, both corners | 0 ns or more with 0.05 ns uncertainty | +0.105 ns (fast corner), +0.402 ns (slow) | 25, 27 |
+| Pixel reset recovery | reported | +3.799 ns (slow corner, flow's reset report) | 25 |
+| Configuration clock, scan shift | 20 ns and 40 ns | met; shift setup +27.01 ns | 25, 27 |
+| Port budgets, port skew | 2.5 ns in and 2.8 ns out on the streams, descriptor and outputs, 10 ns on the register port; skew within the sign-off bound | sdc check passed; port skew 0.133 ns | 25, 27 |
+| Latency, throughput | 16 cycles, 4 pixels per cycle | 16 cycles, 4.0 | 25, 27 |
+| Outline | 1.6:1 at 72% by the frozen-outline rule, 3,100,000 um2 at most; die area goal 3,042,100 to 3,043,100 um2 | 2,206.4 x 1,379.0 um, 3,042,626 um2 (14.5% less than release 1.2), 72.17% at the start of placement | 24, 27 |
+| Pins | release 1.2's order and edges; north pins within the middle 1.2 mm, west pins level with the logic band | 326 north from x = 503.2 to 1,703.2 um, 97 west; pin check passed | 27 |
+| Size | 120,000 cells at most | 55,082 synthesized cells | 25, 27 |
+| Power (workload) | 196 mW at most, at 160 MHz (release 1.2: 194.2 mW) | 192.70 mW | 25, 27 |
+| Signal layers | Metal1 to Metal5, nothing on TopMetal2 | no wire above Metal5, 0 shapes on TopMetal2 | 25, 27 |
+| Grid current | within the technology LEF's DC limits | 3.1% of the limit at most (Via4) | 25, 27 |
+| Static IR drop | 2.5% per rail at most, at the chip's feed points | 0.12% | 25, 27 |
+| Datapath fanout | 24 at most | 21 | 25, 27 |
+| Stage balance | every arithmetic stage's worst path 50% of the period or more | 81.1 to 85.7% | 25, 27 |
+| Clock slew, clock skew | 0.20 ns at most at every clock pin; skew stated | slew 0.183 ns; skew 0.408 ns (sign-off), no deliberate offset | 25, 27 |
+| Full scan | every flop on one of 8 chains, pix_clk chains within 10%, shifted on the final layout | 7,382 flops (270 and 7 of 1,016), none outside; every chain shifted | 25, 27 |
+| DRC, LVS, antennas | clean with no waiver; the kit's extra rules once | clean; extra rules: see run 27 | 27 |
+| Coverage | 100% of lines and branches | 100%, 100% | 25, 27 |
+| Mutants | the command's bars, survivors answered or listed | 30 of 30, 17 of 20 (survivors 94, 103, 107, listed in the design review) | 25, 27 |
+| Hand-off views | rebuilt by make, compared by the rebuilt check, read back in a stand-in top | rebuilt check passed; within 5 ps but cfg_addr (10.3 ps slow, 6.3 ps fast) and out_tdata (5.2 ps slow), pessimistic | 25, 27 |
+
+The floorplan is release 1.4's own (run 24, specification section 16).
+The twelve SRAMs stand upright at the south core edge in release 1.2's
+order, but the core insets stand at the die edges alone, so each lane's
+channels take 52.80 um (previous golden) and 67.20 um (shared by aligned
+rows 1 and 2), sized from the nets that leave them on Metal2 and Metal4.
+Placement aims at a density of 0.76, and the macro band's limit drops from
+40% to 25% during global placement, which kept the band's logic out of the
+channels' mouths and left the global route without overflow. Lane regions
+were tried and left out: they lengthened the wires by a fifth and
+overflowed. Synthesis runs at high effort, which took 1.5% off the
+standard-cell area with more setup slack after routing.
+
+What stays open in release 1.4:
+
+- SRAM timing and power rest on the kit's abstract models, so the read
+  paths and the 88.8 mW of the macros are estimates.
+- Mutant survivors 94, 103 and 107, as in releases 1.2 and 1.3 (design
+  review, mutant survivors).
+- No metal fill; the density markers of the kit's extra rules are the
+  chip's fill (run 27).
+- The timing models read back up to 10.3 ps less setup slack than the
+  block on cfg_addr at the slow corner (6.3 ps at the fast one) and 5.2 ps
+  on out_tdata, against an aim of 5 ps, on the safe side for the chip; the
+  reset inputs' bound cannot be modelled.
+- The pix_clk tree's skew is 0.408 ns at the slow corner (release 1.2:
+  0.35 ns), which the timing repair takes into account.
+- The flow's own power report sees no activity on the SRAM data outputs
+  (about 0.6 mW low); the sign-off power check is not affected.
 
 ## Release 1.3 targets and results
 
@@ -166,12 +236,12 @@ What stays open in release 2L-1.0:
 
 ## Hand-off views
 
-`make handoff` writes every view of release 1.3 into
-build/kannur_gtd_180/handoff/ from the final layout, and `make signoff`
+`make handoff` writes every view of release 1.4 into
+build/kannur_gtd_compact/handoff/ from the final layout, and `make signoff`
 builds them the same way before it runs the sign-off command.
-releases/1.3/views/ holds the committed abstract LEF and the slow and fast
-timing models of release 1.3, releases/1.2/views/, releases/1.1/views/ and
-releases/1.0/views/ those of the older releases, and
+releases/1.4/views/ holds the committed abstract LEF and the slow and fast
+timing models of release 1.4, releases/1.3/views/ to releases/1.0/views/
+those of the older releases, and
 blocks/kannur_gtd_2l/views/ those of the derivative, whose views
 `make BLOCK=kannur_gtd_2l handoff` writes into build/kannur_gtd_2l/handoff/
 under the name kannur_gtd_2l. The sign-off command's rebuilt check compares
@@ -179,12 +249,12 @@ each with the one just built. `make readback` times the views in a stand-in
 top against the block's own extracted timing. The integration notes describe
 each view and what changes for the chip.
 
-| View | File in build/kannur_gtd_180/handoff/ |
+| View | File in build/kannur_gtd_compact/handoff/ |
 |---|---|
 | GDS, merged with the kit's cells and SRAMs | kannur_gtd.gds |
-| Abstract | kannur_gtd.lef (also releases/1.3/views/) |
+| Abstract | kannur_gtd.lef (also releases/1.4/views/) |
 | Netlist, and with supply pins for the chip's LVS | kannur_gtd.v, kannur_gtd.pg.v |
-| Timing models, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) | kannur_gtd_slow.lib, kannur_gtd_fast.lib (also releases/1.3/views/) |
+| Timing models, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) | kannur_gtd_slow.lib, kannur_gtd_fast.lib (also releases/1.4/views/) |
 | Parasitics, maximum and minimum RC | kannur_gtd_max.spef, kannur_gtd_min.spef |
 | Constraints, mode func and mode shift | kannur_gtd_func.sdc, kannur_gtd_shift.sdc |
 | Pin order | pin_order.txt |
@@ -194,14 +264,16 @@ each view and what changes for the chip.
 Every step is started by make from the top of the repository. The stages
 write checkpoints under build/ and are redone when the content of their
 inputs changes. A new user needs only `make signoff`, `make signoff-2l`
-and `make handoff` from an empty build folder. `RELEASE=1.3` is the default
-and builds into build/kannur_gtd_180/ from the file list, design
-description and views in releases/1.3/. `RELEASE=1.2` builds release 1.2
+and `make handoff` from an empty build folder. `RELEASE=1.4` is the default
+and builds into build/kannur_gtd_compact/ from the head's RTL with the
+settings, design description and views in releases/1.4/. `RELEASE=1.3`
+builds release 1.3 into build/kannur_gtd_180/ from releases/1.3/.
+`RELEASE=1.2` builds release 1.2
 into build/kannur_gtd_lp/ from releases/1.2/. `RELEASE=1.1` builds release
 1.1 into build/kannur_gtd_rev2/ from release 1.0's final layout, and
 `RELEASE=1.0` builds release 1.0 into build/kannur_gtd/. Each release reads
 every RTL file that a later change touched from its own folder under
-releases/. `BLOCK=kannur_gtd_2l` builds the derivative from rtl/ into
+releases/, and no release takes another's settings. `BLOCK=kannur_gtd_2l` builds the derivative from rtl/ into
 build/kannur_gtd_2l/ with the settings in blocks/kannur_gtd_2l/.
 
 | Command | What it does |
@@ -211,13 +283,13 @@ build/kannur_gtd_2l/ with the settings in blocks/kannur_gtd_2l/.
 | `make eco gds` | The ECO stage and the merged GDS |
 | `make RELEASE=1.1 change` | Release 1.1's metal-only change of release 1.0's final layout, with its report |
 | `make check-start`, `make check-change` | Releases 1.0 and 1.1 rebuilt and compared with the sums that runs 10 and 12 recorded |
-| `make check-1.2`, `make check-1.3`, `make check-2l` | Releases 1.2 and 1.3 and the derivative rebuilt and compared with the sums in releases/1.2/, releases/1.3/ and blocks/kannur_gtd_2l/ (runs 16, 20 and 23) |
+| `make check-1.2`, `make check-1.3`, `make check-1.4`, `make check-2l` | Releases 1.2, 1.3 and 1.4 and the derivative rebuilt and compared with the sums in releases/1.2/, releases/1.3/, releases/1.4/ and blocks/kannur_gtd_2l/ (runs 16, 20, 27 and 23) |
 | `make equivalence equivalence-routed` | Equivalence of the synthesized and the final netlist with the RTL |
 | `make early` | Early sign-off on the placed layout |
 | `make check-pins check-floorplan check-selftest` | Pin order, floorplan and scan targets, and each check on a planted fault |
 | `make checks-routed` | Stage report, utilization, current density, TopMetal2, clock slew, four-state and scan shift simulations on the final layout |
-| `make signoff` | Release 1.3: everything to GDS, the hand-off views, then the sign-off command, the project's own checks, `make check-start`, `make check-change`, `make check-1.2` and `make check-1.3` |
-| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | The same for releases 1.2, 1.1 and 1.0, with their own configurations, RTL and views |
+| `make signoff` | Release 1.4: everything to GDS, the hand-off views, then the sign-off command, the project's own checks, `make check-start`, `make check-change`, `make check-1.2` and `make check-1.3` |
+| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | The same for releases 1.3, 1.2, 1.1 and 1.0, with their own configurations, RTL and views |
 | `make signoff-2l` | The derivative: everything to GDS, its hand-off views, the sign-off command with signoff/kannur_gtd_2l.toml and the project's own checks |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
 | `make picture` | The small picture of the final layout at the top of this README |
@@ -232,13 +304,13 @@ four-lane block's, and its aim for both blocks together is 60 minutes.
 
 | Step | `.ci/run` | `make signoff` | `make signoff-2l` |
 |---|---|---|---|
-| Release 1.3's function checks (bench, coverage, mutants) | yes | yes | no |
-| Release 1.3 from synthesis to the GDS, with equivalence of both netlists, early sign-off and the project's placed and routed checks | yes | yes | no |
+| Release 1.4's function checks (bench, coverage, mutants) | yes | yes | no |
+| Release 1.4 from synthesis to the GDS, with equivalence of both netlists, early sign-off and the project's placed and routed checks | yes | yes | no |
 | The derivative's function checks (bench, coverage, mutants) | yes | no | yes |
 | The derivative from synthesis to the GDS, with equivalence of both netlists, early sign-off, the project's placed and routed checks and their self-test | yes | no | yes |
 | Both benches in the project's simulator, the reference model and the test cases | yes | no | no |
-| Design description and bench of releases 1.2, 1.1 and 1.0 | yes | in `make signoff-1.x` | no |
-| Hand-off views and the whole sign-off command | no | release 1.3 | the derivative |
+| Design description and bench of releases 1.3, 1.2, 1.1 and 1.0 | yes | in `make signoff-1.x` | no |
+| Hand-off views and the whole sign-off command | no | release 1.4 | the derivative |
 | check-start, check-change, check-1.2, check-1.3 (the four layouts rebuilt against their sums) | no | yes | no |
 | check-2l (the derivative rebuilt against blocks/kannur_gtd_2l/layout.sha256) | no | no | yes |
 
