@@ -259,3 +259,53 @@ decided something is listed in the last column.
      - 0 (deck)
      - 0.56
      - 23_release_2l_1_0
+   * - 24 A
+     - 4ba1d18 (settings of the candidate)
+     - release 1.4, candidate A (medium effort, density 0.72, macro band 40%), route
+     - +0.387
+     - 0
+     - +0.066
+     - 244
+     - 0 (router)
+     - 1.04
+     - 24_release_1_4_floorplan
+   * - 24 B
+     - 4ba1d18 (settings of the candidate)
+     - release 1.4, candidate B (medium effort, density 0.76, macro band 25%), route
+     - +0.258
+     - 0
+     - +0.082
+     - 0
+     - 0 (router)
+     - 1.04
+     - 24_release_1_4_floorplan
+   * - 24 B high
+     - 4ba1d18
+     - release 1.4, candidate B at high effort on the final outline, route
+     - +0.279
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - 1.03
+     - 24_release_1_4_floorplan
+   * - 24 C
+     - abfe4cb with lane_regions 1
+     - release 1.4, candidate C (lane regions), route
+     - +0.352
+     - 0
+     - +0.082
+     - 106
+     - 0 (router)
+     - 1.02
+     - 24_release_1_4_floorplan
+   * - 25
+     - 4ba1d18, 31d3a6e
+     - release 1.4, first sign-off runs of the working build (port_buffers, then SIGNOFF PASS)
+     - +0.347
+     - 0
+     - +0.105
+     - 0
+     - 0 (deck)
+     - 1.03
+     - 25_release_1_4_first_signoff
