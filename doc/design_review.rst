@@ -542,7 +542,9 @@ numbers the mutants by the expressions of the RTL, so a change of the RTL
 moves the numbers. On release 1.2's RTL, and again on release 1.3's, whose
 only change holds the right weights twice, the check kills all 30 mutants of
 the datapath and 17 of 20 in control logic, with the same three survivors
-under the same numbers. All three survivors sit on the
+under the same numbers. Release 1.4 builds from the head's RTL at four
+lanes, release 1.3's function with the ID as a parameter, and its sign-off
+runs (run 25) left the same three survivors under the same numbers. All three survivors sit on the
 valid flags that hold a lane's clock gate open, and none is in the settings
 gates, whose mutants are all killed. Two of them survived the draw of
 release 1.0 (RTL of commit af963a4, and again with the lane gate assertions
