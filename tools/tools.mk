@@ -68,3 +68,27 @@ define EQUIVALENCE
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 5 eqcheck.log; exit $$status
 endef
+
+# ------------------------------------------------------------------------------
+# Equivalence, routed netlist against the synthesized netlist
+# ------------------------------------------------------------------------------
+# The routed netlist is proved in two steps: the synthesized netlist against
+# the RTL (EQUIVALENCE above), then the routed netlist against the
+# synthesized one, which differ by the layout's buffers, sizes, scan
+# stitching, spare and physical cells alone. The direct proof against the
+# RTL spent most of its budget on 32 bits of the derivative's band compare
+# (run 26); each step of the pair takes under a minute.
+EQ_NETLISTS_JOB := tools/eqcheck_netlists.yaml
+
+define EQUIVALENCE_NETLISTS
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/synth.v
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
+	cp $(CELL_SLOW_LIB) $(EQ_DIR)/in/cells.lib
+	cp $(SRAM_SLOW_LIB) $(EQ_DIR)/in/sram.lib
+	sed 's/\bkannur_gtd\b/$(DESIGN)/g' $(EQ_NETLISTS_JOB) > $(EQ_DIR)/job.yaml
+	echo "threads: $(THREADS)" >> $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -n 5 eqcheck.log; exit $$status
+endef
