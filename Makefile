@@ -343,10 +343,13 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds.hash
 equivalence: $(SYNTH_NETLIST)
 	$(EQUIVALENCE)
 
+# The final netlist is proved in two steps: the synthesized netlist against
+# the RTL, then the final netlist against the synthesized one.
 equivalence-routed: EQ_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 equivalence-routed: EQ_DIR     = $(BUILD)/equivalence_routed
 equivalence-routed: $(FINAL_DIR)/$(DESIGN).def
-	$(EQUIVALENCE)
+	$(MAKE) equivalence
+	$(EQUIVALENCE_NETLISTS)
 
 # The sign-off bench on the RTL in the project's simulator, each run of the
 # design description with the bench's own clock
