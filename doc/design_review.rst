@@ -531,8 +531,11 @@ release 2L-1.0 before work started. The reading found the four faults below
        1,640 s of the checker's 1,800 s budget, against 726 to 768 s for
        the four-lane block at twice the size, so a loaded machine can time
        it out and fail CI.
-     - See the run record of release 1.4's equivalence work.
-     - CI on a clean clone.
+     - The routed netlist is proved in two steps, the synthesized netlist
+       against the RTL and the routed netlist against the synthesized one;
+       the second takes seconds, the whole under three minutes for the
+       derivative.
+     - Run 26; CI on a clean clone (run 27).
 
 Mutant survivors
 ================
