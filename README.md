@@ -284,7 +284,7 @@ build/kannur_gtd_2l/ with the settings in blocks/kannur_gtd_2l/.
 | `make RELEASE=1.1 change` | Release 1.1's metal-only change of release 1.0's final layout, with its report |
 | `make check-start`, `make check-change` | Releases 1.0 and 1.1 rebuilt and compared with the sums that runs 10 and 12 recorded |
 | `make check-1.2`, `make check-1.3`, `make check-1.4`, `make check-2l` | Releases 1.2, 1.3 and 1.4 and the derivative rebuilt and compared with the sums in releases/1.2/, releases/1.3/, releases/1.4/ and blocks/kannur_gtd_2l/ (runs 16, 20, 27 and 23) |
-| `make equivalence equivalence-routed` | Equivalence of the synthesized and the final netlist with the RTL |
+| `make equivalence equivalence-routed` | Equivalence of the synthesized netlist with the RTL, and of the final netlist in two proofs: the synthesized netlist with the RTL, then the final netlist with the synthesized one (run 26) |
 | `make early` | Early sign-off on the placed layout |
 | `make check-pins check-floorplan check-selftest` | Pin order, floorplan and scan targets, and each check on a planted fault |
 | `make checks-routed` | Stage report, utilization, current density, TopMetal2, clock slew, four-state and scan shift simulations on the final layout |
