@@ -1803,8 +1803,9 @@ following.
   aim of 5 ps, the safe side for the chip.
 * The skew of the ``pix_clk`` tree is 0.408 ns at the slow corner, above
   release 1.2's 0.35 ns, which the timing repair takes into account.
-* The block carries no metal fill; the kit's extra DRC rules on its final
-  layout are recorded in run 27.
+* The block carries no metal fill. The kit's extra DRC rules found no
+  marker on its final layout but 45 minimum-density markers, left to the
+  chip's fill (run 27).
 
 For the derivative (section 11) the following items are open.
 

@@ -309,3 +309,23 @@ decided something is listed in the last column.
      - 0 (deck)
      - 1.03
      - 25_release_1_4_first_signoff
+   * - 26
+     - 76d2cf2
+     - equivalence of the routed netlists: the direct proof's run time and the two-step proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26_equivalence_proof_time
+   * - 27
+     - c3ee85c
+     - release 1.4 (clean clone); releases 1.0 to 1.3 and the derivative signed off again; extra DRC rules on release 1.4
+     - +0.347
+     - 0
+     - +0.105
+     - 0
+     - 0 (deck), 45 density (extra rules, no fill)
+     - 1.03
+     - 27_release_1_4

@@ -76,7 +76,7 @@ block in the chip's smaller slot, a 1.6:1 rectangle at 72% by the same rule
 | Stage balance | every arithmetic stage's worst path 50% of the period or more | 81.1 to 85.7% | 25, 27 |
 | Clock slew, clock skew | 0.20 ns at most at every clock pin; skew stated | slew 0.183 ns; skew 0.408 ns (sign-off), no deliberate offset | 25, 27 |
 | Full scan | every flop on one of 8 chains, pix_clk chains within 10%, shifted on the final layout | 7,382 flops (270 and 7 of 1,016), none outside; every chain shifted | 25, 27 |
-| DRC, LVS, antennas | clean with no waiver; the kit's extra rules once | clean; extra rules: see run 27 | 27 |
+| DRC, LVS, antennas | clean with no waiver; the kit's extra rules once | clean; extra rules: no marker but the 45 density markers of the unfilled block | 27 |
 | Coverage | 100% of lines and branches | 100%, 100% | 25, 27 |
 | Mutants | the command's bars, survivors answered or listed | 30 of 30, 17 of 20 (survivors 94, 103, 107, listed in the design review) | 25, 27 |
 | Hand-off views | rebuilt by make, compared by the rebuilt check, read back in a stand-in top | rebuilt check passed; within 5 ps but cfg_addr (10.3 ps slow, 6.3 ps fast) and out_tdata (5.2 ps slow), pessimistic | 25, 27 |
@@ -99,8 +99,8 @@ What stays open in release 1.4:
   paths and the 88.8 mW of the macros are estimates.
 - Mutant survivors 94, 103 and 107, as in releases 1.2 and 1.3 (design
   review, mutant survivors).
-- No metal fill; the density markers of the kit's extra rules are the
-  chip's fill (run 27).
+- No metal fill; the 45 density markers of the kit's extra rules are left
+  to the chip's fill (run 27).
 - The timing models read back up to 10.3 ps less setup slack than the
   block on cfg_addr at the slow corner (6.3 ps at the fast one) and 5.2 ps
   on out_tdata, against an aim of 5 ps, on the safe side for the chip; the
@@ -296,7 +296,7 @@ build/kannur_gtd_2l/ with the settings in blocks/kannur_gtd_2l/.
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
 | `make bench-sim` | The twelve bench runs on the RTL in the project's simulator (run 18) |
 | `make edges STAGE=route\|eco` | Setup by pipeline edge and path class, and each SRAM clock's lead, at the slow corner or with `EDGES_CORNER=fast` at the fast one (runs 17 and 19) |
-| `.ci/run` | The checks run on every landing, as the table below shows (1,928 s on a clean clone of commit bd08e71, run 23, with both blocks side by side) |
+| `.ci/run` | The checks run on every landing, as the table below shows (1,401 s on a clean clone of commit 7e76057, run 27, with both blocks side by side, beside two sign-off runs) |
 
 Continuous integration, `make signoff` and `make signoff-2l` share the work
 as the table below shows. CI runs the derivative's steps beside the
