@@ -53,20 +53,30 @@ ACTIVITY_SIMULATE = $(GATE_SIMULATE) --timescale 1ns/1ps
 EQ_JOB     := tools/eqcheck.yaml
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 
-define EQUIVALENCE
+# A fresh folder with both libraries and the job file $(1), named for the
+# block, and the run of that job in it.
+define eq_folder
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	cp $(CELL_SLOW_LIB) $(EQ_DIR)/in/cells.lib
 	cp $(SRAM_SLOW_LIB) $(EQ_DIR)/in/sram.lib
-	sed 's/\bkannur_gtd\b/$(DESIGN)/g' $(EQ_JOB) > $(EQ_DIR)/job.yaml
+	sed 's/\bkannur_gtd\b/$(DESIGN)/g' $(1) > $(EQ_DIR)/job.yaml
 	echo "threads: $(THREADS)" >> $(EQ_DIR)/job.yaml
+endef
+
+define eq_run
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -n 5 eqcheck.log; exit $$status
+endef
+
+define EQUIVALENCE
+	$(call eq_folder,$(EQ_JOB))
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	$(GATESYN) ref --top $(DESIGN) --lib $(CELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_SOURCES) \
 	  > $(EQ_DIR)/ref.log 2>&1
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -n 5 eqcheck.log; exit $$status
+	$(eq_run)
 endef
 
 # ------------------------------------------------------------------------------
@@ -81,14 +91,8 @@ endef
 EQ_NETLISTS_JOB := tools/eqcheck_netlists.yaml
 
 define EQUIVALENCE_NETLISTS
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+	$(call eq_folder,$(EQ_NETLISTS_JOB))
 	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/synth.v
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
-	cp $(CELL_SLOW_LIB) $(EQ_DIR)/in/cells.lib
-	cp $(SRAM_SLOW_LIB) $(EQ_DIR)/in/sram.lib
-	sed 's/\bkannur_gtd\b/$(DESIGN)/g' $(EQ_NETLISTS_JOB) > $(EQ_DIR)/job.yaml
-	echo "threads: $(THREADS)" >> $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -n 5 eqcheck.log; exit $$status
+	$(eq_run)
 endef
