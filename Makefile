@@ -110,8 +110,8 @@ endif
 
 # The pixel clock's functional period, which the constraints read: 6.25 ns up
 # to release 1.2 and 5.556 ns (180 MHz) in release 1.3. Release 1.4 and the
-# derivative state their own. The period is exported, so it is set here and never taken
-# from a calling make of another release.
+# derivative state their own. The period is exported, so it is set here and
+# never taken from a calling make of another release.
 PIX_PERIOD_NS := $(or $(BLOCK_PERIOD_NS),$(if $(filter 1.0 1.1 1.2,$(RELEASE)),6.25,5.556))
 
 REPORTS       := $(BUILD)/reports
@@ -433,21 +433,11 @@ check-change:
 	$(MAKE) RELEASE=1.1 change gds
 	sha256sum -c releases/1.1/layout.sha256
 
-# Release 1.2 is still the layout that its release run signed off only if
-# its final DEF and GDS have the recorded sums.
-check-1.2:
-	$(MAKE) RELEASE=1.2 gds
-	sha256sum -c releases/1.2/layout.sha256
-
-# Release 1.3 likewise, against the sums of its release run
-check-1.3:
-	$(MAKE) RELEASE=1.3 gds
-	sha256sum -c releases/1.3/layout.sha256
-
-# Release 1.4 likewise, against the sums of its release run
-check-1.4:
-	$(MAKE) RELEASE=1.4 gds
-	sha256sum -c releases/1.4/layout.sha256
+# Releases 1.2, 1.3 and 1.4 are still the layouts that their release runs
+# signed off only if their final DEF and GDS have the recorded sums.
+check-1.2 check-1.3 check-1.4: check-%:
+	$(MAKE) RELEASE=$* gds
+	sha256sum -c releases/$*/layout.sha256
 
 # The derivative likewise, against the sums of its release run
 check-2l:
