@@ -121,4 +121,6 @@ CI
 ``.ci/run`` on a clean clone of commit 7e76057 with an empty HOME, beside
 the two chains of this run: CI PASS in 1,401 s. The derivative's two
 equivalence proofs of the routed netlist took seconds in place of 1,269 to
-1,659 s, and release 1.4's took 28 s.
+1,659 s, and release 1.4's took 28 s. After the equivalence jobs came to
+share their set-up (commit 37ddc3f), CI passed again on a clean clone of
+commit a803d14 with an empty HOME, alone on the machine, in 1,730 s.

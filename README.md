@@ -296,7 +296,7 @@ build/kannur_gtd_2l/ with the settings in blocks/kannur_gtd_2l/.
 | `make power STAGE=place\|cts\|route\|eco` | Power of one stage on the workload run's activity, per instance and by group, into the build folder's power/STAGE/ (run 13) |
 | `make bench-sim` | The twelve bench runs on the RTL in the project's simulator (run 18) |
 | `make edges STAGE=route\|eco` | Setup by pipeline edge and path class, and each SRAM clock's lead, at the slow corner or with `EDGES_CORNER=fast` at the fast one (runs 17 and 19) |
-| `.ci/run` | The checks run on every landing, as the table below shows (1,401 s on a clean clone of commit 7e76057, run 27, with both blocks side by side, beside two sign-off runs) |
+| `.ci/run` | The checks run on every landing, as the table below shows (1,730 s on a clean clone of commit a803d14, after run 27, with both blocks side by side; 1,401 s on 7e76057 beside two sign-off runs) |
 
 Continuous integration, `make signoff` and `make signoff-2l` share the work
 as the table below shows. CI runs the derivative's steps beside the
