@@ -460,8 +460,6 @@ def track(stream):
                 live_count = _free_count(live_count, lv, lu)
                 gold_count = _free_count(gold_count, gv, gu)
                 continue
-            if live_count != 0:
-                raise ScenarioError(f"resynchronization at {t} while a live row is in progress")
             synced = True
             gold_count = 0
             history = [(UNKNOWN, None), (UNKNOWN, None)]

@@ -540,6 +540,26 @@ class TrackerTest(unittest.TestCase):
                                            (last.live_start + 201, gtd.ERROR_DESC)])
         self.assertEqual(len(tracking.accepts), 2)
 
+    def test_tile_start_inside_live_row_while_lost(self):
+        # The lost tracker checks a golden tile start beat and stays lost,
+        # here on the row checks, the rows in step and the descriptor.
+        rng = random.Random(34)
+        stream = powered_stream()
+        slots = stream.frame([tile(rng, 3)])
+        last = slots[-1]
+        misplaced = last.live_start + 64
+        stream.desc_valid[misplaced] = 1
+        for t in (misplaced + 1, misplaced + 2):
+            stream.gold_valid[t] = 1
+            stream.gold_user[t] = 3
+        following = stream.frame([tile(rng, 3)])
+        tracking = gtd.track(stream)
+        both = gtd.ERROR_DESC | gtd.ERROR_ROW | gtd.ERROR_PAIR
+        self.assertEqual(tracking.errors, [(misplaced, gtd.ERROR_DESC), (misplaced + 1, both),
+                                           (misplaced + 2, both)])
+        self.assertEqual(tracking.resyncs[-1], following[0].gold_start)
+        self.assertEqual(len(tracking.accepts), 2)
+
 
 class ConfigTest(unittest.TestCase):
     SETTINGS_A = Settings(gain=(0x500, 0x300, 0x410), base=(1, 2, 3), slope=(4, 5, 6))
