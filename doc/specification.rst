@@ -1894,9 +1894,9 @@ testbench reads its own.
      - The two-lane derivative
    * - ``tests/cases_sp``
      - Revision 3, four lanes
-     - 1
-     - The single-port derivative's extra testbench, ``row_turns``
-       (section 17.11)
+     - 2
+     - The single-port derivative's extra testbench, ``row_turns`` and
+       ``row_errors`` (section 17.11)
    * - ``releases/1.1/cases``
      - Revision 2, four lanes
      - 12
@@ -2908,7 +2908,8 @@ Banks
 
 Each lane holds five banks of 256 words. A word holds one pixel's three
 channels in bits 29 to 0, and bits 31 and 30 are written 0, as in section
-4.3. A bank makes at most one access at an edge, a read or a write. The
+4.3. A bank makes one access at an edge, a read or a write, apart from the
+write-through that a stream error can give (section 17.10). The
 three line buffers of section 4.3 map onto the banks as the table below
 shows.
 
@@ -2948,7 +2949,9 @@ Each bank is one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind
 only at an edge with a read or a write, so an idle bank is disabled.
 ``A_ADDR`` takes the write column when the bank is written and the read
 column otherwise. ``A_DLY`` is tied to 1, every BIST input is tied to 0 and
-the bit masks are all ones.
+the bit masks are all ones. With ``A_WEN`` and ``A_REN`` both high the macro
+makes a write-through, one of the operations in the kit's datasheet of the
+macro: the word is written, and ``A_DOUT`` gives the written word.
 
 The figures below are taken from the kit's LEF and Liberty views. These are
 abstract models, so the timing and energy figures are estimates until the
@@ -3391,7 +3394,8 @@ assertions are for the two-port lanes. Synthesis ignores them.
    * - Assertion
      - Fails when
    * - ``bank_read_or_write``
-     - A bank is read and written at the same edge
+     - A bank is read and written at the same edge, other than C for a beat
+       of column 2 or more whose beat before has column 0
    * - ``golden_read_made``
      - A beat of column 1 to 255 does not read exactly one previous-golden
        bank at edge 1, at its column
@@ -3403,7 +3407,8 @@ assertions are for the two-port lanes. Synthesis ignores them.
        the word-0 write to its bank
    * - ``row_reads_made``
      - A beat does not read exactly two aligned banks at edge 5 (one for
-       columns 0 and 1), each at its column
+       columns 0 and 1), each at its column unless the bank is also written
+       at that edge
    * - ``row_write_made``
      - A beat does not write exactly one aligned bank at edge 7, at its
        column
@@ -3417,18 +3422,45 @@ assertions are for the two-port lanes. Synthesis ignores them.
      - An aligned read does not belong to a beat captured four edges
        earlier, with the same column
 
-The two checks of section 4.3 hold for every bank. The same-address check of
-the two-port macro becomes ``bank_read_or_write``, since a single-port bank
-can make only one access at an edge at any address. The row store has no read
-guard like the line buffer's. The two previous-golden banks never meet,
-because at every edge one of them can only be read and the other only written.
-For the aligned banks the first-word registers at row turns (section 17.8) and
-the rule for a column-0 beat after another (section 17.9) keep the read and
-the write of one edge in different banks, and ``bank_read_or_write`` checks
-this in every testbench run, ``reset_pixel`` among them. A read follows its
-beat by ``golden_read_follows_beat`` at once for the previous-golden banks and
-by ``row_read_follows_beat`` four edges later for the aligned banks, so no
-read runs ahead of its beat. The other six assertions hold every access of the
+The two checks of section 4.3 hold for every bank, with the one exception
+below. The same-address check of the two-port macro becomes
+``bank_read_or_write``, since a single-port bank makes one access at an edge
+at any address. The two previous-golden banks never meet, because at every
+edge one of them can only be read and the other only written. For the aligned
+banks the first-word registers at row turns (section 17.8) and the rule for a
+column-0 beat after another (section 17.9) keep the read and the write of one
+edge in different banks while the columns of a row follow one another.
+
+An aligned read at edge 5 meets the aligned write at edge 7 of the beat
+captured two cycles earlier. Both use the same rotation, under which W is
+neither C nor A, unless the beat in between turned it. The reading beat then
+runs under the next rotation, whose C is the old W. A read and a write of one
+aligned bank therefore meet at one edge only where a beat of column 2 or more
+directly follows a column-0 beat that turned the rotation, and only at C. Only
+a stream error gives such a pair. After a column-0 beat that passes the
+tracker's checks (Kannur-GTD interface, section 6.1), both streams stand at
+column 0 or 1 in the next cycle, so the tracker is unsynchronized or detects
+an error at the column-0 beat. The two beats and the beat after them are then
+suppressed (Kannur-GTD interface, section 3.2). The beat before the column-0
+beat may be output, but its window takes no word of the later beats.
+
+The macro makes the meeting a write-through (section 17.4). The older beat's
+word is written as scheduled, and C's read-data register takes that word in
+place of the word of the reading beat's column. A read and a write of one bank
+at one edge are therefore harmless on the single-port macro: the bank holds
+what the schedule wrote, and the wrong word reaches no enabled output. The
+row store has no read guard like the line buffer's, whose two-port macro
+leaves a read and a write of one word at one edge undefined.
+
+``bank_read_or_write`` allows exactly this write-through, at C for a beat of
+column 2 or more whose beat before has column 0, and fails on every other read
+and write of one bank at one edge. ``row_reads_made`` takes the write column
+as the address of a bank that is also written. Both hold in every testbench
+run, and the ``row_errors`` run of the single-port set makes the write-through
+at two stream errors (section 17.11). A read follows its beat by
+``golden_read_follows_beat`` at once for the previous-golden banks and by
+``row_read_follows_beat`` four edges later for the aligned banks, so no read
+runs ahead of its beat. The other six assertions hold every access of the
 schedule above, so that no word is left unread or unwritten.
 
 Testbenches and planted faults
@@ -3510,8 +3542,38 @@ idle cycles before it, as the vector generator prints them.
      - 11
      - 10
 
+The ``row_errors`` run of the single-port set, in the same extra testbench,
+brings golden beats of column 0 into the last live row of a frame three
+times, with the golden stream otherwise idle. The table below lists them.
+Each is followed by ERROR reads with write-one-to-clear and by a frame of two
+tiles that resynchronizes the tracker and whose outputs are compared beat by
+beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Stream error
+     - ERROR bits
+     - Row store
+   * - Live beat 64 with ``desc_valid`` high, then live beat 65 with a
+       golden tile start beat without descriptor (``TUSER`` 2'b11)
+     - DESC, then DESC, ROW and PAIR
+     - Beat 66 of column 66 after a column-0 beat, write-through
+   * - A golden row that starts with live beat 120 and stops after one beat
+     - PAIR
+     - Beat 121 of column 121 after a column-0 beat, write-through
+   * - Golden tile start beats without descriptor with live beats 200 and
+       201
+     - DESC, ROW and PAIR at each
+     - Two column-0 beats in consecutive cycles (section 17.9)
+
+The reference model leaves the live row of an error unchecked, so the run
+checks the bank accesses, the ERROR bits and the tiles after the recovery,
+but not the suppressed outputs of the row that holds the error.
+
 The planted faults below check that each check fails on a bad design. The
-simulator ran each of them on the RTL of commit a9f2093.
+simulator ran each of them on the RTL of release SP-1.1 (run 31).
 
 .. list-table::
    :header-rows: 1
@@ -3530,6 +3592,11 @@ simulator ran each of them on the RTL of commit a9f2093.
      - ``frame_edges``
      - Each fails its own assertion, and the clean copy passes with no
        assertion failed
+   * - Every column-0 beat turns the rotation, the rule of section 17.9
+       removed
+     - The twelve runs, ``row_turns`` and ``row_errors``
+     - Only ``row_errors`` fails, on ``bank_read_or_write`` in every lane at
+       the second of the two column-0 beats
    * - The generated testbench edited (latency 17 in place of 16)
      - ``make check-sp-bench``
      - Fails, the file differs from a fresh generation
@@ -3537,11 +3604,7 @@ simulator ran each of them on the RTL of commit a9f2093.
 Of the nine assertion faults, only the one that reads a previous-golden bank
 at every edge leaves every output correct, so only its assertion sees it.
 The fault that reads the aligned rows one column early also fails
-``bank_read_or_write`` and ``row_reads_made`` at row turns.
-
-With the rule of section 17.9 removed from the RTL, the twelve runs of the
-revision 2 vectors and of the revision 3 vectors and ``row_turns`` still
-pass in the simulator, so none of them covers that rule.
+``bank_read_or_write`` at row turns.
 
 Outline
 -------

@@ -175,7 +175,7 @@ scan_shift         One checked tile after the testbench's scan shift,
                    run alone.
 =================  ====================================================
 
-The single-port set holds one run.
+The single-port set holds two runs.
 
 =================  ====================================================
 Run                Coverage
@@ -190,6 +190,16 @@ row_turns          Four frames of tiles 3 to 5 rows high, a new fx and
                    value lies outside its band, so that every score
                    follows its window. The generator prints the count
                    of each kind and gap.
+row_errors         Golden beats of column 0 inside the last live row of
+                   a frame, which start a slot in the row store: a
+                   golden tile start beat without descriptor, a
+                   one-beat golden row, in the cycle after a misplaced
+                   descriptor, a golden row that stops after one beat,
+                   and two such tile start beats in consecutive cycles.
+                   Each is followed by ERROR reads and write-one-to-clear
+                   and by a checked frame of two tiles that
+                   resynchronizes the tracker. The tiles are 3 rows high
+                   and built as in row_turns.
 =================  ====================================================
 """
 
@@ -1403,6 +1413,95 @@ def run_row_turns(case):
     return []
 
 
+# ------------------------------------------------------------------------------
+#  row_errors (single-port set)
+# ------------------------------------------------------------------------------
+ERROR_SETTINGS = Settings(gain=(0x410, 0x3F0, 0x400), base=(8, 6, 10), slope=(0x03, 0x05, 0x04))
+MISPLACED_BEAT = 64
+GOLDEN_ROW_BEAT = 120
+TILE_START_BEAT = 200
+FRAME_GAP = 32
+
+
+def golden_beat(stream, cycle, user, data):
+    stream.gold_valid[cycle] = 1
+    stream.gold_user[cycle] = user
+    stream.gold_data[cycle] = data
+
+
+def clear_errors(cfg, cycle, bits):
+    cfg.read(ADDR_ERROR, after=cycle + 150, expect=bits)
+    for bit in (ERROR_ROW, ERROR_PAIR, ERROR_DESC):
+        if bits & bit:
+            cfg.write(ADDR_ERROR, bit)
+            bits &= ~bit
+            cfg.read(ADDR_ERROR, expect=bits)
+
+
+def run_row_errors(case):
+    """Golden beats of column 0 inside the last live row of a frame, each
+    frame followed by a clean frame of two tiles that resynchronizes the
+    tracker and is checked.
+
+    Such a beat starts a slot in the row store. The live beat after it
+    reads the centre bank at the edge of the last write of the live row
+    before, and a second one in the next cycle must not turn the aligned
+    rotation again."""
+    cfg = case.cfg
+    stream = case.stream
+    cfg.commit_settings(ERROR_SETTINGS, after=64)
+    stream.idle_until(640)
+
+    def tile():
+        fx, fy = case.rng.randint(1, 15), case.rng.randint(1, 15)
+        return turn_tile(case, 3, ERROR_SETTINGS, fx, fy)
+
+    tiles = []
+
+    def error_frame():
+        stream.idle(FRAME_GAP)
+        host = tile()
+        tiles.append(host)
+        return host, stream.frame([host])[-1]
+
+    def clean_frame():
+        stream.idle(FRAME_GAP)
+        frame = [tile(), tile()]
+        tiles.extend(frame)
+        stream.frame(frame)
+
+    # Misplaced descriptor, then a golden tile start beat in the next cycle
+    host, slot = error_frame()
+    misplaced = slot.live_start + MISPLACED_BEAT
+    stream.desc_valid[misplaced] = 1
+    stream.desc_data[misplaced] = host.descriptor
+    golden_beat(stream, misplaced + 1, 3, gtd.pack_row_beat(host.golden[0], 0))
+    clean_frame()
+
+    # Golden row start that stops after one beat
+    host, slot = error_frame()
+    golden_row = slot.live_start + GOLDEN_ROW_BEAT
+    golden_beat(stream, golden_row, 0, gtd.pack_row_beat(host.golden[0], 0))
+    clean_frame()
+
+    # Two golden tile start beats in consecutive cycles
+    host, slot = error_frame()
+    tile_start = slot.live_start + TILE_START_BEAT
+    golden_beat(stream, tile_start, 3, gtd.pack_row_beat(host.golden[0], 0))
+    golden_beat(stream, tile_start + 1, 3, gtd.pack_row_beat(host.golden[0], 1))
+    clean_frame()
+
+    # ERROR collects the bits of each pair of consecutive cycles.
+    stray = ERROR_DESC | ERROR_ROW | ERROR_PAIR
+    clear_errors(cfg, misplaced + 1, stray)
+    clear_errors(cfg, golden_row, ERROR_PAIR)
+    clear_errors(cfg, tile_start + 1, stray)
+    cfg.read(ADDR_TILES, after=stream.now, expect=len(tiles))
+    cfg.read(ADDR_TAG, expect=tiles[-1].tag)
+    return [(misplaced, ERROR_DESC), (misplaced + 1, stray), (golden_row, ERROR_PAIR),
+            (tile_start, stray), (tile_start + 1, stray)]
+
+
 # ==============================================================================
 #  Run table and files
 # ==============================================================================
@@ -1428,6 +1527,7 @@ SP_CASES = os.path.join(REPOSITORY, "tests", "cases_sp")
 SP_OPTION = " --set sp"
 SP_RUNS = (
     ("row_turns",       0x4754010D, run_row_turns),
+    ("row_errors",      0x4754010E, run_row_errors),
 )
 
 

@@ -270,10 +270,17 @@ module gtd_row_store (
   // first edge after power-up, before the reset has reached the flops, is
   // never judged.
 
-  // A bank does one access per edge.
+  // A bank does one access per edge, with one exception. A beat of column 2
+  // or more right after a column-0 beat, which only a stream error gives,
+  // reads the centre bank at the edge of the last write of the slot before.
+  // The macro makes that a write-through, and the word read reaches no
+  // enabled output.
   bank_read_or_write: assert property (
     @(posedge clk) disable iff (!rst_n)
-    1'b1 |=> !(|(golden_rd & golden_wr)) && !(|(row_rd & row_wr))
+    1'b1 |=> !(|(golden_rd & golden_wr))
+             && (!(|(row_rd & row_wr))
+                 || (valid_e4 && col_e4 >= 8'd2 && $past(valid_e4) && $past(col_e4) == 8'd0
+                     && (row_rd & row_wr) == centre(rotation_e4)))
   );
 
   // Every access of the two-port schedule is made: the previous-golden read
@@ -296,12 +303,14 @@ module gtd_row_store (
     1'b1 |=> golden_first_load == (golden_wr & {2{gold_valid_e1 && col_e1 == 8'd0}})
   );
 
+  // A bank that is also written takes the write column, as the write-through
+  // that bank_read_or_write judges.
   row_reads_made: assert property (
     @(posedge clk) disable iff (!rst_n)
     1'b1 |=> !valid_e4 || ($countones(row_rd) == ((col_e4 < 8'd2) ? 1 : 2)
-                            && (!row_rd[0] || row_addr[0] == col_e4)
-                            && (!row_rd[1] || row_addr[1] == col_e4)
-                            && (!row_rd[2] || row_addr[2] == col_e4))
+                            && (!row_rd[0] || row_wr[0] || row_addr[0] == col_e4)
+                            && (!row_rd[1] || row_wr[1] || row_addr[1] == col_e4)
+                            && (!row_rd[2] || row_wr[2] || row_addr[2] == col_e4))
   );
 
   row_write_made: assert property (

@@ -9,9 +9,8 @@ SP_BENCH_SOURCES  = $(shell sed -e 's,//.*,,' rtl/kannur_gtd_sp.f)
 SP_BENCH_MODELS   = $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_stdcell.v \
                     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SP_TURNS_TEST    ?= row_turns
+SP_TURNS_TESTS   ?= row_turns row_errors
 SP_TURNS_CASES   ?= tests/cases_sp
-SP_TURNS_LOG      = $(SP_BENCH_DIR)/$(SP_TURNS_TEST).log
 
 .PHONY: check-sp-bench sp-turns-sim
 
@@ -28,17 +27,22 @@ check-sp-bench:
 	@echo "check-sp-bench: $(SP_BENCH_FILE) matches a fresh generation"
 
 # ------------------------------------------------------------------------------
-# Row-turn testbench in the simulator
+# Extra testbench in the simulator, one run after the other
 # ------------------------------------------------------------------------------
 sp-turns-sim:
 	@mkdir -p $(SP_BENCH_DIR)
-	@timeout 600 $(SIMULATE) --top kannur_gtd_sp_turns_tb tb/kannur_gtd_sp_turns_tb.sv \
-	  $(SP_BENCH_SOURCES) $(SP_BENCH_MODELS) +test=$(SP_TURNS_TEST) +cases=$(SP_TURNS_CASES) \
-	  > $(SP_TURNS_LOG) 2>&1; code=$$?; \
-	last=$$(grep -E '^BENCH (PASS|FAIL)' $(SP_TURNS_LOG) | tail -n 1); \
-	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-	  echo "sp-turns-sim: $(SP_TURNS_TEST) PASS"; \
-	else \
-	  echo "sp-turns-sim: $(SP_TURNS_TEST) FAIL (exit $$code, $${last:-no BENCH line}), see $(SP_TURNS_LOG)"; \
-	  exit 1; \
-	fi
+	@status=0; \
+	for test in $(SP_TURNS_TESTS); do \
+	  log=$(SP_BENCH_DIR)/$$test.log; \
+	  timeout 600 $(SIMULATE) --top kannur_gtd_sp_turns_tb tb/kannur_gtd_sp_turns_tb.sv \
+	    $(SP_BENCH_SOURCES) $(SP_BENCH_MODELS) +test=$$test +cases=$(SP_TURNS_CASES) \
+	    > $$log 2>&1; code=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "sp-turns-sim: $$test PASS"; \
+	  else \
+	    echo "sp-turns-sim: $$test FAIL (exit $$code, $${last:-no BENCH line}), see $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -43,13 +43,15 @@ gds   = "$build/final/kannur_gtd_sp.gds"
 # Extra bench
 # ============================================================================
 
-# Random texture up to both row ends, with 0, 1 and 2 idle cycles before
-# every kind of slot turn, against the reference model: the words of a row
-# turn, which the locked row-gap run forces to full scale.
+# The single-port set against the reference model. row_turns has random
+# texture up to both row ends, with 0, 1 and 2 idle cycles before every kind
+# of slot turn: the words of a row turn, which the locked row-gap run forces
+# to full scale. row_errors brings column-0 beats into a live row by stream
+# errors, which the row store takes as slot starts.
 [[extra_bench]]
 top      = "kannur_gtd_sp_turns_tb"
 files    = ["tb/kannur_gtd_sp_turns_tb.sv"]
-plusargs = ["+test=row_turns"]
+plusargs = ["+test=row_turns", "+test=row_errors"]
 
 # ============================================================================
 # Planted faults
@@ -84,8 +86,16 @@ fails = "bench"
 [[fault]]
 name    = "row_turn_word"
 build   = "patch -p1 < tests/faults/sp_row_turn.patch"
-command = "make sp-turns-sim"
+command = "make sp-turns-sim SP_TURNS_TESTS=row_turns"
 says    = "row_turns FAIL"
+
+# A second column-0 beat in the next cycle turns the aligned rotation again:
+# the stream errors of row_errors make its above-bank read meet a write.
+[[fault]]
+name    = "second_start_rotates"
+build   = "patch -p1 < tests/faults/sp_second_start_rotates.patch"
+command = "make sp-turns-sim SP_TURNS_TESTS=row_errors"
+says    = "row_errors FAIL"
 
 # The generated bench edited by hand: its check finds the difference.
 [[fault]]

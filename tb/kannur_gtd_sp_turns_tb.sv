@@ -1,6 +1,6 @@
 // ============================================================================
 // kannur_gtd_sp_turns_tb.sv
-// Row-turn testbench of the single-port part
+// Testbench of the single-port part's own runs
 // ============================================================================
 
 module kannur_gtd_sp_turns_tb;

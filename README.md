@@ -203,10 +203,16 @@ stacks take 172.80 um each. The row store keeps its borders in synthesis
 and a region over its stack, so only the selected words, write data,
 columns and enables (192 nets a lane) climb the gaps. The gaps, not the
 band, bound the die. The single-port row store has no line buffer, so
-revision 3's read guard does not apply to it: its two previous-golden banks
+revision 3's read guard does not apply to it. Its two previous-golden banks
 are never read and written at one edge, and the aligned banks' schedule
-keeps the read and the write of an edge in different banks, which the
-bank assertions check in every run (specification, section 17.10).
+keeps the read and the write of an edge in different banks while the
+columns of a row follow one another. Only a stream error breaks that order:
+a beat of column 2 or more directly after a column-0 beat reads the centre
+bank at the edge of a write there. The macro makes that a write-through, so
+the bank keeps the scheduled word, and the word read reaches no enabled
+output. The bank assertions allow exactly that case and judge every other
+access in every run (specification, section 17.10), and the extra bench's
+row_errors run makes it.
 
 What stays open in release SP-1.1:
 
@@ -426,9 +432,9 @@ with the settings in blocks/kannur_gtd_sp/.
 | `make signoff` | Release 1.5: everything to GDS, the hand-off views, then the sign-off command, the project's own checks and their self-test, the final check's self-test, `make check-start`, `make check-change`, `make check-1.2` and `make check-1.3` |
 | `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | The same for releases 1.3, 1.2, 1.1 and 1.0, with their own configurations, RTL and views |
 | `make signoff-2l` | The derivative: everything to GDS, its hand-off views, the sign-off command with signoff/kannur_gtd_2l.toml, the project's own checks and their self-test, the final check's self-test and `make check-2l` |
-| `make signoff-sp` | The single-port derivative: everything to GDS, its hand-off views, the sign-off command with signoff/kannur_gtd_sp.toml, the project's own checks and their self-test, the final check's self-test, the generated-bench check, the planted assertion faults, the row-turn bench and, once blocks/kannur_gtd_sp/layout.sha256 exists, `make check-sp` |
+| `make signoff-sp` | The single-port derivative: everything to GDS, its hand-off views, the sign-off command with signoff/kannur_gtd_sp.toml, the project's own checks and their self-test, the final check's self-test, the generated-bench check, the planted assertion faults, the extra bench's two runs and, once blocks/kannur_gtd_sp/layout.sha256 exists, `make check-sp` |
 | `make check-sp` | The single-port derivative rebuilt and compared with blocks/kannur_gtd_sp/layout.sha256 (run 30) |
-| `make check-sp-bench`, `make sp-turns-sim`, `make check-sp-assertions` | The generated bench against a fresh generation, the row-turn extra bench in the project's simulator, and each row store assertion on its planted fault |
+| `make check-sp-bench`, `make sp-turns-sim`, `make check-sp-assertions` | The generated bench against a fresh generation, the extra bench's two runs (row_turns, row_errors) in the project's simulator, and each row store assertion on its planted fault |
 | `make BLOCK=kannur_gtd_sp bank-demand` | The nets of each lane's gaps and channels, counted on the synthesized netlist |
 | `make study-pictures`, `make skew-pair` | Placement by lane and unit without the grid and the global-route congestion map of a layout (run 28); the register pair that sets each clock's skew, with their clock paths |
 | `make handoff`, `make readback` | The hand-off views, and their read-back in a stand-in top |
@@ -454,7 +460,7 @@ setup and hold after the last ECO step.
 | Release 1.5 from synthesis to the GDS, with equivalence of both netlists, early sign-off, the project's placed and routed checks and the final check's self-test | yes | yes | no | no |
 | The two-lane derivative's function checks and bench | yes | no | yes | no |
 | The two-lane derivative from synthesis to the GDS, with equivalence, early sign-off, the project's routed checks and the final check's self-test | yes | no | yes | no |
-| The single-port derivative's function checks (with the extra bench), generated-bench check, assertion faults and row-turn bench | yes | no | no | yes |
+| The single-port derivative's function checks (with the extra bench), generated-bench check, assertion faults and the extra bench's two runs | yes | no | no | yes |
 | The single-port derivative from synthesis to the GDS, with equivalence, early sign-off, the project's placed and routed checks and the final check's self-test | yes | no | no | yes |
 | The project checks' self-test on planted faults, each block's own | no | yes | yes | yes |
 | The benches in the project's simulator, the reference model and the test cases | yes | no | no | no |
