@@ -761,7 +761,7 @@ The single-port derivative's draw numbers the mutants of its own RTL, the
 four-lane RTL with the row store, under ``u_gtd``. Its generated bench is
 the locked bench and cannot grow, but its extra bench can. The first draw
 (sign-off runs of run 29) left three survivors: 10, 17 and 109, and the
-draw of release SP-1.1 (run 30) has the same numbers. The extra
+draws of release SP-1.1 (runs 30 and 31) have the same numbers. The extra
 bench now checks the scan bypass at RTL (``scan_out`` follows ``scan_in``
 bit for bit in test mode and stays low otherwise, with walking ones and
 zeros), seen to fail on an inverted expectation, which kills mutant 17.
@@ -808,7 +808,9 @@ b77f6ec) keep the latency, the interfaces and the units, so they are not
 architecture changes in the sense of this review. Neither are the lane gate
 assertions, the spare cells, the ECO stage or the timing of scan chain 0's
 ports against ``cfg_clk``, which leave the function, the ports and the
-pipeline as they are.
+pipeline as they are, nor the single-port row store's bank assertions that
+allow the write-through after a stream error (specification, section
+17.10), which change no logic.
 
 Revision 2 (release 1.1) changes the function itself. A channel at full
 scale always sets its mask bit, and the ID register reads 0x4754_4402, whose

@@ -359,3 +359,13 @@ decided something is listed in the last column.
      - 0 (deck, router, final check)
      - 1.03, 0.55, 1.12
      - 30_revision_3
+   * - 31
+     - e8ec9f1
+     - single-port derivative SP-1.1: the row store's bank assertions after a stream error (assertions only, run 30's netlist and layout), the row_errors run, sign-off of the working build and a clean clone; CI
+     - +0.143
+     - 0
+     - +0.092
+     - 380 (run 30's route)
+     - 0 (deck, router, final check)
+     - 1.12
+     - 31_sp_write_through

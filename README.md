@@ -49,7 +49,7 @@ each release with the run that signed it off.
 | SP-1.0 | kannur_gtd_sp | c3f7b7a | 2 (ID 0x4754_4402) | 160 MHz (6.25 ns) | 2,226.4 x 1,391.5 um | 173.2 mW | SIGNOFF PASS | 29 |
 | 1.5 | kannur_gtd | 5a54326 | 3 (ID 0x4754_4403) | 160 MHz (6.25 ns) | 2,206.4 x 1,379.0 um | 193.3 mW | SIGNOFF PASS | 30 |
 | 2L-1.1 | kannur_gtd_2l | 5a54326 | 3 (ID 0x4754_3203) | 160 MHz (6.25 ns) | 1,720.0 x 1,075.0 um | 98.57 mW | SIGNOFF PASS | 30 |
-| SP-1.1 | kannur_gtd_sp | 5a54326 | 3 (ID 0x4754_4403) | 160 MHz (6.25 ns) | 2,226.4 x 1,391.5 um | 176.2 mW | SIGNOFF PASS | 30 |
+| SP-1.1 | kannur_gtd_sp | e8ec9f1 (layout of 5a54326) | 3 (ID 0x4754_4403) | 160 MHz (6.25 ns) | 2,226.4 x 1,391.5 um | 176.2 mW | SIGNOFF PASS | 30, 31 |
 
 Revision 3 sets a channel's mask bit from its band alone, as the
 requirements define a candidate; revision 2 also set it for every channel
@@ -62,7 +62,10 @@ clocks, modes and settings, laid out again from synthesis. It builds from
 releases/1.5/ and the head's RTL into build/kannur_gtd_compact/, and its
 sign-off configuration is signoff/kannur_gtd_compact.toml
 (`kannur_gtd-compact`). Releases 2L-1.1 and SP-1.1 are the derivatives'
-blocks at revision 3, each laid out again with its own settings.
+blocks at revision 3, each laid out again with its own settings. SP-1.1 was
+signed off again at commit e8ec9f1 (run 31), whose row store assertions
+allow the write-through that a stream error gives; its netlist and layout
+are those of run 30.
 
 Releases 1.0 to 1.3 still build at the head, from file lists that read
 every RTL file that a later change touched from their releases/ folders,
@@ -168,7 +171,10 @@ RTL (rtl/kannur_gtd_sp.f) and the settings in blocks/kannur_gtd_sp/, and
 are those of run 30, the working build of the release commit 5a54326, which
 a clean clone reproduced byte for byte and signed off with the same figures
 (`make signoff-sp` and `signoff run --release`, SIGNOFF PASS with 32
-checks).
+checks). Run 31 changed only the row store's bank assertions and added the
+row_errors run to the extra bench. Its netlist and layout have run 30's
+sums, and the working build and a clean clone of commit e8ec9f1 signed it
+off again with every figure below unchanged.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -226,10 +232,10 @@ What stays open in release SP-1.1:
   estimates.
 - Mutant survivors 10 and 109 of the derivative's draw (design review, the
   single-port derivative's draw).
-- The rule that a second column-0 beat in the next cycle continues the
-  aligned rows' slot (specification, section 17.9) is covered by no run:
-  with it removed, every run of revision 3's vectors and the row-turn bench
-  still pass (run 30).
+- The reference model leaves the live row of a protocol error unchecked,
+  so row_errors does not compare the suppressed outputs of its three host
+  rows; that the write-through's word reaches no enabled output rests on
+  the argument of the specification, section 17.10 (run 31).
 - No metal fill; the 56 density markers of the kit's extra rules are left
   to the chip's fill (run 30).
 - The timing models read back up to 11.2 ps less setup slack than the
