@@ -843,6 +843,15 @@ def cut_gold(stream, slot, beat, row_end=True):
         stream.gold_data[t] = 0
 
 
+def clear_errors(cfg, cycle, bits):
+    cfg.read(ADDR_ERROR, after=cycle + 150, expect=bits)
+    for bit in (ERROR_ROW, ERROR_PAIR, ERROR_DESC):
+        if bits & bit:
+            cfg.write(ADDR_ERROR, bit)
+            bits &= ~bit
+            cfg.read(ADDR_ERROR, expect=bits)
+
+
 ERROR_CASES = (
     # name, error tile height, tiles until the checked one
     ("short_gold",          3, 2),
@@ -947,12 +956,7 @@ def run_protocol_errors(case):
             continue
         if cycle == cut:
             bits = ERROR_ROW | ERROR_DESC
-        cfg.read(ADDR_ERROR, after=cycle + 150, expect=bits)
-        for bit in (ERROR_ROW, ERROR_PAIR, ERROR_DESC):
-            if bits & bit:
-                cfg.write(ADDR_ERROR, bit)
-                bits &= ~bit
-                cfg.read(ADDR_ERROR, expect=bits)
+        clear_errors(cfg, cycle, bits)
     cfg.write(ADDR_ERROR, 0)
     cfg.read(ADDR_ERROR, expect=0)
     cfg.read(ADDR_TAG, after=live_start(next_slots, following[1]) + 200, expect=following[1].tag)
@@ -1427,15 +1431,6 @@ def golden_beat(stream, cycle, user, data):
     stream.gold_valid[cycle] = 1
     stream.gold_user[cycle] = user
     stream.gold_data[cycle] = data
-
-
-def clear_errors(cfg, cycle, bits):
-    cfg.read(ADDR_ERROR, after=cycle + 150, expect=bits)
-    for bit in (ERROR_ROW, ERROR_PAIR, ERROR_DESC):
-        if bits & bit:
-            cfg.write(ADDR_ERROR, bit)
-            bits &= ~bit
-            cfg.read(ADDR_ERROR, expect=bits)
 
 
 def run_row_errors(case):
