@@ -147,7 +147,11 @@ were not run again.
 CI
 ==
 
-CI_RESULT
+``.ci/run`` on a clean clone of e2c7dcf with an empty HOME passed in 582 s,
+with the single-port step running both runs of the extra bench and the three
+blocks built to their final layouts. Its six layout files have the recorded
+sums (releases/1.5/layout.sha256, blocks/kannur_gtd_2l/layout.sha256 and
+blocks/kannur_gtd_sp/layout.sha256: all OK).
 
 What failed or went unchecked
 =============================
