@@ -151,7 +151,9 @@ CI
 with the single-port step running both runs of the extra bench and the three
 blocks built to their final layouts. Its six layout files have the recorded
 sums (releases/1.5/layout.sha256, blocks/kannur_gtd_2l/layout.sha256 and
-blocks/kannur_gtd_sp/layout.sha256: all OK).
+blocks/kannur_gtd_sp/layout.sha256: all OK). It passed again in 599 s on a
+clean clone of ed8f188, after the vector generator's ERROR-clearing helper
+became shared (every vector file unchanged), with the same sums.
 
 What failed or went unchecked
 =============================
