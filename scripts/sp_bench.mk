@@ -5,10 +5,6 @@
 SP_BENCH_DIR     := build/sp_bench
 SP_BENCH_FILE    ?= tb/kannur_gtd_sp_tb.sv
 SP_BENCH_FRESH   := $(SP_BENCH_DIR)/kannur_gtd_sp_tb.sv
-SP_BENCH_SOURCES  = $(shell sed -e 's,//.*,,' rtl/kannur_gtd_sp.f)
-SP_BENCH_MODELS   = $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_stdcell.v \
-                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SP_TURNS_TESTS   ?= row_turns row_errors
 SP_TURNS_CASES   ?= tests/cases_sp
 
@@ -27,22 +23,10 @@ check-sp-bench:
 	@echo "check-sp-bench: $(SP_BENCH_FILE) matches a fresh generation"
 
 # ------------------------------------------------------------------------------
-# Extra testbench in the simulator, one run after the other
+# Extra testbench in the simulator
 # ------------------------------------------------------------------------------
+# The sign-off bench's loop, with the extra bench and the part's own set
 sp-turns-sim:
-	@mkdir -p $(SP_BENCH_DIR)
-	@status=0; \
-	for test in $(SP_TURNS_TESTS); do \
-	  log=$(SP_BENCH_DIR)/$$test.log; \
-	  timeout 600 $(SIMULATE) --top kannur_gtd_sp_turns_tb tb/kannur_gtd_sp_turns_tb.sv \
-	    $(SP_BENCH_SOURCES) $(SP_BENCH_MODELS) +test=$$test +cases=$(SP_TURNS_CASES) \
-	    > $$log 2>&1; code=$$?; \
-	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-	    echo "sp-turns-sim: $$test PASS"; \
-	  else \
-	    echo "sp-turns-sim: $$test FAIL (exit $$code, $${last:-no BENCH line}), see $$log"; \
-	    status=1; \
-	  fi; \
-	done; \
-	exit $$status
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BLOCK=kannur_gtd_sp bench-sim \
+	  BENCH_TOP=kannur_gtd_sp_turns_tb BENCH_FILES=tb/kannur_gtd_sp_turns_tb.sv BENCH_DIR=$(SP_BENCH_DIR) \
+	  BENCH_RUNS="$(foreach test,$(SP_TURNS_TESTS),+test=$(test),+cases=$(SP_TURNS_CASES))"
