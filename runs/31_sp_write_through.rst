@@ -153,7 +153,11 @@ blocks built to their final layouts. Its six layout files have the recorded
 sums (releases/1.5/layout.sha256, blocks/kannur_gtd_2l/layout.sha256 and
 blocks/kannur_gtd_sp/layout.sha256: all OK). It passed again in 599 s on a
 clean clone of ed8f188, after the vector generator's ERROR-clearing helper
-became shared (every vector file unchanged), with the same sums.
+became shared (every vector file unchanged), with the same sums, and in
+581 s on a clean clone of 82f1907, whose ``make sp-turns-sim`` runs the
+extra bench through the sign-off bench's loop (``bench-sim``), again with
+the same sums. After that change both planted faults of the extra bench
+still failed it, and the sign-off command's faults check passed 7 of 7.
 
 What failed or went unchecked
 =============================
